@@ -1,0 +1,80 @@
+// ============================================================================
+// fakeregfile_128x64.sv: simulation model of the 128x64 1R1W register file
+// ============================================================================
+
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [128];
+
+  // ==========================================================================
+  // Stuck bit from the command line
+  // ==========================================================================
+  bit          stuck;
+  int unsigned stuck_addr;
+  int unsigned stuck_bit;
+  int unsigned stuck_value;
+  string       stuck_macro;
+
+  function automatic bit path_contains(string path, string pattern);
+    for (int i = 0; i + pattern.len() <= path.len(); i++) begin
+      if (path.substr(i, i + pattern.len() - 1) == pattern) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    stuck       = 1'b0;
+    stuck_addr  = 0;
+    stuck_bit   = 0;
+    stuck_value = 0;
+    if ($value$plusargs("stuck_macro=%s", stuck_macro) && stuck_macro.len() > 0) begin
+      stuck = path_contains($sformatf("%m"), stuck_macro);
+      void'($value$plusargs("stuck_addr=%d", stuck_addr));
+      void'($value$plusargs("stuck_bit=%d", stuck_bit));
+      void'($value$plusargs("stuck_value=%d", stuck_value));
+    end
+  end
+
+  function automatic logic [63:0] read_word(logic [6:0] word_addr);
+    logic [63:0] word;
+    word = memory[word_addr];
+    if (stuck && 32'(word_addr) == stuck_addr && stuck_bit < 64) begin
+      word[stuck_bit[5:0]] = (stuck_value != 0);
+    end
+    return word;
+  endfunction
+
+  // ==========================================================================
+  // Write port, bit mask high writes
+  // ==========================================================================
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // ==========================================================================
+  // Read port, data registered at the clock edge
+  // ==========================================================================
+  // A read of the word written at the same edge returns the old word. Read
+  // data changes only on a read.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= read_word(raddr_in);
+    end
+  end
+
+endmodule
