@@ -1,0 +1,174 @@
+..
+   ========================================================================
+   design_review.rst: review findings against the plan and their cover
+   ========================================================================
+
+#############################
+Dholak-KVC design review
+#############################
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below has a failing case, a severity, the fix or the
+reason for none, and the test or run that covers it. A cover reads "not yet
+run" until the named test or run has been run on the design. Rows C1 to C6
+come from a second review of the plan, and rows M1 onwards from the protocol
+models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A lane with a two-entry push buffer keeps one WALK in flight, so one
+       fully missing sequence issues at most 0.4 pages a cycle.
+     - serious
+     - Eight push entries a lane, credit-based WALK issue, oldest walk first
+       at the queue's insert port (now earliest deadline first, see C2).
+     - not yet run
+   * - R2
+     - Registered ``desc_ready`` and ``cpl_ready`` lose, duplicate or halve
+       transfers.
+     - serious
+     - ``desc_ready`` loads a two-entry output stage only, with three
+       entries of credit; two-entry skid buffer on completions.
+     - not yet run
+   * - R3
+     - SEQ_DEFINE reusing a ready sequence leaves its ready bit set.
+     - serious
+     - SEQ_DEFINE clears the ready bit and error flag and sets the
+       sequence idle.
+     - not yet run
+   * - R4
+     - With a shared page, a RESUME skips a page that another walk has in
+       flight and makes its sequence ready too early.
+     - serious
+     - The walk stays open and walks the word again until no page of its
+       range is in flight for another migration.
+     - not yet run
+   * - R5
+     - A 128-entry FIFO filled with far-deadline demotions delays an urgent
+       RESUME by 256 cycles.
+     - serious
+     - The queue feeds the FIFO only below a high-water mark (``FIFO_HWM``,
+       8 after reset).
+     - not yet run
+   * - R6
+     - An error completion during a long walk is undone by the walk end, and
+       the sequence is made ready with a page missing.
+     - serious
+     - One ready rule everywhere: resuming, pending 0, error clear, no walk.
+     - not yet run
+   * - R7
+     - A query during reset, the clearing pass or BIST is taken and never
+       answered.
+     - serious
+     - ``adm_req_ready`` is low during reset, clearing and BIST.
+     - not yet run
+   * - R8
+     - A synchronous TAP reset does nothing with TCK stopped.
+     - serious
+     - Asynchronous reset of the TAP controller, instruction register and
+       TDO flops; ``tap_tdo_en``; TCK not counted in other reset lengths.
+     - not yet run
+   * - R9
+     - Resetting one side of a toggle handshake starts BIST.
+     - serious
+     - Four-phase level handshakes for every control crossing.
+     - not yet run
+   * - R10
+     - Asynchronous clock groups remove the bounds on the crossings.
+     - serious
+     - No clock groups; each ordered clock pair gets a maximum delay of
+       1.0 ns and no hold check.
+     - not yet run
+   * - R11
+     - In-order completions on consecutive pages stall on bank conflicts at
+       0.67 descriptors a cycle.
+     - serious
+     - Four-entry operation queue per bank; two COMMITs to one word merged.
+     - not yet run
+   * - R12
+     - The SRAM power is counted twice for IR drop.
+     - serious
+     - No added macro power in the limits; a project script checks that
+       each SRAM counts at least 2.5 mW in the workload.
+     - not yet run
+   * - R13
+     - Equal deadlines from several lanes interleave sequences and thrash
+       the sequence table's entry cache.
+     - minor
+     - Between equal deadlines the walk that started first is served first.
+     - not yet run
+   * - R14
+     - Between the last scoreboard match and the commit a query answers
+       neither admit nor busy.
+     - minor
+     - Busy also covers count-downs on their way to the sequence table.
+     - not yet run
+   * - R15
+     - The 12-bit last-use field aliases every 4,096 steps.
+     - minor
+     - The field holds the low 12 bits of the step, as specified.
+     - interface specification, section 4.7
+   * - R16
+     - The cell limit of 100,000 reads as looser than the planned 50,000.
+     - none
+     - Not adopted: the planned size is an estimate; ``PQ_DEPTH`` is set
+       from the placed count and the placed count is reported against
+       50,000.
+     - not yet run
+   * - C1
+     - After a core reset alone, an old completion of page p matches a new
+       migration of p and makes its sequence ready while the copy runs.
+     - serious
+     - After a core reset or BIST run, completions are discarded and no
+       descriptor is issued until software sets ``CTRL.ISSUE_EN`` with the
+       copy engines idle.
+     - not yet run
+   * - C2
+     - Oldest-walk-first insertion holds an urgent short RESUME behind a
+       long late walk for thousands of cycles.
+     - serious
+     - The insert port serves the waiting lane with the earliest deadline;
+       the oldest walk only breaks ties.
+     - not yet run
+   * - C3
+     - A BIST run wipes the memories but leaves ready bits, queue, FIFO
+       pointers and scoreboard in place.
+     - serious
+     - Every BIST run ends with a reset of the engine before the clearing
+       pass, keeping only the BIST result, its handshake and the
+       configuration registers; ``ISSUE_EN`` is cleared as after C1.
+     - not yet run
+   * - C4
+     - With TCK stopped, a BIST request flop that powers up high starts BIST
+       after every core reset.
+     - serious
+     - The request flop is reset asynchronously by ``tap_trst_n``; the core
+       starts a run only on a request it has seen low first.
+     - not yet run
+   * - C5
+     - An OFFLOAD of a sequence sharing a page with a ready sequence leaves
+       the other one admitted while the page leaves SRAM.
+     - serious
+     - Disjoint live page ranges are a rule of the interface; overlapping
+       ranges keep ownership and make no deadlock, but admission of the
+       other sequence is not guaranteed.
+     - not yet run
+   * - C6
+     - A RESUME overtakes the PAGE_MAP sent before it when the PAGE_MAP
+       waits at a busy bank, and migrates an unmapped page.
+     - serious
+     - The intake holds RESUME, OFFLOAD and SEQ_DEFINE until every earlier
+       PAGE_MAP has been answered by its bank.
+     - not yet run

@@ -1,0 +1,243 @@
+..
+   ========================================================================
+   specification.rst: Dholak-KVC block specification
+   ========================================================================
+
+#############################
+Dholak-KVC specification
+#############################
+
+.. sectnum::
+
+Design
+======
+
+Dholak-KVC is the KV-cache tier offload and prefetch engine of a disaggregated
+decode accelerator, one per HBM3E stack. It keeps the residency of 4,096
+KV-cache pages of up to 512 decode sequences, takes the batch scheduler's
+resume schedule over a 128-bit valid/ready link, walks each resuming
+sequence's page list, and issues page migrations between on-chip SRAM, HBM
+and host memory in deadline order. Completions from the copy engines update
+the residency and count down each sequence's missing pages. A 512-bit ready
+vector answers one admission query a cycle.
+
+The block is one flat level, ``dholak_kvc``, in ASAP7 at 1.0 GHz, with about
+50,000 placed cells and 13 SRAM macros. Everything seen at its ports is
+specified in the interface document (Dholak-KVC interface). This document
+gives the structure, the pipeline, the clocking, the test structures, the
+floorplan and the derivation of the main sizes and margins.
+
+The data flow runs from west to east. Commands enter at the west edge and go
+to a free walker lane. Each lane reads the sequence entry and sends one WALK a
+residency word through the crossbar to the bank that holds it. The bank marks
+the pages that must move and answers with the old entries. The lane pushes
+each marked page into the deadline-sorted prefetch queue. The queue's head
+goes into the descriptor FIFO, and descriptors leave at the east edge, each
+taking a scoreboard slot. Completions enter at the east edge, match their
+scoreboard slot, commit the new residency to the bank and count down the
+sequence in the sequence table at the west, where the ready bit is set.
+
+The table lists the units.
+
+=====================  ==================  ===================================================
+Unit                   Module              Contents
+=====================  ==================  ===================================================
+Schedule intake        ``kvc_intake``      skid buffer, decode, per-sequence ordering, dispatch
+Page walker            ``kvc_walker``      five lanes with push buffers, insert arbitration
+Crossbar               ``kvc_xbar``        8 request ports to 8 banks, answers to the clients
+Residency banks        ``kvc_resbank``     one 256x64 SRAM, operation queue, read-modify-write
+Sequence table         ``kvc_seqtab``      four 128x64 SRAMs, entry cache, ready rule
+Ready vector           ``kvc_ready``       512 ready flops, admission pipeline
+Prefetch queue         ``kvc_pfq``         ``PQ_DEPTH`` entries sorted by deadline
+Scoreboard             ``kvc_scoreboard``  64 outstanding migrations, match by page and sequence
+Migration issue        ``kvc_issue``       descriptor FIFO, expansion, output stage
+Completion             ``kvc_completion``  skid buffer, match, commit, count-down
+APB slave              ``kvc_apb``         registers, table access, handshakes to core_clk
+TAP                    ``kvc_tap``         IEEE 1149.1 controller, IDCODE, BYPASS, BIST register
+Memory BIST            ``kvc_bist``        March C-, clearing pass, engine reset
+=====================  ==================  ===================================================
+
+Memories, clock gates and synchronizers are behind the wrappers
+``kvc_sram_256x64``, ``kvc_sram_128x64``, ``kvc_rf_128x64``,
+``kvc_clock_gate``, ``kvc_sync`` and ``kvc_reset_sync``.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The block has three clocks, asynchronous to each other in operation.
+
+==============  =========  ==================================================
+Clock           Period     Domain
+==============  =========  ==================================================
+``core_clk``    1.000 ns   engine, memories, BIST, APB registers
+``apb_pclk``    10.0 ns    APB slave state machine
+``tap_tck``     40.0 ns    IEEE 1149.1 TAP and its data registers
+==============  =========  ==================================================
+
+Every control crossing is a four-phase level handshake with request and
+acknowledge resting low. The data that goes with it is held stable while the
+request is high and is taken on the far side only after the synchronized
+request or acknowledge. Each crossing is bounded in timing by a maximum delay
+of 1.0 ns between the clocks, and hold is not checked across them.
+
+Resets
+------
+
+Each clock has its own active-low reset port. ``core_rst_n`` and
+``apb_presetn`` pass through a two-flop synchronizer in their own domain, so
+their flops have synchronous resets and are ordinary scan flops.
+``tap_trst_n`` resets the TAP controller, the instruction register, the TDO
+flops and the BIST request flop asynchronously, and is released on a falling
+edge of ``tap_tck``. In ``scan_mode`` the synchronizers are bypassed and the
+resets come from the ports.
+
+A reset of one domain alone clears that domain and its own half of every
+handshake that leaves it. Because a handshake rests low, the drop of one half
+creates no event on the far side. The far side completes the transfer in
+progress or refuses it.
+
+The minimum length of each reset covers its own synchronizer and three cycles
+of the far side's clock, so that the far side has seen the dropped request or
+acknowledge before the domain leaves reset. ``tap_tck`` is not counted,
+because it is normally stopped. TCK-side status is taken afresh when TCK next
+runs.
+
+=================  ==========================================  ============
+Reset              Derivation                                  Minimum
+=================  ==========================================  ============
+``core_rst_n``     2 core cycles + 3 ``apb_pclk`` cycles       32 ns
+``apb_presetn``    2 ``apb_pclk`` cycles + 3 core cycles,      30 ns
+                   rounded up to whole ``apb_pclk`` cycles
+``tap_trst_n``     asynchronous; 2 core cycles to see the      10 ns
+                   request drop + 3 core cycles, doubled
+=================  ==========================================  ============
+
+After the core reset, and after every BIST run, the engine is reset and the
+BIST engine writes the clear word into every word of all 13 memories (256
+cycles). Until that pass ends, ``sched_ready``, ``cpl_ready`` and
+``adm_req_ready`` stay low.
+
+After a core reset the copy engines may still hold migrations issued before
+it. Their completions must not match new migrations of the same page, so the
+engine discards every completion and issues nothing until software sets
+``CTRL.ISSUE_EN``, which it does once the copy engines are idle.
+
+Modes
+-----
+
+The block is signed off in four modes. Every mode's constraints name the same
+three clocks.
+
+===========  ==========  ==========  ==========  ====================================
+Mode         core_clk    apb_pclk    tap_tck     Case analysis
+===========  ==========  ==========  ==========  ====================================
+``func``     1.0 ns      10 ns       40 ns       scan_mode 0, scan_en 0, BIST select 0
+``shift``    10 ns       10 ns       10 ns       scan_mode 1, scan_en 1
+``capture``  1.0 ns      10 ns       40 ns       scan_mode 1, scan_en 0
+``bist``     1.0 ns      10 ns       40 ns       scan_mode 0, scan_en 0, BIST select 1
+===========  ==========  ==========  ==========  ====================================
+
+In ``shift`` the three clock ports carry the tester's one shift clock, and a
+lockup latch sits wherever a chain passes from one domain to another.
+
+Memories
+========
+
+The memories and their use are fixed. Sequence ``s`` lives in macro
+``s[1:0]``, word ``s[8:2]``. Page ``p`` lives in bank ``p[3:1]``, word
+``p[11:4]``, half ``p[0]``, so a walk of consecutive pages visits every bank
+in turn.
+
+===============  ======================  =====  ===============================================
+Memory           Macro                   Count  Word
+===============  ======================  =====  ===============================================
+Residency map    ``fakeram_256x64``      8      two page entries (interface, section 4.7)
+Sequence table   ``fakeram7_128x64``     4      one sequence entry (interface, section 4.7)
+Descriptor FIFO  ``fakeregfile_128x64``  1      one migration in the compact format below
+===============  ======================  =====  ===============================================
+
+The compact migration word held in the prefetch queue and the FIFO has the
+fields below, from bit 0 upwards.
+
+==========  =====  =============================================================
+Bits        Width  Field
+==========  =====  =============================================================
+[11:0]      12     page
+[20:12]     9      sequence
+[22:21]     2      source tier
+[24:23]     2      destination tier
+[25]        1      dirty
+[41:26]     16     source frame
+[63:42]     22     zero
+==========  =====  =============================================================
+
+The SRAM models are abstract views with a typical timing view only. Every
+figure that rests on them is an estimate, and the macros are derated by 10%
+in timing.
+
+Units
+=====
+
+.. include:: spec/walk.rst
+
+.. include:: spec/tables.rst
+
+.. include:: spec/issue_path.rst
+
+.. include:: spec/test_and_control.rst
+
+Throughput and timing budget
+============================
+
+Sustained, the block issues one descriptor, takes one completion and answers
+one admission every cycle. Each descriptor is one WALK mark and each
+completion one COMMIT, so the banks see two residency updates a cycle. A WALK
+serves two pages and a COMMIT pair on one word is merged, so a fully missing
+sequence costs about three bank accesses a cycle out of eight.
+
+The main sizes follow from these rates.
+
+==============================  ===========================================================
+Size                            Derivation
+==============================  ===========================================================
+Scoreboard, 64 slots            at one descriptor a cycle, a slot is held for the copy
+                                engines' latency plus about 8 cycles inside the block, so
+                                the full rate needs a completion latency under 56 cycles
+Push buffer, 8 pages a lane     two pages a WALK and a round trip of up to 8 cycles keep one
+                                lane at one page a cycle
+FIFO high-water mark, 8         the queue-to-FIFO loop must refill within 8 cycles; a deeper
+                                mark only delays deadline ranking when the copy engines
+                                push back
+Admission, 2 edges              query registered at the west edge, ready bit read with the
+                                commit bypass in one cycle, answer registered at the west
+                                edge, so it leaves within four cycles
+==============================  ===========================================================
+
+Three structures set the clock: the key broadcast to every prefetch-queue
+entry, the scoreboard compares on admission and completion, and the crossbar
+to the banks. Each is registered at both ends, and the BIST multiplexer sits
+after the register beside each bank.
+
+Test
+====
+
+Every flop in all three domains is a scan flop on one of 16 chains, stitched
+in placement order after global placement. Chain lengths differ by at most two
+flops, no stitch is longer than 80 um, and a lockup latch
+(``DLLx1_ASAP7_75t_R``) sits wherever a chain passes from one clock domain to
+another. No chain ends on a synchronizer's first stage. Clock gates are
+``ICGx1_ASAP7_75t_R`` with the test enable on ``scan_en``. The TAP flops with
+asynchronous reset have a scan multiplexer in front, because the kit has no
+scan flop with an asynchronous reset.
+
+Memory BIST runs March C- (ten operations a word, solid backgrounds) on all 13
+macros in parallel at ``core_clk``, started and read through the TAP's BIST
+register.
+
+Protocol models
+===============
+
+.. include:: spec/model.rst
