@@ -1,0 +1,592 @@
+#!/usr/bin/env python3
+# ======================================================================
+# check_floorplan.py: placed design against floorplan and scan targets
+# ======================================================================
+import argparse
+import collections
+import glob
+import os
+import re
+import sys
+
+TARGET_UTILIZATION = 52.0
+UTILIZATION_BELOW  = 1.5
+UTILIZATION_ABOVE  = 0.5
+KEEPOUT_SIDE       = 20.0
+KEEPOUT_TOP_LAYER  = 8
+CHANNEL_DEPTH      = 10.0
+CHAINS             = 16
+LENGTH_SPREAD      = 2
+MAX_STITCH         = 80.0
+SIGNAL_TOP_LAYER   = "M7"
+SUPPLY_LAYERS      = ("M8", "M9")
+LOCKUP_MASTER      = "DLLx1_ASAP7_75t_R"
+ASYNC_PORTS        = ("core_rst_n", "apb_presetn", "tap_trst_n")
+EDGES              = ("west", "east", "north", "south")
+
+results = []
+
+
+def report(ok, what):
+    results.append(ok)
+    print(("PASS  " if ok else "FAIL  ") + what)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def layer_level(layer):
+    match = re.fullmatch(r"M(\d+)", layer)
+    return int(match.group(1)) if match else 99
+
+
+# ----------------------------------------------------------------------
+# LEF: sizes, pin directions and macro pin edges
+# ----------------------------------------------------------------------
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.width = 0.0
+        self.height = 0.0
+        self.klass = ""
+        self.directions = {}
+        self.pin_boxes = []
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        master = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master = masters.setdefault(words[1], Master(words[1]))
+            elif master is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                master.klass = " ".join(words[1:]).rstrip(" ;")
+            elif words[0] == "SIZE":
+                master.width, master.height = float(words[1]), float(words[3])
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin:
+                master.directions[pin] = words[1]
+            elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
+                master.directions[pin] = words[1]
+            elif words[0] == "RECT" and pin and master.directions.get(pin) not in ("POWER", "GROUND"):
+                master.pin_boxes.append(tuple(float(v) for v in words[1:5]))
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == master.name:
+                master = None
+    return masters
+
+
+def pin_edge(master):
+    """Edge of the unrotated macro that all signal pins touch."""
+    edges = set()
+    for x0, y0, x1, y1 in master.pin_boxes:
+        if x0 <= 0.001:
+            edges.add("west")
+        elif x1 >= master.width - 0.001:
+            edges.add("east")
+        elif y0 <= 0.001:
+            edges.add("south")
+        elif y1 >= master.height - 0.001:
+            edges.add("north")
+        else:
+            edges.add("inside")
+    return edges
+
+
+def turned_edge(edge, orient):
+    flip_x = {"west": "east", "east": "west"}
+    flip_y = {"north": "south", "south": "north"}
+    if orient in ("MY", "FN"):
+        return flip_x.get(edge, edge)
+    if orient in ("MX", "FS"):
+        return flip_y.get(edge, edge)
+    if orient in ("R180", "S"):
+        return flip_x.get(edge, flip_y.get(edge, edge))
+    if orient in ("R0", "N"):
+        return edge
+    return "turned"
+
+
+# ----------------------------------------------------------------------
+# DEF
+# ----------------------------------------------------------------------
+class Design:
+    pass
+
+
+def sections(text):
+    found = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|NETS|SPECIALNETS|BLOCKAGES) (\d+) ;(.*?)^END \1", text, re.S | re.M):
+        found[match.group(1)] = match.group(3)
+    return found
+
+
+def read_def(path):
+    text = open(path).read()
+    design = Design()
+    design.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design.die = tuple(int(v) / design.units for v in die.groups())
+    design.rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, _ = (int(v) for v in match.groups())
+        design.rows.append((x / design.units, y / design.units, count_x * step_x / design.units))
+    parts = sections(text)
+
+    design.components = {}
+    for statement in parts.get("COMPONENTS", "").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        if placed:
+            status, x, y, orient = placed.group(1), int(placed.group(2)), int(placed.group(3)), placed.group(4)
+            design.components[plain(name)] = (master, status, x / design.units, y / design.units, orient)
+        else:
+            design.components[plain(name)] = (master, "UNPLACED", 0.0, 0.0, "N")
+
+    design.pins = {}
+    for statement in parts.get("PINS", "").split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+ NET (\S+)", statement)
+        if not match:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        placed = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+        use = re.search(r"\+ USE (\S+)", statement)
+        design.pins[plain(match.group(1))] = {
+            "net": plain(match.group(2)),
+            "layer": layer.group(1) if layer else "",
+            "at": (int(placed.group(2)) / design.units, int(placed.group(3)) / design.units) if placed else None,
+            "use": use.group(1) if use else "SIGNAL",
+        }
+
+    design.nets = {}
+    design.signal_layers = collections.Counter()
+    for statement in parts.get("NETS", "").split(";"):
+        match = re.search(r"-\s+(\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        head = rest.split("+")[0]
+        design.nets[plain(name)] = [(plain(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest):
+            design.signal_layers[layer] += 1
+
+    design.special = []
+    for statement in parts.get("SPECIALNETS", "").split(";"):
+        for match in re.finditer(r"(?:ROUTED|NEW) (\S+) (\d+)(?: \+ SHAPE \S+)? \( (\S+) (\S+) \)(?: \( (\S+) (\S+) \))?",
+                                 statement):
+            layer, width, x0, y0, x1, y1 = match.groups()
+            x0, y0 = int(x0), int(y0)
+            x1 = x0 if x1 in (None, "*") else int(x1)
+            y1 = y0 if y1 in (None, "*") else int(y1)
+            half = int(width) / 2
+            design.special.append((layer, (min(x0, x1) - half) / design.units, (min(y0, y1) - half) / design.units,
+                                   (max(x0, x1) + half) / design.units, (max(y0, y1) + half) / design.units))
+    return design
+
+
+def component_box(design, masters, name):
+    master, _, x, y, orient = design.components[name]
+    size = masters[master]
+    if orient in ("E", "W", "FE", "FW", "R90", "R270"):
+        return (x, y, x + size.height, y + size.width)
+    return (x, y, x + size.width, y + size.height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+# ----------------------------------------------------------------------
+# Interface edges from the specification's port table
+# ----------------------------------------------------------------------
+def interface_edges(path):
+    edges = {}
+    for line in open(path):
+        match = re.match(r"``(\w+)``\s+(in|out|inout)\s+(\d+)\s+.*?\s(west|east|north|south)\s", line)
+        if match:
+            edges[match.group(1)] = match.group(4)
+    return edges
+
+
+def pin_side(at, die):
+    x, y = at
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+# ----------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------
+def read_chains(path):
+    chains = []
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "chain":
+            chains.append({"in": words[2], "out": words[3], "cells": []})
+        elif words[0] == "flop":
+            chains[-1]["cells"].append({"kind": "flop", "name": words[1], "clock": words[2]})
+        elif words[0] == "lockup":
+            chains[-1]["cells"].append({"kind": "lockup", "name": words[1], "clock_from": words[2]})
+    return chains
+
+
+# ----------------------------------------------------------------------
+# Test edits: bad inputs made from the real ones
+# ----------------------------------------------------------------------
+def apply_edit(path, design, chains):
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "move":
+            master, status, x, y, orient = design.components[words[1]]
+            design.components[words[1]] = (master, status, x + float(words[2]), y + float(words[3]), orient)
+        elif words[0] == "orient":
+            master, status, x, y, _ = design.components[words[1]]
+            design.components[words[1]] = (master, status, x, y, words[2])
+        elif words[0] == "move_flops":
+            source, target, count = (int(v) for v in words[1:4])
+            taken = [c for c in chains[source]["cells"] if c["kind"] == "flop"][-count:]
+            chains[source]["cells"] = [c for c in chains[source]["cells"] if c not in taken]
+            chains[target]["cells"].extend(taken)
+        elif words[0] == "pin_to":
+            pin = design.pins[words[1]]
+            die = design.die
+            pin["at"] = {"west": (die[0], pin["at"][1]), "east": (die[2], pin["at"][1]),
+                         "south": (pin["at"][0], die[1]), "north": (pin["at"][0], die[3])}[words[2]]
+        else:
+            sys.exit(f"check_floorplan.py: unknown edit {words[0]}")
+
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+def is_flop(master):
+    return re.match(r"(DFF|SDF)", master) is not None
+
+
+def scan_twin_area(master, masters):
+    match = re.fullmatch(r"DFF([HL])QN(x\d+)_(ASAP7_75t_\w+)", master)
+    if match:
+        twin = f"SDF{match.group(1)}{match.group(2)}_{match.group(3)}"
+        return masters[twin].width * masters[twin].height
+    size = masters[master]
+    return size.width * size.height
+
+
+def check_utilization(design, masters, floorplan_def):
+    rows = sum(width * 0.27 for _, _, width in design.rows)
+    start = read_def(floorplan_def) if floorplan_def else design
+    area = 0.0
+    for name, (master, _, _, _, _) in start.components.items():
+        size = masters[master]
+        if size.klass.startswith("BLOCK") or "WELLTAP" in size.klass or "ENDCAP" in size.klass:
+            continue
+        area += scan_twin_area(master, masters) if is_flop(master) else size.width * size.height
+        if master.startswith("DFFASR"):
+            mux = masters["AO22x1_ASAP7_75t_R"]
+            area += mux.width * mux.height
+    lockups = sum(1 for master, *_ in design.components.values() if master == LOCKUP_MASTER)
+    area += lockups * masters[LOCKUP_MASTER].width * masters[LOCKUP_MASTER].height
+    start_pct = 100.0 * area / rows
+    ok = TARGET_UTILIZATION - UTILIZATION_BELOW <= start_pct <= TARGET_UTILIZATION + UTILIZATION_ABOVE
+    report(ok, f"utilization of the scan netlist {start_pct:.1f}% of {rows:.0f} um2 of rows "
+               f"(target {TARGET_UTILIZATION:.0f}%, -{UTILIZATION_BELOW} +{UTILIZATION_ABOVE})")
+
+    placed = 0.0
+    for name, (master, _, _, _, _) in design.components.items():
+        size = masters[master]
+        if not size.klass.startswith("BLOCK") and "WELLTAP" not in size.klass and "ENDCAP" not in size.klass:
+            placed += size.width * size.height
+    print(f"INFO  placed cells fill {100.0 * placed / rows:.1f}% of the rows")
+
+
+def check_die(design):
+    width = design.die[2] - design.die[0]
+    height = design.die[3] - design.die[1]
+    report(abs(width - height) < 0.001, f"outline square: {width:.2f} x {height:.2f} um")
+
+
+def check_keepout(design, masters):
+    die = design.die
+    box = (die[2] - KEEPOUT_SIDE, die[1], die[2], die[1] + KEEPOUT_SIDE)
+    inside = [name for name in design.components
+              if design.components[name][1] != "UNPLACED" and overlaps(component_box(design, masters, name), box)]
+    report(not inside, f"keep-out {KEEPOUT_SIDE:.0f} x {KEEPOUT_SIDE:.0f} um holds no cell or macro"
+                       + (f" ({len(inside)}, such as {inside[0]})" if inside else ""))
+    rows = [r for r in design.rows if overlaps((r[0], r[1], r[0] + r[2], r[1] + 0.27), box)]
+    report(not rows, "keep-out holds no placement row" + (f" ({len(rows)})" if rows else ""))
+    pins = [name for name, pin in design.pins.items()
+            if pin["at"] and box[0] - 1e-6 <= pin["at"][0] <= box[2] + 1e-6 and box[1] - 1e-6 <= pin["at"][1] <= box[3] + 1e-6]
+    report(not pins, "keep-out holds no pin" + (f" ({', '.join(pins[:3])})" if pins else ""))
+    wires = [s for s in design.special if layer_level(s[0]) < KEEPOUT_TOP_LAYER and overlaps(s[1:], box)]
+    report(not wires, f"keep-out holds no wire below M{KEEPOUT_TOP_LAYER}" + (f" ({len(wires)} supply wires)" if wires else ""))
+
+
+def check_pins(design, interface):
+    if not interface:
+        report(False, "no port table found in the interface specification")
+        return
+    wrong = []
+    missing = []
+    for name, pin in design.pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        base = re.sub(r"\[\d+\]$", "", name)
+        if base not in interface:
+            missing.append(name)
+        elif pin["at"] is None or pin_side(pin["at"], design.die) != interface[base]:
+            wrong.append(f"{name} on {pin_side(pin['at'], design.die) if pin['at'] else 'no'} edge, "
+                         f"specified {interface[base]}")
+    absent = [port for port in interface if not any(re.sub(r"\[\d+\]$", "", n) == port for n in design.pins)]
+    report(not missing and not absent, "every port of the specification is a pin and every pin is specified"
+           + (f" (unspecified {missing[:3]}, absent {absent[:3]})" if missing or absent else ""))
+    report(not wrong, f"pins on their interface's edge ({len(design.pins)} pins)" + (f": {wrong[:3]}" if wrong else ""))
+
+
+def check_macros(design, masters):
+    die = design.die
+    core = (die[0] + 2.0, die[1] + 2.0, die[2] - 2.0, die[3] - 2.0)
+    macros = [name for name, c in design.components.items() if masters[c[0]].klass.startswith("BLOCK")]
+    report(len(macros) == 13, f"13 memory macros placed ({len(macros)})")
+    boxes = {name: component_box(design, masters, name) for name in macros}
+    faults = []
+    for name in macros:
+        master, status, x, y, orient = design.components[name]
+        box = boxes[name]
+        if status not in ("FIXED", "FIRM", "PLACED"):
+            faults.append(f"{name} is {status}")
+        if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]:
+            faults.append(f"{name} leaves the die")
+        if abs(round(x * 1000) - x * 1000) > 0.01 or abs(round(y * 1000) - y * 1000) > 0.01:
+            faults.append(f"{name} is off the manufacturing grid")
+        for other in macros:
+            if other < name and overlaps(box, boxes[other]):
+                faults.append(f"{name} overlaps {other}")
+    report(not faults, "macros inside the die, on grid, without overlap" + (f": {faults[:3]}" if faults else ""))
+
+    # The strip in front of each macro's pin edge must be open core, so
+    # that the pins face a channel and not a neighbour or the die edge.
+    keepout = (die[2] - KEEPOUT_SIDE, die[1], die[2], die[1] + KEEPOUT_SIDE)
+    facing = []
+    for name in macros:
+        master, _, _, _, orient = design.components[name]
+        edges = pin_edge(masters[master])
+        if len(edges) != 1 or "inside" in edges:
+            facing.append(f"{name} has pins on {sorted(edges)}")
+            continue
+        edge = turned_edge(edges.pop(), orient)
+        x0, y0, x1, y1 = boxes[name]
+        strip = {"west": (x0 - CHANNEL_DEPTH, y0, x0, y1), "east": (x1, y0, x1 + CHANNEL_DEPTH, y1),
+                 "south": (x0, y0 - CHANNEL_DEPTH, x1, y0), "north": (x0, y1, x1, y1 + CHANNEL_DEPTH)}.get(edge)
+        if strip is None:
+            facing.append(f"{name} is turned ({orient})")
+            continue
+        if strip[0] < core[0] or strip[1] < core[1] or strip[2] > core[2] or strip[3] > core[3]:
+            facing.append(f"{name} faces the die edge ({edge}, {orient})")
+        elif any(overlaps(strip, boxes[other]) for other in macros if other != name) or overlaps(strip, keepout):
+            facing.append(f"{name} faces another macro or the keep-out ({edge}, {orient})")
+    report(not facing, f"every macro's pin edge faces {CHANNEL_DEPTH:.0f} um of open core" + (f": {facing[:3]}" if facing else ""))
+
+
+def check_layers(design, settings):
+    top = settings.get("signal_layer_top")
+    supply = settings.get("supply_layer_top")
+    report(top == SIGNAL_TOP_LAYER, f"flow's top signal layer {top} (specified {SIGNAL_TOP_LAYER})")
+    report(supply == SUPPLY_LAYERS[-1], f"flow's top supply layer {supply} (specified {SUPPLY_LAYERS[-1]})")
+    high = [layer for layer in design.signal_layers if layer_level(layer) > layer_level(SIGNAL_TOP_LAYER)]
+    report(not high, f"signal wires on M1 to {SIGNAL_TOP_LAYER} only" + (f" (also {high})" if high else ""))
+    pins = [name for name, pin in design.pins.items()
+            if pin["use"] not in ("POWER", "GROUND") and layer_level(pin["layer"]) > layer_level(SIGNAL_TOP_LAYER)]
+    report(not pins, f"signal pins on M1 to {SIGNAL_TOP_LAYER} only" + (f" ({pins[:3]})" if pins else ""))
+    supply_layers = {s[0] for s in design.special}
+    report(all(layer in supply_layers for layer in SUPPLY_LAYERS),
+           f"supply grid reaches {' and '.join(SUPPLY_LAYERS)} ({', '.join(sorted(supply_layers, key=layer_level))})")
+
+
+def check_chains(design, masters, chains):
+    report(len(chains) == CHAINS, f"{CHAINS} scan chains ({len(chains)})")
+    if not chains:
+        return
+    lengths = [sum(1 for c in chain["cells"] if c["kind"] == "flop") for chain in chains]
+    report(max(lengths) - min(lengths) <= LENGTH_SPREAD,
+           f"chain lengths within {LENGTH_SPREAD} flops ({min(lengths)} to {max(lengths)})")
+
+    # every flop of the layout on exactly one chain
+    flops = {name for name, c in design.components.items() if is_flop(c[0])}
+    listed = collections.Counter(c["name"] for chain in chains for c in chain["cells"] if c["kind"] == "flop")
+    twice = [name for name, count in listed.items() if count > 1]
+    report(set(listed) == flops and not twice,
+           f"every flop on exactly one chain ({len(flops)} flops, {len(listed)} listed)"
+           + (f": unlisted {sorted(flops - set(listed))[:3]}, unknown {sorted(set(listed) - flops)[:3]}, twice {twice[:3]}"
+              if set(listed) != flops or twice else ""))
+    plain_flops = [name for name in flops if not design.components[name][0].startswith(("SDF", "DFFASR"))]
+    report(not plain_flops, "every flop is a scan flop or sits behind a scan multiplexer"
+           + (f" ({plain_flops[:3]})" if plain_flops else ""))
+
+    # geometry of each stitch from the placed cells
+    worst = (0.0, "")
+    missing_lockups = []
+    for index, chain in enumerate(chains):
+        cells = chain["cells"]
+        previous = None
+        for position, cell in enumerate(cells):
+            if cell["name"] not in design.components:
+                continue
+            if previous is not None:
+                a = centre(component_box(design, masters, previous["name"]))
+                b = centre(component_box(design, masters, cell["name"]))
+                gap = abs(a[0] - b[0]) + abs(a[1] - b[1])
+                if gap > worst[0]:
+                    worst = (gap, f"chain {index} {previous['name']} to {cell['name']}")
+            previous = cell
+        flops_only = [c for c in cells if c["kind"] == "flop"]
+        for position in range(1, len(cells)):
+            before, after = cells[position - 1], cells[position]
+            if before["kind"] == "flop" and after["kind"] == "flop" and before["clock"] != after["clock"]:
+                missing_lockups.append(f"chain {index}: {before['name']} ({before['clock']}) to {after['name']} ({after['clock']})")
+        for position in range(1, len(cells) - 1):
+            cell = cells[position]
+            if cell["kind"] == "lockup":
+                if design.components.get(cell["name"], ("",))[0] != LOCKUP_MASTER:
+                    missing_lockups.append(f"chain {index}: {cell['name']} is no {LOCKUP_MASTER}")
+    report(worst[0] <= MAX_STITCH, f"no stitch over {MAX_STITCH:.0f} um (longest {worst[0]:.1f} um, {worst[1]})")
+    report(not missing_lockups, "a lockup latch at every change of clock domain"
+           + (f": {missing_lockups[:3]}" if missing_lockups else ""))
+
+
+# ----------------------------------------------------------------------
+# Connectivity of the chains in the layout
+# ----------------------------------------------------------------------
+def check_connections(design, masters, chains):
+    pin_net = {}
+    drivers = {}
+    for net, terms in design.nets.items():
+        for inst, pin in terms:
+            pin_net[(inst, pin)] = net
+            if inst == "PIN":
+                if design.pins.get(pin, {}).get("use") != "POWER":
+                    drivers.setdefault(net, ("PIN", pin))
+                continue
+            master = masters[design.components[inst][0]]
+            if master.directions.get(pin) == "OUTPUT":
+                drivers[net] = (inst, pin)
+
+    def source(net):
+        """Driver of a net, seen through the buffers and inverter pairs that repair added."""
+        driver = drivers.get(net)
+        inversions = 0
+        for _ in range(32):
+            if not driver or driver[0] == "PIN":
+                break
+            master = design.components[driver[0]][0]
+            if not re.match(r"(BUF|HB|INV)", master):
+                break
+            inversions += master.startswith("INV")
+            driver = drivers.get(pin_net.get((driver[0], "A")))
+        return driver if inversions % 2 == 0 else ("inverted", driver)
+
+    faults = []
+    for index, chain in enumerate(chains):
+        expected = ("PIN", chain["in"])
+        for cell in chain["cells"]:
+            name = cell["name"]
+            if cell["kind"] == "lockup":
+                input_pin, output_pin = (name, "D"), (name, "Q")
+            elif (name + "_scan_mux") in design.components:
+                input_pin, output_pin = (name + "_scan_mux", "A1"), (name, "QN")
+            else:
+                input_pin, output_pin = (name, "SI"), (name, "QN")
+            found = source(pin_net.get(input_pin))
+            if found != expected:
+                faults.append(f"chain {index}: {input_pin[0]}/{input_pin[1]} is driven by {found}, not {expected}")
+            expected = output_pin
+        found = source(design.pins.get(chain["out"], {}).get("net"))
+        if found != expected:
+            faults.append(f"chain {index}: {chain['out']} is driven by {found}, not {expected}")
+    report(not faults, "each chain wired from scan_in through its cells to scan_out in the listed order"
+           + (f": {faults[:3]} ({len(faults)} in all)" if faults else ""))
+
+    # A chain that ends on a synchronizer's first stage would carry a
+    # crossing to the scan output.
+    clock_of = {c["name"]: c["clock"] for chain in chains for c in chain["cells"] if c["kind"] == "flop"}
+    first_stage_ends = []
+    for index, chain in enumerate(chains):
+        last = [c for c in chain["cells"] if c["kind"] == "flop"][-1]
+        data = source(pin_net.get((last["name"], "D")))
+        if data and data[0] == "PIN" and data[1] in ASYNC_PORTS:
+            first_stage_ends.append(f"chain {index} ends on {last['name']}, behind {data[1]}")
+        elif data and data[0] in clock_of and clock_of[data[0]] != last["clock"]:
+            first_stage_ends.append(f"chain {index} ends on {last['name']}, behind {data[0]}")
+    report(not first_stage_ends, "no chain ends on a synchronizer's first stage"
+           + (f": {first_stage_ends[:3]}" if first_stage_ends else ""))
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--floorplan-def")
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--interface", required=True)
+    parser.add_argument("--edit")
+    args = parser.parse_args()
+
+    for path in (args.def_file, args.chains, args.settings, args.interface, args.floorplan_def, args.edit):
+        if path and not os.path.exists(path):
+            print(f"FAIL  missing input {path}")
+            sys.exit(1)
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")) + \
+        [os.path.join(platform, name + ".lef") for name in ("fakeram_256x64", "fakeram7_128x64", "fakeregfile_128x64")]
+    masters = read_lef(lefs)
+    design = read_def(args.def_file)
+    chains = read_chains(args.chains)
+    if args.edit:
+        apply_edit(args.edit, design, chains)
+        print(f"INFO  edited by {args.edit}")
+
+    check_die(design)
+    check_utilization(design, masters, args.floorplan_def)
+    check_keepout(design, masters)
+    check_pins(design, interface_edges(args.interface))
+    check_macros(design, masters)
+    check_layers(design, read_settings(args.settings))
+    check_chains(design, masters, chains)
+    check_connections(design, masters, chains)
+
+    failed = results.count(False)
+    print(f"{len(results) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
