@@ -183,7 +183,7 @@ Round trip                  Pages a cycle, one lane alone (unit bench)
 The round trip through the crossbar and an idle bank is 5 edges, from the
 edge the crossbar takes the request to the edge the lane takes the answer,
 measured on the integrated design with completions running. Four pair
-entries (the 8 pages of the plan) reach only 0.889 pages a cycle. Six entries
+entries (8 pages) reach only 0.889 pages a cycle. Six entries
 leave three cycles for queueing in a bank behind COMMITs, and the integrated
 design inserts one page a cycle for a 2,048-page sequence resumed alone.
 
