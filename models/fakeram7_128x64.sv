@@ -44,7 +44,7 @@ module fakeram7_128x64 (
     end
   end
 
-  function automatic logic [63:0] read_word(logic [6:0] word_addr);
+  function automatic logic [63:0] stored_word(logic [6:0] word_addr);
     logic [63:0] word;
     word = memory[word_addr];
     if (stuck && 32'(word_addr) == stuck_addr && stuck_bit < 64) begin
@@ -62,7 +62,7 @@ module fakeram7_128x64 (
       memory[addr_in] <= wd_in;
     end
     if (ce_in && !we_in) begin
-      rd_out <= read_word(addr_in);
+      rd_out <= stored_word(addr_in);
     end
   end
 

@@ -48,7 +48,7 @@ module fakeregfile_128x64 (
     end
   end
 
-  function automatic logic [63:0] read_word(logic [6:0] word_addr);
+  function automatic logic [63:0] stored_word(logic [6:0] word_addr);
     logic [63:0] word;
     word = memory[word_addr];
     if (stuck && 32'(word_addr) == stuck_addr && stuck_bit < 64) begin
@@ -73,7 +73,7 @@ module fakeregfile_128x64 (
   // data changes only on a read.
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= read_word(raddr_in);
+      rdata_out <= stored_word(raddr_in);
     end
   end
 
