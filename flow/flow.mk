@@ -10,11 +10,12 @@ PLACE_DIR       = $(BUILD)/place
 FLOW_COMMON     = flow/settings.tcl flow/read_design.tcl
 FLOW_ENV        = env TOP=$(TOP) THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC)
 CASES           = tests/cases
+MODES           = func shift capture bist
 
 .PHONY: floorplan place check-floorplan check-floorplan-bad bumps
 
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
-place: $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/layout.png
+place: $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/layout.png $(PLACE_DIR)/timing_modes.txt
 
 # Runs a stage script in the layout tool; the log stays beside the outputs.
 define run_stage
@@ -71,6 +72,17 @@ $(PLACE_DIR)/layout.png: $(PLACE_DIR)/$(TOP).odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF=$(PLACE_DIR)/$(TOP).def PICTURE=$@ WIDTH=1000 SHOW_POWER=0 \
 	  openroad -exit -no_init -no_splash flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	  || { tail -5 $(PLACE_DIR)/picture.log; exit 1; }
+
+# Each sign-off mode's constraints on the placed design, ideal clocks
+$(PLACE_DIR)/timing_modes.txt: $(PLACE_DIR)/$(TOP).odb flow/mode_timing.tcl $(wildcard constraints/*.sdc)
+	@for mode in $(MODES); do \
+	  $(FLOW_ENV) MODE=$$mode MODE_SDC=constraints/$$mode.sdc PLACED_DB=$(PLACE_DIR)/$(TOP).odb \
+	    REPORT=$(PLACE_DIR)/timing_$$mode.txt PATHS=$(PLACE_DIR)/timing_paths_$$mode.txt \
+	    $(PNR) -exit flow/mode_timing.tcl > $(PLACE_DIR)/mode_timing_$$mode.log 2>&1 \
+	    || { tail -20 $(PLACE_DIR)/mode_timing_$$mode.log; exit 1; }; \
+	done
+	cat $(foreach mode,$(MODES),$(PLACE_DIR)/timing_$(mode).txt) > $@
+	@cat $@
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check, and its failure on a bad input
