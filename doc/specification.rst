@@ -206,8 +206,10 @@ Size                            Derivation
 Scoreboard, 64 slots            at one descriptor a cycle, a slot is held for the copy
                                 engines' latency plus about 8 cycles inside the block, so
                                 the full rate needs a completion latency under 56 cycles
-Push buffer, 8 pages a lane     two pages a WALK and a round trip of up to 8 cycles keep one
-                                lane at one page a cycle
+Push buffer, 12 pages a lane    two pages a WALK and a round trip of up to 8 edges keep one
+                                lane at one page a cycle with six WALKs in flight; the
+                                planned 8 pages reached 0.89 pages a cycle at the measured
+                                5-edge round trip
 FIFO high-water mark, 8         the queue-to-FIFO loop must refill within 8 cycles; a deeper
                                 mark only delays deadline ranking when the copy engines
                                 push back
