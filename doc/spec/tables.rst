@@ -1,0 +1,335 @@
+..
+   ========================================================================
+   tables.rst: crossbar, residency banks, sequence table, ready vector
+   ========================================================================
+
+Crossbar
+--------
+
+The crossbar (``kvc_xbar``) connects eight clients to the eight residency
+banks. Each client drives its request from its own flops. The crossbar
+chooses one request for each bank in every cycle and holds it in a register
+beside that bank, and it routes each bank's answer to a register beside the
+client. Page ``p`` is in bank ``p[3:1]``, word ``p[11:4]``, half ``p[0]``.
+
+The ports of the crossbar are listed below.
+
+======  =================  =====================================================
+Port    Client             Operations
+======  =================  =====================================================
+0 to 4  walker lanes       WALK_RESUME, WALK_OFFLOAD
+5       completion         COMMIT, never answered
+6       intake             MAP
+7       APB                READ, WRITE
+======  =================  =====================================================
+
+Request path
+~~~~~~~~~~~~
+
+A request is taken when the bank register is empty or is emptied in the same
+cycle (``bank_req_ready``). Among the requests for one bank the fixed order
+below wins, highest first.
+
+==========  =====================================================================
+Rank        Port
+==========  =====================================================================
+1           5, COMMIT
+2           6, MAP
+3           7, APB
+4 to 8      lanes 0 to 4
+==========  =====================================================================
+
+COMMIT goes first because a stalled COMMIT holds the completion path and, in
+the end, ``cpl_ready``. MAP and APB requests are rare. A lane walking
+consecutive words meets a given bank once every eight WALKs, so two lanes on
+one bank fall out of step after one lost cycle. No client waits for ever under
+the workload, because the COMMITs to one bank are bounded by the 64 migrations
+in flight.
+
+``req_ready`` is high only for the request that wins its bank in that cycle.
+It depends on the client's valid and bank number and on the bank register,
+and on nothing else. A client has at most one request in its register, so
+requests from one port to one bank are served in order. The crossbar writes
+the winning port into the request's ``port`` field, and the bank number is
+implied by the register.
+
+Answer path
+~~~~~~~~~~~
+
+Each bank offers one answer a cycle from its own answer buffer. For every
+client the crossbar takes the answer of the lowest-numbered bank that has one
+for it, and signals ``bank_rsp_ready`` to that bank. The answer register of
+the client loads in every cycle, and ``rsp_valid`` is high for one cycle per
+answer. Clients take every answer. A client's answers can arrive in another
+order than its requests when they come from different banks, and the tag
+identifies them. Port 5 has no answer register.
+
+Timing
+~~~~~~
+
+The crossbar lies in the band between the two rows of banks. A request
+crosses the die once, from the client's flops to the bank register. An answer
+crosses it once, from the bank's answer buffer to the client's answer
+register. The round trip of a WALK through an idle bank is given below for a
+request that the client's register holds from edge 0.
+
+======  =======================================================================
+Edge    Step
+======  =======================================================================
+1       request in the bank register, bank reads the word in cycle 1
+2       macro captures the read
+3       read data registered beside the bank, modify in cycle 3
+4       answer in the bank's answer buffer, write-back captured
+5       answer in the client's answer register, visible to the client
+======  =======================================================================
+
+Residency banks
+---------------
+
+Each bank (``kvc_resbank``) holds one ``kvc_sram_256x64`` (``u_sram``) with
+two page entries a word, a four-entry operation queue and a two-entry answer
+buffer. Every operation is an atomic read-modify-write of one word. The
+single-port macro reads in the issue cycle and writes two cycles later, so a
+bank performs at most one operation every two cycles.
+
+Operations
+~~~~~~~~~~
+
+The table gives what an operation does to each half selected by ``mask``. The
+answer always carries the word as it was before the operation.
+
+==============  ===================================================================
+Operation       Effect on a selected half
+==============  ===================================================================
+WALK_RESUME     last-use = step. Marked if the tier is not SRAM and the page is
+                not in flight, and then set in flight. Foreign if it was in
+                flight.
+WALK_OFFLOAD    as WALK_RESUME, but marked if the tier is SRAM
+COMMIT          in flight cleared. Without error also tier and frame from the
+                request, and dirty cleared for a prefetch.
+MAP             refused if in flight. Otherwise the given entry with in flight 0
+                and last-use 0.
+READ            none
+WRITE           the given entry
+==============  ===================================================================
+
+Queue and issue
+~~~~~~~~~~~~~~~
+
+An operation enters the queue when the bank takes it and leaves after its
+write-back. The read and modify stages hold only its index, and read the
+operation from the queue. ``req_ready`` is a flop that is high while the
+queue has room for one more entry at the next edge.
+
+The oldest operation not yet issued starts its read in a cycle with no
+write-back. When nothing is waiting, the operation in the bank register
+starts its read in the cycle it arrives. An operation that needs an answer
+also needs an answer entry. Entries are reserved at issue, so the modify
+stage never waits for the crossbar.
+
+The table gives the stages of one operation issued in cycle c.
+
+======  ===============  =============================================================
+Cycle   Stage            Work
+======  ===============  =============================================================
+c       issue            macro read, index to the read stage
+c+1     read             read data on ``rdata``, registered at the end of the cycle
+c+2     modify           new word and answer computed, macro write
+c+3                      answer in the buffer, entry freed
+======  ===============  =============================================================
+
+Hazards
+~~~~~~~
+
+Reads can start in two consecutive cycles, after which two write cycles
+follow. The second read then misses the first operation's write when both
+are on one word, so the modify result of the first replaces the read data of
+the second as it is registered. No other pair of operations overlaps in a
+way that needs it.
+
+A COMMIT joins the last queued operation when that is a COMMIT to the other
+half of the same word and has not reached its modify cycle, even if its read
+has started. The two halves keep their own tier, frame, error and prefetch in
+the entry, so a pair of completions in page order costs one read-modify-write.
+A merged COMMIT takes no entry and does not issue. Only the last entry is
+joined, so no operation on that word is passed.
+
+Sizes
+~~~~~
+
+The sizes of the bank follow from its rates.
+
+=========================  ==================================================================
+Size                       Derivation
+=========================  ==================================================================
+Queue, 4 entries           two operations in flight (read and modify) and two waiting, so a
+                           bank absorbs a COMMIT pair and two WALKs arriving together
+Answer buffer, 2 entries   two answered operations can be between issue and answer, and the
+                           buffer drains at one a cycle
+Rate, 0.5 a cycle          two macro accesses an operation, measured 0.501 with one lane on
+                           one bank (unit bench)
+=========================  ==================================================================
+
+Sequence table
+--------------
+
+The sequence table (``kvc_seqtab``) is the only writer of sequence entries.
+Sequence ``s`` lives in ``g_seqmem[s[1:0]].u_sram``, a ``kvc_sram_128x64``,
+at word ``s[8:2]``. In front of the macros sits a four-line write-back cache
+of whole entries, and every operation is done in the cache. Two lanes look up
+the cache in every cycle. The count-down lane serves ``cd_*``, and the
+control lane serves walk ends, walk starts, table accesses and definitions,
+in that priority.
+
+Inputs
+~~~~~~
+
+Count-downs enter a two-entry buffer, so ``cd_ready`` can be a flop and one
+count-down a cycle is still taken. Each control request has a one-entry
+holding register, which it keeps until its execute cycle ends. Every
+``*_ready`` output of the table is a flop, low while ``run`` is low.
+
+Pipeline
+~~~~~~~~
+
+The table gives the cycles of an operation whose request entered its buffer
+at edge g, with no stall.
+
+======  ===========  ==================================================================
+Cycle   Stage        Work
+======  ===========  ==================================================================
+g       lookup       compare with the four tags. On a miss, read the macro and
+                     give the sequence a victim line.
+g+1     execute      entry from the line, or from ``rdata`` after a miss. Update,
+                     ready rule, line written at the end of the cycle.
+g+2     outputs      ``rdy_set``, ``rdy_clr``, walk-start and table answers,
+                     ``def_done``
+======  ===========  ==================================================================
+
+A miss costs no cycle, because the lookup cycle is also the macro read. The
+victim's tag is replaced at the end of the lookup cycle, and a dirty victim is
+written back in the next cycle, when its line still holds its data. A read
+waits a cycle when a write-back holds its macro. At most one lane misses in a
+cycle, and the count-down lane goes first.
+
+The victim is an empty line, or else the least recently used line. Lines hit
+by a lookup in the same cycle and lines in the execute stage are never
+chosen. At most three lines are excluded, so four lines always leave a
+victim.
+
+Operations
+~~~~~~~~~~
+
+The table gives the effect on the entry and on the ready bit.
+
+==============  ======================================================================
+Operation       Effect
+==============  ======================================================================
+count-down      pending - 1. With error, the error flag is set and the ready bit
+                cleared. Otherwise the ready rule is evaluated.
+walk end        pending + count, walking cleared, ready rule evaluated
+walk start      answered with wait = 1 and no change when pending is not 0 and the
+                sequence is offloading (for a RESUME) or resuming (for an OFFLOAD).
+                Otherwise state and deadline set, walking set, error cleared for a
+                RESUME, ready bit cleared. The answer carries the entry as written.
+table read      answered with the entry
+table write     the entry replaced, reserved bits dropped, ready bit unchanged.
+                Answered with the entry as written.
+define          when pending is 0 and walking is clear, the entry becomes base,
+                length and zero elsewhere (idle), the ready bit is cleared and
+                ``def_done`` pulses. Otherwise it stays held and is tried again.
+==============  ======================================================================
+
+The ready rule is the one of the interface document (Dholak-KVC interface,
+section Ready rule). At a walk end, pending + count = 0 is found without a
+carry chain, from (a XOR b) = ((a OR b) shifted left by one).
+
+Hazards
+~~~~~~~
+
+Both lanes can execute in one cycle on two different sequences, so
+``rdy_set`` and ``rdy_clr`` carry up to two of each a cycle, index 0 from the
+count-down lane and index 1 from the control lane. When the lanes meet on one
+sequence, the control operation goes first and the count-down waits a cycle.
+A define is the exception. It gives way to the count-downs, since it waits for
+them. An operation executes on the line that the previous cycle wrote, so a
+run of count-downs of one sequence needs no forwarding.
+
+Count-down tracking
+~~~~~~~~~~~~~~~~~~~
+
+``cd_track`` shows every count-down from the edge the table takes it until the
+edge at which its ``rdy_set`` appears. Slots 0 and 1 are the buffer entries,
+and slot 2 is the execute stage. Slot 3 is always empty. In the cycle after
+the execute stage the set is visible to admission through the bypass, and
+from the next cycle on through the ready flop.
+
+Measured rates
+~~~~~~~~~~~~~~
+
+The unit bench feeds one count-down a cycle. Its figures are listed below.
+
+====================================================  ==========================
+Count-down stream                                      Count-downs a cycle
+====================================================  ==========================
+one sequence                                           1.000
+three sequences interleaved, runs of 1 to 6            1.000
+with walk starts, walk ends and table accesses         1.000
+eight sequences, runs of 1 to 4                        0.904
+five sequences in turn, one each                       0.833
+eight sequences in turn, one each                      0.500
+====================================================  ==========================
+
+The last two rows miss on every count-down. With eight sequences in turn the
+victim's write-back always falls on the macro that the next miss reads.
+
+Ready vector
+------------
+
+The ready vector (``kvc_ready``) holds 512 ready flops at the west edge and
+answers one admission query a cycle. A set and a clear of one sequence never
+come in one cycle. ``adm_req_ready`` is ``run`` delayed by one flop.
+
+Admission pipeline
+~~~~~~~~~~~~~~~~~~
+
+The table gives the cycles of a query accepted at edge k.
+
+======  ============  =====================================================================
+Cycle   Register      Work
+======  ============  =====================================================================
+k       query         ``query_seq`` to the scoreboard, which registers its busy flag
+k+1     read          ready bit through the 512-to-1 multiplexer, ORed with this cycle's
+                      ``rdy_set`` for the sequence. Busy from ``sb_busy`` and from the
+                      eight count-down tracks.
+k+2     answer        ``adm_rsp_*`` from flops at the west edge
+======  ============  =====================================================================
+
+``sb_busy`` in cycle k+1 holds the scoreboard as it was in cycle k. The ready
+bit, the bypass and the tracks are all taken in cycle k+1.
+
+Completion to admission
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A count-down taken by the sequence table at edge g sets the ready bit through
+the bypass in cycle g+2, so a query read in that cycle is answered with admit
+at edge g+3. The completion that sets the bit must therefore reach the table
+by edge a+9, for a completion accepted at edge a, to be seen by the answers 12
+cycles after it. A count-down that waits for a macro port or for the control
+lane sets the bit a cycle later.
+
+Sizes of the table units
+------------------------
+
+Synthesis of each unit alone at the slow corner gives the figures below,
+with every input of the unit free. In the block, fields that a client drives as
+constants fold away in the crossbar.
+
+==========  =========  ======  ============================================
+Unit        Registers  Cells   Worst path
+==========  =========  ======  ============================================
+crossbar    1,198      8,456   bank answer to ``bank_rsp_ready``
+one bank    501        1,932   read stage to the forwarded read data
+table       609        3,886   execute lane from ``rdata`` to a line
+ready       545        3,336   read register to ``adm_rsp_admit``
+==========  =========  ======  ============================================
