@@ -108,4 +108,5 @@ check-floorplan-bad: $(PLACE_DIR)/$(TOP).odb
 # Bumps and supply sources for sign-off
 # ----------------------------------------------------------------------------
 bumps: $(FLOORPLAN_DIR)/$(TOP).odb
-	python3 scripts/bumps.py --def $(FLOORPLAN_DIR)/$(TOP).def --out $(FLOORPLAN_DIR)/power_sources.toml
+	python3 scripts/bumps.py --def $(FLOORPLAN_DIR)/$(TOP).def --settings flow/settings.tcl \
+	  --out $(FLOORPLAN_DIR)/power_sources.toml
