@@ -21,6 +21,7 @@ MAX_STITCH         = 80.0
 SIGNAL_TOP_LAYER   = "M7"
 SUPPLY_LAYERS      = ("M8", "M9")
 LOCKUP_MASTER      = "DLLx1_ASAP7_75t_R"
+SCAN_ENABLE_FANOUT = 16
 ASYNC_PORTS        = ("core_rst_n", "apb_presetn", "tap_trst_n")
 EDGES              = ("west", "east", "north", "south")
 
@@ -525,6 +526,11 @@ def check_connections(design, masters, chains):
             faults.append(f"chain {index}: {chain['out']} is driven by {found}, not {expected}")
     report(not faults, "each chain wired from scan_in through its cells to scan_out in the listed order"
            + (f": {faults[:3]} ({len(faults)} in all)" if faults else ""))
+
+    enable = design.pins.get("scan_en", {}).get("net")
+    loads = [t for t in design.nets.get(enable, []) if t[0] != "PIN"]
+    report(0 < len(loads) <= SCAN_ENABLE_FANOUT,
+           f"scan_en enters a buffer tree ({len(loads)} loads on the port, at most {SCAN_ENABLE_FANOUT})")
 
     # A chain that ends on a synchronizer's first stage would carry a
     # crossing to the scan output.
