@@ -294,9 +294,11 @@ BIST.
 bit is seen by every query answered 12 or more cycles after the completion
 was accepted; earlier queries may see either value. ``adm_rsp_busy`` is high
 while the sequence has a migration issued and not yet completed, or a
-completion accepted and not yet counted down. For a resuming sequence with
-no error and disjoint ranges, from the first descriptor of its walk until the
-last completion, every answer has admit or busy set, and after that admit.
+completion accepted and not yet counted down. Busy does not cover pages that
+are still queued and not yet issued. For a resuming sequence with no error
+and disjoint ranges, once its walk has ended and its last page has been
+issued, every answer until the ready bit is set has busy set, and after that
+admit. Admit is never set while a page of the range is queued or in flight.
 
 APB
 ---
