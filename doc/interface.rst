@@ -273,7 +273,9 @@ A completion is matched by page against the outstanding migrations.
   ``IRQ_STATUS.CPL_ERROR`` is set. The flag holds the ready bit low until the
   next RESUME.
 - A completion that matches no outstanding migration is dropped and counted
-  in ``CNT_CPL_UNMATCHED`` with ``IRQ_STATUS.CPL_UNMATCHED`` set.
+  in ``CNT_CPL_UNMATCHED`` with ``IRQ_STATUS.CPL_UNMATCHED`` set. A second
+  completion of one page, which the copy engines must never send, is
+  treated so.
 - While ``ISSUE_EN`` has not been set since the last core reset or BIST run,
   completions are dropped and counted in ``CNT_CPL_DISCARDED``.
 
@@ -298,7 +300,10 @@ completion accepted and not yet counted down. Busy does not cover pages that
 are still queued and not yet issued. For a resuming sequence with no error
 and disjoint ranges, once its walk has ended and its last page has been
 issued, every answer until the ready bit is set has busy set, and after that
-admit. Admit is never set while a page of the range is queued or in flight.
+admit. Admit is never set while a page of the range is queued or has a
+migration issued and not completed. The residency entry of the last page may
+be written up to a few cycles after the ready bit is set. In that window a
+table read still shows the page in flight and a PAGE_MAP of it is refused.
 
 APB
 ---
