@@ -62,6 +62,16 @@
   "bench": {
     "top": "kvc_tb",
     "files": [
+      "tb/kvc_ref_model.sv",
+      "tb/kvc_tb_if.sv",
+      "tb/kvc_apb_master.sv",
+      "tb/kvc_tap_driver.sv",
+      "tb/kvc_core_agents.sv",
+      "tb/kvc_env.sv",
+      "tb/kvc_traffic.sv",
+      "tb/kvc_test_base.sv",
+      "tb/kvc_traffic_tests.sv",
+      "tb/kvc_reset_tests.sv",
       "tb/kvc_tb.sv"
     ],
     "inc": [],
@@ -69,7 +79,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=registers",
+      "+test=ordering",
+      "+test=core_reset",
+      "+test=domain_reset",
+      "+test=all_reset +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=bist",
+      "+test=bist_stuck +stuck_macro=g_bank[3]. +stuck_addr=77 +stuck_bit=13 +stuck_value=1",
+      "+test=bist_stuck +stuck_macro=g_seqmem[2]. +stuck_addr=101 +stuck_bit=40 +stuck_value=0",
+      "+test=bist_stuck +stuck_macro=u_fifo_ram +stuck_addr=5 +stuck_bit=63 +stuck_value=1"
     ]
   },
   "spec": "doc/specification.rst",
