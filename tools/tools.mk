@@ -1,0 +1,63 @@
+# ============================================================================
+# tools.mk: synthesis, equivalence and layout tool commands
+# ============================================================================
+
+SYNTH = gatesyn
+EQUIV = eqcheck
+PNR   = laypnr
+SIM   = poppy
+
+NLDM       = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS    = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+MACRO_LIBS = $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_128x64.lib $(NLDM)/fakeregfile_128x64.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.stamp
+	rm -rf $(BUILD)/synth/stages
+	$(SYNTH) tools/synth.tcl build $(TOP) $(BUILD)/synth constraints/flow.sdc $(RTL_FILES) \
+	  > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	python3 tools/synth_paths.py --period 1000 $(BUILD)/synth/paths.txt > $(BUILD)/synth/late_paths.txt
+	@grep -E "FLOW-04[0-2]|PROOF-001" $(BUILD)/synth/synth.log || true
+	@cat $(BUILD)/synth/cells.txt
+	@head -12 $(BUILD)/synth/late_paths.txt
+
+$(BUILD)/synth/split/modules.txt: $(BUILD)/synth/inputs.stamp
+	$(SYNTH) tools/synth.tcl split $(TOP) $(BUILD)/synth/split constraints/flow.sdc $(RTL_FILES) \
+	  > $(BUILD)/synth/split.log 2>&1 || { tail -20 $(BUILD)/synth/split.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Equivalence of the flow's last netlist with the RTL
+# ----------------------------------------------------------------------------
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below. Scan outputs are
+# not compared and scan_en is held low.
+EQUIV_DIR   = $(BUILD)/eqcheck
+EQUIV_WALL  = 3600
+
+$(EQUIV_DIR)/equivalent.stamp: $(EQUIV_DIR)/inputs.stamp
+	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/report.json $(EQUIV_DIR)/eqcheck.log $@
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/eqcheck/remove_ports.py --top $(TOP) --port scan_out $(FLOW_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	python3 tools/eqcheck/job.py --design design.json $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
+	  --hold scan_en=0 --wall $(EQUIV_WALL) --threads $(THREADS) $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E "Verdict|not equivalent|differ" run.log | tail -5; exit $$status; }
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Tool check
+# ----------------------------------------------------------------------------
+tools-check:
+	@for tool in $(SYNTH) $(EQUIV) $(PNR) $(SIM); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@$(SYNTH) --version
+	@$(EQUIV) --version
+	@$(PNR) -version
+	@$(SIM) --version
