@@ -12,7 +12,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth synth-split eqcheck early bench ci-bench ci signoff clean tools-check
+.PHONY: FORCE synth synth-split eqcheck eqcheck-bad early bench ci-bench ci signoff clean tools-check
 
 # A stamp holds the sha256 sums of a stage's inputs and is rewritten only
 # when they change, so stages redo on content and not on dates.

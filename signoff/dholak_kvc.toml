@@ -96,6 +96,36 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to another"
 
+[[allow]]
+what   = "unread_input"
+names  = [
+          "sched_data[12]", "sched_data[13]", "sched_data[14]", "sched_data[15]", "sched_data[48]", "sched_data[49]", "sched_data[50]", "sched_data[51]",
+          "sched_data[52]", "sched_data[53]", "sched_data[54]", "sched_data[55]", "sched_data[56]", "sched_data[57]", "sched_data[58]", "sched_data[59]",
+          "sched_data[60]", "sched_data[61]", "sched_data[62]", "sched_data[63]", "sched_data[64]", "sched_data[65]", "sched_data[66]", "sched_data[67]",
+          "sched_data[68]", "sched_data[69]", "sched_data[70]", "sched_data[71]", "sched_data[72]", "sched_data[73]", "sched_data[74]", "sched_data[75]",
+          "sched_data[76]", "sched_data[77]", "sched_data[78]", "sched_data[79]", "sched_data[80]", "sched_data[81]", "sched_data[82]", "sched_data[83]",
+          "sched_data[84]", "sched_data[85]", "sched_data[86]", "sched_data[87]", "sched_data[88]", "sched_data[89]", "sched_data[90]", "sched_data[91]",
+          "sched_data[92]", "sched_data[93]", "sched_data[94]", "sched_data[95]", "sched_data[96]", "sched_data[97]", "sched_data[98]", "sched_data[99]",
+          "sched_data[100]", "sched_data[101]", "sched_data[102]", "sched_data[103]", "sched_data[104]", "sched_data[105]", "sched_data[106]", "sched_data[107]",
+          "sched_data[108]", "sched_data[109]", "sched_data[110]", "sched_data[111]", "sched_data[112]", "sched_data[113]", "sched_data[114]", "sched_data[115]",
+          "sched_data[116]", "sched_data[117]", "sched_data[118]", "sched_data[119]", "sched_data[120]", "sched_data[121]", "sched_data[122]", "sched_data[123]"]
+reason = "command bits that no opcode defines, reserved and ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cpl_data[30]", "cpl_data[31]"]
+reason = "reserved completion bits, ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+          "desc_data[90]", "desc_data[91]", "desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[95]", "desc_data[96]", "desc_data[97]",
+          "desc_data[98]", "desc_data[99]", "desc_data[100]", "desc_data[101]", "desc_data[102]", "desc_data[103]", "desc_data[104]", "desc_data[105]",
+          "desc_data[106]", "desc_data[107]", "desc_data[108]", "desc_data[109]", "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]",
+          "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]",
+          "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
+reason = "descriptor bits 127:90 are zero by format"
+
 # ----------------------------------------------------------------------------
 # Supply bumps
 # ----------------------------------------------------------------------------
