@@ -61,3 +61,17 @@ tools-check:
 	@$(EQUIV) --version
 	@$(PNR) -version
 	@$(SIM) --version
+
+# ----------------------------------------------------------------------------
+# Equivalence job against a broken netlist
+# ----------------------------------------------------------------------------
+# The same job must find a difference once the buffer at apb_pready has
+# become an inverter; it passes only on the checker's verdict "not equivalent".
+eqcheck-bad: $(EQUIV_DIR)/equivalent.stamp
+	rm -rf $(EQUIV_DIR)/bad
+	mkdir -p $(EQUIV_DIR)/bad/in
+	cp -r $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/ref.v.boxes $(EQUIV_DIR)/in/stages $(EQUIV_DIR)/bad/in/
+	python3 tools/eqcheck/break_netlist.py --port apb_pready $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/bad/in/net.v
+	cp $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/bad/job.yaml
+	cd $$(realpath $(EQUIV_DIR)/bad) && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E "Verdict" run.log | tail -1; test $$status -eq 1; }
