@@ -23,7 +23,7 @@ source [file join $constraints bist_select.sdc]
 # Ports
 # ----------------------------------------------------------------------------
 source [file join $constraints environment.sdc]
-source /opt/signoff/sdc.tcl
+source [file join $constraints references.sdc]
 
 set west_delay 400
 set east_delay 550
