@@ -217,7 +217,8 @@ Queued migrations leave in deadline order, earliest first. Deadlines are
 each other. Equal deadlines leave in the order they were queued. When several
 walks have pages waiting, the page with the earliest deadline is queued
 first; between equal deadlines, the walk that started first. The queue holds
-64 migrations (the design parameter ``PQ_DEPTH``). The descriptor FIFO is fed from the queue only while it holds
+48 migrations (the design parameter ``PQ_DEPTH``). The descriptor FIFO is fed
+from the queue only while it holds
 fewer descriptors than ``FIFO_HWM``, so that ranking holds when the copy
 engines push back.
 

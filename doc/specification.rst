@@ -218,6 +218,12 @@ Admission, 2 edges              query registered at the west edge, ready bit rea
                                 edge, so it leaves within four cycles
 ==============================  ===========================================================
 
+The queue depth ``PQ_DEPTH`` moves the area most, and the plan accepts 48 to
+96 entries. The first synthesis at 64 entries gave 65,857 cells, and the
+netlist placed with scan stitched held 73,670 cells. Both are above the
+planned 50,000, so the depth is set to 48, the nearest accepted value. At 48
+synthesis gives 54,995 cells. The cell count by unit is in the run records.
+
 Three structures set the clock: the key broadcast to every prefetch-queue
 entry, the scoreboard compares on admission and completion, and the crossbar
 to the banks. Each is registered at both ends, and the BIST multiplexer sits
