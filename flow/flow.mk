@@ -110,3 +110,155 @@ check-floorplan-bad: $(PLACE_DIR)/$(TOP).odb
 bumps: $(FLOORPLAN_DIR)/$(TOP).odb
 	python3 scripts/bumps.py --def $(FLOORPLAN_DIR)/$(TOP).def --settings flow/settings.tcl \
 	  --out $(FLOORPLAN_DIR)/power_sources.toml
+
+# ============================================================================
+# Back end: clock tree, global and detailed routing, ECO, fill, GDS, views
+# ============================================================================
+
+CTS_DIR         = $(BUILD)/cts
+GROUTE_DIR      = $(BUILD)/groute
+ROUTE_DIR       = $(BUILD)/route
+ECO_DIR         = $(BUILD)/eco
+FINISH_DIR      = $(BUILD)/finish
+GDS_DIR         = $(BUILD)/gds
+VIEWS_DIR       = $(BUILD)/views
+PYTHON_EXE     ?= python3
+LAYOUT_HOOKS    = tools/layout_hooks.tcl
+BACK_END_COMMON = $(FLOW_COMMON) flow/settings_back_end.tcl $(LAYOUT_HOOKS)
+SCENES          = CORNERS="slow fast"
+VIEW_CORNERS    = slow typical fast
+FINAL_FILES     = $(FINISH_DIR)/$(TOP).def $(FINISH_DIR)/$(TOP).v $(GDS_DIR)/$(TOP).gds
+FLOW_FINAL      = $(FINAL_FILES)
+
+.PHONY: cts groute route eco finish gds layout views stage-times doc-picture
+
+cts:    $(CTS_DIR)/$(TOP).odb
+groute: $(GROUTE_DIR)/$(TOP).odb
+route:  $(ROUTE_DIR)/$(TOP).odb
+eco:    $(ECO_DIR)/$(TOP).odb
+finish: $(FINISH_DIR)/$(TOP).odb $(FINISH_DIR)/layout.png $(FINISH_DIR)/timing_modes.txt
+gds:    $(GDS_DIR)/$(TOP).gds
+layout: $(FINAL_FILES) $(FINISH_DIR)/layout.png $(FINISH_DIR)/timing_modes.txt stage-times
+views:  $(VIEWS_DIR)/views.stamp
+
+# Runs a stage script as run_stage does, and keeps its wall time and peak
+# memory in STAGE.time beside the log.
+define run_timed_stage
+	@mkdir -p $(@D)
+	$(FLOW_ENV) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(2) /usr/bin/time -o $(@D)/$(notdir $(basename $(1))).time -f "%e s %M kB" \
+	  $(PNR) -exit $(1) > $(@D)/$(notdir $(basename $(1))).log 2>&1 \
+	  || { tail -30 $(@D)/$(notdir $(basename $(1))).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair at both corners
+# ----------------------------------------------------------------------------
+$(CTS_DIR)/inputs.stamp: $(PLACE_DIR)/$(TOP).odb FORCE
+	$(call content_stamp,$(PLACE_DIR)/$(TOP).odb $(wildcard constraints/*.sdc) $(BACK_END_COMMON) flow/cts.tcl)
+
+$(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.stamp
+	$(call run_timed_stage,flow/cts.tcl,$(SCENES) PLACED_DB=$(PLACE_DIR)/$(TOP).odb OUT_DIR=$(CTS_DIR))
+	@cat $(CTS_DIR)/timing.txt
+
+# ----------------------------------------------------------------------------
+# Global routes, judged before detailed routing
+# ----------------------------------------------------------------------------
+$(GROUTE_DIR)/inputs.stamp: $(CTS_DIR)/$(TOP).odb FORCE
+	$(call content_stamp,$(CTS_DIR)/$(TOP).odb $(wildcard constraints/*.sdc) $(BACK_END_COMMON) flow/global_route.tcl)
+
+$(GROUTE_DIR)/$(TOP).odb: $(GROUTE_DIR)/inputs.stamp
+	$(call run_timed_stage,flow/global_route.tcl,$(SCENES) CTS_DB=$(CTS_DIR)/$(TOP).odb OUT_DIR=$(GROUTE_DIR))
+	@cat $(GROUTE_DIR)/timing.txt
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+$(ROUTE_DIR)/inputs.stamp: $(GROUTE_DIR)/$(TOP).odb FORCE
+	$(call content_stamp,$(GROUTE_DIR)/$(TOP).odb $(BACK_END_COMMON) flow/route.tcl)
+
+$(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.stamp
+	$(call run_timed_stage,flow/route.tcl,GROUTE_DB=$(GROUTE_DIR)/$(TOP).odb OUT_DIR=$(ROUTE_DIR))
+	@cat $(ROUTE_DIR)/route.txt
+
+# ----------------------------------------------------------------------------
+# ECO on the routed design, extracted at both corners
+# ----------------------------------------------------------------------------
+$(ECO_DIR)/inputs.stamp: $(ROUTE_DIR)/$(TOP).odb FORCE
+	$(call content_stamp,$(ROUTE_DIR)/$(TOP).odb $(wildcard constraints/*.sdc) $(BACK_END_COMMON) flow/eco.tcl)
+
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.stamp
+	$(call run_timed_stage,flow/eco.tcl,$(SCENES) ROUTED_DB=$(ROUTE_DIR)/$(TOP).odb OUT_DIR=$(ECO_DIR))
+	@cat $(ECO_DIR)/timing.txt
+
+# ----------------------------------------------------------------------------
+# Fill, final database, DEF, netlist and parasitics
+# ----------------------------------------------------------------------------
+$(FINISH_DIR)/inputs.stamp: $(ECO_DIR)/$(TOP).odb FORCE
+	$(call content_stamp,$(ECO_DIR)/$(TOP).odb $(BACK_END_COMMON) flow/finish.tcl)
+
+$(FINISH_DIR)/$(TOP).odb: $(FINISH_DIR)/inputs.stamp
+	$(call run_timed_stage,flow/finish.tcl,ECO_DB=$(ECO_DIR)/$(TOP).odb OUT_DIR=$(FINISH_DIR))
+	@cat $(FINISH_DIR)/finish.txt
+
+$(FINISH_DIR)/$(TOP).def $(FINISH_DIR)/$(TOP).v $(FINISH_DIR)/$(TOP).spef: $(FINISH_DIR)/$(TOP).odb
+
+$(FINISH_DIR)/layout.png: $(FINISH_DIR)/$(TOP).odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen DEF=$(FINISH_DIR)/$(TOP).def PICTURE=$@ WIDTH=800 SHOW_POWER=0 \
+	  openroad -exit -no_init -no_splash flow/picture.tcl > $(FINISH_DIR)/picture.log 2>&1 \
+	  || { tail -5 $(FINISH_DIR)/picture.log; exit 1; }
+
+# Each sign-off mode at each corner in a session of its own, on the
+# extracted parasitics
+$(FINISH_DIR)/timing_modes.txt: $(FINISH_DIR)/$(TOP).odb $(FLOW_COMMON) flow/routed_timing.tcl $(wildcard constraints/*.sdc)
+	@rm -f $(FINISH_DIR)/timing_*_*.txt
+	@for mode in $(MODES); do for corner in slow fast; do \
+	  $(FLOW_ENV) CORNERS=$$corner MODE=$$mode MODE_SDC=constraints/$$mode.sdc DB=$(FINISH_DIR)/$(TOP).odb \
+	    SPEF=$(FINISH_DIR)/$(TOP).spef REPORT=$(FINISH_DIR)/timing_$${mode}_$$corner.txt \
+	    PATHS=$(FINISH_DIR)/paths_$${mode}_$$corner.txt \
+	    $(PNR) -exit flow/routed_timing.tcl > $(FINISH_DIR)/timing_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(FINISH_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	$(FLOW_ENV) CORNERS=typical MODE=func MODE_SDC=constraints/func.sdc DB=$(FINISH_DIR)/$(TOP).odb \
+	  SPEF=$(FINISH_DIR)/$(TOP).spef REPORT=$(FINISH_DIR)/timing_func_typical.txt \
+	  PATHS=$(FINISH_DIR)/paths_func_typical.txt \
+	  $(PNR) -exit flow/routed_timing.tcl > $(FINISH_DIR)/timing_func_typical.log 2>&1 \
+	  || { tail -20 $(FINISH_DIR)/timing_func_typical.log; exit 1; }
+	cat $(FINISH_DIR)/timing_*_*.txt > $@
+	@cat $@
+
+# ----------------------------------------------------------------------------
+# GDS: the DEF merged with the cells' layouts
+# ----------------------------------------------------------------------------
+$(GDS_DIR)/$(TOP).gds: $(FINISH_DIR)/$(TOP).odb flow/gds.py
+	@mkdir -p $(@D)
+	/usr/bin/time -o $(GDS_DIR)/gds.time -f "%e s %M kB" \
+	  $(PYTHON_EXE) flow/gds.py --def $(FINISH_DIR)/$(TOP).def --top $(TOP) --out $@ \
+	  > $(GDS_DIR)/gds.log 2>&1 || { tail -20 $(GDS_DIR)/gds.log; exit 1; }
+	@tail -3 $(GDS_DIR)/gds.log
+
+# The README's picture, committed, from the final DEF at a small size
+doc-picture: $(FINISH_DIR)/$(TOP).odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen DEF=$(FINISH_DIR)/$(TOP).def PICTURE=doc/layout.png WIDTH=400 SHOW_POWER=0 \
+	  openroad -exit -no_init -no_splash flow/picture.tcl > $(FINISH_DIR)/doc_picture.log 2>&1 \
+	  || { tail -5 $(FINISH_DIR)/doc_picture.log; exit 1; }
+
+stage-times:
+	@for stage in $(CTS_DIR)/cts $(GROUTE_DIR)/global_route $(ROUTE_DIR)/route $(ECO_DIR)/eco \
+	  $(FINISH_DIR)/finish $(GDS_DIR)/gds; do \
+	  test -f $$stage.time && printf "%-14s %s\n" $$(basename $$stage) "$$(tail -1 $$stage.time)"; \
+	done; true
+
+# ----------------------------------------------------------------------------
+# Hand-off views: abstract, timing models by corner, netlist, SPEF, SDC
+# ----------------------------------------------------------------------------
+$(VIEWS_DIR)/views.stamp: $(FINISH_DIR)/$(TOP).odb $(GDS_DIR)/$(TOP).gds flow/views.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(VIEWS_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	  $(FLOW_ENV) CORNERS=$$corner DB=$(FINISH_DIR)/$(TOP).odb SPEF=$(FINISH_DIR)/$(TOP).spef \
+	    VIEW_SDC=constraints/func.sdc OUT_DIR=$(VIEWS_DIR) \
+	    $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINISH_DIR)/$(TOP).v $(FINISH_DIR)/$(TOP).spef $(GDS_DIR)/$(TOP).gds $(VIEWS_DIR)/
+	ls $(VIEWS_DIR)
+	touch $@
