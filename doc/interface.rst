@@ -136,6 +136,10 @@ completion is accepted and discarded (counted in ``CNT_CPL_DISCARDED``).
 Software sets ``ISSUE_EN`` only once the copy engines are idle. A completion
 of a migration from before the reset can therefore never match a new one.
 
+An APB write cut by a reset may already have taken effect in the core
+domain. A core reset that follows returns the register to its reset value,
+and until then the written value is in use.
+
 A ``core_rst_n`` pulse with the BIST request high starts no BIST. The core
 accepts a new BIST start only after it has seen the request low.
 
