@@ -372,8 +372,10 @@ handshake is never synchronized. It is held stable by its sender and taken
 under the synchronized request or acknowledge.
 
 ``kvc_clock_gate`` instantiates ``ICGx1_ASAP7_75t_R`` with its test enable on
-``scan_en``. The kit's cell model serves every simulation of the project, in
-Verilator and in the simulator, so the project keeps no model of its own.
+``scan_en``. The kit's cell model serves the RTL simulations of the project,
+in Verilator and in the simulator, so the project keeps no model of its own.
+A flop on the gated clock samples the same value as a flop on the free clock
+in both.
 
 Sizes
 -----
