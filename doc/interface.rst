@@ -396,7 +396,11 @@ Test access port
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset
 loads IDCODE. Capture-IR loads b0001. Data registers shift least
-significant bit first.
+significant bit first. After ``tap_trst_n`` rises, the TAP leaves reset at the
+second falling edge of ``tap_tck``, so the driver must hold ``tap_tms`` high
+for at least the first five rising edges. Test-Logic-Reset entered through
+``tap_tms`` leaves the BIST request as it is; only ``tap_trst_n`` and an
+Update-DR of the BIST register change it.
 
 ======  ===========  =====  ============================================================
 Code    Instruction  Bits   Register

@@ -111,8 +111,9 @@ Reset              Derivation                                  Minimum
 ``core_rst_n``     2 core cycles + 3 ``apb_pclk`` cycles       32 ns
 ``apb_presetn``    2 ``apb_pclk`` cycles + 3 core cycles,      30 ns
                    rounded up to whole ``apb_pclk`` cycles
-``tap_trst_n``     asynchronous; 2 core cycles to see the      10 ns
-                   request drop + 3 core cycles, doubled
+``tap_trst_n``     asynchronous; the flops need only their     10 ns
+                   pulse width, and the BIST request, once
+                   low, stays low until it is written again
 =================  ==========================================  ============
 
 After the core reset, and after every BIST run, the engine is reset and the
