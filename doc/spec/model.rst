@@ -115,7 +115,7 @@ Left out                                      Covered instead by
 ============================================  ===========================================
 core reset, ``ISSUE_EN``, stray completions   the message model
 host tier, dirty flag, frame, last-use        the testbench
-the design's latencies, bank queue, merge    the testbench and the unit benches
+the design's latencies, bank queue, merge     the testbench and the unit benches
 the 12-cycle bound from completion to         not covered (the model's latencies are
 admission                                     not the design's)
 more than two commands in a run               not covered
