@@ -56,7 +56,7 @@ Port                   Dir    Width  Clock       Edge   Function
 ``adm_rsp_valid``      out    1      core_clk    west   admission answer valid, one cycle
 ``adm_rsp_seq``        out    9      core_clk    west   sequence of the answer
 ``adm_rsp_admit``      out    1      core_clk    west   the sequence's ready bit
-``adm_rsp_busy``       out    1      core_clk    west   the sequence has migrations outstanding
+``adm_rsp_busy``       out    1      core_clk    west   the sequence has issued migrations pending
 ``desc_valid``         out    1      core_clk    east   migration descriptor valid
 ``desc_ready``         in     1      core_clk    east   descriptor accepted by the copy engines
 ``desc_data``          out    128    core_clk    east   migration descriptor
@@ -177,7 +177,8 @@ is set.
 with length 1 to 4,096 and base + length at most 4,096. Any other length is a
 bad command. It sets the sequence idle, its pending count to 0 and its error
 flag to 0, and clears its ready bit. It waits, and with it every later
-command, while the sequence has migrations queued or in flight.
+command, while the sequence's pending count is not 0 or a walk of it is in
+progress.
 
 **RESUME** sets the sequence resuming with the given deadline, clears its
 error flag and ready bit, and walks its page range. Every page of the range
@@ -185,8 +186,9 @@ gets last-use = deadline [11:0]. Every page that is not in SRAM (tier 1, 2 or
 3) and not in flight is marked in flight and queued for a prefetch to SRAM.
 Pages of the range that are in flight for an earlier migration are waited
 for: the walk ends only when none of its range is in flight except the pages
-it marked. A RESUME whose sequence still has demotions outstanding waits for
-them first. A RESUME of a sequence with length 0 makes it ready at once.
+it marked. A walk marks each page at most once. A RESUME whose sequence
+still has demotions outstanding (offloading with a pending count not 0) waits
+for them first. A RESUME of a sequence with length 0 makes it ready at once.
 
 **OFFLOAD** sets the sequence offloading with the given deadline, clears its
 ready bit and walks its range as RESUME does, but marks every page in SRAM and
@@ -197,7 +199,9 @@ outstanding waits for them first.
 At the end of a walk the number of marked pages is added to the sequence's
 pending count, and each completion of one of its migrations subtracts one.
 
-Live page ranges must be disjoint. Where two live ranges share a page,
+Live page ranges must be disjoint, and a PAGE_MAP must not name a page of
+the range of a resuming or offloading sequence. Where two live ranges share a
+page,
 ownership of the page is still kept (one migration at a time) and no walk
 deadlocks, but the admission answer of the other sequence may be wrong: an
 OFFLOAD of one sequence does not clear the other's ready bit.
@@ -282,7 +286,12 @@ A completion is matched by page against the outstanding migrations.
   completion of one page, which the copy engines must never send, is
   treated so.
 - While ``ISSUE_EN`` has not been set since the last core reset or BIST run,
-  completions are dropped and counted in ``CNT_CPL_DISCARDED``.
+  completions are dropped and counted in ``CNT_CPL_DISCARDED``. Clearing
+  ``ISSUE_EN`` later only stops new descriptors, and completions are still
+  matched.
+- An error completion of an earlier walk that is counted down after a later
+  RESUME sets the error flag again, and the ready bit stays low until the
+  next RESUME.
 
 ``cpl_ready`` is high except during reset, the clearing pass and BIST, and
 while the completion path is stalled by a full bank queue.
@@ -297,7 +306,8 @@ every cycle, and answers come in query order. The scheduler must take every
 answer. ``adm_req_ready`` is high except during reset, the clearing pass and
 BIST.
 
-``adm_rsp_admit`` is the sequence's ready bit. A completion that sets the
+``adm_rsp_admit`` is the sequence's ready bit. An answer reflects only walks
+that have started, not commands still held in the intake. A completion that sets the
 bit is seen by every query answered 12 or more cycles after the completion
 was accepted; earlier queries may see either value. ``adm_rsp_busy`` is high
 while the sequence has a migration issued and not yet completed, or a
