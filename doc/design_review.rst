@@ -32,89 +32,98 @@ models.
      - A lane with a two-entry push buffer keeps one WALK in flight, so one
        fully missing sequence issues at most 0.4 pages a cycle.
      - serious
-     - Eight push entries a lane, credit-based WALK issue, oldest walk first
-       at the queue's insert port (now earliest deadline first, see C2).
-     - not yet run
+     - Push buffer of twelve pages a lane (eight measured 0.89 pages a
+       cycle), credit-based WALK issue, earliest deadline first at the
+       queue's insert port (see C2).
+     - ordering run, ``resume_alone``: 1.0 descriptor a cycle (bench,
+       passes)
    * - R2
      - Registered ``desc_ready`` and ``cpl_ready`` lose, duplicate or halve
        transfers.
      - serious
      - ``desc_ready`` loads a two-entry output stage only, with three
        entries of credit; two-entry skid buffer on completions.
-     - not yet run
+     - random runs with random ``desc_ready`` and completion gaps;
+       workload run at full rate (bench, passes)
    * - R3
      - SEQ_DEFINE reusing a ready sequence leaves its ready bit set.
      - serious
      - SEQ_DEFINE clears the ready bit and error flag and sets the
        sequence idle.
-     - not yet run
+     - ordering run, ``identity_reuse`` (bench, passes)
    * - R4
      - With a shared page, a RESUME skips a page that another walk has in
        flight and makes its sequence ready too early.
      - serious
      - The walk stays open and walks the word again until no page of its
        range is in flight for another migration.
-     - not yet run
+     - ordering run, ``overlapping_ranges``; random runs with shared
+       ranges (bench, passes)
    * - R5
      - A 128-entry FIFO filled with far-deadline demotions delays an urgent
        RESUME by 256 cycles.
      - serious
      - The queue feeds the FIFO only below a high-water mark (``FIFO_HWM``,
        8 after reset).
-     - not yet run
+     - ordering run, ``urgent_behind_demotions`` and
+       ``high_water_mark`` (bench, passes)
    * - R6
      - An error completion during a long walk is undone by the walk end, and
        the sequence is made ready with a page missing.
      - serious
      - One ready rule everywhere: resuming, pending 0, error clear, no walk.
-     - not yet run
+     - ordering run, ``error_in_long_walk`` (bench, passes)
    * - R7
      - A query during reset, the clearing pass or BIST is taken and never
        answered.
      - serious
      - ``adm_req_ready`` is low during reset, clearing and BIST.
-     - not yet run
+     - reset and BIST runs, a query offered every cycle (bench,
+       passes)
    * - R8
      - A synchronous TAP reset does nothing with TCK stopped.
      - serious
      - Asynchronous reset of the TAP controller, instruction register and
        TDO flops; ``tap_tdo_en``; TCK not counted in other reset lengths.
-     - not yet run
+     - domain reset run, TRST with TCK stopped, then IDCODE (bench,
+       passes)
    * - R9
      - Resetting one side of a toggle handshake starts BIST.
      - serious
      - Four-phase level handshakes for every control crossing.
-     - not yet run
+     - BIST run, ``resets_after_run`` (bench, passes)
    * - R10
      - Asynchronous clock groups remove the bounds on the crossings.
      - serious
      - No clock groups; each ordered clock pair gets a maximum delay of
        1.0 ns and no hold check.
-     - not yet run
+     - early sign-off run: constrained and exceptions pass in all
+       four modes (CI)
    * - R11
      - In-order completions on consecutive pages stall on bank conflicts at
        0.67 descriptors a cycle.
      - serious
      - Four-entry operation queue per bank; two COMMITs to one word merged.
-     - not yet run
+     - workload run: 2.0 residency updates a cycle (bench, passes)
    * - R12
      - The SRAM power is counted twice for IR drop.
      - serious
      - No added macro power in the limits; a project script checks that
        each SRAM counts at least 2.5 mW in the workload.
-     - not yet run
+     - the targets script on the sign-off power report; not yet run
+       on a whole sign-off run
    * - R13
      - Equal deadlines from several lanes interleave sequences and thrash
        the sequence table's entry cache.
      - minor
      - Between equal deadlines the walk that started first is served first.
-     - not yet run
+     - workload run, five walks per deadline (bench, passes)
    * - R14
      - Between the last scoreboard match and the commit a query answers
        neither admit nor busy.
      - minor
      - Busy also covers count-downs on their way to the sequence table.
-     - not yet run
+     - ordering run, ``final_completion`` (bench, passes)
    * - R15
      - The 12-bit last-use field aliases every 4,096 steps.
      - minor
@@ -126,7 +135,7 @@ models.
      - Not adopted: the planned size is an estimate; ``PQ_DEPTH`` is set
        from the placed count and the placed count is reported against
        50,000.
-     - not yet run
+     - placed cell count in the run records and the README
    * - C1
      - After a core reset alone, an old completion of page p matches a new
        migration of p and makes its sequence ready while the copy runs.
@@ -134,14 +143,14 @@ models.
      - After a core reset or BIST run, completions are discarded and no
        descriptor is issued until software sets ``CTRL.ISSUE_EN`` with the
        copy engines idle.
-     - not yet run
+     - core reset run, old completions discarded (bench, passes)
    * - C2
      - Oldest-walk-first insertion holds an urgent short RESUME behind a
        long late walk for thousands of cycles.
      - serious
      - The insert port serves the waiting lane with the earliest deadline;
        the oldest walk only breaks ties.
-     - not yet run
+     - ordering run, ``urgent_behind_long`` (bench, passes)
    * - C3
      - A BIST run wipes the memories but leaves ready bits, queue, FIFO
        pointers and scoreboard in place.
@@ -149,14 +158,15 @@ models.
      - Every BIST run ends with a reset of the engine before the clearing
        pass, keeping only the BIST result, its handshake and the
        configuration registers; ``ISSUE_EN`` is cleared as after C1.
-     - not yet run
+     - BIST run, ``bist_with_work`` (bench, passes)
    * - C4
      - With TCK stopped, a BIST request flop that powers up high starts BIST
        after every core reset.
      - serious
      - The request flop is reset asynchronously by ``tap_trst_n``; the core
        starts a run only on a request it has seen low first.
-     - not yet run
+     - BIST run, core reset with TCK stopped and the request high
+       (bench, passes)
    * - C5
      - An OFFLOAD of a sequence sharing a page with a ready sequence leaves
        the other one admitted while the page leaves SRAM.
@@ -164,14 +174,15 @@ models.
      - Disjoint live page ranges are a rule of the interface; overlapping
        ranges keep ownership and make no deadlock, but admission of the
        other sequence is not guaranteed.
-     - not yet run
+     - ordering run, ``overlapping_ranges`` (bench, passes)
    * - C6
      - A RESUME overtakes the PAGE_MAP sent before it when the PAGE_MAP
        waits at a busy bank, and migrates an unmapped page.
      - serious
      - The intake holds RESUME, OFFLOAD and SEQ_DEFINE until every earlier
        PAGE_MAP has been answered by its bank.
-     - not yet run
+     - ordering run, ``map_then_resume`` under bank load (bench,
+       passes)
    * - M1
      - After the first descriptor of a walk, a query answers neither admit
        nor busy while a page of the sequence is still queued.
