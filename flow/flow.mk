@@ -130,7 +130,7 @@ VIEW_CORNERS    = slow typical fast
 FINAL_FILES     = $(FINISH_DIR)/$(TOP).def $(FINISH_DIR)/$(TOP).v $(GDS_DIR)/$(TOP).gds
 FLOW_FINAL      = $(FINAL_FILES)
 
-.PHONY: cts groute route eco finish gds layout views stage-times doc-picture
+.PHONY: cts groute route eco finish gds layout views stage-times doc-picture check-finish
 
 cts:    $(CTS_DIR)/$(TOP).odb
 groute: $(GROUTE_DIR)/$(TOP).odb
@@ -235,6 +235,13 @@ $(GDS_DIR)/$(TOP).gds: $(FINISH_DIR)/$(TOP).odb flow/gds.py
 	  $(PYTHON_EXE) flow/gds.py --def $(FINISH_DIR)/$(TOP).def --top $(TOP) --out $@ \
 	  > $(GDS_DIR)/gds.log 2>&1 || { tail -20 $(GDS_DIR)/gds.log; exit 1; }
 	@tail -3 $(GDS_DIR)/gds.log
+
+# The floorplan and scan check again on the final DEF: keep-out, layers,
+# pins and chains after routing and fill
+check-finish: $(FINISH_DIR)/$(TOP).odb
+	python3 scripts/check_floorplan.py --def $(FINISH_DIR)/$(TOP).def \
+	  --chains $(PLACE_DIR)/chains.txt --floorplan-def $(FLOORPLAN_DIR)/$(TOP).def \
+	  --settings flow/settings.tcl --interface doc/interface.rst
 
 # The README's picture, committed, from the final DEF at a small size
 doc-picture: $(FINISH_DIR)/$(TOP).odb flow/picture.tcl

@@ -1,0 +1,12 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+01_macro_pin_tracks,2026-12-22,ec19ecd,global route,0.0537,0.0,0.0150,4,,,detailed route stopped: 832 pins of flipped memories off the M4 tracks
+02_macro_gaps,2026-12-22,ec19ecd,detailed route,0.1005,0.0,0.0150,1,5,,M4 spacing at back-to-back banks and stacked macros and at the FIFO on the keep-out
+03_scan_stitch_groups,2026-12-22,ec19ecd,scan stitch,,,,,,,longest stitch 87.9 um over the 80 um limit; 49.6 um once TAP flops join by group
+04_shift_hold,2026-12-22,ec19ecd,finish,0.1019,0.0,-0.0926,,0,10820.8,before: repairs on the flow constraints alone; shift hold missed between clock domains
+04_shift_hold,2026-12-22,ec19ecd,finish,0.0745,0.0,0.0096,,0,,after: shift timed in the repair stages
+05_memory_clock_buffers,2026-12-22,2d480ac,finish,0.0770,0.0,0.0116,,0,10776.0,own clock buffer for each memory; typical clock-pin slew 69.9 to 33.6 ps
+06_timing_scenes,2026-12-23,2d480ac,finish,0.1154,0.0,0.0113,,0,10826.6,two modes at two corners in repairs; tree stage peak 14.2 to 5.1 GB
+07_fifo_pin_access,2026-12-23,e4e39fc,detailed route,,,,2,2,,before: newer netlist; FIFO lowest pin shorted to its VSS bar under an M5 strap end
+07_fifo_pin_access,2026-12-23,e8fabb6,finish,0.0755,0.0,0.0138,2,0,10235.5,after: FIFO pin edge between M5 straps; reference layout of the current netlist
+08_eco_round,2026-12-23,e4e39fc,eco,0.1169,0.0,0.0235,,0,,one forced ECO round on a scratch copy; 24382 nets routed again
+09_signoff_subset,2026-12-23,e8fabb6,signoff slack clocks electrical routing,0.0860,0.0,0.0133,,0,10235.5,the reference layout of run 07: four sign-off checks pass; others not run
