@@ -8,7 +8,7 @@ FLOORPLAN_DIR   = $(BUILD)/floorplan
 SCAN_DIR        = $(BUILD)/scan
 PLACE_DIR       = $(BUILD)/place
 FLOW_COMMON     = flow/settings.tcl flow/read_design.tcl
-FLOW_ENV        = env TOP=$(TOP) THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC)
+FLOW_ENV        = env TOP=$(TOP) THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 CASES           = tests/cases
 MODES           = func shift capture bist
 
@@ -60,7 +60,7 @@ $(SCAN_DIR)/stitched.odb: $(SCAN_DIR)/stitch.stamp
 # Placement after stitching, timing report and picture
 # ----------------------------------------------------------------------------
 $(PLACE_DIR)/place.stamp: $(SCAN_DIR)/stitched.odb FORCE
-	$(call content_stamp,$(SCAN_DIR)/stitched.odb $(FLOW_SDC) $(wildcard constraints/*.sdc) $(FLOW_COMMON) flow/place.tcl)
+	$(call content_stamp,$(SCAN_DIR)/stitched.odb $(FLOW_SDC) $(wildcard constraints/*.sdc) $(FLOW_COMMON) flow/place.tcl $(LAYOUT_HOOKS))
 
 $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/place.stamp
 	$(call run_stage,flow/place.tcl,STITCHED_DB=$(SCAN_DIR)/stitched.odb OUT_DIR=$(PLACE_DIR))
