@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/dholak_kvc.v"
-def   = "build/final/dholak_kvc.def"
-gds   = "build/final/dholak_kvc.gds"
+def   = "build/finish/dholak_kvc.def"
+gds   = "build/gds/dholak_kvc.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
