@@ -28,6 +28,7 @@ endef
 include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
+-include scripts/signoff_scripts.mk
 
 # The flow's last netlist and layout, or the synthesized netlist without a flow
 ifneq ($(wildcard flow/flow.mk),)

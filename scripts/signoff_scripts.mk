@@ -1,0 +1,110 @@
+# ============================================================================
+# signoff_scripts.mk: the project's own checks beside sign-off
+# ============================================================================
+
+include tools/sim.mk
+
+# The final netlist when the layout has been finished, else the placed one
+NETLIST      ?= $(firstword $(wildcard $(BUILD)/finish/$(TOP).v) $(BUILD)/place/$(TOP).v)
+NETLIST_DIR   = $(patsubst %/,%,$(dir $(NETLIST)))
+CHAINS       ?= $(BUILD)/place/chains.txt
+POWER_REPORT ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+CELL_MODELS   = $(BUILD)/netsim/cells.v
+NETSIM_DIR    = $(BUILD)/netsim/$(notdir $(NETLIST_DIR))
+MACRO_MODELS  = models/fakeram_256x64.sv models/fakeram7_128x64.sv models/fakeregfile_128x64.sv
+NETLIST_FILES = $(CELL_MODELS) $(NETLIST) $(MACRO_MODELS)
+
+.PHONY: signoff-scripts signoff-scripts-bad scan-sim xcheck-sim bist-sim targets \
+        scan-sim-bad xcheck-sim-bad bist-sim-bad targets-bad netlist-present
+
+# The checks read the netlist as it stands and never rebuild it
+netlist-present:
+	@test -f $(NETLIST) || { echo "no netlist at $(NETLIST)"; exit 1; }
+	@test -f $(CHAINS) || { echo "no chain definitions at $(CHAINS)"; exit 1; }
+	@echo "netlist $(NETLIST), chains $(CHAINS)"
+
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py --out $@
+
+# ----------------------------------------------------------------------------
+# All four, each run even when another fails
+# ----------------------------------------------------------------------------
+SIGNOFF_SCRIPTS     = scan-sim xcheck-sim bist-sim targets
+SIGNOFF_SCRIPTS_BAD = scan-sim-bad xcheck-sim-bad bist-sim-bad targets-bad
+
+signoff-scripts signoff-scripts-bad:
+	@failed=""; \
+	for target in $(if $(filter %-bad,$@),$(SIGNOFF_SCRIPTS_BAD),$(SIGNOFF_SCRIPTS)); do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target NETLIST=$(NETLIST) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@ failed:$$failed"; exit 1; fi; \
+	echo "$@: all passed on $(NETLIST)"
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+scan-sim: netlist-present $(CELL_MODELS)
+	python3 scripts/scan_chains.py --chains $(CHAINS) --out $(NETSIM_DIR)/scan/chains.f
+	$(call netlist_sim,scan_shift_tb,$(NETLIST_FILES) tests/scan_shift_tb.sv,-f $(NETSIM_DIR)/scan/chains.f +seed=1,$(NETSIM_DIR)/scan/scan.log)
+
+# Chain 3 defined one flop short of the netlist's
+scan-sim-bad: netlist-present $(CELL_MODELS)
+	python3 scripts/scan_chains.py --chains $(CHAINS) --edit tests/cases/scan_chain_short.edit \
+	  --out $(NETSIM_DIR)/scan/bad.f > /dev/null
+	$(call netlist_sim_fails,scan_shift_tb,$(NETLIST_FILES) tests/scan_shift_tb.sv,-f $(NETSIM_DIR)/scan/bad.f +seed=1,$(NETSIM_DIR)/scan/bad.log)
+
+# ----------------------------------------------------------------------------
+# One-bit outputs known after the resets
+# ----------------------------------------------------------------------------
+XCHECK_CYCLES = 0
+
+xcheck-sim: netlist-present $(CELL_MODELS)
+	$(call netlist_sim,xcheck_tb,$(NETLIST_FILES) tests/xcheck_tb.sv,+allowed_cycles=$(XCHECK_CYCLES),$(NETSIM_DIR)/xcheck/xcheck.log)
+
+# The core reset left out, so the core domain stays unknown
+xcheck-sim-bad: netlist-present $(CELL_MODELS)
+	$(call netlist_sim_fails,xcheck_tb,$(NETLIST_FILES) tests/xcheck_tb.sv,+allowed_cycles=$(XCHECK_CYCLES) +core_reset_ns=0,$(NETSIM_DIR)/xcheck/bad.log)
+
+# ----------------------------------------------------------------------------
+# Memory BIST through the TAP
+# ----------------------------------------------------------------------------
+# Clean memories, then a stuck bit in one macro of each type
+BIST_CASES       = clean bank seqmem fifo
+BIST_CASE_clean  =
+BIST_CASE_bank   = '+stuck_macro=g_bank[6].' +stuck_addr=255 +stuck_bit=63 +stuck_value=0
+BIST_CASE_seqmem = '+stuck_macro=g_seqmem[1].' +stuck_addr=64 +stuck_bit=0 +stuck_value=1
+BIST_CASE_fifo   = '+stuck_macro=u_fifo_ram' +stuck_addr=127 +stuck_bit=31 +stuck_value=0
+
+bist-sim: $(addprefix bist-case-,$(BIST_CASES))
+
+bist-case-%: netlist-present $(CELL_MODELS)
+	$(call netlist_sim,bist_gate_tb,$(NETLIST_FILES) tests/bist_gate_tb.sv,$(BIST_CASE_$*),$(NETSIM_DIR)/bist/$*.log)
+
+# A stuck bit while the bench expects clean memories
+bist-sim-bad: netlist-present $(CELL_MODELS)
+	$(call netlist_sim_fails,bist_gate_tb,$(NETLIST_FILES) tests/bist_gate_tb.sv,$(BIST_CASE_bank) +expect=clean,$(NETSIM_DIR)/bist/bad.log)
+
+# ----------------------------------------------------------------------------
+# Targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+CHECK_TARGETS = python3 scripts/check_targets.py --netlist $(NETLIST) --def $(NETLIST_DIR)/$(TOP).def \
+  --spef $(NETLIST_DIR)/$(TOP).spef --floorplan-def $(BUILD)/floorplan/$(TOP).def --chains $(CHAINS) \
+  --config $(CONFIG) --settings flow/settings.tcl --sdc constraints/func.sdc
+
+targets: netlist-present
+	$(CHECK_TARGETS) --power $(POWER_REPORT) --work $(NETSIM_DIR)/targets
+
+# Chains of uneven length, an SRAM under 2.5 mW and two like bumps side
+# by side; each of the three items must fail.
+targets-bad: netlist-present
+	@mkdir -p $(NETSIM_DIR)
+	@$(CHECK_TARGETS) --power tests/cases/sram_power_low.tsv --bumps tests/cases/bumps_same_net.toml \
+	  --edit tests/cases/floorplan_chain_lengths.edit --work $(NETSIM_DIR)/targets_bad \
+	  > $(NETSIM_DIR)/targets_bad.log 2>&1; status=$$?; \
+	grep -E "^FAIL" $(NETSIM_DIR)/targets_bad.log; \
+	test $$status -ne 0 || { echo "check_targets.py passed the bad cases"; exit 1; }; \
+	for item in "chain lengths" "every SRAM" "supply bumps"; do \
+	  grep -q "^FAIL  .*$$item" $(NETSIM_DIR)/targets_bad.log || { echo "check_targets.py passed: $$item"; exit 1; }; \
+	done; \
+	echo "check_targets.py failed each bad case as it must"
