@@ -80,8 +80,11 @@ ci:
 	$(MAKE) early
 	$(MAKE) eqcheck
 
+# The command's verdict and the project's own scripts both decide the result
 signoff: synth $(FLOW_FINAL)
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(THREADS); status=$$?; \
+	  $(MAKE) signoff-scripts || status=1; \
+	  exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/signoff
