@@ -40,7 +40,7 @@ FLOW_LAYOUT  = $(BUILD)/synth/$(TOP).v
 endif
 
 CI_FLOW_TARGETS ?= place check-floorplan check-floorplan-bad
-BENCH_CHECKS    ?= lock,design,bench
+BENCH_CHECKS    ?= lock,design,bench,mutants,coverage
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -246,6 +246,109 @@ Memory BIST runs March C- (ten operations a word, solid backgrounds) on all 13
 macros in parallel at ``core_clk``, started and read through the TAP's BIST
 register.
 
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is square and was fixed at RTL freeze. Its side is the smallest
+at which the scan netlist's standard-cell area fills 52% of the placement
+rows left after the 13 macros, their halos, the rows too short to hold taps
+and the 20 x 20 um keep-out in the south-east corner. The floorplan stage
+prints the derivation, and the frozen side is set in ``flow/settings.tcl``.
+
+The table gives the derivation at the frozen netlist (``PQ_DEPTH`` 48).
+
+=====================================  ==================
+Quantity                               Value
+=====================================  ==================
+Synthesized cell area                  8,020.0 um2
+Scan additions (scan flops, muxes)     1,124.1 um2
+Scan netlist cell area A               9,144.1 um2
+Row area needed, A / 0.52              17,584.7 um2
+Macro area                             7,343.4 um2
+Keep-out                               400.0 um2
+Halos, short rows and keep-out rows    1,858.3 um2
+Row area at the frozen side F          17,658.2 um2
+Die side (core side, margin)           168.21 um (163.89, 2.16)
+Die area                               28,294.6 um2
+Starting utilization A / F             51.8%
+=====================================  ==================
+
+Macros
+------
+
+The floorplan follows the data flow from west to east. The eight residency
+banks sit in two rows of four along the north and south edges, banks 0 to 3
+north and 4 to 7 south, from west to east. Banks stand in pairs whose pin
+edges face each other across a shared channel that holds both bank
+controllers, with the crossbar in the middle band between the rows. The
+north row is turned R180 and MX, the south row MY and R0. The sequence table
+macros stand in the north-west (0 and 1, R180) and south-west (2 and 3, MY)
+corners with their pins facing east. The descriptor FIFO stands R0 on the
+east edge above the keep-out.
+
+Every macro has a halo of 1.5 um, and stacked or back-to-back macros stand
+0.5 um apart. A macro turned upside down is moved by 24 nm so that its M4
+pins land on the M4 tracks. No row narrower than 14 um is made beside a macro,
+because such a row gets no tap.
+
+Keep-out and pins
+-----------------
+
+The 20 x 20 um south-east keep-out holds no row, cell, macro, pin or signal
+wire below M8. Each interface has all its pins on one edge: schedule and
+admission on the west, descriptors and completions on the east, APB on the
+north, and TAP, scan, ``core_clk`` and ``core_rst_n`` on the south. Each
+``scan_in`` and ``scan_out`` pair shares its own stretch of the south edge.
+
+Clock tree
+----------
+
+Each clock gets its own tree, built with M5 wire estimates and bounded skew.
+The memories' clock pins are taken off before the tree is built, and each
+memory then gets its own buffer fed from the net above the nearest register
+leaf, so that the macros are clocked with the flops around them. After the
+tree the port budgets are taken again from the mean clock arrival at the port
+registers.
+
+Scan chains
+-----------
+
+The 16 chains are stitched in placement order after the first global
+placement. Chain i takes the i-th strip of flops from the west and runs
+north and back south, so both ends lie near its pins. Cells of other clocks
+join a chain as runs at the places where they add the least wire, never at
+its end, and a ``DLLx1_ASAP7_75t_R`` lockup latch sits at each change of
+clock. No lockup latch follows a synchronizer's first stage, and no chain
+ends on one.
+
+Power grid
+==========
+
+VDD and VSS bumps stand on a 50 um grid over the block, the two nets
+alternating, with 16 um pads. Each bump feeds the M9 straps beneath it.
+Signals use M2 to M7, and M8 and M9 carry only supply.
+
+The table gives the straps.
+
+=========  ===========  ==========  =================================
+Layer      Width        Pitch       Use
+=========  ===========  ==========  =================================
+M1, M2     0.018 um     rows        rails along the rows
+M5         0.12 um      2.7 um      straps over the rows
+M6         0.288 um     2.7 um      straps
+M7         0.544 um     5.4 um      straps
+M8         1.6 um       10 um       supply only
+M9         1.6 um       10 um       supply only, fed by the bumps
+=========  ===========  ==========  =================================
+
+The static drop limit of 3% at 1.25 times the sustained workload's power is
+2.4% at the workload's power, because static drop scales with current. The
+macros' Liberty charges each SRAM its own power, and a project script checks
+that every SRAM counts at least 2.5 mW in the workload.
+
 Protocol models
 ===============
 
