@@ -12,3 +12,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 07_fifo_pin_access,2026-12-23,e8fabb6,finish,0.0755,0.0,0.0138,2,0,10235.5,after: FIFO pin edge between M5 straps; reference layout of the current netlist
 08_eco_round,2026-12-23,e4e39fc,eco,0.1169,0.0,0.0235,,0,,one forced ECO round on a scratch copy; 24382 nets routed again
 09_signoff_subset,2026-12-23,e8fabb6,signoff slack clocks electrical routing,0.0860,0.0,0.0133,,0,10235.5,the reference layout of run 07: four sign-off checks pass; others not run
+10_first_signoff_pass,2026-12-23,e8fabb6,signoff,0.0860,0.0,0.0133,,0,10235.5,whole run: crossings and ir fail; record missing
+10_first_signoff_pass,2026-12-23,2c2e9f6,signoff,0.0864,0.0,0.0100,,0,10294.9,whole run SIGNOFF PASS; IR drop 2.31%
