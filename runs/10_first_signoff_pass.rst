@@ -3,9 +3,9 @@
    10_first_signoff_pass.rst: whole sign-off runs on the routed block
    ========================================================================
 
-##############################################
+###############################################
 Run 10: whole sign-off runs on the routed block
-##############################################
+###############################################
 
 The first whole sign-off run, on the routed layout of commit e8fabb6 with the
 RTL as frozen later, passed 26 checks and failed three. The report lines were
