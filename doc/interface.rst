@@ -45,7 +45,7 @@ ports of ``dholak_kvc``.
 =====================  =====  =====  ==========  =====  =============================================
 Port                   Dir    Width  Clock       Edge   Function
 =====================  =====  =====  ==========  =====  =============================================
-``core_clk``           in     1      ``core_clk`` south  engine, memories and BIST clock, 1.0 GHz
+``core_clk``           in     1      core_clk    south  engine, memories and BIST clock, 1.0 GHz
 ``core_rst_n``         in     1      async       south  core domain reset, active low
 ``sched_valid``        in     1      core_clk    west   schedule command valid
 ``sched_ready``        out    1      core_clk    west   schedule command accepted
@@ -63,7 +63,7 @@ Port                   Dir    Width  Clock       Edge   Function
 ``cpl_valid``          in     1      core_clk    east   completion valid
 ``cpl_ready``          out    1      core_clk    east   completion accepted
 ``cpl_data``           in     32     core_clk    east   completion
-``apb_pclk``           in     1      ``apb_pclk`` north  APB clock, 100 MHz
+``apb_pclk``           in     1      apb_pclk    north  APB clock, 100 MHz
 ``apb_presetn``        in     1      async       north  APB domain reset, active low
 ``apb_psel``           in     1      apb_pclk    north  APB select
 ``apb_penable``        in     1      apb_pclk    north  APB enable
@@ -74,7 +74,7 @@ Port                   Dir    Width  Clock       Edge   Function
 ``apb_pready``         out    1      apb_pclk    north  APB transfer done
 ``apb_pslverr``        out    1      apb_pclk    north  APB error
 ``apb_irq``            out    1      apb_pclk    north  interrupt, level
-``tap_tck``            in     1      ``tap_tck`` south  IEEE 1149.1 test clock, 25 MHz
+``tap_tck``            in     1      tap_tck     south  IEEE 1149.1 test clock, 25 MHz
 ``tap_trst_n``         in     1      async       south  TAP reset, active low
 ``tap_tms``            in     1      tap_tck     south  test mode select
 ``tap_tdi``            in     1      tap_tck     south  test data in

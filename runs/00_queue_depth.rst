@@ -3,9 +3,9 @@
    00_queue_depth.rst: first synthesis and the prefetch queue depth
    ========================================================================
 
-##################################################
+####################################################
 Run 00: first synthesis and the prefetch queue depth
-##################################################
+####################################################
 
 The first synthesis of the whole RTL, at the planned prefetch queue depth of
 64 entries, gave far more cells than the planned 50,000. The queue depth is
