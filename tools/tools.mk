@@ -33,7 +33,7 @@ $(BUILD)/synth/split/modules.txt: $(BUILD)/synth/inputs.stamp
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below. Scan outputs are
 # not compared and scan_en is held low.
-EQUIV_DIR   = $(BUILD)/eqcheck
+EQUIV_DIR   = $(BUILD)/equivalence
 EQUIV_WALL  = 3600
 
 $(EQUIV_DIR)/equivalent.stamp: $(EQUIV_DIR)/inputs.stamp
@@ -67,7 +67,7 @@ tools-check:
 # ----------------------------------------------------------------------------
 # The same job must find a difference once the buffer at apb_pready has
 # become an inverter; it passes only on the checker's verdict "not equivalent".
-eqcheck-bad: $(EQUIV_DIR)/equivalent.stamp
+equivalence-bad: $(EQUIV_DIR)/equivalent.stamp
 	rm -rf $(EQUIV_DIR)/bad
 	mkdir -p $(EQUIV_DIR)/bad/in
 	cp -r $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/ref.v.boxes $(EQUIV_DIR)/in/stages $(EQUIV_DIR)/bad/in/
