@@ -12,7 +12,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth synth-split eqcheck eqcheck-bad early bench ci-bench ci signoff clean tools-check
+.PHONY: FORCE synth synth-split equivalence equivalence-bad early bench ci-bench ci signoff clean tools-check
 
 # A stamp holds the sha256 sums of a stage's inputs and is rewritten only
 # when they change, so stages redo on content and not on dates.
@@ -55,10 +55,10 @@ $(BUILD)/synth/inputs.stamp: FORCE
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-eqcheck: $(EQUIV_DIR)/equivalent.stamp
+equivalence: $(EQUIV_DIR)/equivalent.stamp
 
 $(EQUIV_DIR)/inputs.stamp: $(FLOW_NETLIST) $(BUILD)/synth/$(TOP).v FORCE
-	$(call content_stamp,design.json $(RTL_FILES) $(FLOW_NETLIST) $(BUILD)/synth/$(TOP).v $(wildcard tools/eqcheck/*.py))
+	$(call content_stamp,design.json $(RTL_FILES) $(FLOW_NETLIST) $(BUILD)/synth/$(TOP).v $(wildcard tools/*/*.py))
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -78,7 +78,7 @@ ci:
 	$(MAKE) synth
 	$(MAKE) $(CI_FLOW_TARGETS)
 	$(MAKE) early
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 # The command's verdict and the project's own scripts both decide the result
 signoff: synth $(FLOW_FINAL)
@@ -87,6 +87,6 @@ signoff: synth $(FLOW_FINAL)
 	  exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(EQUIV_DIR) $(BUILD)/signoff
 
 FORCE:

@@ -94,7 +94,7 @@ Python 3. Outputs go to `build/`.
 | `make place` | floorplan, power grid, scan swap and stitch, global placement in `build/place/` |
 | `make layout` | clock tree, routing, fill and GDS (`build/finish/`, `build/gds/`) |
 | `make views` | hand-off LEF, Liberty per corner, netlist, SPEF and SDC in `build/views/` |
-| `make eqcheck` | equivalence of the placed netlist with the RTL |
+| `make equivalence` | equivalence of the placed netlist with the RTL |
 | `make model` | the Murphi models of the migration protocol (outside CI) |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, then the project's scripts |
 | `bash .ci/run` | what CI runs on every landing (about 10 to 15 minutes) |
