@@ -19,36 +19,20 @@ module fakeram7_128x64 (
   bit          stuck;
   int unsigned stuck_addr;
   int unsigned stuck_bit;
-  int unsigned stuck_value;
-  string       stuck_macro;
+  bit          stuck_value;
 
-  function automatic bit path_contains(string path, string pattern);
-    for (int i = 0; i + pattern.len() <= path.len(); i++) begin
-      if (path.substr(i, i + pattern.len() - 1) == pattern) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  initial begin
-    stuck       = 1'b0;
-    stuck_addr  = 0;
-    stuck_bit   = 0;
-    stuck_value = 0;
-    if ($value$plusargs("stuck_macro=%s", stuck_macro) && stuck_macro.len() > 0) begin
-      stuck = path_contains($sformatf("%m"), stuck_macro);
-      void'($value$plusargs("stuck_addr=%d", stuck_addr));
-      void'($value$plusargs("stuck_bit=%d", stuck_bit));
-      void'($value$plusargs("stuck_value=%d", stuck_value));
-    end
-  end
+  kvc_stuck_bit u_stuck (
+    .active (stuck),
+    .word   (stuck_addr),
+    .index  (stuck_bit),
+    .value  (stuck_value)
+  );
 
   function automatic logic [63:0] stored_word(logic [6:0] word_addr);
     logic [63:0] word;
     word = memory[word_addr];
     if (stuck && 32'(word_addr) == stuck_addr && stuck_bit < 64) begin
-      word[stuck_bit[5:0]] = (stuck_value != 0);
+      word[stuck_bit[5:0]] = stuck_value;
     end
     return word;
   endfunction

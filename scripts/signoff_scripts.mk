@@ -11,7 +11,7 @@ CHAINS       ?= $(BUILD)/place/chains.txt
 POWER_REPORT ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
 CELL_MODELS   = $(BUILD)/netsim/cells.v
 NETSIM_DIR    = $(BUILD)/netsim/$(notdir $(NETLIST_DIR))
-MACRO_MODELS  = models/fakeram_256x64.sv models/fakeram7_128x64.sv models/fakeregfile_128x64.sv
+MACRO_MODELS  = models/kvc_stuck_bit.sv models/fakeram_256x64.sv models/fakeram7_128x64.sv models/fakeregfile_128x64.sv
 NETLIST_FILES = $(CELL_MODELS) $(NETLIST) $(MACRO_MODELS)
 
 .PHONY: signoff-scripts signoff-scripts-bad scan-sim xcheck-sim bist-sim targets \

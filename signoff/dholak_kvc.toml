@@ -34,15 +34,15 @@ sdc  = ["constraints/bist.sdc"]
 # ----------------------------------------------------------------------------
 [[macro]]
 name  = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
+model = ["models/kvc_stuck_bit.sv", "models/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.sv"]
+model = ["models/kvc_stuck_bit.sv", "models/fakeram7_128x64.sv"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
+model = ["models/kvc_stuck_bit.sv", "models/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------
 # Scan
