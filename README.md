@@ -69,6 +69,18 @@ scoreboard, each sized by a rate that the specification derives.
   cycle), which no input sequence found so far reaches; it is within the bar.
 - The hand-off views (`make views`) are written from the `func`
   constraints only and have not been read by a parent design.
+- The sequence table sustains one count-down a cycle for runs of one
+  sequence, but only 0.5 a cycle when eight sequences each get one
+  completion in turn (write-backs land on the macro that the next miss
+  needs). The workload's in-order completions are not affected.
+- The walker lane reads two six-entry arrays with a three-bit index. Indexes
+  6 and 7 never occur, but the equivalence check of the flow takes the RTL's
+  unknown value there as any value.
+- Global routing leaves 2 tracks over the 25% routing reserve on 2 gcell
+  edges (none over the real track capacity); detailed routing ends with no
+  violation.
+- The ECO stage has not been needed on the signed-off layout; it was run
+  once on a scratch copy (`runs/08_eco_round.rst`).
 
 ## Documents
 
