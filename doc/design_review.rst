@@ -189,37 +189,39 @@ models.
      - minor
      - The interface states that busy covers issued migrations only; admit
        is never set while a page is queued.
-     - protocol model (message model); not yet run as a bench test
+     - ordering run, ``model_cases``: passes (bench)
    * - M2
      - A PAGE_MAP of a page of a live walk makes the sequence admitted with
        that page in HBM.
      - minor
      - A rule of the interface: PAGE_MAP must not name a page of a live
        range.
-     - protocol model (message model)
+     - ordering run, ``model_cases``: passes, only the promises left by the
+       rule are checked (bench)
    * - M3
      - A SEQ_DEFINE that waits only for queued or issued migrations runs
        ahead of a count-down, which takes the pending count to -1.
      - serious
      - SEQ_DEFINE waits for a pending count of 0 and no walk.
-     - protocol model (message model); not yet run as a bench test
+     - ordering run, ``model_cases``: passes (bench)
    * - M4
      - Ranges that are disjoint when a query is answered, but shared a page
        earlier, do not make the answer exact.
      - minor
      - A rule of the interface: ranges must be disjoint for the whole life
        of a walk.
-     - protocol model (message model)
+     - ordering run, ``model_cases``: passes, only the promises left by the
+       rule are checked (bench)
    * - M5
      - After a reset, each re-walk marks again an unmapped page whose
        migration failed, and the pending count grows without bound.
      - serious
      - A walk marks each page at most once; a re-walk covers only the pages
        that were in flight for another migration.
-     - protocol model (message model); walker unit bench
+     - ordering run, ``model_cases``: passes (bench)
    * - M6
      - If busy counts only the scoreboard and the count-down register, one
        cycle at the match stage answers neither admit nor busy.
      - serious
      - Busy covers the completion from its match to the count-down.
-     - protocol model (pipeline model); testbench admission checks
+     - ordering run, ``model_cases``: passes (bench)
