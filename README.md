@@ -62,9 +62,9 @@ scoreboard, each sized by a rate that the specification derives.
 
 ## Open items
 
-- The design-review rows M1 and M3 are covered by the protocol models; no
-  bench test replays their command sequences (`tests/cases/model_*.txt`)
-  yet.
+- Two protocol-model cases (review rows M2 and M4) break a rule of the
+  interface on purpose, so the bench replays them checking only what the
+  interface still promises (no deadlock, one migration a page).
 - One control-logic mutant survives (`kvc_apb.sv`, `seq_req_valid` held one
   cycle), which no input sequence found so far reaches; it is within the bar.
 - The hand-off views (`make views`) are written from the `func`
