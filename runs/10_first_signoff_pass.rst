@@ -58,3 +58,9 @@ Run time, 8 threads        25.8 min        23.7 min
 
 The SRAM timing views are typical only, so slacks on paths through the
 macros and the macro share of the power and IR drop are estimates.
+
+``make signoff`` from a clean checkout of commit 561a85c rebuilt the block
+from the RTL to the GDS and ran the whole check in 28 minutes on 8 threads.
+It gave SIGNOFF PASS with 29 checks passed, the record check now among them,
+with every figure equal to the second run's, and the project's scripts all
+passed on its routed netlist.

@@ -14,3 +14,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 09_signoff_subset,2026-12-23,e8fabb6,signoff slack clocks electrical routing,0.0860,0.0,0.0133,,0,10235.5,the reference layout of run 07: four sign-off checks pass; others not run
 10_first_signoff_pass,2026-12-23,e8fabb6,signoff,0.0860,0.0,0.0133,,0,10235.5,whole run: crossings and ir fail; record missing
 10_first_signoff_pass,2026-12-23,2c2e9f6,signoff,0.0864,0.0,0.0100,,0,10294.9,whole run SIGNOFF PASS; IR drop 2.31%
+11_clean_make_signoff,2026-12-23,561a85c,signoff,0.0864,0.0,0.0100,,0,10294.9,make signoff from a clean checkout: SIGNOFF PASS with record; own scripts pass; 28 min

@@ -19,8 +19,13 @@ The RTL is frozen at commit `155b4d2` and the outline at a 168.21 um square
 rebuilt, levels, faults and record not applicable. The project's own scripts
 (scan shift through all 16 chains, unknown outputs after reset, BIST through
 the TAP on the routed netlist, and the targets that sign-off does not
-measure) pass on the same layout. No item stands in `signoff/pending` or
-`tb/pending`.
+measure) pass on the same layout. `make signoff` from a clean checkout of
+commit `561a85c` rebuilt everything in 28 minutes on 8 threads and gave
+SIGNOFF PASS again with the same figures, the record check included, and
+every script passing. Later commits change only the macro models' stuck-bit
+code, the bench and the documents; their bench, gate-level simulation,
+macro, mutant and coverage checks and CI pass. No item stands in
+`signoff/pending` or `tb/pending`.
 
 Figures that rest on the SRAM macros (slack through them, their power and
 the IR drop) are estimates, because the macros have typical-only, abstract
