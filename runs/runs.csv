@@ -1,6 +1,6 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
-00_queue_depth,2026-12-22,dacdcd6,global place,0.0544,0.0,,,,10422.3,PQ_DEPTH 64: 65857 synthesized and 73670 placed cells
-00_queue_depth,2026-12-23,155b4d2,global place,0.0302,0.0,,,,,PQ_DEPTH 48: 54995 synthesized and 60334 placed cells
+00_queue_depth,2026-12-23,40f3fe1,synthesis,,,,,,8454.9,PQ_DEPTH 64: 57248 cells (10327 in kvc_pfq) and 16257 flops
+00_queue_depth,2026-12-23,40f3fe1,synthesis,,,,,,8020.0,PQ_DEPTH 48: 54995 cells (7989 in kvc_pfq) and 15313 flops; 65989 placed at the last layout
 01_macro_pin_tracks,2026-12-22,ec19ecd,global route,0.0537,0.0,0.0150,4,,,detailed route stopped: 832 pins of flipped memories off the M4 tracks
 02_macro_gaps,2026-12-22,ec19ecd,detailed route,0.1005,0.0,0.0150,1,5,,M4 spacing at back-to-back banks and stacked macros and at the FIFO on the keep-out
 03_scan_stitch_groups,2026-12-22,ec19ecd,scan stitch,,,,,,,longest stitch 87.9 um over the 80 um limit; 49.6 um once TAP flops join by group
