@@ -28,8 +28,7 @@ def main():
     held = ", ".join(f"{name}: {value}" for name, value in (hold.split("=") for hold in args.hold))
 
     # Several clocks, so the pulse rule is off and crossings are left to the
-    # crossing check of sign-off. The RTL reads some arrays past their end,
-    # where the reference holds x and any value of the netlist serves.
+    # crossing check of sign-off. An x of the reference is a free input.
     lines = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
@@ -38,7 +37,7 @@ def main():
         f"verilog_design2_top: '{top}'",
         f"liberty_files: {quoted(args.lib)}",
         "mode: replace",
-        "golden_x: dont_care",
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(clocks)}",
         "control_rule: off",
