@@ -175,8 +175,9 @@ Sequence table
 
 The sequence table (``kvc_seqtab``) is the only writer of sequence entries.
 Sequence ``s`` lives in ``g_seqmem[s[1:0]].u_sram``, a ``kvc_sram_128x64``,
-at word ``s[8:2]``. In front of the macros sits a four-line write-back cache
-of whole entries, and every operation is done in the cache. Two lanes look up
+at word ``s[8:2]``. In front of the macros sits an eight-line write-back cache
+of whole entries, and every operation is done in the cache. Each macro has a
+holding register for one write-back. Two lanes look up
 the cache in every cycle. The count-down lane serves ``cd_*``, and the
 control lane serves walk ends, walk starts, table accesses and definitions,
 in that priority.
@@ -207,15 +208,23 @@ g+2     outputs      ``rdy_set``, ``rdy_clr``, walk-start and table answers,
 ======  ===========  ==================================================================
 
 A miss costs no cycle, because the lookup cycle is also the macro read. The
-victim's tag is replaced at the end of the lookup cycle, and a dirty victim is
-written back in the next cycle, when its line still holds its data. A read
-waits a cycle when a write-back holds its macro. At most one lane misses in a
-cycle, and the count-down lane goes first.
+victim's tag is replaced at the end of the lookup cycle, and a dirty victim
+leaves its line in the next cycle, when the line still holds its data. At most
+one lane misses in a cycle, and the count-down lane goes first.
+
+A read has its macro first. The victim's entry is written to its macro in the
+cycle it leaves the line when that macro is not read and its holding register
+is empty. Otherwise the entry waits in the holding register, and a held entry
+is written in the first cycle without a read of its macro. A miss waits while
+its own entry is leaving the line or is held, and while the victim leaving in
+this cycle goes to the miss's macro and that macro's holding register is full.
+That rule keeps the holding register from overflowing and lets the held entry
+out.
 
 The victim is an empty line, or else the least recently used line. Lines hit
 by a lookup in the same cycle and lines in the execute stage are never
-chosen. At most three lines are excluded, so four lines always leave a
-victim.
+chosen. At most three lines are excluded, one hit (the other lane misses)
+and two in the execute stage, so a victim always exists.
 
 Operations
 ~~~~~~~~~~
