@@ -291,10 +291,13 @@ A completion is matched by page against the outstanding migrations.
   matched.
 - An error completion of an earlier walk that is counted down after a later
   RESUME sets the error flag again, and the ready bit stays low until the
-  next RESUME.
+  next RESUME. For an error completion accepted close to a RESUME of its
+  sequence, whether it is counted down before or after that RESUME's walk
+  starts is not defined, so either outcome can follow.
 
 ``cpl_ready`` is high except during reset, the clearing pass and BIST, and
-while the completion path is stalled by a full bank queue.
+while the completion path is stalled by a full bank queue or by a full
+count-down buffer in the sequence table.
 
 Admission
 ---------
@@ -307,9 +310,12 @@ answer. ``adm_req_ready`` is high except during reset, the clearing pass and
 BIST.
 
 ``adm_rsp_admit`` is the sequence's ready bit. An answer reflects only walks
-that have started, not commands still held in the intake. A completion that sets the
-bit is seen by every query answered 12 or more cycles after the completion
-was accepted; earlier queries may see either value. ``adm_rsp_busy`` is high
+that have started, not commands still held in the intake. A completion that
+sets the bit, accepted while no count-down waits in the sequence table, is
+seen by every query answered 12 or more cycles after the completion was
+accepted; earlier queries may see either value. Under sustained completion
+traffic count-downs can wait in the sequence table, and the bit is then seen
+later by the time they wait. ``adm_rsp_busy`` is high
 while the sequence has a migration issued and not yet completed, or a
 completion accepted and not yet counted down. Busy does not cover pages that
 are still queued and not yet issued. For a resuming sequence with no error

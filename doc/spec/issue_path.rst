@@ -270,7 +270,9 @@ a+5     earliest transfer of the COMMIT and of the count-down
 
 The sequence table needs a count-down by edge a+9 for the ready bit to be seen
 by queries answered 12 cycles after the completion (section Ready vector), so
-four cycles are left for waiting.
+four cycles are left for waiting. Count-downs that wait in the count-down
+queue or in the table's buffer use up that allowance, as the interface
+allows under sustained completion traffic.
 
 Port buffer
 ~~~~~~~~~~~

@@ -185,8 +185,13 @@ in that priority.
 Inputs
 ~~~~~~
 
-Count-downs enter a two-entry buffer, so ``cd_ready`` can be a flop and one
-count-down a cycle is still taken. Each control request has a one-entry
+Count-downs enter a buffer of five slots, and each slot holds a sequence, an
+error flag and a count of up to seven count-downs. A count-down joins the
+slot of its sequence when that slot has room and is not leaving in this
+cycle, and takes the next free slot otherwise. ``cd_ready`` is a flop, low
+when the last slot will be taken. The count-down lane executes the head slot
+with its whole count, so a lane that has waited a cycle catches up as soon
+as count-downs of one sequence meet in the buffer. Each control request has a one-entry
 holding register, which it keeps until its execute cycle ends. Every
 ``*_ready`` output of the table is a flop, low while ``run`` is low.
 
@@ -209,8 +214,10 @@ g+2     outputs      ``rdy_set``, ``rdy_clr``, walk-start and table answers,
 
 A miss costs no cycle, because the lookup cycle is also the macro read. The
 victim's tag is replaced at the end of the lookup cycle, and a dirty victim
-leaves its line in the next cycle, when the line still holds its data. At most
-one lane misses in a cycle, and the count-down lane goes first.
+leaves its line in the next cycle, when the line still holds its data. One
+miss reads a macro in a cycle. The count-down lane reads first, unless the
+control lane was refused the read in the previous cycle, so neither lane
+waits more than one cycle for the read.
 
 A read has its macro first. The victim's entry is written to its macro in the
 cycle it leaves the line when that macro is not read and its holding register
@@ -223,8 +230,9 @@ out.
 
 The victim is an empty line, or else the least recently used line. Lines hit
 by a lookup in the same cycle and lines in the execute stage are never
-chosen. At most three lines are excluded, one hit (the other lane misses)
-and two in the execute stage, so a victim always exists.
+chosen, nor is the line of the count-down in buffer slot 1, which would
+otherwise wait for its own entry to leave. At most four lines are excluded,
+so a victim always exists.
 
 Operations
 ~~~~~~~~~~
@@ -259,17 +267,20 @@ Hazards
 Both lanes can execute in one cycle on two different sequences, so
 ``rdy_set`` and ``rdy_clr`` carry up to two of each a cycle, index 0 from the
 count-down lane and index 1 from the control lane. When the lanes meet on one
-sequence, the control operation goes first and the count-down waits a cycle.
-A define is the exception. It gives way to the count-downs, since it waits for
-them. An operation executes on the line that the previous cycle wrote, so a
-run of count-downs of one sequence needs no forwarding.
+sequence, hit or miss, the count-down goes first and the control operation
+waits a cycle. A control operation that has given way once goes first in the
+next cycle, except a define, which always gives way, since it waits for the
+count-downs. The order of a count-down and a control operation of one
+sequence that meet is therefore free (Dholak-KVC interface, section
+Completion link). An operation executes on the line that the previous cycle
+wrote, so a run of count-downs of one sequence needs no forwarding.
 
 Count-down tracking
 ~~~~~~~~~~~~~~~~~~~
 
 ``cd_track`` shows every count-down from the edge the table takes it until the
-edge at which its ``rdy_set`` appears. Slots 0 and 1 are the buffer entries,
-and slot 2 is the execute stage. Slot 3 is always empty. In the cycle after
+edge at which its ``rdy_set`` appears. Tracks 0 to 4 are the buffer slots,
+and track 5 is the execute stage. In the cycle after
 the execute stage the set is visible to admission through the bypass, and
 from the next cycle on through the ready flop.
 
@@ -310,7 +321,7 @@ Cycle   Register      Work
 k       query         ``query_seq`` to the scoreboard, which registers its busy flag
 k+1     read          ready bit through the 512-to-1 multiplexer, ORed with this cycle's
                       ``rdy_set`` for the sequence. Busy from ``sb_busy`` and from the
-                      eight count-down tracks.
+                      ten count-down tracks.
 k+2     answer        ``adm_rsp_*`` from flops at the west edge
 ======  ============  =====================================================================
 
