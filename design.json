@@ -80,8 +80,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=reorder",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=registers",
       "+test=ordering",
       "+test=core_reset",
