@@ -29,6 +29,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
 -include scripts/signoff_scripts.mk
+-include tests/units/units.mk
 
 # The flow's last netlist and layout, or the synthesized netlist without a flow
 ifneq ($(wildcard flow/flow.mk),)

@@ -287,21 +287,53 @@ from the next cycle on through the ready flop.
 Measured rates
 ~~~~~~~~~~~~~~
 
-The unit bench feeds one count-down a cycle. Its figures are listed below.
+The unit bench (``make unit-seqtab``) offers one count-down every cycle and
+checks every output against a model of the 512 entries. Consecutive
+sequences cycle through the four macros, and sequences of one macro share
+``s[1:0]``. The table gives its rates at seed 1. Seeds 2 and 3 give the same
+figures, except 0.985 and 0.977 for the random stream.
 
-====================================================  ==========================
-Count-down stream                                      Count-downs a cycle
-====================================================  ==========================
-one sequence                                           1.000
-three sequences interleaved, runs of 1 to 6            1.000
-with walk starts, walk ends and table accesses         1.000
-eight sequences, runs of 1 to 4                        0.904
-five sequences in turn, one each                       0.833
-eight sequences in turn, one each                      0.500
-====================================================  ==========================
+======================================================  ====================
+Count-down stream                                       Count-downs a cycle
+======================================================  ====================
+one sequence                                            1.000
+three sequences in runs of 1 to 6, either placement     1.000
+with walk starts, walk ends and table accesses          1.000
+walks on random sequences with their completions        1.000
+eight sequences in runs of 1 to 4, either placement     1.000
+five or eight sequences in turn, either placement       1.000
+sixteen consecutive sequences in turn                   1.000
+sixteen sequences of one macro in turn                  0.500
+sequences drawn at random from all 512                  0.989
+copy completions, walks of 8 to 32, latency 16 to 56    1.000
+control hazards, waits and errors                       1.000
+======================================================  ====================
 
-The last two rows miss on every count-down. With eight sequences in turn the
-victim's write-back always falls on the macro that the next miss reads.
+Sixteen sequences of one macro in turn miss on every count-down, and each
+miss needs a read and a write-back on the same single-port macro, so 0.5 is
+that macro's limit. Random sequences miss on most count-downs, and a miss
+waits only when two fall on one macro close together.
+
+Sizes
+~~~~~
+
+The sizes of the table follow from the out-of-order completion traffic of
+the requirements: one descriptor and one completion a cycle, walks of at
+least 8 pages, and completions 16 to 56 cycles after issue.
+
+==========================  ==================================================================
+Size                        Derivation
+==========================  ==================================================================
+Cache, 8 lines              completions spread over 40 cycles and walks of at least 8 pages
+                            put count-downs of about six sequences in flight, with one more
+                            line for a walk start, and the victim rule excludes four lines
+Holding registers, 1 each   a second victim for a macro whose register is full stops that
+                            macro's read, so the register empties in the same cycle
+Count-down buffer, 5 slots  count-downs of about six sequences interleave; a slot per
+                            sequence but the one executing lets every arrival join a slot
+                            while the lane makes up a lost cycle
+Count per slot, up to 7     a three-bit count; a full slot is followed by a new one
+==========================  ==================================================================
 
 Ready vector
 ------------

@@ -1,0 +1,1902 @@
+// ============================================================================
+// seqtab_tb.sv: sequence table unit bench and count-down rates
+// ============================================================================
+
+module seqtab_tb;
+  import kvc_pkg::*;
+
+  // ==========================================================================
+  // Sizes and limits
+  // ==========================================================================
+  localparam int STREAM_COUNTDOWNS = 2400;
+  localparam int WARMUP_COUNTDOWNS = 400;
+  localparam int DRAIN_CYCLES      = 32;
+  localparam int STALL_CYCLES      = 20000;
+  localparam int RUN_CYCLES        = 400000;
+  localparam int STATE_LIMIT       = 4096;
+  localparam int ERRORS_SHOWN      = 20;
+  localparam int RETRY_CYCLES      = 32;
+  localparam int WALK_SLOTS        = 4;
+
+  // A count-down must have left the table once this many later count-downs
+  // have been taken. The four count-down tracks show far fewer, and the bound
+  // keeps the orders that the model holds open to a few dozen.
+  localparam int SETTLED_ACCEPTS   = 64;
+
+  // Owners of a walk start
+  localparam int OWNER_SETUP       = 0;
+  localparam int OWNER_BACKGROUND  = 15;
+
+  // ==========================================================================
+  // Types
+  // ==========================================================================
+  typedef enum logic [2:0] {
+    OP_WALK_START = 3'd0,
+    OP_WALK_END   = 3'd1,
+    OP_READ       = 3'd2,
+    OP_WRITE      = 3'd3,
+    OP_DEFINE     = 3'd4
+  } op_kind_t;
+
+  typedef struct packed {
+    op_kind_t    kind;
+    logic        offload;
+    logic [1:0]  tier;
+    logic [15:0] deadline;
+    logic [2:0]  lane;
+    logic [12:0] count;
+    logic [11:0] base;
+    logic [12:0] length;
+    seq_entry_t  data;
+  } control_op_t;
+
+  // Outputs of one control operation, or as seen for one sequence in a cycle
+  typedef struct packed {
+    logic        set;
+    logic        clear;
+    logic        walk_answer;
+    logic        walk_wait;
+    logic [2:0]  walk_lane;
+    logic        table_answer;
+    logic        done;
+    seq_entry_t  entry;
+  } control_out_t;
+
+  // One order of the operations that the outputs seen so far allow
+  typedef struct packed {
+    seq_entry_t  entry;
+    logic        ready;
+    logic [15:0] cd_index;
+    logic [15:0] op_index;
+  } state_t;
+
+  typedef struct packed {
+    logic [8:0]  seq;
+    logic [3:0]  owner;
+    logic        overtakes;
+    control_op_t op;
+  } request_t;
+
+  typedef struct packed {
+    logic [31:0] cycle;
+    logic [8:0]  seq;
+    logic        error;
+  } due_t;
+
+  typedef enum int {
+    WALK_IDLE,
+    WALK_STARTING,
+    WALK_RETRY,
+    WALK_MARKING,
+    WALK_ENDING,
+    WALK_DEFINING
+  } walk_phase_t;
+
+  typedef enum int {
+    SOURCE_NONE,
+    SOURCE_PLAN,
+    SOURCE_DYNAMIC
+  } source_t;
+
+  // ==========================================================================
+  // Unit under test
+  // ==========================================================================
+  logic                     clk;
+  logic                     rst;
+  logic                     run;
+  logic                     scan_en;
+  mem_test_t                mem_test;
+  logic [SEQ_MEMS-1:0]      test_fail;
+
+  logic                     wst_valid;
+  logic                     wst_ready;
+  logic [2:0]               wst_lane;
+  walk_cmd_t                wst_cmd;
+  logic                     wst_rsp_valid;
+  logic [2:0]               wst_rsp_lane;
+  logic                     wst_rsp_wait;
+  seq_entry_t               wst_rsp_entry;
+
+  logic                     wend_valid;
+  logic                     wend_ready;
+  logic [8:0]               wend_seq;
+  logic [12:0]              wend_count;
+
+  logic                     def_valid;
+  logic                     def_ready;
+  logic [8:0]               def_seq;
+  logic [11:0]              def_base;
+  logic [12:0]              def_length;
+  logic                     def_done;
+
+  logic                     cd_valid;
+  logic                     cd_ready;
+  logic [8:0]               cd_seq;
+  logic                     cd_error;
+
+  logic                     tbl_req_valid;
+  logic                     tbl_req_ready;
+  logic                     tbl_req_write;
+  logic [8:0]               tbl_req_seq;
+  seq_entry_t               tbl_req_data;
+  logic                     tbl_rsp_valid;
+  seq_entry_t               tbl_rsp_data;
+
+  logic [1:0]               rdy_set_valid;
+  logic [1:0][8:0]          rdy_set_seq;
+  logic [1:0]               rdy_clr_valid;
+  logic [1:0][8:0]          rdy_clr_seq;
+
+  logic [SEQ_CD_TRACK-1:0]      cd_track_valid;
+  logic [SEQ_CD_TRACK-1:0][8:0] cd_track_seq;
+
+  kvc_seqtab u_seqtab (
+    .clk            (clk),
+    .rst            (rst),
+    .run            (run),
+    .scan_en        (scan_en),
+    .mem_test       (mem_test),
+    .test_fail      (test_fail),
+    .wst_valid      (wst_valid),
+    .wst_ready      (wst_ready),
+    .wst_lane       (wst_lane),
+    .wst_cmd        (wst_cmd),
+    .wst_rsp_valid  (wst_rsp_valid),
+    .wst_rsp_lane   (wst_rsp_lane),
+    .wst_rsp_wait   (wst_rsp_wait),
+    .wst_rsp_entry  (wst_rsp_entry),
+    .wend_valid     (wend_valid),
+    .wend_ready     (wend_ready),
+    .wend_seq       (wend_seq),
+    .wend_count     (wend_count),
+    .def_valid      (def_valid),
+    .def_ready      (def_ready),
+    .def_seq        (def_seq),
+    .def_base       (def_base),
+    .def_length     (def_length),
+    .def_done       (def_done),
+    .cd_valid       (cd_valid),
+    .cd_ready       (cd_ready),
+    .cd_seq         (cd_seq),
+    .cd_error       (cd_error),
+    .tbl_req_valid  (tbl_req_valid),
+    .tbl_req_ready  (tbl_req_ready),
+    .tbl_req_write  (tbl_req_write),
+    .tbl_req_seq    (tbl_req_seq),
+    .tbl_req_data   (tbl_req_data),
+    .tbl_rsp_valid  (tbl_rsp_valid),
+    .tbl_rsp_data   (tbl_rsp_data),
+    .rdy_set_valid  (rdy_set_valid),
+    .rdy_set_seq    (rdy_set_seq),
+    .rdy_clr_valid  (rdy_clr_valid),
+    .rdy_clr_seq    (rdy_clr_seq),
+    .cd_track_valid (cd_track_valid),
+    .cd_track_seq   (cd_track_seq)
+  );
+
+  initial clk = 1'b0;
+  always #0.5 clk = ~clk;
+
+  // ==========================================================================
+  // Run state and reports
+  // ==========================================================================
+  int unsigned cycle;
+  int unsigned errors;
+  bit          stalled;
+  string       inject;
+  bit          inject_model_countdown;
+  logic [63:0] random_state;
+
+  int unsigned checked_sets;
+  int unsigned checked_clears;
+  int unsigned checked_walk_answers;
+  int unsigned checked_table_answers;
+  int unsigned checked_defines;
+  int unsigned checked_waits;
+  int unsigned checked_end_sets;
+  int unsigned most_orders;
+
+  function automatic void report(string message);
+    errors++;
+    if (errors <= ERRORS_SHOWN) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  // xorshift64, so that a seed gives the same streams in every simulator
+  function automatic int random_below(int limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return int'(random_state[47:16] % 32'(limit));
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // ==========================================================================
+  // Reference model
+  // ==========================================================================
+  // Each sequence keeps the count-downs and control operations taken but not
+  // yet known to be done, and every order of them that the outputs seen so
+  // far allow. Count-downs stay in order among themselves, and so do control
+  // operations. How the two interleave is found from the outputs.
+  state_t      states     [SEQS][$];
+  logic        cd_errors  [SEQS][$];
+  int unsigned cd_serials [SEQS][$];
+  control_op_t ops        [SEQS][$];
+  bit          lost       [SEQS];
+  bit          open_seqs  [int];
+  int unsigned cd_accepts;
+
+  function automatic logic ready_rule(seq_entry_t entry);
+    return entry.state == SEQ_RESUMING && entry.pending == 13'd0 && !entry.error && !entry.walking;
+  endfunction
+
+  function automatic logic silent(control_out_t out);
+    return !out.set && !out.clear && !out.walk_answer && !out.table_answer && !out.done;
+  endfunction
+
+  function automatic state_t count_down(state_t from, logic error, output logic set, output logic clear);
+    state_t to;
+    to          = from;
+    to.cd_index = from.cd_index + 16'd1;
+    set         = 1'b0;
+    clear       = 1'b0;
+    if (inject_model_countdown) begin
+      to.entry.pending = from.entry.pending - 13'd2;
+    end else begin
+      to.entry.pending = from.entry.pending - 13'd1;
+    end
+    if (error) begin
+      to.entry.error = 1'b1;
+      to.ready       = 1'b0;
+      clear          = 1'b1;
+    end else if (ready_rule(to.entry)) begin
+      to.ready = 1'b1;
+      set      = 1'b1;
+    end
+    return to;
+  endfunction
+
+  function automatic state_t control(state_t from, control_op_t op, output control_out_t out,
+                                     output logic executed);
+    state_t to;
+    logic   walk_wait;
+    to       = from;
+    out      = '0;
+    executed = 1'b1;
+    case (op.kind)
+      OP_WALK_END: begin
+        to.entry.pending = from.entry.pending + op.count;
+        to.entry.walking = 1'b0;
+        if (ready_rule(to.entry)) begin
+          to.ready = 1'b1;
+          out.set  = 1'b1;
+        end
+      end
+      OP_WALK_START: begin
+        walk_wait = from.entry.pending != 13'd0 &&
+                    (op.offload ? from.entry.state == SEQ_RESUMING : from.entry.state == SEQ_OFFLOADING);
+        out.walk_answer = 1'b1;
+        out.walk_wait   = walk_wait;
+        out.walk_lane   = op.lane;
+        if (!walk_wait) begin
+          to.entry.state    = op.offload ? SEQ_OFFLOADING : SEQ_RESUMING;
+          to.entry.deadline = op.deadline;
+          to.entry.walking  = 1'b1;
+          to.entry.error    = op.offload && from.entry.error;
+          to.ready          = 1'b0;
+          out.clear         = 1'b1;
+        end
+        out.entry = to.entry;
+      end
+      OP_READ: begin
+        out.table_answer = 1'b1;
+        out.entry        = from.entry;
+      end
+      OP_WRITE: begin
+        to.entry         = op.data;
+        to.entry.zero    = '0;
+        out.table_answer = 1'b1;
+        out.entry        = to.entry;
+      end
+      default: begin
+        if (from.entry.pending == 13'd0 && !from.entry.walking) begin
+          to.entry        = '0;
+          to.entry.base   = op.base;
+          to.entry.length = op.length;
+          to.ready        = 1'b0;
+          out.clear       = 1'b1;
+          out.done        = 1'b1;
+        end else begin
+          executed = 1'b0;
+        end
+      end
+    endcase
+    if (executed) begin
+      to.op_index = from.op_index + 16'd1;
+    end
+    return to;
+  endfunction
+
+  // A wait answer leaves the entry unchanged, and its entry field is not compared
+  function automatic logic same_out(control_out_t expected, control_out_t seen);
+    if (expected.set != seen.set || expected.clear != seen.clear || expected.done != seen.done ||
+        expected.walk_answer != seen.walk_answer || expected.table_answer != seen.table_answer) begin
+      return 1'b0;
+    end
+    if (expected.walk_answer && (expected.walk_wait != seen.walk_wait || expected.walk_lane != seen.walk_lane)) begin
+      return 1'b0;
+    end
+    if ((expected.walk_answer && !expected.walk_wait) || expected.table_answer) begin
+      return expected.entry == seen.entry;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string describe(int seq);
+    state_t first;
+    if (states[seq].size() == 0) begin
+      return "no order left";
+    end
+    first = states[seq][0];
+    return $sformatf("state %0d pending %0d error %0d walking %0d ready %0d, %0d count-downs and %0d operations open, %0d orders",
+                     first.entry.state, $signed(first.entry.pending), first.entry.error, first.entry.walking,
+                     first.ready, cd_errors[seq].size() - int'(first.cd_index),
+                     ops[seq].size() - int'(first.op_index), states[seq].size());
+  endfunction
+
+  function automatic void lose(int seq, string message);
+    report($sformatf("sequence %0d: %s (model before: %s)", seq, message, describe(seq)));
+    lost[seq] = 1'b1;
+    states[seq].delete();
+    cd_errors[seq].delete();
+    cd_serials[seq].delete();
+    ops[seq].delete();
+    open_seqs.delete(seq);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Orders that silent operations allow
+  // --------------------------------------------------------------------------
+  // A count-down that neither sets nor clears, and a walk end that does not
+  // set, show nothing, so each may already be done.
+  function automatic void close_states(int seq);
+    state_t work[$];
+    state_t closed[$];
+    state_t item;
+    state_t next;
+    logic   set;
+    logic   clear;
+    logic   executed;
+    bit     known;
+    control_out_t out;
+
+    work = states[seq];
+    while (work.size() > 0) begin
+      item  = work.pop_front();
+      known = 1'b0;
+      foreach (closed[i]) begin
+        if (closed[i] == item) begin
+          known = 1'b1;
+        end
+      end
+      if (!known && closed.size() <= STATE_LIMIT) begin
+        closed.push_back(item);
+        if (int'(item.cd_index) < cd_errors[seq].size()) begin
+          next = count_down(item, cd_errors[seq][item.cd_index], set, clear);
+          if (!set && !clear) begin
+            work.push_back(next);
+          end
+        end
+        if (int'(item.op_index) < ops[seq].size()) begin
+          next = control(item, ops[seq][item.op_index], out, executed);
+          if (executed && silent(out)) begin
+            work.push_back(next);
+          end
+        end
+      end
+    end
+    if (closed.size() > STATE_LIMIT) begin
+      lose(seq, $sformatf("more than %0d orders open", STATE_LIMIT));
+      return;
+    end
+    states[seq] = closed;
+    if (closed.size() > most_orders) begin
+      most_orders = closed.size();
+    end
+  endfunction
+
+  // Operations done in every order are dropped from the lists
+  function automatic void normalize(int seq);
+    int low_cd;
+    int low_op;
+
+    if (states[seq].size() == 0) begin
+      return;
+    end
+    low_cd = int'(states[seq][0].cd_index);
+    low_op = int'(states[seq][0].op_index);
+    foreach (states[seq][i]) begin
+      if (int'(states[seq][i].cd_index) < low_cd) begin
+        low_cd = int'(states[seq][i].cd_index);
+      end
+      if (int'(states[seq][i].op_index) < low_op) begin
+        low_op = int'(states[seq][i].op_index);
+      end
+    end
+    repeat (low_cd) begin
+      void'(cd_errors[seq].pop_front());
+      void'(cd_serials[seq].pop_front());
+    end
+    repeat (low_op) begin
+      void'(ops[seq].pop_front());
+    end
+    foreach (states[seq][i]) begin
+      states[seq][i].cd_index = states[seq][i].cd_index - 16'(low_cd);
+      states[seq][i].op_index = states[seq][i].op_index - 16'(low_op);
+    end
+    if (cd_errors[seq].size() == 0 && ops[seq].size() == 0) begin
+      open_seqs.delete(seq);
+    end else begin
+      open_seqs[seq] = 1'b1;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // One cycle's outputs for one sequence
+  // --------------------------------------------------------------------------
+  // The count-down lane may have done several count-downs at once; their sets
+  // and clears then show as one of each at most.
+  state_t step_list[$];
+
+  function automatic void try_countdowns(int seq, state_t from, logic want_set, logic want_clear);
+    state_t item;
+    logic   set;
+    logic   clear;
+    logic   any_set;
+    logic   any_clear;
+
+    item      = from;
+    any_set   = 1'b0;
+    any_clear = 1'b0;
+    for (int k = int'(from.cd_index); k < cd_errors[seq].size(); k++) begin
+      item      = count_down(item, cd_errors[seq][k], set, clear);
+      any_set   = any_set | set;
+      any_clear = any_clear | clear;
+      if ((any_set && !want_set) || (any_clear && !want_clear)) begin
+        break;
+      end
+      if (any_set == want_set && any_clear == want_clear) begin
+        step_list.push_back(item);
+      end
+    end
+  endfunction
+
+  function automatic void try_control(int seq, state_t from, control_out_t seen);
+    state_t       item;
+    control_out_t out;
+    logic         executed;
+
+    if (int'(from.op_index) < ops[seq].size()) begin
+      item = control(from, ops[seq][from.op_index], out, executed);
+      if (executed && same_out(out, seen)) begin
+        step_list.push_back(item);
+      end
+    end
+  endfunction
+
+  function automatic void step(int seq, logic cd_set, logic cd_clear, control_out_t seen);
+    state_t from[$];
+    state_t middle[$];
+    state_t next[$];
+    logic   has_cd;
+    logic   has_control;
+    string  what;
+
+    has_cd      = cd_set || cd_clear;
+    has_control = !silent(seen);
+    from        = states[seq];
+    foreach (from[i]) begin
+      step_list.delete();
+      if (has_cd && has_control) begin
+        // Both lanes on one sequence in one cycle, in either order
+        try_countdowns(seq, from[i], cd_set, cd_clear);
+        middle = step_list;
+        step_list.delete();
+        foreach (middle[j]) begin
+          try_control(seq, middle[j], seen);
+        end
+        foreach (step_list[j]) begin
+          next.push_back(step_list[j]);
+        end
+        step_list.delete();
+        try_control(seq, from[i], seen);
+        middle = step_list;
+        step_list.delete();
+        foreach (middle[j]) begin
+          try_countdowns(seq, middle[j], cd_set, cd_clear);
+        end
+      end else if (has_cd) begin
+        try_countdowns(seq, from[i], cd_set, cd_clear);
+      end else begin
+        try_control(seq, from[i], seen);
+      end
+      foreach (step_list[j]) begin
+        next.push_back(step_list[j]);
+      end
+    end
+    step_list.delete();
+    if (next.size() == 0) begin
+      what = "";
+      if (cd_set) begin
+        what = {what, " a count-down set"};
+      end
+      if (cd_clear) begin
+        what = {what, " a count-down clear"};
+      end
+      if (seen.set) begin
+        what = {what, " a control set"};
+      end
+      if (seen.clear) begin
+        what = {what, " a control clear"};
+      end
+      if (seen.walk_answer) begin
+        what = {what, $sformatf(" a walk-start answer (wait %0d, pending %0d)", seen.walk_wait, $signed(seen.entry.pending))};
+      end
+      if (seen.table_answer) begin
+        what = {what, $sformatf(" a table answer (state %0d, pending %0d, walking %0d, error %0d)", seen.entry.state,
+                                $signed(seen.entry.pending), seen.entry.walking, seen.entry.error)};
+      end
+      if (seen.done) begin
+        what = {what, " a define done"};
+      end
+      lose(seq, {"no order of its operations gives", what});
+      return;
+    end
+    states[seq] = next;
+    close_states(seq);
+    normalize(seq);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Count-downs known to have left
+  // --------------------------------------------------------------------------
+  // A sequence missing from the count-down tracks has no count-down left in
+  // the table, so any count-down still open must have been silent.
+  function automatic logic tracked(int seq);
+    for (int i = 0; i < SEQ_CD_TRACK; i++) begin
+      if (cd_track_valid[i] && int'(cd_track_seq[i]) == seq) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void prune(int seq);
+    int     settled;
+    state_t kept[$];
+
+    settled = 0;
+    while (settled < cd_serials[seq].size() && cd_serials[seq][settled] + SETTLED_ACCEPTS < cd_accepts) begin
+      settled++;
+    end
+    if (!tracked(seq)) begin
+      settled = cd_serials[seq].size();
+    end
+    if (settled == 0) begin
+      return;
+    end
+    foreach (states[seq][i]) begin
+      if (int'(states[seq][i].cd_index) >= settled) begin
+        kept.push_back(states[seq][i]);
+      end
+    end
+    if (kept.size() == 0) begin
+      lose(seq, tracked(seq) ? $sformatf("a count-down %0d count-downs old has not shown its set or clear", SETTLED_ACCEPTS)
+                             : "a count-down left the count-down tracks without its set or clear");
+      return;
+    end
+    states[seq] = kept;
+    normalize(seq);
+  endfunction
+
+  // After a drain every operation taken must be done
+  function automatic void settle_all();
+    int     seqs[$];
+    state_t kept[$];
+
+    foreach (open_seqs[seq]) begin
+      seqs.push_back(seq);
+    end
+    foreach (seqs[n]) begin
+      kept.delete();
+      foreach (states[seqs[n]][i]) begin
+        if (int'(states[seqs[n]][i].cd_index) == cd_errors[seqs[n]].size() &&
+            int'(states[seqs[n]][i].op_index) == ops[seqs[n]].size()) begin
+          kept.push_back(states[seqs[n]][i]);
+        end
+      end
+      if (kept.size() == 0) begin
+        lose(seqs[n], "operations still open after the drain");
+      end else begin
+        states[seqs[n]] = kept;
+        normalize(seqs[n]);
+      end
+    end
+  endfunction
+
+  function automatic void model_reset();
+    state_t clean;
+    clean = '0;
+    for (int seq = 0; seq < SEQS; seq++) begin
+      states[seq].delete();
+      states[seq].push_back(clean);
+      cd_errors[seq].delete();
+      cd_serials[seq].delete();
+      ops[seq].delete();
+      lost[seq] = 1'b0;
+    end
+    open_seqs.delete();
+    cd_accepts = 0;
+  endfunction
+
+  // ==========================================================================
+  // Stimulus state
+  // ==========================================================================
+  request_t    start_queue[$];
+  request_t    end_queue[$];
+  request_t    table_queue[$];
+  request_t    define_queue[$];
+  request_t    start_current;
+  request_t    end_current;
+  request_t    table_current;
+  request_t    define_current;
+  bit          start_offer;
+  bit          end_offer;
+  bit          table_offer;
+  bit          define_offer;
+  bit          cd_offer;
+  logic [8:0]  cd_current_seq;
+  logic        cd_current_error;
+
+  int          op_outstanding [SEQS];
+  bit          end_offered    [SEQS];
+  bit          touched        [SEQS];
+  int          setup_count    [SEQS];
+  int          lane_seq       [LANES];
+  int          lane_owner     [LANES];
+  int          table_fifo[$];
+  int          define_seq;
+  bit          define_busy;
+  int unsigned cd_sets_seen;
+
+  // Count-down source and rate
+  source_t     source;
+  int          plan[$];
+  int          plan_index;
+  int          stream_accepts;
+  int          stream_total;
+  int unsigned warm_cycle;
+  int unsigned end_cycle;
+  int          phantom_at;
+
+  // Dynamic streams
+  bit          generating;
+  due_t        due[$];
+  int          background[$];
+  int          background_given [SEQS];
+  int          background_run;
+  int          background_index;
+  int          pool[$];
+  int          scratch[$];
+  bit          is_scratch     [SEQS];
+  int          scratch_due    [SEQS];
+  int unsigned scratch_quiet  [SEQS];
+  int          offload_percent;
+  int          error_percent;
+  int          define_percent;
+  int          follow_percent;
+  int          empty_percent;
+  int          read_percent;
+  int          write_percent;
+  int          usable_percent;
+  int          latency_low;
+  int          latency_high;
+
+  walk_phase_t walk_phase     [WALK_SLOTS];
+  int          walk_seq       [WALK_SLOTS];
+  bit          walk_offload   [WALK_SLOTS];
+  bit          walk_follow    [WALK_SLOTS];
+  int          walk_pages     [WALK_SLOTS];
+  int          walk_marked    [WALK_SLOTS];
+  int unsigned walk_wake      [WALK_SLOTS];
+  bit          walk_define    [WALK_SLOTS];
+
+  function automatic request_t start_request(int seq, int owner, bit offload);
+    request_t request;
+    request             = '0;
+    request.seq         = 9'(seq);
+    request.owner       = 4'(owner);
+    request.op.kind     = OP_WALK_START;
+    request.op.offload  = offload;
+    request.op.tier     = offload ? 2'(random_range(1, 2)) : 2'd0;
+    request.op.deadline = 16'(random_below(65536));
+    return request;
+  endfunction
+
+  function automatic request_t end_request(int seq, int owner, int count);
+    request_t request;
+    request          = '0;
+    request.seq      = 9'(seq);
+    request.owner    = 4'(owner);
+    request.op.kind  = OP_WALK_END;
+    request.op.count = 13'(count);
+    return request;
+  endfunction
+
+  function automatic request_t read_request(int seq);
+    request_t request;
+    request         = '0;
+    request.seq     = 9'(seq);
+    request.op.kind = OP_READ;
+    return request;
+  endfunction
+
+  function automatic request_t write_request(int seq, seq_entry_t data);
+    request_t request;
+    request         = '0;
+    request.seq     = 9'(seq);
+    request.op.kind = OP_WRITE;
+    request.op.data = data;
+    return request;
+  endfunction
+
+  function automatic request_t define_request(int seq, int owner);
+    request_t request;
+    request           = '0;
+    request.seq       = 9'(seq);
+    request.owner     = 4'(owner);
+    request.op.kind   = OP_DEFINE;
+    request.op.base   = 12'(random_below(4096));
+    request.op.length = 13'(random_range(1, 4096 - int'(request.op.base)));
+    return request;
+  endfunction
+
+  function automatic void add_due(int seq, logic error, int unsigned at);
+    due_t item;
+    int   position;
+    item.cycle = at;
+    item.seq   = 9'(seq);
+    item.error = error;
+    position   = due.size();
+    while (position > 0 && due[position - 1].cycle > at) begin
+      position--;
+    end
+    due.insert(position, item);
+  endfunction
+
+  // ==========================================================================
+  // Stream callbacks
+  // ==========================================================================
+  function automatic void on_walk_answer(int seq, int owner, logic walk_wait);
+    int slot;
+    if (owner == OWNER_SETUP) begin
+      if (walk_wait) begin
+        start_queue.push_back(start_request(seq, OWNER_SETUP, 1'b0));
+      end else begin
+        end_queue.push_back(end_request(seq, OWNER_SETUP, setup_count[seq]));
+      end
+    end else if (owner >= 1 && owner <= WALK_SLOTS) begin
+      slot = owner - 1;
+      if (walk_wait) begin
+        walk_phase[slot] = WALK_RETRY;
+        walk_wake[slot]  = cycle + RETRY_CYCLES;
+      end else begin
+        walk_phase[slot]  = WALK_MARKING;
+        walk_marked[slot] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void on_end_accepted(int owner);
+    int slot;
+    if (owner >= 1 && owner <= WALK_SLOTS) begin
+      slot = owner - 1;
+      if (walk_define[slot]) begin
+        define_queue.push_back(define_request(walk_seq[slot], owner));
+        walk_phase[slot] = WALK_DEFINING;
+      end else begin
+        walk_phase[slot]  = WALK_IDLE;
+        walk_follow[slot] = chance(follow_percent);
+      end
+    end
+  endfunction
+
+  function automatic void on_define_done(int owner);
+    if (owner >= 1 && owner <= WALK_SLOTS) begin
+      walk_phase[owner - 1]  = WALK_IDLE;
+      walk_follow[owner - 1] = 1'b0;
+    end
+  endfunction
+
+  function automatic void on_write_accepted(int seq, seq_entry_t data);
+    if (is_scratch[seq] && data.state == SEQ_RESUMING && !data.walking && !data.error) begin
+      for (int i = 0; i < int'(data.pending); i++) begin
+        add_due(seq, 1'b0, cycle + 32'(random_range(10, 30)));
+        scratch_due[seq]++;
+      end
+    end else begin
+      scratch_quiet[seq] = cycle + 20;
+    end
+  endfunction
+
+  function automatic void on_countdown_accepted(int seq);
+    stream_accepts++;
+    if (stream_accepts == WARMUP_COUNTDOWNS) begin
+      warm_cycle = cycle + 1;
+    end
+    if (stream_accepts == stream_total) begin
+      end_cycle = cycle + 1;
+    end
+    if (is_scratch[seq]) begin
+      scratch_due[seq]--;
+      scratch_quiet[seq] = cycle + 20;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Outputs seen in a cycle
+  // ==========================================================================
+  logic         seen_cd_set   [SEQS];
+  logic         seen_cd_clear [SEQS];
+  control_out_t seen_control  [SEQS];
+  bit           seen_noted    [SEQS];
+  int           seen_list[$];
+
+  function automatic void note(int seq);
+    if (!seen_noted[seq]) begin
+      seen_noted[seq]    = 1'b1;
+      seen_cd_set[seq]   = 1'b0;
+      seen_cd_clear[seq] = 1'b0;
+      seen_control[seq]  = '0;
+      seen_list.push_back(seq);
+    end
+  endfunction
+
+  function automatic void observe();
+    int     seq;
+    int     lane;
+    int     answered_seq[$];
+    int     answered_owner[$];
+    logic   answered_wait[$];
+    int     done_owner;
+    int     open[$];
+
+    seen_list.delete();
+    done_owner = -1;
+
+    if (rdy_set_valid[0]) begin
+      cd_sets_seen++;
+      if (!(inject == "lost_set" && cd_sets_seen == 2)) begin
+        seq = int'(rdy_set_seq[0]);
+        note(seq);
+        seen_cd_set[seq] = 1'b1;
+      end
+    end
+    if (rdy_clr_valid[0]) begin
+      seq = int'(rdy_clr_seq[0]);
+      note(seq);
+      seen_cd_clear[seq] = 1'b1;
+    end
+    if (rdy_set_valid[1]) begin
+      seq = int'(rdy_set_seq[1]);
+      note(seq);
+      seen_control[seq].set = 1'b1;
+    end
+    if (rdy_clr_valid[1]) begin
+      seq = int'(rdy_clr_seq[1]);
+      note(seq);
+      seen_control[seq].clear = 1'b1;
+    end
+
+    if (wst_rsp_valid) begin
+      lane = int'(wst_rsp_lane);
+      if (lane >= LANES || lane_seq[lane] < 0) begin
+        report($sformatf("walk-start answer on lane %0d, which has no walk start open", lane));
+      end else begin
+        seq = lane_seq[lane];
+        note(seq);
+        seen_control[seq].walk_answer = 1'b1;
+        seen_control[seq].walk_wait   = wst_rsp_wait;
+        seen_control[seq].walk_lane   = wst_rsp_lane;
+        seen_control[seq].entry       = wst_rsp_entry;
+        checked_waits                += wst_rsp_wait ? 1 : 0;
+        answered_seq.push_back(seq);
+        answered_owner.push_back(lane_owner[lane]);
+        answered_wait.push_back(wst_rsp_wait);
+        lane_seq[lane] = -1;
+        op_outstanding[seq]--;
+        checked_walk_answers++;
+      end
+    end
+
+    if (tbl_rsp_valid) begin
+      if (table_fifo.size() == 0) begin
+        report("table answer without a table request open");
+      end else begin
+        seq = table_fifo.pop_front();
+        note(seq);
+        seen_control[seq].table_answer = 1'b1;
+        seen_control[seq].entry        = tbl_rsp_data;
+        op_outstanding[seq]--;
+        checked_table_answers++;
+      end
+    end
+
+    if (def_done) begin
+      if (define_seq < 0) begin
+        report("def_done without a definition open");
+      end else begin
+        seq = define_seq;
+        note(seq);
+        seen_control[seq].done = 1'b1;
+        done_owner  = int'(define_current.owner);
+        define_seq  = -1;
+        define_busy = 1'b0;
+        op_outstanding[seq]--;
+        checked_defines++;
+      end
+    end
+
+    foreach (seen_list[i]) begin
+      seq = seen_list[i];
+      seen_noted[seq] = 1'b0;
+      if ((seen_cd_set[seq] || seen_control[seq].set) && (seen_cd_clear[seq] || seen_control[seq].clear)) begin
+        report($sformatf("ready set and clear of sequence %0d in one cycle", seq));
+      end
+      checked_sets     += (seen_cd_set[seq] ? 1 : 0) + (seen_control[seq].set ? 1 : 0);
+      checked_end_sets += seen_control[seq].set ? 1 : 0;
+      checked_clears   += (seen_cd_clear[seq] ? 1 : 0) + (seen_control[seq].clear ? 1 : 0);
+      if (!lost[seq]) begin
+        step(seq, seen_cd_set[seq], seen_cd_clear[seq], seen_control[seq]);
+      end
+    end
+
+    foreach (open_seqs[open_seq]) begin
+      open.push_back(open_seq);
+    end
+    foreach (open[i]) begin
+      if (!lost[open[i]]) begin
+        prune(open[i]);
+      end
+    end
+
+    foreach (answered_seq[i]) begin
+      on_walk_answer(answered_seq[i], answered_owner[i], answered_wait[i]);
+    end
+    if (done_owner >= 0) begin
+      on_define_done(done_owner);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Count-down source
+  // ==========================================================================
+  function automatic logic next_background(output int seq);
+    if (background.size() == 0) begin
+      return 1'b0;
+    end
+    if (background_run == 0) begin
+      background_index = (background_index + random_range(1, background.size() - 1)) % background.size();
+      background_run   = random_range(1, 6);
+    end
+    background_run--;
+    seq = background[background_index];
+    background_given[seq]++;
+    return 1'b1;
+  endfunction
+
+  function automatic logic next_countdown(output int seq, output logic error);
+    error = 1'b0;
+    seq   = 0;
+    case (source)
+      SOURCE_PLAN: begin
+        if (plan_index < plan.size()) begin
+          seq = plan[plan_index];
+          plan_index++;
+          return 1'b1;
+        end
+      end
+      SOURCE_DYNAMIC: begin
+        if (due.size() > 0 && due[0].cycle <= cycle) begin
+          seq   = int'(due[0].seq);
+          error = due[0].error;
+          void'(due.pop_front());
+          return 1'b1;
+        end
+        if (generating) begin
+          return next_background(seq);
+        end
+      end
+      default: begin
+      end
+    endcase
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Walks and table traffic of the dynamic streams
+  // ==========================================================================
+  function automatic bit seq_in_walk(int seq);
+    for (int slot = 0; slot < WALK_SLOTS; slot++) begin
+      if (walk_phase[slot] != WALK_IDLE && walk_seq[slot] == seq) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void start_walk(int slot);
+    int seq;
+    int tries;
+    if (walk_follow[slot] && !seq_in_walk(walk_seq[slot])) begin
+      seq = walk_seq[slot];
+      walk_offload[slot] = chance(offload_percent / 2);
+    end else begin
+      seq   = -1;
+      tries = 0;
+      while (seq < 0 && tries < 8) begin
+        seq = pool[random_below(pool.size())];
+        if (seq_in_walk(seq)) begin
+          seq = -1;
+        end
+        tries++;
+      end
+      if (seq < 0) begin
+        return;
+      end
+      walk_offload[slot] = chance(offload_percent);
+    end
+    walk_seq[slot]    = seq;
+    walk_follow[slot] = 1'b0;
+    walk_pages[slot]  = chance(empty_percent) ? 0 : random_range(1, 24);
+    walk_define[slot] = chance(define_percent);
+    walk_phase[slot]  = WALK_STARTING;
+    start_queue.push_back(start_request(seq, slot + 1, walk_offload[slot]));
+  endfunction
+
+  function automatic seq_entry_t scratch_entry(bit usable);
+    seq_entry_t data;
+    data = {16'(random_below(65536)), 16'(random_below(65536)), 16'(random_below(65536)), 16'(random_below(65536))};
+    if (usable) begin
+      data.state   = SEQ_RESUMING;
+      data.pending = 13'(random_range(1, 6));
+      data.walking = 1'b0;
+      data.error   = 1'b0;
+    end
+    return data;
+  endfunction
+
+  function automatic void dynamic_update();
+    int seq;
+    for (int slot = 0; slot < WALK_SLOTS; slot++) begin
+      case (walk_phase[slot])
+        WALK_IDLE: begin
+          if (generating && !define_busy && chance(25)) begin
+            start_walk(slot);
+          end
+        end
+        WALK_RETRY: begin
+          if (cycle >= walk_wake[slot]) begin
+            walk_phase[slot] = WALK_STARTING;
+            start_queue.push_back(start_request(walk_seq[slot], slot + 1, walk_offload[slot]));
+          end
+        end
+        WALK_MARKING: begin
+          if (walk_marked[slot] < walk_pages[slot] && chance(60)) begin
+            add_due(walk_seq[slot], chance(error_percent), cycle + 32'(random_range(latency_low, latency_high)));
+            walk_marked[slot]++;
+          end
+          if (walk_marked[slot] == walk_pages[slot]) begin
+            walk_phase[slot] = WALK_ENDING;
+            end_queue.push_back(end_request(walk_seq[slot], slot + 1, walk_pages[slot]));
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    if (generating && table_queue.size() == 0 && chance(read_percent)) begin
+      case (random_below(3))
+        0:       seq = background[random_below(background.size())];
+        1:       seq = pool[random_below(pool.size())];
+        default: seq = scratch[random_below(scratch.size())];
+      endcase
+      table_queue.push_back(read_request(seq));
+    end
+    if (generating && table_queue.size() == 0 && chance(write_percent)) begin
+      seq = scratch[random_below(scratch.size())];
+      if (scratch_due[seq] == 0 && cycle >= scratch_quiet[seq] && op_outstanding[seq] == 0) begin
+        // No other write until this one is taken
+        table_queue.push_back(write_request(seq, scratch_entry(chance(usable_percent))));
+        scratch_quiet[seq] = 32'hFFFF_FFFF;
+      end
+    end
+  endfunction
+
+  function automatic bit walks_idle();
+    for (int slot = 0; slot < WALK_SLOTS; slot++) begin
+      if (walk_phase[slot] != WALK_IDLE) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Drive and handshakes
+  // ==========================================================================
+  // Control operations of one sequence are offered one at a time, so the
+  // model keeps them in the order taken. A walk end may be followed at once,
+  // because it goes ahead of every later control request.
+  function automatic int free_lane();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_seq[lane] < 0) begin
+        return lane;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit lanes_open();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_seq[lane] >= 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void drive();
+    int       seq;
+    int       lane;
+    logic     error;
+    request_t head;
+
+    if (!end_offer && end_queue.size() > 0) begin
+      head = end_queue[0];
+      if (op_outstanding[head.seq] == 0 || head.overtakes) begin
+        end_current = end_queue.pop_front();
+        end_offer   = 1'b1;
+        end_offered[head.seq] = 1'b1;
+      end
+    end
+
+    if (!start_offer && start_queue.size() > 0 && !define_busy) begin
+      head = start_queue[0];
+      lane = free_lane();
+      if (lane >= 0 && op_outstanding[head.seq] == 0 && !end_offered[head.seq]) begin
+        start_current         = start_queue.pop_front();
+        start_current.op.lane = 3'(lane);
+        start_offer           = 1'b1;
+        lane_seq[lane]        = int'(head.seq);
+        lane_owner[lane]      = int'(head.owner);
+        op_outstanding[head.seq]++;
+      end
+    end
+
+    if (!table_offer && table_queue.size() > 0) begin
+      head = table_queue[0];
+      if (op_outstanding[head.seq] == 0 && !end_offered[head.seq]) begin
+        table_current = table_queue.pop_front();
+        table_offer   = 1'b1;
+        op_outstanding[head.seq]++;
+      end
+    end
+
+    if (!define_offer && !define_busy && define_queue.size() > 0) begin
+      head = define_queue[0];
+      if (op_outstanding[head.seq] == 0 && !end_offered[head.seq]) begin
+        define_current = define_queue.pop_front();
+        define_offer   = 1'b1;
+        define_busy    = 1'b1;
+        op_outstanding[head.seq]++;
+      end
+    end
+
+    if (!cd_offer && next_countdown(seq, error)) begin
+      cd_offer         = 1'b1;
+      cd_current_seq   = 9'(seq);
+      cd_current_error = error;
+    end
+
+    wend_valid            = end_offer;
+    wend_seq              = end_current.seq;
+    wend_count            = end_current.op.count;
+    wst_valid             = start_offer;
+    wst_lane              = start_current.op.lane;
+    wst_cmd.offload       = start_current.op.offload;
+    wst_cmd.dst_tier      = start_current.op.tier;
+    wst_cmd.deadline      = start_current.op.deadline;
+    wst_cmd.seq           = start_current.seq;
+    tbl_req_valid         = table_offer;
+    tbl_req_write         = table_current.op.kind == OP_WRITE;
+    tbl_req_seq           = table_current.seq;
+    tbl_req_data          = table_current.op.data;
+    def_valid             = define_offer;
+    def_seq               = define_current.seq;
+    def_base              = define_current.op.base;
+    def_length            = define_current.op.length;
+    cd_valid              = cd_offer;
+    cd_seq                = cd_current_seq;
+    cd_error              = cd_current_error;
+  endfunction
+
+  // A walk end that overtakes a held definition goes in front of it. That is
+  // the only order when the definition waits for this walk in every state.
+  function automatic void take_control(request_t request);
+    int seq;
+    int last;
+    bit blocked;
+    seq          = int'(request.seq);
+    touched[seq] = 1'b1;
+    if (lost[seq]) begin
+      return;
+    end
+    if (request.overtakes) begin
+      last    = ops[seq].size() - 1;
+      blocked = last >= 0 && ops[seq][last].kind == OP_DEFINE;
+      foreach (states[seq][i]) begin
+        if (int'(states[seq][i].op_index) != last || !states[seq][i].entry.walking) begin
+          blocked = 1'b0;
+        end
+      end
+      if (!blocked) begin
+        lose(seq, "a walk end was sent past a definition that need not wait for it");
+        return;
+      end
+      ops[seq].insert(last, request.op);
+    end else begin
+      ops[seq].push_back(request.op);
+    end
+    open_seqs[seq] = 1'b1;
+    close_states(seq);
+  endfunction
+
+  function automatic void take_countdown(int seq, logic error);
+    touched[seq] = 1'b1;
+    if (!lost[seq]) begin
+      cd_errors[seq].push_back(error);
+      cd_serials[seq].push_back(cd_accepts);
+      open_seqs[seq] = 1'b1;
+      close_states(seq);
+    end
+    cd_accepts++;
+  endfunction
+
+  function automatic void handshake();
+    int seq;
+
+    if (end_offer && wend_ready) begin
+      seq = int'(end_current.seq);
+      take_control(end_current);
+      end_offer        = 1'b0;
+      end_offered[seq] = 1'b0;
+      on_end_accepted(int'(end_current.owner));
+    end
+    if (start_offer && wst_ready) begin
+      take_control(start_current);
+      start_offer = 1'b0;
+    end
+    if (table_offer && tbl_req_ready) begin
+      seq = int'(table_current.seq);
+      take_control(table_current);
+      table_fifo.push_back(seq);
+      table_offer = 1'b0;
+      if (table_current.op.kind == OP_WRITE) begin
+        on_write_accepted(seq, table_current.op.data);
+      end
+    end
+    if (define_offer && def_ready) begin
+      take_control(define_current);
+      define_seq   = int'(define_current.seq);
+      define_offer = 1'b0;
+    end
+    if (cd_offer && cd_ready) begin
+      seq = int'(cd_current_seq);
+      take_countdown(seq, cd_current_error);
+      cd_offer = 1'b0;
+      on_countdown_accepted(seq);
+      if (inject == "phantom_countdown" && stream_accepts == phantom_at && phantom_at > 0) begin
+        take_countdown(seq, 1'b0);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Cycle
+  // ==========================================================================
+  // All per-cycle work runs here. The stream procedures wait for cycle_done
+  // and change the stimulus state between cycles.
+  event cycle_done;
+  bit   running;
+
+  always @(negedge clk) begin
+    if (running) begin
+      cycle++;
+      if (cycle > RUN_CYCLES && !stalled) begin
+        report($sformatf("run longer than %0d cycles", RUN_CYCLES));
+        stalled = 1'b1;
+      end
+      observe();
+      if (source == SOURCE_DYNAMIC) begin
+        dynamic_update();
+      end
+      drive();
+      #0.1;
+      handshake();
+      ->cycle_done;
+    end
+  end
+
+  task automatic cycle_step();
+    @(cycle_done);
+  endtask
+
+  function automatic bit busy();
+    return start_queue.size() > 0 || end_queue.size() > 0 || table_queue.size() > 0 ||
+           define_queue.size() > 0 || start_offer || end_offer || table_offer || define_offer ||
+           cd_offer || table_fifo.size() > 0 || define_busy || lanes_open() || due.size() > 0 ||
+           !walks_idle() ||
+           (source == SOURCE_PLAN && plan_index < plan.size());
+  endfunction
+
+  task automatic wait_idle();
+    int quiet;
+    int waited;
+    quiet  = 0;
+    waited = 0;
+    while (quiet < DRAIN_CYCLES && !stalled) begin
+      cycle_step();
+      waited++;
+      quiet = busy() ? 0 : quiet + 1;
+      if (waited > STALL_CYCLES) begin
+        report($sformatf("no progress in %0d cycles", STALL_CYCLES));
+        stalled = 1'b1;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Streams
+  // ==========================================================================
+  function automatic string seq_names(int seqs[$]);
+    string text;
+    text = "";
+    foreach (seqs[i]) begin
+      text = {text, $sformatf(" %0d", seqs[i])};
+    end
+    return text;
+  endfunction
+
+  function automatic void clear_touched();
+    for (int seq = 0; seq < SEQS; seq++) begin
+      touched[seq] = 1'b0;
+    end
+  endfunction
+
+  task automatic read_back(bit every_seq);
+    for (int seq = 0; seq < SEQS; seq++) begin
+      if ((every_seq || touched[seq]) && !lost[seq]) begin
+        table_queue.push_back(read_request(seq));
+      end
+    end
+    wait_idle();
+    settle_all();
+  endtask
+
+  task automatic setup_walks(int seqs[$]);
+    int counts[int];
+    foreach (seqs[i]) begin
+      if (counts.exists(seqs[i])) begin
+        counts[seqs[i]]++;
+      end else begin
+        counts[seqs[i]] = 1;
+      end
+    end
+    foreach (counts[seq]) begin
+      setup_count[seq] = counts[seq];
+      start_queue.push_back(start_request(seq, OWNER_SETUP, 1'b0));
+    end
+    wait_idle();
+    settle_all();
+  endtask
+
+  task automatic measure_until_done();
+    int waited;
+    waited = 0;
+    while (stream_accepts < stream_total && !stalled) begin
+      cycle_step();
+      waited++;
+      if (waited > STALL_CYCLES + 4 * stream_total) begin
+        report($sformatf("count-down stream stopped after %0d of %0d", stream_accepts, stream_total));
+        stalled = 1'b1;
+      end
+    end
+  endtask
+
+  function automatic void print_rate(string name);
+    real rate;
+    if (end_cycle > warm_cycle) begin
+      rate = real'(stream_total - WARMUP_COUNTDOWNS) / real'(end_cycle - warm_cycle);
+    end else begin
+      rate = 0.0;
+    end
+    $display("RATE %s %.3f", name, rate);
+  endfunction
+
+  function automatic void begin_stream(int total);
+    stream_accepts = 0;
+    stream_total   = total;
+    warm_cycle     = 0;
+    end_cycle      = 0;
+  endfunction
+
+  // Every sequence of a stream ends with its last count-down, ready
+  function automatic void check_ready(string name, int seqs[$]);
+    foreach (seqs[i]) begin
+      if (!lost[seqs[i]]) begin
+        foreach (states[seqs[i]][j]) begin
+          if (!states[seqs[i]][j].ready || states[seqs[i]][j].entry.pending != 13'd0) begin
+            report($sformatf("%s: sequence %0d not ready after its last count-down", name, seqs[i]));
+            break;
+          end
+        end
+      end
+    end
+  endfunction
+
+  task automatic plan_stream(string name, int stream_plan[$]);
+    int seqs[$];
+    if (stalled) begin
+      return;
+    end
+    seqs = stream_plan;
+    seqs = seqs.unique();
+    clear_touched();
+    setup_walks(stream_plan);
+    plan       = stream_plan;
+    plan_index = 0;
+    begin_stream(plan.size());
+    source = SOURCE_PLAN;
+    measure_until_done();
+    source = SOURCE_NONE;
+    print_rate(name);
+    wait_idle();
+    settle_all();
+    read_back(1'b0);
+    check_ready(name, seqs);
+  endtask
+
+  task automatic dynamic_stream(string name);
+    seq_entry_t clean;
+    if (stalled) begin
+      return;
+    end
+    clear_touched();
+    foreach (background[i]) begin
+      background_given[background[i]] = 0;
+      start_queue.push_back(start_request(background[i], OWNER_BACKGROUND, 1'b0));
+    end
+    for (int i = 0; i < SEQS; i++) begin
+      is_scratch[i]  = 1'b0;
+      scratch_due[i] = 0;
+    end
+    foreach (scratch[i]) begin
+      is_scratch[scratch[i]]    = 1'b1;
+      scratch_quiet[scratch[i]] = 0;
+    end
+    for (int slot = 0; slot < WALK_SLOTS; slot++) begin
+      walk_phase[slot]  = WALK_IDLE;
+      walk_follow[slot] = 1'b0;
+      walk_seq[slot]    = -1;
+    end
+    background_run   = 0;
+    background_index = 0;
+    wait_idle();
+
+    begin_stream(STREAM_COUNTDOWNS);
+    generating = 1'b1;
+    source     = SOURCE_DYNAMIC;
+    measure_until_done();
+    generating = 1'b0;
+    print_rate(name);
+
+    // Wind down: walks finish, the background walks end, scratch entries cleared
+    while (!stalled && !(walks_idle() && due.size() == 0 && !cd_offer && define_queue.size() == 0 && !define_busy)) begin
+      cycle_step();
+    end
+    foreach (background[i]) begin
+      end_queue.push_back(end_request(background[i], OWNER_BACKGROUND, background_given[background[i]]));
+    end
+    clean = '0;
+    foreach (scratch[i]) begin
+      table_queue.push_back(write_request(scratch[i], clean));
+    end
+    wait_idle();
+    source = SOURCE_NONE;
+    settle_all();
+    read_back(1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stream plans
+  // --------------------------------------------------------------------------
+  function automatic void runs_plan(int seqs[$], int longest, output int result[$]);
+    int current;
+    int length;
+    result.delete();
+    current = random_below(seqs.size());
+    while (result.size() < STREAM_COUNTDOWNS) begin
+      length = random_range(1, longest);
+      for (int i = 0; i < length && result.size() < STREAM_COUNTDOWNS; i++) begin
+        result.push_back(seqs[current]);
+      end
+      if (seqs.size() > 1) begin
+        current = (current + random_range(1, seqs.size() - 1)) % seqs.size();
+      end
+    end
+  endfunction
+
+  function automatic void turn_plan(int seqs[$], output int result[$]);
+    result.delete();
+    for (int i = 0; i < STREAM_COUNTDOWNS; i++) begin
+      result.push_back(seqs[i % seqs.size()]);
+    end
+  endfunction
+
+  function automatic void random_plan(output int result[$]);
+    result.delete();
+    for (int i = 0; i < STREAM_COUNTDOWNS; i++) begin
+      result.push_back(random_below(SEQS));
+    end
+  endfunction
+
+  // Walks of 8 to 32 pages on random sequences issue one page a cycle, and
+  // each completion returns 16 to 56 cycles after its issue
+  function automatic void copy_plan(output int result[$]);
+    longint keys[$];
+    int     issued;
+    int     seq;
+    int     pages;
+    issued = 0;
+    while (issued < STREAM_COUNTDOWNS) begin
+      seq   = random_below(SEQS);
+      pages = random_range(8, 32);
+      for (int i = 0; i < pages; i++) begin
+        keys.push_back({9'd0, 20'(issued + random_range(16, 56)), 20'(issued), 15'(seq)});
+        issued++;
+      end
+    end
+    keys.sort();
+    result.delete();
+    foreach (keys[i]) begin
+      result.push_back(int'(keys[i][14:0]));
+    end
+  endfunction
+
+  function automatic void set_profile(int offload, int error, int define, int follow, int empty,
+                                      int read, int write, int usable, int low, int high);
+    offload_percent = offload;
+    error_percent   = error;
+    define_percent  = define;
+    follow_percent  = follow;
+    empty_percent   = empty;
+    read_percent    = read;
+    write_percent   = write;
+    usable_percent  = usable;
+    latency_low     = low;
+    latency_high    = high;
+  endfunction
+
+  // ==========================================================================
+  // Reset and clearing pass
+  // ==========================================================================
+  task automatic reset_and_clear();
+    rst      = 1'b1;
+    run      = 1'b0;
+    scan_en  = 1'b0;
+    mem_test = '0;
+    wst_valid     = 1'b0;
+    wst_lane      = '0;
+    wst_cmd       = '0;
+    wend_valid    = 1'b0;
+    wend_seq      = '0;
+    wend_count    = '0;
+    def_valid     = 1'b0;
+    def_seq       = '0;
+    def_base      = '0;
+    def_length    = '0;
+    cd_valid      = 1'b0;
+    cd_seq        = '0;
+    cd_error      = 1'b0;
+    tbl_req_valid = 1'b0;
+    tbl_req_write = 1'b0;
+    tbl_req_seq   = '0;
+    tbl_req_data  = '0;
+    repeat (4) begin
+      @(negedge clk);
+    end
+    rst = 1'b0;
+
+    // Clearing pass through the test multiplexer, as after every engine reset
+    for (int word = 0; word < 256; word++) begin
+      @(negedge clk);
+      mem_test.sel   = 1'b1;
+      mem_test.ce    = 1'b1;
+      mem_test.we    = 1'b1;
+      mem_test.addr  = 8'(word);
+      mem_test.clear = 1'b1;
+      if (word > 0 && (wst_ready || wend_ready || def_ready || cd_ready || tbl_req_ready)) begin
+        report("a ready output is high while run is low");
+      end
+      if (rdy_set_valid != '0 || rdy_clr_valid != '0 || wst_rsp_valid || tbl_rsp_valid || def_done) begin
+        report("an output is valid while run is low");
+      end
+    end
+    @(negedge clk);
+    mem_test = '0;
+    run      = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Definition of a sequence whose walk is still open
+  // --------------------------------------------------------------------------
+  // The walker never sends this, but the table must hold the definition until
+  // the walk ends. The walk end is sent 40 cycles later and overtakes it.
+  task automatic define_behind_walk(int seq);
+    seq_entry_t entry;
+    request_t   walk_end;
+    if (stalled) begin
+      return;
+    end
+    $display("STREAM define_behind_walk sequence %0d", seq);
+    clear_touched();
+    entry          = '0;
+    entry.state    = SEQ_RESUMING;
+    entry.walking  = 1'b1;
+    entry.deadline = 16'h1234;
+    table_queue.push_back(write_request(seq, entry));
+    wait_idle();
+    define_queue.push_back(define_request(seq, OWNER_SETUP));
+    repeat (40) begin
+      cycle_step();
+    end
+    walk_end           = end_request(seq, OWNER_SETUP, 0);
+    walk_end.overtakes = 1'b1;
+    end_queue.push_back(walk_end);
+    wait_idle();
+    settle_all();
+    read_back(1'b0);
+  endtask
+
+  // ==========================================================================
+  // Streams in order
+  // ==========================================================================
+  typedef enum int {
+    PLAN_RUNS,
+    PLAN_TURN,
+    PLAN_RANDOM,
+    PLAN_COPY,
+    PLAN_MIXED,
+    PLAN_WALKS,
+    PLAN_HAZARDS
+  } plan_kind_t;
+
+  typedef struct {
+    string      name;
+    plan_kind_t kind;
+    int         seqs;
+    int         longest;
+    bit         one_macro;
+  } stream_t;
+
+  stream_t streams[$];
+
+  function automatic void add_stream(string name, plan_kind_t kind, int seqs, int longest, bit one_macro);
+    stream_t stream;
+    stream.name      = name;
+    stream.kind      = kind;
+    stream.seqs      = seqs;
+    stream.longest   = longest;
+    stream.one_macro = one_macro;
+    streams.push_back(stream);
+  endfunction
+
+  function automatic void list_streams();
+    add_stream("one_sequence",                   PLAN_RUNS,    1,  1, 1'b0);
+    add_stream("three_runs_1_to_6_consecutive",  PLAN_RUNS,    3,  6, 1'b0);
+    add_stream("three_runs_1_to_6_one_macro",    PLAN_RUNS,    3,  6, 1'b1);
+    add_stream("control_mixed",                  PLAN_MIXED,   0,  0, 1'b0);
+    add_stream("walks_with_completions",         PLAN_WALKS,   0,  0, 1'b0);
+    add_stream("eight_runs_1_to_4_consecutive",  PLAN_RUNS,    8,  4, 1'b0);
+    add_stream("eight_runs_1_to_4_one_macro",    PLAN_RUNS,    8,  4, 1'b1);
+    add_stream("five_in_turn_consecutive",       PLAN_TURN,    5,  1, 1'b0);
+    add_stream("five_in_turn_one_macro",         PLAN_TURN,    5,  1, 1'b1);
+    add_stream("eight_in_turn_consecutive",      PLAN_TURN,    8,  1, 1'b0);
+    add_stream("eight_in_turn_one_macro",        PLAN_TURN,    8,  1, 1'b1);
+    add_stream("sixteen_in_turn_consecutive",    PLAN_TURN,    16, 1, 1'b0);
+    add_stream("sixteen_in_turn_one_macro",      PLAN_TURN,    16, 1, 1'b1);
+    add_stream("random_all_512",                 PLAN_RANDOM,  0,  0, 1'b0);
+    add_stream("copy_completions",               PLAN_COPY,    0,  0, 1'b0);
+    add_stream("control_hazards",                PLAN_HAZARDS, 0,  0, 1'b0);
+  endfunction
+
+  // Consecutive sequences start at 8; one-macro sequences are 128, 132, ...,
+  // all in macro 0
+  function automatic void stream_seqs(stream_t stream, output int seqs[$]);
+    seqs.delete();
+    for (int i = 0; i < stream.seqs; i++) begin
+      seqs.push_back(stream.one_macro ? 128 + 4 * i : 8 + i);
+    end
+  endfunction
+
+  // The mixed stream counts down three sequences only, beside walks that mark
+  // no page and table accesses. The walk stream adds the completions of its
+  // walks and of table-written entries. The hazard stream races walk ends
+  // against the last count-downs, answers walk starts with wait, makes
+  // definitions wait for count-downs, and has error completions.
+  function automatic void dynamic_setup(plan_kind_t kind);
+    scratch = '{500, 501, 502, 503};
+    case (kind)
+      PLAN_MIXED: begin
+        background = '{8, 9, 10};
+        pool       = '{200, 201, 202, 203, 204, 205, 206, 207};
+        set_profile(25, 0, 0, 30, 100, 12, 4, 0, 8, 40);
+      end
+      PLAN_WALKS: begin
+        background = '{8, 9, 10};
+        pool       = '{200, 201, 202, 203, 204, 205, 206, 207};
+        set_profile(25, 0, 0, 30, 5, 12, 4, 60, 8, 40);
+      end
+      default: begin
+        background = '{11, 12, 13};
+        pool       = '{208, 209, 210, 211, 212, 213};
+        set_profile(40, 8, 30, 60, 10, 25, 6, 60, 2, 30);
+      end
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    int seed;
+    int seqs[$];
+    int stream_plan[$];
+
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("inject=%s", inject)) begin
+      inject = "";
+    end
+    inject_model_countdown = inject == "model_countdown";
+    random_state   = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+    cycle          = 0;
+    errors         = 0;
+    stalled        = 1'b0;
+    running        = 1'b0;
+    source         = SOURCE_NONE;
+    generating     = 1'b0;
+    define_seq     = -1;
+    define_busy    = 1'b0;
+    phantom_at     = 0;
+    cd_sets_seen   = 0;
+    start_current  = '0;
+    end_current    = '0;
+    table_current  = '0;
+    define_current = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_seq[lane] = -1;
+    end
+    for (int slot = 0; slot < WALK_SLOTS; slot++) begin
+      walk_phase[slot] = WALK_IDLE;
+    end
+    for (int seq = 0; seq < SEQS; seq++) begin
+      op_outstanding[seq] = 0;
+      end_offered[seq]    = 1'b0;
+      seen_noted[seq]     = 1'b0;
+      is_scratch[seq]     = 1'b0;
+    end
+    model_reset();
+    $display("seed %0d%s", seed, inject == "" ? "" : {", injected fault ", inject});
+
+    reset_and_clear();
+    running = 1'b1;
+    read_back(1'b1);
+
+    list_streams();
+    foreach (streams[n]) begin
+      stream_seqs(streams[n], seqs);
+      case (streams[n].kind)
+        PLAN_RUNS: begin
+          runs_plan(seqs, streams[n].longest, stream_plan);
+          $display("STREAM %s sequences%s", streams[n].name, seq_names(seqs));
+        end
+        PLAN_TURN: begin
+          turn_plan(seqs, stream_plan);
+          $display("STREAM %s sequences%s", streams[n].name, seq_names(seqs));
+        end
+        PLAN_RANDOM: begin
+          random_plan(stream_plan);
+          $display("STREAM %s sequences drawn from 0 to 511", streams[n].name);
+        end
+        PLAN_COPY: begin
+          copy_plan(stream_plan);
+          $display("STREAM %s %0d completions of walks on random sequences", streams[n].name, stream_plan.size());
+        end
+        default: begin
+          dynamic_setup(streams[n].kind);
+          $display("STREAM %s background%s, walks on%s, table writes to%s", streams[n].name,
+                   seq_names(background), seq_names(pool), seq_names(scratch));
+        end
+      endcase
+
+      // The phantom fault is put into the first stream only
+      phantom_at = (n == 0) ? 100 : 0;
+      if (streams[n].kind == PLAN_MIXED || streams[n].kind == PLAN_WALKS || streams[n].kind == PLAN_HAZARDS) begin
+        dynamic_stream(streams[n].name);
+      end else begin
+        plan_stream(streams[n].name, stream_plan);
+      end
+    end
+
+    define_behind_walk(505);
+
+    // Every entry once more
+    if (!stalled) begin
+      read_back(1'b1);
+    end
+
+    $display("CHECKED %0d ready sets (%0d at a walk end), %0d ready clears, %0d walk-start answers (%0d wait), %0d table answers, %0d definitions in %0d cycles, at most %0d orders open",
+             checked_sets, checked_end_sets, checked_clears, checked_walk_answers, checked_waits,
+             checked_table_answers, checked_defines, cycle, most_orders);
+    if (errors == 0 && !stalled) begin
+      $display("UNIT PASS");
+      $finish;
+    end else begin
+      $display("UNIT FAIL");
+      $fatal(1, "sequence table unit bench failed with %0d errors", errors);
+    end
+  end
+
+endmodule
