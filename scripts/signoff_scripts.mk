@@ -81,9 +81,27 @@ bist-sim: $(addprefix bist-case-,$(BIST_CASES))
 bist-case-%: netlist-present $(CELL_MODELS)
 	$(call netlist_sim,bist_gate_tb,$(NETLIST_FILES) tests/bist_gate_tb.sv,$(BIST_CASE_$*),$(NETSIM_DIR)/bist/$*.log)
 
-# A stuck bit while the bench expects clean memories
-bist-sim-bad: netlist-present $(CELL_MODELS)
-	$(call netlist_sim_fails,bist_gate_tb,$(NETLIST_FILES) tests/bist_gate_tb.sv,$(BIST_CASE_bank) +expect=clean,$(NETSIM_DIR)/bist/bad.log)
+# A stuck bit while the bench expects clean memories, then clean memories
+# with a wrong IDCODE, BYPASS delay or set of enable states expected. Each
+# case must fail, and only by the check it names.
+BIST_BAD_CASES        = stuck idcode bypass tdo_en
+BIST_BAD_stuck        = $(BIST_CASE_bank) +expect=clean
+BIST_BAD_idcode       = +expect_idcode=1D4C7000
+BIST_BAD_bypass       = +expect_bypass_delay=2
+BIST_BAD_tdo_en       = +expect_tdo_en=shift-dr
+BIST_BAD_CHECK_stuck  = clean memories pass
+BIST_BAD_CHECK_idcode = IDCODE instruction
+BIST_BAD_CHECK_bypass = BYPASS with IR
+BIST_BAD_CHECK_tdo_en = tap_tdo_en high
+
+bist-sim-bad: $(addprefix bist-bad-,$(BIST_BAD_CASES))
+
+bist-bad-%: netlist-present $(CELL_MODELS)
+	$(call netlist_sim_fails,bist_gate_tb,$(NETLIST_FILES) tests/bist_gate_tb.sv,$(BIST_BAD_$*),$(NETSIM_DIR)/bist/bad_$*.log)
+	@grep -q "^FAIL  $(BIST_BAD_CHECK_$*)" $(NETSIM_DIR)/bist/bad_$*.log || \
+	  { echo "bist_gate_tb: no FAIL line of '$(BIST_BAD_CHECK_$*)'"; exit 1; }
+	@if grep "^FAIL" $(NETSIM_DIR)/bist/bad_$*.log | grep -v "^FAIL  $(BIST_BAD_CHECK_$*)"; then \
+	  echo "bist_gate_tb: checks other than '$(BIST_BAD_CHECK_$*)' failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure

@@ -5,10 +5,15 @@
 
 module bist_gate_tb;
 
-  localparam logic [31:0] IDCODE    = 32'h1D4C_7001;
-  localparam logic [3:0]  IR_BIST   = 4'b1000;
-  localparam int          BIST_BITS = 16;
-  localparam int          POLLS     = 20;
+  localparam logic [31:0] IDCODE         = 32'h1D4C_7001;
+  localparam logic [3:0]  IR_IDCODE      = 4'b0001;
+  localparam logic [3:0]  IR_BIST        = 4'b1000;
+  localparam logic [3:0]  IR_BYPASS      = 4'b1111;
+  localparam int          BIST_BITS      = 16;
+  localparam int          POLLS          = 20;
+  localparam int          BYPASS_BITS    = 16;
+  localparam logic [15:0] BYPASS_PATTERN = 16'hB2D3;
+  localparam logic [31:0] IDCODE_PATTERN = 32'h5AC3_E14B;
 
   realtime core_period = 1.0;
   realtime apb_period  = 10.0;
@@ -141,6 +146,129 @@ module bist_gate_tb;
     tap_step(1'b0);
   endtask
 
+  // Shift from Capture to Exit1. With pause_at above 0 the shift leaves
+  // after bit pause_at - 1 through Pause and Exit2 and then goes on.
+  task automatic shift_bits(input int length, input int pause_at, input logic [63:0] value,
+                            output logic [63:0] captured);
+    logic tdo;
+    captured = '0;
+    for (int i = 0; i < length; i++) begin
+      tap_clock(i == length - 1 || i == pause_at - 1, value[i], tdo);
+      captured[i] = tdo;
+      if (i == pause_at - 1 && i != length - 1) begin
+        tap_step(1'b0);
+        tap_step(1'b0);
+        tap_step(1'b1);
+        tap_step(1'b0);
+      end
+    end
+  endtask
+
+  task automatic shift_ir(input logic [3:0] value, input int pause_at, output logic [3:0] captured);
+    logic [63:0] bits;
+    tap_step(1'b1);
+    tap_step(1'b1);
+    tap_step(1'b0);
+    tap_step(1'b0);
+    shift_bits(4, pause_at, {60'h0, value}, bits);
+    captured = bits[3:0];
+    tap_step(1'b1);
+    tap_step(1'b0);
+  endtask
+
+  task automatic shift_dr(input int length, input int pause_at, input logic [63:0] value,
+                          output logic [63:0] captured);
+    tap_step(1'b1);
+    tap_step(1'b0);
+    tap_step(1'b0);
+    shift_bits(length, pause_at, value, captured);
+    tap_step(1'b1);
+    tap_step(1'b0);
+  endtask
+
+  // ========================================================================
+  // Controller model and TDO enable
+  // ========================================================================
+  typedef enum {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE,
+    SELECT_DR_SCAN, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR_SCAN, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  function automatic tap_state_t tap_next(tap_state_t state, logic tms);
+    case (state)
+      TEST_LOGIC_RESET: return tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    return tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
+      SELECT_DR_SCAN:   return tms ? SELECT_IR_SCAN   : CAPTURE_DR;
+      CAPTURE_DR:       return tms ? EXIT1_DR         : SHIFT_DR;
+      SHIFT_DR:         return tms ? EXIT1_DR         : SHIFT_DR;
+      EXIT1_DR:         return tms ? UPDATE_DR        : PAUSE_DR;
+      PAUSE_DR:         return tms ? EXIT2_DR         : PAUSE_DR;
+      EXIT2_DR:         return tms ? UPDATE_DR        : SHIFT_DR;
+      UPDATE_DR:        return tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
+      SELECT_IR_SCAN:   return tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       return tms ? EXIT1_IR         : SHIFT_IR;
+      SHIFT_IR:         return tms ? EXIT1_IR         : SHIFT_IR;
+      EXIT1_IR:         return tms ? UPDATE_IR        : PAUSE_IR;
+      PAUSE_IR:         return tms ? EXIT2_IR         : PAUSE_IR;
+      EXIT2_IR:         return tms ? UPDATE_IR        : SHIFT_IR;
+      default:          return tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  // tap_tdo_en is a falling-edge flop, so its value at a rising edge
+  // belongs to the state that edge leaves. A bad case can drop Shift-IR
+  // from the expected states.
+  tap_state_t tap_state             = TEST_LOGIC_RESET;
+  bit         tdo_en_in_shift_ir    = 1'b1;
+  logic       tdo_en_expected;
+  int         tdo_en_edges          = 0;
+  int         tdo_en_high           = 0;
+  int         tdo_en_errors         = 0;
+  string      tdo_en_first_error    = "";
+
+  always @(posedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      tap_state <= TEST_LOGIC_RESET;
+    end
+    else begin
+      tdo_en_expected = tap_state == SHIFT_DR || (tap_state == SHIFT_IR && tdo_en_in_shift_ir);
+      tdo_en_edges++;
+      if (tap_tdo_en === 1'b1) begin
+        tdo_en_high++;
+      end
+      if (tap_tdo_en !== tdo_en_expected) begin
+        if (tdo_en_errors == 0) begin
+          tdo_en_first_error = $sformatf(", first %b in %s at %0.1f ns", tap_tdo_en, tap_state.name(), $realtime);
+        end
+        tdo_en_errors++;
+      end
+      tap_state <= tap_next(tap_state, tap_tms);
+    end
+  end
+
+  // BYPASS shifts TDI out one edge late behind the captured 0. Two scans
+  // run for each code, and the pattern ends on a 1, so the second scan's
+  // first bit can only be 0 by Capture-DR.
+  task automatic check_bypass(input logic [3:0] code, input int delay);
+    logic [3:0]  ir;
+    logic [63:0] captured;
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [15:0] expected;
+
+    expected = BYPASS_PATTERN << delay;
+    shift_ir(code, 0, ir);
+    shift_dr(BYPASS_BITS, 0, {48'h0, BYPASS_PATTERN}, captured);
+    first = captured[15:0];
+    shift_dr(BYPASS_BITS, 0, {48'h0, BYPASS_PATTERN}, captured);
+    second = captured[15:0];
+    check(first === expected && second === expected,
+          $sformatf("BYPASS with IR %b (%s): TDI %h in, %h and %h out (expected %h, 0 captured, %0d-bit delay)",
+                    code, code == IR_BYPASS ? "all ones" : "unused", BYPASS_PATTERN, first, second, expected,
+                    delay));
+  endtask
+
   // ========================================================================
   // Expected result
   // ========================================================================
@@ -173,6 +301,10 @@ module bist_gate_tb;
     logic [15:0] status;
     int          polls;
     realtime     requested;
+    logic [31:0] expected_idcode;
+    int          bypass_delay;
+    string       tdo_en_states;
+    logic [63:0] long_captured;
 
     stuck = $value$plusargs("stuck_macro=%s", stuck_macro) && stuck_macro.len() > 0;
     if (!$value$plusargs("stuck_addr=%d", stuck_addr)) begin
@@ -187,6 +319,24 @@ module bist_gate_tb;
     // The run may be told to expect a clean pass whatever the models hold
     if ($value$plusargs("expect=%s", expect_result) && expect_result == "clean") begin
       stuck = 1'b0;
+    end
+
+    // Wrong expectations for the bad cases
+    if (!$value$plusargs("expect_idcode=%h", expected_idcode)) begin
+      expected_idcode = IDCODE;
+    end
+    if (!$value$plusargs("expect_bypass_delay=%d", bypass_delay)) begin
+      bypass_delay = 1;
+    end
+    if (!$value$plusargs("expect_tdo_en=%s", tdo_en_states)) begin
+      tdo_en_states = "shift";
+    end
+    if (tdo_en_states == "shift-dr") begin
+      tdo_en_in_shift_ir = 1'b0;
+    end
+    else if (tdo_en_states != "shift") begin
+      $error("bist_gate_tb: +expect_tdo_en=%s is neither shift nor shift-dr", tdo_en_states);
+      $finish;
     end
 
     // ======================================================================
@@ -242,6 +392,28 @@ module bist_gate_tb;
     scan_dr(BIST_BITS, 32'h0, captured);
     status = captured[15:0];
     check(status[1:0] === 2'b00, $sformatf("request and done low after the request is written 0 (status %h)", status));
+
+    // ======================================================================
+    // BYPASS, then IDCODE loaded explicitly
+    // ======================================================================
+    check_bypass(IR_BYPASS, bypass_delay);
+    for (int code = 0; code < 16; code++) begin
+      if (code != IR_IDCODE && code != IR_BIST && code != IR_BYPASS) begin
+        check_bypass(code[3:0], bypass_delay);
+      end
+    end
+
+    // Pauses in both scans, for the enable check below
+    shift_ir(IR_IDCODE, 2, ir);
+    shift_dr(64, 32, {32'h0, IDCODE_PATTERN}, long_captured);
+    check(long_captured === {IDCODE_PATTERN, expected_idcode},
+          $sformatf("IDCODE instruction loaded after BYPASS: reads %h, then TDI %h after 32 bits (expected %h, %h)",
+                    long_captured[31:0], long_captured[63:32], expected_idcode, IDCODE_PATTERN));
+
+    check(tdo_en_errors == 0 && tdo_en_high > 0,
+          $sformatf("tap_tdo_en high in %s only: high at %0d of %0d rising edges, %0d wrong%s",
+                    tdo_en_in_shift_ir ? "Shift-IR and Shift-DR" : "Shift-DR", tdo_en_high, tdo_en_edges,
+                    tdo_en_errors, tdo_en_first_error));
 
     if (failures > 0) begin
       $error("bist_gate_tb: %0d checks failed", failures);
