@@ -121,16 +121,14 @@ ROUTE_DIR       = $(BUILD)/route
 ECO_DIR         = $(BUILD)/eco
 FINISH_DIR      = $(BUILD)/finish
 GDS_DIR         = $(BUILD)/gds
-VIEWS_DIR       = $(BUILD)/views
 PYTHON_EXE     ?= python3
 LAYOUT_HOOKS    = tools/layout_hooks.tcl
 BACK_END_COMMON = $(FLOW_COMMON) flow/settings_back_end.tcl $(LAYOUT_HOOKS)
 SCENES          = CORNERS="slow fast"
-VIEW_CORNERS    = slow typical fast
 FINAL_FILES     = $(FINISH_DIR)/$(TOP).def $(FINISH_DIR)/$(TOP).v $(GDS_DIR)/$(TOP).gds
 FLOW_FINAL      = $(FINAL_FILES)
 
-.PHONY: cts groute route eco finish gds layout views stage-times doc-picture check-finish
+.PHONY: cts groute route eco finish gds layout stage-times doc-picture check-finish
 
 cts:    $(CTS_DIR)/$(TOP).odb
 groute: $(GROUTE_DIR)/$(TOP).odb
@@ -139,7 +137,6 @@ eco:    $(ECO_DIR)/$(TOP).odb
 finish: $(FINISH_DIR)/$(TOP).odb $(FINISH_DIR)/layout.png $(FINISH_DIR)/timing_modes.txt
 gds:    $(GDS_DIR)/$(TOP).gds
 layout: $(FINAL_FILES) $(FINISH_DIR)/layout.png $(FINISH_DIR)/timing_modes.txt stage-times
-views:  $(VIEWS_DIR)/views.stamp
 
 # Runs a stage script as run_stage does, and keeps its wall time and peak
 # memory in STAGE.time beside the log.
@@ -256,16 +253,6 @@ stage-times:
 	done; true
 
 # ----------------------------------------------------------------------------
-# Hand-off views: abstract, timing models by corner, netlist, SPEF, SDC
+# Hand-off views and their read-back by a parent
 # ----------------------------------------------------------------------------
-$(VIEWS_DIR)/views.stamp: $(FINISH_DIR)/$(TOP).odb $(GDS_DIR)/$(TOP).gds flow/views.tcl $(wildcard constraints/*.sdc)
-	@mkdir -p $(VIEWS_DIR)
-	@for corner in $(VIEW_CORNERS); do \
-	  $(FLOW_ENV) CORNERS=$$corner DB=$(FINISH_DIR)/$(TOP).odb SPEF=$(FINISH_DIR)/$(TOP).spef \
-	    VIEW_SDC=constraints/func.sdc OUT_DIR=$(VIEWS_DIR) \
-	    $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(FINISH_DIR)/$(TOP).v $(FINISH_DIR)/$(TOP).spef $(GDS_DIR)/$(TOP).gds $(VIEWS_DIR)/
-	ls $(VIEWS_DIR)
-	touch $@
+include flow/views.mk
