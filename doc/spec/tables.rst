@@ -192,7 +192,7 @@ cycle, and takes the next free slot otherwise. ``cd_ready`` is a flop, low
 when the last slot will be taken. The count-down lane executes the head slot
 with its whole count, so a lane that has waited a cycle catches up as soon
 as count-downs of one sequence meet in the buffer. Each control request has a one-entry
-holding register, which it keeps until its execute cycle ends. Every
+request register, which it keeps until its execute cycle ends. Every
 ``*_ready`` output of the table is a flop, low while ``run`` is low.
 
 Pipeline
@@ -204,7 +204,7 @@ at edge g, with no stall.
 ======  ===========  ==================================================================
 Cycle   Stage        Work
 ======  ===========  ==================================================================
-g       lookup       compare with the four tags. On a miss, read the macro and
+g       lookup       compare with the eight tags. On a miss, read the macro and
                      give the sequence a victim line.
 g+1     execute      entry from the line, or from ``rdata`` after a miss. Update,
                      ready rule, line written at the end of the cycle.
@@ -226,9 +226,13 @@ is written in the first cycle without a read of its macro. A miss waits while
 its own entry is leaving the line or is held, and while the victim leaving in
 this cycle goes to the miss's macro and that macro's holding register is full.
 That rule keeps the holding register from overflowing and lets the held entry
-out.
+out, because a full register is written and loaded in one cycle. A miss that
+waits leaves the read to the other lane. The engine reset clears the lines
+and the holding registers, and the clearing pass that follows it rewrites
+the macros.
 
-The victim is an empty line, or else the least recently used line. Lines hit
+The cache is fully associative. Every lookup that executes counts as a use,
+and the victim is an empty line, or else the least recently used line. Lines hit
 by a lookup in the same cycle and lines in the execute stage are never
 chosen, nor is the line of the count-down in buffer slot 1, which would
 otherwise wait for its own entry to leave. At most four lines are excluded,
@@ -242,8 +246,9 @@ The table gives the effect on the entry and on the ready bit.
 ==============  ======================================================================
 Operation       Effect
 ==============  ======================================================================
-count-down      pending - 1. With error, the error flag is set and the ready bit
-                cleared. Otherwise the ready rule is evaluated.
+count-down      pending - n for a slot of n count-downs. With error in any of them,
+                the error flag is set and the ready bit cleared. Otherwise the
+                ready rule is evaluated.
 walk end        pending + count, walking cleared, ready rule evaluated
 walk start      answered with wait = 1 and no change when pending is not 0 and the
                 sequence is offloading (for a RESUME) or resuming (for an OFFLOAD).
