@@ -136,13 +136,16 @@ three clocks.
 Mode         core_clk    apb_pclk    tap_tck     Case analysis
 ===========  ==========  ==========  ==========  ====================================
 ``func``     1.0 ns      10 ns       40 ns       scan_mode 0, scan_en 0, BIST select 0
-``shift``    10 ns       10 ns       10 ns       scan_mode 1, scan_en 1
+``shift``    10 ns       10 ns       10 ns       scan_mode 1, scan_en free
 ``capture``  1.0 ns      10 ns       40 ns       scan_mode 1, scan_en 0
 ``bist``     1.0 ns      10 ns       40 ns       scan_mode 0, scan_en 0, BIST select 1
 ===========  ==========  ==========  ==========  ====================================
 
 In ``shift`` the three clock ports carry the tester's one shift clock, and a
 lockup latch sits wherever a chain passes from one domain to another.
+``scan_en`` is left free there, so that its arrival at every scan enable pin
+is timed against the shift clock, and the capture paths are timed at the
+shift clock too (section Scan enable of the test and control chapter).
 
 Memories
 ========

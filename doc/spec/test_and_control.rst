@@ -377,6 +377,47 @@ in Verilator and in the simulator, so the project keeps no model of its own.
 A flop on the gated clock samples the same value as a flop on the free clock
 in both.
 
+Scan enable
+-----------
+
+``scan_en`` selects the chain input of the 15,300 scan flops, enables the 147
+clock gates and switches the scan multiplexer in front of the 13 flops with
+asynchronous reset. One buffer tree carries it from its port on the south
+edge. For an at-speed capture the tester lowers ``scan_en`` after the last
+shift edge and then gives the launch and capture edges. Every enable pin must
+have settled, with the setup time of its cell, before the launch edge reaches
+its flop.
+
+The table gives the timing of ``scan_en`` against a rising edge at the clock
+ports, as the worst over the 15,447 enable pins of flops and clock gates. The
+settle time of a pin is its latest arrival plus the setup time and the 30 ps
+uncertainty, less the clock arrival at the pin's cell. The hold time is the
+clock arrival plus the hold time and the 10 ps uncertainty, less the earliest
+arrival. Delays carry the sign-off derates.
+
+=============================================  ==========  ==========
+Figure                                         SS          FF
+=============================================  ==========  ==========
+Latest arrival at an enable pin                283.5 ps    174.7 ps
+Earliest arrival at an enable pin              135.7 ps    80.8 ps
+Settle time before the launch edge             193.6 ps    128.2 ps
+Hold time after a clock edge                   126.2 ps    81.1 ps
+=============================================  ==========  ==========
+
+The tester must let at least 0.2 ns pass between the fall of ``scan_en`` at
+its port and the launch edge at the clock ports, and must hold ``scan_en``
+for at least 0.13 ns after each rising edge at the clock ports. The settle
+time is set by ``u_apb.held_wdata[16]`` on ``apb_pclk`` (arrival 194.8 ps,
+clock 88.0 ps, setup 56.8 ps). The worst pin on ``core_clk``, a clock gate of
+walker lane 1, needs 190.1 ps.
+
+These figures are taken from the shift-mode timing of the routed layout of
+commit ``2c2e9f6`` (run 10), in which ``scan_en`` is free and every enable pin
+is timed against the 10 ns shift clock, with each path measured from the
+port. The capture mode holds ``scan_en`` at 0, so no sign-off check enforces
+the settle time, and the figures must be taken again from the shift-mode
+timing of every new layout.
+
 Sizes
 -----
 
