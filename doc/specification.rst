@@ -331,7 +331,9 @@ Power grid
 ==========
 
 VDD and VSS bumps stand on a 50 um grid over the block, the two nets
-alternating, with 16 um pads. Each bump feeds the M9 straps beneath it.
+alternating, with 16 um pads. Each bump feeds the M9 straps of its net
+along the whole 16 um that its pad covers, and so reaches the M8 straps of
+both nets' rows beneath it.
 Signals use M2 to M7, and M8 and M9 carry only supply.
 
 The table gives the straps.
