@@ -17,6 +17,8 @@ module seqtab_tb;
   localparam int ERRORS_SHOWN      = 20;
   localparam int RETRY_CYCLES      = 32;
   localparam int WALK_SLOTS        = 4;
+  localparam int CONTROL_BOUND     = 25;
+  localparam int CONTROL_PERCENT   = 10;
 
   // A count-down must have left the table once this many later count-downs
   // have been taken. The four count-down tracks show far fewer, and the bound
@@ -25,6 +27,7 @@ module seqtab_tb;
 
   // Owners of a walk start
   localparam int OWNER_SETUP       = 0;
+  localparam int OWNER_CONTROL     = 14;
   localparam int OWNER_BACKGROUND  = 15;
 
   // ==========================================================================
@@ -204,6 +207,7 @@ module seqtab_tb;
   int unsigned errors;
   bit          stalled;
   string       inject;
+  string       only_case;
   bit          inject_model_countdown;
   logic [63:0] random_state;
 
@@ -215,6 +219,25 @@ module seqtab_tb;
   int unsigned checked_waits;
   int unsigned checked_end_sets;
   int unsigned most_orders;
+
+  // Control waits, in the control lane's order of priority
+  typedef enum int {
+    WAIT_END,
+    WAIT_START,
+    WAIT_TABLE,
+    WAIT_KINDS
+  } wait_kind_t;
+
+  int unsigned end_since;
+  int unsigned table_since;
+  int unsigned lane_since [LANES];
+  int unsigned table_open_since[$];
+  bit          end_open;
+  int          end_open_seq;
+  int unsigned end_open_since;
+  int          case_worst [WAIT_KINDS];
+  int          case_answers [WAIT_KINDS];
+  bit          answered_now [WAIT_KINDS];
 
   function automatic void report(string message);
     errors++;
@@ -813,6 +836,10 @@ module seqtab_tb;
       end else begin
         end_queue.push_back(end_request(seq, OWNER_SETUP, setup_count[seq]));
       end
+    end else if (owner == OWNER_CONTROL) begin
+      if (!walk_wait) begin
+        end_queue.push_back(end_request(seq, OWNER_CONTROL, 0));
+      end
     end else if (owner >= 1 && owner <= WALK_SLOTS) begin
       slot = owner - 1;
       if (walk_wait) begin
@@ -872,6 +899,131 @@ module seqtab_tb;
   endfunction
 
   // ==========================================================================
+  // Control waits
+  // ==========================================================================
+  // A wait counts the edges to the answer from the first edge that sees the
+  // request offered, or from the answer of the last control operation ahead
+  // of it if that is later. Ahead are the request of its own kind before it
+  // and those of a kind that the control lane serves first. A walk end has no
+  // answer port, so wend_ready rising again marks the end of its execute
+  // cycle. A definition waits for its count-downs by rule and has no bound.
+  function automatic int wait_of(int unsigned since);
+    return int'(cycle - since) - 1;
+  endfunction
+
+  function automatic string wait_name(wait_kind_t kind);
+    case (kind)
+      WAIT_END:   return "walk end";
+      WAIT_START: return "walk start";
+      default:    return "table access";
+    endcase
+  endfunction
+
+  function automatic void answered(wait_kind_t kind, int seq, int unsigned since);
+    int waited;
+    waited = wait_of(since);
+    case_answers[kind]++;
+    answered_now[kind] = 1'b1;
+    if (waited > case_worst[kind]) begin
+      case_worst[kind] = waited;
+    end
+    if (waited > CONTROL_BOUND) begin
+      report($sformatf("%s of sequence %0d answered after %0d edges, bound %0d", wait_name(kind), seq, waited, CONTROL_BOUND));
+    end
+  endfunction
+
+  function automatic void restart(inout int unsigned since);
+    if (since < cycle - 1) begin
+      since = cycle - 1;
+    end
+  endfunction
+
+  // Requests still open behind this cycle's answers count from them
+  function automatic void restart_behind();
+    wait_kind_t first;
+    first = WAIT_KINDS;
+    for (int kind = WAIT_KINDS - 1; kind >= 0; kind--) begin
+      if (answered_now[kind]) begin
+        first = wait_kind_t'(kind);
+      end
+      answered_now[kind] = 1'b0;
+    end
+    if (first <= WAIT_END) begin
+      if (end_offer) begin
+        restart(end_since);
+      end
+    end
+    if (first <= WAIT_START) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_seq[lane] >= 0) begin
+          restart(lane_since[lane]);
+        end
+      end
+    end
+    if (first <= WAIT_TABLE) begin
+      if (table_offer) begin
+        restart(table_since);
+      end
+      foreach (table_open_since[i]) begin
+        restart(table_open_since[i]);
+      end
+    end
+  endfunction
+
+  // Fires once for a request still open, in the cycle its wait passes the
+  // bound. A request behind another open one is left to that one's check.
+  function automatic void late(wait_kind_t kind, int seq, int unsigned since);
+    if (wait_of(since) == CONTROL_BOUND + 1) begin
+      report($sformatf("%s of sequence %0d still open after %0d edges", wait_name(kind), seq, CONTROL_BOUND + 1));
+    end
+  endfunction
+
+  function automatic void check_late();
+    int starts_open;
+    int waiting_lane;
+    starts_open  = 0;
+    waiting_lane = start_offer ? int'(start_current.op.lane) : -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      starts_open += (lane_seq[lane] >= 0) ? 1 : 0;
+    end
+
+    if (end_open) begin
+      late(WAIT_END, end_open_seq, end_open_since);
+    end else if (end_offer) begin
+      late(WAIT_END, int'(end_current.seq), end_since);
+    end
+    if (!end_open && !end_offer) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_seq[lane] >= 0 && !(lane == waiting_lane && starts_open > 1)) begin
+          late(WAIT_START, lane_seq[lane], lane_since[lane]);
+        end
+      end
+    end
+    if (!end_open && !end_offer && starts_open == 0) begin
+      if (table_open_since.size() > 0) begin
+        late(WAIT_TABLE, table_fifo[0], table_open_since[0]);
+      end else if (table_offer) begin
+        late(WAIT_TABLE, int'(table_current.seq), table_since);
+      end
+    end
+  endfunction
+
+  function automatic void print_waits(string name);
+    string text;
+    text = "";
+    for (int kind = 0; kind < WAIT_KINDS; kind++) begin
+      if (case_answers[kind] == 0) begin
+        text = {text, "        -"};
+      end else begin
+        text = {text, $sformatf(" %8d", case_worst[kind])};
+      end
+      case_worst[kind]   = 0;
+      case_answers[kind] = 0;
+    end
+    $display("WAIT %-34s%s   bound %0d", name, text, CONTROL_BOUND);
+  endfunction
+
+  // ==========================================================================
   // Outputs seen in a cycle
   // ==========================================================================
   logic         seen_cd_set   [SEQS];
@@ -901,6 +1053,11 @@ module seqtab_tb;
 
     seen_list.delete();
     done_owner = -1;
+
+    if (end_open && wend_ready) begin
+      answered(WAIT_END, end_open_seq, end_open_since);
+      end_open = 1'b0;
+    end
 
     if (rdy_set_valid[0]) begin
       cd_sets_seen++;
@@ -941,6 +1098,7 @@ module seqtab_tb;
         answered_seq.push_back(seq);
         answered_owner.push_back(lane_owner[lane]);
         answered_wait.push_back(wst_rsp_wait);
+        answered(WAIT_START, seq, lane_since[lane]);
         lane_seq[lane] = -1;
         op_outstanding[seq]--;
         checked_walk_answers++;
@@ -952,6 +1110,7 @@ module seqtab_tb;
         report("table answer without a table request open");
       end else begin
         seq = table_fifo.pop_front();
+        answered(WAIT_TABLE, seq, table_open_since.pop_front());
         note(seq);
         seen_control[seq].table_answer = 1'b1;
         seen_control[seq].entry        = tbl_rsp_data;
@@ -997,6 +1156,9 @@ module seqtab_tb;
         prune(open[i]);
       end
     end
+
+    restart_behind();
+    check_late();
 
     foreach (answered_seq[i]) begin
       on_walk_answer(answered_seq[i], answered_owner[i], answered_wait[i]);
@@ -1152,6 +1314,49 @@ module seqtab_tb;
     end
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Control traffic beside a planned count-down stream
+  // --------------------------------------------------------------------------
+  // Walk starts that end with no page marked, and table reads, on sequences
+  // of the control pool. One request of a sequence is open at a time.
+  int control_pool[$];
+  bit control_traffic;
+
+  function automatic bit control_queued(int seq);
+    foreach (start_queue[i]) begin
+      if (int'(start_queue[i].seq) == seq) begin
+        return 1'b1;
+      end
+    end
+    foreach (end_queue[i]) begin
+      if (int'(end_queue[i].seq) == seq) begin
+        return 1'b1;
+      end
+    end
+    foreach (table_queue[i]) begin
+      if (int'(table_queue[i].seq) == seq) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void control_update();
+    int seq;
+    if (start_queue.size() == 0 && chance(CONTROL_PERCENT)) begin
+      seq = control_pool[random_below(control_pool.size())];
+      if (op_outstanding[seq] == 0 && !end_offered[seq] && !control_queued(seq)) begin
+        start_queue.push_back(start_request(seq, OWNER_CONTROL, 1'b0));
+      end
+    end
+    if (table_queue.size() == 0 && chance(CONTROL_PERCENT)) begin
+      seq = control_pool[random_below(control_pool.size())];
+      if (op_outstanding[seq] == 0 && !end_offered[seq] && !control_queued(seq)) begin
+        table_queue.push_back(read_request(seq));
+      end
+    end
+  endfunction
+
   function automatic bit walks_idle();
     for (int slot = 0; slot < WALK_SLOTS; slot++) begin
       if (walk_phase[slot] != WALK_IDLE) begin
@@ -1196,6 +1401,7 @@ module seqtab_tb;
       if (op_outstanding[head.seq] == 0 || head.overtakes) begin
         end_current = end_queue.pop_front();
         end_offer   = 1'b1;
+        end_since   = cycle;
         end_offered[head.seq] = 1'b1;
       end
     end
@@ -1209,6 +1415,7 @@ module seqtab_tb;
         start_offer           = 1'b1;
         lane_seq[lane]        = int'(head.seq);
         lane_owner[lane]      = int'(head.owner);
+        lane_since[lane]      = cycle;
         op_outstanding[head.seq]++;
       end
     end
@@ -1218,6 +1425,7 @@ module seqtab_tb;
       if (op_outstanding[head.seq] == 0 && !end_offered[head.seq]) begin
         table_current = table_queue.pop_front();
         table_offer   = 1'b1;
+        table_since   = cycle;
         op_outstanding[head.seq]++;
       end
     end
@@ -1310,6 +1518,9 @@ module seqtab_tb;
       take_control(end_current);
       end_offer        = 1'b0;
       end_offered[seq] = 1'b0;
+      end_open         = 1'b1;
+      end_open_seq     = seq;
+      end_open_since   = end_since;
       on_end_accepted(int'(end_current.owner));
     end
     if (start_offer && wst_ready) begin
@@ -1320,6 +1531,7 @@ module seqtab_tb;
       seq = int'(table_current.seq);
       take_control(table_current);
       table_fifo.push_back(seq);
+      table_open_since.push_back(table_since);
       table_offer = 1'b0;
       if (table_current.op.kind == OP_WRITE) begin
         on_write_accepted(seq, table_current.op.data);
@@ -1359,6 +1571,9 @@ module seqtab_tb;
       observe();
       if (source == SOURCE_DYNAMIC) begin
         dynamic_update();
+      end
+      if (control_traffic) begin
+        control_update();
       end
       drive();
       #0.1;
@@ -1496,14 +1711,17 @@ module seqtab_tb;
     plan       = stream_plan;
     plan_index = 0;
     begin_stream(plan.size());
-    source = SOURCE_PLAN;
+    source          = SOURCE_PLAN;
+    control_traffic = control_pool.size() > 0;
     measure_until_done();
-    source = SOURCE_NONE;
+    source          = SOURCE_NONE;
+    control_traffic = 1'b0;
     print_rate(name);
     wait_idle();
     settle_all();
     read_back(1'b0);
     check_ready(name, seqs);
+    print_waits(name);
   endtask
 
   task automatic dynamic_stream(string name);
@@ -1555,6 +1773,7 @@ module seqtab_tb;
     source = SOURCE_NONE;
     settle_all();
     read_back(1'b0);
+    print_waits(name);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1706,6 +1925,7 @@ module seqtab_tb;
     wait_idle();
     settle_all();
     read_back(1'b0);
+    print_waits("define_behind_walk");
   endtask
 
   // ==========================================================================
@@ -1727,17 +1947,20 @@ module seqtab_tb;
     int         seqs;
     int         longest;
     bit         one_macro;
+    bit         control;
   } stream_t;
 
   stream_t streams[$];
 
-  function automatic void add_stream(string name, plan_kind_t kind, int seqs, int longest, bit one_macro);
+  function automatic void add_stream(string name, plan_kind_t kind, int seqs, int longest, bit one_macro,
+                                     bit control = 1'b0);
     stream_t stream;
     stream.name      = name;
     stream.kind      = kind;
     stream.seqs      = seqs;
     stream.longest   = longest;
     stream.one_macro = one_macro;
+    stream.control   = control;
     streams.push_back(stream);
   endfunction
 
@@ -1758,6 +1981,8 @@ module seqtab_tb;
     add_stream("random_all_512",                 PLAN_RANDOM,  0,  0, 1'b0);
     add_stream("copy_completions",               PLAN_COPY,    0,  0, 1'b0);
     add_stream("control_hazards",                PLAN_HAZARDS, 0,  0, 1'b0);
+    add_stream("sixteen_one_macro_with_control", PLAN_TURN,    16, 1, 1'b1, 1'b1);
+    add_stream("random_all_512_with_control",    PLAN_RANDOM,  0,  0, 1'b0, 1'b1);
   endfunction
 
   // Consecutive sequences start at 8; one-macro sequences are 128, 132, ...,
@@ -1809,6 +2034,9 @@ module seqtab_tb;
     if (!$value$plusargs("inject=%s", inject)) begin
       inject = "";
     end
+    if (!$value$plusargs("case=%s", only_case)) begin
+      only_case = "";
+    end
     inject_model_countdown = inject == "model_countdown";
     random_state   = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
     cycle          = 0;
@@ -1819,6 +2047,7 @@ module seqtab_tb;
     generating     = 1'b0;
     define_seq     = -1;
     define_busy    = 1'b0;
+    end_open       = 1'b0;
     phantom_at     = 0;
     cd_sets_seen   = 0;
     start_current  = '0;
@@ -1837,15 +2066,26 @@ module seqtab_tb;
       seen_noted[seq]     = 1'b0;
       is_scratch[seq]     = 1'b0;
     end
+    for (int kind = 0; kind < WAIT_KINDS; kind++) begin
+      case_worst[kind]   = 0;
+      case_answers[kind] = 0;
+      answered_now[kind] = 1'b0;
+    end
     model_reset();
-    $display("seed %0d%s", seed, inject == "" ? "" : {", injected fault ", inject});
+    $display("seed %0d%s%s", seed, inject == "" ? "" : {", injected fault ", inject},
+             only_case == "" ? "" : {", case ", only_case});
 
     reset_and_clear();
     running = 1'b1;
+    $display("WAIT %-34s %8s %8s %8s", "case, worst wait in edges", "wend", "wst", "table");
     read_back(1'b1);
+    print_waits("read_back_after_reset");
 
     list_streams();
     foreach (streams[n]) begin
+      if (only_case != "" && streams[n].name != only_case) begin
+        continue;
+      end
       stream_seqs(streams[n], seqs);
       case (streams[n].kind)
         PLAN_RUNS: begin
@@ -1871,6 +2111,15 @@ module seqtab_tb;
         end
       endcase
 
+      // Control pool: sequences of the stream's macro, or spread over all four
+      control_pool.delete();
+      if (streams[n].control) begin
+        for (int i = 0; i < 32; i++) begin
+          control_pool.push_back(streams[n].one_macro ? 128 + 4 * i : 256 + 7 * i);
+        end
+        $display("STREAM %s control on%s", streams[n].name, seq_names(control_pool));
+      end
+
       // The phantom fault is put into the first stream only
       phantom_at = (n == 0) ? 100 : 0;
       if (streams[n].kind == PLAN_MIXED || streams[n].kind == PLAN_WALKS || streams[n].kind == PLAN_HAZARDS) begin
@@ -1880,11 +2129,14 @@ module seqtab_tb;
       end
     end
 
-    define_behind_walk(505);
+    if (only_case == "" || only_case == "define_behind_walk") begin
+      define_behind_walk(505);
+    end
 
     // Every entry once more
     if (!stalled) begin
       read_back(1'b1);
+      print_waits("read_back_at_end");
     end
 
     $display("CHECKED %0d ready sets (%0d at a walk end), %0d ready clears, %0d walk-start answers (%0d wait), %0d table answers, %0d definitions in %0d cycles, at most %0d orders open",

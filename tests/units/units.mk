@@ -27,16 +27,36 @@ $(SEQTAB_BENCH): $(SEQTAB_FILES) tests/units/units.mk
 	  --top-module seqtab_tb -Mdir $(SEQTAB_DIR)/obj $(SEQTAB_FILES) \
 	  > $(SEQTAB_DIR)/build.log 2>&1 || { tail -20 $(SEQTAB_DIR)/build.log; exit 1; }
 
+# The table with the control lane's turn after a refusal removed, built from
+# a copy in the build folder. It must break the control wait bound in a case
+# that the table itself passes.
+SEQTAB_VARIANT_DIR   = $(SEQTAB_DIR)/control_never_first
+SEQTAB_VARIANT_RTL   = $(SEQTAB_VARIANT_DIR)/kvc_seqtab.sv
+SEQTAB_VARIANT_BENCH = $(SEQTAB_VARIANT_DIR)/obj/Vseqtab_tb
+SEQTAB_VARIANT_CASE  = random_all_512_with_control
+
+$(SEQTAB_VARIANT_RTL): rtl/kvc_seqtab.sv tests/units/units.mk
+	@mkdir -p $(SEQTAB_VARIANT_DIR)
+	sed 's/k_fill_first <= k_wants_fill && !k_fill;/k_fill_first <= 1\x27b0;/' $< > $@
+	@if cmp -s $< $@; then echo "control_never_first: refusal rule not found in $<"; rm -f $@; exit 1; fi
+
+$(SEQTAB_VARIANT_BENCH): $(SEQTAB_VARIANT_RTL) $(SEQTAB_FILES)
+	verilator --binary --timing --assert -j $(UNIT_THREADS) --timescale 1ns/1ps \
+	  --top-module seqtab_tb -Mdir $(SEQTAB_VARIANT_DIR)/obj \
+	  $(patsubst rtl/kvc_seqtab.sv,$(SEQTAB_VARIANT_RTL),$(SEQTAB_FILES)) \
+	  > $(SEQTAB_VARIANT_DIR)/build.log 2>&1 || { tail -20 $(SEQTAB_VARIANT_DIR)/build.log; exit 1; }
+
 # Passes on exit code 0 with UNIT PASS as the bench's verdict
 unit-seqtab: $(SEQTAB_BENCH)
 	@timeout $(UNIT_SECONDS) $(SEQTAB_BENCH) +seed=$(UNIT_SEED) > $(SEQTAB_DIR)/run.log 2>&1; status=$$?; \
-	  grep -E "^(STREAM|RATE|CHECKED|ERROR|UNIT)" $(SEQTAB_DIR)/run.log; \
+	  grep -E "^(STREAM|RATE|WAIT|CHECKED|ERROR|UNIT)" $(SEQTAB_DIR)/run.log; \
 	  echo "seqtab_tb: exit $$status, log $(SEQTAB_DIR)/run.log"; \
 	  test $$status -eq 0 && test "$$(grep -E '^UNIT ' $(SEQTAB_DIR)/run.log | tail -1)" = "UNIT PASS"
 
 # Passes only when every fault ends in the bench's own UNIT FAIL after at
-# least one ERROR line, and not in a crash or a time-out
-unit-seqtab-bad: $(SEQTAB_BENCH)
+# least one ERROR line, and not in a crash or a time-out. The variant must
+# fail on a control wait in the case that the table passes.
+unit-seqtab-bad: $(SEQTAB_BENCH) $(SEQTAB_VARIANT_BENCH)
 	@for fault in $(SEQTAB_FAULTS); do \
 	  log=$(SEQTAB_DIR)/bad_$$fault.log; \
 	  timeout $(UNIT_SECONDS) $(SEQTAB_BENCH) +seed=$(UNIT_SEED) +inject=$$fault > $$log 2>&1; status=$$?; \
@@ -45,4 +65,15 @@ unit-seqtab-bad: $(SEQTAB_BENCH)
 	  grep -q "^UNIT FAIL" $$log && grep -q "^ERROR" $$log || { echo "$$fault: stopped without a verdict (exit $$status), log $$log"; exit 1; }; \
 	  echo "$$fault: $$(grep -m1 '^ERROR' $$log)"; \
 	done; \
+	log=$(SEQTAB_DIR)/case_$(SEQTAB_VARIANT_CASE).log; \
+	timeout $(UNIT_SECONDS) $(SEQTAB_BENCH) +seed=$(UNIT_SEED) +case=$(SEQTAB_VARIANT_CASE) > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q "^UNIT PASS" $$log; then echo "$(SEQTAB_VARIANT_CASE): the table itself fails it (exit $$status), log $$log"; exit 1; fi; \
+	echo "$(SEQTAB_VARIANT_CASE): table passes, $$(grep '^WAIT $(SEQTAB_VARIANT_CASE)' $$log | tr -s ' ')"; \
+	log=$(SEQTAB_VARIANT_DIR)/run.log; \
+	timeout $(UNIT_SECONDS) $(SEQTAB_VARIANT_BENCH) +seed=$(UNIT_SEED) +case=$(SEQTAB_VARIANT_CASE) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "control_never_first: the bench passed a bad case, log $$log"; exit 1; fi; \
+	if [ $$status -eq 124 ]; then echo "control_never_first: time-out, log $$log"; exit 1; fi; \
+	grep -q "^UNIT FAIL" $$log && grep -qE "^ERROR .*(still open|answered) after [0-9]+ edges" $$log || \
+	  { echo "control_never_first: no control wait error (exit $$status), log $$log"; exit 1; }; \
+	echo "control_never_first: $$(grep -m1 -E '^ERROR .*edges' $$log)"; \
 	echo "seqtab_tb failed every bad case as it must"
