@@ -280,6 +280,44 @@ sequence that meet is therefore free (Dholak-KVC interface, section
 Completion link). An operation executes on the line that the previous cycle
 wrote, so a run of count-downs of one sequence needs no forwarding.
 
+Control wait
+~~~~~~~~~~~~
+
+A walk end, walk start or table access is answered at most 25 edges after it
+is offered, whatever the count-downs do. When a request of its own kind, or of
+a kind that the control lane serves first, is ahead of it, the 25 edges count
+from that request's answer. A walk end is answered when its execute cycle
+ends, which ``wend_ready`` shows by rising. A definition has no bound, because
+it waits for the count-downs of its sequence.
+
+The bound adds up the stalls of the pipeline, each at its longest. Both
+chains of holding-register waits are limited by the eight lines. A count-down
+miss on the operation's macro whose victim is not a dirty line of that macro
+adds one such line, and a miss on another macro whose victim is one takes it
+away. The table gives the terms.
+
+=======================  =====  ===============================================
+Term                     Edges  Longest case
+=======================  =====  ===============================================
+request register         1      taken at the edge after the answer ahead of it
+lookup and execute       2      as in the pipeline table
+entry leaving a line     1      its own entry, or the victim of the control
+                                lane's previous miss, leaves in its first lookup
+own entry held           10     eight count-down misses on its macro that add a
+                                dirty line of it, one that evicts such a line,
+                                and the cycle that writes the held entry
+victim to a full         9      eight dirty lines of its macro evicted by misses
+holding register                on other macros, and one by the miss that
+                                refused it
+refusal                  1      the count-down lane reads first once
+same sequence            1      it gives way once to a count-down of its own
+                                sequence, and then hits
+total                    25
+=======================  =====  ===============================================
+
+The unit bench checks the bound on every walk end, walk start and table access
+in every case and prints the worst wait of each case.
+
 Count-down tracking
 ~~~~~~~~~~~~~~~~~~~
 
@@ -296,7 +334,8 @@ The unit bench (``make unit-seqtab``) offers one count-down every cycle and
 checks every output against a model of the 512 entries. Consecutive
 sequences cycle through the four macros, and sequences of one macro share
 ``s[1:0]``. The table gives its rates at seed 1. Seeds 2 and 3 give the same
-figures, except 0.985 and 0.977 for the random stream.
+figures, except 0.985 and 0.977 for the random stream and 0.825 and 0.830 for
+the random stream with control operations.
 
 ======================================================  ====================
 Count-down stream                                       Count-downs a cycle
@@ -312,7 +351,13 @@ sixteen sequences of one macro in turn                  0.500
 sequences drawn at random from all 512                  0.989
 copy completions, walks of 8 to 32, latency 16 to 56    1.000
 control hazards, waits and errors                       1.000
+sixteen of one macro in turn, with control operations   0.500
+sequences drawn at random, with control operations      0.793
 ======================================================  ====================
+
+The two streams with control operations offer a walk start, which ends at
+once, and a table read in about one cycle in ten each, on 32 sequences of the
+stream's macro or of all four.
 
 Sixteen sequences of one macro in turn miss on every count-down, and each
 miss needs a read and a write-back on the same single-port macro, so 0.5 is
