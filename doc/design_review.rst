@@ -225,3 +225,153 @@ models.
      - serious
      - Busy covers the completion from its match to the count-down.
      - ordering run, ``model_cases``: passes (bench)
+
+Closure review
+==============
+
+A reading of the signed-off block before its hand-off found rows H1 to H5.
+Rows T1 to T13 come from a review of the changed sequence table, which
+worked the failing cases through the requirements and the changed
+specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H1
+     - Copy engines that complete out of order (16 to 56 cycles) interleave
+       count-downs over about five sequences. The four-line sequence table
+       missed on one in eight, a miss waited for the previous victim's
+       write-back or for its own entry, the table back-pressured
+       ``cpl_ready``, and descriptors stopped: 0.9932 a cycle and 34 refused
+       completions in 5,000 cycles.
+     - serious
+     - Eight cache lines, a write-back holding register per macro, a
+       count-down buffer of five slots that count-downs of one sequence
+       join, count-downs first when the lanes meet. Run record 11.
+     - reorder run: 1.0000 descriptors a cycle, no refused completion, seeds
+       1 to 12 (bench, passes)
+   * - H2
+     - The mutant that holds ``seq_req_valid`` of the APB unit one more
+       cycle survives.
+     - serious
+     - None in the design. See the testbench plan, section Surviving mutant.
+     - see tb/README.rst
+   * - H3
+     - Every sign-off mode held ``scan_en`` by case analysis, so its arrival
+       at the scan enable pins after shift was never timed at sign-off.
+     - serious
+     - ``scan_en`` is free in ``shift``, timed against the 10 ns shift clock
+       at all 15,447 enable pins; the settle time before the launch edge is
+       in the specification.
+     - sign-off slack, ``shift`` at SS, TT and FF (passes)
+   * - H4
+     - Each walker lane read two six-entry arrays with a three-bit index, so
+       the reference held x at indexes 6 and 7 and the equivalence check
+       took it as any value.
+     - minor
+     - Reads by index give zero past the last entry; the equivalence job
+       takes an x of the reference as a free input. At 40f3fe1 the same job
+       ends inconclusive.
+     - ``make equivalence`` with ``golden_x: free`` (passes)
+   * - H5
+     - The queue-depth record compared depths 64 and 48 from different
+       commits, and its cells per entry did not follow from its table.
+     - minor
+     - Both depths synthesized from one commit: 141 cells an entry. The
+       planned size is the count measured at depth 48.
+     - run record 00
+   * - T1
+     - Count-downs that miss in every cycle take the one macro read a
+       cycle, so a walk start or walk end of an uncached sequence never
+       gets it.
+     - serious
+     - The control lane gets the read after one refusal.
+     - unit bench, ``random_all_512`` and ``control_hazards``: every control
+       operation answered (passes); the bound is not asserted
+   * - T2
+     - The measured rates were the four-line table's, and the sizes were not
+       derived. With least-recently-used victims, n + 1 sequences in turn
+       evict exactly the entry needed next, and each miss waits for its own
+       entry.
+     - serious
+     - Rates measured again and sizes derived (specification, sequence
+       table). The line of the next count-down is never the victim.
+     - unit bench: sixteen consecutive sequences in turn 1.000 (passes)
+   * - T3
+     - Under back-pressure a count-down waits longer than the four cycles
+       that the 12-cycle admission bound leaves.
+     - serious
+     - The interface gives the bound for a count-down that meets no wait,
+       and says that waiting count-downs delay the bit.
+     - ordering run, ``final_completion``: admit 12 cycles after the last
+       completion (bench, passes)
+   * - T4
+     - The meet rule and the miss rule disagreed on the order of a
+       count-down and a control operation of one sequence that both miss,
+       which decides whether an error completion near a RESUME leaves the
+       error flag set.
+     - serious
+     - The meet rule governs hits and misses alike. The interface leaves the
+       outcome of an error completion close to a RESUME open.
+     - unit bench, ``control_hazards``: every order that the outputs allow
+       (passes)
+   * - T5
+     - The added lines and registers raise the starting utilization above
+       the 52% target at the frozen outline.
+     - serious
+     - Not adopted: the outline stays frozen at 168.21 um. Starting
+       utilization is 54.2%, and the layout closes.
+     - floorplan derivation of the layout; sign-off placement and routing
+   * - T6
+     - Sequences that share ``s[1:0]`` and all miss need a read and a
+       write-back of one single-port macro a count-down.
+     - minor
+     - None: 0.5 a cycle is that macro's limit, stated in the rate table.
+     - unit bench, ``sixteen_in_turn_one_macro``: 0.500
+   * - T7
+     - The interface said ``cpl_ready`` falls only for a full bank queue.
+     - minor
+     - A full count-down buffer is named too.
+     - interface specification, section Completion link
+   * - T8
+     - The protocol model keeps the sequence table as plain state, so the
+       cache, the leaving victim and the holding registers are not modelled.
+     - minor
+     - None: no model of the cache was written.
+     - unit bench only; open
+   * - T9
+     - An APB table read of a held entry waits for the write and then reads
+       the macro, and allocates a line.
+     - note
+     - None: correct; table accesses allocate like any operation.
+     - unit bench, ``control_mixed``: table answers (passes)
+   * - T10
+     - A define that waits on a held entry of its sequence.
+     - note
+     - None: the count-downs go first and the define sees the new count.
+     - unit bench, ``define_behind_walk`` (passes)
+   * - T11
+     - A held write that survived a reset would land after the clearing
+       pass.
+     - note
+     - The engine reset clears the holding registers (specification).
+     - BIST run, ``bist_with_work`` (bench, passes)
+   * - T12
+     - The macro read now waits on eight tag compares and the holding
+       checks, and the worst path was not re-timed.
+     - note
+     - None in the design; the layout was timed again.
+     - sign-off slack, all modes
+   * - T13
+     - Associativity, what counts as a use, the two meanings of holding
+       register, whether a waiting miss blocks the other lane, and drain and
+       load of a full register in one cycle were not stated.
+     - minor
+     - Each is stated once in the sequence table's pipeline section.
+     - specification, sequence table
