@@ -292,8 +292,12 @@ specification alone.
        gets it.
      - serious
      - The control lane gets the read after one refusal.
-     - unit bench, ``random_all_512`` and ``control_hazards``: every control
-       operation answered (passes); the bound is not asserted
+     - unit bench, every walk end, walk start and table access within the
+       25 edges of the specification (sequence table, control wait), worst
+       wait printed per case. At seed 1 every case stays within 2 to 9
+       edges except ``sixteen_one_macro_with_control``, where a walk start
+       waits 4,734 edges (fails, open). A wait for the full holding
+       register between two refusals clears the control lane's turn.
    * - T2
      - The measured rates were the four-line table's, and the sizes were not
        derived. With least-recently-used victims, n + 1 sequences in turn
