@@ -216,8 +216,9 @@ A miss costs no cycle, because the lookup cycle is also the macro read. The
 victim's tag is replaced at the end of the lookup cycle, and a dirty victim
 leaves its line in the next cycle, when the line still holds its data. One
 miss reads a macro in a cycle. The count-down lane reads first, unless the
-control lane was refused the read in the previous cycle, so neither lane
-waits more than one cycle for the read.
+control lane has been refused the read. The control lane keeps that turn
+through any wait on a holding register until its operation goes, so it is
+refused at most once.
 
 A read has its macro first. The victim's entry is written to its macro in the
 cycle it leaves the line when that macro is not read and its holding register
@@ -309,7 +310,8 @@ own entry held           10     eight count-down misses on its macro that add a
 victim to a full         9      eight dirty lines of its macro evicted by misses
 holding register                on other macros, and one by the miss that
                                 refused it
-refusal                  1      the count-down lane reads first once
+refusal                  1      the count-down lane reads first once, and
+                                never again for the same operation
 same sequence            1      it gives way once to a count-down of its own
                                 sequence, and then hits
 total                    25
@@ -334,8 +336,9 @@ The unit bench (``make unit-seqtab``) offers one count-down every cycle and
 checks every output against a model of the 512 entries. Consecutive
 sequences cycle through the four macros, and sequences of one macro share
 ``s[1:0]``. The table gives its rates at seed 1. Seeds 2 and 3 give the same
-figures, except 0.985 and 0.977 for the random stream and 0.825 and 0.830 for
-the random stream with control operations.
+figures, except 0.985 and 0.977 for the random stream, 0.801 and 0.824 for
+the random stream with control operations, and 0.441 at seed 3 for sixteen of
+one macro with control operations.
 
 ======================================================  ====================
 Count-down stream                                       Count-downs a cycle
@@ -351,8 +354,8 @@ sixteen sequences of one macro in turn                  0.500
 sequences drawn at random from all 512                  0.989
 copy completions, walks of 8 to 32, latency 16 to 56    1.000
 control hazards, waits and errors                       1.000
-sixteen of one macro in turn, with control operations   0.500
-sequences drawn at random, with control operations      0.793
+sixteen of one macro in turn, with control operations   0.434
+sequences drawn at random, with control operations      0.819
 ======================================================  ====================
 
 The two streams with control operations offer a walk start, which ends at
@@ -361,7 +364,9 @@ stream's macro or of all four.
 
 Sixteen sequences of one macro in turn miss on every count-down, and each
 miss needs a read and a write-back on the same single-port macro, so 0.5 is
-that macro's limit. Random sequences miss on most count-downs, and a miss
+that macro's limit. Control operations that miss on that macro take some of
+its reads, and each refused one then goes ahead of the count-downs. Random
+sequences miss on most count-downs, and a miss
 waits only when two fall on one macro close together.
 
 Sizes

@@ -37,7 +37,7 @@ SEQTAB_VARIANT_CASE  = random_all_512_with_control
 
 $(SEQTAB_VARIANT_RTL): rtl/kvc_seqtab.sv tests/units/units.mk
 	@mkdir -p $(SEQTAB_VARIANT_DIR)
-	sed 's/k_fill_first <= k_wants_fill && !k_fill;/k_fill_first <= 1\x27b0;/' $< > $@
+	sed 's/k_fill_first <= k_valid && !k_go && (k_fill_first || k_wants_fill);/k_fill_first <= 1\x27b0;/' $< > $@
 	@if cmp -s $< $@; then echo "control_never_first: refusal rule not found in $<"; rm -f $@; exit 1; fi
 
 $(SEQTAB_VARIANT_BENCH): $(SEQTAB_VARIANT_RTL) $(SEQTAB_FILES)
