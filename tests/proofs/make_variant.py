@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_variant.py: altered RTL copies for the table proofs
+# ============================================================================
+
+import argparse
+import sys
+
+# Each variant replaces exactly one statement of one RTL file
+VARIANTS = {
+    # The surviving mutant: the value after seq_req_valid <= 0 stuck at 0, so
+    # that the request falls after one cycle, taken or not
+    "apb_mutant": (
+        "kvc_apb.sv",
+        "        if (seq_req_ready) begin\n"
+        "          seq_req_valid <= 1'b0;\n"
+        "        end\n",
+        "        if (1'b1) begin\n"
+        "          seq_req_valid <= 1'b0;\n"
+        "        end\n",
+    ),
+    # Faulty table: ready also waits for the count-down buffer, so it comes up
+    # a cycle after run and drops while that buffer is full
+    "seqtab_bad": (
+        "kvc_seqtab.sv",
+        "      tbl_req_ready <= run && !tbl_held_next;\n",
+        "      tbl_req_ready <= run && !tbl_held_next && cd_ready;\n",
+    ),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("variant", choices=sorted(VARIANTS))
+    parser.add_argument("source")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    expected_name, old, new = VARIANTS[args.variant]
+    if not args.source.endswith(expected_name):
+        sys.exit(f"make_variant.py: {args.variant} applies to {expected_name}, not {args.source}")
+
+    with open(args.source) as handle:
+        text = handle.read()
+    count = text.count(old)
+    if count != 1:
+        sys.exit(f"make_variant.py: {args.variant}: statement found {count} times in {args.source}, expected once")
+
+    with open(args.output, "w") as handle:
+        handle.write(text.replace(old, new))
+    print(f"make_variant.py: wrote {args.output} ({args.variant})")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,63 @@
+# ============================================================================
+# proofs.mk: proofs that the surviving table mutant is equivalent
+# ============================================================================
+
+# The proof scripts name this folder, so it does not follow BUILD
+PROOF_DIR     := build/proofs
+PROOF_SRC     := tests/proofs
+PROOF_SECONDS ?= 600
+
+.PHONY: proof-mutant proof-mutant-bad
+
+$(PROOF_DIR)/kvc_apb_mutant.sv: rtl/kvc_apb.sv $(PROOF_SRC)/make_variant.py
+	@mkdir -p $(@D)
+	python3 $(PROOF_SRC)/make_variant.py apb_mutant $< $@
+
+$(PROOF_DIR)/kvc_seqtab_bad.sv: rtl/kvc_seqtab.sv $(PROOF_SRC)/make_variant.py
+	@mkdir -p $(@D)
+	python3 $(PROOF_SRC)/make_variant.py seqtab_bad $< $@
+
+# ----------------------------------------------------------------------------
+# Proof
+# ----------------------------------------------------------------------------
+# Both parts must pass: the table request is taken whenever it is offered,
+# and in every such state and every core reset the mutant steps exactly as
+# the original does.
+proof-mutant: $(PROOF_DIR)/kvc_apb_mutant.sv
+	@start=$$(date +%s); \
+	timeout $(PROOF_SECONDS) sby -f -d $(PROOF_DIR)/offer $(PROOF_SRC)/table_request.sby offer \
+	  > $(PROOF_DIR)/offer.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' $(PROOF_DIR)/offer.log; then \
+	  tail -5 $(PROOF_DIR)/offer.log; echo "PROOF offer FAIL: exit $$status, see $(PROOF_DIR)/offer.log"; exit 1; fi; \
+	echo "PROOF offer PASS: $$(grep -o 'Proved output 0 in frame [0-9]*' $(PROOF_DIR)/offer.log | tail -1), $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	timeout $(PROOF_SECONDS) yosys -q -l $(PROOF_DIR)/step.log -s $(PROOF_SRC)/apb_step.ys \
+	  > /dev/null 2>&1; status=$$?; \
+	passes=$$(grep -c 'SAT proof finished - no model found: SUCCESS!' $(PROOF_DIR)/step.log); \
+	if [ $$status -ne 0 ] || [ $$passes -ne 3 ]; then \
+	  echo "PROOF step FAIL: exit $$status, $$passes of 3 cases proved, see $(PROOF_DIR)/step.log"; exit 1; fi; \
+	echo "PROOF step PASS: outputs and next state equal in 3 of 3 cases, $$(( $$(date +%s) - start )) s"
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# Each part must fail: on a sequence table whose ready also waits for the
+# count-down buffer, and on the step without the offer rule, where the only
+# difference is a request offered and refused.
+proof-mutant-bad: $(PROOF_DIR)/kvc_apb_mutant.sv $(PROOF_DIR)/kvc_seqtab_bad.sv
+	@start=$$(date +%s); \
+	timeout $(PROOF_SECONDS) sby -f -d $(PROOF_DIR)/offer_bad $(PROOF_SRC)/table_request.sby offer_bad \
+	  > $(PROOF_DIR)/offer_bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q 'DONE (FAIL, rc=2)' $(PROOF_DIR)/offer_bad.log \
+	   || ! grep -q 'failed assertion dholak_kvc\.' $(PROOF_DIR)/offer_bad.log; then \
+	  tail -5 $(PROOF_DIR)/offer_bad.log; echo "PROOF offer_bad: no counterexample, exit $$status, see $(PROOF_DIR)/offer_bad.log"; exit 1; fi; \
+	echo "PROOF offer_bad FAIL as it must: assertion fails at $$(grep -o 'step [0-9]*' $(PROOF_DIR)/offer_bad.log | tail -1), $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	timeout $(PROOF_SECONDS) yosys -q -l $(PROOF_DIR)/step_bad.log \
+	  -p 'script $(PROOF_SRC)/apb_step.ys build:prove; sat -prove trigger 0 -set-def-inputs -show in_seq_req_valid.q,in_seq_req_ready,in_core_rst miter' \
+	  > /dev/null 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q 'SAT proof finished - model found: FAIL!' $(PROOF_DIR)/step_bad.log \
+	   || ! grep -Eq '^ +\\in_seq_req_valid\.q +1 ' $(PROOF_DIR)/step_bad.log \
+	   || ! grep -Eq '^ +\\in_seq_req_ready +0 ' $(PROOF_DIR)/step_bad.log; then \
+	  echo "PROOF step_bad: no counterexample with a refused request, exit $$status, see $(PROOF_DIR)/step_bad.log"; exit 1; fi; \
+	echo "PROOF step_bad FAIL as it must: counterexample with seq_req_valid 1 and seq_req_ready 0, $$(( $$(date +%s) - start )) s"
