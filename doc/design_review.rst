@@ -291,13 +291,14 @@ specification alone.
        cycle, so a walk start or walk end of an uncached sequence never
        gets it.
      - serious
-     - The control lane gets the read after one refusal.
+     - The control lane gets the read after one refusal and keeps that
+       turn until its operation goes. Before that change a wait for the
+       full holding register after the refusal cleared the turn, and a walk
+       start waited 4,734 edges in ``sixteen_one_macro_with_control``.
      - unit bench, every walk end, walk start and table access within the
        25 edges of the specification (sequence table, control wait), worst
-       wait printed per case. At seed 1 every case stays within 2 to 9
-       edges except ``sixteen_one_macro_with_control``, where a walk start
-       waits 4,734 edges (fails, open). A wait for the full holding
-       register between two refusals clears the control lane's turn.
+       wait printed per case: at most 9 edges at seeds 1 to 6 (passes);
+       ``unit-seqtab-bad`` fails a table without the turn (passes)
    * - T2
      - The measured rates were the four-line table's, and the sizes were not
        derived. With least-recently-used victims, n + 1 sequences in turn
