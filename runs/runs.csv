@@ -14,4 +14,10 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 09_signoff_subset,2026-12-23,e8fabb6,signoff slack clocks electrical routing,0.0860,0.0,0.0133,,0,10235.5,the reference layout of run 07: four sign-off checks pass; others not run
 10_first_signoff_pass,2026-12-23,e8fabb6,signoff,0.0860,0.0,0.0133,,0,10235.5,whole run: crossings and ir fail; record missing
 10_first_signoff_pass,2026-12-23,2c2e9f6,signoff,0.0864,0.0,0.0100,,0,10294.9,whole run SIGNOFF PASS; IR drop 2.31%
-11_clean_make_signoff,2026-12-23,561a85c,signoff,0.0864,0.0,0.0100,,0,10294.9,make signoff from a clean checkout: SIGNOFF PASS with record; own scripts pass; 28 min
+10_clean_make_signoff,2026-12-23,561a85c,signoff,0.0864,0.0,0.0100,,0,10294.9,make signoff from a clean checkout: SIGNOFF PASS with record; own scripts pass; 28 min
+11_reorder_rate,2026-12-23,40f3fe1,bench,,,,,,,reorder run on the frozen RTL: 0.9932 descriptors a cycle and 34 refused completions
+11_reorder_rate,2026-12-23,6fe8d63,bench,,,,,,,eight lines with holding registers and a counted count-down buffer: 1.0000 and no refused completion at seeds 1 to 12
+13_ir_feed_points,2026-12-23,081c626,signoff power ir,,,,,,,reorder run 58.64 mW: VSS drop 2.54% over the 2.4% limit with one feed point a strap
+13_ir_feed_points,2026-12-23,79821a4,signoff power ir,,,,,,,feed points along each strap under the pad: drop 1.46%; workload run 58.52 mW and 1.46%
+14_stitch_sync_stage,2026-12-23,1b63d75,scan stitch,,,,,,,stitch stopped: two APB synchronizer first stages alone in chain 8
+14_stitch_sync_stage,2026-12-23,0d2dc21,finish,0.0548,0.0,0.0119,,0,10681.2,stages trade places with chain 9 flops; 68871 placed cells; flow slack at SS and FF
