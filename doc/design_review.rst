@@ -267,9 +267,11 @@ specification alone.
        at the scan enable pins after shift was never timed at sign-off.
      - serious
      - ``scan_en`` is free in ``shift``, timed against the 10 ns shift clock
-       at all 15,447 enable pins; the settle time before the launch edge is
-       in the specification.
-     - sign-off slack, ``shift`` at SS, TT and FF (passes)
+       at all 16,047 enable pins and the 13 multiplexed TAP flops. The
+       tester allows 0.27 ns from its fall to the launch edge, taken from
+       that report (specification, scan enable).
+     - sign-off slack, ``shift`` at SS, TT and FF, worst enable pin +5.506
+       ns at SS (passes); ``make scan-en-settle-bad`` (fails as it must)
    * - H4
      - Each walker lane read two six-entry arrays with a three-bit index, so
        the reference held x at indexes 6 and 7 and the equivalence check

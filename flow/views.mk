@@ -26,7 +26,7 @@ SHIFT_PERIOD_NS  = 10
 SHIFT_BUDGET_PCT = 40
 SCAN_EN_SETTLE  ?= flow/scan_en_settle.txt
 
-.PHONY: views views-parent gate-results
+.PHONY: views views-parent gate-results scan-en-settle scan-en-settle-bad
 
 views: $(VIEWS_DIR)/views.stamp $(VIEWS_PARENT_DIR)/readback.txt
 views-parent: $(VIEWS_PARENT_DIR)/readback.txt
@@ -88,10 +88,25 @@ $(VIEWS_DIR)/sdc.stamp: $(VIEWS_DIR)/models.stamp flow/view_sdc.tcl $(wildcard $
 $(PLACE_DIR)/chains.txt: $(SCAN_DIR)/stitched.odb ;
 
 $(VIEWS_DIR)/$(TOP)_chains.txt: $(VIEWS_DIR)/$(TOP).v $(PLACE_DIR)/chains.txt scripts/chain_view.py \
-                                scripts/scan_chains.py $(wildcard $(SCAN_EN_SETTLE))
+                                scripts/scan_chains.py $(SCAN_EN_SETTLE)
 	python3 scripts/chain_view.py --netlist $(VIEWS_DIR)/$(TOP).v --top $(TOP) --chains 16 \
 	  --stitch $(PLACE_DIR)/chains.txt --period-ns $(SHIFT_PERIOD_NS) --budget-pct $(SHIFT_BUDGET_PCT) \
 	  --settle $(SCAN_EN_SETTLE) --out $@
+
+# The settle time of scan_en comes from the sign-off timing of shift mode.
+# The file is committed; this renews it after a sign-off run, and the bad
+# case must fail on a report without scan_en.
+SHIFT_TIMING = $(BUILD)/signoff/$(TOP)/timing/shift
+
+scan-en-settle:
+	python3 scripts/scan_en_settle.py --timing $(SHIFT_TIMING) --period $(SHIFT_PERIOD_NS) --out $(SCAN_EN_SETTLE)
+
+scan-en-settle-bad:
+	@rm -rf $(BUILD)/settle_bad; for corner in SS TT FF; do mkdir -p $(BUILD)/settle_bad/$$corner; \
+	  grep -v "scan_en$$" $(SHIFT_TIMING)/$$corner/sta.tsv > $(BUILD)/settle_bad/$$corner/sta.tsv; done
+	@if python3 scripts/scan_en_settle.py --timing $(BUILD)/settle_bad --out $(BUILD)/settle_bad/settle.txt; then \
+	  echo "scan_en_settle.py passed a report without scan_en"; exit 1; \
+	else echo "scan_en_settle.py failed on a report without scan_en, as it must"; fi
 
 $(VIEWS_DIR)/views.stamp: $(VIEW_FILES)
 	@ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc | grep -v "\.log$$"

@@ -226,7 +226,7 @@ def stitch_difference(chain, defined):
 
 def settle_time(path):
     if not path or not os.path.exists(path):
-        return None
+        sys.exit(f"chain_view.py: no scan_en timing file {path}")
     for line in open(path):
         words = line.split()
         if len(words) >= 2 and words[0] == "scan_en_settle_ns":
@@ -285,10 +285,7 @@ def main():
         f"  force_ns        0.0 {budget:.1f}      scan_in, after the rising edge",
         f"  strobe_ns       {period - budget:.1f} {period:.1f}     scan_out, after the rising edge",
     ]
-    if settle is None:
-        lines.append(f"  scan_en_settle_ns  unknown      no analysis file {args.settle}")
-    else:
-        lines.append(f"  scan_en_settle_ns  {settle:.2f}     from {args.settle}")
+    lines.append(f"  scan_en_settle_ns  {settle:.3f}    from {args.settle}")
     lines.append("end")
 
     differences = []
@@ -325,8 +322,6 @@ def main():
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print(f"chain_view.py: {len(chains)} chains, {flops} flops, {lockups} lockup latches")
-    if settle is None:
-        print(f"chain_view.py: scan_en settle time unknown, {args.settle} is missing")
     if defined is not None:
         if differences:
             print("chain_view.py: the netlist differs from the stitch file:")

@@ -380,7 +380,7 @@ in both.
 Scan enable
 -----------
 
-``scan_en`` selects the chain input of the 15,300 scan flops, enables the 147
+``scan_en`` selects the chain input of the 15,900 scan flops, enables the 147
 clock gates and switches the scan multiplexer in front of the 13 flops with
 asynchronous reset. One buffer tree carries it from its port on the south
 edge. For an at-speed capture the tester lowers ``scan_en`` after the last
@@ -388,35 +388,40 @@ shift edge and then gives the launch and capture edges. Every enable pin must
 have settled, with the setup time of its cell, before the launch edge reaches
 its flop.
 
-The table gives the timing of ``scan_en`` against a rising edge at the clock
-ports, as the worst over the 15,447 enable pins of flops and clock gates. The
-settle time of a pin is its latest arrival plus the setup time and the 30 ps
-uncertainty, less the clock arrival at the pin's cell. The hold time is the
-clock arrival plus the hold time and the 10 ps uncertainty, less the earliest
-arrival. Delays carry the sign-off derates.
+Sign-off times ``scan_en`` in the ``shift`` mode, where it is free. Its port
+budget there is 4.0 ns after the clock reaches the reference register of
+``core_clk``, against the 10 ns shift clock. Each setup slack therefore gives
+the time that ``scan_en`` must have settled at its port before the next edge
+at the clock ports, namely 10 ns less the budget, the reference register's
+clock arrival and the slack. The hold time after an edge is that clock
+arrival less the hold slack, since the earliest change is 0 ns after the
+reference. The table gives the worst figures of the sign-off report over the
+16,047 enable pins of flops and clock gates, and over the 13 multiplexed
+flops of the TAP, 4 of which change on the falling edge of ``tap_tck``.
 
-=============================================  ==========  ==========
-Figure                                         SS          FF
-=============================================  ==========  ==========
-Latest arrival at an enable pin                283.5 ps    174.7 ps
-Earliest arrival at an enable pin              135.7 ps    80.8 ps
-Settle time before the launch edge             193.6 ps    128.2 ps
-Hold time after a clock edge                   126.2 ps    81.1 ps
-=============================================  ==========  ==========
+=============================================  ========  ========  ========
+Figure                                         SS        TT        FF
+=============================================  ========  ========  ========
+Reference clock arrival, ``core_clk``          229.3 ps  169.8 ps  136.8 ps
+Worst setup slack at an enable pin             5.506 ns  5.634 ns  5.706 ns
+Settle time before a rising edge               264 ps    196 ps    158 ps
+Settle time before a falling edge (TAP)        200 ps    147 ps    118 ps
+Worst hold slack at an enable pin              63.2 ps   46.8 ps   35.3 ps
+Hold time after a rising edge                  166 ps    123 ps    102 ps
+=============================================  ========  ========  ========
 
-The tester must let at least 0.2 ns pass between the fall of ``scan_en`` at
-its port and the launch edge at the clock ports, and must hold ``scan_en``
-for at least 0.13 ns after each rising edge at the clock ports. The settle
-time is set by ``u_apb.held_wdata[16]`` on ``apb_pclk`` (arrival 194.8 ps,
-clock 88.0 ps, setup 56.8 ps). The worst pin on ``core_clk``, a clock gate of
-walker lane 1, needs 190.1 ps.
+The tester must let at least 0.27 ns pass between the fall of ``scan_en`` at
+its port and the launch edge at the clock ports, and at least 0.2 ns before a
+falling edge of ``tap_tck``. It must hold ``scan_en`` for at least 0.17 ns
+after each rising edge at the clock ports. The settle time is set by the
+clock gate of entry 2 of walker lane 3 at SS, and the hold time by ready
+bit 214.
 
-These figures are taken from the shift-mode timing of the routed layout of
-commit ``2c2e9f6`` (run 10), in which ``scan_en`` is free and every enable pin
-is timed against the 10 ns shift clock, with each path measured from the
-port. The capture mode holds ``scan_en`` at 0, so no sign-off check enforces
-the settle time, and the figures must be taken again from the shift-mode
-timing of every new layout.
+These figures come from the sign-off run of commit ``0d2dc21``, whose shift
+timing ``make scan-en-settle`` reads into ``flow/scan_en_settle.txt``. The
+capture mode holds ``scan_en`` at 0, so the settle time is enforced only
+through the shift mode's port budget, and the figures must be taken again
+from every new layout.
 
 Sizes
 -----
