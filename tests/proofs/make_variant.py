@@ -26,6 +26,13 @@ VARIANTS = {
         "      tbl_req_ready <= run && !tbl_held_next;\n",
         "      tbl_req_ready <= run && !tbl_held_next && cd_ready;\n",
     ),
+    # Faulty count-down buffer: ready looks at the last slot as it is and not
+    # as it will be, so a count-down can arrive while that slot is taken
+    "seqtab_ready_late": (
+        "kvc_seqtab.sv",
+        "      cd_ready      <= run && !cd_slot_valid_next[CD_SLOTS-1];\n",
+        "      cd_ready      <= run && !cd_slot_valid[CD_SLOTS-1];\n",
+    ),
 }
 
 

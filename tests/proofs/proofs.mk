@@ -1,5 +1,5 @@
 # ============================================================================
-# proofs.mk: proofs that the surviving table mutant is equivalent
+# proofs.mk: proofs that the surviving mutants are equivalent
 # ============================================================================
 
 # The proof scripts name this folder, so it does not follow BUILD
@@ -7,7 +7,7 @@ PROOF_DIR     := build/proofs
 PROOF_SRC     := tests/proofs
 PROOF_SECONDS ?= 600
 
-.PHONY: proof-mutant proof-mutant-bad
+.PHONY: proof-mutant proof-mutant-bad proof-join proof-join-bad
 
 $(PROOF_DIR)/kvc_apb_mutant.sv: rtl/kvc_apb.sv $(PROOF_SRC)/make_variant.py
 	@mkdir -p $(@D)
@@ -16,6 +16,10 @@ $(PROOF_DIR)/kvc_apb_mutant.sv: rtl/kvc_apb.sv $(PROOF_SRC)/make_variant.py
 $(PROOF_DIR)/kvc_seqtab_bad.sv: rtl/kvc_seqtab.sv $(PROOF_SRC)/make_variant.py
 	@mkdir -p $(@D)
 	python3 $(PROOF_SRC)/make_variant.py seqtab_bad $< $@
+
+$(PROOF_DIR)/kvc_seqtab_ready_late.sv: rtl/kvc_seqtab.sv $(PROOF_SRC)/make_variant.py
+	@mkdir -p $(@D)
+	python3 $(PROOF_SRC)/make_variant.py seqtab_ready_late $< $@
 
 # ----------------------------------------------------------------------------
 # Proof
@@ -61,3 +65,28 @@ proof-mutant-bad: $(PROOF_DIR)/kvc_apb_mutant.sv $(PROOF_DIR)/kvc_seqtab_bad.sv
 	   || ! grep -Eq '^ +\\in_seq_req_ready +0 ' $(PROOF_DIR)/step_bad.log; then \
 	  echo "PROOF step_bad: no counterexample with a refused request, exit $$status, see $(PROOF_DIR)/step_bad.log"; exit 1; fi; \
 	echo "PROOF step_bad FAIL as it must: counterexample with seq_req_valid 1 and seq_req_ready 0, $$(( $$(date +%s) - start )) s"
+
+# ----------------------------------------------------------------------------
+# Last count-down slot
+# ----------------------------------------------------------------------------
+# No count-down joins the last buffer slot in any cycle after the first
+# reset, so the mutant that drops that join steps as the original does.
+proof-join:
+	@mkdir -p $(PROOF_DIR)
+	@start=$$(date +%s); \
+	timeout $(PROOF_SECONDS) sby -f -d $(PROOF_DIR)/join $(PROOF_SRC)/last_slot.sby join \
+	  > $(PROOF_DIR)/join.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' $(PROOF_DIR)/join.log; then \
+	  tail -5 $(PROOF_DIR)/join.log; echo "PROOF join FAIL: exit $$status, see $(PROOF_DIR)/join.log"; exit 1; fi; \
+	echo "PROOF join PASS: $$(grep -o 'Proved output 0 in frame [0-9]*' $(PROOF_DIR)/join.log | tail -1), $$(( $$(date +%s) - start )) s"
+
+# With ready taken from the last slot as it is, a count-down arrives while
+# that slot is taken and joins it, and the proof must find that trace.
+proof-join-bad: $(PROOF_DIR)/kvc_seqtab_ready_late.sv
+	@start=$$(date +%s); \
+	timeout $(PROOF_SECONDS) sby -f -d $(PROOF_DIR)/join_bad $(PROOF_SRC)/last_slot.sby join_bad \
+	  > $(PROOF_DIR)/join_bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q 'DONE (FAIL, rc=2)' $(PROOF_DIR)/join_bad.log \
+	   || ! grep -q 'failed assertion kvc_seqtab\.' $(PROOF_DIR)/join_bad.log; then \
+	  tail -5 $(PROOF_DIR)/join_bad.log; echo "PROOF join_bad: no counterexample, exit $$status, see $(PROOF_DIR)/join_bad.log"; exit 1; fi; \
+	echo "PROOF join_bad FAIL as it must: assertion fails at $$(grep -o 'step [0-9]*' $(PROOF_DIR)/join_bad.log | tail -1), $$(( $$(date +%s) - start )) s"
