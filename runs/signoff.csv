@@ -1,18 +1,21 @@
 name,figure,value
 dholak_kvc,bench_adm_per_cycle,1
 dholak_kvc,bench_desc_per_cycle,1
+dholak_kvc,bench_reorder_adm_per_cycle,1
+dholak_kvc,bench_reorder_desc_per_cycle,1
+dholak_kvc,bench_reorder_res_updates_per_cycle,1.9998
 dholak_kvc,bench_res_updates_per_cycle,2
 dholak_kvc,bench_resume_alone_desc_per_cycle,1
-dholak_kvc,cell_area_um2,10294.9
+dholak_kvc,cell_area_um2,10681.2
 dholak_kvc,core_area_um2,26859.9
 dholak_kvc,die_area_um2,28294.6
-dholak_kvc,excepted_endpoints,738
-dholak_kvc,exceptions,23
-dholak_kvc,hold_slack_ns,0.009953
+dholak_kvc,excepted_endpoints,702
+dholak_kvc,exceptions,22
+dholak_kvc,hold_slack_ns,0.011757
 dholak_kvc,max_delays_ns,1
 dholak_kvc,period_ns,1
-dholak_kvc,power_mw,57.1095
-dholak_kvc,setup_slack_ns,0.08637
-dholak_kvc,synth_cells,54995
-dholak_kvc,timed_endpoints,127587
-dholak_kvc,wire_length_um,456267
+dholak_kvc,power_mw,58.1418
+dholak_kvc,setup_slack_ns,0.066365
+dholak_kvc,synth_cells,58028
+dholak_kvc,timed_endpoints,148414
+dholak_kvc,wire_length_um,467636
