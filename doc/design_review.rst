@@ -229,7 +229,8 @@ models.
 Closure review
 ==============
 
-A reading of the signed-off block before its hand-off found rows H1 to H5.
+A reading of the signed-off block before its hand-off found rows H1 to H5,
+and its closure found rows H6 to H8.
 Rows T1 to T13 come from a review of the changed sequence table, which
 worked the failing cases through the requirements and the changed
 specification alone.
@@ -260,8 +261,11 @@ specification alone.
      - The mutant that holds ``seq_req_valid`` of the APB unit one more
        cycle survives.
      - serious
-     - None in the design. See the testbench plan, section Surviving mutant.
-     - see tb/README.rst
+     - None in the design. It is an equivalent mutant: the sequence table
+       takes every request in the cycle it is offered, so a request is never
+       held into a second cycle (testbench plan, section Surviving mutants).
+     - ``make proof-mutant`` (passes), ``make proof-mutant-bad`` (fails as
+       it must)
    * - H3
      - Every sign-off mode held ``scan_en`` by case analysis, so its arrival
        at the scan enable pins after shift was never timed at sign-off.
@@ -288,6 +292,36 @@ specification alone.
      - Both depths synthesized from one commit: 141 cells an entry. The
        planned size is the count measured at depth 48.
      - run record 00
+   * - H6
+     - The IR drop of 2.31% rested on the ``workload`` run, whose in-order
+       completions draw less power than out-of-order ones. With the
+       ``reorder`` run's activity (58.64 mW) VSS dropped 2.54%, over the
+       2.4% limit, because each bump fed its straps at one point between
+       the M8 rows of VSS.
+     - serious
+     - The feed points tile each strap along its 16 um pad, and sign-off
+       takes the run with the higher power. Run record 13.
+     - sign-off power and IR on the ``reorder`` run: 1.50% (passes); the
+       ``workload`` run is measured beside it (README)
+   * - H7
+     - The new goals (outline of 28,295 um2, ``reorder`` rate of 1.0) had
+       no sign-off run, and the changed sequence table had not been laid
+       out.
+     - serious
+     - The block was laid out again at the frozen outline and closed.
+       Run records 14 and 15.
+     - whole sign-off run with the record, and ``make signoff`` from a
+       clean checkout (run record 15)
+   * - H8
+     - The mutation run of the changed table left two more survivors: the
+       holding register's load of macro 1 stuck at 1, and the join to the
+       last count-down slot stuck at 0.
+     - serious
+     - The ordering run's ``one_macro_countdowns`` case catches the first.
+       The second is an equivalent mutant, because ``cd_ready`` is low
+       whenever the last slot is taken.
+     - sign-off mutants (survivor 90 caught by ordering), ``make
+       proof-join`` (passes), ``make proof-join-bad`` (fails as it must)
    * - T1
      - Count-downs that miss in every cycle take the one macro read a
        cycle, so a walk start or walk end of an uncached sequence never
