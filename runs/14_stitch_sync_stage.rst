@@ -43,5 +43,10 @@ Flow setup slack, SS           +88.5 ps           +51.4 ps
 Flow hold slack, FF            +12.6 ps           +11.9 ps
 =============================  =================  =================
 
+The stitch figures are those of the stitch script on the first global
+placement. On the final placement the floorplan check measures the longest
+stitch at 74.4 um, in chain 9 from ``u_apb.held_addr[7]`` to the moved
+``u_apb.u_ack_sync`` stage, under the 80 um limit but the closest to it.
+
 Setup at SS fell by 37 ps with the new netlist, still inside the margin.
 The layout then routed with no violation and needed no ECO round.

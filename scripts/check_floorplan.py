@@ -274,6 +274,9 @@ def apply_edit(path, design, chains):
             die = design.die
             pin["at"] = {"west": (die[0], pin["at"][1]), "east": (die[2], pin["at"][1]),
                          "south": (pin["at"][0], die[1]), "north": (pin["at"][0], die[3])}[words[2]]
+        elif words[0] == "grow_die":
+            grow = float(words[1])
+            design.die = (design.die[0], design.die[1], design.die[2] + grow, design.die[3] + grow)
         else:
             sys.exit(f"check_floorplan.py: unknown edit {words[0]}")
 
@@ -294,7 +297,9 @@ def scan_twin_area(master, masters):
     return size.width * size.height
 
 
-def check_utilization(design, masters, floorplan_def):
+# The 52% target sets the side at RTL freeze. Once the side is frozen, later
+# netlists are held to that side, and their starting utilization is shown.
+def check_utilization(design, masters, floorplan_def, frozen_side=0.0):
     rows = sum(width * 0.27 for _, _, width in design.rows)
     start = read_def(floorplan_def) if floorplan_def else design
     area = 0.0
@@ -309,9 +314,16 @@ def check_utilization(design, masters, floorplan_def):
     lockups = sum(1 for master, *_ in design.components.values() if master == LOCKUP_MASTER)
     area += lockups * masters[LOCKUP_MASTER].width * masters[LOCKUP_MASTER].height
     start_pct = 100.0 * area / rows
-    ok = TARGET_UTILIZATION - UTILIZATION_BELOW <= start_pct <= TARGET_UTILIZATION + UTILIZATION_ABOVE
-    report(ok, f"utilization of the scan netlist {start_pct:.1f}% of {rows:.0f} um2 of rows "
-               f"(target {TARGET_UTILIZATION:.0f}%, -{UTILIZATION_BELOW} +{UTILIZATION_ABOVE})")
+    if frozen_side > 0:
+        side = design.die[2] - design.die[0]
+        report(abs(side - frozen_side) < 0.001,
+               f"outline at the side frozen at RTL freeze: {side:.2f} um (frozen {frozen_side:.2f} um)")
+        print(f"INFO  utilization of the scan netlist {start_pct:.1f}% of {rows:.0f} um2 of rows "
+              f"at the frozen outline (target {TARGET_UTILIZATION:.0f}% at RTL freeze)")
+    else:
+        ok = TARGET_UTILIZATION - UTILIZATION_BELOW <= start_pct <= TARGET_UTILIZATION + UTILIZATION_ABOVE
+        report(ok, f"utilization of the scan netlist {start_pct:.1f}% of {rows:.0f} um2 of rows "
+                   f"(target {TARGET_UTILIZATION:.0f}%, -{UTILIZATION_BELOW} +{UTILIZATION_ABOVE})")
 
     placed = 0.0
     for name, (master, _, _, _, _) in design.components.items():
@@ -580,12 +592,13 @@ def main():
         apply_edit(args.edit, design, chains)
         print(f"INFO  edited by {args.edit}")
 
+    settings = read_settings(args.settings)
     check_die(design)
-    check_utilization(design, masters, args.floorplan_def)
+    check_utilization(design, masters, args.floorplan_def, float(settings.get("die_side_frozen", 0)))
     check_keepout(design, masters)
     check_pins(design, interface_edges(args.interface))
     check_macros(design, masters)
-    check_layers(design, read_settings(args.settings))
+    check_layers(design, settings)
     check_chains(design, masters, chains)
     check_connections(design, masters, chains)
 

@@ -261,8 +261,9 @@ def main():
             check_floorplan.apply_edit(args.edit, design, chains)
             print(f"INFO  edited by {args.edit}")
 
+        settings = check_floorplan.read_settings(args.settings)
         guarded("starting utilization", reused, check_floorplan.check_utilization, design, masters,
-                args.floorplan_def)
+                args.floorplan_def, float(settings.get("die_side_frozen", 0)))
         guarded("SLVT share", check_slvt, design)
         guarded("scan chains", reused, check_floorplan.check_chains, design, masters, chains)
         guarded("scan chain wiring", reused, check_floorplan.check_connections, design, masters, chains)
