@@ -21,3 +21,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 13_ir_feed_points,2026-12-23,79821a4,signoff power ir,,,,,,,feed points along each strap under the pad: drop 1.46%; workload run 58.52 mW and 1.46%
 14_stitch_sync_stage,2026-12-23,1b63d75,scan stitch,,,,,,,stitch stopped: two APB synchronizer first stages alone in chain 8
 14_stitch_sync_stage,2026-12-23,0d2dc21,finish,0.0548,0.0,0.0119,,0,10681.2,stages trade places with chain 9 flops; 68871 placed cells; flow slack at SS and FF
+15_closure_signoff,2026-12-23,0d2dc21,signoff,0.0664,0.0,0.0118,,0,10681.2,whole run with record: SIGNOFF PASS; power 58.14 mW on the reorder run; IR drop 1.50%; own scripts pass
