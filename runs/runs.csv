@@ -22,3 +22,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 14_stitch_sync_stage,2026-12-23,1b63d75,scan stitch,,,,,,,stitch stopped: two APB synchronizer first stages alone in chain 8
 14_stitch_sync_stage,2026-12-23,0d2dc21,finish,0.0548,0.0,0.0119,,0,10681.2,stages trade places with chain 9 flops; 68871 placed cells; flow slack at SS and FF
 15_closure_signoff,2026-12-23,0d2dc21,signoff,0.0664,0.0,0.0118,,0,10681.2,whole run with record: SIGNOFF PASS; power 58.14 mW on the reorder run; IR drop 1.50%; own scripts pass
+12_views,2026-12-23,0d2dc21,views,,,,,,,every view built and read back: model and netlist within 0.72 ps at every port but four reset and scan setups
+16_gate_results,2026-12-23,0d2dc21,gate-level simulation,,,,,,,scan shift through 16 chains, TAP and BIST with a stuck bit in each macro type pass on the routed netlist
