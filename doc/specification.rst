@@ -21,8 +21,8 @@ and host memory in deadline order. Completions from the copy engines update
 the residency and count down each sequence's missing pages. A 512-bit ready
 vector answers one admission query a cycle.
 
-The block is one flat level, ``dholak_kvc``, in ASAP7 at 1.0 GHz, with about
-50,000 placed cells and 13 SRAM macros. Everything seen at its ports is
+The block is one flat level, ``dholak_kvc``, in ASAP7 at 1.0 GHz, with
+58,028 synthesized and 68,871 placed cells and 13 SRAM macros. Everything seen at its ports is
 specified in the interface document (Dholak-KVC interface). This document
 gives the structure, the pipeline, the clocking, the test structures, the
 floorplan and the derivation of the main sizes and margins.
@@ -223,10 +223,13 @@ Admission, 2 edges              query registered at the west edge, ready bit rea
 ==============================  ===========================================================
 
 The queue depth ``PQ_DEPTH`` moves the area most, and the plan accepts 48 to
-96 entries. The first synthesis at 64 entries gave 65,857 cells, and the
-netlist placed with scan stitched held 73,670 cells. Both are above the
-planned 50,000, so the depth is set to 48, the nearest accepted value. At 48
-synthesis gives 54,995 cells. The cell count by unit is in the run records.
+96 entries. Synthesized from one commit, 64 entries gave 57,248 cells and 48
+entries 54,995, about 141 cells an entry (run record 00). Both are above the
+estimate of 50,000 placed cells, which no accepted depth reaches, so the
+depth is set to 48, the nearest accepted value. The planned size is the
+count measured at depth 48. With the sequence table of the closure (eight
+lines and the holding registers) that is 58,028 synthesized and 68,871
+placed cells (run record 15).
 
 Three structures set the clock: the key broadcast to every prefetch-queue
 entry, the scoreboard compares on admission and completion, and the crossbar
@@ -261,23 +264,27 @@ rows left after the 13 macros, their halos, the rows too short to hold taps
 and the 20 x 20 um keep-out in the south-east corner. The floorplan stage
 prints the derivation, and the frozen side is set in ``flow/settings.tcl``.
 
-The table gives the derivation at the frozen netlist (``PQ_DEPTH`` 48).
+The table gives the derivation at the netlist of RTL freeze (``PQ_DEPTH``
+48), and at the netlist of the closure, whose sequence table grew after the
+outline was frozen. The side stays frozen, so the starting utilization of
+the closed block is 54.2%.
 
-=====================================  ==================
-Quantity                               Value
-=====================================  ==================
-Synthesized cell area                  8,020.0 um2
-Scan additions (scan flops, muxes)     1,124.1 um2
-Scan netlist cell area A               9,144.1 um2
-Row area needed, A / 0.52              17,584.7 um2
-Macro area                             7,343.4 um2
-Keep-out                               400.0 um2
-Halos, short rows and keep-out rows    1,858.3 um2
-Row area at the frozen side F          17,658.2 um2
-Die side (core side, margin)           168.21 um (163.89, 2.16)
-Die area                               28,294.6 um2
-Starting utilization A / F             51.8%
-=====================================  ==================
+=====================================  ==================  ==================
+Quantity                               RTL freeze          Closure
+=====================================  ==================  ==================
+Synthesized cell area                  8,020.0 um2         8,395.1 um2
+Scan additions (scan flops, muxes)     1,124.1 um2         1,167.8 um2
+Scan netlist cell area A               9,144.1 um2         9,563.0 um2
+Row area needed, A / 0.52              17,584.7 um2        18,390.3 um2
+Macro area                             7,343.4 um2         7,343.4 um2
+Keep-out                               400.0 um2           400.0 um2
+Halos, short rows and keep-out rows    1,858.3 um2         1,858.3 um2
+Row area at the frozen side F          17,658.2 um2        17,658.2 um2
+Die side (core side, margin)           168.21 um           168.21 um
+                                       (163.89, 2.16)      (163.89, 2.16)
+Die area                               28,294.6 um2        28,294.6 um2
+Starting utilization A / F             51.8%               54.2%
+=====================================  ==================  ==================
 
 Macros
 ------
