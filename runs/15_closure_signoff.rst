@@ -74,6 +74,35 @@ The func path is the sequence table's lookup into the macro read, which
 review row T12 named. Its slack is 20 ps below the worst of run 10, and
 the path keeps 66 ps of the 1 ns period.
 
+Clean checkout
+==============
+
+``make signoff`` on a clean clone of commit a9bdd98, whose layout inputs are
+those of commit 0d2dc21, rebuilt the block in 38 minutes on 8 threads and
+gave SIGNOFF PASS again with the recorded figures. The record check passed
+(22 of 22 items), and the mutation check, now with the ordering run's
+``one_macro_countdowns`` case, caught 18 of 20 control mutants. The clone
+had no copy of the locked limits beside it, so the lock check was not
+applicable there. The project's scripts passed on the rebuilt netlist.
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dholak_kvc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   signoff-scripts: all passed on build/finish/dholak_kvc.v
+
+``signoff run signoff/dholak_kvc.toml --release`` on the same clean build,
+with the locked limits beside it, gave SIGNOFF PASS with 29 checks passed,
+the lock check included, in 33 minutes. ``make views`` and ``make
+gate-results`` on that build gave the same read-back, chain file and
+gate-level results as runs 12 and 16.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dholak_kvc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not checked here
 ================
 

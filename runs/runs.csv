@@ -24,4 +24,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 15_closure_signoff,2026-12-23,0d2dc21,signoff,0.0664,0.0,0.0118,,0,10681.2,whole run with record: SIGNOFF PASS; power 58.14 mW on the reorder run; IR drop 1.50%; own scripts pass
 12_views,2026-12-23,0d2dc21,views,,,,,,,every view built and read back: model and netlist within 0.72 ps at every port but four reset and scan setups
 16_gate_results,2026-12-23,0d2dc21,gate-level simulation,,,,,,,scan shift through 16 chains, TAP and BIST with a stuck bit in each macro type pass on the routed netlist
-17_release_1_0,2026-12-23,,release,,,,,,,release note of 1.0
+15_closure_signoff,2026-12-23,a9bdd98,signoff,0.0664,0.0,0.0118,,0,10681.2,make signoff from a clean checkout: SIGNOFF PASS with record; own scripts pass; 38 min
+17_release_1_0,2026-12-23,a9bdd98,signoff --release,0.0664,0.0,0.0118,,0,10681.2,release bars on the clean build: SIGNOFF PASS with 29 checks; tagged v1.0

@@ -41,7 +41,7 @@ layout: they add documents, tests and the scripts that read the results.
 | One missing sequence alone | 1 descriptor a cycle | 1.0 | 15, `0d2dc21` |
 | Cells | about 50,000 placed (estimate), 100,000 ceiling | 58,028 synthesized, 68,871 placed at queue depth 48 (the planned size) | 00, `40f3fe1`; 15, `0d2dc21` |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | 15, `0d2dc21` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30; 18 of 20 control, the two left proved equivalent (17 of 20 in run 15, before the case that catches the third) | mutation check at `95b58ad`; 15 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30; 18 of 20 control, the two left proved equivalent (17 of 20 in run 15, before the case that catches the third) | 15, clean `make signoff` of `a9bdd98` |
 | DRC and LVS | clean | 0 router and 0 DRC markers; LVS 7 of 7 | 15, `0d2dc21` |
 
 The placed cell count is above the 50,000 estimate. The queue depth, the
@@ -50,13 +50,18 @@ the planned size is the count measured there.
 
 ## Release 1.0
 
-Release 1.0 is this commit, tagged `v1.0`. Its figures are those of the table
-above. It rebuilds from a clean checkout with `make signoff`, which
-synthesizes, lays out, runs the whole sign-off and then the project's own
-scripts, in about 45 minutes on 8 threads. `make views` then writes the
-hand-off views of `doc/integration.rst` into `build/views/`, and `make
-gate-results` gathers the scan, TAP and BIST results. The release note is
-`runs/17_release_1_0.rst`.
+Release 1.0 is commit `a9bdd98`, tagged `v1.0`. Its figures are those of the
+table above. `make signoff` on a clean checkout of that commit rebuilt the
+block in 38 minutes on 8 threads and gave SIGNOFF PASS with the recorded
+figures, and the project's own scripts passed on the rebuilt netlist.
+`signoff run signoff/dholak_kvc.toml --release` on the same build gave
+SIGNOFF PASS with 29 checks passed (run record 15). Later commits change
+only documents and the protocol models, none of which sign-off reads.
+
+To rebuild the release, check out `v1.0` and run `make signoff`. `make views`
+then writes the hand-off views of `doc/integration.rst` into `build/views/`,
+and `make gate-results` gathers the scan, TAP and BIST results. The release
+note is `runs/17_release_1_0.rst`.
 
 ## Open items and limits
 
