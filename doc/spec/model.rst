@@ -6,9 +6,11 @@
 The page-migration protocol is checked by two Murphi models in ``model/``,
 both at the smallest size at which requests collide: two sequences that can
 share one page, four pages in two residency words on two banks, two walker
-lanes and two scoreboard slots. ``make model`` translates each model with
-rumur, compiles the verifier with ``cc -std=c11 -O2 -mcx16 -pthread`` into
-``build/model/`` and runs it on eight threads with a limit of five minutes.
+lanes and two scoreboard slots. A third model checks the sequence table's
+entry cache (section Sequence-table cache model). ``make model`` translates
+each model with rumur, compiles the verifier with ``cc -std=c11 -O2 -mcx16
+-pthread`` into ``build/model/`` and runs it on eight threads with a limit of
+five minutes.
 It fails on an error, a counterexample, a time-out, a crash or a log without
 the verifier's own pass line, and it prints the state count of each model.
 It is not part of CI.
@@ -21,6 +23,8 @@ Model             States      Rules fired  Seconds   Deadlock check
 ``kvc_messages``  4,444,019   27,587,047   73        liveness (a quiescent state is
                                                      reachable from every state)
 ``kvc_pipeline``  838,273     1,936,156    24        bounded drain of 64 cycles from
+                                                     every state
+``kvc_seqcache``  989,238     11,306,568   79        bounded drain of 7 cycles from
                                                      every state
 ================  ==========  ===========  ========  ==================================
 
@@ -257,3 +261,165 @@ re-walk marks every page that needs to move             pending count out of ran
 busy without the match register                         admission (pipeline model)
 FIFO high-water mark of 0 taken literally               deadlock (pipeline model)
 ======================================================  ===========================================
+
+Sequence-table cache model
+--------------------------
+
+``kvc_seqcache.m`` is the sequence table's entry cache cycle by cycle, with
+the rules of the specification's sequence table section and the register
+transfers of ``kvc_seqtab``. One step is one core clock edge, and every
+register is written from the state before the edge. The model holds the
+parts in the table.
+
+====================  =========================================================
+Part                  Content in the model
+====================  =========================================================
+count-down buffer     two slots of up to two count-downs, join and shift as in
+                      the design, ``cd_ready`` high while the last slot is free
+control requests      one request register for walk ends and one for walk
+                      starts and table accesses, walk ends served first
+lookup                both lanes in every cycle, the meet rule with its
+                      give-way flag, one macro read a cycle with the control
+                      lane's turn, the three rules that make a miss wait
+lines                 three lines with tag, dirty flag, data and age, the
+                      victim rule with its four exclusions
+write-back            the leaving entry of a dirty victim, one cycle after the
+                      fill, from the line that still holds it
+holding registers     one a macro, written in the first cycle without a read,
+                      and written and loaded in one cycle when full
+macros                two single-port macros, a read ahead of any write
+====================  =========================================================
+
+An entry is reduced to one number, its pending count plus 4 for every walk
+start or table write, which stands for the other fields that they change. A
+count-down subtracts its count, a walk end adds one page, and a table read or
+a walk start that waits changes nothing and leaves its line clean. Every
+operation adds to the number, so the order of a count-down and a control
+operation of one sequence stays free, and the reference is the plain sum of
+the operations accepted so far. Each stored copy is kept relative to the
+reference of its sequence, so a correct table holds the same values whatever
+the reference is. A copy that no operation may read again (a clean victim, or
+the macro word under a dirty line) holds no value, and reading it is an
+error.
+
+There are six sequences, four in macro 0 and two in macro 1. A miss that
+waits for a write-back meeting a full holding register needs four sequences
+of one macro besides those of the other two lines, so three lines and six
+sequences are the smallest size at which every wait of a miss occurs. In a
+cycle the environment offers a count-down, a control request, both for one
+sequence, or nothing, each only while its ready flop is high. A count-down
+and a control request of two different sequences arrive a cycle apart.
+
+The design's eight lines always leave a victim, because at most four are
+excluded. Three lines can all be excluded, so the search leaves out every
+state in which a miss would then need a victim (a Rumur assumption), and the
+drain check lets such a miss wait.
+
+The model leaves out the items in the table.
+
+============================================  ===========================================
+Left out                                      Covered instead by
+============================================  ===========================================
+SEQ_DEFINE (always gives way, retried until   the unit bench, ``define_behind_walk``
+its count is 0)
+error flag, state, ready rule, ``rdy_set``,   the unit bench, which checks every output
+``rdy_clr``, ``cd_track``                     against a model of the 512 entries
+a table write that replaces the entry         the unit bench (the model's write adds its
+                                              mark, so that its order against a
+                                              count-down stays free)
+count-downs and control requests of two       the same pairs a cycle apart
+sequences in one cycle
+eight lines, five slots, counts up to seven,  not covered (the waits below are the
+four macros                                   model's)
+engine reset and the clearing pass            the BIST run, ``bist_with_work``
+the line of the stale sequence of an empty    the unit bench (the design excludes it from
+lane                                          the victims too, and the model does not)
+============================================  ===========================================
+
+Cache properties
+~~~~~~~~~~~~~~~~
+
+The model checks the properties in the table.
+
+===========  ==================================================================
+Property     Check
+===========  ==================================================================
+entry        The current copy of every sequence (its line, the macro word read
+             for its fill, the leaving line, the holding register or the macro)
+             equals the reference less the operations still on their way. A
+             count-down lost, applied twice, applied to another sequence or to
+             a stale copy, and a write-back lost, all break it.
+stale read   A miss never reads a macro word that is not the entry's current
+             copy.
+copies       A cached entry is neither leaving nor held, and one line at most
+             holds a sequence.
+lanes        The two execute stages work on two sequences and two lines, each
+             on the line of its own sequence.
+buffers      A count-down joins one slot at most, and neither the count-down
+             buffer nor a holding register overflows.
+turn         The control lane, once refused the read, is not refused it again
+             while it asks for it.
+waits        The head count-down slot waits at most 4 cycles. A control
+             operation is answered within 9 edges of the edge that took it, or
+             of the answer of a walk end served ahead of it, as the unit bench
+             counts the specification's control wait.
+deadlock     With no new input, the lanes, the write-backs and the holding
+             registers are empty within 7 cycles from every state.
+===========  ==================================================================
+
+The waits are the smallest that pass at this size. Cover points make the run
+fail unless each of these is reached: a held write-back, a write-back meeting
+a full register, a count-down and a control operation waiting for their own
+entry, a miss waiting for a write-back that meets a full register, the lanes
+meeting on one sequence, both lanes executing with a fill, the control lane's
+turn to read, and a full slot followed by a second slot of its sequence.
+
+The specification's control wait adds up stalls that the eight lines limit.
+With L lines its terms after the request register give 2L + 8 edges, which is
+14 at three lines. ``make model-seqcache-wide`` runs the same checks with
+seven sequences, five of them in macro 0, where the longest control wait is
+13 edges and the longest drain 8 cycles (1,486,083 states, 215 seconds). A
+run by hand with eight sequences, six of them in macro 0, also gave 13 edges
+(1,094,160 states). The model finds no control wait beyond the terms of the
+specification.
+
+Cache findings
+~~~~~~~~~~~~~~
+
+The model found no error in the rules of the sequence table as they stand.
+With the control lane's turn cleared by any cycle in which the lane does not
+ask for the read, which was the rule before the change of row T1 of the
+design review, it finds the case of that row. Count-down misses in every
+other cycle refuse a walk end the read, and in the cycles between, a
+write-back that meets a full holding register makes the walk end wait and
+clears its turn. With five sequences in macro 0 and a limit of 30 edges, a
+run by hand found a walk end waiting 31 edges in that way (1,626,979
+states). That rule is seeded fault 5 below.
+
+The wait of a walk start or table access counts from the answer of the last
+walk end served ahead of it, as the specification says. Counted from its own
+request instead, a table write waited more than 30 edges in a run by hand
+(4,842,030 states), while walk ends of other sequences arrived every five or
+six cycles and each was served first, taking the lane's turn and give-way
+flag. How long such an operation waits from its request therefore depends on
+the walk ends, which the specification's wording allows.
+
+Cache seeded faults
+~~~~~~~~~~~~~~~~~~~
+
+``make model-seqcache-bad`` runs the model with one rule changed at a time
+and passes only if each run stops at the check named in the table.
+
+=====================================================  =====================  ==========
+Change                                                 Check that stopped it  States
+=====================================================  =====================  ==========
+a miss does not wait for its own entry in the          stale read             21,983
+holding register
+the victim may be the line of the next count-down      deadlock (drain        777,784
+                                                       within 7 cycles)
+a control operation that gave way does not go first    waits                  434,024
+a miss does not wait for a write-back that meets a     holding register       63,237
+full register                                          overflow
+the control lane's turn ends with any cycle in which   waits                  843,619
+it does not ask for the read
+=====================================================  =====================  ==========
