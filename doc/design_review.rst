@@ -384,8 +384,19 @@ specification alone.
      - The protocol model keeps the sequence table as plain state, so the
        cache, the leaving victim and the holding registers are not modelled.
      - minor
-     - None: no model of the cache was written.
-     - unit bench only; open
+     - A Murphi model of the cache by cycle, at six sequences and three
+       lines (specification, protocol models, section Sequence-table cache
+       model). It checks every entry copy against a reference sum, so that
+       no count-down is lost, doubled or misplaced and no write-back is
+       lost, and it checks stale reads, the lanes, the control wait and a
+       drain. It found no error, and the control wait stays within the
+       specification's terms scaled to three lines.
+     - ``make model``: 989,238 states in 79 s, control wait at most 9
+       edges, head count-down 4 cycles, drain 7 cycles (passes); ``make
+       model-seqcache-bad``: five seeded faults, the earlier turn rule of
+       T1 among them, each stopped (passes); ``make model-seqcache-wide``:
+       13 edges with five sequences of one macro, 1,486,083 states in
+       215 s (passes)
    * - T9
      - An APB table read of a held entry waits for the write and then reads
        the macro, and allocates a line.
