@@ -230,10 +230,10 @@ Closure review
 ==============
 
 A reading of the signed-off block before its hand-off found rows H1 to H5,
-and its closure found rows H6 to H8.
-Rows T1 to T13 come from a review of the changed sequence table, which
-worked the failing cases through the requirements and the changed
-specification alone.
+and its closure found rows H6 to H8. Rows T1 to T13 come from a review of
+the changed sequence table, which worked the failing cases through the
+requirements and the changed specification alone. Row T14 comes from the
+cache model of that table.
 
 .. list-table::
    :header-rows: 1
@@ -427,3 +427,17 @@ specification alone.
      - minor
      - Each is stated once in the sequence table's pipeline section.
      - specification, sequence table
+   * - T14
+     - The turn after giving way and the turn to read belong to the control
+       lane, not to an operation. A walk end that arrives while a walk start
+       or table access waits is served first and takes both turns, so walk
+       ends of other sequences every five or six cycles kept a table write
+       waiting over 30 edges, counted from its own request (cache model, a
+       run by hand).
+     - minor
+     - None in the design: the control wait bound counts from the answer
+       of the request served ahead, which holds. The meet rule now says
+       that the turn is the lane's.
+     - specification, sequence table (hazards); cache model control wait
+       of 9 edges from the answer ahead (``make model``, passes); no
+       directed test of the repeated walk ends

@@ -274,9 +274,11 @@ Both lanes can execute in one cycle on two different sequences, so
 ``rdy_set`` and ``rdy_clr`` carry up to two of each a cycle, index 0 from the
 count-down lane and index 1 from the control lane. When the lanes meet on one
 sequence, hit or miss, the count-down goes first and the control operation
-waits a cycle. A control operation that has given way once goes first in the
-next cycle, except a define, which always gives way, since it waits for the
-count-downs. The order of a count-down and a control operation of one
+waits a cycle. A control lane that has given way once goes first in the
+next cycle, except with a define, which always gives way, since it waits for
+the count-downs. The turn, like the turn to read after a refusal, belongs to
+the lane and not to the operation, so a walk end that the lane serves ahead
+of a waiting walk start or table access takes it. The order of a count-down and a control operation of one
 sequence that meet is therefore free (Dholak-KVC interface, section
 Completion link). An operation executes on the line that the previous cycle
 wrote, so a run of count-downs of one sequence needs no forwarding.
