@@ -83,8 +83,11 @@ limits of what was checked, each also listed where it belongs.
   interface on purpose, so the bench replays them checking only what the
   interface still promises (no deadlock, one migration a page).
 - The control wait bound of the sequence table (25 edges) is derived and
-  asserted in the unit bench, where at most 9 edges were seen; it is not
-  proved.
+  asserted in the unit bench, where at most 9 edges were seen, and the
+  scaled-down cache model (`make model`) holds a 9-edge bound at its size.
+  It is not proved at full size. The bound counts from the answer of a
+  request served ahead, so walk ends that keep arriving can hold a table
+  access longer (review row T14).
 - The hand-off netlist was not timed flat under a parent instance, because
   the port nets' parasitics did not join their drivers in the read-back's
   timer (run record 12).
