@@ -31,6 +31,7 @@ include tools/tools.mk
 -include scripts/signoff_scripts.mk
 -include tests/units/units.mk
 -include tests/proofs/proofs.mk
+-include eco/eco.mk
 
 # The flow's last netlist and layout, or the synthesized netlist without a flow
 ifneq ($(wildcard flow/flow.mk),)
