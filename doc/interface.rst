@@ -421,11 +421,14 @@ Update-DR of the BIST register change it.
 ======  ===========  =====  ============================================================
 Code    Instruction  Bits   Register
 ======  ===========  =====  ============================================================
-b0001   IDCODE       32     h1D4C7001 (version 1, part hD4C7, manufacturer field 0)
+b0001   IDCODE       32     h2D4C7001 (version 2, part hD4C7, manufacturer field 0)
 b1000   BIST         16     BIST control and status
 b1111   BYPASS       1      captures 0
 other   BYPASS       1      captures 0
 ======  ===========  =====  ============================================================
+
+The version field tells the releases apart. Release 1.1 reads version 2, and
+release 1.0 read h1D4C7001 (version 1).
 
 The BIST register captures the status and updates the request.
 

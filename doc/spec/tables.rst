@@ -178,9 +178,9 @@ Sequence ``s`` lives in ``g_seqmem[s[1:0]].u_sram``, a ``kvc_sram_128x64``,
 at word ``s[8:2]``. In front of the macros sits an eight-line write-back cache
 of whole entries, and every operation is done in the cache. Each macro has a
 holding register for one write-back. Two lanes look up
-the cache in every cycle. The count-down lane serves ``cd_*``, and the
-control lane serves walk ends, walk starts, table accesses and definitions,
-in that priority.
+the cache in every cycle. The count-down lane serves ``cd_*``, and the control
+lane serves walk ends, walk starts, table accesses and definitions in the order
+described under Control lane choice.
 
 Inputs
 ~~~~~~
@@ -276,34 +276,54 @@ count-down lane and index 1 from the control lane. When the lanes meet on one
 sequence, hit or miss, the count-down goes first and the control operation
 waits a cycle. A control lane that has given way once goes first in the
 next cycle, except with a define, which always gives way, since it waits for
-the count-downs. The turn, like the turn to read after a refusal, belongs to
-the lane and not to the operation, so a walk end that the lane serves ahead
-of a waiting walk start or table access takes it. The order of a count-down and a control operation of one
+the count-downs. The operation that gave way, or that was refused the read, is
+still the oldest in the next cycle, so the turn stays with it until it goes.
+The order of a count-down and a control operation of one
 sequence that meet is therefore free (Dholak-KVC interface, section
 Completion link). An operation executes on the line that the previous cycle
 wrote, so a run of count-downs of one sequence needs no forwarding.
 
+Control lane choice
+~~~~~~~~~~~~~~~~~~~
+
+The control lane serves the oldest waiting walk end, walk start or table
+access. Requests taken at the same edge are ordered walk end, walk start,
+table. A define is served only in a cycle in which none of the three waits,
+because it retries until the count-downs of its sequence are done. An
+operation that gives way or is refused the read stays the oldest, so it keeps
+the lane until it goes. Three age bits order the three kinds.
+
+The choice is registered, so that no gate lies between the execute stage's
+valid bit and the request multiplexer beyond a two-way select. Two one-hot
+registers hold the next cycle's choice, one for the case that the present
+choice goes and one for the case that it does not, and the execute stage's
+valid bit picks between them. Both are computed from the next state of the
+request registers and age bits, without the lookup result.
+
+Release 1.0 served the kinds in a fixed priority (walk end, walk start, table,
+define), with the turns after giving way and after a refusal kept by the lane.
+Walk ends that kept arriving could then hold a walk start or table access
+without a bound counted from its own request.
+
 Control wait
 ~~~~~~~~~~~~
 
-A walk end, walk start or table access is answered at most 25 edges after it
-is offered, whatever the count-downs do. When a request of its own kind, or of
-a kind that the control lane serves first, is ahead of it, the 25 edges count
-from that request's answer. A walk end is answered when its execute cycle
-ends, which ``wend_ready`` shows by rising. A definition has no bound, because
-it waits for the count-downs of its sequence.
+A walk end, walk start or table access is answered at most 141 edges after it
+is first offered, whatever the count-downs and the other control requests do.
+A walk end is answered when its execute cycle ends, which ``wend_ready`` shows
+by rising. A walk start is answered at ``wst_rsp_valid`` and a table access at
+``tbl_rsp_valid``. A definition has no bound, because it waits for the
+count-downs of its sequence.
 
-The bound adds up the stalls of the pipeline, each at its longest. Both
-chains of holding-register waits are limited by the eight lines. A count-down
-miss on the operation's macro whose victim is not a dirty line of that macro
-adds one such line, and a miss on another macro whose victim is one takes it
-away. The table gives the terms.
+An operation holds the lane from the first cycle it is chosen until the cycle
+it goes. The table gives the longest stalls in that time. Both chains of
+holding-register waits are limited by the eight lines. A count-down miss on
+the operation's macro whose victim is not a dirty line of that macro adds one
+such line, and a miss on another macro whose victim is one takes it away.
 
 =======================  =====  ===============================================
-Term                     Edges  Longest case
+Stall                    Edges  Longest case
 =======================  =====  ===============================================
-request register         1      taken at the edge after the answer ahead of it
-lookup and execute       2      as in the pipeline table
 entry leaving a line     1      its own entry, or the victim of the control
                                 lane's previous miss, leaves in its first lookup
 own entry held           10     eight count-down misses on its macro that add a
@@ -316,11 +336,31 @@ refusal                  1      the count-down lane reads first once, and
                                 never again for the same operation
 same sequence            1      it gives way once to a count-down of its own
                                 sequence, and then hits
-total                    25
+total                    22
 =======================  =====  ===============================================
 
-The unit bench checks the bound on every walk end, walk start and table access
-in every case and prints the worst wait of each case.
+An operation therefore holds the lane for at most 23 cycles, its go cycle
+included, and the next choice takes the lane in the following cycle. At most
+five operations are served ahead of it. At its offer, one of each other kind
+and its own kind's predecessor in the one-entry request register can wait. Its
+own request is taken two edges after that predecessor's go, and by then one
+more of each other kind can have been taken ahead of it. The table adds up the
+bound.
+
+=======================  =====  ===============================================
+Term                     Edges  Case
+=======================  =====  ===============================================
+offer to first choice    1      the lane chooses from the request registers
+operations ahead         115    five, at 23 cycles each
+own operation            23     chosen until it goes
+execute and answer       2      as in the pipeline table
+total                    141
+=======================  =====  ===============================================
+
+The unit bench measures every walk end, walk start and table access from its
+own first offer in every case, fails above 141 edges and prints the worst wait
+of each case. The top-level testbench checks the bound on every APB table
+access, converted to ``apb_pclk`` cycles.
 
 Count-down tracking
 ~~~~~~~~~~~~~~~~~~~
