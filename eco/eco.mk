@@ -8,7 +8,7 @@ FECO_CONFIG  = signoff/$(TOP)_eco.toml
 FECO_PATCHES = eco/rtl.patch eco/tb.patch
 FECO_RTL     = $(addprefix $(FECO_SRC)/,$(RTL_FILES))
 
-.PHONY: eco-src eco-bench
+.PHONY: eco-src eco-bench eco-ci-bench
 
 # ----------------------------------------------------------------------------
 # Patched copies of the released RTL and testbench
@@ -31,3 +31,29 @@ eco-src: $(FECO_SRC)/patched.stamp
 
 eco-bench: eco-src
 	signoff run $(FECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_eco.bench
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO layout and the project's scripts on its netlist
+# ----------------------------------------------------------------------------
+FECO_FINISH  = $(FECO_DIR)/finish
+FECO_FINAL   = $(FECO_FINISH)/$(TOP).def $(FECO_FINISH)/$(TOP).v $(FECO_DIR)/gds/$(TOP).gds
+FECO_CHAINS  = $(FECO_FINISH)/chains.txt
+FECO_SCRIPTS = NETLIST=$(FECO_FINISH)/$(TOP).v CHAINS=$(FECO_CHAINS) CONFIG=$(FECO_CONFIG) \
+               POWER_REPORT=$(BUILD)/signoff/$(TOP)_eco/power/instances.tsv IDCODE_ARG=+expect_idcode=2D4C7001
+
+.PHONY: eco-signoff eco-scripts eco-scripts-bad
+
+eco-signoff: eco-src $(FECO_FINAL)
+	signoff run $(FECO_CONFIG) -j $(THREADS); status=$$?; \
+	  $(MAKE) eco-scripts || status=1; \
+	  exit $$status
+
+eco-scripts:
+	$(MAKE) signoff-scripts $(FECO_SCRIPTS)
+
+eco-scripts-bad:
+	$(MAKE) signoff-scripts-bad $(FECO_SCRIPTS)
+
+# The ECO configuration's lock, design and bench checks, as CI runs them
+eco-ci-bench: eco-src
+	signoff run $(FECO_CONFIG) -j $(THREADS) --only lock,design,bench

@@ -2,14 +2,17 @@
 # views.mk: hand-off views of the routed block and their read-back
 # ============================================================================
 
-VIEWS_DIR        = $(BUILD)/views
-VIEWS_PARENT_DIR = $(BUILD)/views_parent
+VIEWS_DIR       ?= $(BUILD)/views
+VIEWS_PARENT_DIR ?= $(BUILD)/views_parent
+VIEW_FINISH_DIR ?= $(FINISH_DIR)
+VIEW_GDS_DIR    ?= $(GDS_DIR)
+VIEW_CHAINS     ?= $(PLACE_DIR)/chains.txt
 VIEW_MODES       = func shift capture bist
 VIEW_CORNERS     = slow typical fast
 VIEW_THREADS     = 4
 VIEW_SDC_DIR    ?= constraints
 VIEW_ENV         = $(FLOW_ENV) THREADS=$(VIEW_THREADS)
-VIEW_INPUTS      = $(FINISH_DIR)/$(TOP).odb $(FINISH_DIR)/$(TOP).v $(FINISH_DIR)/$(TOP).spef $(GDS_DIR)/$(TOP).gds
+VIEW_INPUTS      = $(VIEW_FINISH_DIR)/$(TOP).odb $(VIEW_FINISH_DIR)/$(TOP).v $(VIEW_FINISH_DIR)/$(TOP).spef $(VIEW_GDS_DIR)/$(TOP).gds
 VIEW_FILES       = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
                    $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef $(VIEWS_DIR)/models.stamp \
                    $(VIEWS_DIR)/sdc.stamp $(VIEWS_DIR)/$(TOP)_chains.txt
@@ -34,24 +37,24 @@ views-parent: $(VIEWS_PARENT_DIR)/readback.txt
 # ----------------------------------------------------------------------------
 # Layout, netlist and parasitics as the flow wrote them
 # ----------------------------------------------------------------------------
-$(VIEWS_DIR)/$(TOP).gds: $(GDS_DIR)/$(TOP).gds
+$(VIEWS_DIR)/$(TOP).gds: $(VIEW_GDS_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).v: $(FINISH_DIR)/$(TOP).v
+$(VIEWS_DIR)/$(TOP).v: $(VIEW_FINISH_DIR)/$(TOP).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef: $(FINISH_DIR)/$(TOP).spef
+$(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef: $(VIEW_FINISH_DIR)/$(TOP).spef
 	@mkdir -p $(@D)
 	cp $< $@
 
 # ----------------------------------------------------------------------------
 # Abstract: pins on their layers, the keep-out left to the parent
 # ----------------------------------------------------------------------------
-$(VIEWS_DIR)/$(TOP).lef: $(FINISH_DIR)/$(TOP).odb flow/abstract.tcl $(FLOW_COMMON)
+$(VIEWS_DIR)/$(TOP).lef: $(VIEW_FINISH_DIR)/$(TOP).odb flow/abstract.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)
-	$(VIEW_ENV) DB=$(FINISH_DIR)/$(TOP).odb OUT_DIR=$(VIEWS_DIR) \
+	$(VIEW_ENV) DB=$(VIEW_FINISH_DIR)/$(TOP).odb OUT_DIR=$(VIEWS_DIR) \
 	  $(PNR) -exit flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
 
@@ -62,7 +65,7 @@ $(VIEWS_DIR)/models.stamp: $(VIEW_INPUTS) flow/views.tcl $(FLOW_COMMON) $(wildca
 	@mkdir -p $(@D)
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	  $(VIEW_ENV) CORNERS=$$corner MODE=$$mode MODE_SDC=$(VIEW_SDC_DIR)/$$mode.sdc \
-	    DB=$(FINISH_DIR)/$(TOP).odb SPEF=$(FINISH_DIR)/$(TOP).spef OUT_DIR=$(VIEWS_DIR) \
+	    DB=$(VIEW_FINISH_DIR)/$(TOP).odb SPEF=$(VIEW_FINISH_DIR)/$(TOP).spef OUT_DIR=$(VIEWS_DIR) \
 	    $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/model_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/model_$${mode}_$$corner.log; exit 1; }; \
 	  test -s $(VIEWS_DIR)/$(TOP)_$${mode}_$$corner.lib || { echo "no model $${mode} $$corner"; exit 1; }; \
@@ -87,16 +90,16 @@ $(VIEWS_DIR)/sdc.stamp: $(VIEWS_DIR)/models.stamp flow/view_sdc.tcl $(wildcard $
 # ----------------------------------------------------------------------------
 $(PLACE_DIR)/chains.txt: $(SCAN_DIR)/stitched.odb ;
 
-$(VIEWS_DIR)/$(TOP)_chains.txt: $(VIEWS_DIR)/$(TOP).v $(PLACE_DIR)/chains.txt scripts/chain_view.py \
+$(VIEWS_DIR)/$(TOP)_chains.txt: $(VIEWS_DIR)/$(TOP).v $(VIEW_CHAINS) scripts/chain_view.py \
                                 scripts/scan_chains.py $(SCAN_EN_SETTLE)
 	python3 scripts/chain_view.py --netlist $(VIEWS_DIR)/$(TOP).v --top $(TOP) --chains 16 \
-	  --stitch $(PLACE_DIR)/chains.txt --period-ns $(SHIFT_PERIOD_NS) --budget-pct $(SHIFT_BUDGET_PCT) \
+	  --stitch $(VIEW_CHAINS) --period-ns $(SHIFT_PERIOD_NS) --budget-pct $(SHIFT_BUDGET_PCT) \
 	  --settle $(SCAN_EN_SETTLE) --out $@
 
 # The settle time of scan_en comes from the sign-off timing of shift mode.
 # The file is committed; this renews it after a sign-off run, and the bad
 # case must fail on a report without scan_en.
-SHIFT_TIMING = $(BUILD)/signoff/$(TOP)/timing/shift
+SHIFT_TIMING ?= $(BUILD)/signoff/$(TOP)/timing/shift
 
 scan-en-settle:
 	python3 scripts/scan_en_settle.py --timing $(SHIFT_TIMING) --period $(SHIFT_PERIOD_NS) --out $(SCAN_EN_SETTLE)
@@ -131,7 +134,7 @@ $(VIEWS_PARENT_DIR)/readback.txt: $(VIEWS_DIR)/views.stamp $(VIEWS_PARENT_DIR)/$
 	  tail -1 $(VIEWS_PARENT_DIR)/$${view}_$${mode}_$$corner.log; \
 	done; done; done
 	python3 flow/parent_compare.py --top $(TOP) --views $(VIEWS_DIR) --readback $(VIEWS_PARENT_DIR) \
-	  --gds-source $(GDS_DIR)/$(TOP).gds --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --out $@.new
+	  --gds-source $(VIEW_GDS_DIR)/$(TOP).gds --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --out $@.new
 	mv $@.new $@
 
 # ----------------------------------------------------------------------------
@@ -145,7 +148,8 @@ gate-results: $(VIEWS_DIR)/$(TOP).v
 	@rm -rf $(GATE_DIR) && mkdir -p $(GATE_DIR)
 	@status=0; for target in scan-sim xcheck-sim bist-sim; do \
 	  $(MAKE) --no-print-directory $$target NETLIST=$(VIEWS_DIR)/$(TOP).v NETSIM_DIR=$(GATE_DIR) \
-	    CELL_MODELS=$(GATE_DIR)/cells.v > $(GATE_DIR)/make_$$target.log 2>&1 || status=1; \
+	    CELL_MODELS=$(GATE_DIR)/cells.v CHAINS=$(VIEW_CHAINS) IDCODE_ARG="$(IDCODE_ARG)" \
+	    > $(GATE_DIR)/make_$$target.log 2>&1 || status=1; \
 	done; \
 	python3 scripts/gate_results.py --dir $(GATE_DIR) --out $(VIEWS_PARENT_DIR)/gate_results.txt || status=1; \
 	exit $$status

@@ -226,6 +226,19 @@ def check_sources_current(sources, def_file, settings, work):
 # ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
+# The configuration with its included files, whose tables add up
+def read_config(path):
+    config = tomllib.load(open(path, "rb"))
+    included = config.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for key, value in read_config(name).items():
+            if isinstance(value, dict):
+                config.setdefault(key, {}).update(value)
+            else:
+                config.setdefault(key, value)
+    return config
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -269,9 +282,7 @@ def main():
         guarded("scan chain wiring", reused, check_floorplan.check_connections, design, masters, chains)
         guarded("clock insertion delay and skew", check_clocks, args.netlist, args.spef, args.sdc, args.work)
 
-    config = {}
-    if os.path.exists(args.config):
-        config = tomllib.load(open(args.config, "rb"))
+    config = read_config(args.config) if os.path.exists(args.config) else {}
     guarded("SRAM power", check_sram_power, args.power, config)
 
     if design is not None:

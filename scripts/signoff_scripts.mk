@@ -10,7 +10,7 @@ NETLIST_DIR   = $(patsubst %/,%,$(dir $(NETLIST)))
 CHAINS       ?= $(BUILD)/place/chains.txt
 POWER_REPORT ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
 CELL_MODELS   = $(BUILD)/netsim/cells.v
-NETSIM_DIR    = $(BUILD)/netsim/$(notdir $(NETLIST_DIR))
+NETSIM_DIR    = $(BUILD)/netsim/$(subst /,_,$(patsubst $(BUILD)/%,%,$(NETLIST_DIR)))
 MACRO_MODELS  = models/kvc_stuck_bit.sv models/fakeram_256x64.sv models/fakeram7_128x64.sv models/fakeregfile_128x64.sv
 NETLIST_FILES = $(CELL_MODELS) $(NETLIST) $(MACRO_MODELS)
 
@@ -36,7 +36,8 @@ signoff-scripts signoff-scripts-bad:
 	@failed=""; \
 	for target in $(if $(filter %-bad,$@),$(SIGNOFF_SCRIPTS_BAD),$(SIGNOFF_SCRIPTS)); do \
 	  echo "=== $$target"; \
-	  $(MAKE) --no-print-directory $$target NETLIST=$(NETLIST) || failed="$$failed $$target"; \
+	  $(MAKE) --no-print-directory $$target NETLIST=$(NETLIST) CHAINS=$(CHAINS) CONFIG=$(CONFIG) \
+	    POWER_REPORT=$(POWER_REPORT) IDCODE_ARG="$(IDCODE_ARG)" || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "$@ failed:$$failed"; exit 1; fi; \
 	echo "$@: all passed on $(NETLIST)"
@@ -76,10 +77,13 @@ BIST_CASE_bank   = '+stuck_macro=g_bank[6].' +stuck_addr=255 +stuck_bit=63 +stuc
 BIST_CASE_seqmem = '+stuck_macro=g_seqmem[1].' +stuck_addr=64 +stuck_bit=0 +stuck_value=1
 BIST_CASE_fifo   = '+stuck_macro=u_fifo_ram' +stuck_addr=127 +stuck_bit=31 +stuck_value=0
 
+# The IDCODE that the netlist's release carries, when not the bench's own
+IDCODE_ARG ?=
+
 bist-sim: $(addprefix bist-case-,$(BIST_CASES))
 
 bist-case-%: netlist-present $(CELL_MODELS)
-	$(call netlist_sim,bist_gate_tb,$(NETLIST_FILES) tests/bist_gate_tb.sv,$(BIST_CASE_$*),$(NETSIM_DIR)/bist/$*.log)
+	$(call netlist_sim,bist_gate_tb,$(NETLIST_FILES) tests/bist_gate_tb.sv,$(BIST_CASE_$*) $(IDCODE_ARG),$(NETSIM_DIR)/bist/$*.log)
 
 # A stuck bit while the bench expects clean memories, then clean memories
 # with a wrong IDCODE, BYPASS delay or set of enable states expected. Each
@@ -97,7 +101,7 @@ BIST_BAD_CHECK_tdo_en = tap_tdo_en high
 bist-sim-bad: $(addprefix bist-bad-,$(BIST_BAD_CASES))
 
 bist-bad-%: netlist-present $(CELL_MODELS)
-	$(call netlist_sim_fails,bist_gate_tb,$(NETLIST_FILES) tests/bist_gate_tb.sv,$(BIST_BAD_$*),$(NETSIM_DIR)/bist/bad_$*.log)
+	$(call netlist_sim_fails,bist_gate_tb,$(NETLIST_FILES) tests/bist_gate_tb.sv,$(BIST_BAD_$*) $(IDCODE_ARG),$(NETSIM_DIR)/bist/bad_$*.log)
 	@grep -q "^FAIL  $(BIST_BAD_CHECK_$*)" $(NETSIM_DIR)/bist/bad_$*.log || \
 	  { echo "bist_gate_tb: no FAIL line of '$(BIST_BAD_CHECK_$*)'"; exit 1; }
 	@if grep "^FAIL" $(NETSIM_DIR)/bist/bad_$*.log | grep -v "^FAIL  $(BIST_BAD_CHECK_$*)"; then \
