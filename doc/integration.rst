@@ -345,11 +345,14 @@ significant bit first. The table gives the instructions.
 ======  ===========  =====  ==============================================
 Code    Instruction  Bits   Register
 ======  ===========  =====  ==============================================
-b0001   IDCODE       32     h1D4C7001 (version 1, part hD4C7)
+b0001   IDCODE       32     h2D4C7001 (version 2, part hD4C7)
 b1000   BIST         16     BIST request and status
 b1111   BYPASS       1      captures 0
 other   BYPASS       1      captures 0
 ======  ===========  =====  ==============================================
+
+A test program tells the releases apart by the version field. Release 1.0
+reads h1D4C7001.
 
 The table gives the fields of the BIST register.
 

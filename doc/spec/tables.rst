@@ -215,7 +215,7 @@ g+2     outputs      ``rdy_set``, ``rdy_clr``, walk-start and table answers,
 A miss costs no cycle, because the lookup cycle is also the macro read. The
 victim's tag is replaced at the end of the lookup cycle, and a dirty victim
 leaves its line in the next cycle, when the line still holds its data. One
-miss reads a macro in a cycle. The count-down lane reads first, unless the
+miss, of either lane, reads the macros in a cycle. The count-down lane reads first, unless the
 control lane has been refused the read. The control lane keeps that turn
 through any wait on a holding register until its operation goes, so it is
 refused at most once.
@@ -287,18 +287,30 @@ Control lane choice
 ~~~~~~~~~~~~~~~~~~~
 
 The control lane serves the oldest waiting walk end, walk start or table
-access. Requests taken at the same edge are ordered walk end, walk start,
-table. A define is served only in a cycle in which none of the three waits,
-because it retries until the count-downs of its sequence are done. An
-operation that gives way or is refused the read stays the oldest, so it keeps
-the lane until it goes. Three age bits order the three kinds.
+access. A request waits from the edge the table takes it until the edge its
+lookup goes, so a request in its execute cycle does not wait. Requests taken
+at the same edge are ordered walk end, walk start, table. A define is served
+only in a cycle in which none of the three waits, because it retries until
+the count-downs of its sequence are done. A define therefore never holds the
+lane: it leaves the lane at the edge another kind is taken, and its turns
+after giving way or a refusal pass to that operation. An operation of the
+three kinds that gives way or is refused the read stays the oldest, so it
+keeps the lane until it goes. Three age bits order the three kinds.
+
+Between kinds, operations go in the order the table takes them. The walker
+sends a later command of a sequence to the table only after the table has
+taken the walk end of its walk (section Page walker), so a walk start never
+passes the walk end of its sequence. Software must not write an entry over APB
+while its sequence is walking or has a definition waiting.
 
 The choice is registered, so that no gate lies between the execute stage's
 valid bit and the request multiplexer beyond a two-way select. Two one-hot
 registers hold the next cycle's choice, one for the case that the present
 choice goes and one for the case that it does not, and the execute stage's
 valid bit picks between them. Both are computed from the next state of the
-request registers and age bits, without the lookup result.
+request registers and age bits, without the lookup result, and the one for
+the case that the present choice goes leaves that choice out. An engine reset
+clears both, the request registers and the turns.
 
 Release 1.0 served the kinds in a fixed priority (walk end, walk start, table,
 define), with the turns after giving way and after a refusal kept by the lane.
@@ -313,25 +325,34 @@ is first offered, whatever the count-downs and the other control requests do.
 A walk end is answered when its execute cycle ends, which ``wend_ready`` shows
 by rising. A walk start is answered at ``wst_rsp_valid`` and a table access at
 ``tbl_rsp_valid``. A definition has no bound, because it waits for the
-count-downs of its sequence.
+count-downs of its sequence and for cycles in which no other control request
+waits.
 
-An operation holds the lane from the first cycle it is chosen until the cycle
-it goes. The table gives the longest stalls in that time. Both chains of
-holding-register waits are limited by the eight lines. A count-down miss on
-the operation's macro whose victim is not a dirty line of that macro adds one
-such line, and a miss on another macro whose victim is one takes it away.
+The bound holds while ``run`` is high. A request that is held while ``run`` is
+low is still served, and an engine reset drops every held request together
+with the requesting units' state. The bound then counts from the later of the
+offer and the rise of ``run``.
+
+An operation of the three kinds holds the lane from the first cycle it is
+chosen until the cycle it goes. The table gives the longest stalls in that
+time. The holding-register waits are limited by the eight lines. A count-down
+miss on the operation's macro whose victim is not a dirty line of that macro
+adds one such line, and a miss on another macro whose victim is one takes it
+away.
 
 =======================  =====  ===============================================
 Stall                    Edges  Longest case
 =======================  =====  ===============================================
-entry leaving a line     1      its own entry, or the victim of the control
-                                lane's previous miss, leaves in its first lookup
-own entry held           10     eight count-down misses on its macro that add a
-                                dirty line of it, one that evicts such a line,
-                                and the cycle that writes the held entry
-victim to a full         9      eight dirty lines of its macro evicted by misses
-holding register                on other macros, and one by the miss that
-                                refused it
+entry leaving a line     1      its own entry, or a victim of either lane's
+                                previous miss, leaves in its first lookup
+holding register         19     its own entry held, at most 10: eight
+                                count-down misses on its macro that add a dirty
+                                line of it, one that evicts such a line, and
+                                the cycle that writes the held entry. Victims
+                                to a full holding register, at most 10 with no
+                                held entry before them. A chain that starts
+                                with its entry held ends on the write cycle,
+                                so the two add up to at most 19
 refusal                  1      the count-down lane reads first once, and
                                 never again for the same operation
 same sequence            1      it gives way once to a count-down of its own
@@ -359,7 +380,9 @@ total                    141
 
 The unit bench measures every walk end, walk start and table access from its
 own first offer in every case, fails above 141 edges and prints the worst wait
-of each case. The top-level testbench checks the bound on every APB table
+of each case. With no stall and nothing ahead, an operation is answered two
+edges after its offer, as in the pipeline table, so the bound's own terms
+leave two edges of margin. The top-level testbench checks the bound on every APB table
 access, converted to ``apb_pclk`` cycles.
 
 Count-down tracking
