@@ -16,14 +16,32 @@ module seqtab_tb;
   localparam int STATE_LIMIT       = 4096;
   localparam int ERRORS_SHOWN      = 20;
   localparam int RETRY_CYCLES      = 32;
-  localparam int WALK_SLOTS        = 4;
+  localparam int WALK_SLOTS        = LANES;
+  localparam int RANDOM_WALKS      = 4;
   localparam int CONTROL_BOUND     = 25;
+  localparam int OFFER_BOUND       = 141;
+  localparam int SLOT_COUNT        = 7;
   localparam int CONTROL_PERCENT   = 10;
 
   // A count-down must have left the table once this many later count-downs
   // have been taken. The four count-down tracks show far fewer, and the bound
   // keeps the orders that the model holds open to a few dozen.
   localparam int SETTLED_ACCEPTS   = 64;
+
+  // Walker lanes at their highest rate, for the worst control wait. From
+  // its walk-start answer a lane needs setup, four WALKs, the 5-edge round
+  // trip of the last and its walk-end register before the table sees the
+  // walk end, and its marked pages must have passed the insert port, which
+  // takes one page a cycle for all lanes. Marked pages not yet counted down
+  // are held to the 64 migrations that can be outstanding. The lane offers
+  // its next walk start at least 2 edges after the table takes its walk
+  // end, and up to 7 later, one edge later each walk.
+  localparam int LANE_WALK_EDGES   = 10;
+  localparam int LANE_START_EDGES  = 2;
+  localparam int START_PHASES      = 8;
+  localparam int LANE_SEQS         = 8;
+  localparam int MIGRATIONS        = 64;
+  localparam int PHASES_SHOWN      = 8;
 
   // Owners of a walk start
   localparam int OWNER_SETUP       = 0;
@@ -228,13 +246,20 @@ module seqtab_tb;
     WAIT_KINDS
   } wait_kind_t;
 
+  bit          from_offer;
+  int          wait_bound;
   int unsigned end_since;
   int unsigned table_since;
   int unsigned lane_since [LANES];
   int unsigned table_open_since[$];
+  int unsigned end_first;
+  int unsigned table_first;
+  int unsigned lane_first [LANES];
+  int unsigned table_open_first[$];
   bit          end_open;
   int          end_open_seq;
   int unsigned end_open_since;
+  int unsigned end_open_first;
   int          case_worst [WAIT_KINDS];
   int          case_answers [WAIT_KINDS];
   bit          answered_now [WAIT_KINDS];
@@ -285,17 +310,25 @@ module seqtab_tb;
     return !out.set && !out.clear && !out.walk_answer && !out.table_answer && !out.done;
   endfunction
 
-  function automatic state_t count_down(state_t from, logic error, output logic set, output logic clear);
+  // A buffer slot of n count-downs of one sequence executes at once. The
+  // pending count drops by n and the ready rule is evaluated on the result
+  // only, so a slot that takes the count past 0 sets nothing.
+  function automatic state_t count_down(int seq, state_t from, int n, output logic set, output logic clear);
     state_t to;
-    to          = from;
-    to.cd_index = from.cd_index + 16'd1;
-    set         = 1'b0;
-    clear       = 1'b0;
-    if (inject_model_countdown) begin
-      to.entry.pending = from.entry.pending - 13'd2;
-    end else begin
-      to.entry.pending = from.entry.pending - 13'd1;
+    logic   error;
+    to    = from;
+    error = 1'b0;
+    set   = 1'b0;
+    clear = 1'b0;
+    for (int k = int'(from.cd_index); k < int'(from.cd_index) + n; k++) begin
+      error = error | cd_errors[seq][k];
+      if (inject_model_countdown) begin
+        to.entry.pending = to.entry.pending - 13'd2;
+      end else begin
+        to.entry.pending = to.entry.pending - 13'd1;
+      end
     end
+    to.cd_index = from.cd_index + 16'(n);
     if (error) begin
       to.entry.error = 1'b1;
       to.ready       = 1'b0;
@@ -432,8 +465,8 @@ module seqtab_tb;
       end
       if (!known && closed.size() <= STATE_LIMIT) begin
         closed.push_back(item);
-        if (int'(item.cd_index) < cd_errors[seq].size()) begin
-          next = count_down(item, cd_errors[seq][item.cd_index], set, clear);
+        for (int n = 1; n <= SLOT_COUNT && int'(item.cd_index) + n <= cd_errors[seq].size(); n++) begin
+          next = count_down(seq, item, n, set, clear);
           if (!set && !clear) begin
             work.push_back(next);
           end
@@ -495,28 +528,18 @@ module seqtab_tb;
   // --------------------------------------------------------------------------
   // One cycle's outputs for one sequence
   // --------------------------------------------------------------------------
-  // The count-down lane may have done several count-downs at once; their sets
-  // and clears then show as one of each at most.
+  // The count-down lane executes one buffer slot of up to SLOT_COUNT
+  // count-downs a cycle.
   state_t step_list[$];
 
   function automatic void try_countdowns(int seq, state_t from, logic want_set, logic want_clear);
     state_t item;
     logic   set;
     logic   clear;
-    logic   any_set;
-    logic   any_clear;
 
-    item      = from;
-    any_set   = 1'b0;
-    any_clear = 1'b0;
-    for (int k = int'(from.cd_index); k < cd_errors[seq].size(); k++) begin
-      item      = count_down(item, cd_errors[seq][k], set, clear);
-      any_set   = any_set | set;
-      any_clear = any_clear | clear;
-      if ((any_set && !want_set) || (any_clear && !want_clear)) begin
-        break;
-      end
-      if (any_set == want_set && any_clear == want_clear) begin
+    for (int n = 1; n <= SLOT_COUNT && int'(from.cd_index) + n <= cd_errors[seq].size(); n++) begin
+      item = count_down(seq, from, n, set, clear);
+      if (set == want_set && clear == want_clear) begin
         step_list.push_back(item);
       end
     end
@@ -762,6 +785,20 @@ module seqtab_tb;
   int unsigned walk_wake      [WALK_SLOTS];
   bit          walk_define    [WALK_SLOTS];
 
+  // Worst-case lanes, count-downs in turn, and the phases of walk starts
+  bit          worst_lanes;
+  bit          background_turn;
+  int          lane_pool      [WALK_SLOTS][LANE_SEQS];
+  int          walk_turn      [WALK_SLOTS];
+  int          walk_count     [WALK_SLOTS];
+  bit          next_offload   [SEQS];
+  int unsigned end_taken_at;
+  bit          end_taken_seen;
+  bit          start_first_now;
+  int          ends_taken;
+  int          worst_cycles;
+  int          phase_counts   [PHASES_SHOWN];
+
   function automatic request_t start_request(int seq, int owner, bit offload);
     request_t request;
     request             = '0;
@@ -845,6 +882,10 @@ module seqtab_tb;
       if (walk_wait) begin
         walk_phase[slot] = WALK_RETRY;
         walk_wake[slot]  = cycle + RETRY_CYCLES;
+      end else if (worst_lanes) begin
+        walk_phase[slot]  = WALK_MARKING;
+        walk_marked[slot] = 0;
+        walk_wake[slot]   = cycle + LANE_WALK_EDGES - 1;
       end else begin
         walk_phase[slot]  = WALK_MARKING;
         walk_marked[slot] = 0;
@@ -856,7 +897,11 @@ module seqtab_tb;
     int slot;
     if (owner >= 1 && owner <= WALK_SLOTS) begin
       slot = owner - 1;
-      if (walk_define[slot]) begin
+      if (worst_lanes) begin
+        walk_phase[slot] = WALK_IDLE;
+        walk_wake[slot]  = cycle + LANE_START_EDGES + (walk_count[slot] % START_PHASES);
+        walk_count[slot]++;
+      end else if (walk_define[slot]) begin
         define_queue.push_back(define_request(walk_seq[slot], owner));
         walk_phase[slot] = WALK_DEFINING;
       end else begin
@@ -902,11 +947,15 @@ module seqtab_tb;
   // Control waits
   // ==========================================================================
   // A wait counts the edges to the answer from the first edge that sees the
-  // request offered, or from the answer of the last control operation ahead
-  // of it if that is later. Ahead are the request of its own kind before it
-  // and those of a kind that the control lane serves first. A walk end has no
-  // answer port, so wend_ready rising again marks the end of its execute
-  // cycle. A definition waits for its count-downs by rule and has no bound.
+  // request offered. A walk end has no answer port, so wend_ready rising
+  // again marks the end of its execute cycle. A definition waits for its
+  // count-downs by rule and has no bound.
+  //
+  // With +wait_from=offer every request is held to OFFER_BOUND from its own
+  // offer. With +wait_from=ahead, the default, a request counts instead from
+  // the answer of the last control operation ahead of it if that is later,
+  // and is held to CONTROL_BOUND. Ahead are the request of its own kind
+  // before it and those of a kind that the control lane serves first.
   function automatic int wait_of(int unsigned since);
     return int'(cycle - since) - 1;
   endfunction
@@ -919,16 +968,16 @@ module seqtab_tb;
     endcase
   endfunction
 
-  function automatic void answered(wait_kind_t kind, int seq, int unsigned since);
+  function automatic void answered(wait_kind_t kind, int seq, int unsigned since, int unsigned first);
     int waited;
-    waited = wait_of(since);
+    waited = from_offer ? wait_of(first) : wait_of(since);
     case_answers[kind]++;
     answered_now[kind] = 1'b1;
     if (waited > case_worst[kind]) begin
       case_worst[kind] = waited;
     end
-    if (waited > CONTROL_BOUND) begin
-      report($sformatf("%s of sequence %0d answered after %0d edges, bound %0d", wait_name(kind), seq, waited, CONTROL_BOUND));
+    if (waited > wait_bound) begin
+      report($sformatf("%s of sequence %0d answered after %0d edges, bound %0d", wait_name(kind), seq, waited, wait_bound));
     end
   endfunction
 
@@ -971,16 +1020,42 @@ module seqtab_tb;
   endfunction
 
   // Fires once for a request still open, in the cycle its wait passes the
-  // bound. A request behind another open one is left to that one's check.
+  // bound
   function automatic void late(wait_kind_t kind, int seq, int unsigned since);
-    if (wait_of(since) == CONTROL_BOUND + 1) begin
-      report($sformatf("%s of sequence %0d still open after %0d edges", wait_name(kind), seq, CONTROL_BOUND + 1));
+    if (wait_of(since) == wait_bound + 1) begin
+      report($sformatf("%s of sequence %0d still open after %0d edges", wait_name(kind), seq, wait_bound + 1));
     end
   endfunction
 
+  // From the offer, every open request is checked on its own
+  function automatic void check_late_offer();
+    if (end_open) begin
+      late(WAIT_END, end_open_seq, end_open_first);
+    end
+    if (end_offer) begin
+      late(WAIT_END, int'(end_current.seq), end_first);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_seq[lane] >= 0) begin
+        late(WAIT_START, lane_seq[lane], lane_first[lane]);
+      end
+    end
+    foreach (table_open_first[i]) begin
+      late(WAIT_TABLE, table_fifo[i], table_open_first[i]);
+    end
+    if (table_offer) begin
+      late(WAIT_TABLE, int'(table_current.seq), table_first);
+    end
+  endfunction
+
+  // From ahead, a request behind another open one is left to that one's check
   function automatic void check_late();
     int starts_open;
     int waiting_lane;
+    if (from_offer) begin
+      check_late_offer();
+      return;
+    end
     starts_open  = 0;
     waiting_lane = start_offer ? int'(start_current.op.lane) : -1;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1020,7 +1095,7 @@ module seqtab_tb;
       case_worst[kind]   = 0;
       case_answers[kind] = 0;
     end
-    $display("WAIT %-34s%s   bound %0d", name, text, CONTROL_BOUND);
+    $display("WAIT %-34s%s   bound %0d", name, text, wait_bound);
   endfunction
 
   // ==========================================================================
@@ -1055,7 +1130,7 @@ module seqtab_tb;
     done_owner = -1;
 
     if (end_open && wend_ready) begin
-      answered(WAIT_END, end_open_seq, end_open_since);
+      answered(WAIT_END, end_open_seq, end_open_since, end_open_first);
       end_open = 1'b0;
     end
 
@@ -1098,7 +1173,7 @@ module seqtab_tb;
         answered_seq.push_back(seq);
         answered_owner.push_back(lane_owner[lane]);
         answered_wait.push_back(wst_rsp_wait);
-        answered(WAIT_START, seq, lane_since[lane]);
+        answered(WAIT_START, seq, lane_since[lane], lane_first[lane]);
         lane_seq[lane] = -1;
         op_outstanding[seq]--;
         checked_walk_answers++;
@@ -1110,7 +1185,7 @@ module seqtab_tb;
         report("table answer without a table request open");
       end else begin
         seq = table_fifo.pop_front();
-        answered(WAIT_TABLE, seq, table_open_since.pop_front());
+        answered(WAIT_TABLE, seq, table_open_since.pop_front(), table_open_first.pop_front());
         note(seq);
         seen_control[seq].table_answer = 1'b1;
         seen_control[seq].entry        = tbl_rsp_data;
@@ -1175,7 +1250,10 @@ module seqtab_tb;
     if (background.size() == 0) begin
       return 1'b0;
     end
-    if (background_run == 0) begin
+    if (background_turn) begin
+      background_index = (background_index + 1) % background.size();
+      background_run   = 1;
+    end else if (background_run == 0) begin
       background_index = (background_index + random_range(1, background.size() - 1)) % background.size();
       background_run   = random_range(1, 6);
     end
@@ -1268,7 +1346,7 @@ module seqtab_tb;
 
   function automatic void dynamic_update();
     int seq;
-    for (int slot = 0; slot < WALK_SLOTS; slot++) begin
+    for (int slot = 0; slot < RANDOM_WALKS; slot++) begin
       case (walk_phase[slot])
         WALK_IDLE: begin
           if (generating && !define_busy && chance(25)) begin
@@ -1312,6 +1390,94 @@ module seqtab_tb;
         scratch_quiet[seq] = 32'hFFFF_FFFF;
       end
     end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Worst control wait
+  // --------------------------------------------------------------------------
+  // Every lane walks its own eight sequences in turn, RESUME and OFFLOAD by
+  // turns, each walk marking up to eight pages whose completions come back
+  // 16 to 56 cycles after the insert. One table access is kept open and
+  // offered again at a random phase after each answer. A table write gives
+  // its sequence a few pending count-downs, which then come.
+  function automatic void worst_update();
+    int seq;
+    int slot;
+    bit inserted;
+    worst_cycles += generating ? 1 : 0;
+    inserted      = 1'b0;
+    for (int turn = 0; turn < WALK_SLOTS; turn++) begin
+      slot = (turn + int'(cycle)) % WALK_SLOTS;
+      case (walk_phase[slot])
+        WALK_IDLE: begin
+          if (generating && cycle >= walk_wake[slot]) begin
+            seq                = lane_pool[slot][walk_turn[slot]];
+            walk_turn[slot]    = (walk_turn[slot] + 1) % LANE_SEQS;
+            walk_seq[slot]     = seq;
+            walk_offload[slot] = next_offload[seq];
+            next_offload[seq]  = !next_offload[seq];
+            walk_pages[slot]   = random_range(0, 8);
+            walk_phase[slot]   = WALK_STARTING;
+            start_queue.push_back(start_request(seq, slot + 1, walk_offload[slot]));
+          end
+        end
+        WALK_RETRY: begin
+          if (cycle >= walk_wake[slot]) begin
+            walk_phase[slot] = WALK_STARTING;
+            start_queue.push_back(start_request(walk_seq[slot], slot + 1, walk_offload[slot]));
+          end
+        end
+        WALK_MARKING: begin
+          if (!inserted && walk_marked[slot] < walk_pages[slot] && due.size() < MIGRATIONS) begin
+            add_due(walk_seq[slot], 1'b0, cycle + 32'(random_range(latency_low, latency_high)));
+            walk_marked[slot]++;
+            inserted = 1'b1;
+          end
+          if (walk_marked[slot] == walk_pages[slot] && cycle >= walk_wake[slot]) begin
+            walk_phase[slot] = WALK_ENDING;
+            end_queue.push_back(end_request(walk_seq[slot], slot + 1, walk_pages[slot]));
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    if (generating && table_queue.size() == 0 && !table_offer && table_fifo.size() == 0 && chance(50)) begin
+      seq = scratch[random_below(scratch.size())];
+      if (chance(30) && scratch_due[seq] == 0 && cycle >= scratch_quiet[seq] && op_outstanding[seq] == 0) begin
+        table_queue.push_back(write_request(seq, scratch_entry(1'b1)));
+        scratch_quiet[seq] = 32'hFFFF_FFFF;
+      end else begin
+        case (random_below(3))
+          0:       seq = background[random_below(background.size())];
+          1:       seq = pool[random_below(pool.size())];
+          default: seq = scratch[random_below(scratch.size())];
+        endcase
+        table_queue.push_back(read_request(seq));
+      end
+    end
+  endfunction
+
+  // Walk starts by their first offer, counted in edges after the last walk
+  // end taken
+  function automatic void note_start_phase();
+    int offset;
+    if (worst_lanes && end_taken_seen) begin
+      offset = int'(cycle - end_taken_at);
+      phase_counts[offset < PHASES_SHOWN ? offset : PHASES_SHOWN - 1]++;
+    end
+  endfunction
+
+  function automatic void print_phases(string name);
+    string text;
+    text = "";
+    for (int phase = 0; phase < PHASES_SHOWN; phase++) begin
+      text = {text, $sformatf(" %0d", phase_counts[phase])};
+      phase_counts[phase] = 0;
+    end
+    $display("PHASE %s walk starts 0 to %0d or more edges after a walk end taken:%s", name, PHASES_SHOWN - 1, text);
+    $display("PHASE %s %0d walk ends taken in %0d cycles of traffic", name, ends_taken, worst_cycles);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1402,6 +1568,7 @@ module seqtab_tb;
         end_current = end_queue.pop_front();
         end_offer   = 1'b1;
         end_since   = cycle;
+        end_first   = cycle;
         end_offered[head.seq] = 1'b1;
       end
     end
@@ -1416,6 +1583,8 @@ module seqtab_tb;
         lane_seq[lane]        = int'(head.seq);
         lane_owner[lane]      = int'(head.owner);
         lane_since[lane]      = cycle;
+        lane_first[lane]      = cycle;
+        start_first_now       = 1'b1;
         op_outstanding[head.seq]++;
       end
     end
@@ -1426,6 +1595,7 @@ module seqtab_tb;
         table_current = table_queue.pop_front();
         table_offer   = 1'b1;
         table_since   = cycle;
+        table_first   = cycle;
         op_outstanding[head.seq]++;
       end
     end
@@ -1521,7 +1691,15 @@ module seqtab_tb;
       end_open         = 1'b1;
       end_open_seq     = seq;
       end_open_since   = end_since;
+      end_open_first   = end_first;
+      end_taken_at     = cycle;
+      end_taken_seen   = 1'b1;
+      ends_taken += generating ? 1 : 0;
       on_end_accepted(int'(end_current.owner));
+    end
+    if (start_first_now) begin
+      note_start_phase();
+      start_first_now = 1'b0;
     end
     if (start_offer && wst_ready) begin
       take_control(start_current);
@@ -1532,6 +1710,7 @@ module seqtab_tb;
       take_control(table_current);
       table_fifo.push_back(seq);
       table_open_since.push_back(table_since);
+      table_open_first.push_back(table_first);
       table_offer = 1'b0;
       if (table_current.op.kind == OP_WRITE) begin
         on_write_accepted(seq, table_current.op.data);
@@ -1569,7 +1748,9 @@ module seqtab_tb;
         stalled = 1'b1;
       end
       observe();
-      if (source == SOURCE_DYNAMIC) begin
+      if (source == SOURCE_DYNAMIC && worst_lanes) begin
+        worst_update();
+      end else if (source == SOURCE_DYNAMIC) begin
         dynamic_update();
       end
       if (control_traffic) begin
@@ -1938,7 +2119,8 @@ module seqtab_tb;
     PLAN_COPY,
     PLAN_MIXED,
     PLAN_WALKS,
-    PLAN_HAZARDS
+    PLAN_HAZARDS,
+    PLAN_WORST
   } plan_kind_t;
 
   typedef struct {
@@ -1983,6 +2165,7 @@ module seqtab_tb;
     add_stream("control_hazards",                PLAN_HAZARDS, 0,  0, 1'b0);
     add_stream("sixteen_one_macro_with_control", PLAN_TURN,    16, 1, 1'b1, 1'b1);
     add_stream("random_all_512_with_control",    PLAN_RANDOM,  0,  0, 1'b0, 1'b1);
+    add_stream("control_wait_worst",             PLAN_WORST,   0,  0, 1'b0);
   endfunction
 
   // Consecutive sequences start at 8; one-macro sequences are 128, 132, ...,
@@ -2012,6 +2195,25 @@ module seqtab_tb;
         pool       = '{200, 201, 202, 203, 204, 205, 206, 207};
         set_profile(25, 0, 0, 30, 5, 12, 4, 60, 8, 40);
       end
+      PLAN_WORST: begin
+        // Count-downs of sixteen sequences of macro 0 in turn miss on every
+        // one, and the walks and table accesses also fall on macro 0, so
+        // that control operations are refused and wait on its holding
+        // register.
+        background.delete();
+        pool.delete();
+        for (int i = 0; i < 16; i++) begin
+          background.push_back(128 + 4 * i);
+        end
+        for (int slot = 0; slot < WALK_SLOTS; slot++) begin
+          for (int turn = 0; turn < LANE_SEQS; turn++) begin
+            lane_pool[slot][turn] = 256 + 4 * (LANE_SEQS * slot + turn);
+            pool.push_back(lane_pool[slot][turn]);
+          end
+        end
+        scratch = '{496, 500, 504, 508};
+        set_profile(0, 0, 0, 0, 0, 0, 0, 50, 16, 56);
+      end
       default: begin
         background = '{11, 12, 13};
         pool       = '{208, 209, 210, 211, 212, 213};
@@ -2024,9 +2226,10 @@ module seqtab_tb;
   // Main
   // ==========================================================================
   initial begin
-    int seed;
-    int seqs[$];
-    int stream_plan[$];
+    int    seed;
+    int    seqs[$];
+    int    stream_plan[$];
+    string wait_from;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -2037,23 +2240,35 @@ module seqtab_tb;
     if (!$value$plusargs("case=%s", only_case)) begin
       only_case = "";
     end
+    if (!$value$plusargs("wait_from=%s", wait_from)) begin
+      wait_from = "ahead";
+    end
+    if (wait_from != "ahead" && wait_from != "offer") begin
+      $fatal(1, "+wait_from=%s: expected ahead or offer", wait_from);
+    end
+    from_offer = wait_from == "offer";
+    wait_bound = from_offer ? OFFER_BOUND : CONTROL_BOUND;
     inject_model_countdown = inject == "model_countdown";
-    random_state   = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
-    cycle          = 0;
-    errors         = 0;
-    stalled        = 1'b0;
-    running        = 1'b0;
-    source         = SOURCE_NONE;
-    generating     = 1'b0;
-    define_seq     = -1;
-    define_busy    = 1'b0;
-    end_open       = 1'b0;
-    phantom_at     = 0;
-    cd_sets_seen   = 0;
-    start_current  = '0;
-    end_current    = '0;
-    table_current  = '0;
-    define_current = '0;
+    random_state    = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+    cycle           = 0;
+    errors          = 0;
+    stalled         = 1'b0;
+    running         = 1'b0;
+    source          = SOURCE_NONE;
+    generating      = 1'b0;
+    define_seq      = -1;
+    define_busy     = 1'b0;
+    end_open        = 1'b0;
+    worst_lanes     = 1'b0;
+    background_turn = 1'b0;
+    end_taken_seen  = 1'b0;
+    start_first_now = 1'b0;
+    phantom_at      = 0;
+    cd_sets_seen    = 0;
+    start_current   = '0;
+    end_current     = '0;
+    table_current   = '0;
+    define_current  = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_seq[lane] = -1;
     end
@@ -2065,6 +2280,10 @@ module seqtab_tb;
       end_offered[seq]    = 1'b0;
       seen_noted[seq]     = 1'b0;
       is_scratch[seq]     = 1'b0;
+      next_offload[seq]   = 1'b0;
+    end
+    for (int phase = 0; phase < PHASES_SHOWN; phase++) begin
+      phase_counts[phase] = 0;
     end
     for (int kind = 0; kind < WAIT_KINDS; kind++) begin
       case_worst[kind]   = 0;
@@ -2072,8 +2291,8 @@ module seqtab_tb;
       answered_now[kind] = 1'b0;
     end
     model_reset();
-    $display("seed %0d%s%s", seed, inject == "" ? "" : {", injected fault ", inject},
-             only_case == "" ? "" : {", case ", only_case});
+    $display("seed %0d%s%s, control waits from the %s", seed, inject == "" ? "" : {", injected fault ", inject},
+             only_case == "" ? "" : {", case ", only_case}, from_offer ? "offer" : "answer ahead");
 
     reset_and_clear();
     running = 1'b1;
@@ -2122,7 +2341,22 @@ module seqtab_tb;
 
       // The phantom fault is put into the first stream only
       phantom_at = (n == 0) ? 100 : 0;
-      if (streams[n].kind == PLAN_MIXED || streams[n].kind == PLAN_WALKS || streams[n].kind == PLAN_HAZARDS) begin
+      if (streams[n].kind == PLAN_WORST) begin
+        worst_lanes     = 1'b1;
+        background_turn = 1'b1;
+        end_taken_seen  = 1'b0;
+        ends_taken      = 0;
+        worst_cycles    = 0;
+        for (int slot = 0; slot < WALK_SLOTS; slot++) begin
+          walk_wake[slot]  = 0;
+          walk_turn[slot]  = 0;
+          walk_count[slot] = slot;
+        end
+        dynamic_stream(streams[n].name);
+        print_phases(streams[n].name);
+        worst_lanes     = 1'b0;
+        background_turn = 1'b0;
+      end else if (streams[n].kind == PLAN_MIXED || streams[n].kind == PLAN_WALKS || streams[n].kind == PLAN_HAZARDS) begin
         dynamic_stream(streams[n].name);
       end else begin
         plan_stream(streams[n].name, stream_plan);

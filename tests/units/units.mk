@@ -8,7 +8,7 @@ UNIT_THREADS ?= 4
 UNIT_SECONDS ?= 120
 UNIT_SEED    ?= 1
 
-.PHONY: unit-seqtab unit-seqtab-bad
+.PHONY: unit-seqtab unit-seqtab-bad unit-seqtab-eco unit-seqtab-wait-1-0
 
 # ----------------------------------------------------------------------------
 # Sequence table
@@ -46,12 +46,51 @@ $(SEQTAB_VARIANT_BENCH): $(SEQTAB_VARIANT_RTL) $(SEQTAB_FILES)
 	  $(patsubst rtl/kvc_seqtab.sv,$(SEQTAB_VARIANT_RTL),$(SEQTAB_FILES)) \
 	  > $(SEQTAB_VARIANT_DIR)/build.log 2>&1 || { tail -20 $(SEQTAB_VARIANT_DIR)/build.log; exit 1; }
 
+# The table of release 1.1, from the patched copy that eco-src makes
+SEQTAB_ECO_SRC   = $(BUILD)/feco/src
+SEQTAB_ECO_DIR   = $(SEQTAB_DIR)/eco
+SEQTAB_ECO_BENCH = $(SEQTAB_ECO_DIR)/obj/Vseqtab_tb
+SEQTAB_ECO_FILES = $(patsubst rtl/%,$(SEQTAB_ECO_SRC)/rtl/%,$(SEQTAB_FILES))
+
+$(SEQTAB_ECO_BENCH): $(SEQTAB_ECO_SRC)/patched.stamp $(SEQTAB_FILES) tests/units/units.mk
+	@mkdir -p $(SEQTAB_ECO_DIR)
+	verilator --binary --timing --assert -j $(UNIT_THREADS) --timescale 1ns/1ps \
+	  --top-module seqtab_tb -Mdir $(SEQTAB_ECO_DIR)/obj $(SEQTAB_ECO_FILES) \
+	  > $(SEQTAB_ECO_DIR)/build.log 2>&1 || { tail -20 $(SEQTAB_ECO_DIR)/build.log; exit 1; }
+
+# $(call seqtab_pass,BENCH,ARGUMENTS,LOG)
 # Passes on exit code 0 with UNIT PASS as the bench's verdict
+define seqtab_pass
+	@timeout $(UNIT_SECONDS) $(1) +seed=$(UNIT_SEED) $(2) > $(3) 2>&1; status=$$?; \
+	  grep -E "^(STREAM|RATE|WAIT|PHASE|CHECKED|ERROR|UNIT)" $(3); \
+	  echo "seqtab_tb: exit $$status, log $(3)"; \
+	  test $$status -eq 0 && test "$$(grep -E '^UNIT ' $(3) | tail -1)" = "UNIT PASS"
+endef
+
+# Released table, each wait counted from the answer ahead of it (25 edges)
 unit-seqtab: $(SEQTAB_BENCH)
-	@timeout $(UNIT_SECONDS) $(SEQTAB_BENCH) +seed=$(UNIT_SEED) > $(SEQTAB_DIR)/run.log 2>&1; status=$$?; \
-	  grep -E "^(STREAM|RATE|WAIT|CHECKED|ERROR|UNIT)" $(SEQTAB_DIR)/run.log; \
-	  echo "seqtab_tb: exit $$status, log $(SEQTAB_DIR)/run.log"; \
-	  test $$status -eq 0 && test "$$(grep -E '^UNIT ' $(SEQTAB_DIR)/run.log | tail -1)" = "UNIT PASS"
+	$(call seqtab_pass,$(SEQTAB_BENCH),+wait_from=ahead,$(SEQTAB_DIR)/run.log)
+
+# Table of release 1.1, each wait counted from its own offer (141 edges)
+unit-seqtab-eco: $(SEQTAB_ECO_BENCH)
+	$(call seqtab_pass,$(SEQTAB_ECO_BENCH),+wait_from=offer,$(SEQTAB_ECO_DIR)/run.log)
+
+# The released table under the rule of release 1.1, in the worst case. It
+# passes only when the bench fails there on control waits alone, and not in
+# a crash, a time-out or another check.
+SEQTAB_WORST_CASE = control_wait_worst
+
+unit-seqtab-wait-1-0: $(SEQTAB_BENCH)
+	@log=$(SEQTAB_DIR)/wait_1_0.log; \
+	timeout $(UNIT_SECONDS) $(SEQTAB_BENCH) +seed=$(UNIT_SEED) +wait_from=offer +case=$(SEQTAB_WORST_CASE) > $$log 2>&1; status=$$?; \
+	grep -E "^(STREAM|RATE|WAIT|PHASE|CHECKED|ERROR|UNIT)" $$log; \
+	if [ $$status -eq 0 ]; then echo "$(SEQTAB_WORST_CASE): the released table kept the bound, log $$log"; exit 1; fi; \
+	if [ $$status -eq 124 ]; then echo "$(SEQTAB_WORST_CASE): time-out, log $$log"; exit 1; fi; \
+	grep -q "^UNIT FAIL" $$log && grep -qE "^ERROR .*(still open|answered) after [0-9]+ edges" $$log || \
+	  { echo "$(SEQTAB_WORST_CASE): no control wait error (exit $$status), log $$log"; exit 1; }; \
+	if grep "^ERROR" $$log | grep -qvE "(still open|answered) after [0-9]+ edges"; then \
+	  echo "$(SEQTAB_WORST_CASE): errors other than control waits, log $$log"; exit 1; fi; \
+	echo "$(SEQTAB_WORST_CASE): the released table breaks the bound, $$(grep '^WAIT $(SEQTAB_WORST_CASE)' $$log | tr -s ' ')"
 
 # Passes only when every fault ends in the bench's own UNIT FAIL after at
 # least one ERROR line, and not in a crash or a time-out. The variant must
