@@ -8,7 +8,7 @@ UNIT_THREADS ?= 4
 UNIT_SECONDS ?= 120
 UNIT_SEED    ?= 1
 
-.PHONY: unit-seqtab unit-seqtab-bad unit-seqtab-eco unit-seqtab-wait-1-0
+.PHONY: unit-seqtab unit-seqtab-bad unit-seqtab-eco unit-seqtab-wait-1-0 eco-bench-on-1-0
 
 # ----------------------------------------------------------------------------
 # Sequence table
@@ -116,3 +116,43 @@ unit-seqtab-bad: $(SEQTAB_BENCH) $(SEQTAB_VARIANT_BENCH)
 	  { echo "control_never_first: no control wait error (exit $$status), log $$log"; exit 1; }; \
 	echo "control_never_first: $$(grep -m1 -E '^ERROR .*edges' $$log)"; \
 	echo "seqtab_tb failed every bad case as it must"
+
+# ----------------------------------------------------------------------------
+# Top-level bench of release 1.1 on the released RTL
+# ----------------------------------------------------------------------------
+# The patched bench of eco/design.json with rtl/ in place of the patched
+# copy, built as the sign-off builds a bench. The clock gate that the RTL
+# instantiates comes from the kit's cell model. The ordering run must fail
+# there on the sequence-table access bound alone, in its table_behind_walks
+# case, which the patched RTL passes.
+ECO_BENCH_DIR    = $(BUILD)/units/eco_bench_1_0
+ECO_BENCH        = $(ECO_BENCH_DIR)/obj/Vkvc_tb
+ECO_BENCH_RTL    = $(patsubst $(BUILD)/feco/src/rtl/%,rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'))
+ECO_BENCH_TB     = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))')
+ECO_BENCH_CELLS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ECO_BENCH_MODELS = models/kvc_stuck_bit.sv models/fakeram7_128x64.sv models/fakeram_256x64.sv \
+                   models/fakeregfile_128x64.sv
+ECO_BENCH_RUN    = +verilator+seed+1 +test=ordering +period_ns=1.0
+
+$(ECO_BENCH): $(BUILD)/feco/src/patched.stamp $(ECO_BENCH_RTL) $(ECO_BENCH_MODELS) eco/design.json tests/units/units.mk
+	@mkdir -p $(ECO_BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique -j $(UNIT_THREADS) --top-module kvc_tb -Mdir $(ECO_BENCH_DIR)/obj \
+	  $(ECO_BENCH_MODELS) $(ECO_BENCH_CELLS) $(ECO_BENCH_RTL) $(ECO_BENCH_TB) \
+	  > $(ECO_BENCH_DIR)/build.log 2>&1 || { tail -20 $(ECO_BENCH_DIR)/build.log; exit 1; }
+
+eco-bench-on-1-0: $(ECO_BENCH)
+	@log=$(ECO_BENCH_DIR)/ordering.log; \
+	start=$$(date +%s); \
+	timeout $(UNIT_SECONDS) $(ECO_BENCH) $(ECO_BENCH_RUN) > $$log 2>&1; status=$$?; \
+	grep -E "^BENCH|table behind walks" $$log; \
+	echo "ordering on rtl/: exit $$status after $$(( $$(date +%s) - start )) s, log $$log"; \
+	if [ $$status -eq 124 ]; then echo "ordering: time-out"; exit 1; fi; \
+	if grep -q "^BENCH PASS" $$log; then echo "ordering: the released RTL kept the bound"; exit 1; fi; \
+	grep -qE "^BENCH FAIL at .*APB sequence-table (write|read) ended [0-9]+ pclk cycles" $$log || \
+	  { echo "ordering: no sequence-table access over its bound"; exit 1; }; \
+	if grep -E "^BENCH FAIL at " $$log | grep -qvE "APB sequence-table (write|read) ended [0-9]+ pclk cycles"; then \
+	  echo "ordering: failures other than the sequence-table access bound"; exit 1; fi; \
+	echo "ordering: the released RTL breaks the sequence-table access bound, worst" \
+	  "$$(grep -oE 'ended [0-9]+ pclk' $$log | grep -oE '[0-9]+' | sort -n | tail -1) pclk cycles of those seen"
