@@ -26,3 +26,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 16_gate_results,2026-12-23,0d2dc21,gate-level simulation,,,,,,,scan shift through 16 chains, TAP and BIST with a stuck bit in each macro type pass on the routed netlist
 15_closure_signoff,2026-12-23,a9bdd98,signoff,0.0664,0.0,0.0118,,0,10681.2,make signoff from a clean checkout: SIGNOFF PASS with record; own scripts pass; 38 min
 17_release_1_0,2026-12-23,a9bdd98,signoff --release,0.0664,0.0,0.0118,,0,10681.2,release bars on the clean build: SIGNOFF PASS with 29 checks; tagged v1.0
+18_control_wait_1_0,2026-12-23,b10e909,bench,,,,,,,release 1.0 RTL under the 141-edge rule: unit table access answered after 567 edges; ordering run APB table access 54 pclk cycles over the 19 bound
+18_control_wait_1_0,2026-12-23,b10e909,bench,,,,,,,release 1.1 RTL from eco/rtl.patch: unit worst 22 26 13 edges; ordering run worst APB table access 5 pclk cycles; make eco-bench passes
