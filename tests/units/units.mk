@@ -8,7 +8,7 @@ UNIT_THREADS ?= 4
 UNIT_SECONDS ?= 120
 UNIT_SEED    ?= 1
 
-.PHONY: unit-seqtab unit-seqtab-bad
+.PHONY: unit-seqtab unit-seqtab-bad unit-seqtab-eco unit-seqtab-wait-1-0 eco-bench-on-1-0
 
 # ----------------------------------------------------------------------------
 # Sequence table
@@ -46,12 +46,51 @@ $(SEQTAB_VARIANT_BENCH): $(SEQTAB_VARIANT_RTL) $(SEQTAB_FILES)
 	  $(patsubst rtl/kvc_seqtab.sv,$(SEQTAB_VARIANT_RTL),$(SEQTAB_FILES)) \
 	  > $(SEQTAB_VARIANT_DIR)/build.log 2>&1 || { tail -20 $(SEQTAB_VARIANT_DIR)/build.log; exit 1; }
 
+# The table of release 1.1, from the patched copy that eco-src makes
+SEQTAB_ECO_SRC   = $(BUILD)/feco/src
+SEQTAB_ECO_DIR   = $(SEQTAB_DIR)/eco
+SEQTAB_ECO_BENCH = $(SEQTAB_ECO_DIR)/obj/Vseqtab_tb
+SEQTAB_ECO_FILES = $(patsubst rtl/%,$(SEQTAB_ECO_SRC)/rtl/%,$(SEQTAB_FILES))
+
+$(SEQTAB_ECO_BENCH): $(SEQTAB_ECO_SRC)/patched.stamp $(SEQTAB_FILES) tests/units/units.mk
+	@mkdir -p $(SEQTAB_ECO_DIR)
+	verilator --binary --timing --assert -j $(UNIT_THREADS) --timescale 1ns/1ps \
+	  --top-module seqtab_tb -Mdir $(SEQTAB_ECO_DIR)/obj $(SEQTAB_ECO_FILES) \
+	  > $(SEQTAB_ECO_DIR)/build.log 2>&1 || { tail -20 $(SEQTAB_ECO_DIR)/build.log; exit 1; }
+
+# $(call seqtab_pass,BENCH,ARGUMENTS,LOG)
 # Passes on exit code 0 with UNIT PASS as the bench's verdict
+define seqtab_pass
+	@timeout $(UNIT_SECONDS) $(1) +seed=$(UNIT_SEED) $(2) > $(3) 2>&1; status=$$?; \
+	  grep -E "^(STREAM|RATE|WAIT|PHASE|CHECKED|ERROR|UNIT)" $(3); \
+	  echo "seqtab_tb: exit $$status, log $(3)"; \
+	  test $$status -eq 0 && test "$$(grep -E '^UNIT ' $(3) | tail -1)" = "UNIT PASS"
+endef
+
+# Released table, each wait counted from the answer ahead of it (25 edges)
 unit-seqtab: $(SEQTAB_BENCH)
-	@timeout $(UNIT_SECONDS) $(SEQTAB_BENCH) +seed=$(UNIT_SEED) > $(SEQTAB_DIR)/run.log 2>&1; status=$$?; \
-	  grep -E "^(STREAM|RATE|WAIT|CHECKED|ERROR|UNIT)" $(SEQTAB_DIR)/run.log; \
-	  echo "seqtab_tb: exit $$status, log $(SEQTAB_DIR)/run.log"; \
-	  test $$status -eq 0 && test "$$(grep -E '^UNIT ' $(SEQTAB_DIR)/run.log | tail -1)" = "UNIT PASS"
+	$(call seqtab_pass,$(SEQTAB_BENCH),+wait_from=ahead,$(SEQTAB_DIR)/run.log)
+
+# Table of release 1.1, each wait counted from its own offer (141 edges)
+unit-seqtab-eco: $(SEQTAB_ECO_BENCH)
+	$(call seqtab_pass,$(SEQTAB_ECO_BENCH),+wait_from=offer,$(SEQTAB_ECO_DIR)/run.log)
+
+# The released table under the rule of release 1.1, in the worst case. It
+# passes only when the bench fails there on control waits alone, and not in
+# a crash, a time-out or another check.
+SEQTAB_WORST_CASE = control_wait_worst
+
+unit-seqtab-wait-1-0: $(SEQTAB_BENCH)
+	@log=$(SEQTAB_DIR)/wait_1_0.log; \
+	timeout $(UNIT_SECONDS) $(SEQTAB_BENCH) +seed=$(UNIT_SEED) +wait_from=offer +case=$(SEQTAB_WORST_CASE) > $$log 2>&1; status=$$?; \
+	grep -E "^(STREAM|RATE|WAIT|PHASE|CHECKED|ERROR|UNIT)" $$log; \
+	if [ $$status -eq 0 ]; then echo "$(SEQTAB_WORST_CASE): the released table kept the bound, log $$log"; exit 1; fi; \
+	if [ $$status -eq 124 ]; then echo "$(SEQTAB_WORST_CASE): time-out, log $$log"; exit 1; fi; \
+	grep -q "^UNIT FAIL" $$log && grep -qE "^ERROR .*(still open|answered) after [0-9]+ edges" $$log || \
+	  { echo "$(SEQTAB_WORST_CASE): no control wait error (exit $$status), log $$log"; exit 1; }; \
+	if grep "^ERROR" $$log | grep -qvE "(still open|answered) after [0-9]+ edges"; then \
+	  echo "$(SEQTAB_WORST_CASE): errors other than control waits, log $$log"; exit 1; fi; \
+	echo "$(SEQTAB_WORST_CASE): the released table breaks the bound, $$(grep '^WAIT $(SEQTAB_WORST_CASE)' $$log | tr -s ' ')"
 
 # Passes only when every fault ends in the bench's own UNIT FAIL after at
 # least one ERROR line, and not in a crash or a time-out. The variant must
@@ -77,3 +116,43 @@ unit-seqtab-bad: $(SEQTAB_BENCH) $(SEQTAB_VARIANT_BENCH)
 	  { echo "control_never_first: no control wait error (exit $$status), log $$log"; exit 1; }; \
 	echo "control_never_first: $$(grep -m1 -E '^ERROR .*edges' $$log)"; \
 	echo "seqtab_tb failed every bad case as it must"
+
+# ----------------------------------------------------------------------------
+# Top-level bench of release 1.1 on the released RTL
+# ----------------------------------------------------------------------------
+# The patched bench of eco/design.json with rtl/ in place of the patched
+# copy, built as the sign-off builds a bench. The clock gate that the RTL
+# instantiates comes from the kit's cell model. The ordering run must fail
+# there on the sequence-table access bound alone, in its table_behind_walks
+# case, which the patched RTL passes.
+ECO_BENCH_DIR    = $(BUILD)/units/eco_bench_1_0
+ECO_BENCH        = $(ECO_BENCH_DIR)/obj/Vkvc_tb
+ECO_BENCH_RTL    = $(patsubst $(BUILD)/feco/src/rtl/%,rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'))
+ECO_BENCH_TB     = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))')
+ECO_BENCH_CELLS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ECO_BENCH_MODELS = models/kvc_stuck_bit.sv models/fakeram7_128x64.sv models/fakeram_256x64.sv \
+                   models/fakeregfile_128x64.sv
+ECO_BENCH_RUN    = +verilator+seed+1 +test=ordering +period_ns=1.0
+
+$(ECO_BENCH): $(BUILD)/feco/src/patched.stamp $(ECO_BENCH_RTL) $(ECO_BENCH_MODELS) eco/design.json tests/units/units.mk
+	@mkdir -p $(ECO_BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique -j $(UNIT_THREADS) --top-module kvc_tb -Mdir $(ECO_BENCH_DIR)/obj \
+	  $(ECO_BENCH_MODELS) $(ECO_BENCH_CELLS) $(ECO_BENCH_RTL) $(ECO_BENCH_TB) \
+	  > $(ECO_BENCH_DIR)/build.log 2>&1 || { tail -20 $(ECO_BENCH_DIR)/build.log; exit 1; }
+
+eco-bench-on-1-0: $(ECO_BENCH)
+	@log=$(ECO_BENCH_DIR)/ordering.log; \
+	start=$$(date +%s); \
+	timeout $(UNIT_SECONDS) $(ECO_BENCH) $(ECO_BENCH_RUN) > $$log 2>&1; status=$$?; \
+	grep -E "^BENCH|table behind walks" $$log; \
+	echo "ordering on rtl/: exit $$status after $$(( $$(date +%s) - start )) s, log $$log"; \
+	if [ $$status -eq 124 ]; then echo "ordering: time-out"; exit 1; fi; \
+	if grep -q "^BENCH PASS" $$log; then echo "ordering: the released RTL kept the bound"; exit 1; fi; \
+	grep -qE "^BENCH FAIL at .*APB sequence-table (write|read) ended [0-9]+ pclk cycles" $$log || \
+	  { echo "ordering: no sequence-table access over its bound"; exit 1; }; \
+	if grep -E "^BENCH FAIL at " $$log | grep -qvE "APB sequence-table (write|read) ended [0-9]+ pclk cycles"; then \
+	  echo "ordering: failures other than the sequence-table access bound"; exit 1; fi; \
+	echo "ordering: the released RTL breaks the sequence-table access bound, worst" \
+	  "$$(grep -oE 'ended [0-9]+ pclk' $$log | grep -oE '[0-9]+' | sort -n | tail -1) pclk cycles of those seen"
