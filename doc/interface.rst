@@ -334,7 +334,13 @@ access takes at least two ``apb_pclk`` cycles after the setup phase, because
 the registers are held in the core domain. An access to an address not in
 the table, or to any register except ``ID`` while the core is in reset,
 completes with ``apb_pslverr`` high, reads 0 and changes nothing. Table
-accesses wait until the clearing pass or BIST has ended.
+accesses wait until the clearing pass or BIST has ended. A sequence-table
+access (``TBL_CMD`` with ``TBL_ADDR[16]`` at 1) that starts while the engine
+runs ends within 19 ``apb_pclk`` cycles of its access phase: four for a
+register in the core domain, and 145 core cycles for the core half and the
+sequence table's control wait of 141 edges, at 1 GHz and 100 MHz. Residency
+table accesses have no stated bound, because the crossbar serves them behind
+completions and page maps.
 
 The table gives the register map. Offsets are byte addresses, and every
 register is 32 bits wide.
