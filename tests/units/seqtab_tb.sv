@@ -23,6 +23,9 @@ module seqtab_tb;
   localparam int SLOT_COUNT        = 7;
   localparam int CONTROL_PERCENT   = 10;
 
+  // Edges from offer to answer with no stall and nothing ahead
+  localparam int ANSWER_EDGES      = 2;
+
   // A count-down must have left the table once this many later count-downs
   // have been taken. The four count-down tracks show far fewer, and the bound
   // keeps the orders that the model holds open to a few dozen.
@@ -95,6 +98,7 @@ module seqtab_tb;
     logic [8:0]  seq;
     logic [3:0]  owner;
     logic        overtakes;
+    logic        follows;
     control_op_t op;
   } request_t;
 
@@ -739,9 +743,12 @@ module seqtab_tb;
   int          lane_seq       [LANES];
   int          lane_owner     [LANES];
   int          table_fifo[$];
+  bit          starts_beside_define;
   int          define_seq;
   bit          define_busy;
   int unsigned cd_sets_seen;
+  seq_entry_t  last_start_entry;
+  seq_entry_t  last_table_entry;
 
   // Count-down source and rate
   source_t     source;
@@ -1052,6 +1059,9 @@ module seqtab_tb;
   function automatic void check_late();
     int starts_open;
     int waiting_lane;
+    if (!run) begin
+      return;
+    end
     if (from_offer) begin
       check_late_offer();
       return;
@@ -1096,6 +1106,191 @@ module seqtab_tb;
       case_answers[kind] = 0;
     end
     $display("WAIT %-34s%s   bound %0d", name, text, wait_bound);
+    check_executed(name);
+  endfunction
+
+  // ==========================================================================
+  // Control lane and macro ports
+  // ==========================================================================
+  // Kinds as the table's lookup and execute stages encode them
+  localparam logic [1:0] LANE_END    = 2'd0;
+  localparam logic [1:0] LANE_START  = 2'd1;
+  localparam logic [1:0] LANE_TABLE  = 2'd2;
+  localparam logic [1:0] LANE_DEFINE = 2'd3;
+
+  int unsigned unexecuted [3];
+  int unsigned case_executes [4];
+  int unsigned checked_executes;
+  int unsigned checked_reads;
+  int unsigned define_yields;
+  bit          monitor_fault_done;
+
+  // Longest run of cycles in which one operation holds the lane until it goes
+  bit          hold_on;
+  logic [1:0]  hold_kind;
+  logic [8:0]  hold_seq;
+  int          hold_cycles;
+  int          case_hold;
+
+  function automatic string lane_name(logic [1:0] kind);
+    case (kind)
+      LANE_END:   return "walk end";
+      LANE_START: return "walk start";
+      LANE_TABLE: return "table access";
+      default:    return "define";
+    endcase
+  endfunction
+
+  function automatic bit macro_read(int j);
+    case (j)
+      0:       return u_seqtab.g_seqmem[0].u_sram.ce && !u_seqtab.g_seqmem[0].u_sram.we;
+      1:       return u_seqtab.g_seqmem[1].u_sram.ce && !u_seqtab.g_seqmem[1].u_sram.we;
+      2:       return u_seqtab.g_seqmem[2].u_sram.ce && !u_seqtab.g_seqmem[2].u_sram.we;
+      default: return u_seqtab.g_seqmem[3].u_sram.ce && !u_seqtab.g_seqmem[3].u_sram.we;
+    endcase
+  endfunction
+
+  // A taken request executes in exactly one cycle, and the lookup never
+  // chooses the request that the execute stage holds. A define retries, so
+  // only its completion is counted, at def_done. At most one miss reads the
+  // macros in a cycle, and a write-back never meets a full holding register
+  // whose macro is read.
+  function automatic void check_lane();
+    logic       look_valid;
+    logic [1:0] look_kind;
+    logic [8:0] look_seq;
+    logic       exec_valid;
+    logic [1:0] exec_kind;
+    logic       waits [3];
+    bit         first_fault;
+    int         reads;
+    int         wb_macro;
+    bit         read_at [SEQ_MEMS];
+
+    look_valid  = u_seqtab.k_valid;
+    look_kind   = 2'(u_seqtab.k_kind);
+    look_seq    = u_seqtab.k_seq;
+    exec_valid  = u_seqtab.xk_valid;
+    exec_kind   = 2'(u_seqtab.xk_kind);
+    waits[0]    = u_seqtab.wend_held;
+    waits[1]    = u_seqtab.wst_held;
+    waits[2]    = u_seqtab.tbl_held;
+    first_fault = !monitor_fault_done;
+
+    // Execute once
+    if (exec_valid && exec_kind != LANE_DEFINE) begin
+      case_executes[exec_kind]++;
+      checked_executes++;
+      if (inject == "execute_twice" && first_fault && exec_kind == LANE_END) begin
+        unexecuted[exec_kind] = 0;
+        monitor_fault_done    = 1'b1;
+      end
+      if (unexecuted[exec_kind] == 0) begin
+        report($sformatf("%s executed again, or without a request taken", lane_name(exec_kind)));
+      end else begin
+        unexecuted[exec_kind]--;
+      end
+    end
+
+    // The lookup leaves out the execute stage
+    if (inject == "lookup_in_execute" && first_fault && exec_valid) begin
+      look_valid         = 1'b1;
+      look_kind          = exec_kind;
+      monitor_fault_done = 1'b1;
+    end
+    if (look_valid && exec_valid && look_kind == exec_kind) begin
+      report($sformatf("the control lookup chose the %s that is in its execute cycle", lane_name(look_kind)));
+    end
+
+    // A define only when none of the three waits
+    if (look_valid && look_kind == LANE_DEFINE) begin
+      if (inject == "define_ahead" && first_fault) begin
+        waits[0]           = 1'b1;
+        monitor_fault_done = 1'b1;
+      end
+      for (int kind = 0; kind < 3; kind++) begin
+        if (waits[kind] && !(exec_valid && exec_kind == 2'(kind))) begin
+          report($sformatf("a define holds the lane while a %s waits", lane_name(2'(kind))));
+        end
+      end
+      if (u_seqtab.c_valid && u_seqtab.c_seq == look_seq) begin
+        define_yields++;
+      end
+    end
+
+    // One macro read a cycle
+    reads = 0;
+    for (int j = 0; j < SEQ_MEMS; j++) begin
+      read_at[j] = macro_read(j);
+      reads += read_at[j] ? 1 : 0;
+    end
+    if (inject == "second_read" && first_fault && reads == 1) begin
+      reads++;
+      monitor_fault_done = 1'b1;
+    end
+    checked_reads += reads;
+    if (reads > 1) begin
+      report($sformatf("%0d macro reads in one cycle", reads));
+    end
+
+    // Holding registers
+    if (u_seqtab.wb_valid) begin
+      wb_macro = int'(u_seqtab.wb_seq[1:0]);
+      if (inject == "hold_overflow" && first_fault && u_seqtab.held_valid[wb_macro]) begin
+        read_at[wb_macro]  = 1'b1;
+        monitor_fault_done = 1'b1;
+      end
+      if (u_seqtab.held_valid[wb_macro] && read_at[wb_macro]) begin
+        report($sformatf("write-back of sequence %0d meets the full holding register of macro %0d in a read",
+                         u_seqtab.wb_seq, wb_macro));
+      end
+    end
+
+    // Lane hold
+    if (!look_valid) begin
+      hold_on = 1'b0;
+    end else begin
+      if (!hold_on || hold_kind != look_kind || hold_seq != look_seq) begin
+        hold_cycles = 0;
+      end
+      hold_on   = 1'b1;
+      hold_kind = look_kind;
+      hold_seq  = look_seq;
+      hold_cycles++;
+      if (u_seqtab.k_go) begin
+        if (look_kind != LANE_DEFINE && hold_cycles > case_hold) begin
+          case_hold = hold_cycles;
+        end
+        hold_on = 1'b0;
+      end
+    end
+  endfunction
+
+  // Every request taken by the end of a case has executed
+  function automatic void check_executed(string name);
+    for (int kind = 0; kind < 3; kind++) begin
+      if (unexecuted[kind] != 0) begin
+        report($sformatf("%s: %0d %s taken but never executed", name, unexecuted[kind], lane_name(2'(kind))));
+        unexecuted[kind] = 0;
+      end
+    end
+  endfunction
+
+  // Set-up operations of a directed case are left out of its figures
+  function automatic void clear_case_figures();
+    for (int kind = 0; kind < 4; kind++) begin
+      case_executes[kind] = 0;
+    end
+    for (int kind = 0; kind < WAIT_KINDS; kind++) begin
+      case_worst[kind]   = 0;
+      case_answers[kind] = 0;
+    end
+    case_hold     = 0;
+    define_yields = 0;
+  endfunction
+
+  function automatic void print_figure(string name, string text);
+    $display("WAIT %-34s %s", name, text);
   endfunction
 
   // ==========================================================================
@@ -1169,6 +1364,7 @@ module seqtab_tb;
         seen_control[seq].walk_wait   = wst_rsp_wait;
         seen_control[seq].walk_lane   = wst_rsp_lane;
         seen_control[seq].entry       = wst_rsp_entry;
+        last_start_entry              = wst_rsp_entry;
         checked_waits                += wst_rsp_wait ? 1 : 0;
         answered_seq.push_back(seq);
         answered_owner.push_back(lane_owner[lane]);
@@ -1189,6 +1385,7 @@ module seqtab_tb;
         note(seq);
         seen_control[seq].table_answer = 1'b1;
         seen_control[seq].entry        = tbl_rsp_data;
+        last_table_entry               = tbl_rsp_data;
         op_outstanding[seq]--;
         checked_table_answers++;
       end
@@ -1564,7 +1761,7 @@ module seqtab_tb;
 
     if (!end_offer && end_queue.size() > 0) begin
       head = end_queue[0];
-      if (op_outstanding[head.seq] == 0 || head.overtakes) begin
+      if (op_outstanding[head.seq] == 0 || head.overtakes || head.follows) begin
         end_current = end_queue.pop_front();
         end_offer   = 1'b1;
         end_since   = cycle;
@@ -1573,7 +1770,7 @@ module seqtab_tb;
       end
     end
 
-    if (!start_offer && start_queue.size() > 0 && !define_busy) begin
+    if (!start_offer && start_queue.size() > 0 && (!define_busy || starts_beside_define)) begin
       head = start_queue[0];
       lane = free_lane();
       if (lane >= 0 && op_outstanding[head.seq] == 0 && !end_offered[head.seq]) begin
@@ -1685,6 +1882,7 @@ module seqtab_tb;
 
     if (end_offer && wend_ready) begin
       seq = int'(end_current.seq);
+      unexecuted[LANE_END]++;
       take_control(end_current);
       end_offer        = 1'b0;
       end_offered[seq] = 1'b0;
@@ -1702,11 +1900,13 @@ module seqtab_tb;
       start_first_now = 1'b0;
     end
     if (start_offer && wst_ready) begin
+      unexecuted[LANE_START]++;
       take_control(start_current);
       start_offer = 1'b0;
     end
     if (table_offer && tbl_req_ready) begin
       seq = int'(table_current.seq);
+      unexecuted[LANE_TABLE]++;
       take_control(table_current);
       table_fifo.push_back(seq);
       table_open_since.push_back(table_since);
@@ -1747,6 +1947,7 @@ module seqtab_tb;
         report($sformatf("run longer than %0d cycles", RUN_CYCLES));
         stalled = 1'b1;
       end
+      check_lane();
       observe();
       if (source == SOURCE_DYNAMIC && worst_lanes) begin
         worst_update();
@@ -2110,6 +2311,497 @@ module seqtab_tb;
   endtask
 
   // ==========================================================================
+  // Directed cases of the control lane
+  // ==========================================================================
+  function automatic bit selected(string name);
+    return only_case == "" || only_case == name;
+  endfunction
+
+  function automatic void later(inout int unsigned at);
+    if (at < cycle) begin
+      at = cycle;
+    end
+  endfunction
+
+  // Waits count from the later of the offer and the rise of run
+  function automatic void restart_at_run();
+    later(end_since);
+    later(end_first);
+    later(end_open_since);
+    later(end_open_first);
+    later(table_since);
+    later(table_first);
+    for (int lane = 0; lane < LANES; lane++) begin
+      later(lane_since[lane]);
+      later(lane_first[lane]);
+    end
+    foreach (table_open_since[i]) begin
+      later(table_open_since[i]);
+      later(table_open_first[i]);
+    end
+  endfunction
+
+  // An engine reset drops every held request and the requesting units' state
+  function automatic void drop_requests();
+    start_queue.delete();
+    end_queue.delete();
+    table_queue.delete();
+    define_queue.delete();
+    start_offer  = 1'b0;
+    end_offer    = 1'b0;
+    table_offer  = 1'b0;
+    define_offer = 1'b0;
+    cd_offer     = 1'b0;
+    source       = SOURCE_NONE;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_seq[lane] = -1;
+    end
+    table_fifo.delete();
+    table_open_since.delete();
+    table_open_first.delete();
+    end_open    = 1'b0;
+    define_seq  = -1;
+    define_busy = 1'b0;
+    for (int seq = 0; seq < SEQS; seq++) begin
+      op_outstanding[seq] = 0;
+      end_offered[seq]    = 1'b0;
+    end
+    due.delete();
+    for (int kind = 0; kind < 3; kind++) begin
+      unexecuted[kind] = 0;
+    end
+    hold_on = 1'b0;
+    model_reset();
+  endfunction
+
+  function automatic int open_requests();
+    int count;
+    count = (end_open ? 1 : 0) + table_fifo.size();
+    for (int lane = 0; lane < LANES; lane++) begin
+      count += (lane_seq[lane] >= 0) ? 1 : 0;
+    end
+    return count;
+  endfunction
+
+  function automatic int executes_so_far();
+    return case_executes[LANE_END] + case_executes[LANE_START] + case_executes[LANE_TABLE];
+  endfunction
+
+  function automatic seq_entry_t entry_with(seq_state_t state, int pending, bit walking);
+    seq_entry_t entry;
+    entry         = '0;
+    entry.state   = state;
+    entry.pending = 13'(pending);
+    entry.walking = walking;
+    return entry;
+  endfunction
+
+  task automatic run_plan(int stream_plan[$]);
+    plan       = stream_plan;
+    plan_index = 0;
+    begin_stream(plan.size());
+    source = SOURCE_PLAN;
+  endtask
+
+  task automatic close_case(string name);
+    wait_idle();
+    source = SOURCE_NONE;
+    settle_all();
+    read_back(1'b0);
+    print_waits(name);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A define never holds the lane
+  // --------------------------------------------------------------------------
+  // The define waits behind 200 count-downs of its sequence, one a cycle, and
+  // gives way to one in every cycle. A walk end of another sequence taken
+  // meanwhile is answered as if the lane were free, or one refusal later.
+  task automatic define_gives_lane();
+    string name;
+    int    define_at;
+    int    end_at;
+    int    stream_plan[$];
+    int    yields;
+    int    waited;
+    if (stalled) begin
+      return;
+    end
+    name       = "define_gives_lane";
+    define_at  = 320;
+    end_at     = 324;
+    $display("STREAM %s define of %0d behind 200 count-downs, walk end of %0d", name, define_at, end_at);
+    clear_touched();
+    table_queue.push_back(write_request(define_at, entry_with(SEQ_IDLE, 200, 1'b0)));
+    start_queue.push_back(start_request(end_at, OWNER_BACKGROUND, 1'b0));
+    wait_idle();
+    clear_case_figures();
+
+    repeat (200) begin
+      stream_plan.push_back(define_at);
+    end
+    run_plan(stream_plan);
+    repeat (8) begin
+      cycle_step();
+    end
+    define_queue.push_back(define_request(define_at, OWNER_SETUP));
+    repeat (8) begin
+      cycle_step();
+    end
+    yields = define_yields;
+    end_queue.push_back(end_request(end_at, OWNER_BACKGROUND, 0));
+    repeat (8) begin
+      cycle_step();
+    end
+    waited = case_worst[WAIT_END];
+    if (yields == 0) begin
+      report($sformatf("%s: the define never gave way before the walk end", name));
+    end
+    if (case_answers[WAIT_END] != 1 || !define_busy) begin
+      report($sformatf("%s: walk end not answered while the define waits", name));
+    end else if (waited > ANSWER_EDGES + 1) begin
+      report($sformatf("%s: walk end behind a define answered after %0d edges, limit %0d", name, waited, ANSWER_EDGES + 1));
+    end
+    close_case(name);
+    print_figure(name, $sformatf("walk end behind a yielding define %0d edges (limit %0d), define gave way %0d cycles before it",
+                                 waited, ANSWER_EDGES + 1, yields));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One walk end with nothing else waiting
+  // --------------------------------------------------------------------------
+  task automatic walk_end_alone();
+    string name;
+    int    seq;
+    int    executes;
+    int    waited;
+    if (stalled) begin
+      return;
+    end
+    name = "walk_end_alone";
+    seq  = 328;
+    $display("STREAM %s walk end of %0d", name, seq);
+    clear_touched();
+    start_queue.push_back(start_request(seq, OWNER_BACKGROUND, 1'b0));
+    wait_idle();
+    clear_case_figures();
+    end_queue.push_back(end_request(seq, OWNER_BACKGROUND, 0));
+    wait_idle();
+    executes = case_executes[LANE_END];
+    waited   = case_worst[WAIT_END];
+    if (executes != 1) begin
+      report($sformatf("%s: walk end executed %0d times", name, executes));
+    end
+    if (waited != ANSWER_EDGES) begin
+      report($sformatf("%s: walk end answered after %0d edges, expected %0d", name, waited, ANSWER_EDGES));
+    end
+    close_case(name);
+    print_figure(name, $sformatf("walk end executed %0d time, answered after %0d edges", executes, waited));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run low during a wait
+  // --------------------------------------------------------------------------
+  // Three requests are taken, run falls at once and stays low for 16 cycles,
+  // and a second table read is offered while it is low. The held requests
+  // still execute, and the read counts from the rise of run. The walk end's
+  // answer is seen only when wend_ready rises with run.
+  task automatic run_low_mid_wait();
+    string name;
+    int    walked;
+    int    served;
+    if (stalled) begin
+      return;
+    end
+    name   = "run_low_mid_wait";
+    walked = 332;
+    $display("STREAM %s walk end of %0d, walk start of 336, table reads of 340 and 344, run low 16 cycles", name, walked);
+    clear_touched();
+    start_queue.push_back(start_request(walked, OWNER_BACKGROUND, 1'b0));
+    wait_idle();
+    clear_case_figures();
+
+    end_queue.push_back(end_request(walked, OWNER_BACKGROUND, 0));
+    start_queue.push_back(start_request(336, OWNER_BACKGROUND, 1'b0));
+    table_queue.push_back(read_request(340));
+    table_queue.push_back(read_request(344));
+    cycle_step();
+    run = 1'b0;
+    repeat (16) begin
+      cycle_step();
+    end
+    served = executes_so_far();
+    run    = 1'b1;
+    restart_at_run();
+    if (served != 3) begin
+      report($sformatf("%s: %0d of 3 held requests executed while run was low", name, served));
+    end
+    close_case(name);
+    print_figure(name, $sformatf("%0d of 3 held requests executed while run was low, waits from the rise of run above",
+                                 served));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Engine reset during a wait, and a table access in the first cycle after
+  // --------------------------------------------------------------------------
+  task automatic reset_mid_wait();
+    string name;
+    int    walked;
+    int    dropped;
+    int    first_read;
+    if (stalled) begin
+      return;
+    end
+    name   = "reset_mid_wait";
+    walked = 348;
+    $display("STREAM %s walk end of %0d, walk start of 352, table read of 356, engine reset, table read of 360", name, walked);
+    clear_touched();
+    start_queue.push_back(start_request(walked, OWNER_BACKGROUND, 1'b0));
+    wait_idle();
+    clear_case_figures();
+
+    end_queue.push_back(end_request(walked, OWNER_BACKGROUND, 0));
+    start_queue.push_back(start_request(352, OWNER_BACKGROUND, 1'b0));
+    table_queue.push_back(read_request(356));
+    cycle_step();
+    cycle_step();
+    dropped = open_requests();
+    if (dropped == 0) begin
+      report($sformatf("%s: no request held at the engine reset", name));
+    end
+
+    running = 1'b0;
+    drop_requests();
+    table_queue.push_back(read_request(360));
+    reset_and_clear();
+    running = 1'b1;
+    wait_idle();
+    first_read = case_worst[WAIT_TABLE];
+    if (case_answers[WAIT_TABLE] != 1) begin
+      report($sformatf("%s: %0d table answers after the engine reset, expected 1", name, case_answers[WAIT_TABLE]));
+    end
+    close_case(name);
+    print_figure(name, $sformatf("%0d requests held at the engine reset and dropped, read in the first cycle after it answered after %0d edges",
+                                 dropped, first_read));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Holding-register waits of one operation
+  // --------------------------------------------------------------------------
+  // Lines hold K of macro 0, oldest, and seven dirty entries of macro 1.
+  // Count-downs of twelve new sequences of macro 0 then miss one a cycle. The
+  // first evicts K, and the read of K taken next finds its entry leaving and
+  // then held while macro 0 is read, until the count-down misses run out of
+  // victims of macro 1. It is then refused once and waits on the register
+  // again before it reads.
+  task automatic held_entry_chain();
+    string name;
+    int    held_seq;
+    int    stream_plan[$];
+    int    waited;
+    if (stalled) begin
+      return;
+    end
+    name     = "held_entry_chain";
+    held_seq = 364;
+    $display("STREAM %s table read of %0d, count-downs of 365 to 389 then 368 to 412", name, held_seq);
+    clear_touched();
+    stream_plan.push_back(held_seq);
+    for (int i = 0; i < 7; i++) begin
+      stream_plan.push_back(365 + 4 * i);
+    end
+    run_plan(stream_plan);
+    wait_idle();
+    clear_case_figures();
+
+    stream_plan.delete();
+    for (int i = 0; i < 12; i++) begin
+      stream_plan.push_back(368 + 4 * i);
+    end
+    run_plan(stream_plan);
+    cycle_step();
+    table_queue.push_back(read_request(held_seq));
+    wait_idle();
+    waited = case_worst[WAIT_TABLE];
+    close_case(name);
+    print_figure(name, $sformatf("table read held the lane %0d cycles, answered after %0d edges", case_hold, waited));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A define between walk starts and walk ends
+  // --------------------------------------------------------------------------
+  // Walk starts answered with wait, and walk ends, 48 of each at the rate the
+  // request registers take them, with a define of an idle sequence offered
+  // among them.
+  task automatic define_between_walks();
+    string       name;
+    int          define_at;
+    int unsigned offered_at;
+    int unsigned done_at;
+    int unsigned traffic_end;
+    if (stalled) begin
+      return;
+    end
+    name      = "define_between_walks";
+    define_at = 451;
+    $display("STREAM %s walk starts of 449 453 457 461 (wait), walk ends of 450 454 458 462, define of %0d", name, define_at);
+    clear_touched();
+    for (int i = 0; i < 4; i++) begin
+      table_queue.push_back(write_request(449 + 4 * i, entry_with(SEQ_OFFLOADING, 5, 1'b0)));
+    end
+    wait_idle();
+    clear_case_figures();
+
+    starts_beside_define = 1'b1;
+    for (int i = 0; i < 48; i++) begin
+      start_queue.push_back(start_request(449 + 4 * (i % 4), OWNER_CONTROL, 1'b0));
+      end_queue.push_back(end_request(450 + 4 * (i % 4), OWNER_BACKGROUND, 0));
+    end
+    repeat (6) begin
+      cycle_step();
+    end
+    define_queue.push_back(define_request(define_at, OWNER_SETUP));
+    offered_at  = cycle + 1;
+    done_at     = 0;
+    traffic_end = 0;
+    while (!stalled && (done_at == 0 || traffic_end == 0)) begin
+      cycle_step();
+      if (done_at == 0 && !define_busy && define_queue.size() == 0) begin
+        done_at = cycle;
+      end
+      if (traffic_end == 0 && start_queue.size() == 0 && end_queue.size() == 0 && !start_offer && !end_offer &&
+          !lanes_open() && !end_open) begin
+        traffic_end = cycle;
+      end
+      if (cycle > offered_at + STALL_CYCLES) begin
+        report($sformatf("%s: no def_done in %0d cycles", name, STALL_CYCLES));
+        stalled = 1'b1;
+      end
+    end
+    starts_beside_define = 1'b0;
+    close_case(name);
+    print_figure(name, $sformatf("define answered by def_done after %0d edges, %0d edges %s the last of 96 walk answers",
+                                 int'(done_at - offered_at) - 1,
+                                 done_at > traffic_end ? int'(done_at - traffic_end) : int'(traffic_end - done_at),
+                                 done_at > traffic_end ? "after" : "before"));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Order between kinds on one sequence
+  // --------------------------------------------------------------------------
+  // A walk end of S waits behind a walk start and a table read taken an edge
+  // earlier, and the walker's next walk start of S is taken while it waits.
+  // The walk end goes first, so the answer carries its count.
+  task automatic order_end_then_start();
+    string name;
+    int    walked;
+    if (stalled) begin
+      return;
+    end
+    name   = "order_end_then_start";
+    walked = 464;
+    $display("STREAM %s walk end of %0d (count 3) and its next walk start, behind 468 and 472", name, walked);
+    clear_touched();
+    start_queue.push_back(start_request(walked, OWNER_BACKGROUND, 1'b0));
+    wait_idle();
+    clear_case_figures();
+
+    start_queue.push_back(start_request(468, OWNER_BACKGROUND, 1'b0));
+    table_queue.push_back(read_request(472));
+    cycle_step();
+    end_queue.push_back(end_request(walked, OWNER_BACKGROUND, 3));
+    start_queue.push_back(start_request(walked, OWNER_BACKGROUND, 1'b0));
+    wait_idle();
+    if (last_start_entry.pending != 13'd3 || !last_start_entry.walking) begin
+      report($sformatf("%s: walk start answered with pending %0d walking %0d, expected 3 and 1", name,
+                       last_start_entry.pending, last_start_entry.walking));
+    end
+    close_case(name);
+    print_figure(name, $sformatf("walk start answered with pending %0d walking %0d", last_start_entry.pending,
+                                 last_start_entry.walking));
+  endtask
+
+  // A table read of S waits behind a walk start taken at the same edge, and
+  // the walk end of S is taken an edge later. The read goes first, so it
+  // sees the entry still walking.
+  task automatic order_read_then_end();
+    string      name;
+    int         walked;
+    request_t   walk_end;
+    if (stalled) begin
+      return;
+    end
+    name   = "order_read_then_end";
+    walked = 476;
+    $display("STREAM %s table read of %0d behind a walk start of 480, then its walk end (count 5)", name, walked);
+    clear_touched();
+    start_queue.push_back(start_request(walked, OWNER_BACKGROUND, 1'b0));
+    wait_idle();
+    clear_case_figures();
+
+    start_queue.push_back(start_request(480, OWNER_BACKGROUND, 1'b0));
+    table_queue.push_back(read_request(walked));
+    cycle_step();
+    walk_end         = end_request(walked, OWNER_BACKGROUND, 5);
+    walk_end.follows = 1'b1;
+    end_queue.push_back(walk_end);
+    wait_idle();
+    if (last_table_entry.pending != 13'd0 || !last_table_entry.walking) begin
+      report($sformatf("%s: table read answered with pending %0d walking %0d, expected 0 and 1", name,
+                       last_table_entry.pending, last_table_entry.walking));
+    end
+    close_case(name);
+    print_figure(name, $sformatf("table read answered with pending %0d walking %0d", last_table_entry.pending,
+                                 last_table_entry.walking));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Five operations ahead of a sixth
+  // --------------------------------------------------------------------------
+  // Two walk ends, two walk starts and two table reads of macro 0 are queued
+  // at once, so that the second read is offered with three requests held and
+  // two more taken ahead of it. Count-downs of sixteen sequences of macro 0
+  // in turn, mixed with count-downs of the six operations' own sequences,
+  // make them miss, be refused, wait on the holding register and give way.
+  // The queue is offered at eight phases of the count-down stream.
+  task automatic six_deep_queue();
+    string name;
+    int    own [6];
+    int    stream_plan[$];
+    int    hold;
+    if (stalled) begin
+      return;
+    end
+    name = "six_deep_queue";
+    own  = '{484, 488, 492, 496, 500, 504};
+    $display("STREAM %s walk ends of 484 488, walk starts of 492 496, table reads of 500 504, count-downs of 128 to 188",
+             name);
+    clear_touched();
+    clear_case_figures();
+    for (int phase = 0; phase < START_PHASES && !stalled; phase++) begin
+      stream_plan.delete();
+      for (int i = 0; i < 160; i++) begin
+        stream_plan.push_back(i % 2 == 0 ? 128 + 4 * ((i / 2) % 16) : own[(i / 2) % 6]);
+      end
+      run_plan(stream_plan);
+      repeat (24 + phase) begin
+        cycle_step();
+      end
+      end_queue.push_back(end_request(own[0], OWNER_BACKGROUND, 0));
+      end_queue.push_back(end_request(own[1], OWNER_BACKGROUND, 0));
+      start_queue.push_back(start_request(own[2], OWNER_BACKGROUND, 1'b0));
+      start_queue.push_back(start_request(own[3], OWNER_BACKGROUND, 1'b0));
+      table_queue.push_back(read_request(own[4]));
+      table_queue.push_back(read_request(own[5]));
+      wait_idle();
+      source = SOURCE_NONE;
+    end
+    hold = case_hold;
+    close_case(name);
+    print_figure(name, $sformatf("longest lane hold %0d cycles, worst waits above", hold));
+  endtask
+
+  // ==========================================================================
   // Streams in order
   // ==========================================================================
   typedef enum int {
@@ -2259,6 +2951,17 @@ module seqtab_tb;
     define_seq      = -1;
     define_busy     = 1'b0;
     end_open        = 1'b0;
+    starts_beside_define = 1'b0;
+    monitor_fault_done   = 1'b0;
+    hold_on              = 1'b0;
+    checked_executes     = 0;
+    checked_reads        = 0;
+    last_start_entry     = '0;
+    last_table_entry     = '0;
+    for (int kind = 0; kind < 3; kind++) begin
+      unexecuted[kind] = 0;
+    end
+    clear_case_figures();
     worst_lanes     = 1'b0;
     background_turn = 1'b0;
     end_taken_seen  = 1'b0;
@@ -2367,6 +3070,36 @@ module seqtab_tb;
       define_behind_walk(505);
     end
 
+    // Directed cases of the control lane. The order of taking between kinds
+    // is the rule of release 1.1 alone.
+    if (selected("define_gives_lane")) begin
+      define_gives_lane();
+    end
+    if (selected("walk_end_alone")) begin
+      walk_end_alone();
+    end
+    if (selected("run_low_mid_wait")) begin
+      run_low_mid_wait();
+    end
+    if (selected("reset_mid_wait")) begin
+      reset_mid_wait();
+    end
+    if (selected("held_entry_chain")) begin
+      held_entry_chain();
+    end
+    if (selected("define_between_walks")) begin
+      define_between_walks();
+    end
+    if (selected("order_end_then_start")) begin
+      order_end_then_start();
+    end
+    if (selected("order_read_then_end") && from_offer) begin
+      order_read_then_end();
+    end
+    if (selected("six_deep_queue")) begin
+      six_deep_queue();
+    end
+
     // Every entry once more
     if (!stalled) begin
       read_back(1'b1);
@@ -2376,6 +3109,7 @@ module seqtab_tb;
     $display("CHECKED %0d ready sets (%0d at a walk end), %0d ready clears, %0d walk-start answers (%0d wait), %0d table answers, %0d definitions in %0d cycles, at most %0d orders open",
              checked_sets, checked_end_sets, checked_clears, checked_walk_answers, checked_waits,
              checked_table_answers, checked_defines, cycle, most_orders);
+    $display("CHECKED %0d control executes and %0d macro reads", checked_executes, checked_reads);
     if (errors == 0 && !stalled) begin
       $display("UNIT PASS");
       $finish;

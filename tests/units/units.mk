@@ -18,8 +18,11 @@ SEQTAB_BENCH = $(SEQTAB_DIR)/obj/Vseqtab_tb
 SEQTAB_FILES = rtl/kvc_pkg.sv models/kvc_stuck_bit.sv models/fakeram7_128x64.sv \
                rtl/kvc_sram_128x64.sv rtl/kvc_seqtab.sv tests/units/seqtab_tb.sv
 
-# Faults put into the bench at run time, each of which must fail it
-SEQTAB_FAULTS = model_countdown lost_set phantom_countdown
+# Faults put into the bench at run time, each of which must fail it. The
+# last five are put into the bench's view of the control lane and the macro
+# ports, and each must be reported by its own check.
+SEQTAB_FAULTS = model_countdown lost_set phantom_countdown \
+                execute_twice lookup_in_execute define_ahead second_read hold_overflow
 
 $(SEQTAB_BENCH): $(SEQTAB_FILES) tests/units/units.mk
 	@mkdir -p $(SEQTAB_DIR)
@@ -45,6 +48,25 @@ $(SEQTAB_VARIANT_BENCH): $(SEQTAB_VARIANT_RTL) $(SEQTAB_FILES)
 	  --top-module seqtab_tb -Mdir $(SEQTAB_VARIANT_DIR)/obj \
 	  $(patsubst rtl/kvc_seqtab.sv,$(SEQTAB_VARIANT_RTL),$(SEQTAB_FILES)) \
 	  > $(SEQTAB_VARIANT_DIR)/build.log 2>&1 || { tail -20 $(SEQTAB_VARIANT_DIR)/build.log; exit 1; }
+
+# The table of release 1.1 with the present choice left in the go-case
+# choice, from the patched copy. Every control operation alone then
+# executes twice.
+SEQTAB_AGAIN_DIR   = $(SEQTAB_DIR)/present_choice_again
+SEQTAB_AGAIN_RTL   = $(SEQTAB_AGAIN_DIR)/kvc_seqtab.sv
+SEQTAB_AGAIN_BENCH = $(SEQTAB_AGAIN_DIR)/obj/Vseqtab_tb
+SEQTAB_AGAIN_CASE  = walk_end_alone
+
+$(SEQTAB_AGAIN_RTL): $(BUILD)/feco/src/patched.stamp tests/units/units.mk
+	@mkdir -p $(SEQTAB_AGAIN_DIR)
+	sed 's/oldest_held(held_next & ~k_sel,/oldest_held(held_next,/' $(BUILD)/feco/src/rtl/kvc_seqtab.sv > $@
+	@if cmp -s $(BUILD)/feco/src/rtl/kvc_seqtab.sv $@; then echo "present_choice_again: go-case choice not found"; rm -f $@; exit 1; fi
+
+$(SEQTAB_AGAIN_BENCH): $(SEQTAB_AGAIN_RTL) $(SEQTAB_FILES)
+	verilator --binary --timing --assert -j $(UNIT_THREADS) --timescale 1ns/1ps \
+	  --top-module seqtab_tb -Mdir $(SEQTAB_AGAIN_DIR)/obj \
+	  $(patsubst rtl/kvc_seqtab.sv,$(SEQTAB_AGAIN_RTL),$(SEQTAB_FILES)) \
+	  > $(SEQTAB_AGAIN_DIR)/build.log 2>&1 || { tail -20 $(SEQTAB_AGAIN_DIR)/build.log; exit 1; }
 
 # The table of release 1.1, from the patched copy that eco-src makes
 SEQTAB_ECO_SRC   = $(BUILD)/feco/src
@@ -93,17 +115,36 @@ unit-seqtab-wait-1-0: $(SEQTAB_BENCH)
 	echo "$(SEQTAB_WORST_CASE): the released table breaks the bound, $$(grep '^WAIT $(SEQTAB_WORST_CASE)' $$log | tr -s ' ')"
 
 # Passes only when every fault ends in the bench's own UNIT FAIL after at
-# least one ERROR line, and not in a crash or a time-out. The variant must
-# fail on a control wait in the case that the table passes.
-unit-seqtab-bad: $(SEQTAB_BENCH) $(SEQTAB_VARIANT_BENCH)
+# least one ERROR line, and not in a crash or a time-out, with a fault of the
+# lane or the macro ports reported first by its own check. The variants must
+# fail on a control wait in the case that the table passes, and on the
+# execute-once checks.
+unit-seqtab-bad: $(SEQTAB_BENCH) $(SEQTAB_VARIANT_BENCH) $(SEQTAB_AGAIN_BENCH)
 	@for fault in $(SEQTAB_FAULTS); do \
+	  case $$fault in \
+	    execute_twice)     want="executed again";; \
+	    lookup_in_execute) want="lookup chose the .* in its execute cycle";; \
+	    define_ahead)      want="define holds the lane while";; \
+	    second_read)       want="macro reads in one cycle";; \
+	    hold_overflow)     want="meets the full holding register";; \
+	    *)                 want="";; \
+	  esac; \
 	  log=$(SEQTAB_DIR)/bad_$$fault.log; \
 	  timeout $(UNIT_SECONDS) $(SEQTAB_BENCH) +seed=$(UNIT_SEED) +inject=$$fault > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "$$fault: the bench passed a bad case, log $$log"; exit 1; fi; \
 	  if [ $$status -eq 124 ]; then echo "$$fault: time-out, log $$log"; exit 1; fi; \
 	  grep -q "^UNIT FAIL" $$log && grep -q "^ERROR" $$log || { echo "$$fault: stopped without a verdict (exit $$status), log $$log"; exit 1; }; \
+	  grep -m1 "^ERROR" $$log | grep -qE "$$want" || { echo "$$fault: first error is not from its check, log $$log"; exit 1; }; \
 	  echo "$$fault: $$(grep -m1 '^ERROR' $$log)"; \
 	done; \
+	log=$(SEQTAB_AGAIN_DIR)/run.log; \
+	timeout $(UNIT_SECONDS) $(SEQTAB_AGAIN_BENCH) +seed=$(UNIT_SEED) +wait_from=offer +case=$(SEQTAB_AGAIN_CASE) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "present_choice_again: the bench passed a bad case, log $$log"; exit 1; fi; \
+	if [ $$status -eq 124 ]; then echo "present_choice_again: time-out, log $$log"; exit 1; fi; \
+	grep -q "^UNIT FAIL" $$log && grep -q "^ERROR .*lookup chose the .* in its execute cycle" $$log && \
+	  grep -q "^ERROR .* executed again" $$log || \
+	  { echo "present_choice_again: no execute-once error (exit $$status), log $$log"; exit 1; }; \
+	echo "present_choice_again: $$(grep -m1 '^ERROR' $$log)"; \
 	log=$(SEQTAB_DIR)/case_$(SEQTAB_VARIANT_CASE).log; \
 	timeout $(UNIT_SECONDS) $(SEQTAB_BENCH) +seed=$(UNIT_SEED) +case=$(SEQTAB_VARIANT_CASE) > $$log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] || ! grep -q "^UNIT PASS" $$log; then echo "$(SEQTAB_VARIANT_CASE): the table itself fails it (exit $$status), log $$log"; exit 1; fi; \
