@@ -2693,8 +2693,9 @@ module seqtab_tb;
   // earlier, and the walker's next walk start of S is taken while it waits.
   // The walk end goes first, so the answer carries its count.
   task automatic order_end_then_start();
-    string name;
-    int    walked;
+    string      name;
+    int         walked;
+    seq_entry_t answer;
     if (stalled) begin
       return;
     end
@@ -2712,13 +2713,13 @@ module seqtab_tb;
     end_queue.push_back(end_request(walked, OWNER_BACKGROUND, 3));
     start_queue.push_back(start_request(walked, OWNER_BACKGROUND, 1'b0));
     wait_idle();
-    if (last_start_entry.pending != 13'd3 || !last_start_entry.walking) begin
+    answer = last_start_entry;
+    if (answer.pending != 13'd3 || !answer.walking) begin
       report($sformatf("%s: walk start answered with pending %0d walking %0d, expected 3 and 1", name,
-                       last_start_entry.pending, last_start_entry.walking));
+                       answer.pending, answer.walking));
     end
     close_case(name);
-    print_figure(name, $sformatf("walk start answered with pending %0d walking %0d", last_start_entry.pending,
-                                 last_start_entry.walking));
+    print_figure(name, $sformatf("walk start answered with pending %0d walking %0d", answer.pending, answer.walking));
   endtask
 
   // A table read of S waits behind a walk start taken at the same edge, and
@@ -2728,6 +2729,7 @@ module seqtab_tb;
     string      name;
     int         walked;
     request_t   walk_end;
+    seq_entry_t answer;
     if (stalled) begin
       return;
     end
@@ -2746,13 +2748,13 @@ module seqtab_tb;
     walk_end.follows = 1'b1;
     end_queue.push_back(walk_end);
     wait_idle();
-    if (last_table_entry.pending != 13'd0 || !last_table_entry.walking) begin
+    answer = last_table_entry;
+    if (answer.pending != 13'd0 || !answer.walking) begin
       report($sformatf("%s: table read answered with pending %0d walking %0d, expected 0 and 1", name,
-                       last_table_entry.pending, last_table_entry.walking));
+                       answer.pending, answer.walking));
     end
     close_case(name);
-    print_figure(name, $sformatf("table read answered with pending %0d walking %0d", last_table_entry.pending,
-                                 last_table_entry.walking));
+    print_figure(name, $sformatf("table read answered with pending %0d walking %0d", answer.pending, answer.walking));
   endtask
 
   // --------------------------------------------------------------------------

@@ -114,11 +114,15 @@ unit-seqtab-wait-1-0: $(SEQTAB_BENCH)
 	  echo "$(SEQTAB_WORST_CASE): errors other than control waits, log $$log"; exit 1; fi; \
 	echo "$(SEQTAB_WORST_CASE): the released table breaks the bound, $$(grep '^WAIT $(SEQTAB_WORST_CASE)' $$log | tr -s ' ')"
 
+# The released table serves a walk end ahead of an older table read of its
+# sequence, so it must fail the order of taking of release 1.1.
+SEQTAB_ORDER_CASE = order_read_then_end
+
 # Passes only when every fault ends in the bench's own UNIT FAIL after at
 # least one ERROR line, and not in a crash or a time-out, with a fault of the
 # lane or the macro ports reported first by its own check. The variants must
 # fail on a control wait in the case that the table passes, and on the
-# execute-once checks.
+# execute-once checks. The released table must fail the order of taking.
 unit-seqtab-bad: $(SEQTAB_BENCH) $(SEQTAB_VARIANT_BENCH) $(SEQTAB_AGAIN_BENCH)
 	@for fault in $(SEQTAB_FAULTS); do \
 	  case $$fault in \
@@ -156,6 +160,13 @@ unit-seqtab-bad: $(SEQTAB_BENCH) $(SEQTAB_VARIANT_BENCH) $(SEQTAB_AGAIN_BENCH)
 	grep -q "^UNIT FAIL" $$log && grep -qE "^ERROR .*(still open|answered) after [0-9]+ edges" $$log || \
 	  { echo "control_never_first: no control wait error (exit $$status), log $$log"; exit 1; }; \
 	echo "control_never_first: $$(grep -m1 -E '^ERROR .*edges' $$log)"; \
+	log=$(SEQTAB_DIR)/order_1_0.log; \
+	timeout $(UNIT_SECONDS) $(SEQTAB_BENCH) +seed=$(UNIT_SEED) +wait_from=offer +case=$(SEQTAB_ORDER_CASE) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "$(SEQTAB_ORDER_CASE): the released table kept the order of taking, log $$log"; exit 1; fi; \
+	if [ $$status -eq 124 ]; then echo "$(SEQTAB_ORDER_CASE): time-out, log $$log"; exit 1; fi; \
+	grep -q "^UNIT FAIL" $$log && grep -q "^ERROR .*$(SEQTAB_ORDER_CASE): table read answered with" $$log || \
+	  { echo "$(SEQTAB_ORDER_CASE): no entry error on the released table (exit $$status), log $$log"; exit 1; }; \
+	echo "$(SEQTAB_ORDER_CASE) on the released table: $$(grep -m1 '^ERROR .*$(SEQTAB_ORDER_CASE)' $$log)"; \
 	echo "seqtab_tb failed every bad case as it must"
 
 # ----------------------------------------------------------------------------
