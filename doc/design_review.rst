@@ -437,7 +437,136 @@ cache model of that table.
      - minor
      - None in the design: the control wait bound counts from the answer
        of the request served ahead, which holds. The meet rule now says
-       that the turn is the lane's.
+       that the turn is the lane's. Release 1.1 fixes it (section Release
+       1.1 review).
      - specification, sequence table (hazards); cache model control wait
-       of 9 edges from the answer ahead (``make model``, passes); no
-       directed test of the repeated walk ends
+       of 9 edges from the answer ahead (``make model``, passes); on
+       release 1.0, ``control_wait_worst`` (unit bench) waits 567 edges and
+       ``table_behind_walks`` (top-level bench) 54 pclk cycles (run record 18)
+
+Release 1.1 review
+==================
+
+The change of release 1.1 (the control lane's age order and the bound counted
+from each operation's own offer) was reviewed against the requirements and the
+changed specification sections alone, working the failing cases through
+them. Rows E1 to E12 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - A define chosen while no other kind waits gives way every cycle to
+       a stream of count-downs of its sequence. If it held the lane, a
+       walk end taken meanwhile would wait behind it without bound.
+     - serious
+     - A define never holds the lane. It leaves it at the edge another
+       kind is taken, and its turns pass to that operation
+       (specification, control lane choice).
+     - unit bench ``define_gives_lane``: the walk end is answered 2 edges
+       after its offer; a check in every case that a define is chosen
+       only when nothing else waits, with its fault ``define_ahead``
+       (passes)
+   * - E2
+     - The registered choice for the case that the present choice goes
+       could pick that choice again, so that a walk end would execute
+       twice.
+     - serious
+     - The go-case choice leaves the present choice out (specification,
+       control lane choice).
+     - unit bench: every taken request executes exactly once, in every
+       case of both releases (12,183 executions on 1.1);
+       ``walk_end_alone``; the RTL variant ``present_choice_again`` fails
+       (``unit-seqtab-bad``, passes)
+   * - E3
+     - No bound was stated for ``apb_pready``, whose master waits without
+       a time-out.
+     - serious
+     - A sequence-table access that starts while the engine runs ends
+       within 19 ``apb_pclk`` cycles (interface specification, APB).
+       Accesses during the clearing pass and BIST wait for its end, and a
+       core reset ends an access with ``apb_pslverr`` (specification, APB
+       slave).
+     - top-level bench, every run: every sequence-table access within 19
+       cycles; ``table_behind_walks`` worst 5 on 1.1 and 54 on 1.0 (run
+       record 18); core reset and BIST runs (passes)
+   * - E4
+     - The bound did not say what happens while ``run`` is low or at an
+       engine reset.
+     - minor
+     - The bound holds while ``run`` is high and counts from the later of
+       the offer and the rise of ``run``. An engine reset drops held
+       requests.
+     - unit bench ``run_low_mid_wait`` (3 of 3 held requests executed)
+       and ``reset_mid_wait`` (first read answered after 2 edges), passes
+   * - E5
+     - Two rows of the stall table were wrong: up to 10 full-register
+       waits can follow a count-down victim. The total of 22 still holds,
+       because held-entry and full-register waits add up to at most 19.
+     - minor
+     - One joint row of 19 edges (specification, control wait).
+     - unit bench ``held_entry_chain``: the lane held 12 cycles, answered
+       after 13 edges (passes)
+   * - E6
+     - If a request in its execute cycle counted as waiting, walk starts
+       and walk ends in turn could starve a define of an idle sequence.
+     - minor
+     - A request in its execute cycle does not wait. A define keeps no
+       bound.
+     - unit bench ``define_between_walks``: ``def_done`` 4 edges after
+       the define (passes)
+   * - E7
+     - The order of different kinds on one sequence was not stated; age
+       is set when a request is taken.
+     - minor
+     - Operations go in the order of taking. The walker sends a later
+       command of a sequence only after its walk end is taken, and
+       software must not write an entry of a walking sequence
+       (specification, control lane choice).
+     - unit bench ``order_end_then_start`` and ``order_read_then_end`` on
+       1.1; the second fails on 1.0 as it must (``unit-seqtab-bad``,
+       passes)
+   * - E8
+     - "One miss reads a macro in a cycle" could be read as one read per
+       macro.
+     - minor
+     - At most one miss, of either lane, reads the macros in a cycle.
+     - unit bench: at most one macro read a cycle and no write-back into
+       a full holding register, in every case (21,005 reads on 1.1), with
+       faults ``second_read`` and ``hold_overflow`` (passes)
+   * - E9
+     - The state added by the change had no stated value after an engine
+       reset.
+     - minor
+     - The engine reset clears both choice registers, the request
+       registers and the turns.
+     - unit bench ``reset_mid_wait``; four-state simulation of the ECO
+       netlist, no control output unknown after reset (release 1.1
+       scripts)
+   * - E10
+     - The bench does not come near the bound, whose own terms leave two
+       edges of margin.
+     - note
+     - None in the design. The bound stays 141.
+     - unit bench ``six_deep_queue``: worst 17 edges with six operations
+       queued; no case reaches the bound, which rests on the derivation
+   * - E11
+     - IDCODE h2D4C7001 follows IEEE 1149.1. Manufacturer field 0 is a
+       placeholder, and the TAP keeps the BIST request through a
+       Test-Logic-Reset entered by TMS.
+     - note
+     - None. The manufacturer code is the integrator's.
+     - top-level bench, TAP runs; gate-level TAP results on the ECO
+       netlist (run record 20)
+   * - E12
+     - The APB ``ID`` register does not carry the release.
+     - note
+     - None. The TAP IDCODE tells the releases apart, and ``ID`` stays
+       h4B564301.
+     - top-level bench, registers run
