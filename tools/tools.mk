@@ -75,3 +75,18 @@ equivalence-bad: $(EQUIV_DIR)/equivalent.stamp
 	cp $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/bad/job.yaml
 	cd $$(realpath $(EQUIV_DIR)/bad) && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -E "Verdict" run.log | tail -1; test $$status -eq 1; }
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL for release 1.1
+# ----------------------------------------------------------------------------
+# The same script, libraries and constraints as the block's own synthesis,
+# on the copy of the RTL that eco/eco.mk patches. Inputs and the copy's
+# file list come from eco/feco.mk.
+$(BUILD)/feco/synth/$(TOP).v: $(BUILD)/feco/synth/inputs.stamp
+	rm -rf $(BUILD)/feco/synth/stages
+	$(SYNTH) tools/synth.tcl build $(TOP) $(BUILD)/feco/synth constraints/flow.sdc $(FECO_RTL) \
+	  > $(BUILD)/feco/synth/synth.log 2>&1 || { tail -20 $(BUILD)/feco/synth/synth.log; exit 1; }
+	python3 tools/synth_paths.py --period 1000 $(BUILD)/feco/synth/paths.txt > $(BUILD)/feco/synth/late_paths.txt
+	@grep -E "FLOW-04[0-2]|PROOF-001" $(BUILD)/feco/synth/synth.log || true
+	@cat $(BUILD)/feco/synth/cells.txt
+	@head -12 $(BUILD)/feco/synth/late_paths.txt
