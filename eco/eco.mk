@@ -31,3 +31,5 @@ eco-src: $(FECO_SRC)/patched.stamp
 
 eco-bench: eco-src
 	signoff run $(FECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_eco.bench
+
+include eco/feco.mk
