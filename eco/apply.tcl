@@ -1,0 +1,324 @@
+# ======================================================================
+# apply.tcl: logic patch into the routed 1.0 database
+# ======================================================================
+
+set flow_dir $::env(FLOW_DIR)
+source $flow_dir/read_design.tcl
+source $flow_dir/settings_back_end.tcl
+source $::env(LAYOUT_HOOKS)
+set out_dir $::env(OUT_DIR)
+set top     $::env(TOP)
+
+read_db $::env(START_DB)
+set block [ord::get_db_block]
+set db    [ord::get_db]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+source $::env(PATCH)
+
+# Names as the netlist writes them, without escapes
+set nets  [dict create]
+set insts [dict create]
+foreach net [$block getNets] {
+  dict set nets [string map {\\ ""} [$net getName]] $net
+}
+foreach inst [$block getInsts] {
+  dict set insts [plain_name $inst] $inst
+}
+
+proc find_net {name} {
+  if {![dict exists $::nets $name]} {
+    error "patch names the net $name, which the database lacks"
+  }
+  return [dict get $::nets $name]
+}
+
+proc find_inst {name} {
+  if {![dict exists $::insts $name]} {
+    error "patch names the instance $name, which the database lacks"
+  }
+  return [dict get $::insts $name]
+}
+
+# Every net's pins and their places, to find the nets to route again
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+
+# ----------------------------------------------------------------------
+# Start state
+# ----------------------------------------------------------------------
+remove_fillers
+set before [net_pins]
+set start_status [dict create]
+set start_place  [dict create]
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+  dict set start_place  [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+
+# ----------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------
+foreach name $patch_nets {
+  dict set nets $name [odb::dbNet_create $block $name]
+}
+
+set added {}
+set flops {}
+foreach entry $patch_cells {
+  lassign $entry name master_name kind pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name for $name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  dict set insts $name $inst
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect [find_net $net]
+  }
+  lappend added $inst
+  if {$kind eq "register"} {
+    lappend flops $inst
+  }
+}
+
+foreach entry $patch_endpoints {
+  lassign $entry name pin net
+  set iterm [[find_inst $name] findITerm $pin]
+  $iterm disconnect
+  $iterm connect [find_net $net]
+}
+
+if {[llength $patch_removed_registers] > 0} {
+  error "the patch removes registers, which would break the scan chains"
+}
+
+set removed 0
+foreach name $patch_dead {
+  set inst [find_inst $name]
+  set master [[$inst getMaster] getName]
+  if {[is_flop [$inst getMaster]] || [regexp {^(TIE|TAP|FILL|DLL|ICG)} $master]} {
+    error "patch would remove $name ($master)"
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+}
+set emptied 0
+foreach net [$block getNets] {
+  if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+puts "Patch: [llength $added] cells added ([llength $flops] flops), $removed removed, $emptied nets emptied"
+
+# ----------------------------------------------------------------------
+# Placement of the new cells only
+# ----------------------------------------------------------------------
+# A new cell starts at the centroid of the placed cells it connects to.
+# Cells that reach only other new cells wait for a later pass.
+proc centroid {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ![$neighbour isPlaced]} {
+        continue
+      }
+      lassign [$neighbour getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set waiting $added
+for {set pass 0} {$pass < 20 && [llength $waiting] > 0} {incr pass} {
+  set next {}
+  set places {}
+  foreach inst $waiting {
+    set place [centroid $inst]
+    if {$place eq ""} {
+      lappend next $inst
+    } else {
+      lappend places $inst $place
+    }
+  }
+  foreach {inst place} $places {
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+  }
+  set waiting $next
+}
+if {[llength $waiting] > 0} {
+  error "[llength $waiting] new cells connect to no placed cell"
+}
+detailed_placement
+file delete -force $out_dir/placement_faults.txt
+check_placement -verbose -report_file_name $out_dir/placement_faults.txt
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_status $name]} {
+    continue
+  }
+  $inst setPlacementStatus [dict get $start_status $name]
+  if {[$inst getLocation] ne [dict get $start_place $name]} {
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "$moved start cells moved in placement"
+}
+
+# ----------------------------------------------------------------------
+# Clock and scan enable of the new flops
+# ----------------------------------------------------------------------
+# Each new flop takes the clock leaf and the scan enable of the nearest
+# sequence-table flop on the free-running core clock.
+set neighbours {}
+foreach inst [$block getInsts] {
+  if {[string match u_seqtab.* [plain_name $inst]] && [string match SDFH* [[$inst getMaster] getName]]
+      && $inst ni $flops} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL" && [string match clknet_leaf_*_core_clk [$clock getName]]} {
+      lappend neighbours $inst
+    }
+  }
+}
+proc nearest {inst candidates} {
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach other $candidates {
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+foreach flop $flops {
+  set neighbour [nearest $flop $neighbours]
+  [$flop findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+  [$flop findITerm SE]  connect [[$neighbour findITerm SE] getNet]
+  puts "Flop [plain_name $flop]: clock [[[$neighbour findITerm CLK] getNet] getName] from [plain_name $neighbour]"
+}
+
+# ----------------------------------------------------------------------
+# Scan: each new flop joins the nearest chain
+# ----------------------------------------------------------------------
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set dump [open $out_dir/scan_places.json w]
+puts $dump "\{\"max_stitch\": $scan_max_stitch, \"spread\": $scan_length_spread,"
+set lines {}
+foreach inst [$block getInsts] {
+  if {[is_flop [$inst getMaster]] || [string match DLL* [[$inst getMaster] getName]]} {
+    lassign [center $inst] x y
+    set new [expr {$inst in $flops ? "true" : "false"}]
+    lappend lines [format {"%s": [%.3f, %.3f, %s]} [plain_name $inst] $x $y $new]
+  }
+}
+puts $dump "\"cells\": \{[join $lines ",\n"]\}\}"
+close $dump
+exec python3 [file dirname [info script]]/stitch.py --chains $::env(START_CHAINS) --places $out_dir/scan_places.json \
+  --out $out_dir/chains.txt --insertions $out_dir/insertions.txt >@ stdout
+
+proc scan_input {inst} {
+  set mux [[$inst getBlock] findInst [$inst getName]_scan_mux]
+  if {$mux ne "NULL"} {
+    return [$mux findITerm A1]
+  }
+  return [$inst findITerm SI]
+}
+
+set file [open $out_dir/insertions.txt r]
+while {[gets $file line] >= 0} {
+  lassign $line flop_name next_name
+  set flop  [find_inst $flop_name]
+  set input [scan_input [find_inst $next_name]]
+  set chain_net [$input getNet]
+  $input disconnect
+  $input connect [[$flop findITerm QN] getNet]
+  [$flop findITerm SI] connect $chain_net
+}
+close $file
+global_connect
+
+# ----------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------
+set touched {}
+dict for {name pins} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  lappend touched $name
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set file [open $out_dir/rerouted_nets.txt w]
+puts $file [join [lsort $touched] \n]
+close $file
+puts "Routing again [llength $touched] nets"
+
+global_route -end_incremental
+detailed_route -output_drc $out_dir/drc_route.rpt -bottom_routing_layer $signal_layer_bottom \
+  -top_routing_layer $signal_layer_top -droute_end_iter $droute_iterations -verbose 1
+
+set violations [router_violations $out_dir/drc_check.rpt]
+set antennas   [check_antennas -report_file $out_dir/antenna.rpt]
+
+write_db  $out_dir/$top.odb
+write_def $out_dir/$top.def
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/$top.spef
+
+set file [open $out_dir/apply.txt w]
+puts $file [format "cells added         %6d  (%d flops)" [llength $added] [llength $flops]]
+puts $file [format "cells removed       %6d" $removed]
+puts $file [format "cells resized       %6d" 0]
+puts $file [format "start cells moved   %6d" $moved]
+puts $file [format "nets routed again   %6d" [llength $touched]]
+puts $file [format "router violations   %6d" $violations]
+puts $file [format "antenna violations  %6d" $antennas]
+close $file
+puts [read [open $out_dir/apply.txt r]]
