@@ -307,6 +307,14 @@ detailed_route -output_drc $out_dir/drc_route.rpt -bottom_routing_layer $signal_
 set violations [router_violations $out_dir/drc_check.rpt]
 set antennas   [check_antennas -report_file $out_dir/antenna.rpt]
 
+set file [open $out_dir/start_cells.txt w]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    puts $file [$inst getName]
+  }
+}
+close $file
+
 write_db  $out_dir/$top.odb
 write_def $out_dir/$top.def
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

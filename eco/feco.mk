@@ -5,7 +5,7 @@
 FECO_SYNTH  = $(FECO_DIR)/synth
 FECO_PATCH  = $(FECO_DIR)/patch
 
-.PHONY: eco-synth eco-patch eco-layout eco-timing
+.PHONY: eco-synth eco-patch eco-layout eco-timing eco-equivalence eco-equivalence-bad
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -43,6 +43,7 @@ $(FECO_PATCH)/patch.tcl: $(FECO_PATCH)/inputs.stamp
 # Patch, placement of the new cells, stitch and routing of the changed nets
 # ----------------------------------------------------------------------------
 FECO_ROUTE  = $(FECO_DIR)/route
+FECO_REPAIR = $(FECO_DIR)/repair
 FECO_FINISH = $(FECO_DIR)/finish
 FECO_GDS    = $(FECO_DIR)/gds
 FECO_FILES  = $(FECO_FINISH)/$(TOP).def $(FECO_FINISH)/$(TOP).v $(FECO_GDS)/$(TOP).gds
@@ -77,3 +78,74 @@ $(FECO_ROUTE)/timing_modes.txt: $(FECO_ROUTE)/$(TOP).odb $(FLOW_COMMON) flow/rou
 	@grep -E "setup" $@
 
 eco-timing: $(FECO_ROUTE)/timing_modes.txt
+
+# ----------------------------------------------------------------------------
+# Repair where the reports show a miss, then fill and final files
+# ----------------------------------------------------------------------------
+$(FECO_REPAIR)/$(TOP).odb: $(FECO_ROUTE)/timing_modes.txt eco/repair.tcl
+	$(call run_timed_stage,eco/repair.tcl,$(SCENES) FLOW_DIR=flow PATCHED_DB=$(FECO_ROUTE)/$(TOP).odb \
+	  START_CELLS=$(FECO_ROUTE)/start_cells.txt MISSED=$$(grep -cE "(setup|hold) +-" $(FECO_ROUTE)/timing_modes.txt) \
+	  OUT_DIR=$(FECO_REPAIR))
+	@cat $(FECO_REPAIR)/repair.txt
+
+$(FECO_FINISH)/$(TOP).odb: $(FECO_REPAIR)/$(TOP).odb flow/finish.tcl
+	$(call run_timed_stage,flow/finish.tcl,ECO_DB=$(FECO_REPAIR)/$(TOP).odb OUT_DIR=$(FECO_FINISH))
+	@cat $(FECO_FINISH)/finish.txt
+
+$(FECO_FINISH)/$(TOP).def $(FECO_FINISH)/$(TOP).v $(FECO_FINISH)/$(TOP).spef: $(FECO_FINISH)/$(TOP).odb
+
+$(FECO_FINISH)/timing_modes.txt: $(FECO_FINISH)/$(TOP).odb flow/routed_timing.tcl
+	$(call feco_mode_timing,$(FECO_FINISH),$@)
+	@grep -E "setup" $@
+
+$(FECO_FINISH)/layout.png: $(FECO_FINISH)/$(TOP).odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen DEF=$(FECO_FINISH)/$(TOP).def PICTURE=$@ WIDTH=800 SHOW_POWER=0 \
+	  openroad -exit -no_init -no_splash flow/picture.tcl > $(FECO_FINISH)/picture.log 2>&1 \
+	  || { tail -5 $(FECO_FINISH)/picture.log; exit 1; }
+
+$(FECO_GDS)/$(TOP).gds: $(FECO_FINISH)/$(TOP).odb flow/gds.py
+	@mkdir -p $(@D)
+	/usr/bin/time -o $(FECO_GDS)/gds.time -f "%e s %M kB" \
+	  $(PYTHON_EXE) flow/gds.py --def $(FECO_FINISH)/$(TOP).def --top $(TOP) --out $@ \
+	  > $(FECO_GDS)/gds.log 2>&1 || { tail -20 $(FECO_GDS)/gds.log; exit 1; }
+	@tail -3 $(FECO_GDS)/gds.log
+
+# Figures of the ECO against the 1.0 layout
+$(FECO_DIR)/eco.txt: $(FECO_FINISH)/timing_modes.txt $(FECO_GDS)/$(TOP).gds eco/summary.py
+	python3 eco/summary.py --patch $(FECO_PATCH)/patch.txt --apply $(FECO_ROUTE)/apply.txt \
+	  --repair $(FECO_REPAIR)/repair.txt --finish $(FECO_FINISH)/finish.txt \
+	  --before $(FINISH_DIR) --after $(FECO_FINISH) --out $@
+	@cat $@
+
+# ----------------------------------------------------------------------------
+# Equivalence of the ECO netlist with the patched RTL
+# ----------------------------------------------------------------------------
+# The block's own job (tools/tools.mk) with the patched RTL as reference,
+# the ECO's final netlist and the stages of its synthesis as hints.
+FECO_EQUIV = $(FECO_DIR)/equivalence
+
+eco-equivalence: $(FECO_EQUIV)/equivalent.stamp
+
+$(FECO_EQUIV)/equivalent.stamp: $(FECO_FINISH)/$(TOP).v $(FECO_SYNTH)/$(TOP).v
+	rm -rf $(FECO_EQUIV)/in $(FECO_EQUIV)/report.json $(FECO_EQUIV)/eqcheck.log $@
+	mkdir -p $(FECO_EQUIV)/in
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  --findings $(FECO_EQUIV)/in/ref.findings -o $(FECO_EQUIV)/in/ref.v $(FECO_RTL) \
+	  > $(FECO_EQUIV)/ref.log 2>&1 || { tail -20 $(FECO_EQUIV)/ref.log; exit 1; }
+	python3 tools/eqcheck/remove_ports.py --top $(TOP) --port scan_out $(FECO_FINISH)/$(TOP).v $(FECO_EQUIV)/in/net.v
+	cp -r $(FECO_SYNTH)/stages $(FECO_EQUIV)/in/stages
+	python3 tools/eqcheck/job.py --design eco/design.json $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
+	  --hold scan_en=0 --wall $(EQUIV_WALL) --threads $(THREADS) $(FECO_EQUIV)/job.yaml
+	cd $$(realpath $(FECO_EQUIV)) && { /usr/bin/time -o run.time -f "%e s %M kB" $(EQUIV) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -E "Verdict|not equivalent|differ" run.log | tail -5; exit $$status; }
+	touch $@
+
+# The same job must find the ECO netlist broken at apb_pready not equivalent.
+eco-equivalence-bad: $(FECO_EQUIV)/equivalent.stamp
+	rm -rf $(FECO_EQUIV)/bad
+	mkdir -p $(FECO_EQUIV)/bad/in
+	cp -r $(FECO_EQUIV)/in/ref.v $(FECO_EQUIV)/in/ref.v.boxes $(FECO_EQUIV)/in/stages $(FECO_EQUIV)/bad/in/
+	python3 tools/eqcheck/break_netlist.py --port apb_pready $(FECO_EQUIV)/in/net.v $(FECO_EQUIV)/bad/in/net.v
+	cp $(FECO_EQUIV)/job.yaml $(FECO_EQUIV)/bad/job.yaml
+	cd $$(realpath $(FECO_EQUIV)/bad) && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E "Verdict" run.log | tail -1; test $$status -eq 1; }

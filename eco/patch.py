@@ -278,7 +278,8 @@ class Sources:
 
 
 class Design:
-    def __init__(self, netlist, cells, sources, held):
+    def __init__(self, netlist, cells, sources, held, preset=None):
+        self.preset = preset or {}
         self.netlist = netlist
         self.cells = cells
         self.driver = {}
@@ -320,8 +321,6 @@ class Design:
                 continue
             inputs = [pins.get(pin) for pin in cell.inputs]
             pending[name] = sum(1 for net in inputs if net is not None)
-        for net, (name, pin) in list(self.driver.items()):
-            pass
         counts = dict(pending)
         users = collections.defaultdict(list)
         for name in pending:
@@ -336,7 +335,7 @@ class Design:
                 if net is not None and net not in self.driver:
                     undriven.add(net)
         for net in undriven:
-            signature[net] = sources.value(f"net:{net}")
+            signature[net] = self.preset[net] if net in self.preset else sources.value(f"net:{net}")
         known = set(signature)
         for name, count in counts.items():
             pins = self.netlist.instances[name]
@@ -386,6 +385,23 @@ def clock_network(design, ports=("core_clk", "apb_pclk", "tap_tck")):
                         out_net = design.netlist.instances[name].get(output)
                         if out_net is not None:
                             pending.append(out_net)
+    return found
+
+
+def cone_forward(design, nets):
+    found = set()
+    pending = list(nets)
+    while pending:
+        net = pending.pop()
+        if net in found:
+            continue
+        found.add(net)
+        for name, pin in design.loads.get(net, ()):
+            if not name or design.is_sequential(name):
+                continue
+            cell = design.cells[design.netlist.masters[name]]
+            pending.extend(design.netlist.instances[name][output] for output in cell.outputs
+                           if output in design.netlist.instances[name])
     return found
 
 
@@ -603,6 +619,100 @@ def net_or_name(net):
 
 
 # ----------------------------------------------------------------------
+# Cut points
+# ----------------------------------------------------------------------
+# An old net that no new net matches may carry what a new net carries in
+# the new netlist, before the logic that both netlists share behind it:
+# the old control choice feeding the old table logic, say. Such a pair is
+# found where a gate behind the old net, fed the new net's values, gives a
+# function the new netlist has. The old net's loads then take the new
+# net, and only the logic in front of the cut is copied.
+def cone(design, nets):
+    found = set()
+    pending = list(nets)
+    while pending:
+        net = pending.pop()
+        if net in found:
+            continue
+        found.add(net)
+        name, _ = design.driver.get(net, ("", ""))
+        if not name or design.is_sequential(name):
+            continue
+        cell = design.cells[design.netlist.masters[name]]
+        pending.extend(design.netlist.instances[name][pin] for pin in cell.inputs
+                       if pin in design.netlist.instances[name])
+    return found
+
+
+def find_cuts(old, new, old_nets, new_nets, mask):
+    low = (1 << WORD_BITS) - 1
+    old_values = set(old.signature.values())
+    new_values = set(new.signature.values())
+    new_index = collections.defaultdict(set)
+    for net, value in new.signature.items():
+        new_index[value & low].add(value)
+
+    def combinational(design, net):
+        name, _ = design.driver.get(net, ("", ""))
+        return bool(name) and not design.is_sequential(name)
+
+    dying = []
+    for net in cone(old, old_nets):
+        value = old.signature.get(net)
+        if value is None or value in new_values or value in (0, mask) or not combinational(old, net):
+            continue
+        dying.append(net)
+    fresh = {}
+    for net in cone(new, new_nets):
+        value = new.signature.get(net)
+        if value is None or value in old_values or value in (0, mask):
+            continue
+        fresh.setdefault(value, net)
+    fresh = sorted(fresh.items(), key=lambda item: item[1])
+
+    cuts = {}
+    for net in sorted(dying):
+        for user in sorted({user for user, _ in old.loads.get(net, ()) if user}):
+            if old.is_sequential(user):
+                continue
+            cell = old.cells[old.netlist.masters[user]]
+            pins = old.netlist.instances[user]
+            places = [index for index, name in enumerate(cell.inputs) if pins.get(name) == net]
+            scores = collections.Counter()
+            for output, evaluate in cell.evaluate.items():
+                if output not in pins:
+                    continue
+                full = [old.signature.get(pins.get(name), 0) for name in cell.inputs]
+
+                # A gate that passes the net on only now and then proves
+                # nothing about it.
+                for index in places:
+                    full[index] = 0
+                sensitive = evaluate(full, mask)
+                for index in places:
+                    full[index] = mask
+                sensitive ^= evaluate(full, mask)
+                if bin(sensitive).count("1") * 4 < mask.bit_length():
+                    continue
+                short = [value & low for value in full]
+                for value, candidate in fresh:
+                    for index in places:
+                        short[index] = value & low
+                    result = evaluate(short, low)
+                    if result not in new_index:
+                        continue
+                    for index in places:
+                        full[index] = value
+                    if evaluate(full, mask) in new_index[result]:
+                        scores[candidate] += 1
+            if scores:
+                partner = scores.most_common(1)[0][0]
+                for index in places:
+                    cuts[(user, cell.inputs[index])] = (net, partner)
+    return cuts
+
+
+# ----------------------------------------------------------------------
 # Dead gates
 # ----------------------------------------------------------------------
 # A logic cell whose outputs no longer reach any load goes, and so on up
@@ -639,7 +749,7 @@ def dead_cells(old, reconnected, patch_loads):
         dead.append(name)
         for pin in cell.inputs:
             net_in = pins.get(pin)
-            if net_in is not None:
+            if net_in is not None and (name, pin) not in reconnected:
                 loads[net_in] = loads.get(net_in, 0) - 1
                 pending.append(net_in)
     return dead
@@ -670,6 +780,88 @@ def patched_netlist(old, patch, reconnected, targets, dead, removed_registers):
     return netlist
 
 
+# ----------------------------------------------------------------------
+# Patch for a set of cut points
+# ----------------------------------------------------------------------
+# The cut points' loads move to placeholder nets that read the new nets'
+# values, and the endpoints are compared again behind them.
+def open_cuts(old, new, cuts, new_ends, added_registers, sources, held, cells, prefix):
+    opened = Netlist()
+    opened.inputs = list(old.netlist.inputs)
+    opened.outputs = list(old.netlist.outputs)
+    opened.order = list(old.netlist.order)
+    opened.masters = dict(old.netlist.masters)
+    opened.instances = {name: dict(pins) for name, pins in old.netlist.instances.items()}
+    preset = {}
+    cut_loads = {}
+    placeholders = {}
+    for (user, pin), (net, partner) in sorted(cuts.items()):
+        if partner not in placeholders:
+            placeholders[partner] = f"{prefix}cut_{len(placeholders)}"
+            preset[placeholders[partner]] = new.signature[partner]
+        opened.instances[user][pin] = placeholders[partner]
+        cut_loads[(user, pin)] = (net, partner)
+    design = Design(opened, cells, sources, held, preset)
+    ends = endpoints(design)
+    changed = [key for key in sorted(new_ends) if key[0] not in added_registers and key in ends
+               and design.signature.get(ends[key]) != new.signature.get(new_ends[key])]
+    return design, changed, cut_loads, cone_forward(design, set(preset))
+
+
+def build_patch(old, new, cuts, changed, old_ends, new_ends, added_registers, removed_registers,
+                places, sources, held, cells, prefix):
+    cut_loads = {}
+    excluded = set()
+    work = old
+    if cuts:
+        work, changed, cut_loads, excluded = open_cuts(old, new, cuts, new_ends, added_registers, sources, held,
+                                                       cells, prefix)
+    patch = Patch(work, new, places, sources.mask, prefix)
+    for value in list(patch.candidates):
+        patch.candidates[value] = [net for net in patch.candidates[value] if net not in excluded]
+    targets = {}
+    for (user, pin), (net, partner) in sorted(cut_loads.items()):
+        targets[(user, pin)] = patch.resolve(partner, places.get(user))
+    for key in changed:
+        targets[key] = patch.resolve(new_ends[key], places.get(key[0]))
+    for register in added_registers:
+        if register not in patch.cells:
+            patch.add_register(register, None)
+
+    old_ends = dict(old_ends)
+    reconnected = {key: old_ends[key] for key in changed}
+    for key, (net, partner) in cut_loads.items():
+        reconnected[key] = net
+        old_ends[key] = net
+    changed = sorted(set(changed) | set(cut_loads))
+    for register in removed_registers:
+        for pin, net in old.netlist.instances[register].items():
+            if pin not in cells[old.netlist.masters[register]].outputs:
+                reconnected[(register, pin)] = net
+    patch_loads = collections.Counter()
+    for cell in patch.cells.values():
+        master = cells[cell["master"]]
+        for pin, net in cell["pins"].items():
+            if pin not in master.outputs:
+                patch_loads[net] += 1
+    for key, net in targets.items():
+        patch_loads[net] += 1
+    dead = dead_cells(old, reconnected, patch_loads)
+    return {"patch": patch, "targets": targets, "changed": changed, "reconnected": reconnected,
+            "dead": dead, "old_ends": old_ends}
+
+
+# Only the cut points that no other one feeds
+def frontier(design, cuts):
+    starts = []
+    for user, pin in cuts:
+        cell = design.cells[design.netlist.masters[user]]
+        starts.extend(design.netlist.instances[user][output] for output in cell.outputs
+                      if output in design.netlist.instances[user])
+    behind = cone_forward(design, starts)
+    return {key: value for key, value in cuts.items() if value[0] not in behind}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True)
@@ -680,6 +872,7 @@ def main():
     parser.add_argument("--words", type=int, default=256)
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--cuts", type=int, default=0)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -717,32 +910,40 @@ def main():
             changed.append(key)
 
     # ------------------------------------------------------------------
-    # Cones of the changed endpoints
+    # Patch with and without cut points; the smaller one is kept
     # ------------------------------------------------------------------
-    patch = Patch(old, new, places, sources.mask, args.prefix)
-    targets = {}
-    for key in changed:
-        name, pin = key
-        anchor = places.get(name)
-        targets[key] = patch.resolve(new_ends[key], anchor)
-    for register in added_registers:
-        if register not in patch.cells:
-            patch.add_register(register, None)
-
-    reconnected = {key: old_ends[key] for key in changed}
-    for register in removed_registers:
-        for pin, net in old.netlist.instances[register].items():
-            if pin not in cells[old.netlist.masters[register]].outputs:
-                reconnected[(register, pin)] = net
-    patch_loads = collections.Counter()
-    for cell in patch.cells.values():
-        master = cells[cell["master"]]
-        for pin, net in cell["pins"].items():
-            if pin not in master.outputs:
-                patch_loads[net] += 1
-    for key, net in targets.items():
-        patch_loads[net] += 1
-    dead = dead_cells(old, reconnected, patch_loads)
+    plain = build_patch(old, new, {}, changed, old_ends, new_ends, added_registers, removed_registers,
+                        places, sources, held, cells, args.prefix)
+    cuts = {}
+    if args.cuts:
+        current = old
+        current_changed = changed
+        for round_index in range(args.cuts):
+            current_ends = endpoints(current)
+            found = find_cuts(current, new, [current_ends[key] for key in current_changed],
+                              [new_ends[key] for key in current_changed], sources.mask)
+            found = {key: value for key, value in frontier(current, found).items() if key not in cuts}
+            if not found:
+                break
+            cuts.update(found)
+            current, current_changed = open_cuts(old, new, cuts, new_ends, added_registers, sources, held,
+                                                 cells, args.prefix)[:2]
+    chosen = plain
+    if cuts:
+        cut_patch = build_patch(old, new, cuts, changed, old_ends, new_ends, added_registers, removed_registers,
+                                places, sources, held, cells, args.prefix)
+        print(f"patch.py: {len(plain['patch'].cells)} cells without cut points, "
+              f"{len(cut_patch['patch'].cells)} with {len(cuts)}")
+        if len(cut_patch["patch"].cells) < len(plain["patch"].cells):
+            chosen = cut_patch
+        else:
+            cuts = {}
+    patch = chosen["patch"]
+    targets = chosen["targets"]
+    changed = chosen["changed"]
+    reconnected = chosen["reconnected"]
+    dead = chosen["dead"]
+    old_ends = chosen["old_ends"]
 
     # ------------------------------------------------------------------
     # Check with fresh values
@@ -815,6 +1016,7 @@ def main():
         f"old cells, new cells {len(old.netlist.order):8d}  {len(new.netlist.order)}",
         f"registers added      {len(added_registers):8d}",
         f"registers removed    {len(removed_registers):8d}",
+        f"cut points           {len(cuts):8d}",
         f"endpoints changed    {len(changed):8d}",
         f"cells added          {len(patch.cells):8d}",
         f"cells removed        {len(dead) + len(removed_registers):8d}",

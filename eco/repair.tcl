@@ -1,0 +1,178 @@
+# ======================================================================
+# repair.tcl: timing repair of the patched cones, only on a miss
+# ======================================================================
+
+set flow_dir $::env(FLOW_DIR)
+source $flow_dir/read_design.tcl
+source $flow_dir/settings_back_end.tcl
+source $::env(LAYOUT_HOOKS)
+set out_dir $::env(OUT_DIR)
+set top     $::env(TOP)
+set rules   $platform_dir/rcx_patterns.rules
+
+read_db $::env(PATCHED_DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_modes $timing_modes
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_dont_use $dont_use_cells
+keep_synthesized_logic
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+
+# The 1.0 cells, as the ECO's start, stay as they are: no resizing, no
+# move. Repair works on the patch cells and adds buffers where it must.
+set start_cells [dict create]
+foreach line [split [read [open $::env(START_CELLS) r]] \n] {
+  if {$line ne ""} {
+    dict set start_cells $line 1
+  }
+}
+set patch_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+  } else {
+    lappend patch_cells $inst
+  }
+}
+
+proc extract {spef} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $spef
+  read_spef $spef
+}
+
+proc misses {} {
+  set count 0
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+write_db  $out_dir/$top.odb
+write_def $out_dir/$top.def
+extract $out_dir/$top.spef
+set summary [list [timing_line "patched"]]
+set first_masters [cell_masters]
+
+# ----------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------
+set round 0
+set routed_again [dict create]
+# The sessions of each mode and corner decide whether a round is needed.
+set missed [expr {$::env(MISSED) > 0}]
+while {$missed && [misses] > 0 && $round < $eco_rounds} {
+  incr round
+  set before [net_pins]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -copy_registers off
+
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  set touched 0
+  dict for {name pins} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set routed_again $name 1
+    incr touched
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/drc_round_$round.rpt -bottom_routing_layer $signal_layer_bottom \
+    -top_routing_layer $signal_layer_top -droute_end_iter $droute_iterations -verbose 1
+  write_db  $out_dir/$top.odb
+  write_def $out_dir/$top.def
+
+  extract $out_dir/$top.spef
+  lappend summary [timing_line "round $round, $touched nets routed again"]
+}
+if {$round == 0} {
+  lappend summary "no setup or hold miss in any scene: no repair round"
+}
+
+# ----------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------
+set added   0
+set resized 0
+set last_masters [cell_masters]
+dict for {name master} $last_masters {
+  if {![dict exists $first_masters $name]} {
+    incr added
+  } elseif {[dict get $first_masters $name] ne $master} {
+    incr resized
+  }
+}
+set file [open $out_dir/repaired_nets.txt w]
+puts $file [join [lsort [dict keys $routed_again]] \n]
+close $file
+
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+write_db  $out_dir/$top.odb
+write_def $out_dir/$top.def
+
+set violations [router_violations $out_dir/drc_check.rpt]
+set antennas   [check_antennas -report_file $out_dir/antenna.rpt]
+set file [open $out_dir/repair.txt w]
+puts $file "Timing of $top after the patch, on extracted wires"
+puts $file [join $summary \n]
+puts $file [format "repair rounds       %6d" $round]
+puts $file [format "cells added         %6d" $added]
+puts $file [format "patch cells resized %6d" $resized]
+puts $file [format "nets routed again   %6d" [dict size $routed_again]]
+puts $file [format "router violations   %6s" $violations]
+puts $file [format "antenna violations  %6s" $antennas]
+close $file
+puts [read [open $out_dir/repair.txt r]]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout capacitance slew} > $out_dir/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout capacitance slew} > $out_dir/hold_paths.txt
