@@ -8,6 +8,7 @@ source $flow_dir/settings_back_end.tcl
 source $::env(LAYOUT_HOOKS)
 set out_dir $::env(OUT_DIR)
 set top     $::env(TOP)
+set spread_passes 40
 
 read_db $::env(START_DB)
 set block [ord::get_db_block]
@@ -182,6 +183,51 @@ for {set pass 0} {$pass < 20 && [llength $waiting] > 0} {incr pass} {
 }
 if {[llength $waiting] > 0} {
   error "[llength $waiting] new cells connect to no placed cell"
+}
+
+# The start points are then pulled together: each new cell moves to the
+# weighted mean of the pins it connects to, a net weighing one over its
+# other pins, and new cells move with it. A plain centroid leaves long
+# chains of new gates zigzagging across the changed region.
+set links [dict create]
+foreach inst $added {
+  set pulls {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set others {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend others [$other getInst]
+      }
+    }
+    if {[llength $others] == 0} {
+      continue
+    }
+    set weight [expr {1.0 / [llength $others]}]
+    foreach other $others {
+      lappend pulls $other $weight
+    }
+  }
+  dict set links $inst $pulls
+}
+for {set pass 0} {$pass < $spread_passes} {incr pass} {
+  foreach inst $added {
+    set sum_x 0.0
+    set sum_y 0.0
+    set total 0.0
+    foreach {other weight} [dict get $links $inst] {
+      lassign [$other getLocation] x y
+      set sum_x [expr {$sum_x + $weight * $x}]
+      set sum_y [expr {$sum_y + $weight * $y}]
+      set total [expr {$total + $weight}]
+    }
+    if {$total > 0} {
+      $inst setLocation [expr {round($sum_x / $total)}] [expr {round($sum_y / $total)}]
+    }
+  }
 }
 detailed_placement
 file delete -force $out_dir/placement_faults.txt

@@ -303,6 +303,7 @@ class Design:
 
     def simulate(self, sources, held):
         mask = sources.mask
+        self.mask = mask
         signature = self.signature
         for port in self.netlist.inputs:
             if port in held:
@@ -344,8 +345,11 @@ class Design:
             if counts[name] == 0:
                 ready.append(name)
         done = 0
+        self.rank = {}
+        self.users = users
         while ready:
             name = ready.pop()
+            self.rank[name] = done
             done += 1
             cell = self.cells[self.netlist.masters[name]]
             pins = self.netlist.instances[name]
@@ -780,6 +784,127 @@ def patched_netlist(old, patch, reconnected, targets, dead, removed_registers):
     return netlist
 
 
+# A cut point stays only if, with the new values at its pin, some
+# endpoint behind it comes to agree with the new netlist and none that
+# agreed stops agreeing. Points are tried from the inputs onwards, each on
+# the values that the points before it left.
+def verify_cuts(old, new, trials, old_ends, new_ends, mask):
+    values = dict(old.signature)
+    ends_by_net = collections.defaultdict(list)
+    for key, net in old_ends.items():
+        if key in new_ends:
+            ends_by_net[net].append(key)
+    wanted = {key: new.signature.get(net) for key, net in new_ends.items()}
+    forced = {}
+    accepted = {}
+    for rank, pins, net, partner in sorted(trials):
+        if any(pin in forced for pin in pins):
+            continue
+        trial = {pin: new.signature[partner] for pin in pins}
+        overlay = propagate(old, values, {**forced, **trial}, sorted({user for user, _ in pins}))
+        improved = broken = 0
+        for changed_net, value in overlay.items():
+            for key in ends_by_net.get(changed_net, ()):
+                before = values.get(changed_net) == wanted[key]
+                after = value == wanted[key]
+                improved += after and not before
+                broken += before and not after
+        if improved and not broken:
+            values.update(overlay)
+            forced.update(trial)
+            for pin in pins:
+                accepted[pin] = (net, partner)
+    return accepted
+
+
+# Trials of whole nets: an old net and a new net that feed much the same
+# changed endpoints are tried as a pair, for all the old net's gate loads.
+def endpoint_bits(design, nets):
+    bits = collections.defaultdict(int)
+    for index, net in enumerate(nets):
+        bits[net] |= 1 << index
+    for name in sorted(design.rank, key=design.rank.get, reverse=True):
+        cell = design.cells[design.netlist.masters[name]]
+        pins = design.netlist.instances[name]
+        reach = 0
+        for output in cell.outputs:
+            if output in pins:
+                reach |= bits.get(pins[output], 0)
+        if reach:
+            for pin in cell.inputs:
+                if pin in pins:
+                    bits[pins[pin]] |= reach
+    return bits
+
+
+def net_trials(old, new, changed, old_ends, new_ends, mask, limit=0.75):
+    old_bits = endpoint_bits(old, [old_ends[key] for key in changed])
+    new_bits = endpoint_bits(new, [new_ends[key] for key in changed])
+    old_values = set(old.signature.values())
+    new_values = set(new.signature.values())
+    fresh = {}
+    for net, reach in new_bits.items():
+        value = new.signature.get(net)
+        name = new.driver.get(net, ("", ""))[0]
+        if reach and value not in old_values and value not in (0, mask) and name:
+            fresh.setdefault(value, (net, reach))
+    fresh = [(net, reach, bin(reach).count("1")) for net, reach in fresh.values()]
+    trials = []
+    for net, reach in old_bits.items():
+        value = old.signature.get(net)
+        name = old.driver.get(net, ("", ""))[0]
+        if not name or old.is_sequential(name) or value in new_values or value in (0, mask):
+            continue
+        pins = [(user, pin) for user, pin in old.loads.get(net, ()) if user and not old.is_sequential(user)]
+        if not pins:
+            continue
+        size = bin(reach).count("1")
+        scored = []
+        for partner, other, other_size in fresh:
+            common = bin(reach & other).count("1")
+            if common and common >= limit * (size + other_size - common):
+                scored.append((-common, partner))
+        for _, partner in sorted(scored)[:3]:
+            trials.append((old.rank.get(name, 0), pins, net, partner))
+    return trials
+
+
+def propagate(design, values, forced, starts):
+    import heapq
+    overlay = {}
+    heap = [(design.rank.get(name, 0), name) for name in starts]
+    heapq.heapify(heap)
+    queued = set(starts)
+    mask = None
+    while heap:
+        _, name = heapq.heappop(heap)
+        queued.discard(name)
+        cell = design.cells[design.netlist.masters[name]]
+        pins = design.netlist.instances[name]
+        inputs = []
+        for pin in cell.inputs:
+            if (name, pin) in forced:
+                inputs.append(forced[(name, pin)])
+            else:
+                net = pins.get(pin)
+                inputs.append(overlay.get(net, values.get(net, 0)))
+        for output, evaluate in cell.evaluate.items():
+            net = pins.get(output)
+            if net is None:
+                continue
+            if mask is None:
+                mask = design.mask
+            value = evaluate(inputs, mask)
+            if value == overlay.get(net, values.get(net)):
+                continue
+            overlay[net] = value
+            for user in design.users.get(net, ()):
+                if user not in queued:
+                    queued.add(user)
+                    heapq.heappush(heap, (design.rank.get(user, 0), user))
+    return overlay
+
+
 # ----------------------------------------------------------------------
 # Patch for a set of cut points
 # ----------------------------------------------------------------------
@@ -872,7 +997,7 @@ def main():
     parser.add_argument("--words", type=int, default=256)
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--prefix", default="eco_")
-    parser.add_argument("--cuts", type=int, default=0)
+    parser.add_argument("--cuts", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -916,49 +1041,56 @@ def main():
                         places, sources, held, cells, args.prefix)
     cuts = {}
     if args.cuts:
-        current = old
-        current_changed = changed
-        for round_index in range(args.cuts):
-            current_ends = endpoints(current)
-            found = find_cuts(current, new, [current_ends[key] for key in current_changed],
-                              [new_ends[key] for key in current_changed], sources.mask)
-            found = {key: value for key, value in frontier(current, found).items() if key not in cuts}
-            if not found:
-                break
-            cuts.update(found)
-            current, current_changed = open_cuts(old, new, cuts, new_ends, added_registers, sources, held,
-                                                 cells, args.prefix)[:2]
+        found = find_cuts(old, new, [old_ends[key] for key in changed], [new_ends[key] for key in changed],
+                          sources.mask)
+        trials = [(old.rank.get(user, 0), [(user, pin)], net, partner) for (user, pin), (net, partner) in found.items()]
+        trials += net_trials(old, new, changed, old_ends, new_ends, sources.mask)
+        cuts = verify_cuts(old, new, trials, old_ends, new_ends, sources.mask)
+        print(f"patch.py: {len(trials)} cut trials, {len(cuts)} pins kept")
+    # Check with fresh values: a cut point that held only on the first
+    # values is dropped with every other one behind the endpoints that
+    # differ, and the patch is made again.
+    check_sources = Sources(args.seed + ":check", args.words)
+    fresh_new = Design(new_netlist, cells, check_sources, held)
+
+    def check(candidate):
+        patched = Design(patched_netlist(old, candidate["patch"], candidate["reconnected"], candidate["targets"],
+                                         candidate["dead"], removed_registers), cells, check_sources, held)
+        patched_ends = endpoints(patched)
+        found = []
+        for key, net in new_ends.items():
+            if key not in patched_ends or patched.signature.get(patched_ends[key]) != fresh_new.signature.get(net):
+                found.append(key)
+        return found
+
     chosen = plain
-    if cuts:
+    mismatches = check(plain)
+    for attempt in range(3):
+        if not cuts:
+            break
         cut_patch = build_patch(old, new, cuts, changed, old_ends, new_ends, added_registers, removed_registers,
                                 places, sources, held, cells, args.prefix)
+        cut_mismatches = check(cut_patch)
         print(f"patch.py: {len(plain['patch'].cells)} cells without cut points, "
-              f"{len(cut_patch['patch'].cells)} with {len(cuts)}")
-        if len(cut_patch["patch"].cells) < len(plain["patch"].cells):
-            chosen = cut_patch
-        else:
-            cuts = {}
+              f"{len(cut_patch['patch'].cells)} with {len(cuts)}, {len(cut_mismatches)} endpoints differ in the check")
+        if not cut_mismatches:
+            if len(cut_patch["patch"].cells) < len(plain["patch"].cells):
+                chosen = cut_patch
+                mismatches = cut_mismatches
+            else:
+                cuts = {}
+            break
+        reach = endpoint_bits(old, [old_ends[key] for key in cut_mismatches if key in old_ends])
+        cuts = {key: value for key, value in cuts.items() if not reach.get(value[0], 0)}
+    else:
+        cuts = {}
     patch = chosen["patch"]
     targets = chosen["targets"]
     changed = chosen["changed"]
     reconnected = chosen["reconnected"]
     dead = chosen["dead"]
     old_ends = chosen["old_ends"]
-
-    # ------------------------------------------------------------------
-    # Check with fresh values
-    # ------------------------------------------------------------------
-    check_sources = Sources(args.seed + ":check", args.words)
-    patched = Design(patched_netlist(old, patch, reconnected, targets, dead, removed_registers),
-                     cells, check_sources, held)
-    fresh_new = Design(new_netlist, cells, check_sources, held)
-    patched_ends = endpoints(patched)
-    mismatches = []
-    for key, net in new_ends.items():
-        if key not in patched_ends:
-            mismatches.append(f"{key[0]}/{key[1]} missing")
-        elif patched.signature.get(patched_ends[key]) != fresh_new.signature.get(net):
-            mismatches.append(f"{key[0]}/{key[1]}")
+    mismatches = [f"{name}/{pin}" for name, pin in mismatches]
 
     # ------------------------------------------------------------------
     # Patch files and report
@@ -1027,6 +1159,12 @@ def main():
         "Cells added by master",
     ]
     lines += [f"  {master:28s} {count:5d}" for master, count in sorted(by_master.items())]
+    # A metal-only version would have taken each added cell from a spare
+    # of the same function, whatever its drive and threshold voltage.
+    spares = collections.Counter(re.sub(r"x[0-9p]+(DC)?_ASAP7_75t_[A-Z]+$|_ASAP7_75t_[A-Z]+$", "", cell["master"])
+                                 for cell in patch.cells.values())
+    lines += ["", "Spare cells a metal-only patch would need, by function"]
+    lines += [f"  {function:28s} {count:5d}" for function, count in sorted(spares.items())]
     lines += ["", "Cells removed by master"]
     lines += [f"  {master:28s} {count:5d}" for master, count in sorted(dead_masters.items())]
     lines += ["", "Registers added"] + [f"  {name}" for name in added_registers]

@@ -18,11 +18,12 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_dont_use $dont_use_cells
-keep_synthesized_logic
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 
 # The 1.0 cells, as the ECO's start, stay as they are: no resizing, no
 # move. Repair works on the patch cells and adds buffers where it must.
+# The patch's cones may be rebuilt, since only they can change and the
+# equivalence check proves the result against the new RTL.
 set start_cells [dict create]
 foreach line [split [read [open $::env(START_CELLS) r]] \n] {
   if {$line ne ""} {
@@ -48,6 +49,26 @@ proc misses {} {
   set count 0
   foreach scene [lmap scene [sta::scenes] {$scene name}] {
     if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc setup_misses {} {
+  set count 0
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    if {[worst_slack -max -scene $scene] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc hold_misses {} {
+  set count 0
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    if {[worst_slack -min -scene $scene] < 0} {
       incr count
     }
   }
@@ -96,8 +117,15 @@ while {$missed && [misses] > 0 && $round < $eco_rounds} {
   set before [net_pins]
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -copy_registers off
+  if {[setup_misses] > 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off
+  }
+
+  # Hold is repaired only where it misses, so the start's narrow but met
+  # ends get no padding.
+  if {[hold_misses] > 0} {
+    repair_timing -hold -hold_margin 0 -setup_margin 0 -copy_registers off
+  }
 
   foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} {
