@@ -48,7 +48,8 @@ FECO_FINISH = $(FECO_DIR)/finish
 FECO_GDS    = $(FECO_DIR)/gds
 FECO_FILES  = $(FECO_FINISH)/$(TOP).def $(FECO_FINISH)/$(TOP).v $(FECO_GDS)/$(TOP).gds
 
-eco-layout: $(FECO_FILES) $(FECO_FINISH)/layout.png $(FECO_FINISH)/timing_modes.txt $(FECO_DIR)/eco.txt
+eco-layout: $(FECO_FILES) $(FECO_FINISH)/chains.txt $(FECO_FINISH)/layout.png $(FECO_FINISH)/timing_modes.txt \
+  $(FECO_DIR)/eco.txt
 
 $(FECO_ROUTE)/inputs.stamp: $(FECO_PATCH)/patch.tcl FORCE
 	$(call content_stamp,$(FECO_PATCH)/patch.tcl $(FECO_START_DB) $(FECO_START_CHAINS) $(BACK_END_COMMON) eco/apply.tcl eco/stitch.py)
@@ -93,6 +94,10 @@ $(FECO_FINISH)/$(TOP).odb: $(FECO_REPAIR)/$(TOP).odb flow/finish.tcl
 	@cat $(FECO_FINISH)/finish.txt
 
 $(FECO_FINISH)/$(TOP).def $(FECO_FINISH)/$(TOP).v $(FECO_FINISH)/$(TOP).spef: $(FECO_FINISH)/$(TOP).odb
+
+# The rewritten chain definitions go with the final netlist.
+$(FECO_FINISH)/chains.txt: $(FECO_ROUTE)/chains.txt $(FECO_FINISH)/$(TOP).odb
+	cp $(FECO_ROUTE)/chains.txt $@
 
 $(FECO_FINISH)/timing_modes.txt: $(FECO_FINISH)/$(TOP).odb flow/routed_timing.tcl
 	$(call feco_mode_timing,$(FECO_FINISH),$@)

@@ -514,7 +514,7 @@ class Patch:
         return best
 
     def new_net(self, name):
-        net = f"{self.prefix}{net_or_name(name)}"
+        net = f"{self.prefix}net_{net_or_name(name)}"
         self.nets.add(net)
         return net
 
