@@ -35,7 +35,6 @@ eco-bench: eco-src
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO layout and the project's scripts on its netlist
 # ----------------------------------------------------------------------------
-FECO_FINISH  = $(FECO_DIR)/finish
 FECO_FINAL   = $(FECO_FINISH)/$(TOP).def $(FECO_FINISH)/$(TOP).v $(FECO_DIR)/gds/$(TOP).gds
 FECO_CHAINS  = $(FECO_FINISH)/chains.txt
 FECO_SCRIPTS = NETLIST=$(FECO_FINISH)/$(TOP).v CHAINS=$(FECO_CHAINS) CONFIG=$(FECO_CONFIG) \
@@ -57,3 +56,5 @@ eco-scripts-bad:
 # The ECO configuration's lock, design and bench checks, as CI runs them
 eco-ci-bench: eco-src
 	signoff run $(FECO_CONFIG) -j $(THREADS) --only lock,design,bench
+
+include eco/feco.mk
