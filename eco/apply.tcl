@@ -86,7 +86,9 @@ foreach entry $patch_cells {
   if {$master eq "NULL"} {
     error "no master $master_name for $name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  # The database keeps the brackets of register names escaped, as the
+  # 1.0 netlist's reader left them, so that DEF and netlist name one cell.
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
   dict set insts $name $inst
   foreach {pin net} $pins {
     [$inst findITerm $pin] connect [find_net $net]
