@@ -316,18 +316,79 @@ proc scan_input {inst} {
   return [$inst findITerm SI]
 }
 
+# A stitch longer than a few microns gets a buffer beside its driving
+# flop, so that the flop's functional output does not carry the wire.
+set scan_buffer_length 10.0
+set scan_buffers {}
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc distance {a b} {
+  lassign [center $a] ax ay
+  lassign [center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+proc buffer_stitch {driver load_iterm} {
+  set net [$load_iterm getNet]
+  set index [llength $::scan_buffers]
+  set buffer [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_R] eco_scan_buffer_$index]
+  set wire [odb::dbNet_create $::block eco_scan_net_$index]
+  $load_iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $wire
+  $load_iterm connect $wire
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend ::scan_buffers $buffer
+}
+
 set file [open $out_dir/insertions.txt r]
 while {[gets $file line] >= 0} {
   lassign $line flop_name next_name
   set flop  [find_inst $flop_name]
-  set input [scan_input [find_inst $next_name]]
+  set next  [find_inst $next_name]
+  set input [scan_input $next]
   set chain_net [$input getNet]
   $input disconnect
   $input connect [[$flop findITerm QN] getNet]
   [$flop findITerm SI] connect $chain_net
+  if {[distance $flop $next] > $scan_buffer_length} {
+    buffer_stitch $flop $input
+  }
+  set previous [scan_driver $chain_net]
+  if {$previous ne "" && [distance $previous $flop] > $scan_buffer_length} {
+    buffer_stitch $previous [$flop findITerm SI]
+  }
 }
 close $file
 global_connect
+
+# The buffers are legalized with every other cell held in place.
+if {[llength $scan_buffers] > 0} {
+  set held [dict create]
+  foreach inst [$block getInsts] {
+    if {$inst ni $scan_buffers && [$inst isPlaced]} {
+      dict set held [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name status} $held {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_place $name] && [$inst getLocation] ne [dict get $start_place $name]} {
+      error "start cell $name moved when the scan buffers were placed"
+    }
+  }
+}
+puts "Scan buffers on long stitches: [llength $scan_buffers]"
 
 # ----------------------------------------------------------------------
 # Routing of the changed nets
@@ -369,7 +430,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/$top.spef
 
 set file [open $out_dir/apply.txt w]
-puts $file [format "cells added         %6d  (%d flops)" [llength $added] [llength $flops]]
+puts $file [format "cells added         %6d  (%d flops, %d scan buffers)" [expr {[llength $added] + [llength $scan_buffers]}] [llength $flops] [llength $scan_buffers]]
 puts $file [format "cells removed       %6d" $removed]
 puts $file [format "cells resized       %6d" 0]
 puts $file [format "start cells moved   %6d" $moved]

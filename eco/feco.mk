@@ -125,32 +125,7 @@ $(FECO_DIR)/eco.txt: $(FECO_FINISH)/timing_modes.txt $(FECO_GDS)/$(TOP).gds eco/
 # ----------------------------------------------------------------------------
 # Equivalence of the ECO netlist with the patched RTL
 # ----------------------------------------------------------------------------
-# The block's own job (tools/tools.mk) with the patched RTL as reference,
-# the ECO's final netlist and the stages of its synthesis as hints.
+# The job and its failing case are rules of tools/tools.mk.
 FECO_EQUIV = $(FECO_DIR)/equivalence
 
 eco-equivalence: $(FECO_EQUIV)/equivalent.stamp
-
-$(FECO_EQUIV)/equivalent.stamp: $(FECO_FINISH)/$(TOP).v $(FECO_SYNTH)/$(TOP).v
-	rm -rf $(FECO_EQUIV)/in $(FECO_EQUIV)/report.json $(FECO_EQUIV)/eqcheck.log $@
-	mkdir -p $(FECO_EQUIV)/in
-	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
-	  --findings $(FECO_EQUIV)/in/ref.findings -o $(FECO_EQUIV)/in/ref.v $(FECO_RTL) \
-	  > $(FECO_EQUIV)/ref.log 2>&1 || { tail -20 $(FECO_EQUIV)/ref.log; exit 1; }
-	python3 tools/eqcheck/remove_ports.py --top $(TOP) --port scan_out $(FECO_FINISH)/$(TOP).v $(FECO_EQUIV)/in/net.v
-	cp -r $(FECO_SYNTH)/stages $(FECO_EQUIV)/in/stages
-	python3 tools/eqcheck/job.py --design eco/design.json $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
-	  --hold scan_en=0 --wall $(EQUIV_WALL) --threads $(THREADS) $(FECO_EQUIV)/job.yaml
-	cd $$(realpath $(FECO_EQUIV)) && { /usr/bin/time -o run.time -f "%e s %M kB" $(EQUIV) --config job.yaml > run.log 2>&1; \
-	  status=$$?; grep -E "Verdict|not equivalent|differ" run.log | tail -5; exit $$status; }
-	touch $@
-
-# The same job must find the ECO netlist broken at apb_pready not equivalent.
-eco-equivalence-bad: $(FECO_EQUIV)/equivalent.stamp
-	rm -rf $(FECO_EQUIV)/bad
-	mkdir -p $(FECO_EQUIV)/bad/in
-	cp -r $(FECO_EQUIV)/in/ref.v $(FECO_EQUIV)/in/ref.v.boxes $(FECO_EQUIV)/in/stages $(FECO_EQUIV)/bad/in/
-	python3 tools/eqcheck/break_netlist.py --port apb_pready $(FECO_EQUIV)/in/net.v $(FECO_EQUIV)/bad/in/net.v
-	cp $(FECO_EQUIV)/job.yaml $(FECO_EQUIV)/bad/job.yaml
-	cd $$(realpath $(FECO_EQUIV)/bad) && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
-	  grep -E "Verdict" run.log | tail -1; test $$status -eq 1; }

@@ -9,7 +9,7 @@ source $::env(LAYOUT_HOOKS)
 set out_dir $::env(OUT_DIR)
 set top     $::env(TOP)
 set rules   $platform_dir/rcx_patterns.rules
-set eco_area_per_period 20
+set eco_area_per_period 40
 
 read_db $::env(PATCHED_DB)
 set block [ord::get_db_block]
@@ -18,10 +18,12 @@ read_modes $timing_modes
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
-# The patch cells may take the SLVT flavour, which the block's flow keeps
-# out of repair, because they replace logic that the flow had sized over
-# several stages and a Vt share of 2% leaves room under the 32% limit.
-set_dont_use [lsearch -all -inline -not $dont_use_cells *_ASAP7_75t_SL]
+# The patch cells may take the SLVT flavour and the fractional sizes, which
+# the block's flow keeps out of repair. They replace logic that the flow had
+# sized over several stages, many of the complex gates that synthesis gave
+# them exist only in fractional sizes, and a Vt share of 2% leaves room
+# under the 32% limit.
+set_dont_use [lsearch -all -inline -not -regexp $dont_use_cells {^\*(xp\*|_ASAP7_75t_SL)}]
 repair_area_weight $eco_area_per_period
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 
@@ -96,16 +98,16 @@ proc net_pins {} {
   return $pins
 }
 
-# Start cells on the late paths take the SLVT cell of the same function
-# and size. The flavours share one footprint, so no cell moves and no
-# wire changes.
-proc swap_late_start_cells {} {
+# Cells on the late paths, start cells and the patch's flops among them,
+# take the SLVT cell of the same function and size. The flavours share one
+# footprint, so no cell moves and no wire changes.
+proc swap_late_cells {} {
   set count 0
   set seen [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
-    foreach pin [get_property $path pins] {
-      set name [get_full_name [get_cells -of_objects $pin]]
-      if {[dict exists $seen $name] || ![dict exists $::start_cells $name]} {
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+      if {[dict exists $seen $name]} {
         continue
       }
       dict set seen $name 1
@@ -118,7 +120,10 @@ proc swap_late_start_cells {} {
       if {$faster eq "NULL"} {
         continue
       }
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $inst swapMaster $faster
+      $inst setDoNotTouch $held
       incr count
     }
   }
@@ -155,7 +160,7 @@ while {$missed && [misses] > 0 && $round < $eco_rounds} {
     repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off
   }
   if {[setup_misses] > 0} {
-    puts "Start cells swapped to SLVT: [swap_late_start_cells]"
+    puts "Cells on late paths swapped to SLVT: [swap_late_cells]"
   }
 
   # Hold is repaired only where it misses, so the start's narrow but met
