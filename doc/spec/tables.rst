@@ -309,9 +309,7 @@ registers hold the next cycle's choice, one for the case that the present
 choice goes and one for the case that it does not, and the execute stage's
 valid bit picks between them. Both are computed from the next state of the
 request registers and age bits, without the lookup result, and the one for
-the case that the present choice goes leaves that choice out. The sequence of
-each choice is registered beside it, so that the tag compare starts from a
-two-way select of flops. An engine reset
+the case that the present choice goes leaves that choice out. An engine reset
 clears both, the request registers and the turns.
 
 Release 1.0 served the kinds in a fixed priority (walk end, walk start, table,
