@@ -1,7 +1,7 @@
 diff -ruN a/rtl/kvc_seqtab.sv b/rtl/kvc_seqtab.sv
 --- a/rtl/kvc_seqtab.sv
 +++ b/rtl/kvc_seqtab.sv
-@@ -304,32 +304,123 @@
+@@ -304,32 +304,93 @@
    assign c_seq   = cd_slot_seq[0];
    assign c_error = cd_slot_error[0];
  
@@ -46,8 +46,6 @@ diff -ruN a/rtl/kvc_seqtab.sv b/rtl/kvc_seqtab.sv
 +  logic [3:0] k_sel;
 +  logic [3:0] sel_stay;
 +  logic [3:0] sel_gone;
-+  logic [8:0] seq_stay;
-+  logic [8:0] seq_gone;
 +  logic [3:0] held_next;
 +  logic [3:0] sel_stay_next;
 +  logic [3:0] sel_gone_next;
@@ -65,7 +63,8 @@ diff -ruN a/rtl/kvc_seqtab.sv b/rtl/kvc_seqtab.sv
 +  assign k_valid = k_sel != '0;
 +
 +  assign k_kind = kind_t'({k_sel[SEL_TBL] || k_sel[SEL_DEF], k_sel[SEL_WST] || k_sel[SEL_DEF]});
-+  assign k_seq  = xk_valid ? seq_gone : seq_stay;
++  assign k_seq  = ({9{k_sel[SEL_WEND]}} & wend_hold_seq) | ({9{k_sel[SEL_WST]}} & wst_hold_seq) |
++                  ({9{k_sel[SEL_TBL]}} & tbl_hold_seq) | ({9{k_sel[SEL_DEF]}} & def_hold_seq);
 +
 +  // Age order of the three kinds that have a bound. A kind taken at this edge
 +  // is younger than one that stays held.
@@ -102,35 +101,6 @@ diff -ruN a/rtl/kvc_seqtab.sv b/rtl/kvc_seqtab.sv
 +                                     wend_before_tbl_next, wst_before_tbl_next);
 +  assign sel_gone_next = oldest_held(held_next & ~k_sel, wend_before_wst_next,
 +                                     wend_before_tbl_next, wst_before_tbl_next);
-+
-+  // The sequence of each choice is registered beside it, from the request
-+  // registers' next contents, so that the tag compare starts from a flop.
-+  function automatic logic [8:0] chosen_seq(input logic [3:0] pick,
-+                                            input logic [8:0] wend, input logic [8:0] wst,
-+                                            input logic [8:0] tbl,  input logic [8:0] def);
-+    return ({9{pick[SEL_WEND]}} & wend) | ({9{pick[SEL_WST]}} & wst) |
-+           ({9{pick[SEL_TBL]}} & tbl) | ({9{pick[SEL_DEF]}} & def);
-+  endfunction
-+
-+  logic [8:0] wend_seq_next;
-+  logic [8:0] wst_seq_next;
-+  logic [8:0] tbl_seq_next;
-+  logic [8:0] def_seq_next;
-+
-+  assign wend_seq_next = wend_accept ? wend_seq : wend_hold_seq;
-+  assign wst_seq_next  = wst_accept ? wst_cmd.seq : wst_hold_seq;
-+  assign tbl_seq_next  = tbl_accept ? tbl_req_seq : tbl_hold_seq;
-+  assign def_seq_next  = def_accept ? def_seq : def_hold_seq;
-+
-+  always_ff @(posedge clk) begin
-+    if (rst) begin
-+      seq_stay <= '0;
-+      seq_gone <= '0;
-+    end else begin
-+      seq_stay <= chosen_seq(sel_stay_next, wend_seq_next, wst_seq_next, tbl_seq_next, def_seq_next);
-+      seq_gone <= chosen_seq(sel_gone_next, wend_seq_next, wst_seq_next, tbl_seq_next, def_seq_next);
-+    end
-+  end
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
