@@ -130,6 +130,29 @@ proc swap_late_cells {} {
   return $count
 }
 
+# Start logic cells on the late paths may be resized and moved by repair.
+# Each one that ends resized or moved is an exception of the frozen check.
+set freed [dict create]
+proc free_late_start_cells {} {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+      if {[dict exists $::freed $name] || ![dict exists $::start_cells $name]} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      if {[is_flop [$inst getMaster]] || [string match *clk* $name] || [$inst isBlock]} {
+        continue
+      }
+      $inst setDoNotTouch 0
+      dict set ::freed $name 1
+      incr count
+    }
+  }
+  return $count
+}
+
 proc cell_masters {} {
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -143,6 +166,10 @@ write_def $out_dir/$top.def
 extract $out_dir/$top.spef
 set summary [list [timing_line "patched"]]
 set first_masters [cell_masters]
+set first_places [dict create]
+foreach inst [$block getInsts] {
+  dict set first_places [$inst getName] [$inst getLocation]
+}
 
 # ----------------------------------------------------------------------
 # Repair rounds
@@ -162,6 +189,10 @@ while {$missed && [misses] > 0 && $round < $eco_rounds} {
   if {[setup_misses] > 0} {
     puts "Cells on late paths swapped to SLVT: [swap_late_cells]"
   }
+  if {[setup_misses] > 0} {
+    puts "Start cells on late paths freed for repair: [free_late_start_cells]"
+    repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off
+  }
 
   # Hold is repaired only where it misses, so the start's narrow but met
   # ends get no padding.
@@ -170,7 +201,7 @@ while {$missed && [misses] > 0 && $round < $eco_rounds} {
   }
 
   foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
+    if {[dict exists $start_cells [$inst getName]] && ![dict exists $freed [$inst getName]]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -219,6 +250,16 @@ dict for {name master} $last_masters {
     incr resized
   }
 }
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [$inst getLocation] ne [dict get $first_places $name]} {
+    lappend moved [string map {\\ ""} $name]
+  }
+}
+set file [open $out_dir/moved_start_cells.txt w]
+puts -nonewline $file [join [lsort $moved] \n]
+close $file
 set file [open $out_dir/repaired_nets.txt w]
 puts $file [join [lsort [dict keys $routed_again]] \n]
 close $file
@@ -237,6 +278,8 @@ puts $file [join $summary \n]
 puts $file [format "repair rounds       %6d" $round]
 puts $file [format "cells added         %6d" $added]
 puts $file [format "patch cells resized %6d" $resized]
+puts $file [format "start cells freed   %6d" [dict size $freed]]
+puts $file [format "start cells moved   %6d" [llength $moved]]
 puts $file [format "nets routed again   %6d" [dict size $routed_again]]
 puts $file [format "router violations   %6s" $violations]
 puts $file [format "antenna violations  %6s" $antennas]
