@@ -43,6 +43,7 @@ FECO_SCRIPTS = NETLIST=$(FECO_FINISH)/$(TOP).v CHAINS=$(FECO_CHAINS) CONFIG=$(FE
 .PHONY: eco-signoff eco-scripts eco-scripts-bad
 
 eco-signoff: eco-src $(FECO_FINAL)
+	$(MAKE) eco-frozen-table || exit 1
 	signoff run $(FECO_CONFIG) -j $(THREADS); status=$$?; \
 	  $(MAKE) eco-scripts || status=1; \
 	  exit $$status
@@ -58,3 +59,25 @@ eco-ci-bench: eco-src
 	signoff run $(FECO_CONFIG) -j $(THREADS) --only lock,design,bench
 
 include eco/feco.mk
+
+# ----------------------------------------------------------------------------
+# Exceptions of the frozen check, committed and compared with the build's
+# ----------------------------------------------------------------------------
+FECO_FROZEN = signoff/$(TOP)_eco.frozen.toml
+FROZEN_TABLE = python3 eco/frozen_table.py --patch $(FECO_DIR)/patch/patch.json \
+  --moved $(FECO_DIR)/repair/moved_start_cells.txt
+
+.PHONY: eco-frozen-table eco-frozen-table-bad eco-frozen-update
+
+eco-frozen-table: $(FECO_DIR)/repair/$(TOP).odb
+	$(FROZEN_TABLE) --out $(FECO_DIR)/frozen.toml --compare $(FECO_FROZEN)
+
+# A committed table short of one cell must fail the comparison.
+eco-frozen-table-bad: $(FECO_DIR)/repair/$(TOP).odb
+	@sed '10d' $(FECO_FROZEN) > $(FECO_DIR)/frozen_short.toml
+	@if $(FROZEN_TABLE) --out $(FECO_DIR)/frozen_bad.toml --compare $(FECO_DIR)/frozen_short.toml; then \
+	  echo "frozen_table.py passed a table short of one cell"; exit 1; \
+	else echo "frozen_table.py failed a table short of one cell, as it must"; fi
+
+eco-frozen-update: $(FECO_DIR)/repair/$(TOP).odb
+	$(FROZEN_TABLE) --out $(FECO_FROZEN)

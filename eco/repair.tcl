@@ -10,6 +10,7 @@ set out_dir $::env(OUT_DIR)
 set top     $::env(TOP)
 set rules   $platform_dir/rcx_patterns.rules
 set eco_area_per_period 40
+set eco_rounds 6
 
 read_db $::env(PATCHED_DB)
 set block [ord::get_db_block]
@@ -254,6 +255,11 @@ set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_cells $name] && [$inst getLocation] ne [dict get $first_places $name]} {
+    lappend moved [string map {\\ ""} $name]
+  }
+}
+dict for {name place} $first_places {
+  if {[dict exists $start_cells $name] && [$block findInst $name] eq "NULL"} {
     lappend moved [string map {\\ ""} $name]
   }
 }
