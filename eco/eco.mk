@@ -4,6 +4,7 @@
 
 FECO_DIR     = $(BUILD)/feco
 FECO_SRC     = $(FECO_DIR)/src
+FECO_FINISH  = $(FECO_DIR)/finish
 FECO_CONFIG  = signoff/$(TOP)_eco.toml
 FECO_PATCHES = eco/rtl.patch eco/tb.patch
 FECO_RTL     = $(addprefix $(FECO_SRC)/,$(RTL_FILES))
@@ -42,7 +43,7 @@ FECO_SCRIPTS = NETLIST=$(FECO_FINISH)/$(TOP).v CHAINS=$(FECO_CHAINS) CONFIG=$(FE
 
 .PHONY: eco-signoff eco-scripts eco-scripts-bad
 
-eco-signoff: eco-src $(FECO_FINAL)
+eco-signoff: eco-src eco-layout
 	$(MAKE) eco-frozen-table || exit 1
 	signoff run $(FECO_CONFIG) -j $(THREADS); status=$$?; \
 	  $(MAKE) eco-scripts || status=1; \

@@ -44,7 +44,6 @@ $(FECO_PATCH)/patch.tcl: $(FECO_PATCH)/inputs.stamp
 # ----------------------------------------------------------------------------
 FECO_ROUTE  = $(FECO_DIR)/route
 FECO_REPAIR = $(FECO_DIR)/repair
-FECO_FINISH = $(FECO_DIR)/finish
 FECO_GDS    = $(FECO_DIR)/gds
 FECO_FILES  = $(FECO_FINISH)/$(TOP).def $(FECO_FINISH)/$(TOP).v $(FECO_GDS)/$(TOP).gds
 
