@@ -82,3 +82,18 @@ eco-frozen-table-bad: $(FECO_DIR)/repair/$(TOP).odb
 
 eco-frozen-update: $(FECO_DIR)/repair/$(TOP).odb
 	$(FROZEN_TABLE) --out $(FECO_FROZEN)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the ECO layout and the gate-level results of its netlist
+# ----------------------------------------------------------------------------
+FECO_VIEWS = VIEW_FINISH_DIR=$(FECO_FINISH) VIEW_GDS_DIR=$(FECO_DIR)/gds VIEW_CHAINS=$(FECO_CHAINS) \
+             VIEWS_DIR=$(FECO_DIR)/views VIEWS_PARENT_DIR=$(FECO_DIR)/views_parent \
+             SHIFT_TIMING=$(BUILD)/signoff/$(TOP)_eco/timing/shift IDCODE_ARG=+expect_idcode=2D4C7001
+
+.PHONY: eco-views eco-gate-results
+
+eco-views: eco-layout
+	$(MAKE) views $(FECO_VIEWS)
+
+eco-gate-results: eco-layout
+	$(MAKE) gate-results $(FECO_VIEWS)

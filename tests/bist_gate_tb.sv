@@ -353,7 +353,7 @@ module bist_gate_tb;
     repeat (5) tap_step(1'b1);
     tap_step(1'b0);
     scan_dr(32, 32'h0, captured);
-    check(captured === IDCODE, $sformatf("IDCODE reads %h (expected %h)", captured, IDCODE));
+    check(captured === expected_idcode, $sformatf("IDCODE reads %h (expected %h)", captured, expected_idcode));
 
     // ======================================================================
     // BIST run
