@@ -547,8 +547,8 @@ them. Rows E1 to E12 are its findings.
      - The engine reset clears both choice registers, the request
        registers and the turns.
      - unit bench ``reset_mid_wait``; four-state simulation of the ECO
-       netlist, no control output unknown after reset (release 1.1
-       scripts)
+       netlist, no one-bit output unknown after the resets (run record 20,
+       passes)
    * - E10
      - The bench does not come near the bound, whose own terms leave two
        edges of margin.
@@ -562,8 +562,9 @@ them. Rows E1 to E12 are its findings.
        Test-Logic-Reset entered by TMS.
      - note
      - None. The manufacturer code is the integrator's.
-     - top-level bench, TAP runs; gate-level TAP results on the ECO
-       netlist (run record 20)
+     - top-level bench, TAP runs (passes); gate-level TAP on the ECO
+       netlist reads h2D4C7001 after reset and after BYPASS (run record
+       20, passes)
    * - E12
      - The APB ``ID`` register does not carry the release.
      - note
