@@ -115,7 +115,7 @@ $(FECO_GDS)/$(TOP).gds: $(FECO_FINISH)/$(TOP).odb flow/gds.py
 	@tail -3 $(FECO_GDS)/gds.log
 
 # Figures of the ECO against the 1.0 layout
-$(FECO_DIR)/eco.txt: $(FECO_FINISH)/timing_modes.txt $(FECO_GDS)/$(TOP).gds eco/summary.py
+$(FECO_DIR)/eco.txt: $(FECO_FINISH)/timing_modes.txt $(FINISH_DIR)/timing_modes.txt $(FECO_GDS)/$(TOP).gds eco/summary.py
 	python3 eco/summary.py --patch $(FECO_PATCH)/patch.txt --apply $(FECO_ROUTE)/apply.txt \
 	  --repair $(FECO_REPAIR)/repair.txt --finish $(FECO_FINISH)/finish.txt \
 	  --before $(FINISH_DIR) --after $(FECO_FINISH) --out $@

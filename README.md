@@ -31,7 +31,7 @@ layout: they add documents, tests and the scripts that read the results.
 | Outline | square, fixed at RTL freeze at 52% starting utilization | 168.21 um square (28,295 um2), fixed at 51.8% at RTL freeze; 54.2% with the closure's sequence table at the same outline | 10, `2c2e9f6`; 15, `0d2dc21` |
 | Routing layers | M1 to M7 signal, M8 and M9 power | signal on M2 to M7, M8 and M9 supply only | 15, `0d2dc21` |
 | Vt mix | SLVT at most 32% of cells | 2.0% (1,346 of 68,871) | 15, `0d2dc21` |
-| Scan | 16 chains within two flops, stitches at most 80 um | 994 to 995 flops a chain, longest stitch 74.4 um, 7 lockup latches | 15, `0d2dc21` |
+| Scan | 16 chains within two flops, stitches at most 80 um | 994 to 995 flops a chain, 7 lockup latches; longest stitch 74.2 um on the final layout of run 15 (floorplan and scan check), 74.4 um on its placement (run 14) | 14 and 15, `0d2dc21` |
 | Scan shift simulation | every chain shifts | 16 of 16 chains pass on the routed netlist | 16, `0d2dc21` |
 | BIST on the final netlist | passes clean, names a stuck macro and address | clean pass; stuck bits in bank 6, sequence macro 1 and the FIFO reported with macro and address | 16, `0d2dc21` |
 | Supply | VDD and VSS bumps on a 50 um pitch | 16 bumps, alternating | 15, `0d2dc21` |
