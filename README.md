@@ -63,6 +63,57 @@ then writes the hand-off views of `doc/integration.rst` into `build/views/`,
 and `make gate-results` gathers the scan, TAP and BIST results. The release
 note is `runs/17_release_1_0.rst`.
 
+## Release 1.1 (not yet signed off)
+
+Release 1.1 is a functional ECO of the 1.0 layout. The sequence table's
+control lane serves the oldest waiting walk end, walk start or table
+access, from a registered choice, so every one of them is answered within
+141 edges of its own offer, and a sequence-table access over APB within 19
+`apb_pclk` cycles while the engine runs. The TAP IDCODE is h2D4C7001
+(version 2). The RTL and testbench changes are patches (`eco/rtl.patch`,
+`eco/tb.patch`) that make applies to copies in `build/feco/src`, and the ECO
+is a scripted stage on the rebuilt 1.0 routed database (`eco/feco.mk`, run
+record 19). Its sign-off configuration is `signoff/dholak_kvc_eco.toml`.
+
+The whole sign-off run of the ECO layout of commit `744bad2` (main build,
+with `--record`) gave SIGNOFF FAIL on two of the ECO's own goals alone, which
+now stand in `signoff/pending`, so its verdict is OPEN. Every other check
+passed (28 checks, with frozen, slack, equivalence, DRC and LVS among them).
+The project's scripts passed on the ECO netlist (run record 20).
+
+| Target | Required | Release 1.1 (ECO layout) | Run |
+|---|---|---|---|
+| Core clock | 1.0 GHz at SS with 5% OCV | setup slack +25.5 ps (sign-off); +4.2 ps in the layout's own sessions | 19 |
+| Hold | clean at FF and SS | +5.0 ps (sign-off), all 96 slack items pass | 19 |
+| Frozen | ports, pins, pin order, outline, placement of the 1.0 layout | 6 of 6 items pass; 593 removed and 56 moved cells listed as exceptions | 19 |
+| ECO size | goals from the plan | 1,121 added (at most 1,150), 593 removed (650), 759 resized (400, missed), 3,758 nets routed again (2,500, missed) | 19 |
+| Control wait | bounded from each operation's own offer | 141 edges; worst seen 22, 26 and 13 edges (unit bench), 5 `apb_pclk` cycles (top level) against 567 edges and 54 cycles on 1.0 | 18 |
+| Power and IR drop | 2.4% at the workload | 58.33 mW on the `reorder` run, 1.51% (10.5 mV) | 19 |
+| Scan | 16 chains within two flops, stitches at most 80 um | 994 to 996 flops a chain, longest stitch 74.8 um | 19, 20 |
+| Coverage and mutants | 90%; 26 of 30, 14 of 20 | 99.6% lines, 99.2% branches; 30 of 30, 18 of 20 | 19 |
+| Cells | 100,000 ceiling | 58,597 synthesized, 69,399 placed | 19 |
+
+What stays open for release 1.1:
+
+- Two goals of the ECO are missed (`signoff/pending`): 759 start cells
+  resized against 400, and 3,758 nets routed again against 2,500. The goals
+  were derived from the plan before the run and are kept.
+- One `make signoff` from a clean checkout has not yet run through both
+  levels. The clean run of `744bad2` gave SIGNOFF PASS for release 1.0 with
+  the project's scripts passing, then stopped before the ECO's sign-off on a
+  missing 1.0 timing report, which commit `d61bd4b` adds as a prerequisite.
+  The BIST netlist bench of that commit also held the first IDCODE read to
+  the 1.0 value; it is fixed and passed on the ECO netlist (run record 20).
+- The release bars (`--release`) and the tag have not been run or set for
+  1.1.
+- The cache model (`make model`) has not yet been changed to the 1.1 rule.
+- Residency-table accesses over APB have no stated bound.
+
+To rebuild release 1.0, check out `v1.0` and run `make signoff`. On the
+current commit, `make signoff` rebuilds 1.0, signs it off, applies the ECO
+and signs off `dholak_kvc_eco`; `make eco-views` and `make eco-gate-results`
+build the views and netlist results of 1.1 (run records 20 and 21).
+
 ## Open items and limits
 
 Nothing stands in `signoff/pending` or `tb/pending`. The following are
