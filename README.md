@@ -55,8 +55,9 @@ table above. `make signoff` on a clean checkout of that commit rebuilt the
 block in 38 minutes on 8 threads and gave SIGNOFF PASS with the recorded
 figures, and the project's own scripts passed on the rebuilt netlist.
 `signoff run signoff/dholak_kvc.toml --release` on the same build gave
-SIGNOFF PASS with 29 checks passed (run record 15). Later commits change
-only documents and the protocol models, none of which sign-off reads.
+SIGNOFF PASS with 29 checks passed (run record 15). Later commits leave
+the RTL, testbench and layout scripts of 1.0 as they are: release 1.1 adds
+its changes as patches and an ECO stage.
 
 To rebuild the release, check out `v1.0` and run `make signoff`. `make views`
 then writes the hand-off views of `doc/integration.rst` into `build/views/`,
@@ -101,7 +102,7 @@ What stays open for release 1.1:
 - One `make signoff` from a clean checkout has not yet run through both
   levels. The clean run of `744bad2` gave SIGNOFF PASS for release 1.0 with
   the project's scripts passing, then stopped before the ECO's sign-off on a
-  missing 1.0 timing report, which commit `d61bd4b` adds as a prerequisite.
+  missing 1.0 timing report, which commit `dc150c7` adds as a prerequisite.
   The BIST netlist bench of that commit also held the first IDCODE read to
   the 1.0 value; it is fixed and passed on the ECO netlist (run record 20).
 - The release bars (`--release`) and the tag have not been run or set for
@@ -116,8 +117,9 @@ build the views and netlist results of 1.1 (run records 20 and 21).
 
 ## Open items and limits
 
-Nothing stands in `signoff/pending` or `tb/pending`. The following are
-limits of what was checked, each also listed where it belongs.
+`signoff/pending` holds the two missed goals of the release 1.1 ECO (section
+Release 1.1). The following are limits of what was checked for release 1.0,
+each also listed where it belongs.
 
 - The starting utilization is 54.2%, above the 52% at which the outline was
   fixed at RTL freeze, because the closure's sequence table (eight lines and
@@ -138,7 +140,8 @@ limits of what was checked, each also listed where it belongs.
   scaled-down cache model (`make model`) holds a 9-edge bound at its size.
   It is not proved at full size. The bound counts from the answer of a
   request served ahead, so walk ends that keep arriving can hold a table
-  access longer (review row T14).
+  access longer (review row T14, 567 edges in run record 18). Release 1.1
+  bounds it from each operation's own offer.
 - The hand-off netlist was not timed flat under a parent instance, because
   the port nets' parasitics did not join their drivers in the read-back's
   timer (run record 12).
