@@ -806,12 +806,18 @@ module seqtab_tb;
   int          worst_cycles;
   int          phase_counts   [PHASES_SHOWN];
 
+  function automatic request_t new_request(op_kind_t kind, int seq, int owner = 0);
+    request_t request;
+    request         = '0;
+    request.seq     = 9'(seq);
+    request.owner   = 4'(owner);
+    request.op.kind = kind;
+    return request;
+  endfunction
+
   function automatic request_t start_request(int seq, int owner, bit offload);
     request_t request;
-    request             = '0;
-    request.seq         = 9'(seq);
-    request.owner       = 4'(owner);
-    request.op.kind     = OP_WALK_START;
+    request             = new_request(OP_WALK_START, seq, owner);
     request.op.offload  = offload;
     request.op.tier     = offload ? 2'(random_range(1, 2)) : 2'd0;
     request.op.deadline = 16'(random_below(65536));
@@ -820,40 +826,41 @@ module seqtab_tb;
 
   function automatic request_t end_request(int seq, int owner, int count);
     request_t request;
-    request          = '0;
-    request.seq      = 9'(seq);
-    request.owner    = 4'(owner);
-    request.op.kind  = OP_WALK_END;
+    request          = new_request(OP_WALK_END, seq, owner);
     request.op.count = 13'(count);
     return request;
   endfunction
 
   function automatic request_t read_request(int seq);
-    request_t request;
-    request         = '0;
-    request.seq     = 9'(seq);
-    request.op.kind = OP_READ;
-    return request;
+    return new_request(OP_READ, seq);
   endfunction
 
   function automatic request_t write_request(int seq, seq_entry_t data);
     request_t request;
-    request         = '0;
-    request.seq     = 9'(seq);
-    request.op.kind = OP_WRITE;
+    request         = new_request(OP_WRITE, seq);
     request.op.data = data;
     return request;
   endfunction
 
   function automatic request_t define_request(int seq, int owner);
     request_t request;
-    request           = '0;
-    request.seq       = 9'(seq);
-    request.owner     = 4'(owner);
-    request.op.kind   = OP_DEFINE;
+    request           = new_request(OP_DEFINE, seq, owner);
     request.op.base   = 12'(random_below(4096));
     request.op.length = 13'(random_range(1, 4096 - int'(request.op.base)));
     return request;
+  endfunction
+
+  // Walks on no slot, whose answers start nothing, and table reads
+  function automatic void queue_start(int seq);
+    start_queue.push_back(start_request(seq, OWNER_BACKGROUND, 1'b0));
+  endfunction
+
+  function automatic void queue_end(int seq, int count);
+    end_queue.push_back(end_request(seq, OWNER_BACKGROUND, count));
+  endfunction
+
+  function automatic void queue_read(int seq);
+    table_queue.push_back(read_request(seq));
   endfunction
 
   function automatic void add_due(int seq, logic error, int unsigned at);
@@ -1500,6 +1507,22 @@ module seqtab_tb;
     return 1'b0;
   endfunction
 
+  function automatic void offer_walk_start(int slot);
+    walk_phase[slot] = WALK_STARTING;
+    start_queue.push_back(start_request(walk_seq[slot], slot + 1, walk_offload[slot]));
+  endfunction
+
+  function automatic void offer_walk_end(int slot);
+    walk_phase[slot] = WALK_ENDING;
+    end_queue.push_back(end_request(walk_seq[slot], slot + 1, walk_pages[slot]));
+  endfunction
+
+  function automatic void retry_walk(int slot);
+    if (cycle >= walk_wake[slot]) begin
+      offer_walk_start(slot);
+    end
+  endfunction
+
   function automatic void start_walk(int slot);
     int seq;
     int tries;
@@ -1525,8 +1548,7 @@ module seqtab_tb;
     walk_follow[slot] = 1'b0;
     walk_pages[slot]  = chance(empty_percent) ? 0 : random_range(1, 24);
     walk_define[slot] = chance(define_percent);
-    walk_phase[slot]  = WALK_STARTING;
-    start_queue.push_back(start_request(seq, slot + 1, walk_offload[slot]));
+    offer_walk_start(slot);
   endfunction
 
   function automatic seq_entry_t scratch_entry(bit usable);
@@ -1541,6 +1563,27 @@ module seqtab_tb;
     return data;
   endfunction
 
+  // A table read of a background, walk or scratch sequence
+  function automatic int table_seq();
+    int seq;
+    case (random_below(3))
+      0:       seq = background[random_below(background.size())];
+      1:       seq = pool[random_below(pool.size())];
+      default: seq = scratch[random_below(scratch.size())];
+    endcase
+    return seq;
+  endfunction
+
+  function automatic bit scratch_free(int seq);
+    return scratch_due[seq] == 0 && cycle >= scratch_quiet[seq] && op_outstanding[seq] == 0;
+  endfunction
+
+  // No other write until this one is taken
+  function automatic void write_scratch(int seq, seq_entry_t data);
+    table_queue.push_back(write_request(seq, data));
+    scratch_quiet[seq] = 32'hFFFF_FFFF;
+  endfunction
+
   function automatic void dynamic_update();
     int seq;
     for (int slot = 0; slot < RANDOM_WALKS; slot++) begin
@@ -1550,20 +1593,14 @@ module seqtab_tb;
             start_walk(slot);
           end
         end
-        WALK_RETRY: begin
-          if (cycle >= walk_wake[slot]) begin
-            walk_phase[slot] = WALK_STARTING;
-            start_queue.push_back(start_request(walk_seq[slot], slot + 1, walk_offload[slot]));
-          end
-        end
+        WALK_RETRY: retry_walk(slot);
         WALK_MARKING: begin
           if (walk_marked[slot] < walk_pages[slot] && chance(60)) begin
             add_due(walk_seq[slot], chance(error_percent), cycle + 32'(random_range(latency_low, latency_high)));
             walk_marked[slot]++;
           end
           if (walk_marked[slot] == walk_pages[slot]) begin
-            walk_phase[slot] = WALK_ENDING;
-            end_queue.push_back(end_request(walk_seq[slot], slot + 1, walk_pages[slot]));
+            offer_walk_end(slot);
           end
         end
         default: begin
@@ -1572,19 +1609,12 @@ module seqtab_tb;
     end
 
     if (generating && table_queue.size() == 0 && chance(read_percent)) begin
-      case (random_below(3))
-        0:       seq = background[random_below(background.size())];
-        1:       seq = pool[random_below(pool.size())];
-        default: seq = scratch[random_below(scratch.size())];
-      endcase
-      table_queue.push_back(read_request(seq));
+      queue_read(table_seq());
     end
     if (generating && table_queue.size() == 0 && chance(write_percent)) begin
       seq = scratch[random_below(scratch.size())];
-      if (scratch_due[seq] == 0 && cycle >= scratch_quiet[seq] && op_outstanding[seq] == 0) begin
-        // No other write until this one is taken
-        table_queue.push_back(write_request(seq, scratch_entry(chance(usable_percent))));
-        scratch_quiet[seq] = 32'hFFFF_FFFF;
+      if (scratch_free(seq)) begin
+        write_scratch(seq, scratch_entry(chance(usable_percent)));
       end
     end
   endfunction
@@ -1614,16 +1644,10 @@ module seqtab_tb;
             walk_offload[slot] = next_offload[seq];
             next_offload[seq]  = !next_offload[seq];
             walk_pages[slot]   = random_range(0, 8);
-            walk_phase[slot]   = WALK_STARTING;
-            start_queue.push_back(start_request(seq, slot + 1, walk_offload[slot]));
+            offer_walk_start(slot);
           end
         end
-        WALK_RETRY: begin
-          if (cycle >= walk_wake[slot]) begin
-            walk_phase[slot] = WALK_STARTING;
-            start_queue.push_back(start_request(walk_seq[slot], slot + 1, walk_offload[slot]));
-          end
-        end
+        WALK_RETRY: retry_walk(slot);
         WALK_MARKING: begin
           if (!inserted && walk_marked[slot] < walk_pages[slot] && due.size() < MIGRATIONS) begin
             add_due(walk_seq[slot], 1'b0, cycle + 32'(random_range(latency_low, latency_high)));
@@ -1631,8 +1655,7 @@ module seqtab_tb;
             inserted = 1'b1;
           end
           if (walk_marked[slot] == walk_pages[slot] && cycle >= walk_wake[slot]) begin
-            walk_phase[slot] = WALK_ENDING;
-            end_queue.push_back(end_request(walk_seq[slot], slot + 1, walk_pages[slot]));
+            offer_walk_end(slot);
           end
         end
         default: begin
@@ -1642,16 +1665,10 @@ module seqtab_tb;
 
     if (generating && table_queue.size() == 0 && !table_offer && table_fifo.size() == 0 && chance(50)) begin
       seq = scratch[random_below(scratch.size())];
-      if (chance(30) && scratch_due[seq] == 0 && cycle >= scratch_quiet[seq] && op_outstanding[seq] == 0) begin
-        table_queue.push_back(write_request(seq, scratch_entry(1'b1)));
-        scratch_quiet[seq] = 32'hFFFF_FFFF;
+      if (chance(30) && scratch_free(seq)) begin
+        write_scratch(seq, scratch_entry(1'b1));
       end else begin
-        case (random_below(3))
-          0:       seq = background[random_below(background.size())];
-          1:       seq = pool[random_below(pool.size())];
-          default: seq = scratch[random_below(scratch.size())];
-        endcase
-        table_queue.push_back(read_request(seq));
+        queue_read(table_seq());
       end
     end
   endfunction
@@ -1685,6 +1702,10 @@ module seqtab_tb;
   int control_pool[$];
   bit control_traffic;
 
+  function automatic bit control_free(int seq);
+    return op_outstanding[seq] == 0 && !end_offered[seq];
+  endfunction
+
   function automatic bit control_queued(int seq);
     foreach (start_queue[i]) begin
       if (int'(start_queue[i].seq) == seq) begin
@@ -1708,14 +1729,14 @@ module seqtab_tb;
     int seq;
     if (start_queue.size() == 0 && chance(CONTROL_PERCENT)) begin
       seq = control_pool[random_below(control_pool.size())];
-      if (op_outstanding[seq] == 0 && !end_offered[seq] && !control_queued(seq)) begin
+      if (control_free(seq) && !control_queued(seq)) begin
         start_queue.push_back(start_request(seq, OWNER_CONTROL, 1'b0));
       end
     end
     if (table_queue.size() == 0 && chance(CONTROL_PERCENT)) begin
       seq = control_pool[random_below(control_pool.size())];
-      if (op_outstanding[seq] == 0 && !end_offered[seq] && !control_queued(seq)) begin
-        table_queue.push_back(read_request(seq));
+      if (control_free(seq) && !control_queued(seq)) begin
+        queue_read(seq);
       end
     end
   endfunction
@@ -1773,7 +1794,7 @@ module seqtab_tb;
     if (!start_offer && start_queue.size() > 0 && (!define_busy || starts_beside_define)) begin
       head = start_queue[0];
       lane = free_lane();
-      if (lane >= 0 && op_outstanding[head.seq] == 0 && !end_offered[head.seq]) begin
+      if (lane >= 0 && control_free(int'(head.seq))) begin
         start_current         = start_queue.pop_front();
         start_current.op.lane = 3'(lane);
         start_offer           = 1'b1;
@@ -1788,7 +1809,7 @@ module seqtab_tb;
 
     if (!table_offer && table_queue.size() > 0) begin
       head = table_queue[0];
-      if (op_outstanding[head.seq] == 0 && !end_offered[head.seq]) begin
+      if (control_free(int'(head.seq))) begin
         table_current = table_queue.pop_front();
         table_offer   = 1'b1;
         table_since   = cycle;
@@ -1799,7 +1820,7 @@ module seqtab_tb;
 
     if (!define_offer && !define_busy && define_queue.size() > 0) begin
       head = define_queue[0];
-      if (op_outstanding[head.seq] == 0 && !end_offered[head.seq]) begin
+      if (control_free(int'(head.seq))) begin
         define_current = define_queue.pop_front();
         define_offer   = 1'b1;
         define_busy    = 1'b1;
@@ -1964,8 +1985,10 @@ module seqtab_tb;
     end
   end
 
-  task automatic cycle_step();
-    @(cycle_done);
+  task automatic cycle_step(int count = 1);
+    repeat (count) begin
+      @(cycle_done);
+    end
   endtask
 
   function automatic bit busy();
@@ -2013,7 +2036,7 @@ module seqtab_tb;
   task automatic read_back(bit every_seq);
     for (int seq = 0; seq < SEQS; seq++) begin
       if ((every_seq || touched[seq]) && !lost[seq]) begin
-        table_queue.push_back(read_request(seq));
+        queue_read(seq);
       end
     end
     wait_idle();
@@ -2081,6 +2104,26 @@ module seqtab_tb;
     end
   endfunction
 
+  task automatic run_plan(int stream_plan[$]);
+    plan       = stream_plan;
+    plan_index = 0;
+    begin_stream(plan.size());
+    source = SOURCE_PLAN;
+  endtask
+
+  // Every entry touched is read back once the traffic has drained
+  task automatic drain_case();
+    wait_idle();
+    source = SOURCE_NONE;
+    settle_all();
+    read_back(1'b0);
+  endtask
+
+  task automatic close_case(string name);
+    drain_case();
+    print_waits(name);
+  endtask
+
   task automatic plan_stream(string name, int stream_plan[$]);
     int seqs[$];
     if (stalled) begin
@@ -2090,18 +2133,13 @@ module seqtab_tb;
     seqs = seqs.unique();
     clear_touched();
     setup_walks(stream_plan);
-    plan       = stream_plan;
-    plan_index = 0;
-    begin_stream(plan.size());
-    source          = SOURCE_PLAN;
+    run_plan(stream_plan);
     control_traffic = control_pool.size() > 0;
     measure_until_done();
     source          = SOURCE_NONE;
     control_traffic = 1'b0;
     print_rate(name);
-    wait_idle();
-    settle_all();
-    read_back(1'b0);
+    drain_case();
     check_ready(name, seqs);
     print_waits(name);
   endtask
@@ -2114,7 +2152,7 @@ module seqtab_tb;
     clear_touched();
     foreach (background[i]) begin
       background_given[background[i]] = 0;
-      start_queue.push_back(start_request(background[i], OWNER_BACKGROUND, 1'b0));
+      queue_start(background[i]);
     end
     for (int i = 0; i < SEQS; i++) begin
       is_scratch[i]  = 1'b0;
@@ -2145,17 +2183,70 @@ module seqtab_tb;
       cycle_step();
     end
     foreach (background[i]) begin
-      end_queue.push_back(end_request(background[i], OWNER_BACKGROUND, background_given[background[i]]));
+      queue_end(background[i], background_given[background[i]]);
     end
     clean = '0;
     foreach (scratch[i]) begin
       table_queue.push_back(write_request(scratch[i], clean));
     end
+    close_case(name);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Steps of a directed case
+  // --------------------------------------------------------------------------
+  function automatic bit selected(string name);
+    return only_case == "" || only_case == name;
+  endfunction
+
+  // A case that is selected, with the run not stalled, prints its stream
+  // line and starts
+  function automatic bit begin_case(string name, string text);
+    if (stalled || !selected(name)) begin
+      return 1'b0;
+    end
+    $display("STREAM %s %s", name, text);
+    clear_touched();
+    return 1'b1;
+  endfunction
+
+  // Set-up traffic drains before the case's own figures start
+  task automatic finish_setup();
     wait_idle();
-    source = SOURCE_NONE;
-    settle_all();
-    read_back(1'b0);
-    print_waits(name);
+    clear_case_figures();
+  endtask
+
+  // A walk left open for the case to end
+  task automatic open_walk(int seq);
+    queue_start(seq);
+    finish_setup();
+  endtask
+
+  // The end of the open walk, a walk start and a table read, all at once
+  function automatic void queue_three(int walked, int started, int read);
+    queue_end(walked, 0);
+    queue_start(started);
+    queue_read(read);
+  endfunction
+
+  function automatic seq_entry_t entry_with(seq_state_t state, int pending, bit walking);
+    seq_entry_t entry;
+    entry         = '0;
+    entry.state   = state;
+    entry.pending = 13'(pending);
+    entry.walking = walking;
+    return entry;
+  endfunction
+
+  // The walk of an order case must still be open in the answer, with the
+  // pending count that the order gives
+  task automatic close_order_case(string name, string what, seq_entry_t answer, int pending);
+    if (answer.pending != 13'(pending) || !answer.walking) begin
+      report($sformatf("%s: %s answered with pending %0d walking %0d, expected %0d and 1", name, what,
+                       answer.pending, answer.walking, pending));
+    end
+    close_case(name);
+    print_figure(name, $sformatf("%s answered with pending %0d walking %0d", what, answer.pending, answer.walking));
   endtask
 
   // --------------------------------------------------------------------------
@@ -2284,39 +2375,28 @@ module seqtab_tb;
   // The walker never sends this, but the table must hold the definition until
   // the walk ends. The walk end is sent 40 cycles later and overtakes it.
   task automatic define_behind_walk(int seq);
+    string      name;
     seq_entry_t entry;
     request_t   walk_end;
-    if (stalled) begin
+    name = "define_behind_walk";
+    if (!begin_case(name, $sformatf("sequence %0d", seq))) begin
       return;
     end
-    $display("STREAM define_behind_walk sequence %0d", seq);
-    clear_touched();
-    entry          = '0;
-    entry.state    = SEQ_RESUMING;
-    entry.walking  = 1'b1;
+    entry          = entry_with(SEQ_RESUMING, 0, 1'b1);
     entry.deadline = 16'h1234;
     table_queue.push_back(write_request(seq, entry));
     wait_idle();
     define_queue.push_back(define_request(seq, OWNER_SETUP));
-    repeat (40) begin
-      cycle_step();
-    end
+    cycle_step(40);
     walk_end           = end_request(seq, OWNER_SETUP, 0);
     walk_end.overtakes = 1'b1;
     end_queue.push_back(walk_end);
-    wait_idle();
-    settle_all();
-    read_back(1'b0);
-    print_waits("define_behind_walk");
+    close_case(name);
   endtask
 
   // ==========================================================================
   // Directed cases of the control lane
   // ==========================================================================
-  function automatic bit selected(string name);
-    return only_case == "" || only_case == name;
-  endfunction
-
   function automatic void later(inout int unsigned at);
     if (at < cycle) begin
       at = cycle;
@@ -2387,30 +2467,6 @@ module seqtab_tb;
     return case_executes[LANE_END] + case_executes[LANE_START] + case_executes[LANE_TABLE];
   endfunction
 
-  function automatic seq_entry_t entry_with(seq_state_t state, int pending, bit walking);
-    seq_entry_t entry;
-    entry         = '0;
-    entry.state   = state;
-    entry.pending = 13'(pending);
-    entry.walking = walking;
-    return entry;
-  endfunction
-
-  task automatic run_plan(int stream_plan[$]);
-    plan       = stream_plan;
-    plan_index = 0;
-    begin_stream(plan.size());
-    source = SOURCE_PLAN;
-  endtask
-
-  task automatic close_case(string name);
-    wait_idle();
-    source = SOURCE_NONE;
-    settle_all();
-    read_back(1'b0);
-    print_waits(name);
-  endtask
-
   // --------------------------------------------------------------------------
   // A define never holds the lane
   // --------------------------------------------------------------------------
@@ -2424,35 +2480,25 @@ module seqtab_tb;
     int    stream_plan[$];
     int    yields;
     int    waited;
-    if (stalled) begin
-      return;
-    end
     name       = "define_gives_lane";
     define_at  = 320;
     end_at     = 324;
-    $display("STREAM %s define of %0d behind 200 count-downs, walk end of %0d", name, define_at, end_at);
-    clear_touched();
+    if (!begin_case(name, $sformatf("define of %0d behind 200 count-downs, walk end of %0d", define_at, end_at))) begin
+      return;
+    end
     table_queue.push_back(write_request(define_at, entry_with(SEQ_IDLE, 200, 1'b0)));
-    start_queue.push_back(start_request(end_at, OWNER_BACKGROUND, 1'b0));
-    wait_idle();
-    clear_case_figures();
+    open_walk(end_at);
 
     repeat (200) begin
       stream_plan.push_back(define_at);
     end
     run_plan(stream_plan);
-    repeat (8) begin
-      cycle_step();
-    end
+    cycle_step(8);
     define_queue.push_back(define_request(define_at, OWNER_SETUP));
-    repeat (8) begin
-      cycle_step();
-    end
+    cycle_step(8);
     yields = define_yields;
-    end_queue.push_back(end_request(end_at, OWNER_BACKGROUND, 0));
-    repeat (8) begin
-      cycle_step();
-    end
+    queue_end(end_at, 0);
+    cycle_step(8);
     waited = case_worst[WAIT_END];
     if (yields == 0) begin
       report($sformatf("%s: the define never gave way before the walk end", name));
@@ -2475,17 +2521,13 @@ module seqtab_tb;
     int    seq;
     int    executes;
     int    waited;
-    if (stalled) begin
-      return;
-    end
     name = "walk_end_alone";
     seq  = 328;
-    $display("STREAM %s walk end of %0d", name, seq);
-    clear_touched();
-    start_queue.push_back(start_request(seq, OWNER_BACKGROUND, 1'b0));
-    wait_idle();
-    clear_case_figures();
-    end_queue.push_back(end_request(seq, OWNER_BACKGROUND, 0));
+    if (!begin_case(name, $sformatf("walk end of %0d", seq))) begin
+      return;
+    end
+    open_walk(seq);
+    queue_end(seq, 0);
     wait_idle();
     executes = case_executes[LANE_END];
     waited   = case_worst[WAIT_END];
@@ -2510,26 +2552,19 @@ module seqtab_tb;
     string name;
     int    walked;
     int    served;
-    if (stalled) begin
-      return;
-    end
     name   = "run_low_mid_wait";
     walked = 332;
-    $display("STREAM %s walk end of %0d, walk start of 336, table reads of 340 and 344, run low 16 cycles", name, walked);
-    clear_touched();
-    start_queue.push_back(start_request(walked, OWNER_BACKGROUND, 1'b0));
-    wait_idle();
-    clear_case_figures();
+    if (!begin_case(name, $sformatf("walk end of %0d, walk start of 336, table reads of 340 and 344, run low 16 cycles",
+                                    walked))) begin
+      return;
+    end
+    open_walk(walked);
 
-    end_queue.push_back(end_request(walked, OWNER_BACKGROUND, 0));
-    start_queue.push_back(start_request(336, OWNER_BACKGROUND, 1'b0));
-    table_queue.push_back(read_request(340));
-    table_queue.push_back(read_request(344));
+    queue_three(walked, 336, 340);
+    queue_read(344);
     cycle_step();
     run = 1'b0;
-    repeat (16) begin
-      cycle_step();
-    end
+    cycle_step(16);
     served = executes_so_far();
     run    = 1'b1;
     restart_at_run();
@@ -2549,22 +2584,16 @@ module seqtab_tb;
     int    walked;
     int    dropped;
     int    first_read;
-    if (stalled) begin
-      return;
-    end
     name   = "reset_mid_wait";
     walked = 348;
-    $display("STREAM %s walk end of %0d, walk start of 352, table read of 356, engine reset, table read of 360", name, walked);
-    clear_touched();
-    start_queue.push_back(start_request(walked, OWNER_BACKGROUND, 1'b0));
-    wait_idle();
-    clear_case_figures();
+    if (!begin_case(name, $sformatf("walk end of %0d, walk start of 352, table read of 356, engine reset, table read of 360",
+                                    walked))) begin
+      return;
+    end
+    open_walk(walked);
 
-    end_queue.push_back(end_request(walked, OWNER_BACKGROUND, 0));
-    start_queue.push_back(start_request(352, OWNER_BACKGROUND, 1'b0));
-    table_queue.push_back(read_request(356));
-    cycle_step();
-    cycle_step();
+    queue_three(walked, 352, 356);
+    cycle_step(2);
     dropped = open_requests();
     if (dropped == 0) begin
       report($sformatf("%s: no request held at the engine reset", name));
@@ -2572,7 +2601,7 @@ module seqtab_tb;
 
     running = 1'b0;
     drop_requests();
-    table_queue.push_back(read_request(360));
+    queue_read(360);
     reset_and_clear();
     running = 1'b1;
     wait_idle();
@@ -2599,20 +2628,17 @@ module seqtab_tb;
     int    held_seq;
     int    stream_plan[$];
     int    waited;
-    if (stalled) begin
-      return;
-    end
     name     = "held_entry_chain";
     held_seq = 364;
-    $display("STREAM %s table read of %0d, count-downs of 365 to 389 then 368 to 412", name, held_seq);
-    clear_touched();
+    if (!begin_case(name, $sformatf("table read of %0d, count-downs of 365 to 389 then 368 to 412", held_seq))) begin
+      return;
+    end
     stream_plan.push_back(held_seq);
     for (int i = 0; i < 7; i++) begin
       stream_plan.push_back(365 + 4 * i);
     end
     run_plan(stream_plan);
-    wait_idle();
-    clear_case_figures();
+    finish_setup();
 
     stream_plan.delete();
     for (int i = 0; i < 12; i++) begin
@@ -2620,7 +2646,7 @@ module seqtab_tb;
     end
     run_plan(stream_plan);
     cycle_step();
-    table_queue.push_back(read_request(held_seq));
+    queue_read(held_seq);
     wait_idle();
     waited = case_worst[WAIT_TABLE];
     close_case(name);
@@ -2639,27 +2665,23 @@ module seqtab_tb;
     int unsigned offered_at;
     int unsigned done_at;
     int unsigned traffic_end;
-    if (stalled) begin
-      return;
-    end
     name      = "define_between_walks";
     define_at = 451;
-    $display("STREAM %s walk starts of 449 453 457 461 (wait), walk ends of 450 454 458 462, define of %0d", name, define_at);
-    clear_touched();
+    if (!begin_case(name, $sformatf("walk starts of 449 453 457 461 (wait), walk ends of 450 454 458 462, define of %0d",
+                                    define_at))) begin
+      return;
+    end
     for (int i = 0; i < 4; i++) begin
       table_queue.push_back(write_request(449 + 4 * i, entry_with(SEQ_OFFLOADING, 5, 1'b0)));
     end
-    wait_idle();
-    clear_case_figures();
+    finish_setup();
 
     starts_beside_define = 1'b1;
     for (int i = 0; i < 48; i++) begin
       start_queue.push_back(start_request(449 + 4 * (i % 4), OWNER_CONTROL, 1'b0));
-      end_queue.push_back(end_request(450 + 4 * (i % 4), OWNER_BACKGROUND, 0));
+      queue_end(450 + 4 * (i % 4), 0);
     end
-    repeat (6) begin
-      cycle_step();
-    end
+    cycle_step(6);
     define_queue.push_back(define_request(define_at, OWNER_SETUP));
     offered_at  = cycle + 1;
     done_at     = 0;
@@ -2693,68 +2715,48 @@ module seqtab_tb;
   // earlier, and the walker's next walk start of S is taken while it waits.
   // The walk end goes first, so the answer carries its count.
   task automatic order_end_then_start();
-    string      name;
-    int         walked;
-    seq_entry_t answer;
-    if (stalled) begin
-      return;
-    end
+    string name;
+    int    walked;
     name   = "order_end_then_start";
     walked = 464;
-    $display("STREAM %s walk end of %0d (count 3) and its next walk start, behind 468 and 472", name, walked);
-    clear_touched();
-    start_queue.push_back(start_request(walked, OWNER_BACKGROUND, 1'b0));
-    wait_idle();
-    clear_case_figures();
-
-    start_queue.push_back(start_request(468, OWNER_BACKGROUND, 1'b0));
-    table_queue.push_back(read_request(472));
-    cycle_step();
-    end_queue.push_back(end_request(walked, OWNER_BACKGROUND, 3));
-    start_queue.push_back(start_request(walked, OWNER_BACKGROUND, 1'b0));
-    wait_idle();
-    answer = last_start_entry;
-    if (answer.pending != 13'd3 || !answer.walking) begin
-      report($sformatf("%s: walk start answered with pending %0d walking %0d, expected 3 and 1", name,
-                       answer.pending, answer.walking));
+    if (!begin_case(name, $sformatf("walk end of %0d (count 3) and its next walk start, behind 468 and 472",
+                                    walked))) begin
+      return;
     end
-    close_case(name);
-    print_figure(name, $sformatf("walk start answered with pending %0d walking %0d", answer.pending, answer.walking));
+    open_walk(walked);
+
+    queue_start(468);
+    queue_read(472);
+    cycle_step();
+    queue_end(walked, 3);
+    queue_start(walked);
+    wait_idle();
+    close_order_case(name, "walk start", last_start_entry, 3);
   endtask
 
   // A table read of S waits behind a walk start taken at the same edge, and
   // the walk end of S is taken an edge later. The read goes first, so it
   // sees the entry still walking.
   task automatic order_read_then_end();
-    string      name;
-    int         walked;
-    request_t   walk_end;
-    seq_entry_t answer;
-    if (stalled) begin
-      return;
-    end
+    string    name;
+    int       walked;
+    request_t walk_end;
     name   = "order_read_then_end";
     walked = 476;
-    $display("STREAM %s table read of %0d behind a walk start of 480, then its walk end (count 5)", name, walked);
-    clear_touched();
-    start_queue.push_back(start_request(walked, OWNER_BACKGROUND, 1'b0));
-    wait_idle();
-    clear_case_figures();
+    if (!begin_case(name, $sformatf("table read of %0d behind a walk start of 480, then its walk end (count 5)",
+                                    walked))) begin
+      return;
+    end
+    open_walk(walked);
 
-    start_queue.push_back(start_request(480, OWNER_BACKGROUND, 1'b0));
-    table_queue.push_back(read_request(walked));
+    queue_start(480);
+    queue_read(walked);
     cycle_step();
     walk_end         = end_request(walked, OWNER_BACKGROUND, 5);
     walk_end.follows = 1'b1;
     end_queue.push_back(walk_end);
     wait_idle();
-    answer = last_table_entry;
-    if (answer.pending != 13'd0 || !answer.walking) begin
-      report($sformatf("%s: table read answered with pending %0d walking %0d, expected 0 and 1", name,
-                       answer.pending, answer.walking));
-    end
-    close_case(name);
-    print_figure(name, $sformatf("table read answered with pending %0d walking %0d", answer.pending, answer.walking));
+    close_order_case(name, "table read", last_table_entry, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2771,14 +2773,12 @@ module seqtab_tb;
     int    own [6];
     int    stream_plan[$];
     int    hold;
-    if (stalled) begin
-      return;
-    end
     name = "six_deep_queue";
     own  = '{484, 488, 492, 496, 500, 504};
-    $display("STREAM %s walk ends of 484 488, walk starts of 492 496, table reads of 500 504, count-downs of 128 to 188",
-             name);
-    clear_touched();
+    if (!begin_case(name, {"walk ends of 484 488, walk starts of 492 496, table reads of 500 504, ",
+                           "count-downs of 128 to 188"})) begin
+      return;
+    end
     clear_case_figures();
     for (int phase = 0; phase < START_PHASES && !stalled; phase++) begin
       stream_plan.delete();
@@ -2786,15 +2786,13 @@ module seqtab_tb;
         stream_plan.push_back(i % 2 == 0 ? 128 + 4 * ((i / 2) % 16) : own[(i / 2) % 6]);
       end
       run_plan(stream_plan);
-      repeat (24 + phase) begin
-        cycle_step();
-      end
-      end_queue.push_back(end_request(own[0], OWNER_BACKGROUND, 0));
-      end_queue.push_back(end_request(own[1], OWNER_BACKGROUND, 0));
-      start_queue.push_back(start_request(own[2], OWNER_BACKGROUND, 1'b0));
-      start_queue.push_back(start_request(own[3], OWNER_BACKGROUND, 1'b0));
-      table_queue.push_back(read_request(own[4]));
-      table_queue.push_back(read_request(own[5]));
+      cycle_step(24 + phase);
+      queue_end(own[0], 0);
+      queue_end(own[1], 0);
+      queue_start(own[2]);
+      queue_start(own[3]);
+      queue_read(own[4]);
+      queue_read(own[5]);
       wait_idle();
       source = SOURCE_NONE;
     end
@@ -3068,39 +3066,21 @@ module seqtab_tb;
       end
     end
 
-    if (only_case == "" || only_case == "define_behind_walk") begin
-      define_behind_walk(505);
-    end
+    define_behind_walk(505);
 
     // Directed cases of the control lane. The order of taking between kinds
     // is the rule of release 1.1 alone.
-    if (selected("define_gives_lane")) begin
-      define_gives_lane();
-    end
-    if (selected("walk_end_alone")) begin
-      walk_end_alone();
-    end
-    if (selected("run_low_mid_wait")) begin
-      run_low_mid_wait();
-    end
-    if (selected("reset_mid_wait")) begin
-      reset_mid_wait();
-    end
-    if (selected("held_entry_chain")) begin
-      held_entry_chain();
-    end
-    if (selected("define_between_walks")) begin
-      define_between_walks();
-    end
-    if (selected("order_end_then_start")) begin
-      order_end_then_start();
-    end
-    if (selected("order_read_then_end") && from_offer) begin
+    define_gives_lane();
+    walk_end_alone();
+    run_low_mid_wait();
+    reset_mid_wait();
+    held_entry_chain();
+    define_between_walks();
+    order_end_then_start();
+    if (from_offer) begin
       order_read_then_end();
     end
-    if (selected("six_deep_queue")) begin
-      six_deep_queue();
-    end
+    six_deep_queue();
 
     // Every entry once more
     if (!stalled) begin
