@@ -6,6 +6,7 @@ set flow_dir $::env(FLOW_DIR)
 source $flow_dir/read_design.tcl
 source $flow_dir/settings_back_end.tcl
 source $::env(LAYOUT_HOOKS)
+source [file dirname [info script]]/procs.tcl
 set out_dir $::env(OUT_DIR)
 set top     $::env(TOP)
 set spread_passes 40
@@ -39,23 +40,6 @@ proc find_inst {name} {
     error "patch names the instance $name, which the database lacks"
   }
   return [dict get $::insts $name]
-}
-
-# Every net's pins and their places, to find the nets to route again
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set places {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend places [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    dict set pins [$net getName] [lsort $places]
-  }
-  return $pins
 }
 
 # ----------------------------------------------------------------------
@@ -393,25 +377,10 @@ puts "Scan buffers on long stitches: [llength $scan_buffers]"
 # ----------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------
-set touched {}
-dict for {name pins} [net_pins] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  lappend touched $name
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set touched [route_changed $before $out_dir/drc_route.rpt]
 set file [open $out_dir/rerouted_nets.txt w]
 puts $file [join [lsort $touched] \n]
 close $file
-puts "Routing again [llength $touched] nets"
-
-global_route -end_incremental
-detailed_route -output_drc $out_dir/drc_route.rpt -bottom_routing_layer $signal_layer_bottom \
-  -top_routing_layer $signal_layer_top -droute_end_iter $droute_iterations -verbose 1
 
 set violations [router_violations $out_dir/drc_check.rpt]
 set antennas   [check_antennas -report_file $out_dir/antenna.rpt]

@@ -6,6 +6,7 @@ set flow_dir $::env(FLOW_DIR)
 source $flow_dir/read_design.tcl
 source $flow_dir/settings_back_end.tcl
 source $::env(LAYOUT_HOOKS)
+source [file dirname [info script]]/procs.tcl
 set out_dir $::env(OUT_DIR)
 set top     $::env(TOP)
 set rules   $platform_dir/rcx_patterns.rules
@@ -28,8 +29,8 @@ set_dont_use [lsearch -all -inline -not -regexp $dont_use_cells {^\*(xp\*|_ASAP7
 repair_area_weight $eco_area_per_period
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 
-# The 1.0 cells, as the ECO's start, stay as they are: no resizing, no
-# move. Repair works on the patch cells and adds buffers where it must.
+# The 1.0 cells, as the ECO's start, stay as they are unless a late path
+# needs them (below). Repair works on the patch cells and adds buffers.
 # The patch's cones may be rebuilt, since only they can change and the
 # equivalence check proves the result against the new RTL.
 set start_cells [dict create]
@@ -53,86 +54,9 @@ proc extract {spef} {
   read_spef $spef
 }
 
-proc misses {} {
-  set count 0
-  foreach scene [lmap scene [sta::scenes] {$scene name}] {
-    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc setup_misses {} {
-  set count 0
-  foreach scene [lmap scene [sta::scenes] {$scene name}] {
-    if {[worst_slack -max -scene $scene] < 0} {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc hold_misses {} {
-  set count 0
-  foreach scene [lmap scene [sta::scenes] {$scene name}] {
-    if {[worst_slack -min -scene $scene] < 0} {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set places {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend places [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    dict set pins [$net getName] [lsort $places]
-  }
-  return $pins
-}
-
-# Cells on the late paths, start cells and the patch's flops among them,
-# take the SLVT cell of the same function and size. The flavours share one
-# footprint, so no cell moves and no wire changes.
-proc swap_late_cells {} {
-  set count 0
-  set seen [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
-    foreach point [get_property $path points] {
-      set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
-      if {[dict exists $seen $name]} {
-        continue
-      }
-      dict set seen $name 1
-      set inst [[ord::get_db_block] findInst $name]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour] || [string match *clk* $name]} {
-        continue
-      }
-      set faster [[ord::get_db] findMaster ${stem}SL]
-      if {$faster eq "NULL"} {
-        continue
-      }
-      set held [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $inst swapMaster $faster
-      $inst setDoNotTouch $held
-      incr count
-    }
-  }
-  return $count
-}
-
-# Start logic cells on the late paths may be resized and moved by repair.
-# Each one that ends resized or moved is an exception of the frozen check.
+# Start logic cells on the late paths may be changed by the repair steps
+# that name them, and may then move in legalization. Each one that ends
+# resized or moved is an exception of the frozen check.
 set freed [dict create]
 proc free_late_start_cells {} {
   set count 0
@@ -154,6 +78,34 @@ proc free_late_start_cells {} {
   return $count
 }
 
+proc hold_freed {held} {
+  dict for {name value} $::freed {
+    [[ord::get_db_block] findInst $name] setDoNotTouch $held
+  }
+}
+
+# Start cells with another threshold flavour or another size
+proc start_changes {} {
+  set swapped 0
+  set sized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_cells $name]} {
+      continue
+    }
+    set was [dict get $::first_masters $name]
+    set now [[$inst getMaster] getName]
+    if {$was eq $now} {
+      continue
+    } elseif {[footprint $was] eq [footprint $now]} {
+      incr swapped
+    } else {
+      incr sized
+    }
+  }
+  return [list $swapped $sized]
+}
+
 proc cell_masters {} {
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -168,8 +120,10 @@ extract $out_dir/$top.spef
 set summary [list [timing_line "patched"]]
 set first_masters [cell_masters]
 set first_places [dict create]
+set first_status [dict create]
 foreach inst [$block getInsts] {
   dict set first_places [$inst getName] [$inst getLocation]
+  dict set first_status [$inst getName] [$inst getPlacementStatus]
 }
 
 # ----------------------------------------------------------------------
@@ -179,25 +133,43 @@ set round 0
 set routed_again [dict create]
 # The sessions of each mode and corner decide whether a round is needed.
 set missed [expr {$::env(MISSED) > 0}]
-while {$missed && [misses] > 0 && $round < $eco_rounds} {
+while {$missed && [scene_misses any] > 0 && $round < $eco_rounds} {
   incr round
   set before [net_pins]
   global_route -start_incremental
   repair_design
-  if {[setup_misses] > 0} {
-    repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off
+
+  # Threshold swaps change no footprint and no wire, so each round tries
+  # them first. Sizes and buffers follow on the patch's cells, and only then
+  # may the start cells of the late paths change, threshold first.
+  hold_freed 1
+  if {[scene_misses setup] > 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off -sequence vt_swap
+    puts "Start cells swapped and sized after threshold swaps: [start_changes]"
   }
-  if {[setup_misses] > 0} {
-    puts "Cells on late paths swapped to SLVT: [swap_late_cells]"
+
+  # After the first round the misses are small, and buffering steps then
+  # rebuilt hundreds of cells to win a few picoseconds.
+  set later [expr {$round > 1 ? {-skip_buffering -skip_last_gasp} : {}}]
+  if {[scene_misses setup] > 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off {*}$later
+    puts "Start cells swapped and sized after patch repair: [start_changes]"
   }
-  if {[setup_misses] > 0} {
+  if {[scene_misses setup] > 0} {
     puts "Start cells on late paths freed for repair: [free_late_start_cells]"
-    repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off
+    hold_freed 0
+    repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off -sequence vt_swap
+    puts "Start cells swapped and sized after their threshold swaps: [start_changes]"
   }
+  if {[scene_misses setup] > 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off -skip_cell_moves {*}$later
+    puts "Start cells swapped and sized after sizing: [start_changes]"
+  }
+  hold_freed 0
 
   # Hold is repaired only where it misses, so the start's narrow but met
   # ends get no padding.
-  if {[hold_misses] > 0} {
+  if {[scene_misses hold] > 0} {
     repair_timing -hold -hold_margin 0 -setup_margin 0 -copy_registers off
   }
 
@@ -207,32 +179,24 @@ while {$missed && [misses] > 0 && $round < $eco_rounds} {
     }
   }
   detailed_placement
+
+  # Taps and other fixed start cells keep their status, so that no later
+  # repair step can move them.
   foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} {
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus [dict get $first_status [$inst getName]]
     }
   }
 
-  set touched 0
-  dict for {name pins} [net_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-      continue
-    }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  set touched [route_changed $before $out_dir/drc_round_$round.rpt]
+  foreach name $touched {
     dict set routed_again $name 1
-    incr touched
   }
-  global_route -end_incremental
-  detailed_route -output_drc $out_dir/drc_round_$round.rpt -bottom_routing_layer $signal_layer_bottom \
-    -top_routing_layer $signal_layer_top -droute_end_iter $droute_iterations -verbose 1
   write_db  $out_dir/$top.odb
   write_def $out_dir/$top.def
 
   extract $out_dir/$top.spef
-  lappend summary [timing_line "round $round, $touched nets routed again"]
+  lappend summary [timing_line "round $round, [llength $touched] nets routed again"]
 }
 if {$round == 0} {
   lappend summary "no setup or hold miss in any scene: no repair round"
@@ -283,8 +247,10 @@ puts $file "Timing of $top after the patch, on extracted wires"
 puts $file [join $summary \n]
 puts $file [format "repair rounds       %6d" $round]
 puts $file [format "cells added         %6d" $added]
-puts $file [format "patch cells resized %6d" $resized]
+lassign [start_changes] swapped sized
+puts $file [format "cells resized       %6d" $resized]
 puts $file [format "start cells freed   %6d" [dict size $freed]]
+puts $file [format "start cells resized %6d  (%d threshold swaps, %d sizes)" [expr {$swapped + $sized}] $swapped $sized]
 puts $file [format "start cells moved   %6d" [llength $moved]]
 puts $file [format "nets routed again   %6d" [dict size $routed_again]]
 puts $file [format "router violations   %6s" $violations]

@@ -53,8 +53,8 @@ def main():
         f"{'registers added':26s} {plan['registers added']:8d}",
         f"{'cells added':26s} {plan['cells added']:8d} {applied['cells added'] + repaired['cells added']:8d}",
         f"{'cells removed':26s} {plan['cells removed']:8d} {applied['cells removed']:8d}",
-        f"{'cells resized':26s} {0:8d} {repaired['patch cells resized']:8d}",
-        f"{'start cells moved':26s} {0:8d} {applied['start cells moved']:8d}",
+        f"{'start cells resized':26s} {0:8d} {repaired['start cells resized']:8d}",
+        f"{'start cells moved':26s} {0:8d} {applied['start cells moved'] + repaired['start cells moved']:8d}",
         f"{'nets routed again':26s} {plan['nets whose pins change']:8d} {len(rerouted):8d}",
         f"{'repair rounds':26s} {'':8s} {repaired['repair rounds']:8d}",
         f"{'router violations':26s} {'':8s} {figures(args.finish).get('router violations', -1):8d}",

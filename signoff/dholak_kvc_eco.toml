@@ -27,6 +27,12 @@ reason = "release 1.1 is an all-layer ECO of the 1.0 layout: its ports, pins, ou
 # 22 buffers, and repair of the late paths may add a fifth of the patch's
 # cells, take out 10% more and route 10% more nets. Repair may resize the
 # start cells of the late paths, about 300 at the patch's first timing.
+#
+# Sign-off counts every net whose wires differ from the start. The router
+# also moves the wires of neighbouring nets that no pin change names, 399
+# beside the 1,685 that the apply stage of run record 19 routed again
+# (24%), which the first plan left out. The nets goal is therefore
+# 2,251 x 1.24 x 1.10 = 3,070, rounded up to 3,100 as 2,476 was to 2,500.
 [[goal]]
 figure = "cells_added"
 max    = 1150
@@ -41,4 +47,4 @@ max    = 400
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2500
+max    = 3100
