@@ -23,9 +23,9 @@ Release 1.1 is an ECO of release 1.0 with the same outline, pins, supply
 and clocks. It answers every walk end, walk start and table access of the
 sequence table within 141 core edges of its own offer, and a sequence-table
 access over APB within 19 ``apb_pclk`` cycles while the engine runs, and it
-reads IDCODE h2D4C7001. Its setup slack at SS is +25.5 ps and its hold slack
-+5.0 ps (run record 19). Its views, built by ``make eco-views``, read back
-within 0.2 ps of release 1.0 at every worst port (run record 21). The other
+reads IDCODE h2D4C7001. Its setup slack at SS is +26.3 ps and its hold slack
++2.2 ps (run record 19). Its views, built by ``make eco-views``, read back
+within 0.3 ps of release 1.0 at every worst port (run record 21). The other
 figures below are those of release 1.0.
 
 This datasheet gives what a parent design needs to place, supply, clock,

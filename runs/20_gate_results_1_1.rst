@@ -9,7 +9,7 @@ Run 20: scan, TAP and BIST results on the ECO netlist of 1.1
 
 ``make eco-gate-results`` ran the project's netlist benches on the hand-off
 netlist of release 1.1 (``build/feco/views/dholak_kvc.v``, the ECO layout of
-run 19, commit 74adb21), as run 16 did for release 1.0. The simulator ran the
+run 19, commit 7ad1c48), as run 16 did for release 1.0. The simulator ran the
 netlist with the kit's cell functions and no delays, from unknown register
 values, with the project's macro models. Every bench passed.
 

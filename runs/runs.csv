@@ -28,6 +28,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 17_release_1_0,2026-12-23,a9bdd98,signoff --release,0.0664,0.0,0.0118,,0,10681.2,release bars on the clean build: SIGNOFF PASS with 29 checks; tagged v1.0
 18_control_wait_1_0,2026-12-23,b10e909,bench,,,,,,,release 1.0 RTL under the 141-edge rule: unit table access answered after 567 edges; ordering run APB table access 54 pclk cycles over the 19 bound
 18_control_wait_1_0,2026-12-23,b10e909,bench,,,,,,,release 1.1 RTL from eco/rtl.patch: unit worst 22 26 13 edges; ordering run worst APB table access 5 pclk cycles; make eco-bench passes
-19_eco_1_1,2026-12-23,744bad2,eco layout,0.0042,0.0,0.0052,,0,10732.0,release 1.1 as an all-layer ECO on the rebuilt 1.0 layout: 1121 cells added (11 flops) 593 removed 56 start cells moved; layout's own sessions; first patch -1.266 ns at SS
-20_gate_results_1_1,2026-12-23,74adb21,gate simulation,,,,,,,ECO netlist: 16 chains shift; no one-bit output unknown after reset; IDCODE h2D4C7001; BIST clean and three stuck macros named
-21_views_1_1,2026-12-23,74adb21,views,,,,,,,views of the ECO layout read back: model and netlist within 5 ps at every port but the setup of four bounded ports; worst ports within 0.2 ps of run 12
+19_eco_1_1,2026-12-23,7ad1c48,eco layout,0.0056,0.0,0.0027,,0,10730.0,release 1.1 as an all-layer ECO on the rebuilt 1.0 layout: 990 cells added (11 flops) 593 removed 129 start cells resized 86 moved; 3062 nets rerouted; layout's own sessions; sign-off +26.3 ps setup +2.2 ps hold
+20_gate_results_1_1,2026-12-23,7ad1c48,gate simulation,,,,,,,ECO netlist: 16 chains shift; no one-bit output unknown after reset; IDCODE h2D4C7001; BIST clean and three stuck macros named
+21_views_1_1,2026-12-23,7ad1c48,views,,,,,,,views of the ECO layout read back: model and netlist within 5 ps at every port but the setup of four bounded ports; worst ports within 0.3 ps of run 12

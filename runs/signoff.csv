@@ -26,16 +26,16 @@ dholak_kvc_eco,bench_reorder_desc_per_cycle,1
 dholak_kvc_eco,bench_reorder_res_updates_per_cycle,1.9998
 dholak_kvc_eco,bench_res_updates_per_cycle,2
 dholak_kvc_eco,bench_resume_alone_desc_per_cycle,1
-dholak_kvc_eco,cell_area_um2,10732
+dholak_kvc_eco,cell_area_um2,10729.7
 dholak_kvc_eco,core_area_um2,26859.9
 dholak_kvc_eco,die_area_um2,28294.6
 dholak_kvc_eco,excepted_endpoints,702
 dholak_kvc_eco,exceptions,22
-dholak_kvc_eco,hold_slack_ns,0.004985
+dholak_kvc_eco,hold_slack_ns,0.002193
 dholak_kvc_eco,max_delays_ns,1
 dholak_kvc_eco,period_ns,1
-dholak_kvc_eco,power_mw,58.3278
-dholak_kvc_eco,setup_slack_ns,0.025491
+dholak_kvc_eco,power_mw,58.2077
+dholak_kvc_eco,setup_slack_ns,0.026283
 dholak_kvc_eco,synth_cells,58597
 dholak_kvc_eco,timed_endpoints,148513
-dholak_kvc_eco,wire_length_um,474365
+dholak_kvc_eco,wire_length_um,474051
