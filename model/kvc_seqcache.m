@@ -15,9 +15,11 @@ const
   MODULUS     : 8;
   WRITE_MARK  : 4;      -- added by a walk start or table write
 
-  -- Bounds in cycles, the smallest that pass at these sizes
+  -- Bounds in cycles, the smallest that pass at these sizes. CTL_LIMIT is a
+  -- wait measured on three lines and two control kinds. It is no proof of
+  -- the 141 edges derived for the full-size table.
   CD_LIMIT    : 4;
-  CTL_LIMIT   : 9;
+  CTL_LIMIT   : 15;
   DRAIN       : 7;
 
   -- Seeded faults of the -bad run
@@ -27,6 +29,7 @@ const
   --   3  a control operation that gave way does not go first
   --   4  a miss does not wait for a write-back that meets a full register
   --   5  the control lane's turn to read ends with any cycle it does not ask
+  --   6  a walk end is served ahead of an older walk start or table access
   FAULT       : 0;
 
 type
@@ -40,8 +43,8 @@ type
   cd_wait_t  : 0..CD_LIMIT+1;
   ctl_wait_t : 0..CTL_LIMIT+1;
 
-  -- Control kinds in priority order. OTHER stands for a walk start and a
-  -- table access, with or without a change of the entry.
+  -- Control kinds. OTHER stands for a walk start and a table access, with or
+  -- without a change of the entry.
   kind_t     : enum { WALK_END, OTHER };
   offer_t    : enum { OFFER_END, OFFER_WRITE, OFFER_READ };
 
@@ -135,6 +138,7 @@ type
     memory      : array [seq_t] of value_t;
     fill_first  : boolean;
     gave_way    : boolean;
+    end_first   : boolean;    -- age order, defined while both requests are held
 
     -- Waits for the bounds
     cd_wait     : cd_wait_t;
@@ -182,21 +186,29 @@ begin
           & x.held[x.home[s]].valid);
 end;
 
--- Control lane: the first held kind that is not in execute
+-- Control lane: the oldest held kind that is not in execute
+function waiting(var x : machine_t; k : kind_t) : boolean;
+begin
+  return x.request[k].valid & !(x.ctl_stage.valid & x.ctl_stage.kind = k);
+end;
+
 function control_valid(var x : machine_t) : boolean;
 begin
-  return exists k : kind_t do
-    x.request[k].valid & !(x.ctl_stage.valid & x.ctl_stage.kind = k)
-  endexists;
+  return exists k : kind_t do waiting(x, k) endexists;
 end;
 
 function control_kind(var x : machine_t) : kind_t;
 begin
-  for k : kind_t do
-    if x.request[k].valid & !(x.ctl_stage.valid & x.ctl_stage.kind = k) then
-      return k;
+  if waiting(x, WALK_END) & waiting(x, OTHER) then
+    if FAULT = 6 | x.end_first then
+      return WALK_END;
     endif;
-  endfor;
+    return OTHER;
+  elsif waiting(x, WALK_END) then
+    return WALK_END;
+  elsif waiting(x, OTHER) then
+    return OTHER;
+  endif;
   error "no control request";
 end;
 
@@ -412,6 +424,7 @@ begin
   endfor;
   m.fill_first := false;
   m.gave_way := false;
+  undefine m.end_first;
   m.cd_wait := 0;
   for k : kind_t do
     m.ctl_wait[k] := 0;
@@ -741,27 +754,28 @@ procedure clock(var x : machine_t; var n : machine_t;
       endif;
     endif;
 
+    -- A request taken at this edge is younger than one still held.
+    if !(n.request[WALK_END].valid & n.request[OTHER].valid) then
+      undefine n.end_first;
+    elsif !(x.request[WALK_END].valid & x.request[OTHER].valid) then
+      n.end_first := x.request[WALK_END].valid;
+    endif;
+
     -- ------------------------------------------------------------------------
     -- Waits
     -- ------------------------------------------------------------------------
-    -- A control operation's wait counts the edges from the one that took it
-    -- to its answer. A walk start or table access behind an open walk end is
-    -- left to the walk end's count, and counts again from its answer. A
+    -- A control operation's wait counts the edges from its own offer, which
+    -- is taken at once, to its answer, whatever is served ahead of it. A
     -- count-down's wait counts the cycles that the head slot does not leave.
-    if !n.request[WALK_END].valid then
-      n.ctl_wait[WALK_END] := 0;
-    elsif !x.request[WALK_END].valid then
-      n.ctl_wait[WALK_END] := 1;
-    elsif x.ctl_wait[WALK_END] <= CTL_LIMIT then
-      n.ctl_wait[WALK_END] := x.ctl_wait[WALK_END] + 1;
-    endif;
-    if !n.request[OTHER].valid | n.request[WALK_END].valid then
-      n.ctl_wait[OTHER] := 0;
-    elsif !x.request[OTHER].valid | x.request[WALK_END].valid then
-      n.ctl_wait[OTHER] := 1;
-    elsif x.ctl_wait[OTHER] <= CTL_LIMIT then
-      n.ctl_wait[OTHER] := x.ctl_wait[OTHER] + 1;
-    endif;
+    for k : kind_t do
+      if !n.request[k].valid then
+        n.ctl_wait[k] := 0;
+      elsif !x.request[k].valid then
+        n.ctl_wait[k] := 1;
+      elsif x.ctl_wait[k] <= CTL_LIMIT then
+        n.ctl_wait[k] := x.ctl_wait[k] + 1;
+      endif;
+    endfor;
     if d.c_valid & !d.c_go then
       if x.cd_wait <= CD_LIMIT then
         n.cd_wait := x.cd_wait + 1;
@@ -885,41 +899,67 @@ end;
 assume "a miss finds a victim line"
   !victim_missing(m);
 
-invariant "entry: every current copy equals the reference"
-  forall s : seq_t do
-    current(m, s) = outstanding(m, s)
-  endforall;
+-- The verifier checks an invariant on every successor that a rule makes,
+-- before it looks the state up, but a rule guard only once for each state it
+-- expands. The checks other than the waits are therefore rules that stop the
+-- search, which keeps the run within its time limit.
+rule "entry: every current copy equals the reference"
+  exists s : seq_t do current(m, s) != outstanding(m, s) endexists
+==>
+begin
+  error "entry: a current copy differs from the reference";
+endrule;
 
-invariant "tags: one line a sequence"
-  forall i : line_t do
-    forall j : line_t do
-      (i != j & m.line[i].valid & m.line[j].valid) -> m.line[i].tag != m.line[j].tag
-    endforall
-  endforall;
+rule "tags: one line a sequence"
+  exists i : line_t do
+    exists j : line_t do
+      i != j & m.line[i].valid & m.line[j].valid & m.line[i].tag = m.line[j].tag
+    endexists
+  endexists
+==>
+begin
+  error "tags: two lines hold one sequence";
+endrule;
 
-invariant "copies: a cached entry is neither leaving nor held"
-  forall s : seq_t do
-    cached(m, s) -> !(is_leaving(m, s) | is_held(m, s))
-  endforall;
+rule "copies: a cached entry is neither leaving nor held"
+  exists s : seq_t do
+    cached(m, s) & (is_leaving(m, s) | is_held(m, s))
+  endexists
+==>
+begin
+  error "copies: a cached entry is leaving or held";
+endrule;
 
-invariant "stages: every execute stage works on the line of its sequence"
-  (m.cd_stage.valid -> (m.line[m.cd_stage.line].valid
+rule "stages: every execute stage works on the line of its sequence"
+  (m.cd_stage.valid & !(m.line[m.cd_stage.line].valid
                         & m.line[m.cd_stage.line].tag = m.cd_stage.seq))
-  & (m.ctl_stage.valid -> (m.line[m.ctl_stage.line].valid
-                           & m.line[m.ctl_stage.line].tag = m.ctl_stage.seq));
+  | (m.ctl_stage.valid & !(m.line[m.ctl_stage.line].valid
+                           & m.line[m.ctl_stage.line].tag = m.ctl_stage.seq))
+==>
+begin
+  error "stages: an execute stage works on another line";
+endrule;
 
-invariant "lanes: two executions on two sequences and two lines"
-  (m.cd_stage.valid & m.ctl_stage.valid)
-  -> (m.cd_stage.seq != m.ctl_stage.seq & m.cd_stage.line != m.ctl_stage.line);
+rule "lanes: two executions on two sequences and two lines"
+  m.cd_stage.valid & m.ctl_stage.valid
+  & (m.cd_stage.seq = m.ctl_stage.seq | m.cd_stage.line = m.ctl_stage.line)
+==>
+begin
+  error "lanes: two executions share a sequence or a line";
+endrule;
+
+rule "deadlock: the lanes drain within DRAIN cycles"
+  !drains(m)
+==>
+begin
+  error "deadlock: the lanes do not drain within DRAIN cycles";
+endrule;
 
 invariant "wait: the count-down lane waits at most CD_LIMIT cycles"
   m.cd_wait <= CD_LIMIT;
 
 invariant "wait: a control operation is answered within CTL_LIMIT edges"
   forall k : kind_t do m.ctl_wait[k] <= CTL_LIMIT endforall;
-
-invariant "deadlock: the lanes drain within DRAIN cycles"
-  drains(m);
 
 -- ----------------------------------------------------------------------------
 -- Cover
@@ -958,6 +998,9 @@ cover "both lanes execute a fill"
 
 cover "control lane has the read first"
   m.fill_first;
+
+cover "older request served ahead of a walk end"
+  control_valid(m) & control_kind(m) = OTHER & waiting(m, WALK_END);
 
 cover "count-down slot full and a second slot of its sequence"
   m.slot[0].valid & m.slot[0].count = COUNT & m.slot[1].valid

@@ -47,7 +47,7 @@ model-%: $(MODEL_BUILD)/%.m
 # ----------------------------------------------------------------------------
 # Each seeded fault must stop the check at the property named beside it. A
 # fault that passes, a time-out, a crash or another property fails here.
-SEQCACHE_FAULTS := 1:stale 2:drain 3:answered 4:overflow 5:answered
+SEQCACHE_FAULTS := 1:stale 2:drain 3:answered 4:overflow 5:answered 6:answered
 
 $(MODEL_BUILD)/kvc_seqcache_fault%.m: $(MODEL_DIR)/kvc_seqcache.m
 	@mkdir -p $(@D)
@@ -73,14 +73,14 @@ model-seqcache-bad: $(foreach case,$(SEQCACHE_FAULTS),$(MODEL_BUILD)/kvc_seqcach
 	done
 
 # The same checks with five sequences in macro 0, which lengthens the chains
-# of holding-register waits. It runs for about four minutes and is not part
-# of make model.
+# of holding-register waits. It runs for about 25 minutes on four threads
+# and is not part of make model.
 $(MODEL_BUILD)/kvc_seqcache_wide.m: $(MODEL_DIR)/kvc_seqcache.m
 	@mkdir -p $(@D)
 	sed -e 's/^\(  SEQS *:\).*/\1 7;/' -e 's/^\(  FIRST_MACRO *:\).*/\1 5;/' \
-	  -e 's/^\(  CTL_LIMIT *:\).*/\1 13;/' -e 's/^\(  DRAIN *:\).*/\1 8;/' $< > $@
+	  -e 's/^\(  CTL_LIMIT *:\).*/\1 23;/' -e 's/^\(  DRAIN *:\).*/\1 8;/' $< > $@
 	grep -q '^  FIRST_MACRO *: 5;' $@
 
-model-kvc_seqcache_wide: MODEL_SECONDS := 900
+model-kvc_seqcache_wide: MODEL_SECONDS := 2400
 
 model-seqcache-wide: model-kvc_seqcache_wide
