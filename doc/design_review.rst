@@ -391,12 +391,12 @@ cache model of that table.
        lost, and it checks stale reads, the lanes, the control wait and a
        drain. It found no error, and the control wait stays within the
        specification's terms scaled to three lines.
-     - ``make model``: 989,238 states in 79 s, control wait at most 9
-       edges, head count-down 4 cycles, drain 7 cycles (passes); ``make
-       model-seqcache-bad``: five seeded faults, the earlier turn rule of
-       T1 among them, each stopped (passes); ``make model-seqcache-wide``:
-       13 edges with five sequences of one macro, 1,486,083 states in
-       215 s (passes)
+     - ``make model`` on four threads: 3,285,543 states in 232 s, control
+       wait at most 15 edges from the own offer, head count-down 4 cycles,
+       drain 7 cycles (passes); ``make model-seqcache-bad``: six seeded
+       faults, the earlier rules of T1 and T14 among them, each stopped
+       (passes); ``make model-seqcache-wide``: 23 edges with five
+       sequences of one macro, 9,450,709 states in 1,390 s (passes)
    * - T9
      - An APB table read of a held entry waits for the write and then reads
        the macro, and allocates a line.
@@ -439,8 +439,10 @@ cache model of that table.
        of the request served ahead, which holds. The meet rule now says
        that the turn is the lane's. Release 1.1 fixes it (section Release
        1.1 review).
-     - specification, sequence table (hazards); cache model control wait
-       of 9 edges from the answer ahead (``make model``, passes); on
+     - specification, sequence table (hazards); cache model with the 1.1
+       rule, 15 edges from the own offer (``make model``, passes), and
+       with the 1.0 rule as seeded fault 6, a table write 16 edges behind
+       later walk ends (``make model-seqcache-bad``, stops as it must); on
        release 1.0, ``control_wait_worst`` (unit bench) waits 567 edges and
        ``table_behind_walks`` (top-level bench) 54 pclk cycles (run record 18)
 

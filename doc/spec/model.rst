@@ -9,22 +9,23 @@ share one page, four pages in two residency words on two banks, two walker
 lanes and two scoreboard slots. A third model checks the sequence table's
 entry cache (section Sequence-table cache model). ``make model`` translates
 each model with rumur, compiles the verifier with ``cc -std=c11 -O2 -mcx16
--pthread`` into ``build/model/`` and runs it on eight threads with a limit of
-five minutes.
+-pthread`` into ``build/model/`` and runs it on eight threads
+(``MODEL_THREADS``) with a limit of five minutes.
 It fails on an error, a counterexample, a time-out, a crash or a log without
 the verifier's own pass line, and it prints the state count of each model.
 It is not part of CI.
 
-The table gives the last run on the shared machine.
+The table gives the last run, ``make model MODEL_THREADS=4`` on the shared
+machine.
 
 ================  ==========  ===========  ========  ==================================
 Model             States      Rules fired  Seconds   Deadlock check
 ================  ==========  ===========  ========  ==================================
-``kvc_messages``  4,444,019   27,587,047   73        liveness (a quiescent state is
+``kvc_messages``  4,444,019   27,587,047   97        liveness (a quiescent state is
                                                      reachable from every state)
-``kvc_pipeline``  838,273     1,936,156    24        bounded drain of 64 cycles from
+``kvc_pipeline``  838,273     1,936,156    40        bounded drain of 64 cycles from
                                                      every state
-``kvc_seqcache``  989,238     11,306,568   79        bounded drain of 7 cycles from
+``kvc_seqcache``  3,285,543   29,396,259   232       bounded drain of 7 cycles from
                                                      every state
 ================  ==========  ===========  ========  ==================================
 
@@ -277,7 +278,8 @@ Part                  Content in the model
 count-down buffer     two slots of up to two count-downs, join and shift as in
                       the design, ``cd_ready`` high while the last slot is free
 control requests      one request register for walk ends and one for walk
-                      starts and table accesses, walk ends served first
+                      starts and table accesses, the older served first by
+                      one age bit
 lookup                both lanes in every cycle, the meet rule with its
                       give-way flag, one macro read a cycle with the control
                       lane's turn, the three rules that make a miss wait
@@ -307,8 +309,10 @@ waits for a write-back meeting a full holding register needs four sequences
 of one macro besides those of the other two lines, so three lines and six
 sequences are the smallest size at which every wait of a miss occurs. In a
 cycle the environment offers a count-down, a control request, both for one
-sequence, or nothing, each only while its ready flop is high. A count-down
-and a control request of two different sequences arrive a cycle apart.
+sequence, or nothing, each only while its ready flop is high. A control
+request is therefore taken at the edge of its offer, and its wait is counted
+from there. A count-down and a control request of two different sequences
+arrive a cycle apart, and so do two control requests.
 
 The design's eight lines always leave a victim, because at most four are
 excluded. Three lines can all be excluded, so the search leaves out every
@@ -329,6 +333,13 @@ a table write that replaces the entry         the unit bench (the model's write 
                                               count-down stays free)
 count-downs and control requests of two       the same pairs a cycle apart
 sequences in one cycle
+a walk end and another control request taken  the same pair a cycle apart, walk end
+at one edge                                   first
+an offer held while its request register is   the unit bench, which times every request
+full                                          from its first offer
+the registered choice (two one-hot registers  the unit bench (review row E2); the model
+picked by the execute stage's valid bit)      chooses from the request registers and the
+                                              age bit in the lookup cycle
 eight lines, five slots, counts up to seven,  not covered (the waits below are the
 four macros                                   model's)
 engine reset and the clearing pass            the BIST run, ``bist_with_work``
@@ -360,9 +371,8 @@ buffers      A count-down joins one slot at most, and neither the count-down
 turn         The control lane, once refused the read, is not refused it again
              while it asks for it.
 waits        The head count-down slot waits at most 4 cycles. A control
-             operation is answered within 9 edges of the edge that took it, or
-             of the answer of a walk end served ahead of it, as the unit bench
-             counts the specification's control wait.
+             operation is answered within 15 edges of its own offer, whatever
+             is served ahead of it.
 deadlock     With no new input, the lanes, the write-backs and the holding
              registers are empty within 7 cycles from every state.
 ===========  ==================================================================
@@ -372,16 +382,25 @@ fail unless each of these is reached: a held write-back, a write-back meeting
 a full register, a count-down and a control operation waiting for their own
 entry, a miss waiting for a write-back that meets a full register, the lanes
 meeting on one sequence, both lanes executing with a fill, the control lane's
-turn to read, and a full slot followed by a second slot of its sequence.
+turn to read, an older walk start or table access served ahead of a waiting
+walk end, and a full slot followed by a second slot of its sequence. A run by
+hand with a control limit of 40 and a cover point at every wait found the
+longest control wait to be 15 edges for a walk end and for a walk start or
+table access alike, in the same 3,285,543 states.
 
-The specification's control wait adds up stalls that the eight lines limit.
-With L lines its terms after the request register give 2L + 8 edges, which is
-14 at three lines. ``make model-seqcache-wide`` runs the same checks with
-seven sequences, five of them in macro 0, where the longest control wait is
-13 edges and the longest drain 8 cycles (1,486,083 states, 215 seconds). A
-run by hand with eight sequences, six of them in macro 0, also gave 13 edges
-(1,094,160 states). The model finds no control wait beyond the terms of the
-specification.
+The 15 edges are a wait measured at the model's size and prove nothing about
+the 141 edges that the specification derives for the full-size table (section
+Control wait). The stall terms of that derivation grow with the lines, and
+with L lines an operation holds the lane for at most 2L + 7 cycles (23 at
+eight lines). In the model at most one operation is served ahead of another,
+because each of the two kinds has one request register and an offer is taken
+at once. The terms then give 1 + 2(2L + 7) + 2 = 4L + 17 edges, which is 29
+at three lines, and the model finds no wait beyond them. ``make
+model-seqcache-wide`` runs the same checks with seven sequences, five of them
+in macro 0, where the longest control wait is 23 edges and the longest drain
+8 cycles (9,450,709 states, 1,390 seconds on four threads, with a limit of 40
+minutes). A run by hand of that size with cover points at every wait reached
+exactly these figures, so they are the smallest limits that pass there.
 
 Cache findings
 ~~~~~~~~~~~~~~
@@ -393,33 +412,38 @@ design review, it finds the case of that row. Count-down misses in every
 other cycle refuse a walk end the read, and in the cycles between, a
 write-back that meets a full holding register makes the walk end wait and
 clears its turn. With five sequences in macro 0 and a limit of 30 edges, a
-run by hand found a walk end waiting 31 edges in that way (1,626,979
-states). That rule is seeded fault 5 below.
+run by hand on the model of release 1.0 found a walk end waiting 31 edges in
+that way (1,626,979 states). That rule is seeded fault 5 below.
 
-The wait of a walk start or table access counts from the answer of the last
-walk end served ahead of it, as the specification says. Counted from its own
-request instead, a table write waited more than 30 edges in a run by hand
-(4,842,030 states), while walk ends of other sequences arrived every five or
-six cycles and each was served first, taking the lane's turn and give-way
-flag. How long such an operation waits from its request therefore depends on
-the walk ends, which the specification's wording allows.
+Release 1.0 served walk ends first and counted the wait of a walk start or
+table access from the answer of the last walk end served ahead of it.
+Counted from its own request, a table write waited more than 30 edges in a
+run by hand of that model (4,842,030 states), while walk ends of other
+sequences arrived every five or six cycles and each was served first, taking
+the lane's turn and give-way flag (review row T14). Release 1.1 serves the
+older request first and bounds every wait from its own offer. The rule of
+release 1.0 is seeded fault 6, which stops the check when a table write has
+waited 16 edges behind three walk ends taken after it.
 
 Cache seeded faults
 ~~~~~~~~~~~~~~~~~~~
 
 ``make model-seqcache-bad`` runs the model with one rule changed at a time
-and passes only if each run stops at the check named in the table.
+and passes only if each run stops at the check named in the table. The table
+gives the run with ``MODEL_THREADS=4``.
 
 =====================================================  =====================  ==========
 Change                                                 Check that stopped it  States
 =====================================================  =====================  ==========
-a miss does not wait for its own entry in the          stale read             21,983
+a miss does not wait for its own entry in the          stale read             110,609
 holding register
-the victim may be the line of the next count-down      deadlock (drain        777,784
+the victim may be the line of the next count-down      deadlock (drain        1,954,223
                                                        within 7 cycles)
-a control operation that gave way does not go first    waits                  434,024
-a miss does not wait for a write-back that meets a     holding register       63,237
+a control operation that gave way does not go first    waits                  3,415,835
+a miss does not wait for a write-back that meets a     holding register       167,589
 full register                                          overflow
-the control lane's turn ends with any cycle in which   waits                  843,619
+the control lane's turn ends with any cycle in which   waits                  3,231,581
 it does not ask for the read
+a walk end is served ahead of an older walk start or   waits                  2,760,109
+table access (the rule of release 1.0)
 =====================================================  =====================  ==========

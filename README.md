@@ -75,6 +75,9 @@ access, from a registered choice, so every one of them is answered within
 `eco/tb.patch`) that make applies to copies in `build/feco/src`, and the ECO
 is a scripted stage on the rebuilt 1.0 routed database (`eco/feco.mk`, run
 record 19). Its sign-off configuration is `signoff/dholak_kvc_eco.toml`.
+The scaled-down cache model (`make model`) follows the 1.1 rule and answers
+every control operation within 15 edges of its own offer at its size. That
+figure is measured, not a proof of the 141 edges.
 
 The whole sign-off run of the ECO layout of commit `744bad2` (main build,
 with `--record`) gave SIGNOFF FAIL on two of the ECO's own goals alone, which
@@ -107,7 +110,6 @@ What stays open for release 1.1:
   the 1.0 value; it is fixed and passed on the ECO netlist (run record 20).
 - The release bars (`--release`) and the tag have not been run or set for
   1.1.
-- The cache model (`make model`) has not yet been changed to the 1.1 rule.
 - Residency-table accesses over APB have no stated bound.
 
 To rebuild release 1.0, check out `v1.0` and run `make signoff`. On the
@@ -137,7 +139,7 @@ each also listed where it belongs.
   interface still promises (no deadlock, one migration a page).
 - The control wait bound of the sequence table (25 edges) is derived and
   asserted in the unit bench, where at most 9 edges were seen, and the
-  scaled-down cache model (`make model`) holds a 9-edge bound at its size.
+  scaled-down cache model of release 1.0 held a 9-edge bound at its size.
   It is not proved at full size. The bound counts from the answer of a
   request served ahead, so walk ends that keep arriving can hold a table
   access longer (review row T14, 567 edges in run record 18). Release 1.1
