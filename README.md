@@ -75,6 +75,9 @@ access, from a registered choice, so every one of them is answered within
 `eco/tb.patch`) that make applies to copies in `build/feco/src`, and the ECO
 is a scripted stage on the rebuilt 1.0 routed database (`eco/feco.mk`, run
 record 19). Its sign-off configuration is `signoff/dholak_kvc_eco.toml`.
+The scaled-down cache model (`make model`) follows the 1.1 rule and answers
+every control operation within 15 edges of its own offer at its size. That
+figure is measured, not a proof of the 141 edges.
 
 The whole sign-off run of the ECO layout of commit `7ad1c48` (main build,
 with `--record`) gave SIGNOFF PASS with 29 checks passed and nothing
@@ -104,7 +107,12 @@ What stays open for release 1.1:
 
 - One `make signoff` from a clean checkout through both levels, the release
   bars (`--release`) and the tag have not yet been run or set for 1.1.
-- The cache model (`make model`) has not yet been changed to the 1.1 rule.
+- The cache model checks the 1.1 rule at a scaled-down size (15 edges
+  measured), which is no proof of the 141 edges at full size. It leaves out
+  an offer that waits while its request register is full, a walk end and
+  another request taken at the same edge, and the RTL's registered one-hot
+  choice. Its run and those of seeded faults 3 and 5 take about four
+  minutes on four threads, against a five-minute limit.
 - Residency-table accesses over APB have no stated bound.
 - The hold slack of the ECO layout is +2.2 ps at sign-off, because hold is
   repaired only where it misses. The worst hold path is the scan stitch
@@ -137,7 +145,7 @@ for release 1.0, each also listed where it belongs.
   interface still promises (no deadlock, one migration a page).
 - The control wait bound of the sequence table (25 edges) is derived and
   asserted in the unit bench, where at most 9 edges were seen, and the
-  scaled-down cache model (`make model`) holds a 9-edge bound at its size.
+  scaled-down cache model of release 1.0 held a 9-edge bound at its size.
   It is not proved at full size. The bound counts from the answer of a
   request served ahead, so walk ends that keep arriving can hold a table
   access longer (review row T14, 567 edges in run record 18). Release 1.1
