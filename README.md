@@ -79,9 +79,16 @@ The scaled-down cache model (`make model`) follows the 1.1 rule and answers
 every control operation within 15 edges of its own offer at its size. That
 figure is measured, not a proof of the 141 edges.
 
-The whole sign-off run of the ECO layout of commit `7ad1c48` (main build,
-with `--record`) gave SIGNOFF PASS with 29 checks passed and nothing
-pending. The project's scripts passed on the ECO netlist (run record 20).
+Release 1.1 is commit `COMMIT`, tagged `v1.1`. `make signoff` on a clean
+checkout of commit `fd0263d` rebuilt release 1.0 and the ECO in 72 minutes on
+8 threads and gave SIGNOFF PASS for both `dholak_kvc` and `dholak_kvc_eco`,
+each with its figures within the record, and the project's scripts passed on
+both routed netlists. `signoff run signoff/dholak_kvc_eco.toml --release` on
+the same build gave SIGNOFF PASS with 30 checks passed and
+nothing pending (run record 22). The figures below are those of the whole
+sign-off run with `--record` on the ECO layout of commit `7ad1c48` (main
+build), which the clean run repeated. Later commits change only the cache
+model and documents, which are no input of the layout or of sign-off.
 
 | Target | Required | Release 1.1 (ECO layout) | Run |
 |---|---|---|---|
@@ -103,10 +110,8 @@ after the first repair, which had rerouted 3,758 nets and resized 759 start
 cells. The repair was then changed to try threshold swaps first and to
 change start cells only on late paths, which gave 3,062 and 129.
 
-What stays open for release 1.1:
+Limits of release 1.1:
 
-- One `make signoff` from a clean checkout through both levels, the release
-  bars (`--release`) and the tag have not yet been run or set for 1.1.
 - The cache model checks the 1.1 rule at a scaled-down size (15 edges
   measured), which is no proof of the 141 edges at full size. It leaves out
   an offer that waits while its request register is full, a walk end and
@@ -117,12 +122,15 @@ What stays open for release 1.1:
 - The hold slack of the ECO layout is +2.2 ps at sign-off, because hold is
   repaired only where it misses. The worst hold path is the scan stitch
   into `u_seqtab.line_tag[3]` from a new flop.
+- `eco/procs.tcl` repeats the net and pin listing of `flow/eco.tcl`, which
+  stays as released so that 1.0 rebuilds unchanged.
 
-To rebuild release 1.0, check out `v1.0` (commit `a9bdd98`) and run `make
-signoff`. On the current commit, `make signoff` rebuilds 1.0, signs it off,
-applies the ECO and signs off `dholak_kvc_eco`; `make eco-views` and `make
-eco-gate-results` build the views and netlist results of 1.1 (run records 20
-and 21).
+To rebuild release 1.1, check out `v1.1` and run `make signoff`. It rebuilds
+1.0, signs it off, applies the ECO and signs off `dholak_kvc_eco`. `make
+eco-views` and `make eco-gate-results` then build the views and netlist
+results of 1.1 (run records 20 and 21). To rebuild release 1.0, check out
+`v1.0` (commit `a9bdd98`) and run `make signoff`. The release note is
+`runs/22_release_1_1.rst`.
 
 ## Open items and limits
 
