@@ -7,7 +7,7 @@
 Release 1.1 of Dholak-KVC
 ###############################
 
-Release 1.1 is the commit tagged ``v1.1``. It is a functional ECO of the
+Release 1.1 is commit 3cfc2d8, tagged ``v1.1``. It is a functional ECO of the
 release 1.0 layout with the same outline, pins, supplies and clocks, and it
 hands over the views that ``make eco-views`` builds from the ECO layout and
 the scan, TAP and BIST results of run record 20. The integration datasheet

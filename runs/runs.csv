@@ -31,4 +31,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 19_eco_1_1,2026-12-23,7ad1c48,eco layout,0.0056,0.0,0.0027,,0,10730.0,release 1.1 as an all-layer ECO on the rebuilt 1.0 layout: 990 cells added (11 flops) 593 removed 129 start cells resized 86 moved; 3062 nets rerouted; layout's own sessions; sign-off +26.3 ps setup +2.2 ps hold
 20_gate_results_1_1,2026-12-23,7ad1c48,gate simulation,,,,,,,ECO netlist: 16 chains shift; no one-bit output unknown after reset; IDCODE h2D4C7001; BIST clean and three stuck macros named
 21_views_1_1,2026-12-23,7ad1c48,views,,,,,,,views of the ECO layout read back: model and netlist within 5 ps at every port but the setup of four bounded ports; worst ports within 0.3 ps of run 12
-22_release_1_1,2026-12-24,fd0263d,signoff --release,0.0263,0.0,0.0022,,0,10730.0,clean make signoff of fd0263d: SIGNOFF PASS for dholak_kvc (29) and dholak_kvc_eco (30) with scripts passing; release bars on the same build: SIGNOFF PASS with 30 checks; tagged v1.1
+22_release_1_1,2026-12-24,fd0263d,signoff --release,0.0263,0.0,0.0022,,0,10730.0,clean make signoff of fd0263d: SIGNOFF PASS for dholak_kvc (29) and dholak_kvc_eco (30) with scripts passing; release bars on the same build: SIGNOFF PASS with 30 checks; v1.1 tags 3cfc2d8

@@ -79,7 +79,8 @@ The scaled-down cache model (`make model`) follows the 1.1 rule and answers
 every control operation within 15 edges of its own offer at its size. That
 figure is measured, not a proof of the 141 edges.
 
-Release 1.1 is commit `COMMIT`, tagged `v1.1`. `make signoff` on a clean
+Release 1.1 is commit `3cfc2d8`, tagged `v1.1`; this README and the release
+note came after it. `make signoff` on a clean
 checkout of commit `fd0263d` rebuilt release 1.0 and the ECO in 72 minutes on
 8 threads and gave SIGNOFF PASS for both `dholak_kvc` and `dholak_kvc_eco`,
 each with its figures within the record, and the project's scripts passed on
