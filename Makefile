@@ -8,7 +8,7 @@ CONFIG   = signoff/$(TOP).toml
 THREADS ?= 8
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_FILES := $(wildcard constraints/*.sdc constraints/modes/*.sdc)
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:

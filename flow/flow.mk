@@ -11,6 +11,7 @@ FLOW_COMMON     = flow/settings.tcl flow/read_design.tcl
 FLOW_ENV        = env TOP=$(TOP) THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 CASES           = tests/cases
 MODES           = func shift capture bist
+LAYOUT_GRADE    = _1200
 
 .PHONY: floorplan place check-floorplan check-floorplan-bad bumps
 
@@ -60,7 +61,7 @@ $(SCAN_DIR)/stitched.odb: $(SCAN_DIR)/stitch.stamp
 # Placement after stitching, timing report and picture
 # ----------------------------------------------------------------------------
 $(PLACE_DIR)/place.stamp: $(SCAN_DIR)/stitched.odb FORCE
-	$(call content_stamp,$(SCAN_DIR)/stitched.odb $(FLOW_SDC) $(wildcard constraints/*.sdc) $(FLOW_COMMON) flow/place.tcl $(LAYOUT_HOOKS))
+	$(call content_stamp,$(SCAN_DIR)/stitched.odb $(FLOW_SDC) $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl $(LAYOUT_HOOKS))
 
 $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/place.stamp
 	$(call run_stage,flow/place.tcl,STITCHED_DB=$(SCAN_DIR)/stitched.odb OUT_DIR=$(PLACE_DIR))
@@ -74,9 +75,9 @@ $(PLACE_DIR)/layout.png: $(PLACE_DIR)/$(TOP).odb flow/picture.tcl
 	  || { tail -5 $(PLACE_DIR)/picture.log; exit 1; }
 
 # Each sign-off mode's constraints on the placed design, ideal clocks
-$(PLACE_DIR)/timing_modes.txt: $(PLACE_DIR)/$(TOP).odb flow/mode_timing.tcl $(wildcard constraints/*.sdc)
+$(PLACE_DIR)/timing_modes.txt: $(PLACE_DIR)/$(TOP).odb flow/mode_timing.tcl $(SDC_FILES)
 	@for mode in $(MODES); do \
-	  $(FLOW_ENV) MODE=$$mode MODE_SDC=constraints/$$mode.sdc PLACED_DB=$(PLACE_DIR)/$(TOP).odb \
+	  $(FLOW_ENV) MODE=$$mode MODE_SDC=constraints/$$mode$(LAYOUT_GRADE).sdc PLACED_DB=$(PLACE_DIR)/$(TOP).odb \
 	    REPORT=$(PLACE_DIR)/timing_$$mode.txt PATHS=$(PLACE_DIR)/timing_paths_$$mode.txt \
 	    $(PNR) -exit flow/mode_timing.tcl > $(PLACE_DIR)/mode_timing_$$mode.log 2>&1 \
 	    || { tail -20 $(PLACE_DIR)/mode_timing_$$mode.log; exit 1; }; \
@@ -151,7 +152,7 @@ endef
 # Clock tree and repair at both corners
 # ----------------------------------------------------------------------------
 $(CTS_DIR)/inputs.stamp: $(PLACE_DIR)/$(TOP).odb FORCE
-	$(call content_stamp,$(PLACE_DIR)/$(TOP).odb $(wildcard constraints/*.sdc) $(BACK_END_COMMON) flow/cts.tcl)
+	$(call content_stamp,$(PLACE_DIR)/$(TOP).odb $(SDC_FILES) $(BACK_END_COMMON) flow/cts.tcl)
 
 $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.stamp
 	$(call run_timed_stage,flow/cts.tcl,$(SCENES) PLACED_DB=$(PLACE_DIR)/$(TOP).odb OUT_DIR=$(CTS_DIR))
@@ -161,7 +162,7 @@ $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.stamp
 # Global routes, judged before detailed routing
 # ----------------------------------------------------------------------------
 $(GROUTE_DIR)/inputs.stamp: $(CTS_DIR)/$(TOP).odb FORCE
-	$(call content_stamp,$(CTS_DIR)/$(TOP).odb $(wildcard constraints/*.sdc) $(BACK_END_COMMON) flow/global_route.tcl)
+	$(call content_stamp,$(CTS_DIR)/$(TOP).odb $(SDC_FILES) $(BACK_END_COMMON) flow/global_route.tcl)
 
 $(GROUTE_DIR)/$(TOP).odb: $(GROUTE_DIR)/inputs.stamp
 	$(call run_timed_stage,flow/global_route.tcl,$(SCENES) CTS_DB=$(CTS_DIR)/$(TOP).odb OUT_DIR=$(GROUTE_DIR))
@@ -181,7 +182,7 @@ $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.stamp
 # ECO on the routed design, extracted at both corners
 # ----------------------------------------------------------------------------
 $(ECO_DIR)/inputs.stamp: $(ROUTE_DIR)/$(TOP).odb FORCE
-	$(call content_stamp,$(ROUTE_DIR)/$(TOP).odb $(wildcard constraints/*.sdc) $(BACK_END_COMMON) flow/eco.tcl)
+	$(call content_stamp,$(ROUTE_DIR)/$(TOP).odb $(SDC_FILES) $(BACK_END_COMMON) flow/eco.tcl)
 
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.stamp
 	$(call run_timed_stage,flow/eco.tcl,$(SCENES) ROUTED_DB=$(ROUTE_DIR)/$(TOP).odb OUT_DIR=$(ECO_DIR))
@@ -206,16 +207,16 @@ $(FINISH_DIR)/layout.png: $(FINISH_DIR)/$(TOP).odb flow/picture.tcl
 
 # Each sign-off mode at each corner in a session of its own, on the
 # extracted parasitics
-$(FINISH_DIR)/timing_modes.txt: $(FINISH_DIR)/$(TOP).odb $(FLOW_COMMON) flow/routed_timing.tcl $(wildcard constraints/*.sdc)
+$(FINISH_DIR)/timing_modes.txt: $(FINISH_DIR)/$(TOP).odb $(FLOW_COMMON) flow/routed_timing.tcl $(SDC_FILES)
 	@rm -f $(FINISH_DIR)/timing_*_*.txt
 	@for mode in $(MODES); do for corner in slow fast; do \
-	  $(FLOW_ENV) CORNERS=$$corner MODE=$$mode MODE_SDC=constraints/$$mode.sdc DB=$(FINISH_DIR)/$(TOP).odb \
+	  $(FLOW_ENV) CORNERS=$$corner MODE=$$mode MODE_SDC=constraints/$$mode$(LAYOUT_GRADE).sdc DB=$(FINISH_DIR)/$(TOP).odb \
 	    SPEF=$(FINISH_DIR)/$(TOP).spef REPORT=$(FINISH_DIR)/timing_$${mode}_$$corner.txt \
 	    PATHS=$(FINISH_DIR)/paths_$${mode}_$$corner.txt \
 	    $(PNR) -exit flow/routed_timing.tcl > $(FINISH_DIR)/timing_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(FINISH_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	$(FLOW_ENV) CORNERS=typical MODE=func MODE_SDC=constraints/func.sdc DB=$(FINISH_DIR)/$(TOP).odb \
+	$(FLOW_ENV) CORNERS=typical MODE=func MODE_SDC=constraints/func$(LAYOUT_GRADE).sdc DB=$(FINISH_DIR)/$(TOP).odb \
 	  SPEF=$(FINISH_DIR)/$(TOP).spef REPORT=$(FINISH_DIR)/timing_func_typical.txt \
 	  PATHS=$(FINISH_DIR)/paths_func_typical.txt \
 	  $(PNR) -exit flow/routed_timing.tcl > $(FINISH_DIR)/timing_func_typical.log 2>&1 \

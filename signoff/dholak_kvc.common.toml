@@ -1,25 +1,6 @@
 # ============================================================================
-# dholak_kvc.common.toml: modes, macros and structure of both releases
+# dholak_kvc.common.toml: macros, scan and structure of both grades
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/bist.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
