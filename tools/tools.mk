@@ -18,7 +18,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.stamp
 	rm -rf $(BUILD)/synth/stages
 	$(SYNTH) tools/synth.tcl build $(TOP) $(BUILD)/synth constraints/flow.sdc $(RTL_FILES) \
 	  > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
-	python3 tools/synth_paths.py --period 1000 $(BUILD)/synth/paths.txt > $(BUILD)/synth/late_paths.txt
+	python3 tools/synth_paths.py --period 833 $(BUILD)/synth/paths.txt > $(BUILD)/synth/late_paths.txt
 	@grep -E "FLOW-04[0-2]|PROOF-001" $(BUILD)/synth/synth.log || true
 	@cat $(BUILD)/synth/cells.txt
 	@head -12 $(BUILD)/synth/late_paths.txt
