@@ -77,7 +77,7 @@ $(PLACE_DIR)/layout.png: $(PLACE_DIR)/$(TOP).odb flow/picture.tcl
 # Each sign-off mode's constraints on the placed design, ideal clocks
 $(PLACE_DIR)/timing_modes.txt: $(PLACE_DIR)/$(TOP).odb flow/mode_timing.tcl $(SDC_FILES)
 	@for mode in $(MODES); do \
-	  $(FLOW_ENV) MODE=$$mode MODE_SDC=constraints/$$mode$(LAYOUT_GRADE).sdc PLACED_DB=$(PLACE_DIR)/$(TOP).odb \
+	  $(FLOW_ENV) MODE=$$mode MODE_SDC=constraints/$${mode}$(LAYOUT_GRADE).sdc PLACED_DB=$(PLACE_DIR)/$(TOP).odb \
 	    REPORT=$(PLACE_DIR)/timing_$$mode.txt PATHS=$(PLACE_DIR)/timing_paths_$$mode.txt \
 	    $(PNR) -exit flow/mode_timing.tcl > $(PLACE_DIR)/mode_timing_$$mode.log 2>&1 \
 	    || { tail -20 $(PLACE_DIR)/mode_timing_$$mode.log; exit 1; }; \
@@ -210,7 +210,7 @@ $(FINISH_DIR)/layout.png: $(FINISH_DIR)/$(TOP).odb flow/picture.tcl
 $(FINISH_DIR)/timing_modes.txt: $(FINISH_DIR)/$(TOP).odb $(FLOW_COMMON) flow/routed_timing.tcl $(SDC_FILES)
 	@rm -f $(FINISH_DIR)/timing_*_*.txt
 	@for mode in $(MODES); do for corner in slow fast; do \
-	  $(FLOW_ENV) CORNERS=$$corner MODE=$$mode MODE_SDC=constraints/$$mode$(LAYOUT_GRADE).sdc DB=$(FINISH_DIR)/$(TOP).odb \
+	  $(FLOW_ENV) CORNERS=$$corner MODE=$$mode MODE_SDC=constraints/$${mode}$(LAYOUT_GRADE).sdc DB=$(FINISH_DIR)/$(TOP).odb \
 	    SPEF=$(FINISH_DIR)/$(TOP).spef REPORT=$(FINISH_DIR)/timing_$${mode}_$$corner.txt \
 	    PATHS=$(FINISH_DIR)/paths_$${mode}_$$corner.txt \
 	    $(PNR) -exit flow/routed_timing.tcl > $(FINISH_DIR)/timing_$${mode}_$$corner.log 2>&1 \
