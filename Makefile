@@ -4,7 +4,9 @@
 
 BUILD   ?= build
 TOP      = dholak_kvc
-CONFIG   = signoff/$(TOP).toml
+# One layout, signed off at the 1.2 GHz grade and at the 1.0 GHz base grade
+CONFIG   = signoff/$(TOP)_1200.toml
+CONFIGS  = signoff/$(TOP)_1200.toml signoff/$(TOP).toml
 THREADS ?= 8
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -67,30 +69,39 @@ $(EQUIV_DIR)/inputs.stamp: $(FLOW_NETLIST) $(BUILD)/synth/$(TOP).v FORCE
 # Sign-off
 # ----------------------------------------------------------------------------
 early: $(FLOW_LAYOUT)
-	signoff run $(CONFIG) -j $(THREADS) --early $(FLOW_LAYOUT) --out $(BUILD)/signoff/$(TOP).early
+	status=0; \
+	for config in $(CONFIGS); do \
+	  signoff run $$config -j $(THREADS) --early $(FLOW_LAYOUT) \
+	    --out $(BUILD)/signoff/$$(basename $$config .toml).early || status=1; \
+	done; \
+	exit $$status
 
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench
 
+# The grades share the bench, which runs once, at the faster grade's clock;
+# the base grade's configuration is read and its design file checked.
 # CI's checks of the bench grow with the project: mutants, then coverage
 ci-bench:
 	signoff run $(CONFIG) -j $(THREADS) --only $(BENCH_CHECKS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff/$(TOP).design
 
 ci:
 	$(MAKE) ci-bench
-	$(MAKE) eco-ci-bench
 	$(MAKE) synth
 	$(MAKE) $(CI_FLOW_TARGETS)
 	$(MAKE) early
 	$(MAKE) equivalence
 
-# The command's verdict and the project's own scripts both decide the result
-# Release 1.0, then the ECO of release 1.1 on its rebuilt layout
+# The command's verdict at both grades and the project's own scripts
+# decide the result
 signoff: synth $(FLOW_FINAL)
-	signoff run $(CONFIG) -j $(THREADS); status=$$?; \
-	  $(MAKE) signoff-scripts || status=1; \
-	  $(MAKE) eco-signoff || status=1; \
-	  exit $$status
+	status=0; \
+	for config in $(CONFIGS); do \
+	  signoff run $$config -j $(THREADS) || status=1; \
+	done; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(EQUIV_DIR) $(BUILD)/signoff

@@ -16,7 +16,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_floorplan  # noqa: E402
 
 SLVT_SHARE       = 32.0
-SRAM_POWER_MW    = 2.5
 SRAM_MASTERS     = ("fakeram_256x64", "fakeram7_128x64", "fakeregfile_128x64")
 SRAM_COUNT       = 13
 BUMP_PITCH       = 50.0
@@ -114,15 +113,15 @@ def check_clocks(netlist, spef, sdc, work):
 # ----------------------------------------------------------------------
 # Sign-off adds power.macro_mw of the configuration to each copy of a
 # macro after it has written the instance table, so both count here.
-def check_sram_power(path, config):
+def check_sram_power(path, config, minimum):
     if not os.path.exists(path):
-        report(False, f"every SRAM counts at least {SRAM_POWER_MW} mW: no workload power report at {path} "
+        report(False, f"every SRAM counts at least {minimum} mW: no workload power report at {path} "
                       f"(a whole sign-off run writes it)")
         return
     lines = [line.rstrip("\n").split("\t") for line in open(path) if line.strip() and not line.startswith("#")]
     header = lines[0] if lines else []
     if not {"instance", "cell", "total_w"} <= set(header):
-        report(False, f"every SRAM counts at least {SRAM_POWER_MW} mW: {path} has no instance, cell and total_w "
+        report(False, f"every SRAM counts at least {minimum} mW: {path} has no instance, cell and total_w "
                       f"columns")
         return
     column = {name: header.index(name) for name in ("instance", "cell", "total_w")}
@@ -134,10 +133,10 @@ def check_sram_power(path, config):
             milliwatts = 1e3 * float(row[column["total_w"]]) + float(added.get(cell, 0.0))
             memories.append((milliwatts, row[column["instance"]]))
     memories.sort()
-    low = [f"{name} {milliwatts:.2f} mW" for milliwatts, name in memories if milliwatts < SRAM_POWER_MW]
+    low = [f"{name} {milliwatts:.2f} mW" for milliwatts, name in memories if milliwatts < minimum]
     lowest = f"lowest {memories[0][0]:.2f} mW ({memories[0][1]})" if memories else "none found"
     report(len(memories) == SRAM_COUNT and not low,
-           f"every SRAM counts at least {SRAM_POWER_MW} mW in the workload ({len(memories)} of {SRAM_COUNT} SRAMs, "
+           f"every SRAM counts at least {minimum} mW in the workload ({len(memories)} of {SRAM_COUNT} SRAMs, "
            f"{lowest}{', below: ' + ', '.join(low[:3]) if low else ''}) from {path}")
 
 
@@ -250,6 +249,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--bumps", help="[power] sources from this file instead of the configuration")
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--sram-mw", type=float, required=True,
+                        help="least power of each SRAM in the workload, 2.5 mW at 1.0 GHz scaled with the clock")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--edit", help="an edit of check_floorplan.py applied to the layout and chains")
@@ -283,7 +284,7 @@ def main():
         guarded("clock insertion delay and skew", check_clocks, args.netlist, args.spef, args.sdc, args.work)
 
     config = read_config(args.config) if os.path.exists(args.config) else {}
-    guarded("SRAM power", check_sram_power, args.power, config)
+    guarded("SRAM power", check_sram_power, args.power, config, args.sram_mw)
 
     if design is not None:
         sources = config.get("power", {}).get("sources", {})

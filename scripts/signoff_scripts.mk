@@ -8,7 +8,6 @@ include tools/sim.mk
 NETLIST      ?= $(firstword $(wildcard $(BUILD)/finish/$(TOP).v) $(BUILD)/place/$(TOP).v)
 NETLIST_DIR   = $(patsubst %/,%,$(dir $(NETLIST)))
 CHAINS       ?= $(BUILD)/place/chains.txt
-POWER_REPORT ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
 CELL_MODELS   = $(BUILD)/netsim/cells.v
 NETSIM_DIR    = $(BUILD)/netsim/$(subst /,_,$(patsubst $(BUILD)/%,%,$(NETLIST_DIR)))
 MACRO_MODELS  = models/kvc_stuck_bit.sv models/fakeram_256x64.sv models/fakeram7_128x64.sv models/fakeregfile_128x64.sv
@@ -36,8 +35,8 @@ signoff-scripts signoff-scripts-bad:
 	@failed=""; \
 	for target in $(if $(filter %-bad,$@),$(SIGNOFF_SCRIPTS_BAD),$(SIGNOFF_SCRIPTS)); do \
 	  echo "=== $$target"; \
-	  $(MAKE) --no-print-directory $$target NETLIST=$(NETLIST) CHAINS=$(CHAINS) CONFIG=$(CONFIG) \
-	    POWER_REPORT=$(POWER_REPORT) IDCODE_ARG="$(IDCODE_ARG)" || failed="$$failed $$target"; \
+	  $(MAKE) --no-print-directory $$target NETLIST=$(NETLIST) CHAINS=$(CHAINS) \
+	    IDCODE_ARG="$(IDCODE_ARG)" || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "$@ failed:$$failed"; exit 1; fi; \
 	echo "$@: all passed on $(NETLIST)"
@@ -80,10 +79,13 @@ BIST_CASE_fifo   = '+stuck_macro=u_fifo_ram' +stuck_addr=127 +stuck_bit=31 +stuc
 # The IDCODE that the netlist's release carries, when not the bench's own
 IDCODE_ARG ?=
 
+# BIST runs at the core clock of the faster grade
+BIST_CLOCK = +core_period_ns=0.833
+
 bist-sim: $(addprefix bist-case-,$(BIST_CASES))
 
 bist-case-%: netlist-present $(CELL_MODELS)
-	$(call netlist_sim,bist_gate_tb,$(NETLIST_FILES) tests/bist_gate_tb.sv,$(BIST_CASE_$*) $(IDCODE_ARG),$(NETSIM_DIR)/bist/$*.log)
+	$(call netlist_sim,bist_gate_tb,$(NETLIST_FILES) tests/bist_gate_tb.sv,$(BIST_CASE_$*) $(IDCODE_ARG) $(BIST_CLOCK),$(NETSIM_DIR)/bist/$*.log)
 
 # A stuck bit while the bench expects clean memories, then clean memories
 # with a wrong IDCODE, BYPASS delay or set of enable states expected. Each
@@ -101,7 +103,7 @@ BIST_BAD_CHECK_tdo_en = tap_tdo_en high
 bist-sim-bad: $(addprefix bist-bad-,$(BIST_BAD_CASES))
 
 bist-bad-%: netlist-present $(CELL_MODELS)
-	$(call netlist_sim_fails,bist_gate_tb,$(NETLIST_FILES) tests/bist_gate_tb.sv,$(BIST_BAD_$*) $(IDCODE_ARG),$(NETSIM_DIR)/bist/bad_$*.log)
+	$(call netlist_sim_fails,bist_gate_tb,$(NETLIST_FILES) tests/bist_gate_tb.sv,$(BIST_BAD_$*) $(IDCODE_ARG) $(BIST_CLOCK),$(NETSIM_DIR)/bist/bad_$*.log)
 	@grep -q "^FAIL  $(BIST_BAD_CHECK_$*)" $(NETSIM_DIR)/bist/bad_$*.log || \
 	  { echo "bist_gate_tb: no FAIL line of '$(BIST_BAD_CHECK_$*)'"; exit 1; }
 	@if grep "^FAIL" $(NETSIM_DIR)/bist/bad_$*.log | grep -v "^FAIL  $(BIST_BAD_CHECK_$*)"; then \
@@ -112,16 +114,31 @@ bist-bad-%: netlist-present $(CELL_MODELS)
 # ----------------------------------------------------------------------------
 CHECK_TARGETS = python3 scripts/check_targets.py --netlist $(NETLIST) --def $(NETLIST_DIR)/$(TOP).def \
   --spef $(NETLIST_DIR)/$(TOP).spef --floorplan-def $(BUILD)/floorplan/$(TOP).def --chains $(CHAINS) \
-  --config $(CONFIG) --settings flow/settings.tcl --sdc constraints/func.sdc
+  --settings flow/settings.tcl
 
-targets: netlist-present
-	$(CHECK_TARGETS) --power $(POWER_REPORT) --work $(NETSIM_DIR)/targets
+# Each grade against its own configuration, constraints and workload power.
+# The SRAM power floor is 2.5 mW at 1.0 GHz, scaled with the clock.
+GRADE_CONFIG_1000 = signoff/$(TOP).toml
+GRADE_CONFIG_1200 = signoff/$(TOP)_1200.toml
+GRADE_SDC_1000    = constraints/func.sdc
+GRADE_SDC_1200    = constraints/func_1200.sdc
+GRADE_SRAM_1000   = 2.5
+GRADE_SRAM_1200   = 3.0
+GRADE_POWER_1000  = $(BUILD)/signoff/$(TOP)/power/instances.tsv
+GRADE_POWER_1200  = $(BUILD)/signoff/$(TOP)_1200/power/instances.tsv
 
-# Chains of uneven length, an SRAM under 2.5 mW and two like bumps side
+targets: targets-1200 targets-1000
+
+targets-%: netlist-present
+	$(CHECK_TARGETS) --config $(GRADE_CONFIG_$*) --sdc $(GRADE_SDC_$*) --sram-mw $(GRADE_SRAM_$*) \
+	  --power $(GRADE_POWER_$*) --work $(NETSIM_DIR)/targets_$*
+
+# Chains of uneven length, an SRAM under the 1.2 GHz floor and two like bumps side
 # by side; each of the three items must fail.
 targets-bad: netlist-present
 	@mkdir -p $(NETSIM_DIR)
-	@$(CHECK_TARGETS) --power tests/cases/sram_power_low.tsv --bumps tests/cases/bumps_same_net.toml \
+	@$(CHECK_TARGETS) --config $(GRADE_CONFIG_1200) --sdc $(GRADE_SDC_1200) --sram-mw $(GRADE_SRAM_1200) \
+	  --power tests/cases/sram_power_low.tsv --bumps tests/cases/bumps_same_net.toml \
 	  --edit tests/cases/floorplan_chain_lengths.edit --work $(NETSIM_DIR)/targets_bad \
 	  > $(NETSIM_DIR)/targets_bad.log 2>&1; status=$$?; \
 	grep -E "^FAIL" $(NETSIM_DIR)/targets_bad.log; \

@@ -5,7 +5,7 @@
 
 module bist_gate_tb;
 
-  localparam logic [31:0] IDCODE         = 32'h1D4C_7001;
+  localparam logic [31:0] IDCODE         = 32'h2D4C_7001;
   localparam logic [3:0]  IR_IDCODE      = 4'b0001;
   localparam logic [3:0]  IR_BIST        = 4'b1000;
   localparam logic [3:0]  IR_BYPASS      = 4'b1111;
@@ -30,7 +30,9 @@ module bist_gate_tb;
   wire  tap_tdo;
   wire  tap_tdo_en;
 
+  // Core clock of the grade under test, 1.0 ns unless +core_period_ns is given
   initial begin
+    void'($value$plusargs("core_period_ns=%f", core_period));
     #0.37;
     forever #(core_period / 2) core_clk = ~core_clk;
   end
