@@ -13,7 +13,7 @@ CASES           = tests/cases
 MODES           = func shift capture bist
 LAYOUT_GRADE    = _1200
 
-.PHONY: floorplan place check-floorplan check-floorplan-bad bumps
+.PHONY: floorplan place check-floorplan check-floorplan-bad bumps structures
 
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 place: $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/layout.png $(PLACE_DIR)/timing_modes.txt
@@ -85,6 +85,13 @@ $(PLACE_DIR)/timing_modes.txt: $(PLACE_DIR)/$(TOP).odb flow/mode_timing.tcl $(SD
 	cat $(foreach mode,$(MODES),$(PLACE_DIR)/timing_$(mode).txt) > $@
 	@cat $@
 
+# Setup slack of each critical structure in func and bist, at the faster grade
+structures: $(PLACE_DIR)/structures_func.txt $(PLACE_DIR)/structures_bist.txt
+
+$(PLACE_DIR)/structures_%.txt: $(PLACE_DIR)/$(TOP).odb flow/structure_slack.tcl $(SDC_FILES)
+	$(FLOW_ENV) MODE=$* MODE_SDC=constraints/$*$(LAYOUT_GRADE).sdc DB=$< REPORT=$@ \
+	  $(PNR) -exit flow/structure_slack.tcl > $(@D)/structures_$*.log 2>&1 || { tail -20 $(@D)/structures_$*.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Floorplan and scan check, and its failure on a bad input
 # ----------------------------------------------------------------------------
@@ -129,7 +136,7 @@ SCENES          = CORNERS="slow fast"
 FINAL_FILES     = $(FINISH_DIR)/$(TOP).def $(FINISH_DIR)/$(TOP).v $(GDS_DIR)/$(TOP).gds
 FLOW_FINAL      = $(FINAL_FILES)
 
-.PHONY: cts groute route eco finish gds layout stage-times doc-picture check-finish
+.PHONY: cts groute route eco finish gds layout stage-times doc-picture check-finish structures-final
 
 cts:    $(CTS_DIR)/$(TOP).odb
 groute: $(GROUTE_DIR)/$(TOP).odb
@@ -223,6 +230,13 @@ $(FINISH_DIR)/timing_modes.txt: $(FINISH_DIR)/$(TOP).odb $(FLOW_COMMON) flow/rou
 	  || { tail -20 $(FINISH_DIR)/timing_func_typical.log; exit 1; }
 	cat $(FINISH_DIR)/timing_*_*.txt > $@
 	@cat $@
+
+# Setup slack of each critical structure on the extracted layout
+structures-final: $(FINISH_DIR)/structures_func.txt $(FINISH_DIR)/structures_bist.txt
+
+$(FINISH_DIR)/structures_%.txt: $(FINISH_DIR)/$(TOP).odb flow/structure_slack.tcl $(SDC_FILES)
+	$(FLOW_ENV) CORNERS=slow MODE=$* MODE_SDC=constraints/$*$(LAYOUT_GRADE).sdc DB=$< SPEF=$(FINISH_DIR)/$(TOP).spef \
+	  REPORT=$@ $(PNR) -exit flow/structure_slack.tcl > $(@D)/structures_$*.log 2>&1 || { tail -20 $(@D)/structures_$*.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # GDS: the DEF merged with the cells' layouts
