@@ -8,7 +8,8 @@ UNIT_THREADS ?= 4
 UNIT_SECONDS ?= 120
 UNIT_SEED    ?= 1
 
-.PHONY: unit-seqtab unit-seqtab-bad unit-seqtab-eco unit-seqtab-wait-1-0 eco-bench-on-1-0
+.PHONY: unit-seqtab unit-seqtab-bad unit-seqtab-eco unit-seqtab-wait-1-0 eco-bench-on-1-0 unit-resbound \
+        unit-resbound-bad
 
 # ----------------------------------------------------------------------------
 # Sequence table
@@ -208,3 +209,79 @@ eco-bench-on-1-0: $(ECO_BENCH)
 	  echo "ordering: failures other than the sequence-table access bound"; exit 1; fi; \
 	echo "ordering: the released RTL breaks the sequence-table access bound, worst" \
 	  "$$(grep -oE 'ended [0-9]+ pclk' $$log | grep -oE '[0-9]+' | sort -n | tail -1) pclk cycles of those seen"
+
+# ----------------------------------------------------------------------------
+# Residency-table access over APB behind PAGE_MAP streams
+# ----------------------------------------------------------------------------
+# The whole block, built with the models and clock-gate cell of the top-level
+# bench. The run is a measurement, because no wait bound holds: it passes
+# when every access behind a stream faster than the bank waits for the whole
+# stream, every PAGE_MAP is taken once and every entry reads back.
+RESBOUND_DIR   = $(UNIT_DIR)/resbound
+RESBOUND_BENCH = $(RESBOUND_DIR)/obj/Vresbound_tb
+RESBOUND_FILES = $(ECO_BENCH_MODELS) $(ECO_BENCH_CELLS) $(RTL_FILES) tests/units/resbound_tb.sv
+RESBOUND_FLAGS = --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                 -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -Wno-INITIALDLY \
+                 -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(UNIT_THREADS) \
+                 --top-module resbound_tb
+
+$(RESBOUND_BENCH): $(RESBOUND_FILES) tests/units/units.mk
+	@mkdir -p $(RESBOUND_DIR)
+	verilator $(RESBOUND_FLAGS) -Mdir $(RESBOUND_DIR)/obj $(RESBOUND_FILES) \
+	  > $(RESBOUND_DIR)/build.log 2>&1 || { tail -20 $(RESBOUND_DIR)/build.log; exit 1; }
+
+# The crossbar with APB ranked first at every bank, from a copy in the build
+# folder. Its APB requests pass the streams, so the bench's check of the
+# derived wait must fail there.
+RESBOUND_VARIANT_DIR   = $(RESBOUND_DIR)/apb_first
+RESBOUND_VARIANT_RTL   = $(RESBOUND_VARIANT_DIR)/kvc_xbar.sv
+RESBOUND_VARIANT_BENCH = $(RESBOUND_VARIANT_DIR)/obj/Vresbound_tb
+
+$(RESBOUND_VARIANT_RTL): rtl/kvc_xbar.sv tests/units/units.mk
+	@mkdir -p $(RESBOUND_VARIANT_DIR)
+	sed "s/'{PORT_COMMIT, PORT_MAP, PORT_APB, 0, 1, 2, 3, 4}/'{PORT_APB, PORT_COMMIT, PORT_MAP, 0, 1, 2, 3, 4}/" $< > $@
+	@if cmp -s $< $@; then echo "apb_first: priority list not found in $<"; rm -f $@; exit 1; fi
+
+$(RESBOUND_VARIANT_BENCH): $(RESBOUND_VARIANT_RTL) $(RESBOUND_FILES)
+	verilator $(RESBOUND_FLAGS) -Mdir $(RESBOUND_VARIANT_DIR)/obj \
+	  $(patsubst rtl/kvc_xbar.sv,$(RESBOUND_VARIANT_RTL),$(RESBOUND_FILES)) \
+	  > $(RESBOUND_VARIANT_DIR)/build.log 2>&1 || { tail -20 $(RESBOUND_VARIANT_DIR)/build.log; exit 1; }
+
+# Both core clocks of the specification
+RESBOUND_PERIODS = 1.0 0.833
+
+unit-resbound: $(RESBOUND_BENCH)
+	@for period in $(RESBOUND_PERIODS); do \
+	  log=$(RESBOUND_DIR)/run_$$period.log; \
+	  timeout $(UNIT_SECONDS) $(RESBOUND_BENCH) +verilator+seed+$(UNIT_SEED) +period_ns=$$period > $$log 2>&1; status=$$?; \
+	  grep -E "^(core period|WAIT|RATE|CHECKED|ERROR|UNIT)" $$log; \
+	  echo "resbound_tb at $$period ns: exit $$status, log $$log"; \
+	  test $$status -eq 0 && test "$$(grep -E '^UNIT ' $$log | tail -1)" = "UNIT PASS" || exit 1; \
+	done
+
+# A bound of 19 pclk cycles, as for the sequence table, must fail on the
+# released RTL on that bound alone, and the APB-first crossbar must fail the
+# check of the derived wait alone. Neither may end in a crash or a time-out.
+RESBOUND_TRIAL_BOUND = 19
+
+unit-resbound-bad: $(RESBOUND_BENCH) $(RESBOUND_VARIANT_BENCH)
+	@log=$(RESBOUND_DIR)/bound_$(RESBOUND_TRIAL_BOUND).log; \
+	timeout $(UNIT_SECONDS) $(RESBOUND_BENCH) +verilator+seed+$(UNIT_SEED) +bound_pclk=$(RESBOUND_TRIAL_BOUND) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "bound $(RESBOUND_TRIAL_BOUND): the released RTL kept it, log $$log"; exit 1; fi; \
+	if [ $$status -eq 124 ]; then echo "bound $(RESBOUND_TRIAL_BOUND): time-out, log $$log"; exit 1; fi; \
+	grep -q "^UNIT FAIL" $$log && grep -qE "^ERROR .*ended [0-9]+ pclk cycles after the setup phase" $$log || \
+	  { echo "bound $(RESBOUND_TRIAL_BOUND): no wait error (exit $$status), log $$log"; exit 1; }; \
+	if grep "^ERROR" $$log | grep -qvE "ended [0-9]+ pclk cycles after the setup phase"; then \
+	  echo "bound $(RESBOUND_TRIAL_BOUND): errors other than the bound, log $$log"; exit 1; fi; \
+	echo "bound $(RESBOUND_TRIAL_BOUND) on the released RTL: $$(grep -c '^ERROR' $$log) accesses over it, first: $$(grep -m1 '^ERROR' $$log)"; \
+	log=$(RESBOUND_VARIANT_DIR)/run.log; \
+	timeout $(UNIT_SECONDS) $(RESBOUND_VARIANT_BENCH) +verilator+seed+$(UNIT_SEED) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "apb_first: the bench passed a bad case, log $$log"; exit 1; fi; \
+	if [ $$status -eq 124 ]; then echo "apb_first: time-out, log $$log"; exit 1; fi; \
+	grep -q "^UNIT FAIL" $$log && grep -q "^ERROR .*APB request taken in cycle" $$log || \
+	  { echo "apb_first: no error on the derived wait (exit $$status), log $$log"; exit 1; }; \
+	if grep "^ERROR" $$log | grep -qv "APB request taken in cycle"; then \
+	  echo "apb_first: errors other than the derived wait, log $$log"; exit 1; fi; \
+	echo "apb_first: $$(grep -m1 '^ERROR' $$log)"; \
+	echo "apb_first: $$(grep '^CHECKED' $$log)"; \
+	echo "resbound_tb failed every bad case as it must"
