@@ -445,6 +445,24 @@ cache model of that table.
        later walk ends (``make model-seqcache-bad``, stops as it must); on
        release 1.0, ``control_wait_worst`` (unit bench) waits 567 edges and
        ``table_behind_walks`` (top-level bench) 54 pclk cycles (run record 18)
+   * - A1
+     - PAGE_MAPs for the pages of one bank, sent faster than the bank's one
+       operation every two cycles, hold back a residency-table access over
+       APB to that bank for as long as they last. The crossbar ranks MAP and
+       COMMIT above APB at every bank, and the intake offers its next
+       PAGE_MAP in every cycle. Row E3 bounded only sequence-table accesses,
+       and the APB master waits without a time-out.
+     - serious
+     - None in this release, which changes no function. The interface
+       states that no bound holds while that traffic lasts, and a bound is
+       the next functional change. A crossbar with APB ranked first, built
+       as a variant in the bench, took every request within one core cycle.
+     - unit bench ``make unit-resbound`` (measurement, passes): 2.0 core
+       cycles for every PAGE_MAP ahead, a read behind 4,072 of them ended
+       after 820 pclk cycles at 1 GHz and 684 at 1.2 GHz, and none waited
+       at one PAGE_MAP every two cycles or slower; ``make
+       unit-resbound-bad`` fails a 19-cycle bound and the APB-first
+       variant as it must (passes)
 
 Release 1.1 review
 ==================

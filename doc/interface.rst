@@ -338,9 +338,21 @@ accesses wait until the clearing pass or BIST has ended. A sequence-table
 access (``TBL_CMD`` with ``TBL_ADDR[16]`` at 1) that starts while the engine
 runs ends within 19 ``apb_pclk`` cycles of its access phase: four for a
 register in the core domain, and 145 core cycles for the core half and the
-sequence table's control wait of 141 edges, at 1 GHz and 100 MHz. Residency
-table accesses have no stated bound, because the crossbar serves them behind
-completions and page maps.
+sequence table's control wait of 141 edges, at 1 GHz and 100 MHz.
+
+A residency-table access (``TBL_ADDR[16]`` at 0) has no wait bound. At the bank
+that holds the page, completion commits and PAGE_MAPs are served ahead of it,
+and the bank performs one operation every two core cycles. While the scheduler
+sends PAGE_MAPs for pages of that bank (equal page bits 3:1) faster than that,
+one of them is ready in every cycle in which the bank can take a request, and
+the access waits until they stop. The access phase then grows by two core
+cycles for every PAGE_MAP served ahead of it, which is 0.2 ``apb_pclk`` cycles
+at 1 GHz and 0.17 at 1.2 GHz, for as long as that traffic lasts. Completions
+alone hold it back only for the pages of that bank already in flight, because
+no walk marks a page of that bank while the access waits. An APB master
+without a time-out should not access the residency table while PAGE_MAPs for
+that bank are being sent. A wait bound for residency-table accesses is the
+next functional change.
 
 The table gives the register map. Offsets are byte addresses, and every
 register is 32 bits wide.
