@@ -6,7 +6,7 @@ set flow_dir $::env(FLOW_DIR)
 source $flow_dir/read_design.tcl
 source $flow_dir/settings_back_end.tcl
 source $::env(LAYOUT_HOOKS)
-source [file dirname [info script]]/procs.tcl
+source $flow_dir/eco_procs.tcl
 set out_dir $::env(OUT_DIR)
 set top     $::env(TOP)
 set spread_passes 40
@@ -46,7 +46,7 @@ proc find_inst {name} {
 # Start state
 # ----------------------------------------------------------------------
 remove_fillers
-set before [net_pins]
+set before [net_pins footprint]
 set start_status [dict create]
 set start_place  [dict create]
 foreach inst [$block getInsts] {

@@ -51,7 +51,7 @@ eco-layout: $(FECO_FILES) $(FECO_FINISH)/chains.txt $(FECO_FINISH)/layout.png $(
   $(FECO_DIR)/eco.txt
 
 $(FECO_ROUTE)/inputs.stamp: $(FECO_PATCH)/patch.tcl FORCE
-	$(call content_stamp,$(FECO_PATCH)/patch.tcl $(FECO_START_DB) $(FECO_START_CHAINS) $(BACK_END_COMMON) eco/apply.tcl eco/procs.tcl eco/stitch.py)
+	$(call content_stamp,$(FECO_PATCH)/patch.tcl $(FECO_START_DB) $(FECO_START_CHAINS) $(BACK_END_COMMON) eco/apply.tcl flow/eco_procs.tcl eco/stitch.py)
 
 $(FECO_ROUTE)/$(TOP).odb: $(FECO_ROUTE)/inputs.stamp
 	$(call run_timed_stage,eco/apply.tcl,FLOW_DIR=flow START_DB=$(FECO_START_DB) PATCH=$(FECO_PATCH)/patch.tcl \
@@ -82,7 +82,7 @@ eco-timing: $(FECO_ROUTE)/timing_modes.txt
 # ----------------------------------------------------------------------------
 # Repair where the reports show a miss, then fill and final files
 # ----------------------------------------------------------------------------
-$(FECO_REPAIR)/$(TOP).odb: $(FECO_ROUTE)/timing_modes.txt eco/repair.tcl eco/procs.tcl
+$(FECO_REPAIR)/$(TOP).odb: $(FECO_ROUTE)/timing_modes.txt eco/repair.tcl flow/eco_procs.tcl
 	$(call run_timed_stage,eco/repair.tcl,$(SCENES) FLOW_DIR=flow PATCHED_DB=$(FECO_ROUTE)/$(TOP).odb \
 	  START_CELLS=$(FECO_ROUTE)/start_cells.txt MISSED=$$(grep -cE "(setup|hold) +-" $(FECO_ROUTE)/timing_modes.txt) \
 	  OUT_DIR=$(FECO_REPAIR))

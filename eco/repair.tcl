@@ -6,30 +6,24 @@ set flow_dir $::env(FLOW_DIR)
 source $flow_dir/read_design.tcl
 source $flow_dir/settings_back_end.tcl
 source $::env(LAYOUT_HOOKS)
-source [file dirname [info script]]/procs.tcl
+source $flow_dir/eco_procs.tcl
 set out_dir $::env(OUT_DIR)
 set top     $::env(TOP)
-set rules   $platform_dir/rcx_patterns.rules
 set eco_area_per_period 40
 set eco_rounds 6
 
-read_db $::env(PATCHED_DB)
+read_routed $::env(PATCHED_DB)
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_modes $timing_modes
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance $m8_resistance
-set_layer_rc -layer M9 -resistance $m9_resistance
 # The patch cells may take the SLVT flavour and the fractional sizes, which
 # the block's flow keeps out of repair. They replace logic that the flow had
 # sized over several stages, many of the complex gates that synthesis gave
-# them exist only in fractional sizes, and a Vt share of 2% leaves room
-# under the 32% limit.
+# them exist only in fractional sizes, and the target check of the final
+# netlist holds the SLVT share to its 32% limit.
 set_dont_use [lsearch -all -inline -not -regexp $dont_use_cells {^\*(xp\*|_ASAP7_75t_SL)}]
 repair_area_weight $eco_area_per_period
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 
-# The 1.0 cells, as the ECO's start, stay as they are unless a late path
+# The start layout's cells stay as they are unless a late path
 # needs them (below). Repair works on the patch cells and adds buffers.
 # The patch's cones may be rebuilt, since only they can change and the
 # equivalence check proves the result against the new RTL.
@@ -46,12 +40,6 @@ foreach inst [$block getInsts] {
   } else {
     lappend patch_cells $inst
   }
-}
-
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $spef
-  read_spef $spef
 }
 
 # Start logic cells on the late paths may be changed by the repair steps
@@ -135,7 +123,7 @@ set routed_again [dict create]
 set missed [expr {$::env(MISSED) > 0}]
 while {$missed && [scene_misses any] > 0 && $round < $eco_rounds} {
   incr round
-  set before [net_pins]
+  set before [net_pins footprint]
   global_route -start_incremental
   repair_design
 
@@ -257,7 +245,4 @@ puts $file [format "router violations   %6s" $violations]
 puts $file [format "antenna violations  %6s" $antennas]
 close $file
 puts [read [open $out_dir/repair.txt r]]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {fanout capacitance slew} > $out_dir/setup_paths.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  -fields {fanout capacitance slew} > $out_dir/hold_paths.txt
+report_paths $out_dir
