@@ -50,17 +50,16 @@ $(SEQTAB_VARIANT_BENCH): $(SEQTAB_VARIANT_RTL) $(SEQTAB_FILES)
 	  > $(SEQTAB_VARIANT_DIR)/build.log 2>&1 || { tail -20 $(SEQTAB_VARIANT_DIR)/build.log; exit 1; }
 
 # The table of release 1.1 with the present choice left in the go-case
-# choice, from the patched copy. Every control operation alone then
-# executes twice.
+# choice. Every control operation alone then executes twice.
 SEQTAB_AGAIN_DIR   = $(SEQTAB_DIR)/present_choice_again
 SEQTAB_AGAIN_RTL   = $(SEQTAB_AGAIN_DIR)/kvc_seqtab.sv
 SEQTAB_AGAIN_BENCH = $(SEQTAB_AGAIN_DIR)/obj/Vseqtab_tb
 SEQTAB_AGAIN_CASE  = walk_end_alone
 
-$(SEQTAB_AGAIN_RTL): $(BUILD)/feco/src/patched.stamp tests/units/units.mk
+$(SEQTAB_AGAIN_RTL): rtl/kvc_seqtab.sv tests/units/units.mk
 	@mkdir -p $(SEQTAB_AGAIN_DIR)
-	sed 's/oldest_held(held_next & ~k_sel,/oldest_held(held_next,/' $(BUILD)/feco/src/rtl/kvc_seqtab.sv > $@
-	@if cmp -s $(BUILD)/feco/src/rtl/kvc_seqtab.sv $@; then echo "present_choice_again: go-case choice not found"; rm -f $@; exit 1; fi
+	sed 's/oldest_held(held_next & ~k_sel,/oldest_held(held_next,/' $< > $@
+	@if cmp -s $< $@; then echo "present_choice_again: go-case choice not found"; rm -f $@; exit 1; fi
 
 $(SEQTAB_AGAIN_BENCH): $(SEQTAB_AGAIN_RTL) $(SEQTAB_FILES)
 	verilator --binary --timing --assert -j $(UNIT_THREADS) --timescale 1ns/1ps \
@@ -68,13 +67,12 @@ $(SEQTAB_AGAIN_BENCH): $(SEQTAB_AGAIN_RTL) $(SEQTAB_FILES)
 	  $(patsubst rtl/kvc_seqtab.sv,$(SEQTAB_AGAIN_RTL),$(SEQTAB_FILES)) \
 	  > $(SEQTAB_AGAIN_DIR)/build.log 2>&1 || { tail -20 $(SEQTAB_AGAIN_DIR)/build.log; exit 1; }
 
-# The table of release 1.1, from the patched copy that eco-src makes
-SEQTAB_ECO_SRC   = $(BUILD)/feco/src
+# The table of release 1.1, which rtl/ carries
 SEQTAB_ECO_DIR   = $(SEQTAB_DIR)/eco
 SEQTAB_ECO_BENCH = $(SEQTAB_ECO_DIR)/obj/Vseqtab_tb
-SEQTAB_ECO_FILES = $(patsubst rtl/%,$(SEQTAB_ECO_SRC)/rtl/%,$(SEQTAB_FILES))
+SEQTAB_ECO_FILES = $(SEQTAB_FILES)
 
-$(SEQTAB_ECO_BENCH): $(SEQTAB_ECO_SRC)/patched.stamp $(SEQTAB_FILES) tests/units/units.mk
+$(SEQTAB_ECO_BENCH): $(SEQTAB_FILES) tests/units/units.mk
 	@mkdir -p $(SEQTAB_ECO_DIR)
 	verilator --binary --timing --assert -j $(UNIT_THREADS) --timescale 1ns/1ps \
 	  --top-module seqtab_tb -Mdir $(SEQTAB_ECO_DIR)/obj $(SEQTAB_ECO_FILES) \
@@ -172,21 +170,20 @@ unit-seqtab-bad: $(SEQTAB_BENCH) $(SEQTAB_VARIANT_BENCH) $(SEQTAB_AGAIN_BENCH)
 # ----------------------------------------------------------------------------
 # Top-level bench of release 1.1 on the released RTL
 # ----------------------------------------------------------------------------
-# The patched bench of eco/design.json with rtl/ in place of the patched
-# copy, built as the sign-off builds a bench. The clock gate that the RTL
-# instantiates comes from the kit's cell model. The ordering run must fail
+# The bench of design.json on rtl/, built as the sign-off builds a bench.
+# The clock gate that the RTL instantiates comes from the kit's cell model. The ordering run must fail
 # there on the sequence-table access bound alone, in its table_behind_walks
 # case, which the patched RTL passes.
 ECO_BENCH_DIR    = $(BUILD)/units/eco_bench_1_0
 ECO_BENCH        = $(ECO_BENCH_DIR)/obj/Vkvc_tb
-ECO_BENCH_RTL    = $(patsubst $(BUILD)/feco/src/rtl/%,rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'))
-ECO_BENCH_TB     = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))')
+ECO_BENCH_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO_BENCH_TB     = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 ECO_BENCH_CELLS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 ECO_BENCH_MODELS = models/kvc_stuck_bit.sv models/fakeram7_128x64.sv models/fakeram_256x64.sv \
                    models/fakeregfile_128x64.sv
 ECO_BENCH_RUN    = +verilator+seed+1 +test=ordering +period_ns=1.0
 
-$(ECO_BENCH): $(BUILD)/feco/src/patched.stamp $(ECO_BENCH_RTL) $(ECO_BENCH_MODELS) eco/design.json tests/units/units.mk
+$(ECO_BENCH): $(ECO_BENCH_RTL) $(ECO_BENCH_TB) $(ECO_BENCH_MODELS) design.json tests/units/units.mk
 	@mkdir -p $(ECO_BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
