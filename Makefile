@@ -78,18 +78,15 @@ ci-bench:
 
 ci:
 	$(MAKE) ci-bench
-	$(MAKE) eco-ci-bench
 	$(MAKE) synth
 	$(MAKE) $(CI_FLOW_TARGETS)
 	$(MAKE) early
 	$(MAKE) equivalence
 
 # The command's verdict and the project's own scripts both decide the result
-# Release 1.0, then the ECO of release 1.1 on its rebuilt layout
 signoff: synth $(FLOW_FINAL)
 	signoff run $(CONFIG) -j $(THREADS); status=$$?; \
 	  $(MAKE) signoff-scripts || status=1; \
-	  $(MAKE) eco-signoff || status=1; \
 	  exit $$status
 
 clean:

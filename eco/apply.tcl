@@ -1,5 +1,5 @@
 # ======================================================================
-# apply.tcl: logic patch into the routed 1.0 database
+# apply.tcl: logic patch into the finished start database
 # ======================================================================
 
 set flow_dir $::env(FLOW_DIR)
@@ -71,7 +71,7 @@ foreach entry $patch_cells {
     error "no master $master_name for $name"
   }
   # The database keeps the brackets of register names escaped, as the
-  # 1.0 netlist's reader left them, so that DEF and netlist name one cell.
+  # start netlist's reader left them, so that DEF and netlist name one cell.
   set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
   dict set insts $name $inst
   foreach {pin net} $pins {
@@ -238,16 +238,29 @@ if {$moved > 0} {
 # Clock and scan enable of the new flops
 # ----------------------------------------------------------------------
 # Each new flop takes the clock leaf and the scan enable of the nearest
-# sequence-table flop on the free-running core clock.
-set neighbours {}
+# flop of its own module on the free-running core clock. The logic patch
+# adds rising-edge core-clock flops only.
+set core_flops {}
 foreach inst [$block getInsts] {
-  if {[string match u_seqtab.* [plain_name $inst]] && [string match SDFH* [[$inst getMaster] getName]]
-      && $inst ni $flops} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $flops} {
     set clock [[$inst findITerm CLK] getNet]
     if {$clock ne "NULL" && [string match clknet_leaf_*_core_clk [$clock getName]]} {
-      lappend neighbours $inst
+      lappend core_flops $inst
     }
   }
+}
+proc module_flops {flop candidates} {
+  set module [join [lrange [split [plain_name $flop] .] 0 end-1] .]
+  set found {}
+  foreach other $candidates {
+    if {$module eq "" || [string first $module. [plain_name $other]] == 0} {
+      lappend found $other
+    }
+  }
+  if {[llength $found] == 0} {
+    error "no core-clock flop in $module beside the new flop [plain_name $flop]"
+  }
+  return $found
 }
 proc nearest {inst candidates} {
   lassign [$inst getLocation] x y
@@ -264,7 +277,7 @@ proc nearest {inst candidates} {
   return $best
 }
 foreach flop $flops {
-  set neighbour [nearest $flop $neighbours]
+  set neighbour [nearest $flop [module_flops $flop $core_flops]]
   [$flop findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
   [$flop findITerm SE]  connect [[$neighbour findITerm SE] getNet]
   puts "Flop [plain_name $flop]: clock [[[$neighbour findITerm CLK] getNet] getName] from [plain_name $neighbour]"

@@ -36,10 +36,8 @@ def flop_count(chain):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--chains", required=True)
-    parser.add_argument("--places", required=True)
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--insertions", required=True)
+    for name in ("chains", "places", "out", "insertions"):
+        parser.add_argument(f"--{name}", required=True)
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--edge", default="rise")
     args = parser.parse_args()

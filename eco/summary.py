@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ======================================================================
-# summary.py: figures of the ECO against the 1.0 layout
+# summary.py: figures of the ECO against its start layout
 # ======================================================================
 import argparse
 import re
@@ -27,13 +27,8 @@ def slack(folder, mode, corner):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--patch", required=True)
-    parser.add_argument("--apply", required=True)
-    parser.add_argument("--repair", required=True)
-    parser.add_argument("--finish", required=True)
-    parser.add_argument("--before", required=True)
-    parser.add_argument("--after", required=True)
-    parser.add_argument("--out", required=True)
+    for name in ("patch", "apply", "repair", "finish", "before", "after", "out"):
+        parser.add_argument(f"--{name}", required=True)
     args = parser.parse_args()
 
     plan = figures(args.patch)
@@ -46,7 +41,7 @@ def main():
             rerouted.update(line.strip() for line in source if line.strip())
 
     lines = [
-        "ECO of release 1.1 on the 1.0 layout",
+        "Functional ECO on the finished layout",
         "",
         f"{'':26s} {'plan':>8s} {'layout':>8s}",
         f"{'endpoints changed':26s} {plan['endpoints changed']:8d}",
@@ -60,16 +55,16 @@ def main():
         f"{'router violations':26s} {'':8s} {figures(args.finish).get('router violations', -1):8d}",
         f"{'antenna violations':26s} {'':8s} {figures(args.finish).get('antenna violations', -1):8d}",
         "",
-        "Worst slack in ps, 1.0 layout and ECO layout, each mode and corner in a session of its own",
+        "Worst slack in ps, start layout and ECO layout, each mode and corner in a session of its own",
         "",
-        f"{'mode':8s} {'corner':6s} {'setup 1.0':>10s} {'setup ECO':>10s} {'hold 1.0':>10s} {'hold ECO':>10s}",
+        f"{'mode':8s} {'corner':6s} {'setup start':>12s} {'setup ECO':>10s} {'hold start':>11s} {'hold ECO':>10s}",
     ]
     for mode in MODES:
         for corner in CORNERS:
             setup_before, hold_before = slack(args.before, mode, corner)
             setup_after, hold_after = slack(args.after, mode, corner)
-            lines.append(f"{mode:8s} {corner:6s} {setup_before:10.1f} {setup_after:10.1f} "
-                         f"{hold_before:10.1f} {hold_after:10.1f}")
+            lines.append(f"{mode:8s} {corner:6s} {setup_before:12.1f} {setup_after:10.1f} "
+                         f"{hold_before:11.1f} {hold_after:10.1f}")
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
 
