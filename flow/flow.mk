@@ -189,7 +189,7 @@ $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.stamp
 # ECO on the routed design, extracted at both corners
 # ----------------------------------------------------------------------------
 $(ECO_DIR)/inputs.stamp: $(ROUTE_DIR)/$(TOP).odb FORCE
-	$(call content_stamp,$(ROUTE_DIR)/$(TOP).odb $(SDC_FILES) $(BACK_END_COMMON) flow/eco.tcl)
+	$(call content_stamp,$(ROUTE_DIR)/$(TOP).odb $(SDC_FILES) $(BACK_END_COMMON) flow/eco.tcl flow/eco_procs.tcl)
 
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.stamp
 	$(call run_timed_stage,flow/eco.tcl,$(SCENES) ROUTED_DB=$(ROUTE_DIR)/$(TOP).odb OUT_DIR=$(ECO_DIR))
