@@ -16,6 +16,10 @@ command and descriptor formats, registers, the TAP, resets, and the outcome
 wherever two requests meet on one page, sequence, ready bit, scoreboard slot
 or handshake. The testbench is written from it alone.
 
+Release 2.0 adds the 1.2 GHz speed grade. Both grades have the function,
+registers, IDCODE and cycle-level behaviour of release 1.1 at every port, so
+every bound in cycles below holds at both, and only the core period differs.
+
 Conventions
 ===========
 
@@ -45,7 +49,7 @@ ports of ``dholak_kvc``.
 =====================  =====  =====  ==========  =====  =============================================
 Port                   Dir    Width  Clock       Edge   Function
 =====================  =====  =====  ==========  =====  =============================================
-``core_clk``           in     1      core_clk    south  engine, memories and BIST clock, 1.0 GHz
+``core_clk``           in     1      core_clk    south  engine, memories and BIST clock, 1.2 or 1.0 GHz
 ``core_rst_n``         in     1      async       south  core domain reset, active low
 ``sched_valid``        in     1      core_clk    west   schedule command valid
 ``sched_ready``        out    1      core_clk    west   schedule command accepted
@@ -92,8 +96,8 @@ Clocks and resets
 Clocks
 ------
 
-The three clocks are asynchronous to each other. ``core_clk`` runs at 1.0 GHz,
-``apb_pclk`` at 100 MHz and ``tap_tck`` at up to 25 MHz. ``tap_tck`` may be
+The three clocks are asynchronous to each other. ``core_clk`` runs at 1.2 GHz
+in the 1.2 GHz grade and at 1.0 GHz in the base grade, ``apb_pclk`` at 100 MHz and ``tap_tck`` at up to 25 MHz. ``tap_tck`` may be
 stopped at any time, and normally is in operation.
 
 Resets
@@ -338,7 +342,8 @@ accesses wait until the clearing pass or BIST has ended. A sequence-table
 access (``TBL_CMD`` with ``TBL_ADDR[16]`` at 1) that starts while the engine
 runs ends within 19 ``apb_pclk`` cycles of its access phase: four for a
 register in the core domain, and 145 core cycles for the core half and the
-sequence table's control wait of 141 edges, at 1 GHz and 100 MHz.
+sequence table's control wait of 141 edges, at 1 GHz and 100 MHz. The 1.2 GHz
+grade only shortens the core half, so the bound holds at both grades.
 
 A residency-table access (``TBL_ADDR[16]`` at 0) has no wait bound. At the bank
 that holds the page, completion commits and PAGE_MAPs are served ahead of it,

@@ -72,7 +72,8 @@ The block has three clocks, asynchronous to each other in operation.
 ==============  =========  ==================================================
 Clock           Period     Domain
 ==============  =========  ==================================================
-``core_clk``    1.000 ns   engine, memories, BIST, APB registers
+``core_clk``    0.833 ns   engine, memories, BIST, APB registers (1.2 GHz grade),
+                1.000 ns   the same at the 1.0 GHz base grade
 ``apb_pclk``    10.0 ns    APB slave state machine
 ``tap_tck``     40.0 ns    IEEE 1149.1 TAP and its data registers
 ==============  =========  ==================================================
@@ -81,7 +82,8 @@ Every control crossing is a four-phase level handshake with request and
 acknowledge resting low. The data that goes with it is held stable while the
 request is high and is taken on the far side only after the synchronized
 request or acknowledge. Each crossing is bounded in timing by a maximum delay
-of 1.0 ns between the clocks, and hold is not checked across them.
+of one core period between the clocks (0.833 ns in the 1.2 GHz grade, 1.0 ns
+in the base grade), and hold is not checked across them.
 
 Resets
 ------
@@ -129,16 +131,21 @@ engine discards every completion and issues nothing until software sets
 Modes
 -----
 
-The block is signed off in four modes. Every mode's constraints name the same
-three clocks.
+The block is signed off in four modes at each speed grade. Every mode's
+constraints name the same three clocks. The table gives the 1.2 GHz grade
+(``constraints/func_1200.sdc`` and the like). The base grade
+(``constraints/func.sdc`` and the like) differs only in a core period of
+1.0 ns in ``func``, ``capture`` and ``bist``. Both read the same mode files in
+``constraints/modes``, and the layout is built with ``constraints/flow.sdc``
+at the 1.2 GHz grade's period.
 
 ===========  ==========  ==========  ==========  ====================================
 Mode         core_clk    apb_pclk    tap_tck     Case analysis
 ===========  ==========  ==========  ==========  ====================================
-``func``     1.0 ns      10 ns       40 ns       scan_mode 0, scan_en 0, BIST select 0
+``func``     0.833 ns    10 ns       40 ns       scan_mode 0, scan_en 0, BIST select 0
 ``shift``    10 ns       10 ns       10 ns       scan_mode 1, scan_en free
-``capture``  1.0 ns      10 ns       40 ns       scan_mode 1, scan_en 0
-``bist``     1.0 ns      10 ns       40 ns       scan_mode 0, scan_en 0, BIST select 1
+``capture``  0.833 ns    10 ns       40 ns       scan_mode 1, scan_en 0
+``bist``     0.833 ns    10 ns       40 ns       scan_mode 0, scan_en 0, BIST select 1
 ===========  ==========  ==========  ==========  ====================================
 
 In ``shift`` the three clock ports carry the tester's one shift clock, and a
