@@ -3069,7 +3069,7 @@ module seqtab_tb;
     define_behind_walk(505);
 
     // Directed cases of the control lane. The order of taking between kinds
-    // is the rule of release 1.1 alone.
+    // came with the 141-edge rule, so only waits from the offer check it.
     define_gives_lane();
     walk_end_alone();
     run_low_mid_wait();

@@ -8,7 +8,7 @@ UNIT_THREADS ?= 4
 UNIT_SECONDS ?= 120
 UNIT_SEED    ?= 1
 
-.PHONY: unit-seqtab unit-seqtab-bad unit-seqtab-eco unit-seqtab-wait-1-0 eco-bench-on-1-0 unit-resbound \
+.PHONY: unit-seqtab unit-seqtab-ahead unit-seqtab-wait-1-0 unit-seqtab-bad unit-ordering-1-0 unit-resbound \
         unit-resbound-bad
 
 # ----------------------------------------------------------------------------
@@ -50,8 +50,8 @@ $(SEQTAB_VARIANT_BENCH): $(SEQTAB_VARIANT_RTL) $(SEQTAB_FILES)
 	  $(patsubst rtl/kvc_seqtab.sv,$(SEQTAB_VARIANT_RTL),$(SEQTAB_FILES)) \
 	  > $(SEQTAB_VARIANT_DIR)/build.log 2>&1 || { tail -20 $(SEQTAB_VARIANT_DIR)/build.log; exit 1; }
 
-# The table of release 1.1 with the present choice left in the go-case
-# choice. Every control operation alone then executes twice.
+# The table with the present choice left in the go-case choice. Every
+# control operation alone then executes twice.
 SEQTAB_AGAIN_DIR   = $(SEQTAB_DIR)/present_choice_again
 SEQTAB_AGAIN_RTL   = $(SEQTAB_AGAIN_DIR)/kvc_seqtab.sv
 SEQTAB_AGAIN_BENCH = $(SEQTAB_AGAIN_DIR)/obj/Vseqtab_tb
@@ -68,16 +68,27 @@ $(SEQTAB_AGAIN_BENCH): $(SEQTAB_AGAIN_RTL) $(SEQTAB_FILES)
 	  $(patsubst rtl/kvc_seqtab.sv,$(SEQTAB_AGAIN_RTL),$(SEQTAB_FILES)) \
 	  > $(SEQTAB_AGAIN_DIR)/build.log 2>&1 || { tail -20 $(SEQTAB_AGAIN_DIR)/build.log; exit 1; }
 
-# The table of release 1.1, which rtl/ carries
-SEQTAB_ECO_DIR   = $(SEQTAB_DIR)/eco
-SEQTAB_ECO_BENCH = $(SEQTAB_ECO_DIR)/obj/Vseqtab_tb
-SEQTAB_ECO_FILES = $(SEQTAB_FILES)
+# The table of release 1.0, made in the build folder from rtl/ and a patch.
+# The checksum is that of the 1.0 file, so that a later change to rtl/ that
+# the patch still applies to cannot give a mix of the two tables.
+SEQTAB_1_0_DIR    = $(SEQTAB_DIR)/table_1_0
+SEQTAB_1_0_RTL    = $(SEQTAB_1_0_DIR)/kvc_seqtab.sv
+SEQTAB_1_0_BENCH  = $(SEQTAB_1_0_DIR)/obj/Vseqtab_tb
+SEQTAB_1_0_PATCH  = tests/cases/seqtab_release_1_0.patch
+SEQTAB_1_0_SHA256 = 3406e043739350569155e0e93964595716733b3a7d91b8792f7f4c20f3b04cd4
 
-$(SEQTAB_ECO_BENCH): $(SEQTAB_FILES) tests/units/units.mk
-	@mkdir -p $(SEQTAB_ECO_DIR)
+$(SEQTAB_1_0_RTL): rtl/kvc_seqtab.sv $(SEQTAB_1_0_PATCH) tests/units/units.mk
+	@mkdir -p $(SEQTAB_1_0_DIR)
+	patch --fuzz=0 --silent --no-backup-if-mismatch --reject-file=- --output=- $< $(SEQTAB_1_0_PATCH) > $@ || \
+	  { echo "table_1_0: $(SEQTAB_1_0_PATCH) does not apply to $<"; rm -f $@; exit 1; }
+	@echo "$(SEQTAB_1_0_SHA256)  $@" | sha256sum --check --status || \
+	  { echo "table_1_0: $@ is not the table of release 1.0"; rm -f $@; exit 1; }
+
+$(SEQTAB_1_0_BENCH): $(SEQTAB_1_0_RTL) $(SEQTAB_FILES)
 	verilator --binary --timing --assert -j $(UNIT_THREADS) --timescale 1ns/1ps \
-	  --top-module seqtab_tb -Mdir $(SEQTAB_ECO_DIR)/obj $(SEQTAB_ECO_FILES) \
-	  > $(SEQTAB_ECO_DIR)/build.log 2>&1 || { tail -20 $(SEQTAB_ECO_DIR)/build.log; exit 1; }
+	  --top-module seqtab_tb -Mdir $(SEQTAB_1_0_DIR)/obj \
+	  $(patsubst rtl/kvc_seqtab.sv,$(SEQTAB_1_0_RTL),$(SEQTAB_FILES)) \
+	  > $(SEQTAB_1_0_DIR)/build.log 2>&1 || { tail -20 $(SEQTAB_1_0_DIR)/build.log; exit 1; }
 
 # $(call seqtab_pass,BENCH,ARGUMENTS,LOG)
 # Passes on exit code 0 with UNIT PASS as the bench's verdict
@@ -88,41 +99,44 @@ define seqtab_pass
 	  test $$status -eq 0 && test "$$(grep -E '^UNIT ' $(3) | tail -1)" = "UNIT PASS"
 endef
 
-# Released table, each wait counted from the answer ahead of it (25 edges)
+# Present table, each wait counted from its own offer (141 edges)
 unit-seqtab: $(SEQTAB_BENCH)
-	$(call seqtab_pass,$(SEQTAB_BENCH),+wait_from=ahead,$(SEQTAB_DIR)/run.log)
+	$(call seqtab_pass,$(SEQTAB_BENCH),+wait_from=offer,$(SEQTAB_DIR)/run.log)
 
-# Table of release 1.1, each wait counted from its own offer (141 edges)
-unit-seqtab-eco: $(SEQTAB_ECO_BENCH)
-	$(call seqtab_pass,$(SEQTAB_ECO_BENCH),+wait_from=offer,$(SEQTAB_ECO_DIR)/run.log)
+# Present table, each wait counted from the answer ahead of it (25 edges),
+# which was the rule of release 1.0. The specification no longer states it,
+# and the present table still keeps it.
+unit-seqtab-ahead: $(SEQTAB_BENCH)
+	$(call seqtab_pass,$(SEQTAB_BENCH),+wait_from=ahead,$(SEQTAB_DIR)/ahead.log)
 
-# The released table under the rule of release 1.1, in the worst case. It
-# passes only when the bench fails there on control waits alone, and not in
-# a crash, a time-out or another check.
+# The 1.0 table under the 141-edge rule, in the worst case. It passes only
+# when the bench fails there on control waits alone, and not in a crash, a
+# time-out or another check.
 SEQTAB_WORST_CASE = control_wait_worst
 
-unit-seqtab-wait-1-0: $(SEQTAB_BENCH)
-	@log=$(SEQTAB_DIR)/wait_1_0.log; \
-	timeout $(UNIT_SECONDS) $(SEQTAB_BENCH) +seed=$(UNIT_SEED) +wait_from=offer +case=$(SEQTAB_WORST_CASE) > $$log 2>&1; status=$$?; \
+unit-seqtab-wait-1-0: $(SEQTAB_1_0_BENCH)
+	@log=$(SEQTAB_1_0_DIR)/wait.log; \
+	timeout $(UNIT_SECONDS) $(SEQTAB_1_0_BENCH) +seed=$(UNIT_SEED) +wait_from=offer +case=$(SEQTAB_WORST_CASE) > $$log 2>&1; status=$$?; \
 	grep -E "^(STREAM|RATE|WAIT|PHASE|CHECKED|ERROR|UNIT)" $$log; \
-	if [ $$status -eq 0 ]; then echo "$(SEQTAB_WORST_CASE): the released table kept the bound, log $$log"; exit 1; fi; \
+	if [ $$status -eq 0 ]; then echo "$(SEQTAB_WORST_CASE): the 1.0 table kept the bound, log $$log"; exit 1; fi; \
 	if [ $$status -eq 124 ]; then echo "$(SEQTAB_WORST_CASE): time-out, log $$log"; exit 1; fi; \
 	grep -q "^UNIT FAIL" $$log && grep -qE "^ERROR .*(still open|answered) after [0-9]+ edges" $$log || \
 	  { echo "$(SEQTAB_WORST_CASE): no control wait error (exit $$status), log $$log"; exit 1; }; \
 	if grep "^ERROR" $$log | grep -qvE "(still open|answered) after [0-9]+ edges"; then \
 	  echo "$(SEQTAB_WORST_CASE): errors other than control waits, log $$log"; exit 1; fi; \
-	echo "$(SEQTAB_WORST_CASE): the released table breaks the bound, $$(grep '^WAIT $(SEQTAB_WORST_CASE)' $$log | tr -s ' ')"
+	echo "$(SEQTAB_WORST_CASE): the 1.0 table breaks the bound, $$(grep '^WAIT $(SEQTAB_WORST_CASE)' $$log | tr -s ' ')"
 
-# The released table serves a walk end ahead of an older table read of its
-# sequence, so it must fail the order of taking of release 1.1.
+# The 1.0 table serves a walk end ahead of an older table read of its
+# sequence, so it must fail the order of taking. The bench's model and the
+# case itself both report that read's answer.
 SEQTAB_ORDER_CASE = order_read_then_end
 
 # Passes only when every fault ends in the bench's own UNIT FAIL after at
 # least one ERROR line, and not in a crash or a time-out, with a fault of the
 # lane or the macro ports reported first by its own check. The variants must
 # fail on a control wait in the case that the table passes, and on the
-# execute-once checks. The released table must fail the order of taking.
-unit-seqtab-bad: $(SEQTAB_BENCH) $(SEQTAB_VARIANT_BENCH) $(SEQTAB_AGAIN_BENCH)
+# execute-once checks. The 1.0 table must fail the order of taking.
+unit-seqtab-bad: $(SEQTAB_BENCH) $(SEQTAB_VARIANT_BENCH) $(SEQTAB_AGAIN_BENCH) $(SEQTAB_1_0_BENCH)
 	@for fault in $(SEQTAB_FAULTS); do \
 	  case $$fault in \
 	    execute_twice)     want="executed again";; \
@@ -159,52 +173,58 @@ unit-seqtab-bad: $(SEQTAB_BENCH) $(SEQTAB_VARIANT_BENCH) $(SEQTAB_AGAIN_BENCH)
 	grep -q "^UNIT FAIL" $$log && grep -qE "^ERROR .*(still open|answered) after [0-9]+ edges" $$log || \
 	  { echo "control_never_first: no control wait error (exit $$status), log $$log"; exit 1; }; \
 	echo "control_never_first: $$(grep -m1 -E '^ERROR .*edges' $$log)"; \
-	log=$(SEQTAB_DIR)/order_1_0.log; \
-	timeout $(UNIT_SECONDS) $(SEQTAB_BENCH) +seed=$(UNIT_SEED) +wait_from=offer +case=$(SEQTAB_ORDER_CASE) > $$log 2>&1; status=$$?; \
-	if [ $$status -eq 0 ]; then echo "$(SEQTAB_ORDER_CASE): the released table kept the order of taking, log $$log"; exit 1; fi; \
+	log=$(SEQTAB_1_0_DIR)/order.log; \
+	timeout $(UNIT_SECONDS) $(SEQTAB_1_0_BENCH) +seed=$(UNIT_SEED) +wait_from=offer +case=$(SEQTAB_ORDER_CASE) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "$(SEQTAB_ORDER_CASE): the 1.0 table kept the order of taking, log $$log"; exit 1; fi; \
 	if [ $$status -eq 124 ]; then echo "$(SEQTAB_ORDER_CASE): time-out, log $$log"; exit 1; fi; \
 	grep -q "^UNIT FAIL" $$log && grep -q "^ERROR .*$(SEQTAB_ORDER_CASE): table read answered with" $$log || \
-	  { echo "$(SEQTAB_ORDER_CASE): no entry error on the released table (exit $$status), log $$log"; exit 1; }; \
-	echo "$(SEQTAB_ORDER_CASE) on the released table: $$(grep -m1 '^ERROR .*$(SEQTAB_ORDER_CASE)' $$log)"; \
+	  { echo "$(SEQTAB_ORDER_CASE): no entry error on the 1.0 table (exit $$status), log $$log"; exit 1; }; \
+	if grep "^ERROR" $$log | grep -qvE "$(SEQTAB_ORDER_CASE): table read answered with|operations gives a table answer"; then \
+	  echo "$(SEQTAB_ORDER_CASE): errors other than on the table read's answer, log $$log"; exit 1; fi; \
+	echo "$(SEQTAB_ORDER_CASE) on the 1.0 table: $$(grep -m1 '^ERROR .*$(SEQTAB_ORDER_CASE)' $$log)"; \
 	echo "seqtab_tb failed every bad case as it must"
 
 # ----------------------------------------------------------------------------
-# Top-level bench of release 1.1 on the released RTL
+# Top-level ordering run on the 1.0 sequence table
 # ----------------------------------------------------------------------------
-# The bench of design.json on rtl/, built as the sign-off builds a bench.
-# The clock gate that the RTL instantiates comes from the kit's cell model. The ordering run must fail
-# there on the sequence-table access bound alone, in its table_behind_walks
-# case, which the patched RTL passes.
-ECO_BENCH_DIR    = $(BUILD)/units/eco_bench_1_0
-ECO_BENCH        = $(ECO_BENCH_DIR)/obj/Vkvc_tb
-ECO_BENCH_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ECO_BENCH_TB     = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-ECO_BENCH_CELLS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-ECO_BENCH_MODELS = models/kvc_stuck_bit.sv models/fakeram7_128x64.sv models/fakeram_256x64.sv \
+# The bench of design.json on rtl/ with the 1.0 table in place of the
+# present one, built as the sign-off builds a bench. The present TAP is kept,
+# so that the bench's IDCODE is not what fails. The clock gate that the RTL
+# instantiates comes from the kit's cell model. The ordering run must fail on
+# the sequence-table access bound alone, in its table_behind_walks case,
+# which the present RTL passes.
+TOP_BENCH_CELLS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TOP_BENCH_MODELS = models/kvc_stuck_bit.sv models/fakeram7_128x64.sv models/fakeram_256x64.sv \
                    models/fakeregfile_128x64.sv
-ECO_BENCH_RUN    = +verilator+seed+1 +test=ordering +period_ns=1.0
+TOP_BENCH_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-$(ECO_BENCH): $(ECO_BENCH_RTL) $(ECO_BENCH_TB) $(ECO_BENCH_MODELS) design.json tests/units/units.mk
-	@mkdir -p $(ECO_BENCH_DIR)
+ORDERING_1_0_DIR   = $(UNIT_DIR)/ordering_1_0
+ORDERING_1_0_BENCH = $(ORDERING_1_0_DIR)/obj/Vkvc_tb
+ORDERING_1_0_RTL   = $(patsubst rtl/kvc_seqtab.sv,$(SEQTAB_1_0_RTL),$(RTL_FILES))
+ORDERING_1_0_RUN   = +verilator+seed+1 +test=ordering +period_ns=1.0
+
+$(ORDERING_1_0_BENCH): $(ORDERING_1_0_RTL) $(TOP_BENCH_FILES) $(TOP_BENCH_MODELS) design.json tests/units/units.mk
+	@mkdir -p $(ORDERING_1_0_DIR)
+	@if [ "$(filter $(SEQTAB_1_0_RTL),$(ORDERING_1_0_RTL))" = "" ]; then echo "ordering_1_0: rtl/kvc_seqtab.sv not in design.json"; exit 1; fi
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
-	  --x-initial unique --x-assign unique -j $(UNIT_THREADS) --top-module kvc_tb -Mdir $(ECO_BENCH_DIR)/obj \
-	  $(ECO_BENCH_MODELS) $(ECO_BENCH_CELLS) $(ECO_BENCH_RTL) $(ECO_BENCH_TB) \
-	  > $(ECO_BENCH_DIR)/build.log 2>&1 || { tail -20 $(ECO_BENCH_DIR)/build.log; exit 1; }
+	  --x-initial unique --x-assign unique -j $(UNIT_THREADS) --top-module kvc_tb -Mdir $(ORDERING_1_0_DIR)/obj \
+	  $(TOP_BENCH_MODELS) $(TOP_BENCH_CELLS) $(ORDERING_1_0_RTL) $(TOP_BENCH_FILES) \
+	  > $(ORDERING_1_0_DIR)/build.log 2>&1 || { tail -20 $(ORDERING_1_0_DIR)/build.log; exit 1; }
 
-eco-bench-on-1-0: $(ECO_BENCH)
-	@log=$(ECO_BENCH_DIR)/ordering.log; \
+unit-ordering-1-0: $(ORDERING_1_0_BENCH)
+	@log=$(ORDERING_1_0_DIR)/ordering.log; \
 	start=$$(date +%s); \
-	timeout $(UNIT_SECONDS) $(ECO_BENCH) $(ECO_BENCH_RUN) > $$log 2>&1; status=$$?; \
+	timeout $(UNIT_SECONDS) $(ORDERING_1_0_BENCH) $(ORDERING_1_0_RUN) > $$log 2>&1; status=$$?; \
 	grep -E "^BENCH|table behind walks" $$log; \
-	echo "ordering on rtl/: exit $$status after $$(( $$(date +%s) - start )) s, log $$log"; \
+	echo "ordering on the 1.0 table: exit $$status after $$(( $$(date +%s) - start )) s, log $$log"; \
 	if [ $$status -eq 124 ]; then echo "ordering: time-out"; exit 1; fi; \
-	if grep -q "^BENCH PASS" $$log; then echo "ordering: the released RTL kept the bound"; exit 1; fi; \
+	if grep -q "^BENCH PASS" $$log; then echo "ordering: the 1.0 table kept the bound"; exit 1; fi; \
 	grep -qE "^BENCH FAIL at .*APB sequence-table (write|read) ended [0-9]+ pclk cycles" $$log || \
 	  { echo "ordering: no sequence-table access over its bound"; exit 1; }; \
 	if grep -E "^BENCH FAIL at " $$log | grep -qvE "APB sequence-table (write|read) ended [0-9]+ pclk cycles"; then \
 	  echo "ordering: failures other than the sequence-table access bound"; exit 1; fi; \
-	echo "ordering: the released RTL breaks the sequence-table access bound, worst" \
+	echo "ordering: the 1.0 table breaks the sequence-table access bound, worst" \
 	  "$$(grep -oE 'ended [0-9]+ pclk' $$log | grep -oE '[0-9]+' | sort -n | tail -1) pclk cycles of those seen"
 
 # ----------------------------------------------------------------------------
@@ -216,7 +236,7 @@ eco-bench-on-1-0: $(ECO_BENCH)
 # stream, every PAGE_MAP is taken once and every entry reads back.
 RESBOUND_DIR   = $(UNIT_DIR)/resbound
 RESBOUND_BENCH = $(RESBOUND_DIR)/obj/Vresbound_tb
-RESBOUND_FILES = $(ECO_BENCH_MODELS) $(ECO_BENCH_CELLS) $(RTL_FILES) tests/units/resbound_tb.sv
+RESBOUND_FILES = $(TOP_BENCH_MODELS) $(TOP_BENCH_CELLS) $(RTL_FILES) tests/units/resbound_tb.sv
 RESBOUND_FLAGS = --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -Wno-INITIALDLY \
                  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(UNIT_THREADS) \
@@ -257,20 +277,20 @@ unit-resbound: $(RESBOUND_BENCH)
 	done
 
 # A bound of 19 pclk cycles, as for the sequence table, must fail on the
-# released RTL on that bound alone, and the APB-first crossbar must fail the
+# present RTL on that bound alone, and the APB-first crossbar must fail the
 # check of the derived wait alone. Neither may end in a crash or a time-out.
 RESBOUND_TRIAL_BOUND = 19
 
 unit-resbound-bad: $(RESBOUND_BENCH) $(RESBOUND_VARIANT_BENCH)
 	@log=$(RESBOUND_DIR)/bound_$(RESBOUND_TRIAL_BOUND).log; \
 	timeout $(UNIT_SECONDS) $(RESBOUND_BENCH) +verilator+seed+$(UNIT_SEED) +bound_pclk=$(RESBOUND_TRIAL_BOUND) > $$log 2>&1; status=$$?; \
-	if [ $$status -eq 0 ]; then echo "bound $(RESBOUND_TRIAL_BOUND): the released RTL kept it, log $$log"; exit 1; fi; \
+	if [ $$status -eq 0 ]; then echo "bound $(RESBOUND_TRIAL_BOUND): the present RTL kept it, log $$log"; exit 1; fi; \
 	if [ $$status -eq 124 ]; then echo "bound $(RESBOUND_TRIAL_BOUND): time-out, log $$log"; exit 1; fi; \
 	grep -q "^UNIT FAIL" $$log && grep -qE "^ERROR .*ended [0-9]+ pclk cycles after the setup phase" $$log || \
 	  { echo "bound $(RESBOUND_TRIAL_BOUND): no wait error (exit $$status), log $$log"; exit 1; }; \
 	if grep "^ERROR" $$log | grep -qvE "ended [0-9]+ pclk cycles after the setup phase"; then \
 	  echo "bound $(RESBOUND_TRIAL_BOUND): errors other than the bound, log $$log"; exit 1; fi; \
-	echo "bound $(RESBOUND_TRIAL_BOUND) on the released RTL: $$(grep -c '^ERROR' $$log) accesses over it, first: $$(grep -m1 '^ERROR' $$log)"; \
+	echo "bound $(RESBOUND_TRIAL_BOUND) on the present RTL: $$(grep -c '^ERROR' $$log) accesses over it, first: $$(grep -m1 '^ERROR' $$log)"; \
 	log=$(RESBOUND_VARIANT_DIR)/run.log; \
 	timeout $(UNIT_SECONDS) $(RESBOUND_VARIANT_BENCH) +verilator+seed+$(UNIT_SEED) > $$log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ]; then echo "apb_first: the bench passed a bad case, log $$log"; exit 1; fi; \
