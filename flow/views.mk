@@ -61,10 +61,10 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEW_FINISH_DIR)/$(TOP).odb flow/abstract.tcl $(FLOW_
 # ----------------------------------------------------------------------------
 # Timing models: each mode at each corner in a session of its own
 # ----------------------------------------------------------------------------
-$(VIEWS_DIR)/models.stamp: $(VIEW_INPUTS) flow/views.tcl $(FLOW_COMMON) $(wildcard $(VIEW_SDC_DIR)/*.sdc)
+$(VIEWS_DIR)/models.stamp: $(VIEW_INPUTS) flow/views.tcl $(FLOW_COMMON) $(SDC_FILES)
 	@mkdir -p $(@D)
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	  $(VIEW_ENV) CORNERS=$$corner MODE=$$mode MODE_SDC=$(VIEW_SDC_DIR)/$$mode.sdc \
+	  $(VIEW_ENV) CORNERS=$$corner MODE=$$mode MODE_SDC=$(VIEW_SDC_DIR)/$${mode}_1200.sdc \
 	    DB=$(VIEW_FINISH_DIR)/$(TOP).odb SPEF=$(VIEW_FINISH_DIR)/$(TOP).spef OUT_DIR=$(VIEWS_DIR) \
 	    $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/model_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/model_$${mode}_$$corner.log; exit 1; }; \
@@ -75,13 +75,18 @@ $(VIEWS_DIR)/models.stamp: $(VIEW_INPUTS) flow/views.tcl $(FLOW_COMMON) $(wildca
 	touch $@
 
 # ----------------------------------------------------------------------------
-# Constraints for the parent, each mode at each corner
+# Constraints for the parent, each mode at each corner, for both grades
 # ----------------------------------------------------------------------------
-$(VIEWS_DIR)/sdc.stamp: $(VIEWS_DIR)/models.stamp flow/view_sdc.tcl $(wildcard $(VIEW_SDC_DIR)/*.sdc)
-	@mkdir -p $(VIEWS_DIR)/sdc
+# The models are written at the 1.2 GHz grade, and their arcs serve both.
+# sdc/ holds the 1.2 GHz grade's constraints, which the read-back reads, and
+# sdc_base/ the 1.0 GHz base grade's.
+$(VIEWS_DIR)/sdc.stamp: $(VIEWS_DIR)/models.stamp flow/view_sdc.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/sdc_base
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	  tclsh flow/view_sdc.tcl $$mode $(VIEW_SDC_DIR)/$$mode.sdc $(VIEWS_DIR)/arrival_$${mode}_$$corner.txt $$corner \
+	  tclsh flow/view_sdc.tcl $$mode $(VIEW_SDC_DIR)/$${mode}_1200.sdc $(VIEWS_DIR)/arrival_$${mode}_$$corner.txt $$corner \
 	    $(VIEWS_DIR)/sdc/$(TOP)_$${mode}_$$corner.sdc $(VIEWS_DIR)/sdc/$(TOP)_$${mode}_inside.sdc || exit 1; \
+	  tclsh flow/view_sdc.tcl $$mode $(VIEW_SDC_DIR)/$$mode.sdc $(VIEWS_DIR)/arrival_$${mode}_$$corner.txt $$corner \
+	    $(VIEWS_DIR)/sdc_base/$(TOP)_$${mode}_$$corner.sdc $(VIEWS_DIR)/sdc_base/$(TOP)_$${mode}_inside.sdc || exit 1; \
 	done; done
 	touch $@
 
@@ -99,7 +104,7 @@ $(VIEWS_DIR)/$(TOP)_chains.txt: $(VIEWS_DIR)/$(TOP).v $(VIEW_CHAINS) scripts/cha
 # The settle time of scan_en comes from the sign-off timing of shift mode.
 # The file is committed; this renews it after a sign-off run, and the bad
 # case must fail on a report without scan_en.
-SHIFT_TIMING ?= $(BUILD)/signoff/$(TOP)/timing/shift
+SHIFT_TIMING ?= $(BUILD)/signoff/$(TOP)_1200/timing/shift
 
 scan-en-settle:
 	python3 scripts/scan_en_settle.py --timing $(SHIFT_TIMING) --period $(SHIFT_PERIOD_NS) --out $(SCAN_EN_SETTLE)
@@ -112,7 +117,7 @@ scan-en-settle-bad:
 	else echo "scan_en_settle.py failed on a report without scan_en, as it must"; fi
 
 $(VIEWS_DIR)/views.stamp: $(VIEW_FILES)
-	@ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc | grep -v "\.log$$"
+	@ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc $(VIEWS_DIR)/sdc_base | grep -v "\.log$$"
 	touch $@
 
 # ----------------------------------------------------------------------------
