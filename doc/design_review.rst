@@ -591,3 +591,64 @@ them. Rows E1 to E12 are its findings.
      - None. The TAP IDCODE tells the releases apart, and ``ID`` stays
        h4B564301.
      - top-level bench, registers run
+
+Release 2.0 review
+==================
+
+Release 2.0 adds the 1.2 GHz speed grade and changes no function and no
+part of the architecture. The release 1.1 RTL placed within 2% of the
+0.833 ns period and closed after the clock tree stage's repair (run records
+23 and 24), so no register stage was added and no section of the
+specification's architecture changed. Rows V1 to V6 are the findings on the
+delivery of release 1.1 and those of the grade's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - V1
+     - A process-id file of a measurement run, ``wide_measure.pid``, was
+       committed at the root of the tree.
+     - minor
+     - Removed. No committed file is a run artifact.
+     - listing of the tree at the release commit: no process-id file, log,
+       database, GDS or SPEF, and no netlist or Liberty of a run
+   * - V2
+     - The README's limits still said that the ECO stage had not been
+       needed and gave the 25-edge rule of release 1.0 as a present limit.
+     - minor
+     - The README states what holds for 2.0 and leaves each earlier
+       release's figures to its own section and release note.
+     - README of release 2.0
+   * - V3
+     - The README's layout picture was still that of release 1.0.
+     - minor
+     - ``make doc-picture`` from the 2.0 layout.
+     - ``doc/layout.png`` of release 2.0
+   * - V4
+     - The frozen check of the 1.1 ECO listed its removed and moved cells
+       as generated exceptions, with no bound on how many may move.
+     - minor
+     - The ECO stage's document sets a goal on cells moved beside the goals
+       on cells added, removed and resized and on nets rerouted. Release
+       1.1 is not run again.
+     - functional ECO stage document
+   * - V5
+     - Residency-table accesses over APB had no stated wait bound.
+     - serious
+     - Derived from the design: none holds while PAGE_MAPs of one bank
+       arrive faster than the bank serves them (row A1). The interface
+       states it, and a bound is the next functional change.
+     - unit bench ``make unit-resbound`` (row A1)
+   * - V6
+     - The reset ports' bounds in ``func`` and ``bist`` stayed at 1.0 ns
+       when the crossings moved to one core period, so the 1.2 GHz grade
+       bounded them looser than its limit of 0.833 ns.
+     - minor
+     - Each reset bound is one core period, as the crossings are.
+     - sign-off's constraint check at both grades (run record 24)

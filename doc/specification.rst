@@ -21,8 +21,10 @@ and host memory in deadline order. Completions from the copy engines update
 the residency and count down each sequence's missing pages. A 512-bit ready
 vector answers one admission query a cycle.
 
-The block is one flat level, ``dholak_kvc``, in ASAP7 at 1.0 GHz, with
-58,028 synthesized and 68,871 placed cells and 13 SRAM macros. Everything seen at its ports is
+The block is one flat level, ``dholak_kvc``, in ASAP7, with 58,887
+synthesized and 71,346 placed cells and 13 SRAM macros. One layout serves two
+speed grades: 1.2 GHz for stacks at the HBM3E 9.6 Gb/s pin rate, and the
+1.0 GHz base grade. Parts are sorted between them at test. Everything seen at its ports is
 specified in the interface document (Dholak-KVC interface). This document
 gives the structure, the pipeline, the clocking, the test structures, the
 floorplan and the derivation of the main sizes and margins.
@@ -235,13 +237,46 @@ entries 54,995, about 141 cells an entry (run record 00). Both are above the
 estimate of 50,000 placed cells, which no accepted depth reaches, so the
 depth is set to 48, the nearest accepted value. The planned size is the
 count measured at depth 48. With the sequence table of the closure (eight
-lines and the holding registers) that is 58,028 synthesized and 68,871
-placed cells (run record 15).
+lines and the holding registers) that was 58,028 synthesized and 68,871
+placed cells at 1.0 GHz (run record 15). Release 2.0, synthesized and
+repaired at 0.833 ns, has 58,887 synthesized and 71,346 placed cells (run
+record 24).
 
 Three structures set the clock: the key broadcast to every prefetch-queue
 entry, the scoreboard compares on admission and completion, and the crossbar
 to the banks. Each is registered at both ends, and the BIST multiplexer sits
 after the register beside each bank.
+
+Speed grades
+------------
+
+Release 2.0 runs ``core_clk`` at 0.833 ns in the 1.2 GHz grade, with every
+other clock, budget and cycle count of release 1.1. The cycle budget of the
+pipeline is unchanged, and no register stage was added. Synthesized and
+placed at 0.833 ns, the 1.1 RTL missed by 16.2 ps at five endpoints (1.9% of
+the period), inside the 5% at which the RTL may be frozen, so it was frozen
+unchanged (run record 23). The clock tree stage's repair closed the misses,
+and the layout is built once, at 0.833 ns, for both grades (run record 24).
+
+The table gives the worst setup slack of each structure at the slow corner
+in the 1.2 GHz grade, on the placed design with ideal clocks and on the
+extracted layout.
+
+============================================  ========  ========
+Structure                                     Placed    Routed
+============================================  ========  ========
+Prefetch-queue key broadcast                  +88.1 ps  +89.6 ps
+Scoreboard compare on admission               +71.0 ps  +113.8 ps
+Scoreboard on completion (free flag)          -16.2 ps  +94.9 ps
+Crossbar to and from the banks                -4.1 ps   +80.2 ps
+Admission read with the commit bypass         +46.9 ps  +99.4 ps
+Sequence-table control lane to the macros     +60.0 ps  +26.2 ps
+Port paths                                    +19.5 ps  +17.0 ps
+============================================  ========  ========
+
+The base grade times the same layout at 1.0 ns, so its setup slack is the
+faster grade's plus about 167 ps. Hold does not depend on the period, and
+the same figures hold at both grades.
 
 Test
 ====
@@ -366,7 +401,9 @@ M9         1.6 um       10 um       supply only, fed by the bumps
 The static drop limit of 3% at 1.25 times the sustained workload's power is
 2.4% at the workload's power, because static drop scales with current. The
 macros' Liberty charges each SRAM its own power, and a project script checks
-that every SRAM counts at least 2.5 mW in the workload.
+that every SRAM counts at least 2.5 mW in the workload at 1.0 GHz and 3.0 mW
+at 1.2 GHz, the same energy a cycle scaled with the clock. The grid is sized
+for the 1.2 GHz grade, whose workload draws the most power.
 
 Protocol models
 ===============

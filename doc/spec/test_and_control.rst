@@ -225,7 +225,8 @@ The APB half answers two kinds of access itself: ``ID``, and every access
 while the synchronized core-alive level is low. Core-alive is cleared by the
 core reset and set when the clearing pass after it ends, so registers answer
 with ``apb_pslverr`` through the reset and the clearing pass. The table gives
-the length of the access phase at 100 MHz pclk and 1 GHz core clock.
+the length of the access phase at 100 MHz pclk and 1 GHz core clock. The
+1.2 GHz grade shortens only the core half, so no figure grows.
 
 =================================  ================================
 Access                             Access phase (pclk cycles)
