@@ -402,8 +402,9 @@ The static drop limit of 3% at 1.25 times the sustained workload's power is
 2.4% at the workload's power, because static drop scales with current. The
 macros' Liberty charges each SRAM its own power, and a project script checks
 that every SRAM counts at least 2.5 mW in the workload at 1.0 GHz and 3.0 mW
-at 1.2 GHz, the same energy a cycle scaled with the clock. The grid is sized
-for the 1.2 GHz grade, whose workload draws the most power.
+at 1.2 GHz, the same energy a cycle scaled with the clock. The grid of
+release 1.0 is kept, and the 1.2 GHz grade's workload, which draws the most
+power, drops 1.87% on it (run record 24).
 
 Protocol models
 ===============
