@@ -67,8 +67,12 @@ BIST, stuck bit in the FIFO            failing macro 12, address 127
 =====================================  ====================================================
 
 Each BIST case ran with ``+core_period_ns=0.833``. The bad cases of each
-bench fail as they must on the same netlist (``make signoff-scripts-bad``
-in the clean sign-off of the release note).
+bench fail as they must on the same netlist (``make signoff-scripts-bad`` on
+the main build). The first such run stopped at the wrong-IDCODE case: since
+release 1.1 the bench holds the IDCODE read after reset to the expected
+value too, so that case fails two IDCODE checks, where the rule allowed
+only the one after BYPASS. The rule now takes any IDCODE check, and every
+bad case passed again. That rule had not been run since release 1.1.
 
 Not done
 ========

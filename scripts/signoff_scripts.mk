@@ -96,7 +96,7 @@ BIST_BAD_idcode       = +expect_idcode=1D4C7000
 BIST_BAD_bypass       = +expect_bypass_delay=2
 BIST_BAD_tdo_en       = +expect_tdo_en=shift-dr
 BIST_BAD_CHECK_stuck  = clean memories pass
-BIST_BAD_CHECK_idcode = IDCODE instruction
+BIST_BAD_CHECK_idcode = IDCODE
 BIST_BAD_CHECK_bypass = BYPASS with IR
 BIST_BAD_CHECK_tdo_en = tap_tdo_en high
 
