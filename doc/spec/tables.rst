@@ -40,11 +40,14 @@ Rank        Port
 ==========  =====================================================================
 
 COMMIT goes first because a stalled COMMIT holds the completion path and, in
-the end, ``cpl_ready``. MAP and APB requests are rare. A lane walking
-consecutive words meets a given bank once every eight WALKs, so two lanes on
-one bank fall out of step after one lost cycle. No client waits for ever under
-the workload, because the COMMITs to one bank are bounded by the 64 migrations
-in flight.
+the end, ``cpl_ready``. MAP and APB requests are rare in the workload. A
+lane walking consecutive words meets a given bank once every eight WALKs, so
+two lanes on one bank fall out of step after one lost cycle. In the workload
+no client waits for ever, because the COMMITs to one bank are bounded by the
+migrations already marked, queued or in flight. The fixed order gives no
+bound outside it: PAGE_MAPs for one bank that arrive faster than the bank
+serves them hold back an APB access to that bank, and the lanes, for as long
+as they last (interface, APB; review row A1).
 
 ``req_ready`` is high only for the request that wins its bank in that cycle.
 It depends on the client's valid and bank number and on the bank register,
