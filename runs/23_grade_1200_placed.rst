@@ -90,6 +90,15 @@ setup repair (run record 24). The synthesized netlist has 58,887 cells,
 8.2% of them SLVT, and placement holds 71,346 cells at 65.7% of the core
 (54.5% starting utilization of the frozen outline).
 
+Pins
+====
+
+This run placed the signal pins with the pin placer inside each
+interface's span, as release 1.0 had done. It put the west, east and TAP
+groups up to 55 um along their edges from their release 1.1 positions. The
+pins were then fixed at the 1.1 positions (run record 24), and with them
+the same RTL placed at +8.7 ps in func, with no failing endpoint.
+
 Not done
 ========
 
