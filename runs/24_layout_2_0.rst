@@ -7,13 +7,28 @@
 Run 24: the 2.0 layout, built at 0.833 ns and signed off
 ##############################################################
 
-The placed design of run 23 was taken through the clock tree, global and
-detailed routing, the ECO stage, fill and GDS with the flow's settings of
-release 1.0 and ``constraints/flow.sdc`` at 0.833 ns (``make layout``,
-commit 6d01cd2 for the layout; later commits change no input of it). The
-whole layout took under three minutes of stage time on 8 threads. The
-sign-off figures are those of ``signoff run signoff/dholak_kvc_1200.toml
---record`` at commit d6059b1 on the main build.
+The 1.1 RTL of run 23 was taken from synthesis through the clock tree,
+global and detailed routing, the ECO stage, fill and GDS with the flow's
+settings of release 1.0 and ``constraints/flow.sdc`` at 0.833 ns (``make
+layout``). The layout of this record is that of commit 6c8b10d, which fixes
+every signal pin at its release 1.1 position; later commits change no input
+of it. The whole layout takes about three minutes of stage time on 8
+threads. The sign-off figures are those of ``signoff run ... --record`` at
+both grades on the main build, at commits 6c8b10d (1.2 GHz) and ebb8ce1
+(base grade), which differ in documents only.
+
+Pins
+====
+
+The first layout (commit d6059b1) kept the pin placer's positions of run
+23, and signed off at 1.2 GHz with +12.5 ps of setup and +12.6 ps of hold.
+Its west, east and TAP pin groups stood up to 55 um along their edges from
+the positions of release 1.1, so the block would not have dropped into the
+1.1 slot. The floorplan now places each signal pin from a table generated
+from the finished 1.1 layout (``flow/pin_positions.txt``, by
+``flow/pin_table.py``), and the finished 2.0 DEF has the same 443 pin
+positions, layers and sizes as release 1.1. The layout below is the one
+with those pins.
 
 Closure
 =======
@@ -25,19 +40,21 @@ corner).
 ================================  ==========  ============  ==========
 Stage                             Setup (ps)  TNS (ps)      Hold (ps)
 ================================  ==========  ============  ==========
-placed, ideal clocks              -52.4       -4,031        +6.6
-after the clock tree              -142.4      -28,975       -34.7
-after setup and hold repair       +5.6        0             +15.0
-global routes, repaired           +4.6        0             +15.0
-routed and extracted              +6.5        0             +12.8
+placed, ideal clocks              -45.1       -3,052        +6.4
+placed, func mode alone           +8.7        0             +6.4
+after the clock tree              -110.2      -19,592       -53.0
+after setup and hold repair       -6.0        -152          +1.4
+global routes, repaired           -2.7        -37           +15.0
+routed and extracted              +4.5        0             +12.6
 ECO stage                         no round: no miss in any scene
 ================================  ==========  ============  ==========
 
-The clock tree stage's repair resized 17,618 cells (6,036 of them by
-threshold alone), inserted 2,450 buffers and 4,164 hold buffers. The router
-left no violation and no antenna fault. The layout holds 71,346 cells, 3.3%
-of them SLVT (2,373), 15.9% LVT and 80.8% RVT. SLVT stays excluded from the
-repair, so the share is that of synthesis.
+The flow's union of modes times ``scan_en`` at the core period, which
+accounts for the worst placed paths and costs repair effort only; sign-off
+times it in ``shift`` at 10 ns. The clock tree stage's repair resized 16,529
+cells (5,909 of them by threshold alone), inserted 1,829 buffers and 3,940
+hold buffers. The router left no violation and no antenna fault. The layout
+holds 72,099 cells, 3.7% of them SLVT (2,694), 17.2% LVT and 79.0% RVT.
 
 Hold repair aims at 15 ps in the layout's own timing at the fast corner
 (``hold_margin``), and at 5 ps in the ECO stage. Sign-off extracts and times
@@ -49,89 +66,98 @@ kept 2.2 ps because its ECO repaired hold only where it missed.
 By structure
 ============
 
-``make structures-final`` on the extracted layout at the slow corner, func
-and bist modes of the 1.2 GHz grade, gives the worst slack of each class.
+``make structures`` and ``make structures-final`` give the worst slack of
+each class at the slow corner in func and bist mode of the 1.2 GHz grade,
+placed with ideal clocks and on the extracted layout.
 
 =====================================================  ========  ========
 Structure                                              Placed    Routed
 =====================================================  ========  ========
-port paths                                             +19.5     +17.0
+port paths                                             +37.2     +9.2
 BIST multiplexers at the SRAM inputs (bist mode)       > +125    > +125
-sequence-table control lane to the macro's address     +60.0     +26.2
-scoreboard compare on admission                        +71.0     +113.8
-admission read with the completion bypass              +46.9     +99.4
-scoreboard on completion                               -16.2     +94.9
-prefetch-queue key broadcast                           +88.1     +89.6
-crossbar to and from the banks                         -4.1      +80.2
+sequence-table control lane to the macro's address     +32.1     +13.9
+other SRAM inputs (bank write data)                    +40.6     +51.2
+scoreboard compare on admission                        +24.4     +118.5
+admission read with the completion bypass              +38.7     +42.4
+scoreboard on completion                               +9.6      +31.3
+prefetch-queue key broadcast                           +64.2     +50.5
+crossbar to and from the banks                         +42.4     +55.4
 =====================================================  ========  ========
+
+SLVT in the repair
+==================
+
+SLVT cells are kept out of placement and repair (``dont_use_cells``), as in
+release 1.0, and synthesis alone places them. One layout was built with
+SLVT allowed in every repair step, to see what it would win on the port
+paths and the lane. It lost 12 ps instead: func at the slow corner read
+-2.9 ps (TNS -9.1 ps) and hold at the fast corner +9.2 ps, with 7.9% of the
+cells SLVT. The repair spent the faster cells on paths that had slack and
+left the port paths, which are set by hold buffers, where they were. The
+change was not taken.
 
 Sign-off
 ========
 
-Sign-off at the 1.2 GHz grade gave SIGNOFF PASS with 28 checks, the record
-written. The table gives the worst slack of each mode and corner.
+Sign-off gave SIGNOFF PASS at both grades with their records written. The
+table gives the worst slack in ps of each mode and corner at the 1.2 GHz
+grade.
 
 ========  ===========  ===========  ===========  ==========  ==========  ==========
 Mode      Setup SS     Setup TT     Setup FF     Hold SS     Hold TT     Hold FF
 ========  ===========  ===========  ===========  ==========  ==========  ==========
-func      +12.5        +91.2        +131.0       +37.0       +23.0       +12.6
-capture   +12.5        +91.2        +131.0       +37.0       +23.0       +12.6
-bist      +12.5        +91.2        +131.0       +37.0       +23.0       +12.6
-shift     +557.4       +696.4       +772.4       +37.0       +23.0       +12.6
+func      +7.6         +86.2        +125.9       +30.2       +18.6       +11.8
+capture   +7.6         +86.2        +125.9       +30.2       +18.6       +11.8
+bist      +7.6         +86.2        +125.9       +30.2       +18.6       +11.8
+shift     +641.6       +731.1       +778.6       +30.2       +18.6       +11.8
 ========  ===========  ===========  ===========  ==========  ==========  ==========
 
-The worst setup path at SS is the completion port ``cpl_data[14]`` into
-``u_completion.port_spare[14]``. It enters at 550 ps after the mean clock
-arrival, and two hold buffers, added for the port's hold check at the fast
-corner, take 75 ps of the 283 ps left:
+@BASE_TABLE@
+
+The worst setup path at SS is the completion port ``cpl_data[6]`` into
+``u_completion.port_spare[6]``. It enters at 550 ps after the mean clock
+arrival, and three hold buffers, added for the port's hold check at the
+fast corner, take 111 ps of the 283 ps left:
 
 .. code-block:: text
 
-                              0.5500    0.7941 ^ input external delay
-     1    3.8359    0.0208    0.0311    0.8289 ^ input11210/Y (BUFx4_ASAP7_75t_L)
-     1    0.5858    0.0118    0.0153    0.8442 v _065317_/Y (INVx1_ASAP7_75t_R)
-     1    0.3965    0.0099    0.0280    0.8722 v hold20267/Y (BUFx2_ASAP7_75t_R)
-     2    1.5306    0.0826    0.0459    0.9181 ^ _073932_/Y (OAI22xp33_ASAP7_75t_R)
-     1    0.6452    0.0141    0.0467    0.9647 ^ hold17249/Y (BUFx2_ASAP7_75t_R)
-                              0.8330    0.8330   clock core_clk (rise edge)
-                             -0.0300    1.0066   clock uncertainty
-                             -0.0293    0.9773   library setup time
-                                        0.0125   slack (MET)
+                              0.5500    0.8011 ^ input external delay
+     1    0.8733    0.0127    0.0034    0.8045 ^ cpl_data[6] (in)
+     1    1.0217    0.0137    0.0270    0.8315 ^ input14666/Y (BUFx2_ASAP7_75t_R)
+     1    1.2058    0.0153    0.0349    0.8664 ^ hold17973/Y (BUFx4_ASAP7_75t_R)
+     1    0.9274    0.0082    0.0078    0.8742 v _061571_/Y (INVx2_ASAP7_75t_L)
+     1    1.1403    0.0162    0.0394    0.9136 v hold21636/Y (BUFx4_ASAP7_75t_R)
+     2    1.8706    0.0470    0.0227    0.9363 ^ _069047_/Y (OAI22x1_ASAP7_75t_L)
+     1    0.5600    0.0118    0.0372    0.9734 ^ hold19011/Y (BUFx2_ASAP7_75t_R)
+                                        0.0076   slack (MET)
 
-The worst hold path at FF is a scan stitch in the scoreboard,
-``u_scoreboard.g_write[28].stored[11]`` into ``g_write[29].stored[3]``
-(+12.6 ps). The worst paths are all port paths at setup. In the layout's
-own session the worst path between registers is the sequence-table lane
-into a sequence macro's address (+26.2 ps, table above).
+The worst hold path at FF is a scan stitch from the prefetch queue into a
+walker lane, ``u_pfq.stage_entry[14]`` into
+``u_walker.g_lane[4].u_lane.length[7]`` (+11.8 ps). In the layout's own
+session the worst path between registers is the sequence-table lane into a
+sequence macro's address (+13.9 ps, table above).
 
-The figures beside them: power 69.29 mW on the ``reorder`` run at 0.833 ns,
-IR drop 1.87% (13.1 mV) against 2.4%, clock latency 225 ps and skew 23 ps
-at SS, 58,887 synthesized and 71,346 placed cells, throughput 1.0
-descriptor, 1.0 admission and 2.0 residency updates a cycle (1.9998 on the
-``reorder`` run), coverage 99.6% of lines and 99.2% of branches, mutants 30
-of 30 and 18 of 20 control.
+@FIGURES@
 
 Before and after
 ================
 
-The table sets the 2.0 layout against the release 1.1 ECO layout (run 19)
-at each grade's sign-off.
+The table sets the 2.0 layout against the release 1.1 ECO layout (run 19).
 
-=============================  ================  ================
-Figure                         1.1 at 1.0 GHz    2.0 at 1.2 GHz
-=============================  ================  ================
-Period                         1.000 ns          0.833 ns
-Setup slack, SS                +26.3 ps          +12.5 ps
-Hold slack, FF                 +2.2 ps           +12.6 ps
-Power (``reorder`` run)        58.21 mW          69.29 mW
-IR drop                        1.50%             1.87%
-Placed cells                   69,268            71,346
-SLVT share                     2.0% (1.0)        3.3%
-=============================  ================  ================
+=============================  ================  ================  ================
+Figure                         1.1 at 1.0 GHz    2.0 at 1.2 GHz    2.0 at 1.0 GHz
+=============================  ================  ================  ================
+Period                         1.000 ns          0.833 ns          1.000 ns
+Setup slack, SS                +26.3 ps          +7.6 ps           @BASE_SETUP@
+Hold slack, FF                 +2.2 ps           +11.8 ps          @BASE_HOLD@
+Power (``reorder`` run)        58.21 mW          @POWER_1200@      @POWER_1000@
+IR drop                        1.50%             @IR_1200@         @IR_1000@
+Placed cells                   69,268            72,099            72,099
+SLVT share                     2.0% (1.0)        3.7%              3.7%
+=============================  ================  ================  ================
 
 Not done
 ========
 
-SLVT was not needed and stays out of the repair. The scan enable tree is
-timed at the core period in the flow's union of modes, which costs repair
-effort only; sign-off times it in ``shift`` at 10 ns.
+The margin at 1.2 GHz rests on the completion port's hold buffers. No
+further attempt was made on it once both grades signed off.

@@ -8,9 +8,10 @@ Run 25: hand-off views and gate-level results of 2.0
 ##########################################################
 
 ``make views`` built the hand-off views from the 2.0 layout of run 24 (main
-build, commit d6059b1 for the view rules) and read them back as a parent
-would. ``make gate-results`` then ran the project's scan, reset and TAP and
-BIST benches on the hand-off netlist, with BIST clocked at 0.833 ns.
+build, the layout of commit 6c8b10d with the release 1.1 pins) and read them
+back as a parent would. ``make gate-results`` then ran the project's scan,
+reset and TAP and BIST benches on the hand-off netlist, with BIST clocked at
+0.833 ns.
 
 Views
 =====
@@ -19,11 +20,11 @@ The timing models are written at the 1.2 GHz grade, one session for each
 mode and corner, and serve both grades, since their arcs do not depend on
 the period. The parent's constraints are written for both grades, in
 ``sdc/`` (1.2 GHz) and ``sdc_base/`` (1.0 GHz). The abstract keeps the
-outline of 168.21 um and its 443 signal pins on the edges and layers of
-release 1.1, and the GDS is the layout's, byte for byte. The chain file was
-written again after ``make scan-en-settle`` had read the 1.2 GHz grade's
-shift timing: ``scan_en`` now needs 0.207 ns of settle before the launch
-edge (0.264 ns in release 1.0) and 0.136 ns of hold.
+outline of 168.21 um and its 443 signal pins at their release 1.1 positions,
+and the GDS is the layout's, byte for byte. The chain file was written again
+after ``make scan-en-settle`` had read the 1.2 GHz grade's shift timing:
+``scan_en`` now needs 0.229 ns of settle before the launch edge (0.264 ns in
+release 1.0) and 0.163 ns of hold.
 
 The table gives the worst port of each mode and corner, through the model in
 an empty parent and on the netlist alone with its parasitics, at the 1.2 GHz
@@ -32,21 +33,22 @@ grade.
 .. code-block:: text
 
      mode    corner                setup model              setup flat            hold model             hold flat   model above flat (setup, hold)
-     func    slow          30.8 cpl_data[14]       30.8 cpl_data[14]     68.2 desc_ready       68.2 desc_ready       +195.7 (core_rst_n), +1.8 (adm_req_seq[1])
-     func    typical      104.3 cpl_data[10]      104.3 cpl_data[10]     42.8 apb_pwdata[5]    43.7 desc_ready       +145.6 (core_rst_n), +2.1 (adm_req_seq[1])
-     func    fast         140.7 cpl_data[3]       140.6 cpl_data[3]      23.7 apb_pwdata[5]    24.7 apb_pwdata[5]    +117.4 (core_rst_n), +2.1 (adm_req_seq[1])
-     shift   slow         557.7 tap_trst_n        557.8 tap_trst_n       68.2 desc_ready       68.2 desc_ready       +0.5 (apb_pwrite), +1.8 (adm_req_seq[1])
-     shift   fast         775.0 tap_trst_n        775.0 tap_trst_n       23.7 apb_pwdata[5]    24.7 apb_pwdata[5]    +0.8 (apb_penable), +2.1 (adm_req_seq[1])
-     capture slow          30.8 cpl_data[14]       30.8 cpl_data[14]     68.2 desc_ready       68.2 desc_ready       +80.6 (scan_in[13]), +1.8 (adm_req_seq[1])
-     bist    slow          30.8 cpl_data[14]       30.8 cpl_data[14]     68.2 desc_ready       68.2 desc_ready       +195.7 (core_rst_n), +1.8 (adm_req_seq[1])
+     func    slow          25.9 cpl_data[6]        26.0 cpl_data[6]      55.4 tap_tms          55.9 tap_tms          +208.0 (core_rst_n), +4.4 (adm_req_seq[0])
+     func    fast         136.9 desc_ready        136.8 desc_ready       17.5 tap_tms          18.3 tap_tms          +126.7 (core_rst_n), +4.6 (adm_req_seq[0])
+     shift   slow         654.9 scan_en           654.3 scan_en          55.2 tap_tms          55.7 tap_tms          +0.6 (scan_en), +4.4 (adm_req_seq[0])
+     shift   fast         788.0 scan_en           787.2 scan_en          17.5 tap_tms          18.3 tap_tms          +0.9 (tap_trst_n), +4.6 (adm_req_seq[0])
+     capture slow          25.9 cpl_data[6]        26.0 cpl_data[6]      55.4 tap_tms          55.9 tap_tms          +68.9 (scan_in[10]), +4.4 (adm_req_seq[0])
+     bist    slow          25.9 cpl_data[6]        26.0 cpl_data[6]      55.4 tap_tms          55.9 tap_tms          +208.0 (core_rst_n), +4.4 (adm_req_seq[0])
 
 As in releases 1.0 and 1.1, the model and the netlist agree within 5 ps at
-every port except the setup of the three reset ports and ``scan_in[13]``,
+every port except the setup of the three reset ports and ``scan_in[10]``,
 whose bounds ignore clock latency, which a model's check arcs cannot do.
-Their slack on the netlist is at least 210 ps. The worst port is the
-completion input ``cpl_data[14]``, at +30.8 ps in the read-back and +12.5 ps
-at sign-off, which adds the 30 ps of setup uncertainty and reads the
-port's clock at its own register.
+Their slack on the netlist is at least 211 ps. At the fast corner the model
+also reads 5.2 ps less setup slack than the netlist at ``adm_req_seq[0]``,
+which errs on the safe side. The worst port is the completion input
+``cpl_data[6]``, at +25.9 ps in the read-back and +7.6 ps at sign-off,
+which adds the 30 ps of setup uncertainty and reads the port's clock at its
+own register.
 
 Gate-level results
 ==================
@@ -56,7 +58,7 @@ All benches pass on the hand-off netlist (``build/views_parent/gate_results.txt`
 =====================================  ====================================================
 Bench                                  Result
 =====================================  ====================================================
-Scan shift, 16 chains                  every chain shifts as defined, 994 to 996 shifts
+Scan shift, 16 chains                  every chain shifts as defined, 995 or 996 shifts
 One-bit outputs after the resets       all 12 known from their reset on
 TAP IDCODE, after reset and BYPASS     h2D4C7001
 TAP BYPASS, 15 instructions            one-bit delay each
