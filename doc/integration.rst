@@ -13,40 +13,52 @@ Design
 ======
 
 Dholak-KVC is the KV-cache page offload and prefetch engine, one per HBM3E
-stack. It is one flat hard block, ``dholak_kvc``, in ASAP7 at 1.0 GHz, with
-68,871 placed cells and 13 SRAM macros, full scan in 16 chains and
-March C- memory BIST behind an IEEE 1149.1 TAP. What is seen at its ports is
-specified in the interface document (Dholak-KVC interface), and its structure
-in the specification (Dholak-KVC specification).
+stack. It is one flat hard block, ``dholak_kvc``, in ASAP7, with 71,346
+placed cells and 13 SRAM macros, full scan in 16 chains and March C- memory
+BIST behind an IEEE 1149.1 TAP. What is seen at its ports is specified in
+the interface document (Dholak-KVC interface), and its structure in the
+specification (Dholak-KVC specification).
 
-Release 1.1 is an ECO of release 1.0 with the same outline, pins, supply
-and clocks. It answers every walk end, walk start and table access of the
-sequence table within 141 core edges of its own offer, and a sequence-table
-access over APB within 19 ``apb_pclk`` cycles while the engine runs, and it
-reads IDCODE h2D4C7001. Its setup slack at SS is +26.3 ps and its hold slack
-+2.2 ps (run record 19). Its views, built by ``make eco-views``, read back
-within 0.3 ps of release 1.0 at every worst port (run record 21). The other
-figures below are those of release 1.0.
+One layout serves two speed grades, into which parts are sorted at test.
+The 1.2 GHz grade runs ``core_clk`` at 0.833 ns and the 1.0 GHz base grade
+at 1.0 ns. Both grades share the function, the registers, IDCODE h2D4C7001
+and the APB ``ID`` value. Each layout has its own chain definition file,
+the ``dholak_kvc_chains.txt`` traced in that layout's netlist (section 8.2).
+
+Release 2.0 adds the 1.2 GHz grade to the function, registers, outline and
+pin sides of release 1.1. Its layout was synthesized and built anew at
+0.833 ns, so its netlist, scan chains and pin positions differ from those
+of 1.1.
 
 This datasheet gives what a parent design needs to place, supply, clock,
-constrain and test the block. Every figure comes from the routed database
-that passed sign-off (commit 0d2dc21, run record 15), unless a figure is
-marked as an estimate. The hand-off views are listed in section 9.
+constrain and test the block at either grade. Every figure comes from the
+2.0 layout (commit 6d01cd2), unless it is marked as an estimate. The
+sign-off figures are those of run record 24, and the views, their
+read-back and the gate-level results those of run record 25. The hand-off
+views are listed in section 9.
 
-The block's own timing closes in all four modes at every corner. The table
-gives the sign-off figures, with parasitics extracted from the routed layout
-and 5% on-chip variation. The last row is the farthest that a port register's
-clock arrives from the mean arrival of section 4 (the fast figure is the
-flow's own).
+The block's own timing closes in all four modes at every corner in the
+1.2 GHz grade. The table gives the sign-off figures (run record 24), with
+parasitics extracted from the routed layout and 5% on-chip variation. The
+worst slack of ``capture`` and ``bist`` equals that of ``func`` at every
+corner. The last two rows give the farthest that a port register's clock
+arrives from the mean arrival of section 4, over all modes. The sign-off of
+the base grade had not reported when the table was made, so its column is
+marked as not measured.
 
-=============================  ==================  ==================
-Figure                         Slow (SS, 0.63 V)   Fast (FF)
-=============================  ==================  ==================
-Setup slack, func              +66.4 ps            +255.7 ps
-Setup slack, shift             +571.0 ps           +745.3 ps
-Hold slack, every mode         +32.5 ps            +11.8 ps
-Port registers from the mean   8.0 ps              7.0 ps
-=============================  ==================  ==================
+================================  ==========  ============
+Figure                            1.2 GHz     1.0 GHz
+================================  ==========  ============
+Setup slack, func, SS (0.63 V)    +12.5 ps    not measured
+Setup slack, func, FF             +131.0 ps   not measured
+Setup slack, shift, SS            +557.4 ps   not measured
+Setup slack, shift, FF            +772.4 ps   not measured
+Hold slack, every mode, SS        +37.0 ps    not measured
+Hold slack, every mode, TT        +23.0 ps    not measured
+Hold slack, every mode, FF        +12.6 ps    not measured
+Port registers from the mean, SS  13.4 ps     not measured
+Port registers from the mean, FF  7.5 ps      not measured
+================================  ==========  ============
 
 Outline and pins
 ================
@@ -77,26 +89,53 @@ Every pin is a 0.024 um wide rectangle reaching 0.084 um into the outline.
 The pins of an interface stand together on one edge, in the order of the
 interface document's port table, with bits ascending. Pins on the west and
 east edges are on M4, and pins on the north and south edges on M5. The table
-gives each group. The span is measured along the edge from the south-west
-corner, in y on the west and east edges and in x on the north and south
-edges.
+gives each group. The span runs from the centre of the group's first pin to
+that of its last, measured along the edge from the south-west corner, in y
+on the west and east edges and in x on the north and south edges.
 
 =================================  =====  =====  ====  ==================
 Group                              Edge   Layer  Pins  Span (um)
 =================================  =====  =====  ====  ==================
-Schedule                           west   M4     130   103.12 to 115.50
-Admission                          west   M4     23    115.60 to 117.71
-Descriptor                         east   M4     130   60.49 to 72.88
-Completion                         east   M4     34    135.08 to 138.25
+Schedule                           west   M4     130   92.46 to 104.84
+Admission                          west   M4     23    112.33 to 114.44
+Descriptor                         east   M4     130   59.63 to 72.01
+Completion                         east   M4     34    110.80 to 113.96
 APB with its clock and reset       north  M5     84    139.40 to 147.37
 TAP                                south  M5     6     85.55 to 86.03
 Core clock, reset, scan controls   south  M5     4     97.74 to 98.03
-Scan inputs and outputs            south  M5     32    10.86 to 141.61
+Scan inputs and outputs            south  M5     32    10.86 to 143.05
 =================================  =====  =====  ====  ==================
 
 Each ``scan_in[i]`` and ``scan_out[i]`` pair stands on its own stretch of the
 south edge, in the order of i from west to east. The exact positions are in
 the abstract.
+
+Every pin keeps the edge, the layer and the place in its group's order that
+it had in release 1.1. The APB group and the core clock, reset and scan
+control pins stand where they stood, and the other groups moved along their
+edges, each as a whole. The floorplan scripts of release 1.1 are unchanged.
+They give each interface the same stretch of its edge and leave the place
+within that stretch to the pin placer, whose choice follows the netlist,
+and the 2.0 netlist was synthesized anew at 0.833 ns. The table gives the
+moves against the abstract of release 1.1.
+
+==========  =====  ==================  =========
+Group       Edge   Span in 1.1 (um)    Move (um)
+==========  =====  ==================  =========
+Schedule    west   76.72 to 89.10      +15.74
+Admission   west   56.84 to 58.96      +55.49
+Descriptor  east   55.69 to 68.08      +3.94
+Completion  east   78.44 to 81.61      +32.35
+TAP         south  62.99 to 63.47      +22.56
+==========  =====  ==================  =========
+
+Ten scan pairs also moved within their own stretches, pairs 4 and 7 by
+3.07 um and 2.98 um to the west, and pairs 2, 5, 8 and 11 to 15 by 0.10 to
+1.63 um. On the west edge the admission pins now stand north of the
+schedule pins, where in release 1.1 they stood south of them. On the south
+edge the TAP pins now stand between scan pairs 8 and 9, where they stood
+between pairs 5 and 6. A parent routed to the pins of release 1.1 must be
+routed again.
 
 Supply
 ======
@@ -121,7 +160,9 @@ The bump over the keep-out (159.105, 9.105) lands on M9 only, which the
 keep-out allows. Supplies were ideal at the bumps in sign-off. The static
 drop of the block itself (section 7) is counted against the 3% limit at 1.25
 times the workload's power. The drops add, so the parent's grid and package
-share what is left, 1.47% of the supply on VSS and 1.12% on VDD (estimates).
+share what is left. The 1.2 GHz grade, with the shorter period, draws the
+more power, so its drop sets the share: 0.67% of the supply on VDD and
+1.27% on VSS (estimates, run record 24).
 
 Clocks
 ======
@@ -129,28 +170,39 @@ Clocks
 The three clocks are asynchronous to each other in operation. The parent
 must supply each on its own pin. In scan shift the tester drives one clock
 into all three pins. The uncertainty is 30 ps for setup and 10 ps for hold in
-every mode.
+every mode. The table gives the periods. ``core_clk`` runs at 0.833 ns in the
+1.2 GHz grade and at 1.0 ns in the base grade, in operation, capture and
+BIST alike.
 
-=============  ============  =========  ==========  =====================
-Clock          Operation     Shift      Capture,    Mean arrival at the
-                                        BIST        registers, SS/TT/FF
-=============  ============  =========  ==========  =====================
-``core_clk``   1.0 ns        10 ns      1.0 ns      230 / 170 / 137 ps
-``apb_pclk``   10 ns         10 ns      10 ns       93 / 70 / 57 ps
-``tap_tck``    40 ns or      10 ns      40 ns       63 / 45 / 35 ps
-               stopped
-=============  ============  =========  ==========  =====================
+=============  ================  =========  ================
+Clock          Operation         Shift      Capture, BIST
+=============  ================  =========  ================
+``core_clk``   0.833 or 1.0 ns   10 ns      0.833 or 1.0 ns
+``apb_pclk``   10 ns             10 ns      10 ns
+``tap_tck``    40 ns or stopped  10 ns      40 ns
+=============  ================  =========  ================
 
 The mean arrival is the clock insertion delay from the pin to the block's
-registers, driver at the pin included. The port budgets of section 5 count
-from it, so a parent register that faces a port should be clocked at that
-arrival. The timing models carry the insertion delay in their arcs.
+registers, driver at the pin included. It is a property of the layout and
+does not depend on the grade. The port budgets of section 5 count from it,
+so a parent register that faces a port should be clocked at that arrival.
+The timing models carry the insertion delay in their arcs. The table gives
+the mean arrival in every mode (run record 24).
+
+=============  ==========  ==========  ==========
+Clock          SS          TT          FF
+=============  ==========  ==========  ==========
+``core_clk``   225 ps      166 ps      133 ps
+``apb_pclk``   99 ps       69 ps       52 ps
+``tap_tck``    106 ps      78 ps       63 ps
+=============  ==========  ==========  ==========
 
 The only crossings between the clocks are inside the block (four-phase
 handshakes through two-flop synchronizers). The constraints bound each
-ordered pair of clocks at 1.0 ns without clock latency and check no hold
-between them. The three clocks are not put in clock groups, which would drop
-these bounds.
+ordered pair of clocks at one core period without clock latency (0.833 ns
+in the 1.2 GHz grade and 1.0 ns in the base grade) and check no hold
+between them. The three clocks are not put in clock groups, which would
+drop these bounds.
 
 Port budgets
 ============
@@ -162,7 +214,9 @@ earlier than the minimum. An output leaves early enough for the parent to
 take it the maximum budget before the next edge, and holds until the
 minimum after the edge. The minimum is 0 everywhere. Sign-off assumed a
 ``BUFx2_ASAP7_75t_R`` driving every input and 5 fF on every output. The
-table gives the maximum budgets by edge and mode.
+budgets are the same at both grades, except those set at 40% of the
+``core_clk`` period, which are 333 ps in the 1.2 GHz grade and 400 ps in the
+base grade. The table gives the maximum budgets by edge and mode.
 
 =============================  =====  ==========  =========  =========  =========
 Ports                          Edge   Clock       func,      capture    shift
@@ -172,8 +226,10 @@ Schedule, admission            west   core_clk    400 ps     400 ps     4.0 ns
 Descriptor, completion         east   core_clk    550 ps     550 ps     4.0 ns
 APB                            north  apb_pclk    5.0 ns     5.0 ns     5.0 ns
 TAP (tms, tdi, tdo, tdo_en)    south  tap_tck     16.0 ns    16.0 ns    4.0 ns
-Scan, scan_mode, scan_en       south  core_clk    400 ps     400 ps     4.0 ns
-core_rst_n                     south  core_clk    bound      400 ps     4.0 ns
+Scan, scan_mode, scan_en       south  core_clk    333 or     333 or     4.0 ns
+                                                  400 ps     400 ps
+core_rst_n                     south  core_clk    bound      333 or     4.0 ns
+                                                             400 ps
 apb_presetn                    north  apb_pclk    bound      5.0 ns     5.0 ns
 tap_trst_n                     south  tap_tck     bound      16.0 ns    4.0 ns
 =============================  =====  ==========  =========  =========  =========
@@ -181,28 +237,35 @@ tap_trst_n                     south  tap_tck     bound      16.0 ns    4.0 ns
 ``tap_tdo`` and ``tap_tdo_en`` change on the falling edge of ``tap_tck``, so
 half a period less the budget is left before the next rising edge. In
 ``func`` and ``bist`` the three resets enter their synchronizers and are only
-bounded at 1.0 ns without clock latency, with no hold check. In ``capture``
-and ``shift`` they drive their domains directly and are timed as inputs.
+bounded at one core period (0.833 ns or 1.0 ns) without clock latency, with
+no hold check. In ``capture`` and ``shift`` they drive their domains
+directly and are timed as inputs.
 
 The table gives the worst slack that the read-back of section 9 found at the
-ports of each group in ``func``, on the netlist with its parasitics. Setup is
-at the slow corner and hold at the fast one. Ports that only a reset or
-crossing bound constrains are left out.
+ports of each group in ``func`` in the 1.2 GHz grade, on the netlist with
+its parasitics (run record 25). Setup is at the slow corner and hold at the
+fast one. Ports that only a reset or crossing bound constrains are left out
+(the three resets and ``scan_in[13]``).
 
 ============  ===========  ==========  ============  ===========
 Group         Input setup  Input hold  Output setup  Output hold
 ============  ===========  ==========  ============  ===========
-Schedule      262.5 ps     44.5 ps     307.8 ps      74.6 ps
-Admission     171.5 ps     28.7 ps     303.4 ps      46.1 ps
-Descriptor    106.4 ps     42.5 ps     191.0 ps      45.1 ps
-Completion    119.7 ps     30.7 ps     231.7 ps      46.3 ps
-APB           4.27 ns      20.2 ps     4.60 ns       75.2 ps
-TAP           23.7 ns      21.3 ps     3.78 ns       20.1 ns
-Scan          321.8 ps     32.5 ps     303.4 ps      44.3 ps
+Schedule      88.4 ps      27.9 ps     215.4 ps      46.6 ps
+Admission     114.3 ps     38.0 ps     188.5 ps      48.1 ps
+Descriptor    42.7 ps      32.0 ps     75.3 ps       33.9 ps
+Completion    30.8 ps      29.2 ps     76.0 ps       46.1 ps
+APB           4.36 ns      24.7 ps     4.71 ns       56.3 ps
+TAP           23.6 ns      58.2 ps     3.73 ns       20.1 ns
+Scan          255.3 ps     26.6 ps     164.4 ps      52.7 ps
 ============  ===========  ==========  ============  ===========
 
-In ``shift`` and ``capture`` the least hold slack at a port is 16.4 ps, at
-``apb_presetn`` at the fast corner.
+The base grade adds 167 ps, the difference of the periods, to the setup
+slack at every ``core_clk`` port of the schedule, admission, descriptor and
+completion groups. At the scan ports the budget grows with the period, so
+the base grade adds 100 ps there. Hold and the ports of the other clocks do
+not depend on the grade. In ``shift`` and ``capture`` the least hold slack
+at a port is 24.7 ps, at ``apb_pwdata[5]`` at the fast corner, as in
+``func``.
 
 Resets
 ======
@@ -235,31 +298,35 @@ Power
 
 Power was measured on the testbench's sustained ``reorder`` run (one
 descriptor, one completion and one admission a cycle, with completions out
-of order), at the typical corner in ``func``. It draws more than the
-in-order ``workload`` run, which gave 58.0 mW and the same drop.
-The IR drop is the static drop with ideal supplies at the 16 bumps. The
-table gives the figures at the workload and at 1.25 times it, where power and
-drop are scaled in proportion. The SRAM macros have typical, abstract views
-only, so every figure in the table is an estimate. The table is printed from
-the sign-off report by ``scripts/power_figures.py``, and is replaced whole
-when the power is measured again.
+of order), at the typical corner in ``func``, in the 1.2 GHz grade with
+``core_clk`` at 0.833 ns. The IR drop is the static drop with ideal supplies
+at the 16 bumps. The table gives the figures at the workload and at 1.25
+times it, where power and drop are scaled in proportion. The SRAM macros
+have typical, abstract views only, so every figure in the table is an
+estimate. The table is printed from the grade's sign-off report by
+``scripts/power_figures.py`` (run record 24), and is replaced whole when
+the power is measured again.
 
 ===========================  ===============  ===============
 Figure                       Workload         1.25 x workload
 ===========================  ===============  ===============
-Total power                  58.1 mW          72.7 mW
-SRAM share (13 macros)       39.4 mW (68%)    49.2 mW
-Each fakeram7_128x64 (4)     2.82 mW          3.53 mW
-Each fakeram_256x64 (8)      2.82 mW          3.53 mW
-Each fakeregfile_128x64 (1)  5.51 mW          6.89 mW
-Clock network                6.1 mW           7.7 mW
+Total power                  69.3 mW          86.6 mW
+SRAM share (13 macros)       46.9 mW (68%)    58.6 mW
+Each fakeram7_128x64 (4)     3.36 mW          4.20 mW
+Each fakeram_256x64 (8)      3.36 mW          4.20 mW
+Each fakeregfile_128x64 (1)  6.58 mW          8.23 mW
+Clock network                7.3 mW           9.2 mW
 Leakage (TT)                 1.7 mW           1.7 mW
-Static IR drop, VDD          1.50% (10.5 mV)  1.88% (13.1 mV)
-Static IR drop, VSS          1.22% (8.5 mV)   1.53% (10.7 mV)
+Static IR drop, VDD          1.87% (13.1 mV)  2.33% (16.4 mV)
+Static IR drop, VSS          1.39% (9.7 mV)   1.73% (12.1 mV)
 ===========================  ===============  ===============
 
 Leakage is held at its workload figure in the right-hand column, although
 the drop there is scaled with the whole current.
+
+The base grade's power and drop were not measured, because its sign-off
+had not reported when the table was made. Its own table is printed in the
+same way from the base grade's report.
 
 Test access
 ===========
@@ -287,24 +354,33 @@ Scan chains
 -----------
 
 Every flop of the three domains is on one of 16 chains, from ``scan_in[i]``
-to ``scan_out[i]``. Chains 0 to 8 hold 995 flops and chains 9 to 15 hold
-994, 15,913 in all. Seven ``DLLx1_ASAP7_75t_R`` lockup latches sit where a
-chain passes from one clock domain to another (one in chain 5 and two each
-in chains 6, 9 and 10), and they add no shift cycle. Every scan flop shifts
-through its inverted output, so a chain with an odd number of flops delivers
-the complement of what entered it. Chains 0 to 8 deliver the data inverted
-and chains 9 to 15 deliver it unchanged.
+to ``scan_out[i]``. Chains 0 to 3 hold 996 flops and chains 4 to 15 hold
+995, 15,924 in all. Seven ``DLLx1_ASAP7_75t_R`` lockup latches sit where a
+chain passes from one clock domain to another (four in chain 12 and three in
+chain 13), and they add no shift cycle. Every scan flop shifts through its
+inverted output, so a chain with an odd number of flops delivers the
+complement of what entered it. Chains 0 to 3 deliver the data unchanged and
+chains 4 to 15 deliver it inverted. These figures belong to the 2.0 layout
+(run record 25), and the chain file of release 1.x does not apply to it.
 
 To shift, ``scan_mode`` and ``scan_en`` are held at 1 and the three resets
 at 1, and the tester's shift clock drives ``core_clk``, ``apb_pclk`` and
 ``tap_tck`` together. The other inputs may take any value. ``scan_in`` is
 driven up to 4.0 ns after a rising edge and ``scan_out`` is strobed from
 6.0 ns after it until the next one. A bit driven after rising edge 0 appears
-at ``scan_out`` after as many rising edges as the chain has flops. For a
-capture, ``scan_en`` must fall at least 0.27 ns before the launch edge at the
-clock ports (0.2 ns before a falling edge of ``tap_tck``) and be held for at
-least 0.17 ns after each rising edge. These times come from the sign-off
-timing of ``shift``, where ``scan_en`` is free (specification, scan enable),
+at ``scan_out`` after as many rising edges as the chain has flops, except in
+chain 12. Its four TAP flops that are clocked on the falling edge of
+``tap_tck`` stand in a row, which a bit enters half a period after a rising
+edge and leaves half a period before one. That saves one rising edge, so
+chain 12 takes 994. The chain file gives each chain's count.
+
+Shift is timed at 10 ns in both grades, so the ``scan_en`` times are the
+same for both. For a capture, ``scan_en`` must fall at least 0.207 ns
+before the launch edge at the clock ports (0.152 ns before a falling edge
+of ``tap_tck``) and be held for at least 0.136 ns after each rising edge.
+These are the slow-corner figures, which exceed the typical and fast ones
+(run record 25). They come from the sign-off timing of ``shift`` in the
+1.2 GHz grade, where ``scan_en`` is free (specification, section Modes),
 and the chain file gives the settle time.
 
 The chain file ``dholak_kvc_chains.txt`` is generated from the routed
@@ -360,8 +436,9 @@ b1111   BYPASS       1      captures 0
 other   BYPASS       1      captures 0
 ======  ===========  =====  ==============================================
 
-A test program tells the releases apart by the version field. Release 1.0
-reads h1D4C7001.
+Release 1.0 reads h1D4C7001. Releases 1.1 and 2.0 read h2D4C7001 at both
+speed grades, so a test program tells release 1.0 from the later ones by
+the version field, but neither 1.1 from 2.0 nor one grade from the other.
 
 The table gives the fields of the BIST register.
 
@@ -390,7 +467,8 @@ Memory BIST
 -----------
 
 BIST runs March C- on all 13 macros in parallel at ``core_clk``, which must
-be running at its operating period. A run follows these steps.
+be running at the operating period of the part's grade (0.833 ns or 1.0 ns).
+The cycle counts below hold at both grades. A run follows these steps.
 
 1. Load the BIST instruction and write 1 into bit 0 of the BIST register.
    The core starts a run only on a request that it has seen low since the
@@ -404,36 +482,44 @@ be running at its operating period. A run follows these steps.
 
 Where several macros fail, the one that failed first is reported, the lowest
 number among those failing in the same cycle. The configuration registers
-keep their values over a run.
+keep their values over a run. On the hand-off netlist, with ``core_clk`` at
+0.833 ns, a clean run was done 3,360 ns after the request, and a stuck bit
+in bank 6, in sequence-table macro 1 and in the FIFO was reported as macro
+6, 9 and 12 (run record 25).
 
 Views
 =====
 
 The views are built by ``make views`` from the routed database that signs
-off, into ``build/views/``. The table gives each view and how it is made.
+off, into ``build/views/``. The timing models are written in the 1.2 GHz
+grade and serve both grades, because their arcs do not depend on the
+period. The parent constraints are written for each grade. The table gives
+each view and how it is made.
 
-====================================  ==========================================
-View                                  Contents and making
-====================================  ==========================================
-``dholak_kvc.gds``                    layout, the flow's GDS unchanged
-``dholak_kvc.lef``                    abstract with the pins on their layers,
-                                      VDD and VSS on M9, and every layer
-                                      blocked except the keep-out below M8
-``dholak_kvc_MODE_CORNER.lib``        timing model of each of the four modes at
-                                      slow, typical and fast, each written in a
-                                      session of its own with one corner loaded,
-                                      from the mode's constraints without port
-                                      drivers
-``dholak_kvc.v``                      routed netlist with scan
-``dholak_kvc_slow.spef``              parasitics of the routed layout, max RC
-``dholak_kvc_fast.spef``              parasitics of the routed layout, min RC
-``sdc/dholak_kvc_MODE_CORNER.sdc``    constraints of the mode for the parent,
-                                      generated from the block's own with their
-                                      comments
-``sdc/dholak_kvc_MODE_inside.sdc``    the mode's constraints that name cells
-                                      inside the block, for flat timing only
-``dholak_kvc_chains.txt``             scan chains and the shift procedure
-====================================  ==========================================
+=======================================  =========================================
+View                                     Contents and making
+=======================================  =========================================
+``dholak_kvc.gds``                       layout, the flow's GDS unchanged
+``dholak_kvc.lef``                       abstract with the pins on their layers,
+                                         VDD and VSS on M9, and every layer
+                                         blocked except the keep-out below M8
+``dholak_kvc_MODE_CORNER.lib``           timing model of each of the four modes at
+                                         slow, typical and fast in the 1.2 GHz
+                                         grade, each written in a session of its
+                                         own with one corner loaded, from the
+                                         mode's constraints without port drivers
+``dholak_kvc.v``                         routed netlist with scan
+``dholak_kvc_slow.spef``                 parasitics of the routed layout, max RC
+``dholak_kvc_fast.spef``                 parasitics of the routed layout, min RC
+``sdc/dholak_kvc_MODE_CORNER.sdc``       constraints of the mode for the parent
+                                         in the 1.2 GHz grade, generated from the
+                                         block's own with their comments
+``sdc_base/dholak_kvc_MODE_CORNER.sdc``  the same in the base grade
+``sdc/dholak_kvc_MODE_inside.sdc``       the mode's constraints that name cells
+                                         inside the block, for flat timing only
+                                         (the same in ``sdc_base/``)
+``dholak_kvc_chains.txt``                scan chains and the shift procedure
+=======================================  =========================================
 
 The memory macros are abstract views of the kit. The GDS holds them as empty
 cells named ``fakeram_256x64``, ``fakeram7_128x64`` and
@@ -443,29 +529,34 @@ a typical-corner analysis reads the max-RC file.
 
 The port delays of the parent constraints count from the clock at the
 block's pin, as the model's arcs do. An input delay is the budget plus the
-mean arrival of section 4 at the file's corner, and an output delay is the
-budget less it. The files also hold the clocks, uncertainty, derates, port
+mean arrival at the file's corner, and an output delay is the budget less
+it. Each file sets the arrival at its top, as the flow measured it on the
+layout, within 8 ps of the sign-off figures of section 4 (within 0.4 ps for
+``core_clk``). The files also hold the clocks, uncertainty, derates, port
 drivers and loads, the test controls by case analysis and the crossing
-bounds, each with its reason. The inside files hold the BIST select and the
-10% derate of the memories. Their instance names are the block's own, so a
-flat analysis of the parent reads them with the instance path in front.
+bounds, each with its reason. The two grades' files differ only in the
+``core_clk`` period and in the bounds and budgets that follow it. The inside
+files hold the BIST select and the 10% derate of the memories. Their
+instance names are the block's own, so a flat analysis of the parent reads
+them with the instance path in front.
 
 A parent reads a model with one corner loaded. Its own cell derates apply to
 the model's arcs as to any cell's, since the model's output arcs carry none
 and its setup and hold checks already carry the block's. A model cannot keep
 a bound that ignores clock latency. At the three reset ports in ``func`` and
-``bist``, and at ``scan_in[5]``, which reaches a TAP flop under the crossing
-bound in ``func``, ``capture`` and ``bist``, the model reads up to 200 ps
-more setup slack than the netlist. Those ports have at least 309 ps of slack
-on the netlist.
+``bist``, and at ``scan_in[13]``, which reaches a TAP flop under the
+crossing bound in ``func``, ``capture`` and ``bist``, the model reads up to
+196 ps more setup slack than the netlist. Those ports have at least 210 ps
+of slack on the netlist in the 1.2 GHz grade (run record 25).
 
-The views were read back once as a parent would read them. The LEF and each
-model went into a session with an empty parent that instantiates the block,
-and each mode's constraints, the netlist and its parasitics into another.
-At every other port of every mode and corner the model's slack was within
-0.72 ps of the netlist's (run record 12). The pins, their edges and layers,
-the free area of the keep-out, the GDS outline and the ports of the SPEF
-agreed with the abstract.
+The views were read back once as a parent would read them, in the 1.2 GHz
+grade. The LEF and each model went into a session with an empty parent that
+instantiates the block, and each mode's constraints, the netlist and its
+parasitics into another. At every other port of every mode and corner the
+model's slack was within 2.5 ps of the netlist's, inside the read-back's
+limit of 5 ps (run record 25). The pins, their edges and layers, the free
+area of the keep-out, the GDS outline and the ports of the SPEF agreed with
+the abstract.
 
 Estimates and limits
 ====================
@@ -476,8 +567,10 @@ The following figures rest on estimates or were not checked:
   paths, because the macros have a typical-only timing view (derated by
   10%).
 - Power and IR drop (section 7), for the same reason.
+- The base grade's sign-off figures, power and drop, which were not
+  measured (sections 1 and 7).
 - Parasitics at the min-RC corner, which equal the max-RC ones.
-- The netlist's flat timing under a parent instance, because the port nets'
-  parasitics did not join their drivers in the read-back's timer.
+- The netlist's flat timing under a parent instance, which the read-back
+  did not time (run record 25).
 - The scan, TAP and BIST benches on the netlist ran without delays (run
-  record 16).
+  record 25).
