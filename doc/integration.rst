@@ -13,7 +13,7 @@ Design
 ======
 
 Dholak-KVC is the KV-cache page offload and prefetch engine, one per HBM3E
-stack. It is one flat hard block, ``dholak_kvc``, in ASAP7, with 71,346
+stack. It is one flat hard block, ``dholak_kvc``, in ASAP7, with 72,099
 placed cells and 13 SRAM macros, full scan in 16 chains and March C- memory
 BIST behind an IEEE 1149.1 TAP. What is seen at its ports is specified in
 the interface document (Dholak-KVC interface), and its structure in the
@@ -26,13 +26,13 @@ and the APB ``ID`` value. Each layout has its own chain definition file,
 the ``dholak_kvc_chains.txt`` traced in that layout's netlist (section 8.2).
 
 Release 2.0 adds the 1.2 GHz grade to the function, registers, outline and
-pin sides of release 1.1. Its layout was synthesized and built anew at
-0.833 ns, so its netlist, scan chains and pin positions differ from those
-of 1.1.
+pins of release 1.1. Its layout was synthesized and built anew at 0.833 ns
+with every pin where release 1.1 had it, so it drops into the same slot.
+Its netlist and scan chains differ from those of 1.1.
 
 This datasheet gives what a parent design needs to place, supply, clock,
 constrain and test the block at either grade. Every figure comes from the
-2.0 layout (commit 6d01cd2), unless it is marked as an estimate. The
+2.0 layout (commit 6c8b10d), unless it is marked as an estimate. The
 sign-off figures are those of run record 24, and the views, their
 read-back and the gate-level results those of run record 25. The hand-off
 views are listed in section 9.
@@ -96,46 +96,29 @@ on the west and east edges and in x on the north and south edges.
 =================================  =====  =====  ====  ==================
 Group                              Edge   Layer  Pins  Span (um)
 =================================  =====  =====  ====  ==================
-Schedule                           west   M4     130   92.46 to 104.84
-Admission                          west   M4     23    112.33 to 114.44
-Descriptor                         east   M4     130   59.63 to 72.01
-Completion                         east   M4     34    110.80 to 113.96
+Schedule                           west   M4     130   76.72 to 89.10
+Admission                          west   M4     23    56.84 to 58.96
+Descriptor                         east   M4     130   55.69 to 68.08
+Completion                         east   M4     34    78.44 to 81.61
 APB with its clock and reset       north  M5     84    139.40 to 147.37
-TAP                                south  M5     6     85.55 to 86.03
+TAP                                south  M5     6     62.99 to 63.47
 Core clock, reset, scan controls   south  M5     4     97.74 to 98.03
-Scan inputs and outputs            south  M5     32    10.86 to 143.05
+Scan inputs and outputs            south  M5     32    10.86 to 141.42
 =================================  =====  =====  ====  ==================
 
 Each ``scan_in[i]`` and ``scan_out[i]`` pair stands on its own stretch of the
 south edge, in the order of i from west to east. The exact positions are in
 the abstract.
 
-Every pin keeps the edge, the layer and the place in its group's order that
-it had in release 1.1. The APB group and the core clock, reset and scan
-control pins stand where they stood, and the other groups moved along their
-edges, each as a whole. The floorplan scripts of release 1.1 are unchanged.
-They give each interface the same stretch of its edge and leave the place
-within that stretch to the pin placer, whose choice follows the netlist,
-and the 2.0 netlist was synthesized anew at 0.833 ns. The table gives the
-moves against the abstract of release 1.1.
-
-==========  =====  ==================  =========
-Group       Edge   Span in 1.1 (um)    Move (um)
-==========  =====  ==================  =========
-Schedule    west   76.72 to 89.10      +15.74
-Admission   west   56.84 to 58.96      +55.49
-Descriptor  east   55.69 to 68.08      +3.94
-Completion  east   78.44 to 81.61      +32.35
-TAP         south  62.99 to 63.47      +22.56
-==========  =====  ==================  =========
-
-Ten scan pairs also moved within their own stretches, pairs 4 and 7 by
-3.07 um and 2.98 um to the west, and pairs 2, 5, 8 and 11 to 15 by 0.10 to
-1.63 um. On the west edge the admission pins now stand north of the
-schedule pins, where in release 1.1 they stood south of them. On the south
-edge the TAP pins now stand between scan pairs 8 and 9, where they stood
-between pairs 5 and 6. A parent routed to the pins of release 1.1 must be
-routed again.
+Every signal pin stands exactly where it stood in release 1.1, with the
+same layer and size. The floorplan places each pin from a table generated
+from the finished 1.1 layout (``flow/pin_positions.txt``), and the 2.0 DEF
+was compared with that layout pin by pin (run record 24). Without the table
+the pin placer, whose choice follows the netlist, had moved the schedule,
+admission, descriptor, completion and TAP groups by 4 to 55 um along their
+edges. The pin map that the datasheet of releases 1.0 and 1.1 gave came
+from an earlier layout of 1.0 and did not match the released layouts; the
+table above is that of the released 1.1 layout and of 2.0.
 
 Supply
 ======
@@ -245,18 +228,18 @@ The table gives the worst slack that the read-back of section 9 found at the
 ports of each group in ``func`` in the 1.2 GHz grade, on the netlist with
 its parasitics (run record 25). Setup is at the slow corner and hold at the
 fast one. Ports that only a reset or crossing bound constrains are left out
-(the three resets and ``scan_in[13]``).
+(the three resets and ``scan_in[10]``).
 
 ============  ===========  ==========  ============  ===========
 Group         Input setup  Input hold  Output setup  Output hold
 ============  ===========  ==========  ============  ===========
-Schedule      88.4 ps      27.9 ps     215.4 ps      46.6 ps
-Admission     114.3 ps     38.0 ps     188.5 ps      48.1 ps
-Descriptor    42.7 ps      32.0 ps     75.3 ps       33.9 ps
-Completion    30.8 ps      29.2 ps     76.0 ps       46.1 ps
-APB           4.36 ns      24.7 ps     4.71 ns       56.3 ps
-TAP           23.6 ns      58.2 ps     3.73 ns       20.1 ns
-Scan          255.3 ps     26.6 ps     164.4 ps      52.7 ps
+Schedule      88.8 ps      39.3 ps     202.4 ps      49.8 ps
+Admission     99.1 ps      40.6 ps     146.1 ps      45.5 ps
+Descriptor    32.3 ps      31.2 ps     53.6 ps       31.7 ps
+Completion    26.0 ps      32.7 ps     79.3 ps       41.8 ps
+APB           4.28 ns      23.8 ps     4.67 ns       62.2 ps
+TAP           23.7 ns      18.3 ps     3.74 ns       20.1 ns
+Scan          254.7 ps     34.4 ps     158.7 ps      45.4 ps
 ============  ===========  ==========  ============  ===========
 
 The base grade adds 167 ps, the difference of the periods, to the setup
@@ -264,8 +247,7 @@ slack at every ``core_clk`` port of the schedule, admission, descriptor and
 completion groups. At the scan ports the budget grows with the period, so
 the base grade adds 100 ps there. Hold and the ports of the other clocks do
 not depend on the grade. In ``shift`` and ``capture`` the least hold slack
-at a port is 24.7 ps, at ``apb_pwdata[5]`` at the fast corner, as in
-``func``.
+at a port is 18.3 ps, at ``tap_tms`` at the fast corner, as in ``func``.
 
 Resets
 ======
@@ -356,8 +338,8 @@ Scan chains
 Every flop of the three domains is on one of 16 chains, from ``scan_in[i]``
 to ``scan_out[i]``. Chains 0 to 3 hold 996 flops and chains 4 to 15 hold
 995, 15,924 in all. Seven ``DLLx1_ASAP7_75t_R`` lockup latches sit where a
-chain passes from one clock domain to another (four in chain 12 and three in
-chain 13), and they add no shift cycle. Every scan flop shifts through its
+chain passes from one clock domain to another (two each in chains 9, 12 and
+13 and one in chain 10), and they add no shift cycle. Every scan flop shifts through its
 inverted output, so a chain with an odd number of flops delivers the
 complement of what entered it. Chains 0 to 3 deliver the data unchanged and
 chains 4 to 15 deliver it inverted. These figures belong to the 2.0 layout
@@ -368,16 +350,14 @@ at 1, and the tester's shift clock drives ``core_clk``, ``apb_pclk`` and
 ``tap_tck`` together. The other inputs may take any value. ``scan_in`` is
 driven up to 4.0 ns after a rising edge and ``scan_out`` is strobed from
 6.0 ns after it until the next one. A bit driven after rising edge 0 appears
-at ``scan_out`` after as many rising edges as the chain has flops, except in
-chain 12. Its four TAP flops that are clocked on the falling edge of
-``tap_tck`` stand in a row, which a bit enters half a period after a rising
-edge and leaves half a period before one. That saves one rising edge, so
-chain 12 takes 994. The chain file gives each chain's count.
+at ``scan_out`` after as many rising edges as the chain has flops. A chain
+whose falling-edge TAP flops stand in a row takes one rising edge fewer, and
+the chain file gives each chain's count (``shifts``).
 
 Shift is timed at 10 ns in both grades, so the ``scan_en`` times are the
-same for both. For a capture, ``scan_en`` must fall at least 0.207 ns
-before the launch edge at the clock ports (0.152 ns before a falling edge
-of ``tap_tck``) and be held for at least 0.136 ns after each rising edge.
+same for both. For a capture, ``scan_en`` must fall at least 0.229 ns
+before the launch edge at the clock ports (0.127 ns before a falling edge
+of ``tap_tck``) and be held for at least 0.163 ns after each rising edge.
 These are the slow-corner figures, which exceed the typical and fast ones
 (run record 25). They come from the sign-off timing of ``shift`` in the
 1.2 GHz grade, where ``scan_en`` is free (specification, section Modes),
@@ -544,17 +524,18 @@ A parent reads a model with one corner loaded. Its own cell derates apply to
 the model's arcs as to any cell's, since the model's output arcs carry none
 and its setup and hold checks already carry the block's. A model cannot keep
 a bound that ignores clock latency. At the three reset ports in ``func`` and
-``bist``, and at ``scan_in[13]``, which reaches a TAP flop under the
+``bist``, and at ``scan_in[10]``, which reaches a TAP flop under the
 crossing bound in ``func``, ``capture`` and ``bist``, the model reads up to
-196 ps more setup slack than the netlist. Those ports have at least 210 ps
+208 ps more setup slack than the netlist. Those ports have at least 211 ps
 of slack on the netlist in the 1.2 GHz grade (run record 25).
 
 The views were read back once as a parent would read them, in the 1.2 GHz
 grade. The LEF and each model went into a session with an empty parent that
 instantiates the block, and each mode's constraints, the netlist and its
 parasitics into another. At every other port of every mode and corner the
-model's slack was within 2.5 ps of the netlist's, inside the read-back's
-limit of 5 ps (run record 25). The pins, their edges and layers, the free
+model's slack was within 5 ps of the netlist's, except the setup of
+``adm_req_seq[0]`` at the fast corner, where the model reads 5.2 ps less
+than the netlist, which errs on the safe side (run record 25). The pins, their edges and layers, the free
 area of the keep-out, the GDS outline and the ports of the SPEF agreed with
 the abstract.
 
@@ -567,8 +548,6 @@ The following figures rest on estimates or were not checked:
   paths, because the macros have a typical-only timing view (derated by
   10%).
 - Power and IR drop (section 7), for the same reason.
-- The base grade's sign-off figures, power and drop, which were not
-  measured (sections 1 and 7).
 - Parasitics at the min-RC corner, which equal the max-RC ones.
 - The netlist's flat timing under a parent instance, which the read-back
   did not time (run record 25).
