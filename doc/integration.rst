@@ -37,27 +37,24 @@ sign-off figures are those of run record 24, and the views, their
 read-back and the gate-level results those of run record 25. The hand-off
 views are listed in section 9.
 
-The block's own timing closes in all four modes at every corner in the
-1.2 GHz grade. The table gives the sign-off figures (run record 24), with
+The block's own timing closes in all four modes at every corner at both
+grades. The table gives the sign-off figures (run record 24), with
 parasitics extracted from the routed layout and 5% on-chip variation. The
 worst slack of ``capture`` and ``bist`` equals that of ``func`` at every
-corner. The last two rows give the farthest that a port register's clock
-arrives from the mean arrival of section 4, over all modes. The sign-off of
-the base grade had not reported when the table was made, so its column is
-marked as not measured.
+corner. The last row gives the farthest that a port register's clock
+arrives from the mean arrival of section 4, over all modes and corners.
 
 ================================  ==========  ============
 Figure                            1.2 GHz     1.0 GHz
 ================================  ==========  ============
-Setup slack, func, SS (0.63 V)    +12.5 ps    not measured
-Setup slack, func, FF             +131.0 ps   not measured
-Setup slack, shift, SS            +557.4 ps   not measured
-Setup slack, shift, FF            +772.4 ps   not measured
-Hold slack, every mode, SS        +37.0 ps    not measured
-Hold slack, every mode, TT        +23.0 ps    not measured
-Hold slack, every mode, FF        +12.6 ps    not measured
-Port registers from the mean, SS  13.4 ps     not measured
-Port registers from the mean, FF  7.5 ps      not measured
+Setup slack, func, SS (0.63 V)    +7.6 ps     +174.6 ps
+Setup slack, func, TT             +86.2 ps    +253.2 ps
+Setup slack, func, FF             +125.9 ps   +292.9 ps
+Setup slack, shift, SS            +641.6 ps   +641.6 ps
+Hold slack, every mode, SS        +30.2 ps    +30.2 ps
+Hold slack, every mode, TT        +18.6 ps    +18.6 ps
+Hold slack, every mode, FF        +11.8 ps    +11.8 ps
+Port registers from the mean      10.7 ps     10.7 ps
 ================================  ==========  ============
 
 Outline and pins
@@ -144,8 +141,8 @@ keep-out allows. Supplies were ideal at the bumps in sign-off. The static
 drop of the block itself (section 7) is counted against the 3% limit at 1.25
 times the workload's power. The drops add, so the parent's grid and package
 share what is left. The 1.2 GHz grade, with the shorter period, draws the
-more power, so its drop sets the share: 0.67% of the supply on VDD and
-1.27% on VSS (estimates, run record 24).
+more power, so its drop sets the share: 0.82% of the supply on VDD and
+1.19% on VSS (estimates, run record 24).
 
 Clocks
 ======
@@ -175,9 +172,9 @@ the mean arrival in every mode (run record 24).
 =============  ==========  ==========  ==========
 Clock          SS          TT          FF
 =============  ==========  ==========  ==========
-``core_clk``   225 ps      166 ps      133 ps
-``apb_pclk``   99 ps       69 ps       52 ps
-``tap_tck``    106 ps      78 ps       63 ps
+``core_clk``   231 ps      172 ps      139 ps
+``apb_pclk``   97 ps       68 ps       52 ps
+``tap_tck``    104 ps      73 ps       56 ps
 =============  ==========  ==========  ==========
 
 The only crossings between the clocks are inside the block (four-phase
@@ -280,14 +277,15 @@ Power
 
 Power was measured on the testbench's sustained ``reorder`` run (one
 descriptor, one completion and one admission a cycle, with completions out
-of order), at the typical corner in ``func``, in the 1.2 GHz grade with
-``core_clk`` at 0.833 ns. The IR drop is the static drop with ideal supplies
-at the 16 bumps. The table gives the figures at the workload and at 1.25
-times it, where power and drop are scaled in proportion. The SRAM macros
-have typical, abstract views only, so every figure in the table is an
-estimate. The table is printed from the grade's sign-off report by
-``scripts/power_figures.py`` (run record 24), and is replaced whole when
-the power is measured again.
+of order), at the typical corner in ``func``, at each grade's core period.
+The IR drop is the static drop with ideal supplies at the 16 bumps. The
+tables give the figures at the workload and at 1.25 times it, where power
+and drop are scaled in proportion. The SRAM macros have typical, abstract
+views only, so every figure in the tables is an estimate. Each table is
+printed from its grade's sign-off report by ``scripts/power_figures.py``
+(run record 24), and is replaced whole when the power is measured again.
+
+The table gives the 1.2 GHz grade, with ``core_clk`` at 0.833 ns.
 
 ===========================  ===============  ===============
 Figure                       Workload         1.25 x workload
@@ -299,16 +297,30 @@ Each fakeram_256x64 (8)      3.36 mW          4.20 mW
 Each fakeregfile_128x64 (1)  6.58 mW          8.23 mW
 Clock network                7.3 mW           9.2 mW
 Leakage (TT)                 1.7 mW           1.7 mW
-Static IR drop, VDD          1.87% (13.1 mV)  2.33% (16.4 mV)
-Static IR drop, VSS          1.39% (9.7 mV)   1.73% (12.1 mV)
+Static IR drop, VDD          1.74% (12.2 mV)  2.18% (15.2 mV)
+Static IR drop, VSS          1.45% (10.1 mV)  1.81% (12.6 mV)
 ===========================  ===============  ===============
 
-Leakage is held at its workload figure in the right-hand column, although
-the drop there is scaled with the whole current.
+The table gives the 1.0 GHz base grade, with ``core_clk`` at 1.0 ns.
 
-The base grade's power and drop were not measured, because its sign-off
-had not reported when the table was made. Its own table is printed in the
-same way from the base grade's report.
+===========================  ===============  ===============
+Figure                       Workload         1.25 x workload
+===========================  ===============  ===============
+Total power                  58.2 mW          72.8 mW
+SRAM share (13 macros)       39.4 mW (68%)    49.2 mW
+Each fakeram7_128x64 (4)     2.82 mW          3.53 mW
+Each fakeram_256x64 (8)      2.82 mW          3.53 mW
+Each fakeregfile_128x64 (1)  5.51 mW          6.89 mW
+Clock network                6.1 mW           7.6 mW
+Leakage (TT)                 1.7 mW           1.7 mW
+Static IR drop, VDD          1.46% (10.2 mV)  1.83% (12.8 mV)
+Static IR drop, VSS          1.22% (8.5 mV)   1.52% (10.6 mV)
+===========================  ===============  ===============
+
+Leakage is held at its workload figure in the right-hand columns, although
+the drop there is scaled with the whole current. Every SRAM counts at least
+3.36 mW at 1.2 GHz and 2.82 mW at 1.0 GHz, above the 3.0 mW and 2.5 mW that
+the IR-drop limit takes for each grade.
 
 Test access
 ===========

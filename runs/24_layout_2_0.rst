@@ -99,8 +99,8 @@ change was not taken.
 Sign-off
 ========
 
-Sign-off gave SIGNOFF PASS at both grades with their records written. The
-table gives the worst slack in ps of each mode and corner at the 1.2 GHz
+Sign-off gave SIGNOFF PASS at both grades with their records written
+(28 checks each). The table gives the worst slack in ps of each mode and corner at the 1.2 GHz
 grade.
 
 ========  ===========  ===========  ===========  ==========  ==========  ==========
@@ -112,7 +112,18 @@ bist      +7.6         +86.2        +125.9       +30.2       +18.6       +11.8
 shift     +641.6       +731.1       +778.6       +30.2       +18.6       +11.8
 ========  ===========  ===========  ===========  ==========  ==========  ==========
 
-@BASE_TABLE@
+The table gives the same for the 1.0 GHz base grade, which times the same
+layout at 1.0 ns. Setup gains the 167 ps of the longer period, and shift
+and hold, which do not depend on it, are unchanged.
+
+========  ===========  ===========  ===========  ==========  ==========  ==========
+Mode      Setup SS     Setup TT     Setup FF     Hold SS     Hold TT     Hold FF
+========  ===========  ===========  ===========  ==========  ==========  ==========
+func      +174.6       +253.2       +292.9       +30.2       +18.6       +11.8
+capture   +174.6       +253.2       +292.9       +30.2       +18.6       +11.8
+bist      +174.6       +253.2       +292.9       +30.2       +18.6       +11.8
+shift     +641.6       +731.1       +778.6       +30.2       +18.6       +11.8
+========  ===========  ===========  ===========  ==========  ==========  ==========
 
 The worst setup path at SS is the completion port ``cpl_data[6]`` into
 ``u_completion.port_spare[6]``. It enters at 550 ps after the mean clock
@@ -137,7 +148,16 @@ walker lane, ``u_pfq.stage_entry[14]`` into
 session the worst path between registers is the sequence-table lane into a
 sequence macro's address (+13.9 ps, table above).
 
-@FIGURES@
+The figures beside them, at 1.2 GHz and then at 1.0 GHz: power on the
+``reorder`` run 69.30 mW and 58.21 mW, IR drop 1.74% (12.2 mV) and 1.46%
+(10.2 mV) against 2.4%, every SRAM at least 3.36 mW and 2.82 mW. At both:
+clock latency 231 ps and skew 18 ps at SS, port registers within 10.7 ps of
+the mean arrival, 58,887 synthesized and 72,099 placed cells, throughput 1.0
+descriptor, 1.0 admission and 2.0 residency updates a cycle (1.9998 on the
+``reorder`` run), coverage 99.6% of lines and 99.2% of branches, mutants 30
+of 30 and 18 of 20 control, 0 DRC markers and LVS 7 of 7. The project's
+scripts passed at both grades (20 of 20 items each), with the longest scan
+stitch 47.3 um.
 
 Before and after
 ================
@@ -148,10 +168,10 @@ The table sets the 2.0 layout against the release 1.1 ECO layout (run 19).
 Figure                         1.1 at 1.0 GHz    2.0 at 1.2 GHz    2.0 at 1.0 GHz
 =============================  ================  ================  ================
 Period                         1.000 ns          0.833 ns          1.000 ns
-Setup slack, SS                +26.3 ps          +7.6 ps           @BASE_SETUP@
-Hold slack, FF                 +2.2 ps           +11.8 ps          @BASE_HOLD@
-Power (``reorder`` run)        58.21 mW          @POWER_1200@      @POWER_1000@
-IR drop                        1.50%             @IR_1200@         @IR_1000@
+Setup slack, SS                +26.3 ps          +7.6 ps           +174.6 ps
+Hold slack, FF                 +2.2 ps           +11.8 ps          +11.8 ps
+Power (``reorder`` run)        58.21 mW          69.30 mW      58.21 mW
+IR drop                        1.50%             1.74%         1.46%
 Placed cells                   69,268            72,099            72,099
 SLVT share                     2.0% (1.0)        3.7%              3.7%
 =============================  ================  ================  ================

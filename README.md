@@ -15,31 +15,31 @@ stacks at the HBM3E 9.6 Gb/s pin rate, and the 1.0 GHz base grade.
 ## Targets and results
 
 The figures below are those of release 2.0. They come from the whole sign-off
-runs with `--record` on the layout of the main build (commit `d6059b1` for
-the 1.2 GHz grade and `@BASE_COMMIT@` for the base grade), which the clean
-`make signoff` of the release repeated (run records 24 and 26), or from the
-project's own scripts on the routed netlist (run records 24 and 25), unless
-a row names another run. Later commits change no input of the layout.
+runs with `--record` at both grades on the layout of the main build (commits
+`6c8b10d` and `ebb8ce1`, which differ in documents only), which the clean
+`make signoff` of the release repeated within the record (run records 24
+and 26), or from the project's own scripts on the routed netlist (run
+records 24 and 25), unless a row names another run.
 
 | Target | Required | 1.2 GHz grade (`dholak_kvc_1200`) | 1.0 GHz grade (`dholak_kvc`) | Run |
 |---|---|---|---|---|
-| Core clock | 0.833 ns and 1.0 ns at SS, 0.63 V, 100 C with 5% OCV | setup slack +12.5 ps at SS (func, capture, bist), +557 ps (shift) | @BASE_SETUP@ | 24 |
-| Hold | clean at FF and SS | +12.6 ps at FF, +37.0 ps at SS | @BASE_HOLD@ | 24 |
-| Modes | func, shift, capture, bist clean | 96 of 96 slack items pass (SS, TT, FF) | @BASE_SLACK@ | 24 |
+| Core clock | 0.833 ns and 1.0 ns at SS, 0.63 V, 100 C with 5% OCV | setup slack +7.6 ps at SS (func, capture, bist), +642 ps (shift) | +174.6 ps at SS, +642 ps (shift) | 24 |
+| Hold | clean at FF and SS | +11.8 ps at FF, +30.2 ps at SS | +11.8 ps at FF, +30.2 ps at SS | 24 |
+| Modes | func, shift, capture, bist clean | 96 of 96 slack items pass (SS, TT, FF) | 96 of 96 | 24 |
 | Other clocks | APB 100 MHz, TCK 25 MHz, asynchronous | every crossing bounded at 0.833 ns, 14 of 14 crossing items | bounded at 1.0 ns | 24 |
 | Uncertainty | 30 ps setup, 10 ps hold | in every mode's constraints (sdc check, 44 of 44) | 44 of 44 | 24 |
-| Port budgets | west 400 ps, east 550 ps, APB 5 ns, from the mean arrival | sdc check passes; port registers within 13.4 ps of the mean arrival | the same registers | 24 |
+| Port budgets | west 400 ps, east 550 ps, APB 5 ns, from the mean arrival | sdc check passes; port registers within 10.7 ps of the mean arrival | the same registers | 24 |
 | Throughput | 1 descriptor, 1 admission, 2 residency updates a cycle | 1.0, 1.0 and 2.0 (`workload` run at 0.833 ns) | 1.0, 1.0 and 2.0 at 1.0 ns | 24 |
 | Out-of-order completions | 1 descriptor a cycle (`reorder` run) | 1.0 descriptors, 1.0 admissions, 1.9998 residency updates a cycle | the same | 24 |
-| IR drop | under 3% at 1.25 times the workload (2.4% at the workload) | 1.87% (13.1 mV) on the `reorder` run's 69.29 mW | @BASE_IR@ | 24 |
-| SRAM power | at least 3.0 mW (1.2 GHz), 2.5 mW (1.0 GHz) a macro | @SRAM_1200@ | @SRAM_1000@ | 26 |
-| Outline | square, frozen at RTL freeze | 168.21 um (28,295 um2), 54.5% starting utilization | the same layout | 24 |
+| IR drop | under 3% at 1.25 times the workload (2.4% at the workload) | 1.74% (12.2 mV) on the `reorder` run's 69.30 mW | 1.46% (10.2 mV) on 58.21 mW | 24 |
+| SRAM power | at least 3.0 mW (1.2 GHz), 2.5 mW (1.0 GHz) a macro | each at least 3.36 mW | each at least 2.82 mW | 24 |
+| Outline | square, frozen at RTL freeze | 168.21 um (28,295 um2), 54.5% starting utilization; pins at their 1.1 positions | the same layout | 24 |
 | Routing layers | M1 to M7 signal, M8 and M9 power | signal on M2 to M7, M8 and M9 supply only | the same layout | 24 |
-| Vt mix | SLVT at most 32% of cells | 3.3% (2,373 of 71,346) | the same layout | 24 |
-| Scan | 16 chains within two flops, stitches at most 80 um | 994 to 996 shifts a chain, 7 lockup latches; @STITCH@ | the same layout | 25, 26 |
+| Vt mix | SLVT at most 32% of cells | 3.7% (2,694 of 72,099) | the same layout | 24 |
+| Scan | 16 chains within two flops, stitches at most 80 um | 995 or 996 flops a chain, 7 lockup latches; longest stitch 47.3 um | the same layout | 25, 26 |
 | Scan shift simulation | every chain shifts | 16 of 16 chains on the routed netlist | the same netlist | 25 |
 | BIST on the final netlist | passes clean, names a stuck macro and address | clean pass at 0.833 ns; stuck bits in bank 6, sequence macro 1 and the FIFO named with macro and address | the same netlist | 25 |
-| Cells | about 50,000 placed (estimate), 100,000 ceiling | 58,887 synthesized, 71,346 placed | the same layout | 24 |
+| Cells | about 50,000 placed (estimate), 100,000 ceiling | 58,887 synthesized, 72,099 placed | the same layout | 24 |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | the same RTL | 24 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30; 18 of 20 control, the two left proved equivalent | the same RTL | 24 |
 | DRC and LVS | clean | 0 router and 0 DRC markers; LVS 7 of 7 | the same layout | 24 |
@@ -66,9 +66,10 @@ IDCODE h2D4C7001 and the APB `ID` of 1.1. What changed from 1.1:
 - No RTL change was needed. The 1.1 RTL placed at 0.833 ns missed by 16.2 ps
   at five endpoints (run record 23), within the 5% at which the RTL may be
   frozen, and the clock tree stage's repair closed it (run record 24).
-- A new layout from the same floorplan, outline, pin sides and pin order
-  replaces the ECO layout of 1.1. Its hold slack is +12.6 ps, where 1.1 had
-  +2.2 ps.
+- A new layout from the same floorplan and outline, with every signal pin
+  at its 1.1 position (`flow/pin_positions.txt`), replaces the ECO layout of
+  1.1, so 2.0 drops into the same slot. Its hold slack is +11.8 ps, where
+  1.1 had +2.2 ps.
 - Sign-off has two configurations on the one layout,
   `signoff/dholak_kvc_1200.toml` and `signoff/dholak_kvc.toml`, each with its
   locked limits, and `make signoff` runs both and the project's scripts.
@@ -98,10 +99,11 @@ also listed where it belongs.
   bank that arrive faster than the bank serves them hold such an access back
   for as long as they last (interface, APB; review row A1; `make
   unit-resbound`). A bound is the next functional change.
-- The setup margin at 1.2 GHz is +12.5 ps, on the completion port
-  `cpl_data[14]`, where hold buffers for the port's hold check share the
-  550 ps budget. SLVT is not used by the repair, and 3.3% of the cells are
-  SLVT from synthesis.
+- The setup margin at 1.2 GHz is +7.6 ps, on the completion port
+  `cpl_data[6]`, where three hold buffers for the port's hold check take
+  111 ps of what the 550 ps budget leaves. SLVT is kept out of the repair
+  (a trial with it lost 12 ps, run record 24), and the 3.7% SLVT cells come
+  from synthesis.
 - The starting utilization is 54.5% at the outline frozen at 52% for release
   1.0, because the sequence table of release 1.0's closure came after the
   freeze. The floorplan check holds the layout to the frozen side and prints
