@@ -22,7 +22,7 @@ the residency and count down each sequence's missing pages. A 512-bit ready
 vector answers one admission query a cycle.
 
 The block is one flat level, ``dholak_kvc``, in ASAP7, with 58,887
-synthesized and 71,346 placed cells and 13 SRAM macros. One layout serves two
+synthesized and 72,099 placed cells and 13 SRAM macros. One layout serves two
 speed grades: 1.2 GHz for stacks at the HBM3E 9.6 Gb/s pin rate, and the
 1.0 GHz base grade. Parts are sorted between them at test. Everything seen at its ports is
 specified in the interface document (Dholak-KVC interface). This document
@@ -239,7 +239,7 @@ depth is set to 48, the nearest accepted value. The planned size is the
 count measured at depth 48. With the sequence table of the closure (eight
 lines and the holding registers) that was 58,028 synthesized and 68,871
 placed cells at 1.0 GHz (run record 15). Release 2.0, synthesized and
-repaired at 0.833 ns, has 58,887 synthesized and 71,346 placed cells (run
+repaired at 0.833 ns, has 58,887 synthesized and 72,099 placed cells (run
 record 24).
 
 Three structures set the clock: the key broadcast to every prefetch-queue
@@ -255,8 +255,10 @@ other clock, budget and cycle count of release 1.1. The cycle budget of the
 pipeline is unchanged, and no register stage was added. Synthesized and
 placed at 0.833 ns, the 1.1 RTL missed by 16.2 ps at five endpoints (1.9% of
 the period), inside the 5% at which the RTL may be frozen, so it was frozen
-unchanged (run record 23). The clock tree stage's repair closed the misses,
-and the layout is built once, at 0.833 ns, for both grades (run record 24).
+unchanged (run record 23). With the pins fixed at their release 1.1
+positions it placed at +8.7 ps. The layout is built once, at 0.833 ns, for
+both grades, and closes after the clock tree stage's repair (run record
+24).
 
 The table gives the worst setup slack of each structure at the slow corner
 in the 1.2 GHz grade, on the placed design with ideal clocks and on the
@@ -265,13 +267,13 @@ extracted layout.
 ============================================  ========  ========
 Structure                                     Placed    Routed
 ============================================  ========  ========
-Prefetch-queue key broadcast                  +88.1 ps  +89.6 ps
-Scoreboard compare on admission               +71.0 ps  +113.8 ps
-Scoreboard on completion (free flag)          -16.2 ps  +94.9 ps
-Crossbar to and from the banks                -4.1 ps   +80.2 ps
-Admission read with the commit bypass         +46.9 ps  +99.4 ps
-Sequence-table control lane to the macros     +60.0 ps  +26.2 ps
-Port paths                                    +19.5 ps  +17.0 ps
+Prefetch-queue key broadcast                  +64.2 ps  +50.5 ps
+Scoreboard compare on admission               +24.4 ps  +118.5 ps
+Scoreboard on completion (free flag)          +9.6 ps   +31.3 ps
+Crossbar to and from the banks                +42.4 ps  +55.4 ps
+Admission read with the commit bypass         +38.7 ps  +42.4 ps
+Sequence-table control lane to the macros     +32.1 ps  +13.9 ps
+Port paths                                    +37.2 ps  +9.2 ps
 ============================================  ========  ========
 
 The base grade times the same layout at 1.0 ns, so its setup slack is the
@@ -404,7 +406,7 @@ macros' Liberty charges each SRAM its own power, and a project script checks
 that every SRAM counts at least 2.5 mW in the workload at 1.0 GHz and 3.0 mW
 at 1.2 GHz, the same energy a cycle scaled with the clock. The grid of
 release 1.0 is kept, and the 1.2 GHz grade's workload, which draws the most
-power, drops 1.87% on it (run record 24).
+power, drops 1.74% on it (run record 24).
 
 Protocol models
 ===============

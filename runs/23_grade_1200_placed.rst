@@ -87,8 +87,8 @@ Placed timing is within 2% of 0.833 ns, inside the 5% at which the RTL may
 be frozen, so the 1.1 RTL is frozen for release 2.0 unchanged and no
 register stage is added. The misses are left to the clock tree stage's
 setup repair (run record 24). The synthesized netlist has 58,887 cells,
-8.2% of them SLVT, and placement holds 71,346 cells at 65.7% of the core
-(54.5% starting utilization of the frozen outline).
+8.2% of them SLVT, and placement fills 65.7% of the core (54.5% starting
+utilization of the frozen outline).
 
 Pins
 ====
