@@ -33,5 +33,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 21_views_1_1,2026-12-23,7ad1c48,views,,,,,,,views of the ECO layout read back: model and netlist within 5 ps at every port but the setup of four bounded ports; worst ports within 0.3 ps of run 12
 22_release_1_1,2026-12-24,fd0263d,signoff --release,0.0263,0.0,0.0022,,0,10730.0,clean make signoff of fd0263d: SIGNOFF PASS for dholak_kvc (29) and dholak_kvc_eco (30) with scripts passing; release bars on the same build: SIGNOFF PASS with 30 checks; v1.1 tags 3cfc2d8
 23_grade_1200_placed,2026-12-24,5246383,place,-0.0162,-0.0292,0.0066,,,10143.2,release 1.1 RTL synthesized and placed at 0.833 ns: five endpoints fail (scoreboard free flag -16.2 ps; a bank answer into the crossbar -4.1 ps; a walker sum -3.3 ps); within 2% of the period so the RTL is frozen unchanged
-24_layout_2_0,2026-12-24,d6059b1,signoff,0.0125,0.0,0.0126,,0,10867.1,2.0 layout built at 0.833 ns: no ECO round; SIGNOFF PASS for dholak_kvc_1200 with record (28 checks); 69.29 mW; IR drop 1.87%; 71346 placed cells; 3.3% SLVT
-25_views_gate_2_0,2026-12-24,d6059b1,views,,,,,,,views of the 2.0 layout read back (model within 5 ps of the netlist at every port but four bounded ones); 16 chains shift; IDCODE h2D4C7001; BIST clean and three stuck macros named at 0.833 ns
+24_layout_2_0,2026-12-24,d6059b1,signoff,0.0125,0.0,0.0126,,0,10867.1,first 2.0 layout with the pin placer's positions: SIGNOFF PASS for dholak_kvc_1200 (28 checks); west east and TAP pin groups up to 55 um from their 1.1 positions so the pins were fixed
+24_layout_2_0,2026-12-24,6c8b10d,layout,-0.0029,-0.0091,0.0092,,0,,trial with SLVT allowed in every repair step: func slow -2.9 ps in the layout's own session and 7.9% SLVT against +9.2 ps without; not taken
+24_layout_2_0,2026-12-24,6c8b10d,signoff,0.0076,0.0,0.0118,,0,10888.4,2.0 layout with every pin at its 1.1 position: no ECO round; SIGNOFF PASS with record for dholak_kvc_1200 (+7.6 ps; 69.30 mW; IR drop 1.74%) and dholak_kvc (+174.6 ps; 58.21 mW; 1.46%); 72099 placed cells; 3.7% SLVT; longest stitch 47.3 um
+25_views_gate_2_0,2026-12-24,6c8b10d,views,,,,,,,views of the 2.0 layout read back (model within 5 ps of the netlist at every port but four bounded ones and adm_req_seq[0] at 5.2 ps); 16 chains shift; IDCODE h2D4C7001; BIST clean and three stuck macros named at 0.833 ns
