@@ -599,7 +599,7 @@ Release 2.0 adds the 1.2 GHz speed grade and changes no function and no
 part of the architecture. The release 1.1 RTL placed within 2% of the
 0.833 ns period and closed after the clock tree stage's repair (run records
 23 and 24), so no register stage was added and no section of the
-specification's architecture changed. Rows V1 to V6 are the findings on the
+specification's architecture changed. Rows V1 to V9 are the findings on the
 delivery of release 1.1 and those of the grade's own checks.
 
 .. list-table::
@@ -652,3 +652,29 @@ delivery of release 1.1 and those of the grade's own checks.
      - minor
      - Each reset bound is one core period, as the crossings are.
      - sign-off's constraint check at both grades (run record 24)
+   * - V7
+     - The pin placer chooses each group's place within its edge's span
+       from the netlist. The 2.0 netlist, synthesized anew at 0.833 ns,
+       moved the schedule, admission, descriptor, completion and TAP
+       groups by 4 to 55 um, so 2.0 would not have dropped into the slot of
+       release 1.1.
+     - serious
+     - Every signal pin is placed from a table generated from the finished
+       1.1 layout (``flow/pin_positions.txt``).
+     - pin-by-pin comparison of the finished 2.0 DEF with the 1.1 layout:
+       443 of 443 equal (run record 24)
+   * - V8
+     - The pin map of the datasheet of releases 1.0 and 1.1 came from an
+       earlier layout of 1.0 and matched neither released layout.
+     - minor
+     - The datasheet gives the spans of the 1.1 layout, which 2.0 keeps.
+     - integration datasheet, pin map, checked against the table
+   * - V9
+     - Since release 1.1 the BIST netlist bench holds the IDCODE read after
+       reset to the expected value too, so its wrong-IDCODE case failed two
+       checks where its rule allowed one, and ``make signoff-scripts-bad``
+       stopped there. That rule had not been run since.
+     - minor
+     - The rule takes any IDCODE check.
+     - ``make signoff-scripts-bad`` on the 2.0 netlist: every bad case
+       fails as it must (run record 25)
