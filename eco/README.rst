@@ -23,7 +23,8 @@ Release 1.1 was made this way on the 1.0 layout. Its patches are now part of
 Use
 ===
 
-One command builds the ECO layout and signs it off::
+One command builds the ECO layout and signs it off. The file names below
+are those that a change would add, and none of them exists until then::
 
    make eco-signoff ECO_PATCHES="eco/rtl.patch eco/tb.patch" \
      ECO_CONFIG=signoff/dholak_kvc_eco.toml ECO_FROZEN=signoff/dholak_kvc_eco.frozen.toml
