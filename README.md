@@ -36,7 +36,7 @@ records 24 and 25), unless a row names another run.
 | Outline | square, frozen at RTL freeze | 168.21 um (28,295 um2), 54.5% starting utilization; pins at their 1.1 positions | the same layout | 24 |
 | Routing layers | M1 to M7 signal, M8 and M9 power | signal on M2 to M7, M8 and M9 supply only | the same layout | 24 |
 | Vt mix | SLVT at most 32% of cells | 3.7% (2,694 of 72,099) | the same layout | 24 |
-| Scan | 16 chains within two flops, stitches at most 80 um | 995 or 996 flops a chain, 7 lockup latches; longest stitch 47.3 um | the same layout | 25, 26 |
+| Scan | 16 chains within two flops, stitches at most 80 um | 995 or 996 flops a chain, 7 lockup latches; longest stitch 47.3 um | the same layout | 24, 25 |
 | Scan shift simulation | every chain shifts | 16 of 16 chains on the routed netlist | the same netlist | 25 |
 | BIST on the final netlist | passes clean, names a stuck macro and address | clean pass at 0.833 ns; stuck bits in bank 6, sequence macro 1 and the FIFO named with macro and address | the same netlist | 25 |
 | Cells | about 50,000 placed (estimate), 100,000 ceiling | 58,887 synthesized, 72,099 placed | the same layout | 24 |
@@ -50,7 +50,7 @@ the planned size is the count measured there.
 
 ## Release 2.0
 
-Release 2.0 is commit `@RELEASE_COMMIT@`, tagged `v2.0`. It adds the 1.2 GHz
+Release 2.0 is commit `9742145`, tagged `v2.0`. It adds the 1.2 GHz
 grade to the function of release 1.1, which it keeps unchanged, with the
 IDCODE h2D4C7001 and the APB `ID` of 1.1. What changed from 1.1:
 
@@ -82,7 +82,7 @@ IDCODE h2D4C7001 and the APB `ID` of 1.1. What changed from 1.1:
 
 | Release | Commit | Command | Gives |
 |---|---|---|---|
-| 2.0 | `@RELEASE_COMMIT@` (`v2.0`) | `make signoff`, then `make views` and `make gate-results` | the 2.0 layout, SIGNOFF PASS for `dholak_kvc_1200` and `dholak_kvc`, the project's scripts, the views of both grades (run records 24 to 26) |
+| 2.0 | `9742145` (`v2.0`) | `make signoff`, then `make views` and `make gate-results` | the 2.0 layout, SIGNOFF PASS for `dholak_kvc_1200` and `dholak_kvc`, the project's scripts, the views of both grades (run records 24 to 26) |
 | 1.1 | `3cfc2d8` (`v1.1`) | `make signoff`, then `make eco-views` and `make eco-gate-results` | release 1.0 rebuilt and signed off, then the ECO of 1.1 on it signed off as `dholak_kvc_eco` (run records 19 to 22) |
 | 1.0 | `a9bdd98` (`v1.0`) | `make signoff`, then `make views` and `make gate-results` | release 1.0, SIGNOFF PASS for `dholak_kvc` at 1.0 GHz (run records 15 to 17) |
 
