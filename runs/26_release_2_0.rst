@@ -42,7 +42,28 @@ Changes from release 1.1
 Sign-off
 ========
 
-@CLEAN_RUN@
+``make signoff`` on a clean checkout of commit 9742145 built the 2.0 layout
+once in 73 minutes on 8 threads (4,350 s, with other runs beside it). It
+gave SIGNOFF PASS for ``dholak_kvc_1200`` and ``dholak_kvc``, 28 checks each,
+with the figures within the record in ``runs/signoff.csv``, and the
+project's scripts passed at both grades (20 of 20 items each). The lock
+check was not applicable there, because the checkout stood in a folder
+without the locked copy beside it. The same build, moved beside the locked
+copy, then took the release bars: ``signoff run ... --release`` gave SIGNOFF
+PASS for both configurations with 29 checks each, the lock included, and
+nothing pending.
+
+.. code-block:: text
+
+   SIGNOFF PASS dholak_kvc_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dholak_kvc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   signoff-scripts: all passed on build/finish/dholak_kvc.v
+   SIGNOFF PASS dholak_kvc_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dholak_kvc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run``) on a clean clone of commit 609e354 with an empty home
+folder passed all 9 steps in 41 minutes on 2 threads, beside the release
+runs.
 
 The table gives the figures of release 2.0 at each grade beside those of
 release 1.1.

@@ -37,3 +37,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 24_layout_2_0,2026-12-24,6c8b10d,layout,-0.0029,-0.0091,0.0092,,0,,trial with SLVT allowed in every repair step: func slow -2.9 ps in the layout's own session and 7.9% SLVT against +9.2 ps without; not taken
 24_layout_2_0,2026-12-24,6c8b10d,signoff,0.0076,0.0,0.0118,,0,10888.4,2.0 layout with every pin at its 1.1 position: no ECO round; SIGNOFF PASS with record for dholak_kvc_1200 (+7.6 ps; 69.30 mW; IR drop 1.74%) and dholak_kvc (+174.6 ps; 58.21 mW; 1.46%); 72099 placed cells; 3.7% SLVT; longest stitch 47.3 um
 25_views_gate_2_0,2026-12-24,6c8b10d,views,,,,,,,views of the 2.0 layout read back (model within 5 ps of the netlist at every port but four bounded ones and adm_req_seq[0] at 5.2 ps); 16 chains shift; IDCODE h2D4C7001; BIST clean and three stuck macros named at 0.833 ns
+26_release_2_0,2026-12-24,9742145,signoff --release,0.0076,0.0,0.0118,,0,10888.4,clean make signoff of 9742145 in 73 min: SIGNOFF PASS for dholak_kvc_1200 and dholak_kvc (28 each; lock not applicable outside the working folder) with scripts passing at both grades; release bars on the same build: SIGNOFF PASS with 29 checks each; tagged v2.0

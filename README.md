@@ -76,7 +76,17 @@ IDCODE h2D4C7001 and the APB `ID` of 1.1. What changed from 1.1:
 - The BIST netlist bench runs at 0.833 ns, and the targets that sign-off does
   not measure are checked for each grade.
 
-@RELEASE_RUN@
+`make signoff` on a clean checkout of commit `9742145` built the 2.0 layout
+once in 73 minutes on 8 threads and gave SIGNOFF PASS for `dholak_kvc_1200`
+and `dholak_kvc`, 28 checks each with the figures within the record, and the
+project's scripts passed at both grades (20 of 20 items each). The lock
+check needs the locked copy beside the checkout, which that folder lacked,
+so it was not applicable there. `signoff run signoff/dholak_kvc_1200.toml
+--release` and `signoff run signoff/dholak_kvc.toml --release` on the same
+build, moved beside the locked copy, gave SIGNOFF PASS with 29 checks each,
+the lock included, and nothing pending (run record 26). CI (`.ci/run`) on a
+clean clone of commit `609e354`, which differs from the release in documents
+only, passed all 9 steps.
 
 ## Rebuilding the releases
 
