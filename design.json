@@ -5,6 +5,7 @@
     "rtl/kvc_sync.sv",
     "rtl/kvc_reset_sync.sv",
     "rtl/kvc_clock_gate.sv",
+    "rtl/kvc_tie_bit.sv",
     "rtl/kvc_sram_256x64.sv",
     "rtl/kvc_sram_128x64.sv",
     "rtl/kvc_rf_128x64.sv",
