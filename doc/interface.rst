@@ -16,9 +16,11 @@ command and descriptor formats, registers, the TAP, resets, and the outcome
 wherever two requests meet on one page, sequence, ready bit, scoreboard slot
 or handshake. The testbench is written from it alone.
 
-Release 2.0 adds the 1.2 GHz speed grade. Both grades have the function,
-registers, IDCODE and cycle-level behaviour of release 1.1 at every port, so
-every bound in cycles below holds at both, and only the core period differs.
+Release 2.0 added the 1.2 GHz speed grade. Release 2.1 bounds the wait of a
+residency-table access over APB and carries a new IDCODE version and ``ID``
+revision. Every other register and cycle-level behaviour is that of release
+2.0. Both grades have the same function at every port, so every bound in
+cycles below holds at both, and only the core period differs.
 
 Conventions
 ===========
@@ -345,19 +347,24 @@ register in the core domain, and 145 core cycles for the core half and the
 sequence table's control wait of 141 edges, at 1 GHz and 100 MHz. The 1.2 GHz
 grade only shortens the core half, so the bound holds at both grades.
 
-A residency-table access (``TBL_ADDR[16]`` at 0) has no wait bound. At the bank
-that holds the page, completion commits and PAGE_MAPs are served ahead of it,
-and the bank performs one operation every two core cycles. While the scheduler
-sends PAGE_MAPs for pages of that bank (equal page bits 3:1) faster than that,
-one of them is ready in every cycle in which the bank can take a request, and
-the access waits until they stop. The access phase then grows by two core
-cycles for every PAGE_MAP served ahead of it, which is 0.2 ``apb_pclk`` cycles
-at 1 GHz and 0.17 at 1.2 GHz, for as long as that traffic lasts. Completions
-alone hold it back only for the pages of that bank already in flight, because
-no walk marks a page of that bank while the access waits. An APB master
-without a time-out should not access the residency table while PAGE_MAPs for
-that bank are being sent. A wait bound for residency-table accesses is the
-next functional change.
+A residency-table access (``TBL_ADDR[16]`` at 0) that starts while the engine
+runs ends within 11 ``apb_pclk`` cycles of its access phase at both grades:
+four for a register in the core domain, and at most 64 core cycles for the
+core half, whatever PAGE_MAPs, completions and walks reach the bank that holds
+the page. At that bank, completion commits and PAGE_MAPs still go ahead of
+the access, but each access passes after at most one of them, and at most six
+operations of the bank are served ahead of it. In release 2.0 and earlier
+such an access had no wait bound: a stream of PAGE_MAPs to one bank faster
+than the bank serves them held it back for as long as the stream lasted.
+
+A table access and a completion commit or PAGE_MAP for the same page that are
+pending together are served in either order, and the order depends on other
+traffic at that bank. A READ then returns the entry as it was before or after
+the other operation, and a WRITE either lands first and is changed by it, or
+lands last. Software that needs one order waits for the completion or the
+PAGE_MAP's answer first. PAGE_MAPs still rank above walks at a bank, so a
+stream of PAGE_MAPs for the pages of one bank, faster than one every two core
+cycles, holds back every walk that reaches that bank for as long as it lasts.
 
 The table gives the register map. Offsets are byte addresses, and every
 register is 32 bits wide.
@@ -365,7 +372,7 @@ register is 32 bits wide.
 ======  ======================  ====  ==========  ===================================================
 Offset  Register                Type  Reset       Fields
 ======  ======================  ====  ==========  ===================================================
-h000    ``ID``                  RO    h4B564301   block identifier
+h000    ``ID``                  RO    h4B564303   [31:8] block identifier h4B5643, [7:0] REVISION
 h004    ``CTRL``                RW    0           [0] ISSUE_EN: descriptors may be issued
 h008    ``STATUS``              RO    0           [0] clearing pass, [1] BIST running, [2] issue
                                                   armed, [15:8] FIFO count, [22:16] scoreboard
@@ -444,14 +451,25 @@ Update-DR of the BIST register change it.
 ======  ===========  =====  ============================================================
 Code    Instruction  Bits   Register
 ======  ===========  =====  ============================================================
-b0001   IDCODE       32     h2D4C7001 (version 2, part hD4C7, manufacturer field 0)
+b0001   IDCODE       32     h3D4C7001 (version 3, part hD4C7, manufacturer field 0)
 b1000   BIST         16     BIST control and status
 b1111   BYPASS       1      captures 0
 other   BYPASS       1      captures 0
 ======  ===========  =====  ============================================================
 
-The version field tells the releases apart. Release 1.1 reads version 2, and
-release 1.0 read h1D4C7001 (version 1).
+The IDCODE version and the ``ID`` revision tell the base-layer releases
+apart. Both are driven by tie cells that a change in metal alone can
+reconnect, so a later metal revision can set new values. The table gives the
+values of every release.
+
+=======  ==========  ==========
+Release  IDCODE      ``ID``
+=======  ==========  ==========
+1.0      h1D4C7001   h4B564301
+1.1      h2D4C7001   h4B564301
+2.0      h2D4C7001   h4B564301
+2.1      h3D4C7001   h4B564303
+=======  ==========  ==========
 
 The BIST register captures the status and updates the request.
 

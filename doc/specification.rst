@@ -296,6 +296,18 @@ Memory BIST runs March C- (ten operations a word, solid backgrounds) on all 13
 macros in parallel at ``core_clk``, started and read through the TAP's BIST
 register.
 
+Revision code
+-------------
+
+The IDCODE version field (four bits, ``u_tap.g_version``) and the revision
+field of the APB ``ID`` register (eight bits, ``u_apb.g_revision``) come from
+tie cells. Each bit is a ``kvc_tie_bit`` holding a ``TIEHIx1_ASAP7_75t_R``
+and a ``TIELOx1_ASAP7_75t_R`` side by side, one of which drives the bit while
+the other's output is open. Synthesis and every layout stage keep both cells
+in place, so a change in metal alone can move any bit to the other cell and
+set the next revision without new base layers. Release 2.1 reads version 3
+(h3D4C7001) and revision h03 (h4B564303).
+
 Floorplan
 =========
 

@@ -43,48 +43,93 @@ COMMIT goes first because a stalled COMMIT holds the completion path and, in
 the end, ``cpl_ready``. MAP and APB requests are rare in the workload. A
 lane walking consecutive words meets a given bank once every eight WALKs, so
 two lanes on one bank fall out of step after one lost cycle. In the workload
-no client waits for ever, because the COMMITs to one bank are bounded by the
-migrations already marked, queued or in flight. The fixed order gives no
-bound outside it: PAGE_MAPs for one bank that arrive faster than the bank
-serves them hold back an APB access to that bank, and the lanes, for as long
-as they last (interface, APB; review row A1).
+no lane waits for ever, because the COMMITs to one bank are bounded by the
+migrations already marked, queued or in flight.
+
+One exception to the order bounds the APB client's wait. An APB request
+that loses a load of a bank register to a COMMIT or a MAP sets that bank's
+``apb_waited`` flop, and at the bank's next load it goes first. The flop is
+cleared when the APB request is taken. The APB client has one request at a
+time, so it passes at most one COMMIT or MAP for each access.
 
 ``req_ready`` is high only for the request that wins its bank in that cycle.
-It depends on the client's valid and bank number and on the bank register,
-and on nothing else. A client has at most one request in its register, so
-requests from one port to one bank are served in order. The crossbar writes
-the winning port into the request's ``port`` field, and the bank number is
-implied by the register.
+It depends on the client's valid and bank number, on the bank register and on
+``apb_waited``, and on nothing else. A client has at most one request in its
+register, so requests from one port to one bank are served in order. The
+crossbar writes the winning port into the request's ``port`` field, and the
+bank number is implied by the register.
 
 Answer path
 ~~~~~~~~~~~
 
-Each bank offers one answer a cycle from its own answer buffer. For every
-client the crossbar takes the answer of the lowest-numbered bank that has one
-for it, and signals ``bank_rsp_ready`` to that bank. The answer register of
-the client loads in every cycle, and ``rsp_valid`` is high for one cycle per
-answer. Clients take every answer. A client's answers can arrive in another
-order than its requests when they come from different banks, and the tag
-identifies them. Port 5 has no answer register.
+Each bank offers one answer a cycle from its own answer buffer. Each client
+takes one answer a cycle, round robin over the banks: the first bank after
+the one it last took from that has an answer for it. The crossbar signals
+``bank_rsp_ready`` to that bank. The answer register of the client loads in
+every cycle, and ``rsp_valid`` is high for one cycle per answer. Clients take
+every answer. A client's answers can arrive in another order than its
+requests when they come from different banks, and the tag identifies them.
+Port 5 has no answer register.
 
-Timing
-~~~~~~
+A bank's answer is taken within eight cycles, counting the cycle in which it
+is first offered, because each of the seven other banks can be taken from at
+most once before it. With a fixed order, two lower banks that answer one
+client in turn would hold a higher bank's answer back for as long as they
+run, and with it every answer queued behind it in that bank, the APB answer
+included.
 
-The crossbar lies in the band between the two rows of banks. A request
-crosses the die once, from the client's flops to the bank register. An answer
-crosses it once, from the bank's answer buffer to the client's answer
-register. The round trip of a WALK through an idle bank is given below for a
-request that the client's register holds from edge 0.
+Residency-table access bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======  =======================================================================
-Edge    Step
-======  =======================================================================
-1       request in the bank register, bank reads the word in cycle 1
-2       macro captures the read
-3       read data registered beside the bank, modify in cycle 3
-4       answer in the bank's answer buffer, write-back captured
-5       answer in the client's answer register, visible to the client
-======  =======================================================================
+An APB access to the residency table is one READ or WRITE at the bank that
+holds the page. From the cycle t0 in which the APB client first offers it, at
+most six operations of that bank are served ahead of it: one in the bank
+register, four in the operation queue and one COMMIT or MAP that wins the
+next load before the APB turn. Up to two answers of earlier operations can
+already be in the bank's answer buffer at t0, and the buffer is emptied in
+order. The APB client has one request at a time, so its own answer is taken
+in the cycle it reaches the head of the buffer. The table derives the core
+cycles from t0 to the answer in the APB client's answer register.
+
+===============================================  ==========  ==================================
+Step                                             Cycles      Derivation
+===============================================  ==========  ==================================
+First answer in the buffer, offered before t0    7           round robin, eight cycles from
+                                                             its first offer
+Second buffered answer and the six operations    56          seven answers, each taken within
+ahead, each until its answer is taken                        eight cycles of reaching the head;
+                                                             a COMMIT has none and takes less
+Own answer at the head                           0           the APB client takes it at once
+Client answer register                           1
+Core half                                        64
+===============================================  ==========  ==================================
+
+The worst case reaches the 64 cycles exactly: every answer ahead waits its
+full eight cycles for other banks' answers to the same client, and the
+operations ahead arrive in the order that keeps the buffer full. The APB
+side adds four ``apb_pclk`` cycles to every access held in the core domain,
+so a residency-table access ends within 4 + 64 core cycles. That is 11
+``apb_pclk`` cycles at 1.0 GHz and 100 MHz (6.4 for the core half, rounded
+up, with 6 core cycles to spare) and 10 at 1.2 GHz. The interface states 11
+for both grades.
+
+The bound costs the sustained rates little. An APB access takes at least four
+``apb_pclk`` cycles, so the APB client offers at most one operation every 40
+core cycles at 1.0 GHz and every 48 at 1.2 GHz, 0.63% of the four operations
+a cycle that the eight banks can perform. Each access passes at most one
+COMMIT or MAP at one bank. The operation passed waits behind the access,
+for up to eight cycles when the access must wait for an answer entry, and a
+COMMIT that would have joined the one passed can then cost a read-modify-write
+of its own. The round robin changes only the order in which one client takes
+answers from different banks, and each client still takes one answer a
+cycle. The workload keeps one descriptor, one admission and two residency
+updates a cycle, and one descriptor a cycle with out-of-order completions,
+with table accesses beside it too.
+
+PAGE_MAPs still rank above the walker lanes. A stream of PAGE_MAPs to one
+bank faster than the bank serves them holds back a lane's WALK to that bank,
+and with it the lane's other walks, for as long as the stream lasts. No bound
+is given for that case, and the interface states it.
 
 Residency banks
 ---------------
