@@ -29,7 +29,7 @@ endef
 # Floorplan: outline, macros, keep-out, pins, taps and power grid
 # ----------------------------------------------------------------------------
 $(FLOORPLAN_DIR)/inputs.stamp: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pins.py flow/pin_positions.txt flow/power_grid.tcl)
+	$(call content_stamp,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/spares.tcl flow/pins.py flow/pin_positions.txt flow/power_grid.tcl)
 
 $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.stamp
 	$(call run_stage,flow/floorplan.tcl,NETLIST=$(SYNTH_NETLIST) OUT_DIR=$(FLOORPLAN_DIR))
