@@ -97,7 +97,7 @@ $(PLACE_DIR)/structures_%.txt: $(PLACE_DIR)/$(TOP).odb flow/structure_slack.tcl 
 # ----------------------------------------------------------------------------
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(PLACE_DIR)/$(TOP).def \
   --chains $(PLACE_DIR)/chains.txt --floorplan-def $(FLOORPLAN_DIR)/$(TOP).def \
-  --settings flow/settings.tcl --interface doc/interface.rst
+  --settings flow/settings.tcl --interface doc/interface.rst --spares doc/spec/spares.rst
 
 check-floorplan: $(PLACE_DIR)/$(TOP).odb
 	$(CHECK_FLOORPLAN)
@@ -253,7 +253,7 @@ $(GDS_DIR)/$(TOP).gds: $(FINISH_DIR)/$(TOP).odb flow/gds.py
 check-finish: $(FINISH_DIR)/$(TOP).odb
 	python3 scripts/check_floorplan.py --def $(FINISH_DIR)/$(TOP).def \
 	  --chains $(PLACE_DIR)/chains.txt --floorplan-def $(FLOORPLAN_DIR)/$(TOP).def \
-	  --settings flow/settings.tcl --interface doc/interface.rst
+	  --settings flow/settings.tcl --interface doc/interface.rst --spares doc/spec/spares.rst
 
 # The README's picture, committed, from the final DEF at a small size
 doc-picture: $(FINISH_DIR)/$(TOP).odb flow/picture.tcl

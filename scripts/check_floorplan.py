@@ -274,6 +274,22 @@ def apply_edit(path, design, chains):
             die = design.die
             pin["at"] = {"west": (die[0], pin["at"][1]), "east": (die[2], pin["at"][1]),
                          "south": (pin["at"][0], die[1]), "north": (pin["at"][0], die[3])}[words[2]]
+        elif words[0] == "disconnect":
+            for terms in design.nets.values():
+                if (words[1], words[2]) in terms:
+                    terms.remove((words[1], words[2]))
+        elif words[0] == "reconnect":
+            for terms in design.nets.values():
+                if (words[1], words[2]) in terms:
+                    terms.remove((words[1], words[2]))
+            design.nets[words[3]].append((words[1], words[2]))
+        elif words[0] in ("master", "status"):
+            master, status, x, y, orient = design.components[words[1]]
+            if words[0] == "master":
+                master = words[2]
+            else:
+                status = words[2]
+            design.components[words[1]] = (master, status, x, y, orient)
         elif words[0] == "grow_die":
             grow = float(words[1])
             design.die = (design.die[0], design.die[1], design.die[2] + grow, design.die[3] + grow)
@@ -559,6 +575,186 @@ def check_connections(design, masters, chains):
            + (f": {first_stage_ends[:3]}" if first_stage_ends else ""))
 
 
+# ----------------------------------------------------------------------
+# Spare cells and revision tie pairs
+# ----------------------------------------------------------------------
+def spare_content(path):
+    """Cells of one spare group from the table in the spares chapter."""
+    content = {}
+    inside = False
+    for line in open(path):
+        if re.match(r"=+\s+=+", line):
+            if content:
+                break
+            inside = True
+            continue
+        match = re.match(r"``(\w+_ASAP7_75t_\w+)``\s+(\d+)\s", line)
+        if inside and match:
+            content[match.group(1)] = int(match.group(2))
+    return content
+
+
+def check_spares(design, masters, chains, start, settings, content):
+    report(bool(content), f"spare group content read from the spares chapter ({sum(content.values())} cells)")
+    if not content:
+        return
+    groups = collections.defaultdict(list)
+    for name in design.components:
+        match = re.match(r"spare_g(\d+)_", name)
+        if match:
+            groups[int(match.group(1))].append(name)
+        elif name.startswith("spare_"):
+            groups[-1].append(name)
+    report(bool(groups) and -1 not in groups, f"spare cells stand in {len(groups)} named groups"
+           + (f" (stray {groups[-1][:3]})" if -1 in groups else ""))
+    if not groups:
+        return
+
+    # content, by type over all groups and group by group
+    by_type = collections.Counter(design.components[name][0] for names in groups.values() for name in names)
+    wanted = collections.Counter({master: count * len(groups) for master, count in content.items()})
+    report(by_type == wanted, f"spare cells by type: {len(groups)} groups of the table's {sum(content.values())} cells"
+           + (f" (differs: {dict((by_type - wanted) + (wanted - by_type))})" if by_type != wanted else ""))
+    uneven = [index for index, names in groups.items()
+              if collections.Counter(design.components[name][0] for name in names) != collections.Counter(content)]
+    report(not uneven, "every group holds exactly the table's content" + (f" (not {uneven[:3]})" if uneven else ""))
+
+    # same cells, places and tie nets as inserted at the floorplan
+    if start is not None:
+        before = {name: c for name, c in start.components.items() if name.startswith("spare_")}
+        after = {name: c for name, c in design.components.items() if name.startswith("spare_")}
+        changed = sorted(name for name in set(before) | set(after) if before.get(name) != after.get(name))
+        report(not changed, f"{len(after)} spare cells with the masters and places of the floorplan"
+               + (f" (changed {changed[:3]}, {len(changed)} in all)" if changed else ""))
+        tie_nets = [net for net in start.nets if re.fullmatch(r"spare_g\d+_low", net)]
+        rewired = [net for net in tie_nets if sorted(start.nets[net]) != sorted(design.nets.get(net, []))]
+        report(tie_nets and not rewired, f"{len(tie_nets)} spare tie nets as inserted" + (f" (changed {rewired[:3]})" if rewired else ""))
+
+    # places against the grid, fixed, on rows, away from keep-out and halos
+    die = design.die
+    margin = float(settings["core_margin"])
+    pitch = float(settings["spare_pitch"])
+    snap = float(settings["spare_snap"])
+    halo = float(settings["macro_halo"])
+    side = die[2] - die[0] - 2 * margin
+    count = int((side - 0.001) / pitch) + 1
+    first = (die[0] + margin + (side - (count - 1) * pitch) / 2, die[1] + margin + (side - (count - 1) * pitch) / 2)
+    keepout = (die[2] - KEEPOUT_SIDE, die[1], die[2], die[1] + KEEPOUT_SIDE)
+    halos = [tuple(v + d for v, d in zip(component_box(design, masters, name), (-halo, -halo, halo, halo)))
+             for name, c in design.components.items() if masters[c[0]].klass.startswith("BLOCK")]
+    rows = {}
+    for x, y, width in design.rows:
+        rows.setdefault(round(y, 3), []).append((x, x + width))
+    off_grid, loose, unfixed, blocked, off_rows = [], [], [], [], []
+    centres = {}
+    for index, names in sorted(groups.items()):
+        boxes = [component_box(design, masters, name) for name in names]
+        box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+        centres[index] = centre(box)
+        grid = (first[0] + (index % count) * pitch, first[1] + (index // count) * pitch)
+        if index >= count * count or abs(centres[index][0] - grid[0]) + abs(centres[index][1] - grid[1]) > snap + 0.001:
+            off_grid.append(f"g{index:02d} at ({centres[index][0]:.1f}, {centres[index][1]:.1f})")
+        cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
+        if (box[2] - box[0]) * (box[3] - box[1]) > 1.25 * cell_area:
+            loose.append(f"g{index:02d}")
+        for name, cell_box in zip(names, boxes):
+            if design.components[name][1] != "FIXED":
+                unfixed.append(name)
+            if overlaps(cell_box, keepout) or any(overlaps(cell_box, other) for other in halos):
+                blocked.append(name)
+            spans = rows.get(round(cell_box[1], 3), [])
+            if not any(x0 - 1e-6 <= cell_box[0] and cell_box[2] <= x1 + 1e-6 and x1 - x0 >= float(settings["row_min_width"])
+                       for x0, x1 in spans):
+                off_rows.append(name)
+    report(not off_grid, f"every group within {snap:.0f} um of its point of the {pitch:.0f} um grid"
+           + (f" ({off_grid[:3]})" if off_grid else ""))
+    report(not loose, "every group a compact cluster" + (f" ({loose[:3]})" if loose else ""))
+    report(not unfixed, "every spare cell FIXED" + (f" ({unfixed[:3]}, {len(unfixed)} in all)" if unfixed else ""))
+    report(not blocked, "no spare cell in the keep-out or a macro halo" + (f" ({blocked[:3]})" if blocked else ""))
+    report(not off_rows, "every spare cell on a row at least " + settings["row_min_width"] + " um long"
+           + (f" ({off_rows[:3]})" if off_rows else ""))
+
+    # connections
+    pin_net = {}
+    drivers = {}
+    for net, terms in design.nets.items():
+        for inst, pin in terms:
+            pin_net[(inst, pin)] = net
+            if inst == "PIN":
+                drivers.setdefault(net, ("PIN", pin))
+            elif masters[design.components[inst][0]].directions.get(pin) == "OUTPUT":
+                drivers[net] = (inst, pin)
+
+    def traced(net, through_clock_gates=False):
+        """Source of a net through buffers, inverter pairs and clock gates."""
+        driver = drivers.get(net)
+        inversions = 0
+        for _ in range(64):
+            if not driver or driver[0] == "PIN":
+                break
+            master = design.components[driver[0]][0]
+            if re.match(r"(BUF|HB|INV|CKINV)", master):
+                inversions += "INV" in master
+                driver = drivers.get(pin_net.get((driver[0], "A")))
+            elif through_clock_gates and master.startswith("ICG"):
+                driver = drivers.get(pin_net.get((driver[0], "CLK")))
+            else:
+                break
+        return driver if inversions % 2 == 0 else ("inverted", driver)
+
+    def tied(inst, pin):
+        driver = drivers.get(pin_net.get((inst, pin)))
+        return driver is not None and driver[0] != "PIN" and design.components[driver[0]][0].startswith("TIE")
+
+    apb_pins = [pin["at"][0] for name, pin in design.pins.items() if name.startswith("apb_") and pin["at"]]
+    apb_span = (min(apb_pins), max(apb_pins)) if apb_pins else (0.0, -1.0)
+    on_chain = {c["name"] for chain in chains for c in chain["cells"] if c["kind"] == "flop"}
+    untied, flop_faults = [], []
+    flops = 0
+    for index, names in sorted(groups.items()):
+        x, y = centres[index]
+        clock = "apb_pclk" if apb_span[0] <= x <= apb_span[1] and y > (die[1] + die[3]) / 2 else "core_clk"
+        for name in names:
+            master = design.components[name][0]
+            if master.startswith("TIE"):
+                continue
+            inputs = [pin for pin, direction in masters[master].directions.items() if direction == "INPUT"]
+            if not is_flop(master):
+                untied.extend(f"{name}/{pin}" for pin in inputs if not tied(name, pin))
+                continue
+            flops += 1
+            if not tied(name, "D"):
+                untied.append(f"{name}/D")
+            if name not in on_chain:
+                flop_faults.append(f"{name} on no chain")
+            if drivers.get(pin_net.get((name, "SI"))) is None:
+                flop_faults.append(f"{name}/SI undriven")
+            if traced(pin_net.get((name, "SE"))) != ("PIN", "scan_en"):
+                flop_faults.append(f"{name}/SE not on scan_en")
+            source = traced(pin_net.get((name, "CLK")), True)
+            if pin_net.get((name, "CLK")) != clock and source != ("PIN", clock):
+                flop_faults.append(f"{name}/CLK not on {clock}")
+    report(not untied, "every spare gate input and flop data pin on a tie cell"
+           + (f" ({untied[:3]}, {len(untied)} in all)" if untied else ""))
+    report(flops > 0 and not flop_faults, f"{flops} spare flops on chains, scan enable and their group's clock"
+           + (f" ({flop_faults[:3]}, {len(flop_faults)} in all)" if flop_faults else ""))
+
+
+def check_tie_pairs(design, masters):
+    highs = sorted(name for name in design.components if re.search(r"\.u_bit\.u_tie_high$", name))
+    apart = []
+    for high in highs:
+        low = high[:-len("high")] + "low"
+        if low not in design.components:
+            apart.append(f"{low} missing")
+            continue
+        a, b = sorted((component_box(design, masters, high), component_box(design, masters, low)))
+        if abs(a[1] - b[1]) > 1e-6 or abs(a[2] - b[0]) > 1e-6:
+            apart.append(high[:-len(".u_tie_high")])
+    report(highs and not apart, f"{len(highs)} revision tie pairs, each pair's cells side by side in one row"
+           + (f" (apart: {apart[:3]})" if apart else ""))
+
+
 def read_settings(path):
     settings = {}
     for line in open(path):
@@ -575,10 +771,11 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--interface", required=True)
+    parser.add_argument("--spares", required=True)
     parser.add_argument("--edit")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.chains, args.settings, args.interface, args.floorplan_def, args.edit):
+    for path in (args.def_file, args.chains, args.settings, args.interface, args.floorplan_def, args.spares, args.edit):
         if path and not os.path.exists(path):
             print(f"FAIL  missing input {path}")
             sys.exit(1)
@@ -601,6 +798,9 @@ def main():
     check_layers(design, settings)
     check_chains(design, masters, chains)
     check_connections(design, masters, chains)
+    check_spares(design, masters, chains, read_def(args.floorplan_def) if args.floorplan_def else None,
+                 settings, spare_content(args.spares))
+    check_tie_pairs(design, masters)
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")
