@@ -165,3 +165,62 @@ cells_resized       400       129
 cells_moved         none      86
 nets_rerouted       3,100     3,062
 ==================  ========  ========
+
+Fixes in metal alone
+====================
+
+From release 2.1 the base layers carry spare cell groups and revision tie
+pairs (specification, chapter on spare groups and revision tie pairs), so
+that a later fix can be made in metal alone. Such a fix adds, removes,
+resizes and moves no cell. It rewires the inputs and outputs of spare cells
+and reconnects pins of the cells that it changes, and every net that it
+touches is routed again. No metal-only fix is made in release 2.1, and the
+steps below are those that the first one must follow.
+
+The fix's configuration keeps the base layers of the start layout, so that
+every cell stands where it stood, fill included.
+
+==============  ===========================================================
+Key             Value
+==============  ===========================================================
+frozen.start    ``build/finish/dholak_kvc.def`` of the base layers
+frozen.keep     ports, pins, pin_order, outline, base_layers
+frozen.except   the spares that the fix uses and the cells whose pins it
+                reconnects, by name, written by the ECO script
+frozen.reason   the fix's cause, with the plan that names those cells
+==============  ===========================================================
+
+The exceptions are never given as a pattern such as ``spare_*``, because a
+spare that was moved or resized by mistake would then pass unseen. The ECO
+script lists each name from the fix's plan, and ``eco-frozen-table`` fails
+when the committed table differs from it.
+
+The goals of a metal-only fix are zero on ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved``. ``nets_rerouted``
+is bounded from the plan as for a functional ECO. Repair can then only
+reconnect spares. A hold miss is mended with the group's ``HB1xp67`` hold
+buffers, and a setup miss has no repair, so a fix through a path with less
+slack than the specification allows for a metal fix closes only at the
+1.0 GHz base grade.
+
+The block's common sign-off file allows the open outputs and held inputs of
+every spare by the ``spare_`` prefix. A used spare must not pass under that
+allowance, so the fix's configuration names the unused spares alone, from a
+list that the ECO script writes. Because included files add up and cannot
+narrow each other, the prefix allowances move from the common file to a
+file of their own, included by the base layers' configurations only, before
+the first metal-only fix.
+
+A spare flop that the fix uses keeps its name, clock, scan enable and place
+on its chain, and only its data pin moves from the tie net to the fix's
+logic. Its RTL register has another name (``u_apb.wait_q[0]`` built from
+``spare_g40_ff_0``, for example). The sign-off equivalence check matches
+renamed registers by their function, so the pair needs no setting there,
+and the fix's plan lists each pair for the record. A spare flop has no
+reset pin, so a register with a reset takes its reset through a spare gate
+in front of the data pin.
+
+The revision code follows every metal-only fix. The fix moves the net of
+each IDCODE version bit and APB revision bit that changes from one cell of
+its tie pair to the other, 0.16 um away, and the testbench reads the new
+code through the TAP and over APB in the netlist simulations.
