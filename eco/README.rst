@@ -203,13 +203,14 @@ buffers, and a setup miss has no repair, so a fix through a path with less
 slack than the specification allows for a metal fix closes only at the
 1.0 GHz base grade.
 
-The block's common sign-off file allows the open outputs and held inputs of
-every spare by the ``spare_`` prefix. A used spare must not pass under that
-allowance, so the fix's configuration names the unused spares alone, from a
-list that the ECO script writes. Because included files add up and cannot
-narrow each other, the prefix allowances move from the common file to a
-file of their own, included by the base layers' configurations only, before
-the first metal-only fix.
+The structure check of sign-off finds nothing in an unused spare. Open
+cell outputs, inputs held by a tie cell and flops with constant data are
+none of its findings, so the block's configurations carry no allowance for
+the spares, and one by the ``spare_`` prefix fails as matching no finding.
+A spare that a fix leaves half connected shows as an undriven net like any
+other cell. Should the check come to flag unused spares, the fix's
+configuration names the unused spares alone, from a list that the ECO
+script writes, so that a used spare never passes under an allowance.
 
 A spare flop that the fix uses keeps its name, clock, scan enable and place
 on its chain, and only its data pin moves from the tie net to the fix's

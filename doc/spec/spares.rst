@@ -50,13 +50,14 @@ its point, at most 10 um away in Manhattan distance, on rows of at least
 keep-out. A point with no such place gets no group. Every spare cell is
 FIXED, so the placers work around the groups as around the taps.
 
-Every spare instance and every group's tie net is marked dont_touch from
-insertion, so that repair, tie fanout repair, legalization, the clock tree
-and the ECO stage neither move, resize, buffer nor remove them. The repair
-after placement leaves the 39 tie nets of 85 pins each as they are. The
-scan stitcher lifts the mark of a spare flop only to wire its scan input
-and output, and the clock tree stage only while the tree builder connects
-the clock pins.
+Every spare instance and every group's tie net is also marked dont_touch
+from insertion. Placement, legalization and the clock tree leave the FIXED
+cells where they stand, and repair and tie fanout repair neither resize,
+buffer nor remove marked cells and nets. The repair after placement
+leaves the 39 tie nets of 85 pins each as they are. The scan stitcher
+lifts the mark of a spare flop only to wire its scan input and output. The
+tree builder moves the spare flops' clock pins onto its leaves as it does
+every sink's, and the mark does not stop it.
 
 A group is clocked by ``apb_pclk`` when its centre lies in the north half
 of the core and within the span of the APB pins along the north edge, and
