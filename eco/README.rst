@@ -223,5 +223,5 @@ in front of the data pin.
 
 The revision code follows every metal-only fix. The fix moves the net of
 each IDCODE version bit and APB revision bit that changes from one cell of
-its tie pair to the other, 0.16 um away, and the testbench reads the new
-code through the TAP and over APB in the netlist simulations.
+its tie pair to the other, 0.16 um away, and the netlist simulations are
+given the new IDCODE in ``ECO_IDCODE``.
