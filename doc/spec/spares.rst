@@ -84,7 +84,7 @@ derivation of the floorplan section.
 Quantity                                     Value
 ===========================================  ======================================
 Grid points                                  49 (7 x 7, 24 um pitch)
-Points without a group                       10, inside macros, halos or keep-out
+Points without a group                       10, in macros, halos, keep-out or short rows
 Groups G                                     39, of which 2 on ``apb_pclk``
 Group cluster                                4.212 x 1.080 um, four rows
 Spare cells                                  1,716 and 39 tie cells
@@ -98,7 +98,8 @@ Starting utilization with spares (A + S)/F   55.5%
 
 With the 156 spare flops the 16 chains hold 1,006 to 1,007 flops each and
 need 9 lockup latches, against 997 to 998 flops and 7 latches without
-spares. The longest stitch is 50.2 um.
+spares. The longest stitch is 50.2 um at stitching and 64.4 um in the
+placed layout.
 
 Revision tie pairs
 ------------------
