@@ -80,9 +80,9 @@ The floorplan stage prints the figures below. They are those of the
 netlist of release 2.1 at the frozen side, with the utilization
 derivation of the floorplan section.
 
-===========================================  ======================================
+===========================================  ============================================
 Quantity                                     Value
-===========================================  ======================================
+===========================================  ============================================
 Grid points                                  49 (7 x 7, 24 um pitch)
 Points without a group                       10, in macros, halos, keep-out or short rows
 Groups G                                     39, of which 2 on ``apb_pclk``
@@ -94,7 +94,7 @@ Scan netlist cell area A                     9,634.1 um2
 Row area at the frozen side F                17,658.2 um2
 Starting utilization A / F                   54.6%
 Starting utilization with spares (A + S)/F   55.5%
-===========================================  ======================================
+===========================================  ============================================
 
 With the 156 spare flops the 16 chains hold 1,006 to 1,007 flops each and
 need 9 lockup latches, against 997 to 998 flops and 7 latches without
