@@ -420,6 +420,11 @@ at 1.2 GHz, the same energy a cycle scaled with the clock. The grid of
 release 1.0 is kept, and the 1.2 GHz grade's workload, which draws the most
 power, drops 1.74% on it (run record 24).
 
+Spare cells
+===========
+
+.. include:: spec/spares.rst
+
 Protocol models
 ===============
 

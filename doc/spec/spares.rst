@@ -39,6 +39,41 @@ placement order. The clock pin of a spare flop is on the root net of the
 clock of the logic around it, so the clock tree takes it as a sink of that
 clock's tree and a fix that uses it changes no clock net.
 
+Sizing
+------
+
+The groups are sized against a reference fix, the access bound of release
+2.1 as it would have been made in metal on the 2.0 layout. Synthesized from
+the same commit with the 2.0 crossbar in its place, the 2.1 crossbar has 29
+flops and 269 gates more. The fix is local in parts: each bank's APB turn
+(one flop and a few gates beside the bank register) and each client's round
+robin (three flops of the last bank taken and about 33 gates beside its
+answer register). The largest part that one place needs is a client's round
+robin, and twice over that is 6 flops and about 66 gates. Two groups hold 8
+flops and 72 gates, besides 8 hold buffers, and every point of the rows has
+two groups within 46.3 um (Manhattan, ``make floorplan`` layout of release
+2.1), its nearest within 24.4 um. The 39 groups together hold 5.4 times the
+flops and 5.2 times the gates of the whole fix.
+
+The cost of a spare is its gate and the wire to it and back. The table
+gives one gate level at the slow corner, from the kit's slow Liberty with
+20 ps input slew, a wire of 0.17 fF and 32 ohm a micron and one pin of load.
+
+==========================  ===========================================  ===========
+Distance to the spare       Gate level                                   Cost
+==========================  ===========================================  ===========
+12 um                       ``NAND2xp5`` driving the 24 um loop          60 ps
+24.4 um, nearest group      ``NAND2xp5`` with a spare ``BUFx4f`` ahead   75 ps
+46.3 um, second group       ``NAND2xp5`` with a spare ``BUFx4f`` ahead   105 ps
+==========================  ===========================================  ===========
+
+A fix in metal can therefore count on its path keeping 60 to 105 ps less
+slack for each spare gate level that it adds, and cannot resize or buffer
+anything else. A fix through a path with less setup slack than that cost
+closes only at the 1.0 GHz base grade, whose period is 167 ps longer. The
+slack that such a fix finds in the layout of release 2.1 is given in the
+speed grade section.
+
 Placement
 ---------
 
