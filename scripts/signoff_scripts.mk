@@ -88,11 +88,11 @@ bist-case-%: netlist-present $(CELL_MODELS)
 	$(call netlist_sim,bist_gate_tb,$(NETLIST_FILES) tests/bist_gate_tb.sv,$(BIST_CASE_$*) $(IDCODE_ARG) $(BIST_CLOCK),$(NETSIM_DIR)/bist/$*.log)
 
 # A stuck bit while the bench expects clean memories, then clean memories
-# with a wrong IDCODE, BYPASS delay or set of enable states expected. Each
-# case must fail, and only by the check it names.
+# with a wrong IDCODE (that of release 2.0), BYPASS delay or set of enable
+# states expected. Each case must fail, and only by the check it names.
 BIST_BAD_CASES        = stuck idcode bypass tdo_en
 BIST_BAD_stuck        = $(BIST_CASE_bank) +expect=clean
-BIST_BAD_idcode       = +expect_idcode=1D4C7000
+BIST_BAD_idcode       = +expect_idcode=2D4C7001
 BIST_BAD_bypass       = +expect_bypass_delay=2
 BIST_BAD_tdo_en       = +expect_tdo_en=shift-dr
 BIST_BAD_CHECK_stuck  = clean memories pass

@@ -189,11 +189,12 @@ unit-seqtab-bad: $(SEQTAB_BENCH) $(SEQTAB_VARIANT_BENCH) $(SEQTAB_AGAIN_BENCH) $
 # ----------------------------------------------------------------------------
 # The bench of design.json on rtl/ with the 1.0 table in place of the
 # present one, built as the sign-off builds a bench. The present TAP is kept,
-# so that the bench's IDCODE is not what fails. The clock gate that the RTL
-# instantiates comes from the kit's cell model. The ordering run must fail on
-# the sequence-table access bound alone, in its table_behind_walks case,
-# which the present RTL passes.
-TOP_BENCH_CELLS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# so that the bench's IDCODE is not what fails. The clock gate and the tie
+# cells that the RTL instantiates come from the kit's cell models. The
+# ordering run must fail on the sequence-table access bound alone, in its
+# table_behind_walks case, which the present RTL passes.
+TOP_BENCH_CELLS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 TOP_BENCH_MODELS = models/kvc_stuck_bit.sv models/fakeram7_128x64.sv models/fakeram_256x64.sv \
                    models/fakeregfile_128x64.sv
 TOP_BENCH_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
