@@ -81,13 +81,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=workload_access",
       "+test=reorder",
       "+test=random +seed=1",
       "+test=registers",
       "+test=ordering",
-      "+test=core_reset",
-      "+test=domain_reset",
-      "+test=all_reset +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=residency_access",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=bist",
       "+test=bist_stuck +stuck_macro=g_bank[3]. +stuck_addr=77 +stuck_bit=13 +stuck_value=1",
       "+test=bist_stuck +stuck_macro=g_seqmem[2]. +stuck_addr=101 +stuck_bit=40 +stuck_value=0",
