@@ -15,7 +15,18 @@ module resbound_tb;
   localparam int  ACCESS_LIMIT   = 4000;
   localparam int  DRAIN_LIMIT    = 2000;
   localparam int  STREAM_WORDS   = 128;
-  localparam int  ERRORS_SHOWN   = 20;
+  localparam int  ERRORS_SHOWN   = 1000;
+  localparam int  ACCESSES       = 8;
+
+  // Residency-table access bound in pclk cycles, and what a request may meet
+  // at its bank: one load lost to a COMMIT or PAGE_MAP, and six operations
+  // ahead of it from its arrival (one in the bank's request register, four
+  // in its queue and the one that won the load), two core cycles each
+  localparam int  BOUND_PCLK     = 11;
+  localparam int  LOADS_LOST     = 1;
+  localparam int  OPS_AHEAD      = 6;
+  localparam int  QUEUE_ENTRIES  = 4;
+  localparam int  OP_CYCLES      = 2;
 
   // PAGE_MAPs taken before the table command starts, so that the stream is
   // running when the APB request reaches the crossbar
@@ -132,6 +143,8 @@ module resbound_tb;
   logic       map_taken;
   logic [2:0] map_bank;
   logic       engine_run;
+  logic       apb_answer;
+  logic [XBAR_PORTS-1:0] port_grant;
 
   assign apb_valid  = u_dut.xreq_valid[PORT_APB];
   assign apb_taken  = u_dut.xreq_ready[PORT_APB];
@@ -140,6 +153,12 @@ module resbound_tb;
   assign map_taken  = u_dut.xreq_ready[PORT_MAP];
   assign map_bank   = u_dut.xreq[PORT_MAP].bank;
   assign engine_run = u_dut.engine_run;
+  assign apb_answer = u_dut.xrsp_valid[PORT_APB];
+
+  // Loads of any client at the APB request's bank
+  for (genvar port = 0; port < XBAR_PORTS; port++) begin : g_grant
+    assign port_grant[port] = u_dut.xreq_valid[port] && u_dut.xreq_ready[port] && u_dut.xreq[port].bank == apb_bank;
+  end
 
   // ==========================================================================
   // Figures of the running case
@@ -148,19 +167,29 @@ module resbound_tb;
   int    cycle;
   string case_name;
   int    bound_pclk;
-  bit    bounded;
+  int    loads_lost_limit;
+  int    ops_ahead_limit;
+  int    idle_wait;
 
   int    request_cycle;
   int    taken_cycle;
+  int    answer_cycle;
+  int    entered_cycle;
   bit    request_open;
-  int    maps_ahead;
+  bit    request_seen;
+  int    request_bank;
+  int    loads_lost;
+  int    entered_ahead;
   int    last_map_taken;
   int    first_map_taken;
   int    maps_taken;
   int    maps_accepted;
   int    worst_pclk;
   int    worst_core;
+  int    worst_lost;
+  int    worst_entered;
   int    stream_bank;
+  int    accesses;
 
   task automatic error(input string text);
     errors++;
@@ -169,15 +198,29 @@ module resbound_tb;
     end
   endtask
 
-  // Values before the edge, so a grant is counted in the cycle it is given
+  // Values before the edge, so a grant is counted in the cycle it is given.
+  // Operations entering the bank are counted from the request's arrival to
+  // its own entry, which with the queue's four entries bounds those ahead.
   always @(posedge core_clk) begin
     cycle++;
-    if (apb_valid && !request_open && taken_cycle < 0) begin
+    if (apb_valid && !request_open && !request_seen) begin
       request_open  = 1'b1;
+      request_seen  = 1'b1;
       request_cycle = cycle;
+      request_bank  = int'(apb_bank);
     end
-    if (request_open && map_taken && map_bank == apb_bank) begin
-      maps_ahead++;
+    if (request_open && !apb_taken && (port_grant & ~(XBAR_PORTS'(1) << PORT_APB)) != '0) begin
+      loads_lost++;
+    end
+    if (request_seen && entered_cycle < 0 && u_dut.breq_valid[request_bank] && u_dut.breq_ready[request_bank]) begin
+      if (u_dut.breq[request_bank].port == 3'(PORT_APB)) begin
+        entered_cycle = cycle;
+      end else begin
+        entered_ahead++;
+      end
+    end
+    if (request_seen && taken_cycle >= 0 && answer_cycle < 0 && apb_answer) begin
+      answer_cycle = cycle;
     end
     if (map_taken && map_bank == 3'(stream_bank)) begin
       if (first_map_taken < 0) begin
@@ -197,10 +240,7 @@ module resbound_tb;
 
   function automatic void clear_figures(input string name);
     case_name       = name;
-    request_cycle   = -1;
-    taken_cycle     = -1;
-    request_open    = 1'b0;
-    maps_ahead      = 0;
+    clear_access();
     last_map_taken  = -1;
     first_map_taken = -1;
     maps_taken      = 0;
@@ -317,10 +357,59 @@ module resbound_tb;
     if (cycles > worst_pclk) begin
       worst_pclk = cycles;
     end
-    if (bounded && cycles > bound_pclk) begin
+    if (cycles > bound_pclk) begin
       error($sformatf("residency-table %s ended %0d pclk cycles after the setup phase, bound %0d",
                       kind, cycles, bound_pclk));
     end
+  endtask
+
+  // ==========================================================================
+  // Derived wait of one access
+  // ==========================================================================
+  function automatic void clear_access();
+    request_cycle = -1;
+    taken_cycle   = -1;
+    answer_cycle  = -1;
+    entered_cycle = -1;
+    request_open  = 1'b0;
+    request_seen  = 1'b0;
+    request_bank  = 0;
+    loads_lost    = 0;
+    entered_ahead = 0;
+  endfunction
+
+  task automatic judge_access(output int wait_core);
+    int wait_limit;
+    wait_core = 0;
+    if (request_cycle < 0 || taken_cycle < 0 || entered_cycle < 0 || answer_cycle < 0) begin
+      error($sformatf("residency request not followed through the crossbar (arrival %0d, load %0d, bank %0d, answer %0d)",
+                      request_cycle, taken_cycle, entered_cycle, answer_cycle));
+      return;
+    end
+    wait_core = answer_cycle - request_cycle;
+    if (loads_lost > loads_lost_limit) begin
+      error($sformatf("derived wait: loads lost by the APB request at bank %0d: %0d, at most %0d", request_bank,
+                      loads_lost, loads_lost_limit));
+    end
+    if (entered_ahead > ops_ahead_limit - QUEUE_ENTRIES) begin
+      error($sformatf("derived wait: %0d operations entered bank %0d ahead of the APB request, at most %0d",
+                      entered_ahead, request_bank, ops_ahead_limit - QUEUE_ENTRIES));
+    end
+    wait_limit = idle_wait + OP_CYCLES * ops_ahead_limit;
+    if (idle_wait >= 0 && wait_core > wait_limit) begin
+      error($sformatf("derived wait: APB request answered %0d core cycles after its arrival, at most %0d (%0d alone and %0d operations ahead)",
+                      wait_core, wait_limit, idle_wait, ops_ahead_limit));
+    end
+    if (wait_core > worst_core) begin
+      worst_core = wait_core;
+    end
+    if (loads_lost > worst_lost) begin
+      worst_lost = loads_lost;
+    end
+    if (entered_ahead > worst_entered) begin
+      worst_entered = entered_ahead;
+    end
+    accesses++;
   endtask
 
   // ==========================================================================
@@ -328,13 +417,19 @@ module resbound_tb;
   // ==========================================================================
   logic [31:0] read_entry;
 
-  // One residency access of bank 0 while count PAGE_MAPs are sent to bank at
-  // the given rate. starve asks for the derived outcome: the APB request is
-  // taken only after the last PAGE_MAP of the stream.
-  task automatic stream_case(input string name, input int count, input int bank,
-                             input int maps_per, input int cycles_per, input bit write, input bit starve);
+  // Residency accesses of bank 0 while count PAGE_MAPs are sent to bank at
+  // the given rate, spread over the stream. With busy the stream is faster
+  // than the bank, so each access must be answered while the stream still
+  // runs, within the derived wait.
+  task automatic stream_case(input string name, input int count, input int bank, input int maps_per,
+                             input int cycles_per, input bit write, input int tries, input bit busy);
     int          cycles;
     int          wait_core;
+    int          case_core;
+    int          case_lost;
+    int          case_entered;
+    int          case_pclk;
+    int          answers [$];
     logic [11:0] page;
     logic [31:0] expected;
     logic [31:0] seen;
@@ -349,31 +444,40 @@ module resbound_tb;
     end
 
     clear_figures(name);
-    stream_bank = bank;
+    stream_bank  = bank;
+    case_core    = 0;
+    case_lost    = 0;
+    case_entered = 0;
+    case_pclk    = 0;
     fork
       map_stream(count, bank, maps_per, cycles_per);
-      begin
+      for (int n = 0; n < tries; n++) begin
         if (count > 0) begin
-          wait (maps_accepted >= LEAD_MAPS);
+          wait (maps_accepted >= LEAD_MAPS + (n * (count - 2 * LEAD_MAPS)) / tries);
         end
+        clear_access();
         table_command(write, cycles);
+        repeat (2) @(posedge core_clk);
+        judge_access(wait_core);
+        if (name == "idle" && (idle_wait < 0 || wait_core < idle_wait)) begin
+          idle_wait = wait_core;
+        end
+        answers.push_back(answer_cycle);
+        case_core    = (wait_core > case_core) ? wait_core : case_core;
+        case_lost    = (loads_lost > case_lost) ? loads_lost : case_lost;
+        case_entered = (entered_ahead > case_entered) ? entered_ahead : case_entered;
+        case_pclk    = (cycles > case_pclk) ? cycles : case_pclk;
       end
     join
     drain();
 
-    wait_core = taken_cycle - request_cycle;
-    if (wait_core > worst_core) begin
-      worst_core = wait_core;
-    end
-    if (request_cycle < 0 || taken_cycle < 0) begin
-      error("no residency request seen at the crossbar");
-    end
-    if (starve && !(last_map_taken >= 0 && taken_cycle > last_map_taken)) begin
-      error($sformatf("APB request taken in cycle %0d, before the stream's last PAGE_MAP in cycle %0d",
-                      taken_cycle, last_map_taken));
-    end
-    if (starve && !(request_cycle < last_map_taken)) begin
-      error("APB request reached the crossbar after the stream had ended");
+    if (busy) begin
+      foreach (answers[n]) begin
+        if (!(answers[n] < last_map_taken)) begin
+          error($sformatf("derived wait: access %0d answered in cycle %0d, after the stream's last PAGE_MAP in cycle %0d",
+                          n, answers[n], last_map_taken));
+        end
+      end
     end
 
     if (maps_taken != count) begin
@@ -386,10 +490,10 @@ module resbound_tb;
       error($sformatf("page h%03h reads h%08h, expected h%08h", page, seen, expected));
     end
 
-    $display("WAIT %-14s %-6s %-6s %-6s %-6s %-6s %-6s %-6s %s", name, $sformatf("%0d", count), $sformatf("%0d", bank),
-             $sformatf("%0d/%0d", maps_per, cycles_per), $sformatf("%0d", wait_core), $sformatf("%0d", maps_ahead),
-             $sformatf("%0.3f", maps_ahead > 0 ? real'(wait_core) / real'(maps_ahead) : 0.0),
-             $sformatf("%0d", cycles), kind);
+    $display("WAIT %-14s %-6s %-6s %-6s %-6s %-6s %-6s %-6s %-6s %s", name, $sformatf("%0d", count),
+             $sformatf("%0d", bank), $sformatf("%0d/%0d", maps_per, cycles_per), $sformatf("%0d", tries),
+             $sformatf("%0d", case_core), $sformatf("%0d", case_lost), $sformatf("%0d", case_entered),
+             $sformatf("%0d", case_pclk), kind);
     if (maps_taken > 1) begin
       $display("RATE %-14s %0d PAGE_MAPs taken at bank %0d in %0d cycles, %0.3f a cycle", name, maps_taken,
                bank, last_map_taken - first_map_taken + 1,
@@ -403,14 +507,27 @@ module resbound_tb;
   initial begin
     int run_cycles;
 
-    errors     = 0;
-    cycle      = 0;
-    worst_pclk = 0;
-    worst_core = 0;
+    errors        = 0;
+    cycle         = 0;
+    worst_pclk    = 0;
+    worst_core    = 0;
+    worst_lost    = 0;
+    worst_entered = 0;
+    accesses      = 0;
+    idle_wait     = -1;
     clear_figures("reset");
-    bounded = $value$plusargs("bound_pclk=%d", bound_pclk);
-    $display("core period %0.3f ns, apb_pclk %0.1f ns%s", core_period, PCLK_PERIOD,
-             bounded ? $sformatf(", residency-table accesses bounded at %0d pclk cycles", bound_pclk) : "");
+    clear_access();
+    if (!$value$plusargs("bound_pclk=%d", bound_pclk)) begin
+      bound_pclk = BOUND_PCLK;
+    end
+    if (!$value$plusargs("loads_lost=%d", loads_lost_limit)) begin
+      loads_lost_limit = LOADS_LOST;
+    end
+    if (!$value$plusargs("ops_ahead=%d", ops_ahead_limit)) begin
+      ops_ahead_limit = OPS_AHEAD;
+    end
+    $display("core period %0.3f ns, apb_pclk %0.1f ns, bound %0d pclk cycles, %0d load lost, %0d operations ahead",
+             core_period, PCLK_PERIOD, bound_pclk, loads_lost_limit, ops_ahead_limit);
 
     #(RESET_NS);
     @(posedge core_clk);
@@ -426,22 +543,22 @@ module resbound_tb;
     send(page_map(READ_PAGE, TIER_HBM, 1'b1, 16'hBEEF));
     drain();
 
-    $display("WAIT %-14s %-6s %-6s %-6s %-6s %-6s %-6s %-6s %s", "case", "maps", "bank", "rate", "core", "ahead",
-             "ratio", "pclk", "access");
+    $display("WAIT %-14s %-6s %-6s %-6s %-6s %-6s %-6s %-6s %-6s %s", "case", "maps", "bank", "rate", "tries",
+             "core", "lost", "ahead", "pclk", "access");
     run_cycles = cycle;
-    stream_case("idle",         0,    0, 1, 1, 1'b0, 1'b0);
-    stream_case("other_bank",   1024, 1, 1, 1, 1'b0, 1'b0);
-    stream_case("stream_64",    64,   0, 1, 1, 1'b0, 1'b1);
-    stream_case("stream_256",   256,  0, 1, 1, 1'b0, 1'b1);
-    stream_case("stream_1024",  1024, 0, 1, 1, 1'b0, 1'b1);
-    stream_case("stream_4096",  4096, 0, 1, 1, 1'b0, 1'b1);
-    stream_case("stream_write", 1024, 0, 1, 1, 1'b1, 1'b1);
-    stream_case("rate_2_3",     1024, 0, 2, 3, 1'b0, 1'b1);
-    stream_case("rate_1_2",     1024, 0, 1, 2, 1'b0, 1'b0);
-    stream_case("rate_1_3",     1024, 0, 1, 3, 1'b0, 1'b0);
+    stream_case("idle",         0,    0, 1, 1, 1'b0, 4,        1'b0);
+    stream_case("other_bank",   1024, 1, 1, 1, 1'b0, ACCESSES, 1'b0);
+    stream_case("stream_64",    64,   0, 1, 1, 1'b0, 1,        1'b1);
+    stream_case("stream_256",   256,  0, 1, 1, 1'b0, 4,        1'b1);
+    stream_case("stream_1024",  1024, 0, 1, 1, 1'b0, ACCESSES, 1'b1);
+    stream_case("stream_4096",  4096, 0, 1, 1, 1'b0, ACCESSES, 1'b1);
+    stream_case("stream_write", 1024, 0, 1, 1, 1'b1, ACCESSES, 1'b1);
+    stream_case("rate_2_3",     1024, 0, 2, 3, 1'b0, ACCESSES, 1'b1);
+    stream_case("rate_1_2",     1024, 0, 1, 2, 1'b0, ACCESSES, 1'b0);
+    stream_case("rate_1_3",     1024, 0, 1, 3, 1'b0, ACCESSES, 1'b0);
 
-    $display("CHECKED 10 residency accesses in %0d core cycles, worst wait %0d core cycles, %0d pclk cycles",
-             cycle - run_cycles, worst_core, worst_pclk);
+    $display("CHECKED %0d residency accesses in %0d core cycles, worst wait %0d core cycles (alone %0d), %0d loads lost, %0d operations entered ahead, %0d pclk cycles",
+             accesses, cycle - run_cycles, worst_core, idle_wait, worst_lost, worst_entered, worst_pclk);
     if (errors == 0) begin
       $display("UNIT PASS");
       $finish;

@@ -9,7 +9,8 @@ UNIT_SECONDS ?= 120
 UNIT_SEED    ?= 1
 
 .PHONY: unit-seqtab unit-seqtab-ahead unit-seqtab-wait-1-0 unit-seqtab-bad unit-ordering-1-0 unit-resbound \
-        unit-resbound-bad
+        unit-resbound-bad unit-resbound-2-0 \
+        unit-access-2-0
 
 # ----------------------------------------------------------------------------
 # Sequence table
@@ -231,10 +232,11 @@ unit-ordering-1-0: $(ORDERING_1_0_BENCH)
 # ----------------------------------------------------------------------------
 # Residency-table access over APB behind PAGE_MAP streams
 # ----------------------------------------------------------------------------
-# The whole block, built with the models and clock-gate cell of the top-level
-# bench. The run is a measurement, because no wait bound holds: it passes
-# when every access behind a stream faster than the bank waits for the whole
-# stream, every PAGE_MAP is taken once and every entry reads back.
+# The whole block, built with the models and cells of the top-level bench.
+# Every access is held to 11 pclk cycles and to the wait derived at its
+# bank: one load lost, two operations entering the bank ahead of it (with
+# the four in the queue, six), and an answer within two core cycles an
+# operation of the wait alone.
 RESBOUND_DIR   = $(UNIT_DIR)/resbound
 RESBOUND_BENCH = $(RESBOUND_DIR)/obj/Vresbound_tb
 RESBOUND_FILES = $(TOP_BENCH_MODELS) $(TOP_BENCH_CELLS) $(RTL_FILES) tests/units/resbound_tb.sv
@@ -243,27 +245,34 @@ RESBOUND_FLAGS = --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-
                  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(UNIT_THREADS) \
                  --top-module resbound_tb
 
+# Errors of the two bound checks, and of nothing else
+RESBOUND_BOUND_ERROR   = ended [0-9]+ pclk cycles after the setup phase
+RESBOUND_DERIVED_ERROR = derived wait:
+
 $(RESBOUND_BENCH): $(RESBOUND_FILES) tests/units/units.mk
 	@mkdir -p $(RESBOUND_DIR)
 	verilator $(RESBOUND_FLAGS) -Mdir $(RESBOUND_DIR)/obj $(RESBOUND_FILES) \
 	  > $(RESBOUND_DIR)/build.log 2>&1 || { tail -20 $(RESBOUND_DIR)/build.log; exit 1; }
 
-# The crossbar with APB ranked first at every bank, from a copy in the build
-# folder. Its APB requests pass the streams, so the bench's check of the
-# derived wait must fail there.
-RESBOUND_VARIANT_DIR   = $(RESBOUND_DIR)/apb_first
-RESBOUND_VARIANT_RTL   = $(RESBOUND_VARIANT_DIR)/kvc_xbar.sv
-RESBOUND_VARIANT_BENCH = $(RESBOUND_VARIANT_DIR)/obj/Vresbound_tb
+# The crossbar of release 2.0, made in the build folder from rtl/ and a
+# patch, with the checksum of the 2.0 file as for the 1.0 table
+XBAR_2_0_DIR    = $(RESBOUND_DIR)/xbar_2_0
+XBAR_2_0_RTL    = $(XBAR_2_0_DIR)/kvc_xbar.sv
+XBAR_2_0_BENCH  = $(XBAR_2_0_DIR)/obj/Vresbound_tb
+XBAR_2_0_PATCH  = tests/cases/xbar_release_2_0.patch
+XBAR_2_0_SHA256 = 707b474ba6396cc38d0ca11d8f5918a2c0dfb6b82686161e11b01860dad1a7fe
 
-$(RESBOUND_VARIANT_RTL): rtl/kvc_xbar.sv tests/units/units.mk
-	@mkdir -p $(RESBOUND_VARIANT_DIR)
-	sed "s/'{PORT_COMMIT, PORT_MAP, PORT_APB, 0, 1, 2, 3, 4}/'{PORT_APB, PORT_COMMIT, PORT_MAP, 0, 1, 2, 3, 4}/" $< > $@
-	@if cmp -s $< $@; then echo "apb_first: priority list not found in $<"; rm -f $@; exit 1; fi
+$(XBAR_2_0_RTL): rtl/kvc_xbar.sv $(XBAR_2_0_PATCH) tests/units/units.mk
+	@mkdir -p $(XBAR_2_0_DIR)
+	patch --fuzz=0 --silent --no-backup-if-mismatch --reject-file=- --output=- $< $(XBAR_2_0_PATCH) > $@ || \
+	  { echo "xbar_2_0: $(XBAR_2_0_PATCH) does not apply to $<"; rm -f $@; exit 1; }
+	@echo "$(XBAR_2_0_SHA256)  $@" | sha256sum --check --status || \
+	  { echo "xbar_2_0: $@ is not the crossbar of release 2.0"; rm -f $@; exit 1; }
 
-$(RESBOUND_VARIANT_BENCH): $(RESBOUND_VARIANT_RTL) $(RESBOUND_FILES)
-	verilator $(RESBOUND_FLAGS) -Mdir $(RESBOUND_VARIANT_DIR)/obj \
-	  $(patsubst rtl/kvc_xbar.sv,$(RESBOUND_VARIANT_RTL),$(RESBOUND_FILES)) \
-	  > $(RESBOUND_VARIANT_DIR)/build.log 2>&1 || { tail -20 $(RESBOUND_VARIANT_DIR)/build.log; exit 1; }
+$(XBAR_2_0_BENCH): $(XBAR_2_0_RTL) $(RESBOUND_FILES)
+	verilator $(RESBOUND_FLAGS) -Mdir $(XBAR_2_0_DIR)/obj \
+	  $(patsubst rtl/kvc_xbar.sv,$(XBAR_2_0_RTL),$(RESBOUND_FILES)) \
+	  > $(XBAR_2_0_DIR)/build.log 2>&1 || { tail -20 $(XBAR_2_0_DIR)/build.log; exit 1; }
 
 # Both core clocks of the specification
 RESBOUND_PERIODS = 1.0 0.833
@@ -277,29 +286,65 @@ unit-resbound: $(RESBOUND_BENCH)
 	  test $$status -eq 0 && test "$$(grep -E '^UNIT ' $$log | tail -1)" = "UNIT PASS" || exit 1; \
 	done
 
-# A bound of 19 pclk cycles, as for the sequence table, must fail on the
-# present RTL on that bound alone, and the APB-first crossbar must fail the
-# check of the derived wait alone. Neither may end in a crash or a time-out.
-RESBOUND_TRIAL_BOUND = 19
+# $(call resbound_fails,BENCH,ARGUMENTS,LOG,LABEL,ERRORS)
+# Passes only when the bench ends in its own UNIT FAIL with at least one
+# error matching ERRORS and none other, and not in a crash or a time-out
+define resbound_fails
+	@timeout $(UNIT_SECONDS) $(1) +verilator+seed+$(UNIT_SEED) $(2) > $(3) 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "$(4): the bench passed a bad case, log $(3)"; exit 1; fi; \
+	if [ $$status -eq 124 ]; then echo "$(4): time-out, log $(3)"; exit 1; fi; \
+	grep -q "^UNIT FAIL" $(3) && grep -qE "^ERROR .*($(5))" $(3) || \
+	  { echo "$(4): no error of the check (exit $$status), log $(3)"; exit 1; }; \
+	if grep "^ERROR" $(3) | grep -qvE "$(5)"; then echo "$(4): errors of other checks, log $(3)"; exit 1; fi; \
+	echo "$(4): $$(grep -c '^ERROR' $(3)) errors, first: $$(grep -m1 '^ERROR' $(3))"; \
+	grep "^CHECKED" $(3)
+endef
 
-unit-resbound-bad: $(RESBOUND_BENCH) $(RESBOUND_VARIANT_BENCH)
-	@log=$(RESBOUND_DIR)/bound_$(RESBOUND_TRIAL_BOUND).log; \
-	timeout $(UNIT_SECONDS) $(RESBOUND_BENCH) +verilator+seed+$(UNIT_SEED) +bound_pclk=$(RESBOUND_TRIAL_BOUND) > $$log 2>&1; status=$$?; \
-	if [ $$status -eq 0 ]; then echo "bound $(RESBOUND_TRIAL_BOUND): the present RTL kept it, log $$log"; exit 1; fi; \
-	if [ $$status -eq 124 ]; then echo "bound $(RESBOUND_TRIAL_BOUND): time-out, log $$log"; exit 1; fi; \
-	grep -q "^UNIT FAIL" $$log && grep -qE "^ERROR .*ended [0-9]+ pclk cycles after the setup phase" $$log || \
-	  { echo "bound $(RESBOUND_TRIAL_BOUND): no wait error (exit $$status), log $$log"; exit 1; }; \
-	if grep "^ERROR" $$log | grep -qvE "ended [0-9]+ pclk cycles after the setup phase"; then \
-	  echo "bound $(RESBOUND_TRIAL_BOUND): errors other than the bound, log $$log"; exit 1; fi; \
-	echo "bound $(RESBOUND_TRIAL_BOUND) on the present RTL: $$(grep -c '^ERROR' $$log) accesses over it, first: $$(grep -m1 '^ERROR' $$log)"; \
-	log=$(RESBOUND_VARIANT_DIR)/run.log; \
-	timeout $(UNIT_SECONDS) $(RESBOUND_VARIANT_BENCH) +verilator+seed+$(UNIT_SEED) > $$log 2>&1; status=$$?; \
-	if [ $$status -eq 0 ]; then echo "apb_first: the bench passed a bad case, log $$log"; exit 1; fi; \
-	if [ $$status -eq 124 ]; then echo "apb_first: time-out, log $$log"; exit 1; fi; \
-	grep -q "^UNIT FAIL" $$log && grep -q "^ERROR .*APB request taken in cycle" $$log || \
-	  { echo "apb_first: no error on the derived wait (exit $$status), log $$log"; exit 1; }; \
-	if grep "^ERROR" $$log | grep -qv "APB request taken in cycle"; then \
-	  echo "apb_first: errors other than the derived wait, log $$log"; exit 1; fi; \
-	echo "apb_first: $$(grep -m1 '^ERROR' $$log)"; \
-	echo "apb_first: $$(grep '^CHECKED' $$log)"; \
-	echo "resbound_tb failed every bad case as it must"
+# The crossbar of release 2.0 at the base grade. Its APB requests wait for
+# the whole stream, so the bench must fail on its bound checks alone.
+unit-resbound-2-0: $(XBAR_2_0_BENCH)
+	$(call resbound_fails,$(XBAR_2_0_BENCH),+period_ns=1.0,$(XBAR_2_0_DIR)/run.log,xbar_2_0,$(RESBOUND_BOUND_ERROR)|$(RESBOUND_DERIVED_ERROR))
+
+# The present RTL against checks that are too tight, each of which must
+# fail alone: a bound of 4 pclk cycles (a core register's), no load lost,
+# and four operations ahead, which leaves none to enter the bank ahead.
+unit-resbound-bad: $(RESBOUND_BENCH) unit-resbound-2-0
+	$(call resbound_fails,$(RESBOUND_BENCH),+bound_pclk=4,$(RESBOUND_DIR)/bound_4.log,bound 4,$(RESBOUND_BOUND_ERROR))
+	$(call resbound_fails,$(RESBOUND_BENCH),+loads_lost=0,$(RESBOUND_DIR)/lost_0.log,no load lost,$(RESBOUND_DERIVED_ERROR) loads lost)
+	$(call resbound_fails,$(RESBOUND_BENCH),+ops_ahead=4,$(RESBOUND_DIR)/ahead_4.log,four operations ahead,$(RESBOUND_DERIVED_ERROR) [0-9]+ operations entered|$(RESBOUND_DERIVED_ERROR) APB request answered)
+	@echo "resbound_tb failed every bad case as it must"
+
+# ----------------------------------------------------------------------------
+# Top-level residency access run on the 2.0 crossbar
+# ----------------------------------------------------------------------------
+# The bench of design.json on rtl/ with the crossbar of release 2.0, built as
+# for the ordering run above. The residency_access run must fail on the
+# residency-table access bound alone, which the present RTL keeps.
+ACCESS_2_0_DIR   = $(UNIT_DIR)/access_2_0
+ACCESS_2_0_BENCH = $(ACCESS_2_0_DIR)/obj/Vkvc_tb
+ACCESS_2_0_RTL   = $(patsubst rtl/kvc_xbar.sv,$(XBAR_2_0_RTL),$(RTL_FILES))
+ACCESS_2_0_RUN   = +verilator+seed+1 +test=residency_access +period_ns=1.0
+
+$(ACCESS_2_0_BENCH): $(ACCESS_2_0_RTL) $(TOP_BENCH_FILES) $(TOP_BENCH_MODELS) design.json tests/units/units.mk
+	@mkdir -p $(ACCESS_2_0_DIR)
+	@if [ "$(filter $(XBAR_2_0_RTL),$(ACCESS_2_0_RTL))" = "" ]; then echo "access_2_0: rtl/kvc_xbar.sv not in design.json"; exit 1; fi
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique -j $(UNIT_THREADS) --top-module kvc_tb -Mdir $(ACCESS_2_0_DIR)/obj \
+	  $(TOP_BENCH_MODELS) $(TOP_BENCH_CELLS) $(ACCESS_2_0_RTL) $(TOP_BENCH_FILES) \
+	  > $(ACCESS_2_0_DIR)/build.log 2>&1 || { tail -20 $(ACCESS_2_0_DIR)/build.log; exit 1; }
+
+unit-access-2-0: $(ACCESS_2_0_BENCH)
+	@log=$(ACCESS_2_0_DIR)/residency_access.log; \
+	start=$$(date +%s); \
+	timeout $(UNIT_SECONDS) $(ACCESS_2_0_BENCH) $(ACCESS_2_0_RUN) > $$log 2>&1; status=$$?; \
+	grep -E "^BENCH|residency access:" $$log | head -20; \
+	echo "residency_access on the 2.0 crossbar: exit $$status after $$(( $$(date +%s) - start )) s, log $$log"; \
+	if [ $$status -eq 124 ]; then echo "residency_access: time-out"; exit 1; fi; \
+	if grep -q "^BENCH PASS" $$log; then echo "residency_access: the 2.0 crossbar kept the bound"; exit 1; fi; \
+	grep -qE "^BENCH FAIL at .*APB residency-table (write|read) ended [0-9]+ pclk cycles" $$log || \
+	  { echo "residency_access: no residency-table access over its bound"; exit 1; }; \
+	if grep -E "^BENCH FAIL at " $$log | grep -qvE "APB residency-table (write|read) ended [0-9]+ pclk cycles"; then \
+	  echo "residency_access: failures other than the residency-table access bound"; exit 1; fi; \
+	echo "residency_access: the 2.0 crossbar breaks the residency-table access bound, worst" \
+	  "$$(grep -oE 'residency-table (write|read) ended [0-9]+ pclk' $$log | grep -oE '[0-9]+' | sort -n | tail -1) pclk cycles of those seen"
