@@ -28,6 +28,9 @@ module resbound_tb;
   localparam int  QUEUE_ENTRIES  = 4;
   localparam int  OP_CYCLES      = 2;
 
+  // Answers of other banks to the same client that a held answer may let pass
+  localparam int  ANSWERS_PASSED = 7;
+
   // PAGE_MAPs taken before the table command starts, so that the stream is
   // running when the APB request reaches the crossbar
   localparam int  LEAD_MAPS      = 16;
@@ -191,6 +194,11 @@ module resbound_tb;
   int    stream_bank;
   int    accesses;
 
+  int    passed_limit;
+  int    passed       [BANKS];
+  int    worst_passed;
+  int    answers_held;
+
   task automatic error(input string text);
     errors++;
     if (errors <= ERRORS_SHOWN) begin
@@ -222,7 +230,7 @@ module resbound_tb;
     if (request_seen && taken_cycle >= 0 && answer_cycle < 0 && apb_answer) begin
       answer_cycle = cycle;
     end
-    if (map_taken && map_bank == 3'(stream_bank)) begin
+    if (map_taken && (stream_bank < 0 || map_bank == 3'(stream_bank))) begin
       if (first_map_taken < 0) begin
         first_map_taken = cycle;
       end
@@ -235,6 +243,34 @@ module resbound_tb;
     end
     if (sched_valid && sched_ready) begin
       maps_accepted++;
+    end
+  end
+
+  // Round robin of answers: while a bank's answer waits, count the answers
+  // of other banks that its client takes
+  always @(posedge core_clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (u_dut.brsp_valid[b] && !u_dut.brsp_ready[b]) begin
+        for (int other = 0; other < BANKS; other++) begin
+          if (other != b && u_dut.brsp_valid[other] && u_dut.brsp_ready[other] &&
+              u_dut.brsp[other].port == u_dut.brsp[b].port) begin
+            passed[b]++;
+          end
+        end
+      end
+      if (u_dut.brsp_valid[b] && u_dut.brsp_ready[b]) begin
+        if (passed[b] > 0) begin
+          answers_held++;
+        end
+        if (passed[b] > worst_passed) begin
+          worst_passed = passed[b];
+        end
+        if (passed[b] > passed_limit) begin
+          error($sformatf("derived wait: answer of bank %0d to port %0d passed over by %0d answers of other banks, at most %0d",
+                          b, u_dut.brsp[b].port, passed[b], passed_limit));
+        end
+        passed[b] = 0;
+      end
     end
   end
 
@@ -279,6 +315,12 @@ module resbound_tb;
 
   // PAGE_MAPs of one bank, words 0 to 127 in turn, offered at most at
   // maps_per / cycles_per a cycle. A full link holds back later offers.
+  // Banks 0 to 6 twice each, then bank 7, so that bank 7's answers meet
+  // those of every other bank at the same client
+  function automatic int spread_bank(input int n);
+    return (n % 15 == 14) ? 7 : (n % 15) / 2;
+  endfunction
+
   task automatic map_stream(input int count, input int bank, input int maps_per, input int cycles_per);
     logic [11:0] page;
     int          start;
@@ -287,7 +329,7 @@ module resbound_tb;
       while (cycle < start + (n * cycles_per) / maps_per) begin
         @(posedge core_clk);
       end
-      page = {8'((n / 2) % STREAM_WORDS), 3'(bank), 1'(n % 2)};
+      page = {8'((n / 2) % STREAM_WORDS), 3'(bank >= 0 ? bank : spread_bank(n)), 1'(n % 2)};
       send(page_map(page, TIER_HBM, 1'b0, 16'(n)));
     end
   endtask
@@ -491,12 +533,12 @@ module resbound_tb;
     end
 
     $display("WAIT %-14s %-6s %-6s %-6s %-6s %-6s %-6s %-6s %-6s %s", name, $sformatf("%0d", count),
-             $sformatf("%0d", bank), $sformatf("%0d/%0d", maps_per, cycles_per), $sformatf("%0d", tries),
+             bank >= 0 ? $sformatf("%0d", bank) : "all", $sformatf("%0d/%0d", maps_per, cycles_per), $sformatf("%0d", tries),
              $sformatf("%0d", case_core), $sformatf("%0d", case_lost), $sformatf("%0d", case_entered),
              $sformatf("%0d", case_pclk), kind);
     if (maps_taken > 1) begin
-      $display("RATE %-14s %0d PAGE_MAPs taken at bank %0d in %0d cycles, %0.3f a cycle", name, maps_taken,
-               bank, last_map_taken - first_map_taken + 1,
+      $display("RATE %-14s %0d PAGE_MAPs taken at %s in %0d cycles, %0.3f a cycle", name, maps_taken,
+               bank >= 0 ? $sformatf("bank %0d", bank) : "all banks", last_map_taken - first_map_taken + 1,
                real'(maps_taken - 1) / real'(last_map_taken - first_map_taken));
     end
   endtask
@@ -525,6 +567,14 @@ module resbound_tb;
     end
     if (!$value$plusargs("ops_ahead=%d", ops_ahead_limit)) begin
       ops_ahead_limit = OPS_AHEAD;
+    end
+    if (!$value$plusargs("answers_passed=%d", passed_limit)) begin
+      passed_limit = ANSWERS_PASSED;
+    end
+    worst_passed = 0;
+    answers_held = 0;
+    foreach (passed[b]) begin
+      passed[b] = 0;
     end
     $display("core period %0.3f ns, apb_pclk %0.1f ns, bound %0d pclk cycles, %0d load lost, %0d operations ahead",
              core_period, PCLK_PERIOD, bound_pclk, loads_lost_limit, ops_ahead_limit);
@@ -556,9 +606,12 @@ module resbound_tb;
     stream_case("rate_2_3",     1024, 0, 2, 3, 1'b0, ACCESSES, 1'b1);
     stream_case("rate_1_2",     1024, 0, 1, 2, 1'b0, ACCESSES, 1'b0);
     stream_case("rate_1_3",     1024, 0, 1, 3, 1'b0, ACCESSES, 1'b0);
+    stream_case("all_banks",    4096, -1, 1, 1, 1'b0, ACCESSES, 1'b0);
 
     $display("CHECKED %0d residency accesses in %0d core cycles, worst wait %0d core cycles (alone %0d), %0d loads lost, %0d operations entered ahead, %0d pclk cycles",
              accesses, cycle - run_cycles, worst_core, idle_wait, worst_lost, worst_entered, worst_pclk);
+    $display("CHECKED %0d answers held while other banks answered their client, at most %0d passed over",
+             answers_held, worst_passed);
     if (errors == 0) begin
       $display("UNIT PASS");
       $finish;

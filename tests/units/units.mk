@@ -236,7 +236,8 @@ unit-ordering-1-0: $(ORDERING_1_0_BENCH)
 # Every access is held to 11 pclk cycles and to the wait derived at its
 # bank: one load lost, two operations entering the bank ahead of it (with
 # the four in the queue, six), and an answer within two core cycles an
-# operation of the wait alone.
+# operation of the wait alone. A bank's answer held for a client may let at
+# most seven answers of other banks to that client pass.
 RESBOUND_DIR   = $(UNIT_DIR)/resbound
 RESBOUND_BENCH = $(RESBOUND_DIR)/obj/Vresbound_tb
 RESBOUND_FILES = $(TOP_BENCH_MODELS) $(TOP_BENCH_CELLS) $(RTL_FILES) tests/units/resbound_tb.sv
@@ -307,11 +308,13 @@ unit-resbound-2-0: $(XBAR_2_0_BENCH)
 
 # The present RTL against checks that are too tight, each of which must
 # fail alone: a bound of 4 pclk cycles (a core register's), no load lost,
-# and four operations ahead, which leaves none to enter the bank ahead.
+# four operations ahead, which leaves none to enter the bank ahead, and one
+# answer of another bank passing a held one.
 unit-resbound-bad: $(RESBOUND_BENCH) unit-resbound-2-0
 	$(call resbound_fails,$(RESBOUND_BENCH),+bound_pclk=4,$(RESBOUND_DIR)/bound_4.log,bound 4,$(RESBOUND_BOUND_ERROR))
 	$(call resbound_fails,$(RESBOUND_BENCH),+loads_lost=0,$(RESBOUND_DIR)/lost_0.log,no load lost,$(RESBOUND_DERIVED_ERROR) loads lost)
 	$(call resbound_fails,$(RESBOUND_BENCH),+ops_ahead=4,$(RESBOUND_DIR)/ahead_4.log,four operations ahead,$(RESBOUND_DERIVED_ERROR) [0-9]+ operations entered|$(RESBOUND_DERIVED_ERROR) APB request answered)
+	$(call resbound_fails,$(RESBOUND_BENCH),+answers_passed=1,$(RESBOUND_DIR)/passed_1.log,one answer passed,$(RESBOUND_DERIVED_ERROR) answer of bank)
 	@echo "resbound_tb failed every bad case as it must"
 
 # ----------------------------------------------------------------------------
