@@ -10,7 +10,7 @@ UNIT_SEED    ?= 1
 
 .PHONY: unit-seqtab unit-seqtab-ahead unit-seqtab-wait-1-0 unit-seqtab-bad unit-ordering-1-0 unit-resbound \
         unit-resbound-bad unit-resbound-2-0 \
-        unit-access-2-0
+        unit-access-2-0 unit-access-half
 
 # ----------------------------------------------------------------------------
 # Sequence table
@@ -351,3 +351,33 @@ unit-access-2-0: $(ACCESS_2_0_BENCH)
 	  echo "residency_access: failures other than the residency-table access bound"; exit 1; fi; \
 	echo "residency_access: the 2.0 crossbar breaks the residency-table access bound, worst" \
 	  "$$(grep -oE 'residency-table (write|read) ended [0-9]+ pclk' $$log | grep -oE '[0-9]+' | sort -n | tail -1) pclk cycles of those seen"
+
+# The APB slave with the halves of a residency word swapped, from a copy in
+# the build folder. The residency access run must fail on the check of
+# reads against the page's latest entries, among others.
+ACCESS_HALF_DIR   = $(UNIT_DIR)/access_half
+ACCESS_HALF_RTL   = $(ACCESS_HALF_DIR)/kvc_apb.sv
+ACCESS_HALF_BENCH = $(ACCESS_HALF_DIR)/obj/Vkvc_tb
+ACCESS_HALF_FILES = $(patsubst rtl/kvc_apb.sv,$(ACCESS_HALF_RTL),$(RTL_FILES))
+
+$(ACCESS_HALF_RTL): rtl/kvc_apb.sv tests/units/units.mk
+	@mkdir -p $(ACCESS_HALF_DIR)
+	sed 's/tbl_page\[0\] ? bank_rsp.word\[63:32\] : bank_rsp.word\[31:0\]/tbl_page[0] ? bank_rsp.word[31:0] : bank_rsp.word[63:32]/' $< > $@
+	@if cmp -s $< $@; then echo "access_half: half select not found in $<"; rm -f $@; exit 1; fi
+
+$(ACCESS_HALF_BENCH): $(ACCESS_HALF_RTL) $(TOP_BENCH_FILES) $(TOP_BENCH_MODELS) design.json tests/units/units.mk
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique -j $(UNIT_THREADS) --top-module kvc_tb -Mdir $(ACCESS_HALF_DIR)/obj \
+	  $(TOP_BENCH_MODELS) $(TOP_BENCH_CELLS) $(ACCESS_HALF_FILES) $(TOP_BENCH_FILES) \
+	  > $(ACCESS_HALF_DIR)/build.log 2>&1 || { tail -20 $(ACCESS_HALF_DIR)/build.log; exit 1; }
+
+unit-access-half: $(ACCESS_HALF_BENCH)
+	@log=$(ACCESS_HALF_DIR)/residency_access.log; \
+	timeout $(UNIT_SECONDS) $(ACCESS_HALF_BENCH) +verilator+seed+1 +test=residency_access +period_ns=0.833 > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 124 ]; then echo "access_half: time-out, log $$log"; exit 1; fi; \
+	if grep -q "^BENCH PASS" $$log; then echo "access_half: the bench passed a bad case, log $$log"; exit 1; fi; \
+	grep -qE "^BENCH FAIL at .*which is none of its [0-9]+ latest entries" $$log || \
+	  { echo "access_half: no read judged against the page's latest entries failed, log $$log"; exit 1; }; \
+	echo "access_half: $$(grep -cE '^BENCH FAIL at .*latest entries' $$log) reads outside the latest entries, first:"; \
+	grep -m1 -E "^BENCH FAIL at .*latest entries" $$log
