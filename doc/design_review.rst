@@ -453,10 +453,10 @@ cache model of that table.
        PAGE_MAP in every cycle. Row E3 bounded only sequence-table accesses,
        and the APB master waits without a time-out.
      - serious
-     - None in this release, which changes no function. The interface
-       states that no bound holds while that traffic lasts, and a bound is
-       the next functional change. A crossbar with APB ranked first, built
-       as a variant in the bench, took every request within one core cycle.
+     - None in releases 1.1 and 2.0, which changed no function. Release
+       2.1 bounds the access: an APB request goes first at a bank after
+       losing one load there, and answers go back round robin over the banks
+       (section Release 2.1 review, rows B1 to B4).
      - unit bench ``make unit-resbound`` (measurement, passes): 2.0 core
        cycles for every PAGE_MAP ahead, a read behind 4,072 of them ended
        after 820 pclk cycles at 1 GHz and 684 at 1.2 GHz, and none waited
@@ -678,3 +678,168 @@ delivery of release 1.1 and those of the grade's own checks.
      - The rule takes any IDCODE check.
      - ``make signoff-scripts-bad`` on the 2.0 netlist: every bad case
        fails as it must (run record 25)
+   * - V10
+     - The 1.2 GHz margin of +7.6 ps rests on ``cpl_data[6]`` into
+       ``u_completion.port_spare[6]``, where three hold buffers take 111 ps
+       at the slow corner of the 283 ps that the 550 ps budget leaves.
+     - serious
+     - The hold repair before routing aimed every end at 15 ps in the
+       functional and shift scenes, although the extracted layout meets hold
+       on these ends with no buffer or one. The port inputs now count their
+       minimum delay from a 15 ps allowance before routing, so that repair
+       aims them at zero; the ECO stage and sign-off count from zero, and
+       the ECO stage repairs any end under 5 ps on extracted wires.
+     - run record 27 (layouts l1 to l4); sign-off of the 2.1 layout (run
+       record 28)
+   * - V11
+     - CI was timed only beside sign-off runs (41 min on 2 threads, 24 min
+       on 4), so its time on an idle machine at its own thread count was
+       not known.
+     - minor
+     - ``.ci/run`` timed from a clean clone on an otherwise idle machine at
+       its pinned 8 threads.
+     - README, continuous integration (run record 28)
+   * - V12
+     - The specification gave the starting utilization as 54.2% (the 1.0
+       closure netlist) and the README as 54.5% (2.0), each without naming
+       its netlist.
+     - minor
+     - The specification's outline table gives the netlist of each release
+       that it names, 2.1 included, and the README takes its figure from it.
+     - specification, outline table
+
+Release 2.1 review
+==================
+
+Release 2.1 is a new set of base layers with the residency-table access
+bound, spare cells and a revision code that metal can change. Rows S1 to S9
+come from the review of the plan's section on spare cells. Rows B1 to B4
+come from the review of the changed sections of the specification and the
+interface (the crossbar's request and answer paths, the access bound and
+its cost, and the revision code), which had only those and the
+requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - A fix that routes an arbiter request through a spare NAND2 and an
+       inverter 12 um away adds 30 to 50 ps at the slow corner, and metal
+       alone can neither resize nor buffer. On a path with +7.6 ps the
+       1.2 GHz grade fails while the base grade passes.
+     - serious
+     - Spares are sized against the access bound's largest local part,
+       twice over within two groups' reach, and the specification gives
+       the cost of a spare gate level (60 to 105 ps) and says that a fix
+       through a path with less slack closes only at the base grade.
+     - specification, spare cells (sizing); ECO stage document
+   * - S2
+     - A fix builds an RTL register from spare flops whose names differ,
+       and names cannot change in metal alone.
+     - serious for a later ECO
+     - Sign-off's equivalence matches renamed registers by function; the
+       ECO stage document says how a used spare flop is compared.
+     - ECO stage document; not yet run (no metal-only ECO in this release)
+   * - S3
+     - Excepting ``spare_*`` by pattern lets an ECO move a NAND2 40 um or
+       swap a buffer's size unseen.
+     - serious
+     - A metal-only ECO excepts by name only the spares that it uses and
+       the cells whose pins it reconnects, written by its script, with
+       goals of zero on cells added, removed, resized and moved.
+     - ECO stage document; not yet run (no metal-only ECO in this release)
+   * - S4
+     - Core-clock spares among the APB logic serve no ``apb_pclk`` fix and
+       add lockup latches.
+     - minor
+     - Spare flops take the clock of the logic around them: the two groups
+       under the APB pins take ``apb_pclk``. Their eight flops form one run
+       of a chain, with two lockup latches (9 in all, 7 without spares).
+     - floorplan check (each spare flop on its domain's clock, failing case
+       ``floorplan_spare_clock``); stitch report
+   * - S5
+     - An allowance by prefix would still cover a used spare whose output
+       is left open.
+     - minor
+     - Sign-off's structure check finds nothing on the unused spares (open
+       outputs and tied inputs are no finding), and an allowance that
+       matches nothing is an error, so none is given. After a metal ECO the
+       ECO script lists the unused spares for any allowance that is needed.
+     - sign-off's structure check on the 2.1 layout (run record 28); ECO
+       stage document
+   * - S6
+     - A tie fanout repair after insertion replaces the spares' tie cells
+       with unprefixed ones.
+     - minor
+     - dont_touch on every spare and its group's tie net from insertion;
+       the floorplan check counts spares by type and compares masters,
+       places and tie nets with the floorplan.
+     - floorplan check on the placed design in CI and on the finished
+       layout, failing cases ``floorplan_spare_resized``,
+       ``floorplan_spare_untied``, ``floorplan_spare_moved`` and
+       ``floorplan_spare_unfixed``
+   * - S7
+     - Spares inserted after global placement never reach CI, which stops
+       there.
+     - minor
+     - The spares are inserted at the floorplan.
+     - CI's placed design, its equivalence check and the early sign-off
+   * - S8
+     - Synthesis folds the IDCODE constant into gates, so neither a
+       base-layer nor a metal revision can be told apart.
+     - minor
+     - IDCODE version 3 and ``ID`` revision h03, each bit from a kept pair
+       of tie cells standing side by side.
+     - bench (registers, TAP reads); gate-level TAP read of IDCODE on the
+       2.1 netlist (run record 29); floorplan check (failing case
+       ``floorplan_tie_pair_apart``)
+   * - S9
+     - The plan described the spare flops' pins as the gates', with every
+       input tied, which does not hold for a scan flop on a chain.
+     - minor
+     - The plan and the specification word the flops apart: data held low,
+       scan pins on the chain, clock from the tree.
+     - sign-off's structure and crossing checks; scan shift simulation of
+       every chain on the 2.1 netlist (run record 29)
+   * - B1
+     - The derivation of the 64-cycle core half left out up to two answers
+       already in the bank's answer buffer and charged the APB answer eight
+       cycles that it never waits. A case with eight answers ahead, each
+       waiting its full eight cycles, reaches exactly 64 cycles.
+     - minor
+     - The derivation counts the buffered answers and takes the APB answer
+       at once, reaching 64 cycles with no margin, inside the 11
+       ``apb_pclk`` cycles with 6 core cycles to spare.
+     - specification, residency-table access bound; ``make unit-resbound``
+       and the bench's ``residency_access`` run hold every access to 11
+       ``apb_pclk`` cycles
+   * - B2
+     - An access that passes a COMMIT and then waits for an answer entry
+       delays that COMMIT up to eight cycles, not two, and can cost it its
+       merge with the other half of its word.
+     - minor
+     - The specification states that cost, and 0.63% of the banks'
+       capacity.
+     - specification, residency-table access bound; bench run
+       ``workload_access`` (rates with table accesses beside)
+   * - B3
+     - A table read and a PAGE_MAP for the same page pending together are
+       served in an order set by unrelated PAGE_MAP traffic.
+     - minor
+     - The interface states that the order is free and what a read then
+       returns; the reference model accepts the entry from before or after.
+     - bench run ``residency_access`` (reads judged against the model's
+       latest entries of the page)
+   * - B4
+     - A PAGE_MAP stream to one bank still holds back every walk that
+       reaches that bank, and with it the lane's other walks.
+     - minor
+     - None in this release. The interface and the specification state
+       that no bound holds for walks while such a stream lasts.
+     - none; listed in the README

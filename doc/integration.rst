@@ -479,6 +479,43 @@ keep their values over a run. On the hand-off netlist, with ``core_clk`` at
 in bank 6, in sequence-table macro 1 and in the FIFO was reported as macro
 6, 9 and 12 (run record 25).
 
+Spare cells and revision code
+=============================
+
+The layout carries 39 groups of spare cells for later fixes in metal alone,
+on a 24 um grid over the core (Dholak-KVC specification, spare cells). Each
+group holds 4 scan flops (``SDFHx1``), 36 gates (``NAND2xp5``, ``NOR2xp33``,
+``INVx1``, ``BUFx2``, ``BUFx4f``, ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``)
+and 4 hold buffers (``HB1xp67``), every one named ``spare_gNN_``, with one
+``TIELOx1`` (``spare_gNN_tie``) holding every gate input and flop data pin
+on its net ``spare_gNN_low``. Gate outputs are open. The spare flops stand on
+the scan chains and are clocked from the tree of the logic around them:
+``apb_pclk`` for the two groups under the APB pins (``g40``, ``g47``) and
+``core_clk`` elsewhere. A fix that uses them keeps every cell in its place,
+and the ECO stage document (``eco/README.rst``) says how it is made and
+checked. A spare gate level adds 60 to 105 ps at the slow corner, so a fix
+through a path with less slack closes only at the base grade.
+
+The IDCODE version (four bits) and the APB ``ID`` revision (eight bits) are
+each driven by one cell of a tie pair. The other cell stands beside it with
+its output open, so a change in metal alone can set any bit. The table gives
+where the pairs stand.
+
+========================  =====  =========================================
+Field                     Bits   Place (um, lower left of the pairs)
+========================  =====  =========================================
+IDCODE version            4      ``u_tap.g_version``, x 62.0 to 63.7,
+                                 y 5.1 to 5.4, near the TAP pins
+``ID`` revision           8      ``u_apb.g_revision``, x 121.7 to 123.7,
+                                 y 107.5 to 111.5, beside the APB slave
+========================  =====  =========================================
+
+Each release has its own chain definition file, the
+``dholak_kvc_chains.txt`` of its views: 1.0, 1.1, 2.0 and 2.1 differ in
+netlist and stitch order. A metal revision of 2.1 keeps the 2.1 file as long
+as its fix does not reconnect a scan pin, because every spare flop is
+already on its chain.
+
 Views
 =====
 
