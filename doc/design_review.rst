@@ -457,12 +457,13 @@ cache model of that table.
        2.1 bounds the access: an APB request goes first at a bank after
        losing one load there, and answers go back round robin over the banks
        (section Release 2.1 review, rows B1 to B4).
-     - unit bench ``make unit-resbound`` (measurement, passes): 2.0 core
-       cycles for every PAGE_MAP ahead, a read behind 4,072 of them ended
-       after 820 pclk cycles at 1 GHz and 684 at 1.2 GHz, and none waited
-       at one PAGE_MAP every two cycles or slower; ``make
-       unit-resbound-bad`` fails a 19-cycle bound and the APB-first
-       variant as it must (passes)
+     - release 2.1: ``make unit-resbound`` holds 73 accesses behind
+       PAGE_MAP streams to 11 ``apb_pclk`` cycles at both core periods
+       (worst 6), and the bench's ``residency_access`` run holds 135 (worst
+       5); on the 2.0 crossbar (``tests/cases/xbar_release_2_0.patch``) the
+       same checks fail alone, a read behind 4,072 PAGE_MAPs ending after
+       820 ``apb_pclk`` cycles (``make unit-resbound-2-0``,
+       ``make unit-access-2-0``)
 
 Release 1.1 review
 ==================

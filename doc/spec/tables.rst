@@ -123,8 +123,10 @@ COMMIT that would have joined the one passed can then cost a read-modify-write
 of its own. The round robin changes only the order in which one client takes
 answers from different banks, and each client still takes one answer a
 cycle. The workload keeps one descriptor, one admission and two residency
-updates a cycle, and one descriptor a cycle with out-of-order completions,
-with table accesses beside it too.
+updates a cycle, and one descriptor a cycle with out-of-order completions.
+With table accesses beside it, each access displaces at most one bank
+operation, so a window of the workload completes at most two migrations
+fewer per access than one a cycle.
 
 PAGE_MAPs still rank above the walker lanes. A stream of PAGE_MAPs to one
 bank faster than the bank serves them holds back a lane's WALK to that bank,
