@@ -260,21 +260,34 @@ positions it placed at +8.7 ps. The layout is built once, at 0.833 ns, for
 both grades, and closes after the clock tree stage's repair (run record
 24).
 
-The table gives the worst setup slack of each structure at the slow corner
-in the 1.2 GHz grade, on the placed design with ideal clocks and on the
-extracted layout.
+Release 2.1 adds the access bound's logic to the crossbar and the spare
+groups to the floorplan, and keeps the cycle budget. Its hold repair before
+routing aims the schedule and copy-engine inputs at zero and registers at
+15 ps, and the ECO stage repairs every end under 5 ps on extracted wires
+(run record 27). The table gives the worst setup slack of each structure at
+the slow corner in the 1.2 GHz grade, on the placed design with ideal clocks
+and on the extracted layout (``make structures``, ``make
+structures-final``), for releases 2.0 and 2.1.
 
-============================================  ========  ========
-Structure                                     Placed    Routed
-============================================  ========  ========
-Prefetch-queue key broadcast                  +64.2 ps  +50.5 ps
-Scoreboard compare on admission               +24.4 ps  +118.5 ps
-Scoreboard on completion (free flag)          +9.6 ps   +31.3 ps
-Crossbar to and from the banks                +42.4 ps  +55.4 ps
-Admission read with the commit bypass         +38.7 ps  +42.4 ps
-Sequence-table control lane to the macros     +32.1 ps  +13.9 ps
-Port paths                                    +37.2 ps  +9.2 ps
-============================================  ========  ========
+============================================  ==========  ==========  ==========  ==========
+Structure (ps)                                2.0 placed  2.0 routed  2.1 placed  2.1 routed
+============================================  ==========  ==========  ==========  ==========
+Prefetch-queue key broadcast                  +64.2       +50.5       +104.0      +86.9     
+Scoreboard compare on admission               +24.4       +118.5      +63.6       +106.9    
+Scoreboard on completion (free flag)          +9.6        +31.3       +34.5       +60.6     
+Crossbar to and from the banks                +42.4       +55.4       -3.8        +54.7     
+Admission read with the commit bypass         +38.7       +42.4       +56.3       +103.0    
+Sequence-table control lane to the macros     +32.1       +13.9       +35.9       +25.5     
+Port paths                                    +37.2       +9.2        +35.3       +17.8     
+============================================  ==========  ==========  ==========  ==========
+
+On the placed design the round robin of the crossbar's answer path missed
+by 3.8 ps with ideal clocks, and the clock tree stage's repair closed it.
+On the extracted 2.1 layout, 99.4% of the core-clock endpoints have at
+least 60 ps of setup slack in the 1.2 GHz grade, 96.6% at least 105 ps and
+74.9% at least 167 ps, which is the room that a fix through spare cells
+finds (spare cells, sizing). The endpoints of the structures above have
+less.
 
 The base grade times the same layout at 1.0 ns, so its setup slack is the
 faster grade's plus about 167 ps. Hold does not depend on the period, and
@@ -320,27 +333,30 @@ rows left after the 13 macros, their halos, the rows too short to hold taps
 and the 20 x 20 um keep-out in the south-east corner. The floorplan stage
 prints the derivation, and the frozen side is set in ``flow/settings.tcl``.
 
-The table gives the derivation at the netlist of RTL freeze (``PQ_DEPTH``
-48), and at the netlist of the closure, whose sequence table grew after the
-outline was frozen. The side stays frozen, so the starting utilization of
-the closed block is 54.2%.
+The table gives the derivation at the netlist of each release that it
+names: RTL freeze (``PQ_DEPTH`` 48), the closure of release 1.0, whose
+sequence table grew after the outline was frozen (release 1.1 is an ECO on
+that layout), release 2.0, synthesized at 0.833 ns, and release 2.1 with
+its spare cells. The side stays frozen, so the starting utilization of each
+release is that of its own netlist.
 
-=====================================  ==================  ==================
-Quantity                               RTL freeze          Closure
-=====================================  ==================  ==================
-Synthesized cell area                  8,020.0 um2         8,395.1 um2
-Scan additions (scan flops, muxes)     1,124.1 um2         1,167.8 um2
-Scan netlist cell area A               9,144.1 um2         9,563.0 um2
-Row area needed, A / 0.52              17,584.7 um2        18,390.3 um2
-Macro area                             7,343.4 um2         7,343.4 um2
-Keep-out                               400.0 um2           400.0 um2
-Halos, short rows and keep-out rows    1,858.3 um2         1,858.3 um2
-Row area at the frozen side F          17,658.2 um2        17,658.2 um2
-Die side (core side, margin)           168.21 um           168.21 um
-                                       (163.89, 2.16)      (163.89, 2.16)
-Die area                               28,294.6 um2        28,294.6 um2
-Starting utilization A / F             51.8%               54.2%
-=====================================  ==================  ==================
+=====================================  ============  ============  ============  ============
+Quantity                               RTL freeze    1.0 closure   2.0           2.1
+=====================================  ============  ============  ============  ============
+Synthesized cell area                  8,020.0 um2   8,395.1 um2   8,459.7 um2   8,463.3 um2
+Scan additions (scan flops, muxes)     1,124.1 um2   1,167.8 um2   1,168.6 um2   1,170.7 um2
+Scan netlist cell area A               9,144.1 um2   9,563.0 um2   9,628.3 um2   9,634.1 um2
+Spare cells S                          none          none          none          173.4 um2
+Row area needed, (A + S) / 0.52        17,584.7 um2  18,390.3 um2  18,515.9 um2  18,860.6 um2
+Macro area                             7,343.4 um2   7,343.4 um2   7,343.4 um2   7,343.4 um2
+Keep-out                               400.0 um2     400.0 um2     400.0 um2     400.0 um2
+Halos, short rows and keep-out rows    1,858.3 um2   1,858.3 um2   1,858.3 um2   1,858.3 um2
+Row area at the frozen side F          17,658.2 um2  17,658.2 um2  17,658.2 um2  17,658.2 um2
+Die side                               168.21 um     168.21 um     168.21 um     168.21 um
+Core side, margin                      163.89, 2.16  163.89, 2.16  163.89, 2.16  163.89, 2.16
+Die area                               28,294.6 um2  28,294.6 um2  28,294.6 um2  28,294.6 um2
+Starting utilization (A + S) / F       51.8%         54.2%         54.5%         55.5%
+=====================================  ============  ============  ============  ============
 
 Macros
 ------
