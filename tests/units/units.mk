@@ -200,19 +200,25 @@ TOP_BENCH_MODELS = models/kvc_stuck_bit.sv models/fakeram7_128x64.sv models/fake
                    models/fakeregfile_128x64.sv
 TOP_BENCH_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
+# $(call top_bench_build,DIR,RTL_FILES)
+# Builds the top-level bench in DIR/obj on the given RTL files
+define top_bench_build
+	@mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique -j $(UNIT_THREADS) --top-module kvc_tb -Mdir $(1)/obj \
+	  $(TOP_BENCH_MODELS) $(TOP_BENCH_CELLS) $(2) $(TOP_BENCH_FILES) \
+	  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
 ORDERING_1_0_DIR   = $(UNIT_DIR)/ordering_1_0
 ORDERING_1_0_BENCH = $(ORDERING_1_0_DIR)/obj/Vkvc_tb
 ORDERING_1_0_RTL   = $(patsubst rtl/kvc_seqtab.sv,$(SEQTAB_1_0_RTL),$(RTL_FILES))
 ORDERING_1_0_RUN   = +verilator+seed+1 +test=ordering +period_ns=1.0
 
 $(ORDERING_1_0_BENCH): $(ORDERING_1_0_RTL) $(TOP_BENCH_FILES) $(TOP_BENCH_MODELS) design.json tests/units/units.mk
-	@mkdir -p $(ORDERING_1_0_DIR)
 	@if [ "$(filter $(SEQTAB_1_0_RTL),$(ORDERING_1_0_RTL))" = "" ]; then echo "ordering_1_0: rtl/kvc_seqtab.sv not in design.json"; exit 1; fi
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
-	  --x-initial unique --x-assign unique -j $(UNIT_THREADS) --top-module kvc_tb -Mdir $(ORDERING_1_0_DIR)/obj \
-	  $(TOP_BENCH_MODELS) $(TOP_BENCH_CELLS) $(ORDERING_1_0_RTL) $(TOP_BENCH_FILES) \
-	  > $(ORDERING_1_0_DIR)/build.log 2>&1 || { tail -20 $(ORDERING_1_0_DIR)/build.log; exit 1; }
+	$(call top_bench_build,$(ORDERING_1_0_DIR),$(ORDERING_1_0_RTL))
 
 unit-ordering-1-0: $(ORDERING_1_0_BENCH)
 	@log=$(ORDERING_1_0_DIR)/ordering.log; \
@@ -329,13 +335,8 @@ ACCESS_2_0_RTL   = $(patsubst rtl/kvc_xbar.sv,$(XBAR_2_0_RTL),$(RTL_FILES))
 ACCESS_2_0_RUN   = +verilator+seed+1 +test=residency_access +period_ns=1.0
 
 $(ACCESS_2_0_BENCH): $(ACCESS_2_0_RTL) $(TOP_BENCH_FILES) $(TOP_BENCH_MODELS) design.json tests/units/units.mk
-	@mkdir -p $(ACCESS_2_0_DIR)
 	@if [ "$(filter $(XBAR_2_0_RTL),$(ACCESS_2_0_RTL))" = "" ]; then echo "access_2_0: rtl/kvc_xbar.sv not in design.json"; exit 1; fi
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
-	  --x-initial unique --x-assign unique -j $(UNIT_THREADS) --top-module kvc_tb -Mdir $(ACCESS_2_0_DIR)/obj \
-	  $(TOP_BENCH_MODELS) $(TOP_BENCH_CELLS) $(ACCESS_2_0_RTL) $(TOP_BENCH_FILES) \
-	  > $(ACCESS_2_0_DIR)/build.log 2>&1 || { tail -20 $(ACCESS_2_0_DIR)/build.log; exit 1; }
+	$(call top_bench_build,$(ACCESS_2_0_DIR),$(ACCESS_2_0_RTL))
 
 unit-access-2-0: $(ACCESS_2_0_BENCH)
 	@log=$(ACCESS_2_0_DIR)/residency_access.log; \
@@ -366,11 +367,7 @@ $(ACCESS_HALF_RTL): rtl/kvc_apb.sv tests/units/units.mk
 	@if cmp -s $< $@; then echo "access_half: half select not found in $<"; rm -f $@; exit 1; fi
 
 $(ACCESS_HALF_BENCH): $(ACCESS_HALF_RTL) $(TOP_BENCH_FILES) $(TOP_BENCH_MODELS) design.json tests/units/units.mk
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
-	  --x-initial unique --x-assign unique -j $(UNIT_THREADS) --top-module kvc_tb -Mdir $(ACCESS_HALF_DIR)/obj \
-	  $(TOP_BENCH_MODELS) $(TOP_BENCH_CELLS) $(ACCESS_HALF_FILES) $(TOP_BENCH_FILES) \
-	  > $(ACCESS_HALF_DIR)/build.log 2>&1 || { tail -20 $(ACCESS_HALF_DIR)/build.log; exit 1; }
+	$(call top_bench_build,$(ACCESS_HALF_DIR),$(ACCESS_HALF_FILES))
 
 unit-access-half: $(ACCESS_HALF_BENCH)
 	@log=$(ACCESS_HALF_DIR)/residency_access.log; \
