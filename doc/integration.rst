@@ -13,7 +13,7 @@ Design
 ======
 
 Dholak-KVC is the KV-cache page offload and prefetch engine, one per HBM3E
-stack. It is one flat hard block, ``dholak_kvc``, in ASAP7, with 72,099
+stack. It is one flat hard block, ``dholak_kvc``, in ASAP7, with 74,309
 placed cells and 13 SRAM macros, full scan in 16 chains and March C- memory
 BIST behind an IEEE 1149.1 TAP. What is seen at its ports is specified in
 the interface document (Dholak-KVC interface), and its structure in the
@@ -21,40 +21,43 @@ specification (Dholak-KVC specification).
 
 One layout serves two speed grades, into which parts are sorted at test.
 The 1.2 GHz grade runs ``core_clk`` at 0.833 ns and the 1.0 GHz base grade
-at 1.0 ns. Both grades share the function, the registers, IDCODE h2D4C7001
-and the APB ``ID`` value. Each layout has its own chain definition file,
+at 1.0 ns. Both grades share the function, the registers, IDCODE h3D4C7001
+and the APB ``ID`` value h4B564303. Each layout has its own chain definition file,
 the ``dholak_kvc_chains.txt`` traced in that layout's netlist (section 8.2).
 
-Release 2.0 adds the 1.2 GHz grade to the function, registers, outline and
-pins of release 1.1. Its layout was synthesized and built anew at 0.833 ns
-with every pin where release 1.1 had it, so it drops into the same slot.
-Its netlist and scan chains differ from those of 1.1.
+Release 2.1 is a new set of base layers for release 2.0, with the same
+outline, pins, port budgets, modes and grades, so it drops into the same
+slot. It bounds the wait of a residency-table access over APB, and carries
+spare cells for later fixes in metal alone and a revision code that metal
+can change (section 9). Its netlist and scan
+chains differ from those of 2.0.
 
 This datasheet gives what a parent design needs to place, supply, clock,
 constrain and test the block at either grade. Every figure comes from the
-2.0 layout (commit 6c8b10d), unless it is marked as an estimate. The
-sign-off figures are those of run record 24, and the views, their
-read-back and the gate-level results those of run record 25. The hand-off
-views are listed in section 9.
+2.1 layout (commit 6dd2c90), unless it is marked as an estimate. The
+sign-off figures are those of run record 28, and the views, their
+read-back and the gate-level results those of run record 29. The hand-off
+views are listed in section 10.
 
 The block's own timing closes in all four modes at every corner at both
-grades. The table gives the sign-off figures (run record 24), with
+grades. The table gives the sign-off figures (run record 28), with
 parasitics extracted from the routed layout and 5% on-chip variation. The
-worst slack of ``capture`` and ``bist`` equals that of ``func`` at every
-corner. The last row gives the farthest that a port register's clock
+worst slack of ``bist`` equals that of ``func`` at every corner, and so does
+that of ``capture``, but for setup at SS in the base grade. The last row gives the farthest that a port register's clock
 arrives from the mean arrival of section 4, over all modes and corners.
 
 ================================  ==========  ============
 Figure                            1.2 GHz     1.0 GHz
 ================================  ==========  ============
-Setup slack, func, SS (0.63 V)    +7.6 ps     +174.6 ps
-Setup slack, func, TT             +86.2 ps    +253.2 ps
-Setup slack, func, FF             +125.9 ps   +292.9 ps
-Setup slack, shift, SS            +641.6 ps   +641.6 ps
-Hold slack, every mode, SS        +30.2 ps    +30.2 ps
-Hold slack, every mode, TT        +18.6 ps    +18.6 ps
-Hold slack, every mode, FF        +11.8 ps    +11.8 ps
-Port registers from the mean      10.7 ps     10.7 ps
+Setup slack, func, SS (0.63 V)    +22.0 ps    +189.0 ps
+Setup slack, capture, SS          +22.0 ps    +173.4 ps
+Setup slack, func, TT             +95.7 ps    +262.7 ps
+Setup slack, func, FF             +133.2 ps   +300.2 ps
+Setup slack, shift, SS            +602.4 ps   +602.4 ps
+Hold slack, every mode, SS        +26.1 ps    +26.1 ps
+Hold slack, every mode, TT        +15.8 ps    +15.8 ps
+Hold slack, every mode, FF        +8.2 ps     +8.2 ps
+Port registers from the mean      15.2 ps     15.2 ps
 ================================  ==========  ============
 
 Outline and pins
@@ -109,13 +112,14 @@ the abstract.
 
 Every signal pin stands exactly where it stood in release 1.1, with the
 same layer and size. The floorplan places each pin from a table generated
-from the finished 1.1 layout (``flow/pin_positions.txt``), and the 2.0 DEF
-was compared with that layout pin by pin (run record 24). Without the table
+from the finished 1.1 layout (``flow/pin_positions.txt``), and the 2.0 and
+2.1 DEFs were compared with that table pin by pin, 443 of 443 equal (run
+records 24 and 28). Without the table
 the pin placer, whose choice follows the netlist, had moved the schedule,
 admission, descriptor, completion and TAP groups by 4 to 55 um along their
 edges. The pin map that the datasheet of releases 1.0 and 1.1 gave came
 from an earlier layout of 1.0 and did not match the released layouts; the
-table above is that of the released 1.1 layout and of 2.0.
+table above is that of the released 1.1 layout, of 2.0 and of 2.1.
 
 Supply
 ======
@@ -167,14 +171,14 @@ registers, driver at the pin included. It is a property of the layout and
 does not depend on the grade. The port budgets of section 5 count from it,
 so a parent register that faces a port should be clocked at that arrival.
 The timing models carry the insertion delay in their arcs. The table gives
-the mean arrival in every mode (run record 24).
+the mean arrival in every mode (run record 28).
 
 =============  ==========  ==========  ==========
 Clock          SS          TT          FF
 =============  ==========  ==========  ==========
-``core_clk``   231 ps      172 ps      139 ps
-``apb_pclk``   97 ps       68 ps       52 ps
-``tap_tck``    104 ps      73 ps       56 ps
+``core_clk``   228 ps      168 ps      135 ps
+``apb_pclk``   98 ps       69 ps       53 ps
+``tap_tck``    76 ps       55 ps       43 ps
 =============  ==========  ==========  ==========
 
 The only crossings between the clocks are inside the block (four-phase
@@ -221,30 +225,33 @@ bounded at one core period (0.833 ns or 1.0 ns) without clock latency, with
 no hold check. In ``capture`` and ``shift`` they drive their domains
 directly and are timed as inputs.
 
-The table gives the worst slack that the read-back of section 9 found at the
+The table gives the worst slack that the read-back of section 10 found at the
 ports of each group in ``func`` in the 1.2 GHz grade, on the netlist with
-its parasitics (run record 25). Setup is at the slow corner and hold at the
+its parasitics (run record 29). Setup is at the slow corner and hold at the
 fast one. Ports that only a reset or crossing bound constrains are left out
-(the three resets and ``scan_in[10]``).
+(the three resets and ``scan_in[4]``).
 
 ============  ===========  ==========  ============  ===========
 Group         Input setup  Input hold  Output setup  Output hold
 ============  ===========  ==========  ============  ===========
-Schedule      88.8 ps      39.3 ps     202.4 ps      49.8 ps
-Admission     99.1 ps      40.6 ps     146.1 ps      45.5 ps
-Descriptor    32.3 ps      31.2 ps     53.6 ps       31.7 ps
-Completion    26.0 ps      32.7 ps     79.3 ps       41.8 ps
-APB           4.28 ns      23.8 ps     4.67 ns       62.2 ps
-TAP           23.7 ns      18.3 ps     3.74 ns       20.1 ns
-Scan          254.7 ps     34.4 ps     158.7 ps      45.4 ps
+Schedule      121.1 ps     20.4 ps     212.9 ps      45.0 ps
+Admission     73.6 ps      36.4 ps     188.0 ps      48.9 ps
+Descriptor    51.6 ps      20.8 ps     45.8 ps       36.6 ps
+Completion    40.7 ps      19.1 ps     95.4 ps       38.7 ps
+APB           4.32 ns      31.9 ps     4.67 ns       62.4 ps
+TAP           23.7 ns      19.6 ps     3.82 ns       20.0 ns
+Scan          244.2 ps     31.3 ps     160.0 ps      43.0 ps
 ============  ===========  ==========  ============  ===========
 
 The base grade adds 167 ps, the difference of the periods, to the setup
 slack at every ``core_clk`` port of the schedule, admission, descriptor and
 completion groups. At the scan ports the budget grows with the period, so
 the base grade adds 100 ps there. Hold and the ports of the other clocks do
-not depend on the grade. In ``shift`` and ``capture`` the least hold slack
-at a port is 18.3 ps, at ``tap_tms`` at the fast corner, as in ``func``.
+not depend on the grade. In ``shift`` and ``capture`` the least hold slack at a port is 19.1 ps, at
+``cpl_data[10]`` at the fast corner, as in ``func``. The read-back times
+ports from the clock at the block's pin and the model's arcs, so its hold
+figures at the completion inputs lie above sign-off's +8.2 ps, which counts
+from the register nearest the mean arrival.
 
 Resets
 ======
@@ -283,7 +290,7 @@ tables give the figures at the workload and at 1.25 times it, where power
 and drop are scaled in proportion. The SRAM macros have typical, abstract
 views only, so every figure in the tables is an estimate. Each table is
 printed from its grade's sign-off report by ``scripts/power_figures.py``
-(run record 24), and is replaced whole when the power is measured again.
+(run record 28), and is replaced whole when the power is measured again.
 
 The table gives the 1.2 GHz grade, with ``core_clk`` at 0.833 ns.
 
@@ -306,15 +313,15 @@ The table gives the 1.0 GHz base grade, with ``core_clk`` at 1.0 ns.
 ===========================  ===============  ===============
 Figure                       Workload         1.25 x workload
 ===========================  ===============  ===============
-Total power                  58.2 mW          72.8 mW
-SRAM share (13 macros)       39.4 mW (68%)    49.2 mW
+Total power                  58.5 mW          73.1 mW
+SRAM share (13 macros)       39.4 mW (67%)    49.2 mW
 Each fakeram7_128x64 (4)     2.82 mW          3.53 mW
 Each fakeram_256x64 (8)      2.82 mW          3.53 mW
 Each fakeregfile_128x64 (1)  5.51 mW          6.89 mW
-Clock network                6.1 mW           7.6 mW
+Clock network                6.2 mW           7.7 mW
 Leakage (TT)                 1.7 mW           1.7 mW
-Static IR drop, VDD          1.46% (10.2 mV)  1.83% (12.8 mV)
-Static IR drop, VSS          1.22% (8.5 mV)   1.52% (10.6 mV)
+Static IR drop, VDD          1.56% (10.9 mV)  1.95% (13.6 mV)
+Static IR drop, VSS          1.23% (8.6 mV)   1.54% (10.8 mV)
 ===========================  ===============  ===============
 
 Leakage is held at its workload figure in the right-hand columns, although
@@ -348,14 +355,15 @@ Scan chains
 -----------
 
 Every flop of the three domains is on one of 16 chains, from ``scan_in[i]``
-to ``scan_out[i]``. Chains 0 to 3 hold 996 flops and chains 4 to 15 hold
-995, 15,924 in all. Seven ``DLLx1_ASAP7_75t_R`` lockup latches sit where a
-chain passes from one clock domain to another (two each in chains 9, 12 and
-13 and one in chain 10), and they add no shift cycle. Every scan flop shifts through its
+to ``scan_out[i]``. Chains 0 to 12 hold 1,007 flops and chains 13 to 15
+hold 1,006, 16,109 in all, the 156 spare flops included. Nine
+``DLLx1_ASAP7_75t_R`` lockup latches sit where a chain passes from one
+clock domain to another (one each in chains 4, 5 and 6, two each in chains
+10, 11 and 12), and they add no shift cycle. Every scan flop shifts through its
 inverted output, so a chain with an odd number of flops delivers the
-complement of what entered it. Chains 0 to 3 deliver the data unchanged and
-chains 4 to 15 deliver it inverted. These figures belong to the 2.0 layout
-(run record 25), and the chain file of release 1.x does not apply to it.
+complement of what entered it. Chains 0 to 12 deliver the data inverted
+and chains 13 to 15 unchanged. These figures belong to the 2.1 layout (run
+record 29), and the chain files of earlier releases do not apply to it.
 
 To shift, ``scan_mode`` and ``scan_en`` are held at 1 and the three resets
 at 1, and the tester's shift clock drives ``core_clk``, ``apb_pclk`` and
@@ -477,7 +485,7 @@ number among those failing in the same cycle. The configuration registers
 keep their values over a run. On the hand-off netlist, with ``core_clk`` at
 0.833 ns, a clean run was done 3,360 ns after the request, and a stuck bit
 in bank 6, in sequence-table macro 1 and in the FIFO was reported as macro
-6, 9 and 12 (run record 25).
+6, 9 and 12 with its first failing address (run record 29).
 
 Spare cells and revision code
 =============================
@@ -573,18 +581,16 @@ A parent reads a model with one corner loaded. Its own cell derates apply to
 the model's arcs as to any cell's, since the model's output arcs carry none
 and its setup and hold checks already carry the block's. A model cannot keep
 a bound that ignores clock latency. At the three reset ports in ``func`` and
-``bist``, and at ``scan_in[10]``, which reaches a TAP flop under the
+``bist``, and at ``scan_in[4]``, which reaches a TAP flop under the
 crossing bound in ``func``, ``capture`` and ``bist``, the model reads up to
-208 ps more setup slack than the netlist. Those ports have at least 211 ps
-of slack on the netlist in the 1.2 GHz grade (run record 25).
+190 ps more setup slack than the netlist. Those ports have at least 212 ps
+of slack on the netlist in the 1.2 GHz grade (run record 29).
 
 The views were read back once as a parent would read them, in the 1.2 GHz
 grade. The LEF and each model went into a session with an empty parent that
 instantiates the block, and each mode's constraints, the netlist and its
 parasitics into another. At every other port of every mode and corner the
-model's slack was within 5 ps of the netlist's, except the setup of
-``adm_req_seq[0]`` at the fast corner, where the model reads 5.2 ps less
-than the netlist, which errs on the safe side (run record 25). The pins, their edges and layers, the free
+model's slack was within 5 ps of the netlist's (run record 29). The pins, their edges and layers, the free
 area of the keep-out, the GDS outline and the ports of the SPEF agreed with
 the abstract.
 
@@ -599,6 +605,9 @@ The following figures rest on estimates or were not checked:
 - Power and IR drop (section 7), for the same reason.
 - Parasitics at the min-RC corner, which equal the max-RC ones.
 - The netlist's flat timing under a parent instance, which the read-back
-  did not time (run record 25).
+  did not time (run record 29).
 - The scan, TAP and BIST benches on the netlist ran without delays (run
-  record 25).
+  record 29).
+- Fixes in metal alone with the spare cells, none of which has been made;
+  the cost of a spare gate level is computed from the kit's Liberty, not
+  timed in the layout.

@@ -38,3 +38,9 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 24_layout_2_0,2026-12-24,6c8b10d,signoff,0.0076,0.0,0.0118,,0,10888.4,2.0 layout with every pin at its 1.1 position: no ECO round; SIGNOFF PASS with record for dholak_kvc_1200 (+7.6 ps; 69.30 mW; IR drop 1.74%) and dholak_kvc (+174.6 ps; 58.21 mW; 1.46%); 72099 placed cells; 3.7% SLVT; longest stitch 47.3 um
 25_views_gate_2_0,2026-12-24,6c8b10d,views,,,,,,,views of the 2.0 layout read back (model within 5 ps of the netlist at every port but four bounded ones and adm_req_seq[0] at 5.2 ps); 16 chains shift; IDCODE h2D4C7001; BIST clean and three stuck macros named at 0.833 ns
 26_release_2_0,2026-12-24,9742145,signoff --release,0.0076,0.0,0.0118,,0,10888.4,clean make signoff of 9742145 in 73 min: SIGNOFF PASS for dholak_kvc_1200 and dholak_kvc (28 each; lock not applicable outside the working folder) with scripts passing at both grades; release bars on the same build: SIGNOFF PASS with 29 checks each; tagged v2.0
+27_port_hold_margin,2026-12-24,ab83aad,layout,0.0046,0.0,0.0126,,0,,l1: 2.1 RTL without spares; worst setup cpl_data[2] with two hold buffers; flow's own timing
+27_port_hold_margin,2026-12-24,ab83aad,layout,0.0057,0.0,0.0121,,0,,l2: port hold allowance 10 ps in the functional scene only; the shift scene still adds the buffers
+27_port_hold_margin,2026-12-24,ab83aad,layout,0.0055,0.0,0.0123,,0,,l3: allowance 15 ps in the functional scene only
+27_port_hold_margin,2026-12-24,8573173,layout,0.0178,0.0,0.0054,,0,,l4: allowance 15 ps in the functional and shift scenes; 4570 hold buffers against 4722 in 2.0
+28_layout_2_1,2026-12-24,6dd2c90,signoff,0.0220,0.0,0.0082,,0,11145.4,2.1 layout with 39 spare groups: one ECO round for hold under 5 ps; SIGNOFF PASS with record for dholak_kvc_1200 (+22.0 ps cpl_data[8]; 69.64 mW; IR 1.86%) and dholak_kvc (+173.4 ps; 58.48 mW; 1.56%); 74309 placed cells; 4.0% SLVT; 9 lockup latches
+29_views_gate_2_1,2026-12-24,6dd2c90,views,,,,,,,views of the 2.1 layout read back (model within 5 ps of the netlist at every port but the bounded ones); 16 chains shift; IDCODE h3D4C7001; BIST clean and three stuck macros named at 0.833 ns
