@@ -145,8 +145,8 @@ keep-out allows. Supplies were ideal at the bumps in sign-off. The static
 drop of the block itself (section 7) is counted against the 3% limit at 1.25
 times the workload's power. The drops add, so the parent's grid and package
 share what is left. The 1.2 GHz grade, with the shorter period, draws the
-more power, so its drop sets the share: 0.82% of the supply on VDD and
-1.19% on VSS (estimates, run record 24).
+more power, so its drop sets the share: 0.67% of the supply on VDD and
+1.17% on VSS (estimates, run record 28).
 
 Clocks
 ======
@@ -297,15 +297,15 @@ The table gives the 1.2 GHz grade, with ``core_clk`` at 0.833 ns.
 ===========================  ===============  ===============
 Figure                       Workload         1.25 x workload
 ===========================  ===============  ===============
-Total power                  69.3 mW          86.6 mW
-SRAM share (13 macros)       46.9 mW (68%)    58.6 mW
+Total power                  69.6 mW          87.0 mW
+SRAM share (13 macros)       46.9 mW (67%)    58.6 mW
 Each fakeram7_128x64 (4)     3.36 mW          4.20 mW
 Each fakeram_256x64 (8)      3.36 mW          4.20 mW
 Each fakeregfile_128x64 (1)  6.58 mW          8.23 mW
-Clock network                7.3 mW           9.2 mW
+Clock network                7.4 mW           9.2 mW
 Leakage (TT)                 1.7 mW           1.7 mW
-Static IR drop, VDD          1.74% (12.2 mV)  2.18% (15.2 mV)
-Static IR drop, VSS          1.45% (10.1 mV)  1.81% (12.6 mV)
+Static IR drop, VDD          1.86% (13.0 mV)  2.33% (16.2 mV)
+Static IR drop, VSS          1.46% (10.2 mV)  1.83% (12.8 mV)
 ===========================  ===============  ===============
 
 The table gives the 1.0 GHz base grade, with ``core_clk`` at 1.0 ns.
@@ -375,11 +375,11 @@ whose falling-edge TAP flops stand in a row takes one rising edge fewer, and
 the chain file gives each chain's count (``shifts``).
 
 Shift is timed at 10 ns in both grades, so the ``scan_en`` times are the
-same for both. For a capture, ``scan_en`` must fall at least 0.229 ns
-before the launch edge at the clock ports (0.127 ns before a falling edge
-of ``tap_tck``) and be held for at least 0.163 ns after each rising edge.
+same for both. For a capture, ``scan_en`` must fall at least 0.213 ns
+before the launch edge at the clock ports (0.170 ns before a falling edge
+of ``tap_tck``) and be held for at least 0.157 ns after each rising edge.
 These are the slow-corner figures, which exceed the typical and fast ones
-(run record 25). They come from the sign-off timing of ``shift`` in the
+(run record 29). They come from the sign-off timing of ``shift`` in the
 1.2 GHz grade, where ``scan_en`` is free (specification, section Modes),
 and the chain file gives the settle time.
 
