@@ -170,7 +170,7 @@ Fixes in metal alone
 ====================
 
 From release 2.1 the base layers carry spare cell groups and revision tie
-pairs (specification, chapter on spare groups and revision tie pairs), so
+pairs (Dholak-KVC specification, spare cells), so
 that a later fix can be made in metal alone. Such a fix adds, removes,
 resizes and moves no cell. It rewires the inputs and outputs of spare cells
 and reconnects pins of the cells that it changes, and every net that it

@@ -23,8 +23,9 @@ BUMP_NETS        = ("VDD", "VSS")
 OTHER_CELLS      = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CLOCK_CORNERS    = ("SS", "FF")
 
-# Unconnected outputs of adder cells have no net in the parasitics, so a
-# few drivers always stay unannotated.
+# Unconnected outputs have no net in the parasitics: a few of adder cells,
+# and those of the spare gates and buffers and of the idle cell of each
+# revision tie pair, which are left open on purpose.
 UNANNOTATED      = 100
 
 results = []
@@ -72,7 +73,14 @@ def check_slvt(design):
 # ----------------------------------------------------------------------
 # The timer's latency report gives, for each clock, the least and
 # greatest network latency at the clock's sinks and their difference.
-def check_clocks(netlist, spef, sdc, work):
+def open_outputs(design):
+    spares = sum(1 for name, (master, *_) in design.components.items()
+                 if name.startswith("spare_") and not master.startswith(("SDF", "TIE")))
+    pairs = sum(1 for name in design.components if re.search(r"\.u_tie_high$", name))
+    return spares + pairs
+
+
+def check_clocks(netlist, spef, sdc, work, allowed):
     for path in (netlist, spef, sdc):
         if not os.path.exists(path):
             report(False, f"clock insertion delay and skew: missing {path} (they need the routed netlist and its "
@@ -99,9 +107,10 @@ def check_clocks(netlist, spef, sdc, work):
             report(False, f"clock insertion delay and skew at {corner}: the timer did not report three clocks "
                           f"(exit {status}, see {log})")
             continue
-        if not unannotated or int(unannotated.group(1)) > UNANNOTATED:
+        if not unannotated or int(unannotated.group(1)) > allowed:
             report(False, f"clock insertion delay and skew at {corner}: the parasitics do not fit the netlist "
-                          f"({unannotated.group(1) if unannotated else 'no'} unannotated drivers, see {log})")
+                          f"({unannotated.group(1) if unannotated else 'no'} unannotated drivers, at most "
+                          f"{allowed}, see {log})")
             continue
         for name, low, high, skew in clocks:
             report(True, f"{name:<9} at {corner}: insertion delay {low} to {high} ps, skew {skew} ps "
@@ -281,7 +290,8 @@ def main():
         guarded("SLVT share", check_slvt, design)
         guarded("scan chains", reused, check_floorplan.check_chains, design, masters, chains)
         guarded("scan chain wiring", reused, check_floorplan.check_connections, design, masters, chains)
-        guarded("clock insertion delay and skew", check_clocks, args.netlist, args.spef, args.sdc, args.work)
+        guarded("clock insertion delay and skew", check_clocks, args.netlist, args.spef, args.sdc, args.work,
+                UNANNOTATED + open_outputs(design))
 
     config = read_config(args.config) if os.path.exists(args.config) else {}
     guarded("SRAM power", check_sram_power, args.power, config, args.sram_mw)
