@@ -430,15 +430,17 @@ significant bit first. The table gives the instructions.
 ======  ===========  =====  ==============================================
 Code    Instruction  Bits   Register
 ======  ===========  =====  ==============================================
-b0001   IDCODE       32     h2D4C7001 (version 2, part hD4C7)
+b0001   IDCODE       32     h3D4C7001 (version 3, part hD4C7)
 b1000   BIST         16     BIST request and status
 b1111   BYPASS       1      captures 0
 other   BYPASS       1      captures 0
 ======  ===========  =====  ==============================================
 
-Release 1.0 reads h1D4C7001. Releases 1.1 and 2.0 read h2D4C7001 at both
-speed grades, so a test program tells release 1.0 from the later ones by
-the version field, but neither 1.1 from 2.0 nor one grade from the other.
+Release 2.1 reads h3D4C7001 at both speed grades. Release 1.0 read
+h1D4C7001 and releases 1.1 and 2.0 read h2D4C7001, so a test program tells
+the base-layer releases apart by the version field, but neither 1.1 from
+2.0 nor one grade from the other. The version comes from tie cells that a
+metal revision can reconnect (section 9).
 
 The table gives the fields of the BIST register.
 

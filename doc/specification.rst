@@ -21,8 +21,9 @@ and host memory in deadline order. Completions from the copy engines update
 the residency and count down each sequence's missing pages. A 512-bit ready
 vector answers one admission query a cycle.
 
-The block is one flat level, ``dholak_kvc``, in ASAP7, with 58,887
-synthesized and 72,099 placed cells and 13 SRAM macros. One layout serves two
+The block is one flat level, ``dholak_kvc``, in ASAP7, with 58,762
+synthesized and 74,309 placed cells, 1,755 of them spare and tie cells, and
+13 SRAM macros. One layout serves two
 speed grades: 1.2 GHz for stacks at the HBM3E 9.6 Gb/s pin rate, and the
 1.0 GHz base grade. Parts are sorted between them at test. Everything seen at its ports is
 specified in the interface document (Dholak-KVC interface). This document
@@ -240,7 +241,8 @@ count measured at depth 48. With the sequence table of the closure (eight
 lines and the holding registers) that was 58,028 synthesized and 68,871
 placed cells at 1.0 GHz (run record 15). Release 2.0, synthesized and
 repaired at 0.833 ns, has 58,887 synthesized and 72,099 placed cells (run
-record 24).
+record 24), and release 2.1 has 58,762 synthesized and 74,309 placed cells
+with its spare groups (run record 28).
 
 Three structures set the clock: the key broadcast to every prefetch-queue
 entry, the scoreboard compares on admission and completion, and the crossbar
