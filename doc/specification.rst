@@ -266,7 +266,9 @@ Release 2.1 adds the access bound's logic to the crossbar and the spare
 groups to the floorplan, and keeps the cycle budget. Its hold repair before
 routing aims the schedule and copy-engine inputs at zero and registers at
 15 ps, and the ECO stage repairs every end under 5 ps on extracted wires
-(run record 27). The table gives the worst setup slack of each structure at
+(run record 27). A hold buffer at those inputs costs about 2.5 times its
+fast-corner delay at the slow corner, out of the port budget, while the
+extracted layout meets their hold with one buffer or none. Register paths keep the 15 ps of release 2.0. The table gives the worst setup slack of each structure at
 the slow corner in the 1.2 GHz grade, on the placed design with ideal clocks
 and on the extracted layout (``make structures``, ``make
 structures-final``), for releases 2.0 and 2.1.
