@@ -699,7 +699,8 @@ delivery of release 1.1 and those of the grade's own checks.
      - minor
      - ``.ci/run`` timed from a clean clone on an otherwise idle machine at
        its pinned 8 threads.
-     - README, continuous integration (run record 28)
+     - ``.ci/run`` on a clean clone with an empty home folder, idle
+       machine, 8 threads: 9 of 9 steps in 1,060 s (README; run record 30)
    * - V12
      - The specification gave the starting utilization as 54.2% (the 1.0
        closure netlist) and the README as 54.5% (2.0), each without naming
