@@ -15,6 +15,12 @@ It fails on an error, a counterexample, a time-out, a crash or a log without
 the verifier's own pass line, and it prints the state count of each model.
 It is not part of CI.
 
+The access bound of release 2.1 changes only the APB client's turn at a
+bank and the order in which one client takes answers from several banks.
+The models have no APB client, and a lane there has one WALK at a time,
+answered in the step in which its bank takes it, so neither change touches
+what they hold, and they are unchanged since release 1.1.
+
 The table gives the last run, ``make model MODEL_THREADS=4`` on the shared
 machine.
 
