@@ -43,6 +43,31 @@ buffers and 4,235 hold buffers. The layout holds 74,309 cells, 4.0% of them
 SLVT (2,970), 17.3% LVT and 78.7% RVT. Global routing left an overflow of
 88 after its repair passes, which detailed routing cleared.
 
+By structure
+============
+
+``make structures`` and ``make structures-final`` give the worst slack of
+each class at the slow corner in func mode of the 1.2 GHz grade, placed with
+ideal clocks and on the extracted layout, against those of 2.0 (run record
+24).
+
+=====================================================  ========  ========  ========  ========
+Structure (ps)                                         2.0       2.0       2.1       2.1
+                                                       placed    routed    placed    routed
+=====================================================  ========  ========  ========  ========
+port paths                                             +37.2     +9.2      +35.3     +17.8
+sequence-table control lane to the macro's address     +32.1     +13.9     +35.9     +25.5
+scoreboard compare on admission                        +24.4     +118.5    +63.6     +106.9
+admission read with the commit bypass                  +38.7     +42.4     +56.3     +103.0
+scoreboard on completion (free flag)                   +9.6      +31.3     +34.5     +60.6
+prefetch-queue key broadcast                           +64.2     +50.5     +104.0    +86.9
+crossbar to and from the banks                         +42.4     +55.4     -3.8      +54.7
+=====================================================  ========  ========  ========  ========
+
+The crossbar's answer path, with the new round robin, missed by 3.8 ps on
+the placed design with ideal clocks (``g_bank[7]`` answer buffer into the
+answer register of client 7), and the clock tree stage's repair closed it.
+
 Spares and scan
 ===============
 

@@ -43,7 +43,39 @@ Changes from release 2.0
 Sign-off
 ========
 
-SIGNOFF_TEXT
+CLEAN_NOTE
+
+``signoff run ... --record`` at both grades on the main build, whose
+layout inputs are those of commit 6dd2c90 and did not change up to the
+release, recorded the figures in ``runs/signoff.csv`` (run record 28).
+``signoff run signoff/dholak_kvc_1200.toml --release`` and ``signoff run
+signoff/dholak_kvc.toml --release`` on the same build then gave SIGNOFF
+PASS with 29 checks each, the lock included, and nothing pending.
+
+.. code-block:: text
+
+   SIGNOFF PASS dholak_kvc_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dholak_kvc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff-scripts: all passed on build/finish/dholak_kvc.v
+   signoff-scripts-bad: all passed on build/finish/dholak_kvc.v
+
+CI (``.ci/run``) on a clean clone of commit a9ebf0e, whose inputs are those
+of the release, with an empty home folder and on an otherwise idle machine
+at its pinned 8 threads, passed all 9 steps in 1,060 s (17.7 minutes).
+
+The table gives the time of each step.
+
+=======================================  ========
+CI step                                  Seconds
+=======================================  ========
+tools on the path                        1
+lock, design, bench, mutants, coverage   319
+synthesis                                11
+placement at 0.833 ns                    28
+early sign-off, both configurations      466
+equivalence and its failing case         169
+floorplan check and its failing cases    66
+=======================================  ========
 
 The table gives the figures of release 2.1 at each grade beside those of
 release 2.0 at 1.2 GHz.
