@@ -43,7 +43,14 @@ Changes from release 2.0
 Sign-off
 ========
 
-CLEAN_NOTE
+``make signoff`` on a clean checkout of commit a9ebf0e, whose inputs are
+those of the release, standing beside the locked copy, built the 2.1 layout
+once in 4,086 s (68 minutes) on 8 threads on an otherwise idle machine. It
+gave SIGNOFF PASS for ``dholak_kvc_1200`` and ``dholak_kvc``, 29 checks
+each, the lock included and every figure within the record (setup +22.0 ps
+and +173.4 ps, hold +8.2 ps, power 69.64 mW and 58.48 mW, the same to the
+last digit as the main build), and the project's scripts passed at both
+grades (20 of 20 items each).
 
 ``signoff run ... --record`` at both grades on the main build, whose
 layout inputs are those of commit 6dd2c90 and did not change up to the

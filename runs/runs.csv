@@ -44,3 +44,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 27_port_hold_margin,2026-12-24,8573173,layout,0.0178,0.0,0.0054,,0,,l4: allowance 15 ps in the functional and shift scenes; 4570 hold buffers against 4722 in 2.0
 28_layout_2_1,2026-12-24,6dd2c90,signoff,0.0220,0.0,0.0082,,0,11145.4,2.1 layout with 39 spare groups: one ECO round for hold under 5 ps; SIGNOFF PASS with record for dholak_kvc_1200 (+22.0 ps cpl_data[8]; 69.64 mW; IR 1.86%) and dholak_kvc (+173.4 ps; 58.48 mW; 1.56%); 74309 placed cells; 4.0% SLVT; 9 lockup latches
 29_views_gate_2_1,2026-12-24,6dd2c90,views,,,,,,,views of the 2.1 layout read back (model within 5 ps of the netlist at every port but the bounded ones); 16 chains shift; IDCODE h3D4C7001; BIST clean and three stuck macros named at 0.833 ns
+30_release_2_1,2026-12-24,a82d487,signoff --release,0.0220,0.0,0.0082,,0,11145.4,clean make signoff of a9ebf0e (inputs of a82d487) in 4086 s: SIGNOFF PASS for dholak_kvc_1200 and dholak_kvc (29 each; lock and record included) with scripts passing at both grades; --release on the main build: SIGNOFF PASS 29 each; CI on an idle machine 1060 s; tagged v2.1
