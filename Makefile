@@ -14,7 +14,7 @@ SDC_FILES := $(wildcard constraints/*.sdc constraints/modes/*.sdc)
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth synth-split equivalence equivalence-bad early bench ci-bench ci signoff clean tools-check
+.PHONY: FORCE synth synth-split equivalence equivalence-bad early bench ci-bench ci-bench-eco ci-benches ci signoff clean tools-check
 
 # A stamp holds the sha256 sums of a stage's inputs and is rewritten only
 # when they change, so stages redo on content and not on dates.
@@ -86,6 +86,16 @@ ci-bench:
 	signoff run $(CONFIG) -j $(THREADS) --only $(BENCH_CHECKS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff/$(TOP).design
 
+# The bench of the metal-only fix, on the patched copy, with its mutants
+ci-bench-eco:
+	$(MAKE) metal-src
+	signoff run signoff/$(TOP)_1200_eco.toml -j $(THREADS) --only lock,design,bench,mutants \
+	  --out $(BUILD)/signoff/$(TOP)_1200_eco.bench
+
+# Both benches side by side, each on half the threads
+ci-benches:
+	$(MAKE) -j 2 --output-sync=target ci-bench ci-bench-eco THREADS=$$(( ($(THREADS) + 1) / 2 ))
+
 ci:
 	$(MAKE) ci-bench
 	$(MAKE) synth
@@ -93,14 +103,36 @@ ci:
 	$(MAKE) early
 	$(MAKE) equivalence
 
-# The command's verdict at both grades and the project's own scripts
-# decide the result
+# $(call signoff_side_by_side,CONFIGS): a whole run of each configuration,
+# all of them side by side, each with its log beside its report folder
+SIGNOFF_THREADS ?= 7
+
+define signoff_side_by_side
+	@mkdir -p $(BUILD)/signoff
+	@status=0; pids=""; \
+	for config in $(1); do \
+	  name=$$(basename $$config .toml); \
+	  echo "signoff run $$config -j $(SIGNOFF_THREADS), log $(BUILD)/signoff/$$name.log"; \
+	  signoff run $$config -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(1); do tail -1 $(BUILD)/signoff/$$(basename $$config .toml).log; done; \
+	exit $$status
+endef
+
+# The command's verdict at both grades and the project's own scripts decide
+# the result, first for the layout of release 2.1 and then for the
+# metal-only fix drawn on it
+.PHONY: signoff-levels
+
+signoff-levels:
+	$(call signoff_side_by_side,$(CONFIGS))
+
 signoff: synth $(FLOW_FINAL)
 	status=0; \
-	for config in $(CONFIGS); do \
-	  signoff run $$config -j $(THREADS) || status=1; \
-	done; \
+	$(MAKE) signoff-levels || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
+	$(MAKE) metal-signoff || status=1; \
 	exit $$status
 
 clean:

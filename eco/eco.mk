@@ -122,7 +122,7 @@ $(FECO_ROUTE)/$(TOP).spef $(FECO_ROUTE)/chains.txt: $(FECO_ROUTE)/$(TOP).odb
 define feco_mode_timing
 	@rm -f $(1)/timing_*_*.txt
 	@for mode in $(MODES); do for corner in slow fast; do \
-	  $(FLOW_ENV) CORNERS=$$corner MODE=$$mode MODE_SDC=constraints/$$mode$(LAYOUT_GRADE).sdc DB=$(1)/$(TOP).odb \
+	  $(FLOW_ENV) CORNERS=$$corner MODE=$$mode MODE_SDC=constraints/$${mode}$(LAYOUT_GRADE).sdc DB=$(1)/$(TOP).odb \
 	    SPEF=$(1)/$(TOP).spef REPORT=$(1)/timing_$${mode}_$$corner.txt PATHS=$(1)/paths_$${mode}_$$corner.txt \
 	    $(PNR) -exit flow/routed_timing.tcl > $(1)/timing_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(1)/timing_$${mode}_$$corner.log; exit 1; }; \
@@ -224,3 +224,4 @@ eco-scripts: eco-need-config
 
 eco-scripts-bad: eco-need-config
 	$(MAKE) signoff-scripts-bad $(FECO_SCRIPTS)
+-include eco/metal.mk

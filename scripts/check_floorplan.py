@@ -28,6 +28,9 @@ EDGES              = ("west", "east", "north", "south")
 results = []
 
 
+# Spare cells that a metal-only fix uses: their inputs leave the tie nets
+USED = set()
+
 def report(ok, what):
     results.append(ok)
     print(("PASS  " if ok else "FAIL  ") + what)
@@ -609,6 +612,11 @@ def check_spares(design, masters, chains, start, settings, content):
            + (f" (stray {groups[-1][:3]})" if -1 in groups else ""))
     if not groups:
         return
+    if USED:
+        spares = {name for names in groups.values() for name in names}
+        strays = sorted(USED - spares)
+        report(not strays, f"{len(USED)} cells used by a fix, each a spare cell"
+               + (f" (not spares: {strays[:3]})" if strays else ""))
 
     # content, by type over all groups and group by group
     by_type = collections.Counter(design.components[name][0] for names in groups.values() for name in names)
@@ -627,7 +635,9 @@ def check_spares(design, masters, chains, start, settings, content):
         report(not changed, f"{len(after)} spare cells with the masters and places of the floorplan"
                + (f" (changed {changed[:3]}, {len(changed)} in all)" if changed else ""))
         tie_nets = [net for net in start.nets if re.fullmatch(r"spare_g\d+_low", net)]
-        rewired = [net for net in tie_nets if sorted(start.nets[net]) != sorted(design.nets.get(net, []))]
+        rewired = [net for net in tie_nets
+                   if sorted(pin for pin in start.nets[net] if pin[0] not in USED)
+                   != sorted(pin for pin in design.nets.get(net, []) if pin[0] not in USED)]
         report(tie_nets and not rewired, f"{len(tie_nets)} spare tie nets as inserted" + (f" (changed {rewired[:3]})" if rewired else ""))
 
     # places against the grid, fixed, on rows, away from keep-out and halos
@@ -720,10 +730,11 @@ def check_spares(design, masters, chains, start, settings, content):
                 continue
             inputs = [pin for pin, direction in masters[master].directions.items() if direction == "INPUT"]
             if not is_flop(master):
-                untied.extend(f"{name}/{pin}" for pin in inputs if not tied(name, pin))
+                if name not in USED:
+                    untied.extend(f"{name}/{pin}" for pin in inputs if not tied(name, pin))
                 continue
             flops += 1
-            if not tied(name, "D"):
+            if name not in USED and not tied(name, "D"):
                 untied.append(f"{name}/D")
             if name not in on_chain:
                 flop_faults.append(f"{name} on no chain")
@@ -773,9 +784,10 @@ def main():
     parser.add_argument("--interface", required=True)
     parser.add_argument("--spares", required=True)
     parser.add_argument("--edit")
+    parser.add_argument("--used", help="spare cells that a metal-only fix uses, one name a line")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.chains, args.settings, args.interface, args.floorplan_def, args.spares, args.edit):
+    for path in (args.def_file, args.used, args.chains, args.settings, args.interface, args.floorplan_def, args.spares, args.edit):
         if path and not os.path.exists(path):
             print(f"FAIL  missing input {path}")
             sys.exit(1)
@@ -783,6 +795,9 @@ def main():
     lefs = glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")) + \
         [os.path.join(platform, name + ".lef") for name in ("fakeram_256x64", "fakeram7_128x64", "fakeregfile_128x64")]
     masters = read_lef(lefs)
+    if args.used:
+        USED.update(line.strip() for line in open(args.used) if line.strip())
+        print(f"INFO  {len(USED)} spare cells used by a fix")
     design = read_def(args.def_file)
     chains = read_chains(args.chains)
     if args.edit:
