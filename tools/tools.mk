@@ -75,3 +75,20 @@ equivalence-bad: $(EQUIV_DIR)/equivalent.stamp
 	cp $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/bad/job.yaml
 	cd $$(realpath $(EQUIV_DIR)/bad) && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -E "Verdict" run.log | tail -1; test $$status -eq 1; }
+
+# ----------------------------------------------------------------------------
+# Spare cells that the walk turn needs
+# ----------------------------------------------------------------------------
+# The turn logic alone, mapped to the spare groups' types, for the count in
+# the specification's section on the fix in metal
+SPARE_COUNT_DIR = $(BUILD)/spare_count
+
+.PHONY: walk-turn-count
+
+walk-turn-count: $(BUILD)/finish/$(TOP).def
+	@mkdir -p $(SPARE_COUNT_DIR)
+	$(SYNTH) tools/spare_count.tcl walk_turn_logic $(SPARE_COUNT_DIR) rtl/kvc_pkg.sv eco/walk_turn_logic.sv \
+	  > $(SPARE_COUNT_DIR)/synth.log 2>&1 || { tail -20 $(SPARE_COUNT_DIR)/synth.log; exit 1; }
+	@echo "cells of the walk turn:"
+	@grep -oE "^ *[A-Za-z0-9]+_ASAP7_75t_R" $(SPARE_COUNT_DIR)/walk_turn_logic.v | sort | uniq -c
+	python3 eco/spares_in_reach.py --def $(BUILD)/finish/$(TOP).def
