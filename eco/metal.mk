@@ -99,9 +99,15 @@ metal-layout: $(METAL_FINISH)/$(TOP).def $(METAL_FINISH)/$(TOP).v $(METAL_GDS)/$
   $(METAL_FINISH)/chains.txt $(METAL_FINISH)/layout.png $(METAL_FINISH)/timing_modes.txt
 
 # A plan that clocks a core-clock flop from an APB spare group must stop
-# the stage at its clock check.
+# the stage at its clock check, and one that takes a core-clock group's
+# flop must pass it.
 metal-clock-bad: $(FINISH_DIR)/$(TOP).odb
 	@mkdir -p $(METAL_DIR)/bad
+	@printf 'set metal_moves {}\nset spare_flops {{spare_g16_ff_0 core_clk}}\n' > $(METAL_DIR)/bad/plan_good.tcl
+	@$(FLOW_ENV) FLOW_DIR=flow START_DB=$(FINISH_DIR)/$(TOP).odb PLAN=$(METAL_DIR)/bad/plan_good.tcl \
+	  OUT_DIR=$(METAL_DIR)/bad CLOCK_CHECK_ONLY=1 $(PNR) -exit eco/metal.tcl > $(METAL_DIR)/bad/metal_good.log 2>&1 \
+	  || { tail -5 $(METAL_DIR)/bad/metal_good.log; echo "metal.tcl refused a core-clock spare flop"; exit 1; }
+	@grep "spare flops checked" $(METAL_DIR)/bad/metal_good.log
 	@printf 'set metal_moves {}\nset spare_flops {{spare_g40_ff_0 core_clk}}\n' > $(METAL_DIR)/bad/plan.tcl
 	@if $(FLOW_ENV) FLOW_DIR=flow START_DB=$(FINISH_DIR)/$(TOP).odb PLAN=$(METAL_DIR)/bad/plan.tcl \
 	    OUT_DIR=$(METAL_DIR)/bad CLOCK_CHECK_ONLY=1 $(PNR) -exit eco/metal.tcl > $(METAL_DIR)/bad/metal.log 2>&1; then \
