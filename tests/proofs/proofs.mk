@@ -1,5 +1,5 @@
 # ============================================================================
-# proofs.mk: proofs that the surviving mutants are equivalent
+# proofs.mk: mutant equivalence and victim line proofs
 # ============================================================================
 
 # The proof scripts name this folder, so it does not follow BUILD
@@ -90,3 +90,47 @@ proof-join-bad: $(PROOF_DIR)/kvc_seqtab_ready_late.sv
 	   || ! grep -q 'failed assertion kvc_seqtab\.' $(PROOF_DIR)/join_bad.log; then \
 	  tail -5 $(PROOF_DIR)/join_bad.log; echo "PROOF join_bad: no counterexample, exit $$status, see $(PROOF_DIR)/join_bad.log"; exit 1; fi; \
 	echo "PROOF join_bad FAIL as it must: assertion fails at $$(grep -o 'step [0-9]*' $(PROOF_DIR)/join_bad.log | tail -1), $$(( $$(date +%s) - start )) s"
+
+# ----------------------------------------------------------------------------
+# Victim line
+# ----------------------------------------------------------------------------
+# Every fill of the sequence-table cache finds a victim, with at least four
+# candidates, from any power-up value of the registers without reset. The
+# cover shows a fill into a full cache while the idle head count-down slot
+# still hits a line.
+VICTIM_DIR     := $(PROOF_DIR)/victim
+VICTIM_SECONDS ?= 35
+
+.PHONY: proof-victim proof-victim-bad
+
+proof-victim:
+	@mkdir -p $(VICTIM_DIR)
+	@for task in prove margin4; do \
+	  start=$$(date +%s); \
+	  timeout $(VICTIM_SECONDS) sby -j 2 -f -d $(VICTIM_DIR)/$$task $(PROOF_SRC)/victim.sby $$task \
+	    > $(VICTIM_DIR)/$$task.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' $(VICTIM_DIR)/$$task.log \
+	     || ! grep -q 'successful proof by k-induction' $(VICTIM_DIR)/$$task.log; then \
+	    tail -5 $(VICTIM_DIR)/$$task.log; echo "PROOF victim $$task FAIL: exit $$status, see $(VICTIM_DIR)/$$task.log"; exit 1; fi; \
+	  echo "PROOF victim $$task PASS: k-induction, $$(( $$(date +%s) - start )) s"; \
+	done
+	@start=$$(date +%s); \
+	timeout $(VICTIM_SECONDS) sby -j 2 -f -d $(VICTIM_DIR)/cover $(PROOF_SRC)/victim.sby cover \
+	  > $(VICTIM_DIR)/cover.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' $(VICTIM_DIR)/cover.log \
+	   || ! grep -q ' reached cover statement kvc_seqtab\.' $(VICTIM_DIR)/cover.log; then \
+	  tail -5 $(VICTIM_DIR)/cover.log; echo "PROOF victim cover FAIL: not reached, exit $$status, see $(VICTIM_DIR)/cover.log"; exit 1; fi; \
+	echo "PROOF victim cover PASS: reached at $$(grep -o 'step [0-9]*' $(VICTIM_DIR)/cover.log | tail -1), $$(( $$(date +%s) - start )) s"
+
+# Five candidates are not always left, since the two lookups, the two
+# execute lines and the next count-down can take out four lines at once.
+proof-victim-bad:
+	@mkdir -p $(VICTIM_DIR)
+	@start=$$(date +%s); \
+	timeout $(VICTIM_SECONDS) sby -j 2 -f -d $(VICTIM_DIR)/margin5 $(PROOF_SRC)/victim.sby margin5 \
+	  > $(VICTIM_DIR)/margin5.log 2>&1; status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q 'DONE (FAIL, rc=2)' $(VICTIM_DIR)/margin5.log \
+	   || ! grep -q 'failed assertion kvc_seqtab\.' $(VICTIM_DIR)/margin5.log \
+	   || [ ! -s $(VICTIM_DIR)/margin5/engine_0/trace.vcd ]; then \
+	  tail -5 $(VICTIM_DIR)/margin5.log; echo "PROOF victim margin5: no counterexample, exit $$status, see $(VICTIM_DIR)/margin5.log"; exit 1; fi; \
+	echo "PROOF victim margin5 FAIL as it must: assertion fails at $$(grep -o 'step [0-9]*' $(VICTIM_DIR)/margin5.log | tail -1), $$(( $$(date +%s) - start )) s"
