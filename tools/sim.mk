@@ -29,3 +29,44 @@ define netlist_sim_fails
 	  grep -E "^FAIL" $(4) || { echo "$(1) stopped without a verdict (exit $$status), log $(4)"; exit 1; }; \
 	  echo "$(1) failed the bad case as it must (exit $$status)"
 endef
+
+# ----------------------------------------------------------------------------
+# Top-level bench in four states
+# ----------------------------------------------------------------------------
+# The runs that the sequence table's victim assertion failed in four states,
+# on the patched copy of release 2.2 and on the RTL of release 2.1. A run
+# passes when the simulator exits 0 with BENCH PASS; the 2.1 target passes
+# only when every run fails by an assertion.
+FOUR_STATE_RUNS = workload reorder workload_access random
+FOUR_STATE_DIR  = $(BUILD)/four_state
+FOUR_STATE_SRC ?= $(FECO_SRC)
+
+# $(call four_state_files,SOURCE_FOLDER): the design and bench files in order
+four_state_files = -v $(CELL_MODELS) $(MACRO_MODELS) \
+  $(shell python3 -c 'import json; d = json.load(open("design_1200.json")); print(" ".join(d["files"] + d["bench"]["files"]))' \
+    | tr ' ' '\n' | sed 's#^\(rtl\|tb\)/#$(1)/\1/#' | tr '\n' ' ')
+
+.PHONY: bench-four-state bench-four-state-2-1
+
+bench-four-state: $(CELL_MODELS)
+	$(MAKE) --no-print-directory metal-src
+	@mkdir -p $(FOUR_STATE_DIR)/2_2
+	@failed=""; for run in $(FOUR_STATE_RUNS); do \
+	  log=$(FOUR_STATE_DIR)/2_2/$$run.log; \
+	  timeout $(SIM_SECONDS) $(SIM) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	    --timescale 1ns/1ps --top kvc_tb $(call four_state_files,$(FOUR_STATE_SRC)) +test=$$run +seed=1 \
+	    +period_ns=0.833 > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log; then echo "$$run: four-state PASS"; \
+	  else echo "$$run: four-state FAIL (exit $$status), log $$log"; failed="$$failed $$run"; fi; \
+	done; test -z "$$failed"
+
+bench-four-state-2-1: $(CELL_MODELS)
+	@mkdir -p $(FOUR_STATE_DIR)/2_1
+	@passed=""; for run in $(FOUR_STATE_RUNS); do \
+	  log=$(FOUR_STATE_DIR)/2_1/$$run.log; \
+	  timeout $(SIM_SECONDS) $(SIM) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	    --timescale 1ns/1ps --top kvc_tb $(call four_state_files,.) +test=$$run +seed=1 \
+	    +period_ns=0.833 > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "a_victim_exists" $$log; then echo "$$run: a_victim_exists fails on 2.1, as it must"; \
+	  else echo "$$run: no failure of a_victim_exists on 2.1 (exit $$status), log $$log"; passed="$$passed $$run"; fi; \
+	done; test -z "$$passed"
