@@ -2,6 +2,11 @@
 # dholak_kvc.common.toml: macros, scan and structure of both grades
 # ============================================================================
 
+# The grades of a layout are signed off side by side, so every tool gets
+# twice its own time-out. A netlist simulation's build was stopped at its
+# time-out once with two runs and other builds on the machine.
+patience = 2
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
