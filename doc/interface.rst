@@ -18,8 +18,9 @@ or handshake. The testbench is written from it alone.
 
 Release 2.0 added the 1.2 GHz speed grade. Release 2.1 bounds the wait of a
 residency-table access over APB and carries a new IDCODE version and ``ID``
-revision. Every other register and cycle-level behaviour is that of release
-2.0. Both grades have the same function at every port, so every bound in
+revision. Release 2.2, a fix in metal of release 2.1, carries IDCODE version
+4 and ``ID`` revision 4. Every other register and cycle-level behaviour is
+that of release 2.1. Both grades have the same function at every port, so every bound in
 cycles below holds at both, and only the core period differs.
 
 Conventions
@@ -365,6 +366,15 @@ lands last. Software that needs one order waits for the completion or the
 PAGE_MAP's answer first. PAGE_MAPs still rank above walks at a bank, so a
 stream of PAGE_MAPs for the pages of one bank, faster than one every two core
 cycles, holds back every walk that reaches that bank for as long as it lasts.
+Release 2.2 keeps this order, and a walk has no wait bound under such a
+stream.
+
+A PAGE_MAP and a walk of the same residency word that are pending together
+at its bank are served PAGE_MAP first, and a walk that has lost a load to
+one PAGE_MAP loses the next load too when another PAGE_MAP to that bank is
+pending. The walk then reads the word as every PAGE_MAP served ahead of it
+left it. A later PAGE_MAP of a page that the walk marked is refused, because
+the page is then in flight.
 
 The table gives the register map. Offsets are byte addresses, and every
 register is 32 bits wide.
@@ -372,7 +382,7 @@ register is 32 bits wide.
 ======  ======================  ====  ==========  ===================================================
 Offset  Register                Type  Reset       Fields
 ======  ======================  ====  ==========  ===================================================
-h000    ``ID``                  RO    h4B564303   [31:8] block identifier h4B5643, [7:0] REVISION
+h000    ``ID``                  RO    h4B564304   [31:8] block identifier h4B5643, [7:0] REVISION
 h004    ``CTRL``                RW    0           [0] ISSUE_EN: descriptors may be issued
 h008    ``STATUS``              RO    0           [0] clearing pass, [1] BIST running, [2] issue
                                                   armed, [15:8] FIFO count, [22:16] scoreboard
@@ -451,7 +461,7 @@ Update-DR of the BIST register change it.
 ======  ===========  =====  ============================================================
 Code    Instruction  Bits   Register
 ======  ===========  =====  ============================================================
-b0001   IDCODE       32     h3D4C7001 (version 3, part hD4C7, manufacturer field 0)
+b0001   IDCODE       32     h4D4C7001 (version 4, part hD4C7, manufacturer field 0)
 b1000   BIST         16     BIST control and status
 b1111   BYPASS       1      captures 0
 other   BYPASS       1      captures 0
@@ -469,6 +479,7 @@ Release  IDCODE      ``ID``
 1.1      h2D4C7001   h4B564301
 2.0      h2D4C7001   h4B564301
 2.1      h3D4C7001   h4B564303
+2.2      h4D4C7001   h4B564304
 =======  ==========  ==========
 
 The BIST register captures the status and updates the request.

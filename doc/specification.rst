@@ -323,7 +323,8 @@ and a ``TIELOx1_ASAP7_75t_R`` side by side, one of which drives the bit while
 the other's output is open. Synthesis and every layout stage keep both cells
 in place, so a change in metal alone can move any bit to the other cell and
 set the next revision without new base layers. Release 2.1 reads version 3
-(h3D4C7001) and revision h03 (h4B564303).
+(h3D4C7001) and revision h03 (h4B564303), and release 2.2 version 4
+(h4D4C7001) and revision h04 (h4B564304).
 
 Floorplan
 =========
@@ -444,6 +445,11 @@ Spare cells
 ===========
 
 .. include:: spec/spares.rst
+
+Fix in metal of release 2.2
+===========================
+
+.. include:: spec/metal_fix.rst
 
 Protocol models
 ===============

@@ -1,11 +1,11 @@
 ..
    ========================================================================
-   README.rst: functional ECO stage on the finished layout
+   README.rst: functional and metal-only ECO stages
    ========================================================================
 
-######################
-Functional ECO stage
-######################
+############
+ECO stages
+############
 
 .. sectnum::
 
@@ -170,58 +170,151 @@ Fixes in metal alone
 ====================
 
 From release 2.1 the base layers carry spare cell groups and revision tie
-pairs (Dholak-KVC specification, spare cells), so
-that a later fix can be made in metal alone. Such a fix adds, removes,
-resizes and moves no cell. It rewires the inputs and outputs of spare cells
-and reconnects pins of the cells that it changes, and every net that it
-touches is routed again. No metal-only fix is made in release 2.1, and the
-steps below are those that the first one must follow.
+pairs (Dholak-KVC specification, spare cells). Release 2.2 is the first fix
+made in metal alone, on the rebuilt 2.1 layout. It adds, removes, resizes
+and moves no cell. It moves pins of cells that stand in the layout from one
+net to another, and routes again only the nets whose pins change. The
+metal-only stage has its own make include (``metal.mk``) and build folder
+(``build/meco``), and it shares the patched copy and its synthesis with the
+functional ECO.
 
-The fix's configuration keeps the base layers of the start layout, so that
-every cell stands where it stood, fill included.
+Use
+---
+
+One command rebuilds the 2.1 layout when needed, draws the fix on it and
+signs off both grades with the project's scripts::
+
+   make metal-signoff
+
+``make signoff`` runs it after the sign-off of the 2.1 layout. The fix is
+given by ``METAL_PATCHES``, by default the patches of release 2.2.
+
+===========================  ==================================================
+Patch                        Change
+===========================  ==================================================
+``revision.patch``           IDCODE version 4 and ``ID`` revision 4
+``victim.patch``             the sequence table's victim assertion, qualified
+                             by the count-down lane's valid bit, no gate
+``tb_revision.patch``        the reference model's IDCODE and ``ID``
+===========================  ==================================================
+
+The walk turn (``walk_turn.patch``, with its unit bench and top-level
+cases) is not part of release 2.2. It is kept for the next base-layer
+change, because the spares within reach of the bank registers cannot hold
+it (specification, fix in metal of release 2.2).
+
+Steps
+-----
+
+The table gives each step with its target and its output below
+``build/meco``.
+
+==============  ========================  ==========================================  ====================
+Step            Target                    Done by                                     Output
+==============  ========================  ==========================================  ====================
+Patch and       ``metal-src``,            the functional ECO's rules                  ``build/feco/src``,
+synthesis       ``metal-synth``                                                       ``build/feco/logic``
+Plan            ``metal-plan``            ``metal_plan.py``: tie pairs whose used     ``plan/``
+                                          cell changes, and the pins to move
+Base layers     ``metal-digest``          ``base_digest.py`` against                  none
+                                          ``base_2_1.digest``
+Pin moves and                             ``metal.tcl``: moves, spare-flop clock      ``route/``
+routing                                   check, changed nets routed again, base
+                                          layers compared cell by cell
+Fill and final                            the flow's finish stage, then the digest    ``finish/``
+files                                     compared again
+GDS, picture,   ``metal-layout``          the flow's scripts                          ``gds/``, ``finish/``
+timing
+Frozen table    ``metal-frozen-table``    ``metal_frozen.py``                         ``frozen.toml``
+Floorplan       ``metal-check-floorplan`` ``check_floorplan.py --used``               none
+check
+Equivalence     ``metal-equivalence``     the block's equivalence rule, fixed         ``build/feco/logic/
+                                          netlist against the patched RTL             equivalence``
+Sign-off        ``metal-levels``          both ECO configurations, side by side       ``build/signoff/``
+Scripts         ``metal-scripts``         the project's netlist scripts, each         ``build/netsim/``
+                                          grade's targets against its ECO
+                                          configuration
+Views           ``metal-views``           the flow's view rules                       ``views/``
+==============  ========================  ==========================================  ====================
+
+The failing cases are ``metal-digest-bad`` (one cell moved by a site),
+``metal-clock-bad`` (a core-clock spare flop taken from an ``apb_pclk``
+group), ``metal-frozen-table-bad`` (a table short of one cell),
+``metal-check-floorplan-bad`` (an unlisted spare off its tie net and a used
+cell that is no spare) and ``metal-equivalence-bad``.
+
+Plan and pin moves
+------------------
+
+The plan compares the finished 2.1 netlist with the netlist synthesized
+from the patched RTL. A revision bit changes where the patched netlist
+drives its load from the other cell of the bit's tie pair. Each load of the
+old cell's net then moves to the other cell's net, 0.16 um away. The
+revision nets are kept through synthesis and layout, so the stage lifts
+their dont_touch mark for the move alone. A move names the net that it
+leaves, and the stage stops if the pin is on another net.
+
+A spare flop that a fix uses must be on the clock of the logic that it
+joins. The stage traces the clock pin of each spare flop in the plan back
+through the tree to its port, and stops when that is not the logic's
+clock. Release 2.2 uses no spare cell, so the check has nothing to trace in
+it. A spare flop keeps its name, scan enable and place on its chain, and
+only its data pin would move off the tie net.
+
+Routing and base layers
+-----------------------
+
+Every net whose pins change loses its wires and is routed again on the
+signal layers, and the router's violations name the nets that are routed
+once more (``flow/eco_procs.tcl``). Fill stays in place. The stage records
+every instance's master, place and orientation before the moves and
+compares them after routing, and stops on any difference. The final DEF is
+compared with the committed digest of the 2.1 base layers as well.
+
+Sign-off configuration
+----------------------
+
+``dholak_kvc_1200_eco`` and ``dholak_kvc_eco`` include the locked limits of
+their grade, the block's common file and the generated frozen table. They
+keep the items below of the rebuilt 2.1 layout.
 
 ==============  ===========================================================
 Key             Value
 ==============  ===========================================================
-frozen.start    ``build/finish/dholak_kvc.def`` of the base layers
-frozen.keep     ports, pins, pin_order, outline, base_layers
-frozen.except   the spares that the fix uses and the cells whose pins it
-                reconnects, by name, written by the ECO script
-frozen.reason   the fix's cause, with the plan that names those cells
+frozen.start    ``build/finish/dholak_kvc.def``, whose base layers equal
+                the digest of release 2.1
+frozen.keep     ports, clock_tree, base_layers, pins, pin_order, outline
+frozen.except   the spares that the fix uses, by name, written by the ECO
+                stage; none in release 2.2
+frozen.reason   the fix's cause
 ==============  ===========================================================
 
-The exceptions are never given as a pattern such as ``spare_*``, because a
-spare that was moved or resized by mistake would then pass unseen. The ECO
-script lists each name from the fix's plan, and ``eco-frozen-table`` fails
-when the committed table differs from it.
+The kept items compare cells, places, pins and the clock tree but not
+connections, and sign-off fails an exception that matches no change. So the
+reconnected cells are listed in the generated table as comments with the
+bit that each serves, and only used spares would be exceptions. The goals
+are zero on ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved``, and ``nets_rerouted`` is bounded from the plan: its 12
+nets whose pins change, times 1.24 for the neighbours that the router
+moved in release 1.1, rounded up to 15.
 
-The goals of a metal-only fix are zero on ``cells_added``,
-``cells_removed``, ``cells_resized`` and ``cells_moved``. ``nets_rerouted``
-is bounded from the plan as for a functional ECO. Repair can then only
-reconnect spares. A hold miss is mended with the group's ``HB1xp67`` hold
-buffers, and a setup miss has no repair, so a fix through a path with less
-slack than the specification allows for a metal fix closes only at the
-1.0 GHz base grade.
+Release 2.2
+-----------
 
-The structure check of sign-off finds nothing in an unused spare. Open
-cell outputs, inputs held by a tie cell and flops with constant data are
-none of its findings, so the block's configurations carry no allowance for
-the spares, and one by the ``spare_`` prefix fails as matching no finding.
-A spare that a fix leaves half connected shows as an undriven net like any
-other cell. Should the check come to flag unused spares, the fix's
-configuration names the unused spares alone, from a list that the ECO
-script writes, so that a used spare never passes under an allowance.
+The table gives the figures of the release 2.2 fix.
 
-A spare flop that the fix uses keeps its name, clock, scan enable and place
-on its chain, and only its data pin moves from the tie net to the fix's
-logic. Its RTL register has another name (``u_apb.wait_q[0]`` built from
-``spare_g40_ff_0``, for example). The sign-off equivalence check matches
-renamed registers by their function, so the pair needs no setting there,
-and the fix's plan lists each pair for the record. A spare flop has no
-reset pin, so a register with a reset takes its reset through a spare gate
-in front of the data pin.
+=======================  ========
+Figure                   2.2
+=======================  ========
+Pins moved               6
+Cells reconnected        6
+Spare cells used         0
+Nets routed again        12
+Cells added, removed,    0
+resized or moved
+Router violations        0
+Antenna violations       0
+=======================  ========
 
-The revision code follows every metal-only fix. The fix moves the net of
-each IDCODE version bit and APB revision bit that changes from one cell of
-its tie pair to the other, 0.16 um away, and the netlist simulations are
-given the new IDCODE in ``ECO_IDCODE``.
+The structure check of sign-off finds nothing in an unused spare, so the
+configurations carry no allowance for the spares.
