@@ -87,7 +87,7 @@ SPARE_COUNT_DIR = $(BUILD)/spare_count
 
 walk-turn-count: $(BUILD)/finish/$(TOP).def
 	@mkdir -p $(SPARE_COUNT_DIR)
-	$(SYNTH) tools/spare_count.tcl walk_turn_logic $(SPARE_COUNT_DIR) rtl/kvc_pkg.sv eco/walk_turn_logic.sv \
+	$(SYNTH) tools/spare_count.tcl walk_turn_logic $(SPARE_COUNT_DIR) rtl/kvc_pkg.sv eco/next_base/walk_turn_logic.sv \
 	  > $(SPARE_COUNT_DIR)/synth.log 2>&1 || { tail -20 $(SPARE_COUNT_DIR)/synth.log; exit 1; }
 	@echo "cells of the walk turn:"
 	@grep -oE "^ *[A-Za-z0-9]+_ASAP7_75t_R" $(SPARE_COUNT_DIR)/walk_turn_logic.v | sort | uniq -c
