@@ -213,3 +213,45 @@ metal-check-floorplan-bad: $(METAL_FINISH)/$(TOP).def $(METAL_FINISH)/chains.txt
 	  echo "check_floorplan.py passed a used cell that is no spare"; exit 1; \
 	else grep FAIL $(METAL_DIR)/bad/not_spare.log | head -2; fi
 	@echo "check_floorplan.py failed both bad cases, as it must"
+
+# ----------------------------------------------------------------------------
+# Picture of the fixed layout for the README
+# ----------------------------------------------------------------------------
+.PHONY: metal-doc-picture
+
+metal-doc-picture: $(METAL_FINISH)/$(TOP).odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen DEF=$(METAL_FINISH)/$(TOP).def PICTURE=doc/layout.png WIDTH=400 SHOW_POWER=0 \
+	  openroad -exit -no_init -no_splash flow/picture.tcl > $(METAL_FINISH)/doc_picture.log 2>&1 \
+	  || { tail -5 $(METAL_FINISH)/doc_picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Walk turn for the next base-layer change
+# ----------------------------------------------------------------------------
+# The turn's RTL and bench patches on a copy of their own, with the fix of
+# release 2.2. The bench must pass there and fail on the crossbar of 2.1.
+NEXT_BASE_BUILD   = $(BUILD)/next_base
+NEXT_BASE_PATCHES = eco/revision.patch eco/victim.patch eco/next_base/walk_turn.patch eco/next_base/walk_turn_tb.patch
+NEXT_BASE_2_1     = eco/revision.patch eco/victim.patch eco/next_base/walk_turn_tb.patch
+
+.PHONY: next-base-bench next-base-bench-2-1 next-base-mutants
+
+next-base-bench:
+	$(MAKE) --no-print-directory BUILD=$(NEXT_BASE_BUILD) eco-src ECO_PATCHES="$(NEXT_BASE_PATCHES)"
+	signoff run signoff/$(TOP)_walk_turn.toml -j $(THREADS) --only lock,design,bench \
+	  --out $(BUILD)/signoff/$(TOP)_walk_turn.bench
+
+next-base-mutants:
+	$(MAKE) --no-print-directory BUILD=$(NEXT_BASE_BUILD) eco-src ECO_PATCHES="$(NEXT_BASE_PATCHES)"
+	signoff run signoff/$(TOP)_walk_turn.toml -j $(THREADS) --only lock,design,bench,mutants \
+	  --out $(BUILD)/signoff/$(TOP)_walk_turn.mutants
+
+# On the 2.1 crossbar the bench must fail, and only in the runs that judge
+# the turn (workload_access and ordering).
+next-base-bench-2-1:
+	$(MAKE) --no-print-directory BUILD=$(NEXT_BASE_BUILD) eco-src ECO_PATCHES="$(NEXT_BASE_2_1)"
+	@signoff run signoff/$(TOP)_walk_turn.toml -j $(THREADS) --only lock,design,bench \
+	  --out $(BUILD)/signoff/$(TOP)_walk_turn.bench_2_1 > $(BUILD)/signoff/$(TOP)_walk_turn.bench_2_1.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|ERROR)  bench" -A4 $(BUILD)/signoff/$(TOP)_walk_turn.bench_2_1.log; \
+	if grep -q "^FAIL  bench" $(BUILD)/signoff/$(TOP)_walk_turn.bench_2_1.log; then \
+	  echo "the walk turn's bench fails on the 2.1 crossbar, as it must"; \
+	else echo "the walk turn's bench did not fail on the 2.1 crossbar (exit $$status)"; exit 1; fi

@@ -2,7 +2,7 @@
 // walk_turn_logic.sv: walk turn alone, for the spare cell count
 // ============================================================================
 
-// The walk turn of eco/walk_turn.patch cut out of the crossbar, with the
+// The walk turn of walk_turn.patch cut out of the crossbar, with the
 // crossbar's wants, picks, APB turns and loads as inputs.
 module walk_turn_logic
   import kvc_pkg::*;

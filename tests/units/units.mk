@@ -378,3 +378,167 @@ unit-access-half: $(ACCESS_HALF_BENCH)
 	  { echo "access_half: no read judged against the page's latest entries failed, log $$log"; exit 1; }; \
 	echo "access_half: $$(grep -cE '^BENCH FAIL at .*latest entries' $$log) reads outside the latest entries, first:"; \
 	grep -m1 -E "^BENCH FAIL at .*latest entries" $$log
+
+# ----------------------------------------------------------------------------
+# Walk turn at a bank under PAGE_MAP streams
+# ----------------------------------------------------------------------------
+# The crossbar and its eight banks alone, five lanes walking through one bank
+# while PAGE_MAPs stream to it. Every walk must be granted within 11 loads of
+# its bank, one more for each COMMIT or APB load in its wait, and every APB
+# request may lose one load. The turn state is read after every reset.
+.PHONY: unit-walkturn unit-walkturn-2-1 unit-walkturn-reset unit-walkturn-bad unit-walkturn-gaps \
+        unit-resbound-walkturn
+
+WALKTURN_DIR       = $(UNIT_DIR)/walkturn
+WALKTURN_PATCH     = eco/next_base/walk_turn.patch
+WALKTURN_FILES     = rtl/kvc_pkg.sv models/kvc_stuck_bit.sv models/fakeram_256x64.sv rtl/kvc_sram_256x64.sv \
+                     rtl/kvc_resbank.sv rtl/kvc_xbar.sv tests/units/walkturn_tb.sv
+WALKTURN_FLAGS     = --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                     --x-initial unique --x-assign unique -j $(UNIT_THREADS) --top-module walkturn_tb
+WALKTURN_SEEDS     = 1 2 3 4 5
+
+# Crossbar with the walk turn, made from rtl/ and the patch
+WALKTURN_2_2_DIR   = $(WALKTURN_DIR)/xbar_2_2
+WALKTURN_2_2_RTL   = $(WALKTURN_2_2_DIR)/kvc_xbar.sv
+WALKTURN_2_2_BENCH = $(WALKTURN_2_2_DIR)/obj/Vwalkturn_tb
+
+$(WALKTURN_2_2_RTL): rtl/kvc_xbar.sv $(WALKTURN_PATCH) tests/units/units.mk
+	@mkdir -p $(WALKTURN_2_2_DIR)
+	patch --fuzz=0 --silent --no-backup-if-mismatch --reject-file=- --output=- $< $(WALKTURN_PATCH) > $@ || \
+	  { echo "xbar_2_2: $(WALKTURN_PATCH) does not apply to $<"; rm -f $@; exit 1; }
+
+$(WALKTURN_2_2_BENCH): $(WALKTURN_2_2_RTL) $(WALKTURN_FILES)
+	verilator $(WALKTURN_FLAGS) -DWALK_TURN_STATE -Mdir $(WALKTURN_2_2_DIR)/obj \
+	  $(patsubst rtl/kvc_xbar.sv,$(WALKTURN_2_2_RTL),$(WALKTURN_FILES)) \
+	  > $(WALKTURN_2_2_DIR)/build.log 2>&1 || { tail -20 $(WALKTURN_2_2_DIR)/build.log; exit 1; }
+
+# Crossbar of rtl/ as it is, checked to be that of release 2.1
+WALKTURN_2_1_DIR    = $(WALKTURN_DIR)/xbar_2_1
+WALKTURN_2_1_BENCH  = $(WALKTURN_2_1_DIR)/obj/Vwalkturn_tb
+XBAR_2_1_SHA256     = 776e777c8baed811cfdf37c3a31e7ea659818af423d9b876640a2af9527be526
+
+$(WALKTURN_2_1_BENCH): $(WALKTURN_FILES) tests/units/units.mk
+	@mkdir -p $(WALKTURN_2_1_DIR)
+	@echo "$(XBAR_2_1_SHA256)  rtl/kvc_xbar.sv" | sha256sum --check --status || \
+	  { echo "xbar_2_1: rtl/kvc_xbar.sv is not the crossbar of release 2.1"; exit 1; }
+	verilator $(WALKTURN_FLAGS) -Mdir $(WALKTURN_2_1_DIR)/obj $(WALKTURN_FILES) \
+	  > $(WALKTURN_2_1_DIR)/build.log 2>&1 || { tail -20 $(WALKTURN_2_1_DIR)/build.log; exit 1; }
+
+# Turn flops left without their reset, from the patched copy. From a random
+# start the turn state must be found set after reset.
+WALKTURN_NORESET_DIR   = $(WALKTURN_DIR)/no_reset
+WALKTURN_NORESET_RTL   = $(WALKTURN_NORESET_DIR)/kvc_xbar.sv
+WALKTURN_NORESET_BENCH = $(WALKTURN_NORESET_DIR)/obj/Vwalkturn_tb
+
+$(WALKTURN_NORESET_RTL): $(WALKTURN_2_2_RTL)
+	@mkdir -p $(WALKTURN_NORESET_DIR)
+	sed "/walk_waited <= '0;/d; /walk_chosen <= '0;/d" $< > $@
+	@if [ $$(diff $< $@ | grep -c '^<') -ne 2 ]; then echo "no_reset: turn flop resets not found in $<"; rm -f $@; exit 1; fi
+
+$(WALKTURN_NORESET_BENCH): $(WALKTURN_NORESET_RTL) $(WALKTURN_FILES)
+	verilator $(WALKTURN_FLAGS) -DWALK_TURN_STATE -Mdir $(WALKTURN_NORESET_DIR)/obj \
+	  $(patsubst rtl/kvc_xbar.sv,$(WALKTURN_NORESET_RTL),$(WALKTURN_FILES)) \
+	  > $(WALKTURN_NORESET_DIR)/build.log 2>&1 || { tail -20 $(WALKTURN_NORESET_DIR)/build.log; exit 1; }
+
+# Every turn taken by the lowest waiting lane, with no rotation. Lanes that
+# come back sooner then hold lane 4 off, which both the bench and the
+# crossbar's bound assertion must find.
+WALKTURN_LOWEST_DIR   = $(WALKTURN_DIR)/lowest_lane
+WALKTURN_LOWEST_RTL   = $(WALKTURN_LOWEST_DIR)/kvc_xbar.sv
+WALKTURN_LOWEST_BENCH = $(WALKTURN_LOWEST_DIR)/obj/Vwalkturn_tb
+
+$(WALKTURN_LOWEST_RTL): $(WALKTURN_2_2_RTL)
+	@mkdir -p $(WALKTURN_LOWEST_DIR)
+	sed "s/walk_order\[b\] = (walk_after\[b\] != '0) ? walk_after\[b\] : walk_want\[b\];/walk_order[b] = walk_want[b];/" $< > $@
+	@if cmp -s $< $@; then echo "lowest_lane: rotation not found in $<"; rm -f $@; exit 1; fi
+
+$(WALKTURN_LOWEST_BENCH): $(WALKTURN_LOWEST_RTL) $(WALKTURN_FILES)
+	verilator $(WALKTURN_FLAGS) -DWALK_TURN_STATE -Mdir $(WALKTURN_LOWEST_DIR)/obj \
+	  $(patsubst rtl/kvc_xbar.sv,$(WALKTURN_LOWEST_RTL),$(WALKTURN_FILES)) \
+	  > $(WALKTURN_LOWEST_DIR)/build.log 2>&1 || { tail -20 $(WALKTURN_LOWEST_DIR)/build.log; exit 1; }
+
+# $(call walkturn_pass,BENCH,ARGUMENTS,LOG)
+# Passes on exit code 0 with the bench's own PASS line
+define walkturn_pass
+	@start=$$(date +%s); \
+	timeout $(UNIT_SECONDS) $(1) $(2) > $(3) 2>&1; status=$$?; \
+	grep -E "^(core period|WAIT|WORST|CHECKED|ERROR|walkturn_tb:)|%Error: .*Assertion failed" $(3); \
+	echo "walkturn_tb: exit $$status after $$(( $$(date +%s) - start )) s, log $(3)"; \
+	test $$status -eq 0 && test "$$(grep -E '^walkturn_tb: ' $(3) | tail -1)" = "walkturn_tb: PASS"
+endef
+
+# $(call walkturn_fails,BENCH,ARGUMENTS,LOG,LABEL,NEEDED,ALLOWED,ASSERTION)
+# Passes only when the bench ends in its own FAIL line, and not in a crash
+# or a time-out, with its first error matching NEEDED and none outside
+# ALLOWED. With ASSERTION given, that crossbar assertion must have failed
+# too; the error limit lets the run go on past it to the bench's verdict.
+define walkturn_fails
+	@start=$$(date +%s); \
+	timeout $(UNIT_SECONDS) $(1) +verilator+error+limit+1000000 $(2) > $(3) 2>&1; status=$$?; \
+	grep -E "^(WAIT|WORST|CHECKED|ERRORS)" $(3); \
+	echo "$(4): exit $$status after $$(( $$(date +%s) - start )) s, log $(3)"; \
+	if [ $$status -eq 0 ]; then echo "$(4): the bench passed a bad case"; exit 1; fi; \
+	if [ $$status -eq 124 ]; then echo "$(4): time-out"; exit 1; fi; \
+	grep -q "^walkturn_tb: FAIL" $(3) && grep -m1 "^ERROR " $(3) | grep -qE ": ($(5)): " || \
+	  { echo "$(4): the first error is not of the check"; exit 1; }; \
+	if grep "^ERROR " $(3) | grep -qvE ": ($(6)): "; then echo "$(4): errors of other checks"; exit 1; fi; \
+	if [ -n "$(7)" ] && ! grep -q "Assertion failed in .*$(7)" $(3); then echo "$(4): $(7) did not fail"; exit 1; fi; \
+	echo "$(4): $$(grep -c '^ERROR ' $(3)) errors shown, first: $$(grep -m1 '^ERROR ' $(3))"; \
+	if [ -n "$(7)" ]; then echo "$(4): $$(grep -c 'Assertion failed in .*$(7)' $(3)) failures of $(7)"; fi
+endef
+
+unit-walkturn: $(WALKTURN_2_2_BENCH)
+	$(call walkturn_pass,$(WALKTURN_2_2_BENCH),+verilator+seed+$(UNIT_SEED),$(WALKTURN_2_2_DIR)/run.log)
+
+# Release 2.1 has no walk turn. Its walks wait for the whole stream, so the
+# bench must fail on the walk bound, and on the order after a lost load.
+unit-walkturn-2-1: $(WALKTURN_2_1_BENCH)
+	$(call walkturn_fails,$(WALKTURN_2_1_BENCH),+verilator+seed+$(UNIT_SEED),$(WALKTURN_2_1_DIR)/run.log,xbar_2_1,walk bound|order,walk bound|order,)
+	@grep -qE "^ERROR .*: walk bound: " $(WALKTURN_2_1_DIR)/run.log || { echo "xbar_2_1: no walk bound error"; exit 1; }
+
+# Every flop from a random value, then a reset of the specified length
+unit-walkturn-reset: $(WALKTURN_2_2_BENCH)
+	@for seed in $(WALKTURN_SEEDS); do \
+	  log=$(WALKTURN_2_2_DIR)/reset_$$seed.log; \
+	  start=$$(date +%s); \
+	  timeout $(UNIT_SECONDS) $(WALKTURN_2_2_BENCH) +verilator+seed+$$seed +verilator+rand+reset+2 > $$log 2>&1; status=$$?; \
+	  grep -E "^(WORST|CHECKED|ERROR|walkturn_tb:)|%Error: .*Assertion failed" $$log; \
+	  echo "random start, seed $$seed: exit $$status after $$(( $$(date +%s) - start )) s, log $$log"; \
+	  test $$status -eq 0 && test "$$(grep -E '^walkturn_tb: ' $$log | tail -1)" = "walkturn_tb: PASS" || exit 1; \
+	  grep -qE "^CHECKED .* ([0-9]+) resets, turn state read after \1$$" $$log || \
+	    { echo "seed $$seed: turn state not read after every reset"; exit 1; }; \
+	done
+
+# Bounds one below those seen, turn flops without reset and turns without
+# rotation, each of which must fail on its own checks
+unit-walkturn-bad: $(WALKTURN_2_2_BENCH) $(WALKTURN_NORESET_BENCH) $(WALKTURN_LOWEST_BENCH)
+	$(call walkturn_fails,$(WALKTURN_2_2_BENCH),+verilator+seed+$(UNIT_SEED) +walk_loads=9,$(WALKTURN_2_2_DIR)/walk_9.log,walk bound 9,walk bound,walk bound,)
+	$(call walkturn_fails,$(WALKTURN_2_2_BENCH),+verilator+seed+$(UNIT_SEED) +apb_lost=0,$(WALKTURN_2_2_DIR)/apb_0.log,APB bound 0,APB bound,APB bound,)
+	$(call walkturn_fails,$(WALKTURN_NORESET_BENCH),+verilator+seed+$(UNIT_SEED) +verilator+rand+reset+2,$(WALKTURN_NORESET_DIR)/run.log,no_reset,reset,reset|handshake|walk bound|order,a_walk_one_chosen)
+	$(call walkturn_fails,$(WALKTURN_LOWEST_BENCH),+verilator+seed+$(UNIT_SEED),$(WALKTURN_LOWEST_DIR)/run.log,lowest_lane,walk bound,walk bound,a_walk_bound)
+	@echo "walkturn_tb failed every bad case as it must"
+
+# A PAGE_MAP stream that idles up to 8 cycles after each grant. While no
+# PAGE_MAP waits and no turn is set, lower lanes take loads by rank ahead of
+# a waiting higher lane, and no turn bounds those, so this run fails on the
+# walk bound of 11 loads. It stays as a known miss of that bound.
+unit-walkturn-gaps: $(WALKTURN_2_2_BENCH)
+	$(call walkturn_pass,$(WALKTURN_2_2_BENCH),+verilator+seed+$(UNIT_SEED) +map_gap=8,$(WALKTURN_2_2_DIR)/gaps.log)
+
+# The residency access bench on the crossbar with the walk turn
+RESBOUND_2_2_BENCH = $(WALKTURN_DIR)/resbound/obj/Vresbound_tb
+
+$(RESBOUND_2_2_BENCH): $(WALKTURN_2_2_RTL) $(RESBOUND_FILES)
+	@mkdir -p $(WALKTURN_DIR)/resbound
+	verilator $(RESBOUND_FLAGS) -Mdir $(WALKTURN_DIR)/resbound/obj \
+	  $(patsubst rtl/kvc_xbar.sv,$(WALKTURN_2_2_RTL),$(RESBOUND_FILES)) \
+	  > $(WALKTURN_DIR)/resbound/build.log 2>&1 || { tail -20 $(WALKTURN_DIR)/resbound/build.log; exit 1; }
+
+unit-resbound-walkturn: $(RESBOUND_2_2_BENCH)
+	@for period in $(RESBOUND_PERIODS); do \
+	  log=$(WALKTURN_DIR)/resbound/run_$$period.log; \
+	  timeout $(UNIT_SECONDS) $(RESBOUND_2_2_BENCH) +verilator+seed+$(UNIT_SEED) +period_ns=$$period > $$log 2>&1; status=$$?; \
+	  grep -E "^(core period|WAIT|RATE|CHECKED|ERROR|UNIT)" $$log; \
+	  echo "resbound_tb with the walk turn at $$period ns: exit $$status, log $$log"; \
+	  test $$status -eq 0 && test "$$(grep -E '^UNIT ' $$log | tail -1)" = "UNIT PASS" || exit 1; \
+	done
