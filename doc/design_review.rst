@@ -845,3 +845,164 @@ requirements.
      - None in this release. The interface and the specification state
        that no bound holds for walks while such a stream lasts.
      - none; listed in the README
+
+Release 2.2 review
+==================
+
+Release 2.2 is a fix in metal alone on the base layers of release 2.1. Rows
+W1 to W6 come from the review of the plan's section on the metal-only ECO,
+and rows W7 and W8 from the work on it. Rows R1 to R7 come from the review
+of the changed specification section (fix in metal of release 2.2), which
+had only that section, the 2.1 crossbar section and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - W1
+     - PAGE_MAPs stream to bank 3. Lanes 0 to 3 walk long sequences and
+       come back to the bank within 8 to 11 cycles. With one walk turn per
+       bank taken by the lowest waiting lane, lane 4 sets the turn at every
+       PAGE_MAP load and never gets it.
+     - serious
+     - The turn passes among the lanes in rotation after the lane last
+       served on a turn (``walk_chosen``). Not in the metal of 2.2: the
+       spares within reach hold 468 usable gates against the 599 that the
+       turn needs (specification, spare count for the walk turn).
+     - ``make unit-walkturn``: five lanes under a PAGE_MAP stream, worst
+       wait 10 loads (lane 4), every wait checked; on 2.1
+       (``make unit-walkturn-2-1``) the bound check fails after 10,005
+       loads; the lowest-lane variant fails after 9,992 loads
+       (``make unit-walkturn-bad``); ``make walk-turn-count``
+   * - W2
+     - A walk turn ahead of the APB turn lets a residency-table read load
+       one or two operations later than the 2.1 derivation allows.
+     - serious
+     - The APB turn goes first, and a loss to a walk turn sets the APB
+       turn, so an APB request still loses at most one load.
+     - ``make unit-walkturn``: every APB request loses at most one load in
+       every case; ``make unit-resbound-walkturn`` holds every access to
+       11 ``apb_pclk`` cycles at both periods on the turn's crossbar; the
+       turn's bench holds every access in 16 rounds of walks under
+       PAGE_MAP streams to 11 cycles (``make next-base-bench``)
+   * - W3
+     - Nearest-first mapping takes a spare flop of an ``apb_pclk`` group
+       for a core-clock turn register.
+     - serious
+     - The ECO stage traces the clock pin of every spare flop that the
+       plan uses to its port and stops on a flop of another clock.
+     - ``make metal-clock-bad``: an ``apb_pclk`` flop for core-clock logic
+       stops the stage, a core-clock flop passes; 2.2 uses no spare flop
+   * - W4
+     - A rebuild that differs from the 2.1 layout by one site passes every
+       check against itself, and the 2.2 metal then fits no 2.1 wafer.
+     - serious
+     - A digest of the 2.1 base layers is committed with its generator,
+       and the ECO stage compares the rebuild with it before the fix and
+       its own result after fill.
+     - ``make metal-digest-bad``: one cell moved by a site fails; the
+       clean ``make signoff`` (run record 35) matched the digest, its 2.1
+       DEF equal to the main build's byte for byte
+   * - W5
+     - If no power-up value can leave a fill without a victim, the
+       unchanged assertion still fails every four-state run.
+     - minor
+     - In the assertion alone the count-down lane's compare is qualified
+       by its valid bit (``eco/victim.patch``), with the proof as reason.
+     - ``make proof-victim`` (at least four candidates at every fill) and
+       ``make proof-victim-bad``; the four-state ``workload``, ``reorder``,
+       ``workload_access`` and ``random`` runs pass with the patch (run
+       record 31)
+   * - W6
+     - With the turn, a walk that lost a load to one PAGE_MAP loads before
+       a second PAGE_MAP of its word and sees the old frame.
+     - minor
+     - The interface states the order of release 2.2, which is that of
+       2.1 (every pending PAGE_MAP first), and the reference model is
+       unchanged. The turn's order is given with the walk turn.
+     - ``ordering`` case ``walk_before_map`` of the turn's bench
+       (``eco/next_base/walk_turn_tb.patch``): on the turn's RTL the walk
+       reads the old frame and the second PAGE_MAP is refused; on 2.1 it
+       fails (``make next-base-bench``, ``make next-base-bench-2-1``). The
+       2.2 bench keeps the 2.1 order and passes
+   * - W7
+     - The plan puts COMMIT ahead of the APB turn, while release 2.1 puts
+       the APB turn ahead of COMMIT. With COMMIT first, a stream of
+       commits to one bank holds a table access beyond the 11-cycle bound.
+     - minor
+     - The APB turn stays ahead of COMMIT as in 2.1.
+     - ``make unit-resbound-walkturn``; ``make unit-walkturn`` mixed
+       APB and COMMIT cases
+   * - W8
+     - The bound of 11 loads counts one load too many: one PAGE_MAP, four
+       other lanes' turns behind a PAGE_MAP each, then the lane's own
+       PAGE_MAP and turn make 10.
+     - minor
+     - The specification gives 10 loads.
+     - ``make unit-walkturn``: worst 10 loads
+   * - R1
+     - The section said that a walk that loses a load to a PAGE_MAP goes
+       before the next PAGE_MAP. With lanes 1 and 2 waiting, the turn
+       goes to lane 1, and lane 2 loses the next PAGE_MAP load as well.
+     - serious
+     - Only the lane that a turn has chosen goes before the next
+       PAGE_MAP; any other waiting lane follows within five more PAGE_MAP
+       loads (specification, walk bound).
+     - ``make unit-walkturn``: every walk within 10 loads
+   * - R2
+     - Where the PAGE_MAP stream pauses, lanes 0 to 3 take the pause loads
+       by fixed rank, no turn is set, and lane 4 waited 23 loads against
+       the stated 10.
+     - serious
+     - Not fixed in the patch. The bound is stated for a stream without
+       pauses, and a variant that also sets the turn when a lane loses to
+       another lane (10 loads with pauses of 0 to 32 cycles) is left to
+       the next base-layer change, with its own count.
+     - ``make unit-walkturn-gaps``, a known miss (fails); README, open
+       items
+   * - R3
+     - The walk turn's patch stood among the patches of the ECO, though
+       2.2 does not carry it; applied to the 2.2 copy it would make the
+       netlist and the RTL differ.
+     - serious
+     - The walk turn's patches stand in ``eco/next_base/``, and the fix's
+       patches are named in ``METAL_PATCHES``.
+     - ``make metal-equivalence`` and sign-off's equiv and rtl checks on
+       the 2.2 netlist (run record 33)
+   * - R4
+     - The count took the ``XOR2xp5`` spares as usable gates, which no
+       tie to a logic one lets stand in for another gate.
+     - minor
+     - The usable gates within reach are 468 against 599.
+     - ``make walk-turn-count``
+   * - R5
+     - In four-state simulation the victim of a fill with a stale compare
+       stays unknown, and nothing checks it.
+     - minor
+     - Not fixed. The specification says that the simulator then takes
+       line 0, where the design takes the oldest candidate; the proof
+       covers the choice of a candidate, not which one.
+     - ``make proof-victim``; run record 31
+   * - R6
+     - The claim that the turn leaves the sustained rates unchanged came
+       from the count of loads, not from a run: the PAGE_MAP port gets
+       every second load of a bank while walks wait there.
+     - minor
+     - The rates were measured on the turn's RTL: 1.0 descriptors, 1.0
+       admissions and 2.0 residency updates a cycle, and 1.0 descriptors a
+       cycle in ``reorder``, at 0.833 ns. A PAGE_MAP stream's own rate at a
+       bank with waiting walks is half, as stated.
+     - ``make next-base-bench`` (the bench's rate figures); 16 rounds of
+       ``workload_access`` with PAGE_MAP streams
+   * - R7
+     - The turn registers' synchronous reset was given the spare flops as
+       reason, which no longer holds once the turn waits for new base
+       layers.
+     - minor
+     - The registers reset as every register of the crossbar does.
+     - ``make unit-walkturn-reset``

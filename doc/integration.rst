@@ -21,8 +21,8 @@ specification (Dholak-KVC specification).
 
 One layout serves two speed grades, into which parts are sorted at test.
 The 1.2 GHz grade runs ``core_clk`` at 0.833 ns and the 1.0 GHz base grade
-at 1.0 ns. Both grades share the function, the registers, IDCODE h3D4C7001
-and the APB ``ID`` value h4B564303. Each layout has its own chain definition file,
+at 1.0 ns. Both grades share the function, the registers, IDCODE h4D4C7001
+and the APB ``ID`` value h4B564304. Each layout has its own chain definition file,
 the ``dholak_kvc_chains.txt`` traced in that layout's netlist (section 8.2).
 
 Release 2.1 is a new set of base layers for release 2.0, with the same
@@ -32,15 +32,22 @@ spare cells for later fixes in metal alone and a revision code that metal
 can change (section 9). Its netlist and scan
 chains differ from those of 2.0.
 
+Release 2.2 is a fix in metal alone on the base layers of release 2.1. It
+sets revision 4 (IDCODE h4D4C7001, ``ID`` h4B564304) by moving six pins
+between the cells of their tie pairs and changes no cell, so every place,
+pin, chain and figure of 2.1 stands. The mask layers that differ from 2.1
+are M1 to M4 and the vias V1 to V3.
+
 This datasheet gives what a parent design needs to place, supply, clock,
 constrain and test the block at either grade. Every figure comes from the
-2.1 layout (commit 6dd2c90), unless it is marked as an estimate. The
-sign-off figures are those of run record 28, and the views, their
-read-back and the gate-level results those of run record 29. The hand-off
+2.2 layout, unless it is marked as an estimate. The sign-off figures are
+those of run record 33, which equal those of the 2.1 layout in run record
+28 to the last digit, and the views, their read-back and the gate-level
+results are those of run record 34. The hand-off
 views are listed in section 10.
 
 The block's own timing closes in all four modes at every corner at both
-grades. The table gives the sign-off figures (run record 28), with
+grades. The table gives the sign-off figures (run record 33), with
 parasitics extracted from the routed layout and 5% on-chip variation. The
 worst slack of ``bist`` equals that of ``func`` at every corner, and so does
 that of ``capture``, but for setup at SS in the base grade. The last row gives the farthest that a port register's clock
@@ -114,12 +121,13 @@ Every signal pin stands exactly where it stood in release 1.1, with the
 same layer and size. The floorplan places each pin from a table generated
 from the finished 1.1 layout (``flow/pin_positions.txt``), and the 2.0 and
 2.1 DEFs were compared with that table pin by pin, 443 of 443 equal (run
-records 24 and 28). Without the table
+records 24 and 28). The 2.2 layout keeps the pins of 2.1, which sign-off's
+frozen check compares shape by shape (run record 33). Without the table
 the pin placer, whose choice follows the netlist, had moved the schedule,
 admission, descriptor, completion and TAP groups by 4 to 55 um along their
 edges. The pin map that the datasheet of releases 1.0 and 1.1 gave came
 from an earlier layout of 1.0 and did not match the released layouts; the
-table above is that of the released 1.1 layout, of 2.0 and of 2.1.
+table above is that of the released 1.1 layout, of 2.0, 2.1 and 2.2.
 
 Supply
 ======
@@ -146,7 +154,7 @@ drop of the block itself (section 7) is counted against the 3% limit at 1.25
 times the workload's power. The drops add, so the parent's grid and package
 share what is left. The 1.2 GHz grade, with the shorter period, draws the
 more power, so its drop sets the share: 0.67% of the supply on VDD and
-1.17% on VSS (estimates, run record 28).
+1.17% on VSS (estimates, run record 33).
 
 Clocks
 ======
@@ -171,7 +179,7 @@ registers, driver at the pin included. It is a property of the layout and
 does not depend on the grade. The port budgets of section 5 count from it,
 so a parent register that faces a port should be clocked at that arrival.
 The timing models carry the insertion delay in their arcs. The table gives
-the mean arrival in every mode (run record 28).
+the mean arrival in every mode (run record 33).
 
 =============  ==========  ==========  ==========
 Clock          SS          TT          FF
@@ -227,7 +235,7 @@ directly and are timed as inputs.
 
 The table gives the worst slack that the read-back of section 10 found at the
 ports of each group in ``func`` in the 1.2 GHz grade, on the netlist with
-its parasitics (run record 29). Setup is at the slow corner and hold at the
+its parasitics (run record 34). Setup is at the slow corner and hold at the
 fast one. Ports that only a reset or crossing bound constrains are left out
 (the three resets and ``scan_in[4]``).
 
@@ -290,7 +298,7 @@ tables give the figures at the workload and at 1.25 times it, where power
 and drop are scaled in proportion. The SRAM macros have typical, abstract
 views only, so every figure in the tables is an estimate. Each table is
 printed from its grade's sign-off report by ``scripts/power_figures.py``
-(run record 28), and is replaced whole when the power is measured again.
+(run record 33), and is replaced whole when the power is measured again.
 
 The table gives the 1.2 GHz grade, with ``core_clk`` at 0.833 ns.
 
@@ -362,8 +370,9 @@ clock domain to another (one each in chains 4, 5 and 6, two each in chains
 10, 11 and 12), and they add no shift cycle. Every scan flop shifts through its
 inverted output, so a chain with an odd number of flops delivers the
 complement of what entered it. Chains 0 to 12 deliver the data inverted
-and chains 13 to 15 unchanged. These figures belong to the 2.1 layout (run
-record 29), and the chain files of earlier releases do not apply to it.
+and chains 13 to 15 unchanged. These figures belong to the 2.1 layout, which
+release 2.2 keeps (run records 29 and 34), and the chain files of earlier
+releases do not apply to it.
 
 To shift, ``scan_mode`` and ``scan_en`` are held at 1 and the three resets
 at 1, and the tester's shift clock drives ``core_clk``, ``apb_pclk`` and
@@ -379,7 +388,7 @@ same for both. For a capture, ``scan_en`` must fall at least 0.213 ns
 before the launch edge at the clock ports (0.170 ns before a falling edge
 of ``tap_tck``) and be held for at least 0.157 ns after each rising edge.
 These are the slow-corner figures, which exceed the typical and fast ones
-(run record 29). They come from the sign-off timing of ``shift`` in the
+(run record 34). They come from the sign-off timing of ``shift`` in the
 1.2 GHz grade, where ``scan_en`` is free (specification, section Modes),
 and the chain file gives the settle time.
 
@@ -430,16 +439,16 @@ significant bit first. The table gives the instructions.
 ======  ===========  =====  ==============================================
 Code    Instruction  Bits   Register
 ======  ===========  =====  ==============================================
-b0001   IDCODE       32     h3D4C7001 (version 3, part hD4C7)
+b0001   IDCODE       32     h4D4C7001 (version 4, part hD4C7)
 b1000   BIST         16     BIST request and status
 b1111   BYPASS       1      captures 0
 other   BYPASS       1      captures 0
 ======  ===========  =====  ==============================================
 
-Release 2.1 reads h3D4C7001 at both speed grades. Release 1.0 read
-h1D4C7001 and releases 1.1 and 2.0 read h2D4C7001, so a test program tells
-the base-layer releases apart by the version field, but neither 1.1 from
-2.0 nor one grade from the other. The version comes from tie cells that a
+Release 2.2 reads h4D4C7001 at both speed grades. Release 1.0 read
+h1D4C7001, releases 1.1 and 2.0 read h2D4C7001 and release 2.1 h3D4C7001,
+so a test program tells the releases apart by the version field, but
+neither 1.1 from 2.0 nor one grade from the other. The version comes from tie cells that a
 metal revision can reconnect (section 9).
 
 The table gives the fields of the BIST register.
@@ -487,12 +496,12 @@ number among those failing in the same cycle. The configuration registers
 keep their values over a run. On the hand-off netlist, with ``core_clk`` at
 0.833 ns, a clean run was done 3,360 ns after the request, and a stuck bit
 in bank 6, in sequence-table macro 1 and in the FIFO was reported as macro
-6, 9 and 12 with its first failing address (run record 29).
+6, 9 and 12 with its first failing address (run record 34).
 
 Spare cells and revision code
 =============================
 
-The layout carries 39 groups of spare cells for later fixes in metal alone,
+The layout carries 39 groups of spare cells for fixes in metal alone,
 on a 24 um grid over the core (Dholak-KVC specification, spare cells). Each
 group holds 4 scan flops (``SDFHx1``), 36 gates (``NAND2xp5``, ``NOR2xp33``,
 ``INVx1``, ``BUFx2``, ``BUFx4f``, ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``)
@@ -520,11 +529,40 @@ IDCODE version            4      ``u_tap.g_version``, x 62.0 to 63.7,
                                  y 107.5 to 111.5, beside the APB slave
 ========================  =====  =========================================
 
+Release 2.2 uses no spare cell, so every group holds its 45 cells as
+inserted. The table gives the groups by row of the grid, each with the lower
+left corner of its cluster in um (run record 33). ``g40`` and ``g47`` are on
+``apb_pclk``.
+
+=========  =================================================================
+Grid row   Groups (lower left corner, um)
+=========  =================================================================
+1          g01 (30.2, 11.6), g02 (58.0, 11.6), g04 (105.9, 11.6)
+2          g08 (30.2, 35.6), g09 (58.0, 35.6), g11 (105.9, 35.6),
+           g12 (139.5, 35.6), g13 (151.4, 35.6)
+3          g14 (10.0, 59.7), g15 (34.0, 59.7), g16 (58.0, 59.7),
+           g17 (82.0, 59.7), g18 (105.9, 59.7), g19 (130.0, 59.7),
+           g20 (154.0, 59.7)
+4          g21 (10.0, 83.4), g22 (34.0, 83.4), g23 (58.0, 83.4),
+           g24 (82.0, 83.4), g25 (105.9, 83.4), g26 (130.0, 83.4),
+           g27 (154.0, 83.4)
+5          g28 (10.0, 107.5), g29 (34.0, 107.5), g30 (58.0, 107.5),
+           g31 (82.0, 107.5), g32 (105.9, 107.5), g33 (130.0, 107.5),
+           g34 (154.0, 107.5)
+6          g36 (30.2, 131.5), g37 (58.0, 131.5), g39 (105.9, 131.5),
+           g40 (139.5, 131.5), g41 (154.0, 131.5)
+7          g43 (30.2, 155.5), g44 (58.0, 155.5), g46 (105.9, 155.5),
+           g47 (139.5, 155.5), g48 (154.0, 155.5)
+=========  =================================================================
+
+In release 2.2 the version bits 0 and 1 and the revision bits 0 and 1 are
+driven by the tie-low cell of their pair, and the version bit 2 and the
+revision bit 2 by the tie-high cell. Every other bit is as in 2.1.
+
 Each release has its own chain definition file, the
 ``dholak_kvc_chains.txt`` of its views: 1.0, 1.1, 2.0 and 2.1 differ in
-netlist and stitch order. A metal revision of 2.1 keeps the 2.1 file as long
-as its fix does not reconnect a scan pin, because every spare flop is
-already on its chain.
+netlist and stitch order. Release 2.2 reconnects no scan pin and keeps the
+2.1 file.
 
 Views
 =====
@@ -586,13 +624,13 @@ a bound that ignores clock latency. At the three reset ports in ``func`` and
 ``bist``, and at ``scan_in[4]``, which reaches a TAP flop under the
 crossing bound in ``func``, ``capture`` and ``bist``, the model reads up to
 190 ps more setup slack than the netlist. Those ports have at least 212 ps
-of slack on the netlist in the 1.2 GHz grade (run record 29).
+of slack on the netlist in the 1.2 GHz grade (run record 34).
 
 The views were read back once as a parent would read them, in the 1.2 GHz
 grade. The LEF and each model went into a session with an empty parent that
 instantiates the block, and each mode's constraints, the netlist and its
 parasitics into another. At every other port of every mode and corner the
-model's slack was within 5 ps of the netlist's (run record 29). The pins, their edges and layers, the free
+model's slack was within 5 ps of the netlist's (run record 34). The pins, their edges and layers, the free
 area of the keep-out, the GDS outline and the ports of the SPEF agreed with
 the abstract.
 
@@ -607,9 +645,9 @@ The following figures rest on estimates or were not checked:
 - Power and IR drop (section 7), for the same reason.
 - Parasitics at the min-RC corner, which equal the max-RC ones.
 - The netlist's flat timing under a parent instance, which the read-back
-  did not time (run record 29).
+  did not time (run record 34).
 - The scan, TAP and BIST benches on the netlist ran without delays (run
   record 29).
-- Fixes in metal alone with the spare cells, none of which has been made;
+- Fixes in metal alone through the spare cells: release 2.2 uses none, and
   the cost of a spare gate level is computed from the kit's Liberty, not
   timed in the layout.

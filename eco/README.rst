@@ -198,10 +198,10 @@ Patch                        Change
 ``tb_revision.patch``        the reference model's IDCODE and ``ID``
 ===========================  ==================================================
 
-The walk turn (``walk_turn.patch``, with its unit bench and top-level
-cases) is not part of release 2.2. It is kept for the next base-layer
-change, because the spares within reach of the bank registers cannot hold
-it (specification, fix in metal of release 2.2).
+The walk turn, with its unit bench and top-level cases, is not part of
+release 2.2. Its patches stand in ``eco/next_base/`` for the next
+base-layer change, because the spares within reach of the bank registers
+cannot hold it (specification, fix in metal of release 2.2).
 
 Steps
 -----

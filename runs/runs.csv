@@ -45,3 +45,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 28_layout_2_1,2026-12-24,6dd2c90,signoff,0.0220,0.0,0.0082,,0,11145.4,2.1 layout with 39 spare groups: one ECO round for hold under 5 ps; SIGNOFF PASS with record for dholak_kvc_1200 (+22.0 ps cpl_data[8]; 69.64 mW; IR 1.86%) and dholak_kvc (+173.4 ps; 58.48 mW; 1.56%); 74309 placed cells; 4.0% SLVT; 9 lockup latches
 29_views_gate_2_1,2026-12-24,6dd2c90,views,,,,,,,views of the 2.1 layout read back (model within 5 ps of the netlist at every port but the bounded ones); 16 chains shift; IDCODE h3D4C7001; BIST clean and three stuck macros named at 0.833 ns
 30_release_2_1,2026-12-24,a82d487,signoff --release,0.0220,0.0,0.0082,,0,11145.4,clean make signoff of a9ebf0e (inputs of a82d487) in 4086 s: SIGNOFF PASS for dholak_kvc_1200 and dholak_kvc (29 each; lock and record included) with scripts passing at both grades; --release on the main build: SIGNOFF PASS 29 each; CI on an idle machine 1060 s; tagged v2.1
+31_victim_four_state,2026-12-24,2771d23,simulation,,,,,,,a_victim_exists fails in four states on 2.1 (workload 9 times; reorder; workload_access; random) from the stale head slot of the count-down buffer; proof: at least four candidates at every fill; assertion alone qualified in 2.2
+32_walk_bound_spares,2026-12-24,91d5a5b,unit bench,,,,,,,walk turn in RTL: worst 10 loads under a PAGE_MAP stream (10005 on 2.1); needs 599 gates and 48 flops against 468 usable gates in the 18 groups within 46.3 um of the bank registers; not drawn in metal
+33_metal_fix_2_2,2026-12-24,91d5a5b,signoff,0.0220,0.0,0.0082,,0,11145.4,metal-only fix: 6 pins moved and 12 nets rerouted on M2 to M4; no cell changed; SIGNOFF PASS with record for dholak_kvc_1200_eco (+22.0 ps; 69.64 mW; IR 1.86%) and dholak_kvc_eco (+173.4 ps; 58.48 mW; 1.56%)
+34_views_gate_2_2,2026-12-24,d785090,views,,,,,,,views of the 2.2 layout read back within 0.1 ps of 2.1; 16 chains shift; IDCODE h4D4C7001; BIST clean and three stuck macros named at 0.833 ns; 20 of 20 script items

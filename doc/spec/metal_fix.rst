@@ -82,7 +82,7 @@ Walk bound
 
 Release 2.1 gives no bound to a walk at a bank while PAGE_MAPs stream to it,
 because a PAGE_MAP wins every load over the walker lanes. The walk turn
-below bounds it. It is verified in RTL (``eco/walk_turn.patch``) and is not
+below bounds it. It is verified in RTL (``eco/next_base/walk_turn.patch``) and is not
 in the metal of release 2.2.
 
 At each bank, a load that a PAGE_MAP wins while walker lanes wait sets the
@@ -124,7 +124,7 @@ base-layer change.
 Spare count for the walk turn
 -----------------------------
 
-The turn logic (``eco/walk_turn_logic.sv``), synthesized alone at the slow
+The turn logic (``eco/next_base/walk_turn_logic.sv``), synthesized alone at the slow
 corner with only the spare groups' cell types allowed and the 2.1
 crossbar's picks as inputs, needs the cells in the table below.
 The spares within reach are those of the groups within two groups' reach

@@ -10,168 +10,74 @@ SRAM macros, full scan in 16 chains and March C- memory BIST through an IEEE
 1149.1 TAP. One layout serves two speed grades, sorted at test: 1.2 GHz for
 stacks at the HBM3E 9.6 Gb/s pin rate, and the 1.0 GHz base grade.
 
-![Routed layout of release 2.1](doc/layout.png)
+Release 2.2 is a fix in metal alone on the base layers of release 2.1. It
+sets revision 4 (IDCODE h4D4C7001, APB `ID` h4B564304) by moving six pins
+between the cells of their tie pairs, and it settles the sequence table's
+four-state assertion failure, which a proof shows is no design fault. It
+adds, removes, resizes and moves no cell.
+
+![Routed layout of release 2.2](doc/layout.png)
 
 ## Targets and results
 
-The figures below are those of release 2.1, commit `a82d487`. They come
-from the whole sign-off runs with `--record` at both grades on the layout of
-the main build, whose inputs have not changed since commit `6dd2c90`, or
-from the project's own scripts on the routed netlist (run records 28 and
-29), unless a row names another run. A clean `make signoff` of the release repeated them exactly (run record 30).
+The figures are those of release 2.2 from the whole sign-off runs with
+`--record` of `dholak_kvc_1200_eco` and `dholak_kvc_eco` on the main build
+(run record 33) and from the project's scripts on the fixed netlist (run
+record 34). They equal those of the 2.1 layout to the last digit.
 
-| Target | Required | 1.2 GHz grade (`dholak_kvc_1200`) | 1.0 GHz grade (`dholak_kvc`) | Run |
-|---|---|---|---|---|
-| Core clock | 0.833 ns and 1.0 ns at SS, 0.63 V, 100 C with 5% OCV | setup slack +22.0 ps at SS (func, capture, bist; `cpl_data[8]` into `u_completion.port_main[8]`), +602 ps (shift) | +173.4 ps at SS (capture), +189.0 ps (func), +602 ps (shift) | 28 |
-| Hold | clean at FF and SS | +8.2 ps at FF (`cpl_data[10]`), +26.1 ps at SS | +8.2 ps at FF, +26.1 ps at SS | 28 |
-| Modes | func, shift, capture, bist clean | 96 of 96 slack items pass (SS, TT, FF) | 96 of 96 | 28 |
-| Other clocks | APB 100 MHz, TCK 25 MHz, asynchronous | every crossing bounded at 0.833 ns, 14 of 14 crossing items | bounded at 1.0 ns | 28 |
-| Uncertainty | 30 ps setup, 10 ps hold | in every mode's constraints (sdc check) | the same | 28 |
-| Port budgets | west 400 ps, east 550 ps, APB 5 ns, from the mean arrival | sdc check passes; port registers within 15.2 ps of the mean arrival | the same registers | 28 |
-| Throughput | 1 descriptor, 1 admission, 2 residency updates a cycle | 1.0, 1.0 and 2.0 (`workload` run at 0.833 ns) | 1.0, 1.0 and 2.0 at 1.0 ns | 28 |
-| Out-of-order completions | 1 descriptor a cycle (`reorder` run) | 1.0 descriptors, 1.0 admissions, 1.9998 residency updates a cycle | the same | 28 |
-| Residency-table access over APB | a bounded wait | within 11 `apb_pclk` cycles in every run (worst 5 behind PAGE_MAP streams, `residency_access`) | 6 at 1.0 ns (unit bench) | 28 |
-| IR drop | under 3% at 1.25 times the workload (2.4% at the workload) | 1.86% (13.0 mV) on the `reorder` run's 69.64 mW | 1.56% (10.9 mV) on 58.48 mW | 28 |
-| SRAM power | at least 3.0 mW (1.2 GHz), 2.5 mW (1.0 GHz) a macro | each at least 3.36 mW | each at least 2.82 mW | 28 |
-| Outline | square, frozen at RTL freeze | 168.21 um (28,295 um2), 55.5% starting utilization with the spare cells (54.6% without); pins at their 1.1 positions | the same layout | 28 |
-| Routing layers | M1 to M7 signal, M8 and M9 power | signal on M2 to M7, M8 and M9 supply only | the same layout | 28 |
-| Vt mix | SLVT at most 32% of cells | 4.0% (2,970 of 74,309) | the same layout | 28 |
-| Scan | 16 chains within two flops, stitches at most 80 um | 1,006 or 1,007 flops a chain with 156 spare flops, 9 lockup latches; longest stitch 64.4 um | the same layout | 28, 29 |
-| Scan shift simulation | every chain shifts | 16 of 16 chains on the routed netlist | the same netlist | 29 |
-| BIST on the final netlist | passes clean, names a stuck macro and address | clean pass at 0.833 ns; stuck bits in bank 6, sequence macro 1 and the FIFO named with macro and address | the same netlist | 29 |
-| Cells | about 50,000 placed (estimate), 100,000 ceiling | 58,762 synthesized, 74,309 placed with 1,755 spare and tie cells | the same layout | 28 |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.4% branches | the same RTL | 28 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30; 18 of 20 control, the two left proved equivalent | the same RTL | 28 |
-| DRC and LVS | clean | 0 router and 0 DRC markers; LVS 7 of 7 | the same layout | 28 |
-
-The placed cell count is above the 50,000 estimate. The queue depth, the
-sizing parameter, is at its lowest accepted value of 48 (run record 00), and
-the planned size is the count measured there.
-
-## Release 2.1
-
-Release 2.1 is commit `a82d487`, a new set of base layers for the 2.0
-design with the same outline, pins, port budgets, modes, clocks and both
-grades. What changed from 2.0:
-
-- A residency-table access over APB now ends within 11 `apb_pclk` cycles
-  whatever the traffic at its bank. An APB request that loses one load of a
-  bank register to a completion commit or a PAGE_MAP goes first at the next,
-  and each client takes its answers round robin over the banks (interface,
-  APB; specification, crossbar). The 2.0 crossbar is kept as a failing case
-  (`tests/cases/xbar_release_2_0.patch`).
-- IDCODE h3D4C7001 (version 3) and APB `ID` h4B564303 (revision h03), each
-  bit driven by a kept pair of tie cells that metal alone can reconnect.
-- 39 groups of spare cells on a 24 um grid, inserted and fixed at the
-  floorplan with dont_touch: 156 scan flops on the chains, 1,404 gates, 156
-  hold buffers and 39 tie cells. The floorplan check holds them, and the ECO
-  stage document says how a fix in metal alone uses them.
-- The hold repair before routing aims the schedule and copy-engine inputs
-  at zero instead of 15 ps, because their hold buffers cost the 1.2 GHz
-  margin (run record 27); the ECO stage repairs any end under 5 ps on
-  extracted wires. The 1.2 GHz setup margin rose from +7.6 ps to +22.0 ps,
-  and hold is +8.2 ps where 2.0 had +11.8 ps.
-- The testbench left the lock and has two new runs, `residency_access` and
-  `workload_access`; the three reset runs are one run, `resets`, to stay
-  within twelve runs.
-
-`make signoff` on a clean checkout of commit `a9ebf0e`, whose inputs are
-those of the release, standing beside the locked copy, built the 2.1 layout once in 68 minutes on 8 threads on an
-otherwise idle machine and gave SIGNOFF PASS for `dholak_kvc_1200` and
-`dholak_kvc`, 29 checks each, the lock and the record included, and the
-project's scripts passed at both grades (20 of 20 items each).
-`signoff run signoff/dholak_kvc_1200.toml --release` and
-`signoff run signoff/dholak_kvc.toml --release` on the main build gave
-SIGNOFF PASS with 29 checks each, the lock included, and nothing pending
-(run record 30).
-
-CI (`.ci/run`) on a clean clone of commit `a9ebf0e`, whose inputs are those
-of the release, with an empty home folder, on an otherwise idle machine at
-its pinned 8 threads, passed all 9 steps in 1,060 s (17.7 minutes): the
-bench with mutants and coverage 319 s, synthesis 11 s, placement 28 s, the
-early sign-off of both configurations 466 s, equivalence and its failing
-case 169 s, and the floorplan check and its failing cases 66 s.
-
-## Rebuilding the releases
-
-| Release | Commit | Command | Gives |
+| Target | Required | 1.2 GHz grade | 1.0 GHz grade |
 |---|---|---|---|
-| 2.1 | `a82d487` (`v2.1`) | `make signoff`, then `make views` and `make gate-results` | the 2.1 layout with spares, SIGNOFF PASS for `dholak_kvc_1200` and `dholak_kvc`, the project's scripts, the views of both grades (run records 28 to 30) |
-| 2.0 | `9742145` (`v2.0`) | `make signoff`, then `make views` and `make gate-results` | the 2.0 layout, SIGNOFF PASS for `dholak_kvc_1200` and `dholak_kvc`, the project's scripts, the views of both grades (run records 24 to 26) |
-| 1.1 | `3cfc2d8` (`v1.1`) | `make signoff`, then `make eco-views` and `make eco-gate-results` | release 1.0 rebuilt and signed off, then the ECO of 1.1 on it signed off as `dholak_kvc_eco` (run records 19 to 22) |
-| 1.0 | `a9bdd98` (`v1.0`) | `make signoff`, then `make views` and `make gate-results` | release 1.0, SIGNOFF PASS for `dholak_kvc` at 1.0 GHz (run records 15 to 17) |
+| Core clock | 0.833 ns and 1.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup +22.0 ps (`cpl_data[8]`), +602 ps in shift | +173.4 ps (capture), +189.0 ps (func) |
+| Hold | clean at FF and SS | +8.2 ps at FF (`cpl_data[10]`) | +8.2 ps at FF |
+| Modes, crossings, port budgets | func, shift, capture, bist clean; asynchronous APB and TCK | every slack, crossing and sdc item passes | the same |
+| Throughput | 1 descriptor, 1 admission, 2 residency updates a cycle; 1 descriptor with out-of-order completions | 1.0, 1.0, 2.0; 1.0 (`reorder`) | the same |
+| Residency-table access over APB | a bounded wait | within 11 `apb_pclk` cycles in every run | the same |
+| IR drop | 2.4% at the workload | 1.86% on 69.64 mW | 1.56% on 58.48 mW |
+| Outline, pins, layers | frozen at RTL freeze; M1 to M7 signal, M8 and M9 power | 168.21 um square, pins and base layers of 2.1, signal on M2 to M7 | the same layout |
+| Metal-only fix | no cell added, removed, resized or moved | 0, 0, 0 and 0; 12 nets rerouted (goal 15) | the same |
+| Cells, Vt mix | about 50,000 placed, 100,000 ceiling; SLVT at most 32% | 74,309 placed (1,755 spare and tie cells); 4.0% SLVT | the same layout |
+| Scan and BIST | 16 chains, every chain shifts; BIST names a stuck macro and address | 16 of 16 chains shift; IDCODE h4D4C7001; clean BIST and stuck bits named | the same netlist |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 control | 99.6% and 99.4%; 30 of 30, 18 of 20 control | the same RTL |
+| DRC, LVS | clean | clean | the same layout |
 
-Each release's own figures are in its release note: `runs/17_release_1_0.rst`,
-`runs/22_release_1_1.rst`, `runs/26_release_2_0.rst` and
-`runs/30_release_2_1.rst`. The tags exist in the local repository; where
-they are not carried, the commits serve.
+## Open items
 
-## Open items and limits
+`signoff/pending` is empty. These limits are also listed where they belong.
 
-`signoff/pending` is empty. The following are limits of release 2.1, each
-also listed where it belongs.
-
-- A stream of PAGE_MAPs to one bank faster than the bank serves them still
-  holds back every walk that reaches that bank (interface, APB; review row
-  B4). No bound is given for walks.
-- The access bound's derivation reaches its 64 core cycles exactly in the
-  worst case, with 6 core cycles to spare against the 11 `apb_pclk` cycles
-  (review row B1).
-- The hold margin is +8.2 ps at FF, on the completion inputs, whose hold
-  repair before routing aims at zero (run record 27).
-- A fix through spare cells pays 60 to 105 ps a gate level at the slow
-  corner, so a fix on a path with less slack closes only at the 1.0 GHz
-  grade. The two `apb_pclk` groups stand 23 to 45 um from the 2.1 APB
-  flops, and spare flops have no reset. No metal-only ECO has been run.
-- Under the four-state simulator the `workload`, `reorder` and
-  `workload_access` runs end with BENCH PASS, but the sequence table's
-  assertion `a_victim_exists` fails there, on 2.0 as well; Verilator with
-  assertions finds nothing. The likely cause, a comparison with an
-  unknown sequence number of an idle stage, is not proven.
-- Figures that rest on the SRAM macros (slack through them, their power and
-  the IR drop) are estimates, because the macros have typical-only, abstract
-  views.
-- Two mutants survive the mutation check. Both are equivalent mutants with
-  proofs (`make proof-mutant`, `make proof-join`), which sign-off's own proof
-  does not decide.
-- The cache model checks the sequence table's control lane at a scaled-down
-  size (15 edges from the own offer), which is no proof of the 141 edges at
-  full size, and runs close to its five-minute limit. `make model` is
-  outside CI.
-- The hand-off netlist was not timed flat under a parent instance, and the
-  scan, TAP and BIST simulations of the netlist ran without delays.
-
-## Documents
-
-| Document | Contents |
-|---|---|
-| `doc/specification.rst` | the design: pipeline, memories, clocking and speed grades, resets, modes, test and revision code, floorplan, power grid, spare cells, sizes |
-| `doc/interface.rst` | ports, command, descriptor and completion formats, registers, TAP, ordering; the same at both grades |
-| `doc/integration.rst` | datasheet for chip integration: outline, pins, supply, clocks, port budgets, resets, power and IR drop at each grade, test access, spare cells and revision code, hand-off views |
-| `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
-| `eco/README.rst` | the ECO stage for the next functional change and for fixes in metal alone |
-| `tb/README.rst` | the testbench, its runs and the surviving mutants |
-| `runs/` | the table of runs, a record of each run that decided something, and the release notes |
-| `tools/README.rst` | the tools of each step and their versions |
+- The walk bound is not in release 2.2. A stream of PAGE_MAPs to one bank
+  still holds back every walk that reaches it (interface, APB). The walk
+  turn that bounds it to 10 loads of the bank is verified in RTL
+  (`eco/next_base/`), but it needs 599 gates and 48 flops, and the spare
+  groups within reach of the bank registers hold 468 usable gates
+  (specification, fix in metal of release 2.2; run record 32). It waits for
+  the next base-layer change. Its bound also needs a PAGE_MAP stream
+  without pauses (`make unit-walkturn-gaps`, a known miss; review row R2).
+- The hold margin is +8.2 ps at FF on the completion inputs.
+- In four-state simulation the victim of a fill with a stale count-down
+  compare is unknown, and the simulator takes line 0 (run record 31).
+- SRAM-based figures (slack through the macros, their power, IR drop) are
+  estimates, because the macros have typical-only abstract views.
+- The cache model runs at a scaled-down size outside CI, the netlist was not
+  timed flat under a parent, and the netlist benches run without delays.
+- Tags exist in the local repository only.
 
 ## Building
 
-The project needs the installed sign-off command `signoff` and the tools that
-`tools/README.rst` lists (synthesis, place and route, simulation and
-equivalence), with OpenROAD, Verilator, KLayout, Yosys with sby, rumur (for
-`make model`) and Python 3. Outputs go to `build/`.
+The project needs the installed sign-off command `signoff`, the tools that
+`tools/README.rst` lists, OpenROAD, Verilator, KLayout, Yosys with sby,
+rumur (for `make model`) and Python 3. Outputs go to `build/`.
 
 | Command | Result |
 |---|---|
-| `make synth` | synthesized netlist in `build/synth/` |
-| `make place` | floorplan, power grid, scan swap and stitch, placement at 0.833 ns in `build/place/` |
-| `make structures` | slack of each critical structure on the placed design |
-| `make layout` | clock tree, routing, ECO stage, fill and GDS (`build/finish/`, `build/gds/`) |
-| `make views` | hand-off GDS, LEF, Liberty per mode and corner, netlist, SPEF, the SDC of both grades and the chain file in `build/views/`, read back as a parent would |
-| `make gate-results` | scan, TAP and BIST benches on the hand-off netlist |
-| `make equivalence` | equivalence of the placed netlist with the RTL |
-| `make unit-seqtab`, `make unit-resbound`, `make unit-resbound-2-0` | unit benches of the sequence table and of residency-table access over APB, on the present and on the 2.0 crossbar |
-| `make proof-mutant`, `make proof-join` | the proofs of the two equivalent mutants |
-| `make model` | the Murphi models of the migration protocol (outside CI) |
-| `make signoff` | everything from a clean checkout to GDS, sign-off at both grades, then the project's scripts |
-| `bash .ci/run` | what CI runs on every landing (17.7 minutes on an idle machine, 8 threads) |
+| `make layout` | the 2.1 layout: synthesis, placement, clock tree, routing, fill and GDS |
+| `make metal-layout` | the 2.2 fix drawn on it after the base-layer digest check |
+| `make signoff` | both, each signed off at both grades, with the project's scripts on both netlists |
+| `make views`, `make metal-views` | hand-off views of the 2.1 and 2.2 layouts, read back |
+| `make unit-walkturn`, `make proof-victim`, `make bench-four-state` | the walk turn's unit bench, the victim proof and the four-state runs |
+| `bash .ci/run` | what CI runs on every landing |
+
+Each release is rebuilt from its commit (tags `v1.0` to `v2.2`); the
+release notes in `runs/` give each one's figures and command. The
+documents are `doc/specification.rst`, `doc/interface.rst`,
+`doc/integration.rst` (datasheet), `doc/design_review.rst`,
+`eco/README.rst`, `tb/README.rst` and `tools/README.rst`.
