@@ -21,6 +21,14 @@ The models have no APB client, and a lane there has one WALK at a time,
 answered in the step in which its bank takes it, so neither change touches
 what they hold, and they are unchanged since release 1.1.
 
+Release 2.2 changes only the revision code and an assertion, and the models
+stay as they are. The walk turn kept for the next base-layer change orders
+walks and PAGE_MAPs that wait at one bank. In the models a WALK is
+answered in the step in which its bank takes it, and nothing waits at a
+bank, so the turn is not modelled either. The order of a walk and a
+PAGE_MAP of one word that it gives is checked by the bench's
+``walk_before_map`` case instead.
+
 The table gives the last run, ``make model MODEL_THREADS=4`` on the shared
 machine.
 
