@@ -23,7 +23,10 @@ adds, removes, resizes and moves no cell.
 The figures are those of release 2.2 from the whole sign-off runs with
 `--record` of `dholak_kvc_1200_eco` and `dholak_kvc_eco` on the main build
 (run record 33) and from the project's scripts on the fixed netlist (run
-record 34). They equal those of the 2.1 layout to the last digit.
+record 34). They equal those of the 2.1 layout to the last digit, and a clean
+`make signoff` of commit `d785090`, the inputs of the release, repeated them
+at all four levels with SIGNOFF PASS, the base-layer digest matched and the
+project's scripts passing on both netlists (run record 35).
 
 | Target | Required | 1.2 GHz grade | 1.0 GHz grade |
 |---|---|---|---|
@@ -76,8 +79,17 @@ rumur (for `make model`) and Python 3. Outputs go to `build/`.
 | `make unit-walkturn`, `make proof-victim`, `make bench-four-state` | the walk turn's unit bench, the victim proof and the four-state runs |
 | `bash .ci/run` | what CI runs on every landing |
 
-Each release is rebuilt from its commit (tags `v1.0` to `v2.2`); the
-release notes in `runs/` give each one's figures and command. The
+Each release is rebuilt from its commit, and its release note in `runs/`
+gives its figures.
+
+| Release | Commit | Command |
+|---|---|---|
+| 2.2 | RELEASE_COMMIT (`v2.2`) | `make signoff`, `make metal-views`, `make metal-scripts` (run record 35) |
+| 2.1 | `a82d487` (`v2.1`) | `make signoff`, `make views`, `make gate-results` (run record 30) |
+| 2.0 | `9742145` (`v2.0`) | the same (run record 26) |
+| 1.1 | `3cfc2d8` (`v1.1`) | `make signoff`, `make eco-views`, `make eco-gate-results` (run record 22) |
+| 1.0 | `a9bdd98` (`v1.0`) | `make signoff`, `make views`, `make gate-results` (run record 17) |
+ The
 documents are `doc/specification.rst`, `doc/interface.rst`,
 `doc/integration.rst` (datasheet), `doc/design_review.rst`,
 `eco/README.rst`, `tb/README.rst` and `tools/README.rst`.
