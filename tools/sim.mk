@@ -37,6 +37,8 @@ endef
 # on the patched copy of release 2.2 and on the RTL of release 2.1. A run
 # passes when the simulator exits 0 with BENCH PASS; the 2.1 target passes
 # only when every run fails by an assertion.
+# The cell models are named by path, because this file is read before the
+# rule that makes them.
 FOUR_STATE_RUNS = workload reorder workload_access random
 FOUR_STATE_DIR  = $(BUILD)/four_state
 FOUR_STATE_SRC ?= $(FECO_SRC)
@@ -48,7 +50,7 @@ four_state_files = -v $(CELL_MODELS) $(MACRO_MODELS) \
 
 .PHONY: bench-four-state bench-four-state-2-1
 
-bench-four-state: $(CELL_MODELS)
+bench-four-state: $(BUILD)/netsim/cells.v
 	$(MAKE) --no-print-directory metal-src
 	@mkdir -p $(FOUR_STATE_DIR)/2_2
 	@failed=""; for run in $(FOUR_STATE_RUNS); do \
@@ -60,7 +62,7 @@ bench-four-state: $(CELL_MODELS)
 	  else echo "$$run: four-state FAIL (exit $$status), log $$log"; failed="$$failed $$run"; fi; \
 	done; test -z "$$failed"
 
-bench-four-state-2-1: $(CELL_MODELS)
+bench-four-state-2-1: $(BUILD)/netsim/cells.v
 	@mkdir -p $(FOUR_STATE_DIR)/2_1
 	@passed=""; for run in $(FOUR_STATE_RUNS); do \
 	  log=$(FOUR_STATE_DIR)/2_1/$$run.log; \
