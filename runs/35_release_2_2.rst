@@ -58,7 +58,14 @@ the inputs of ``d785090``, gave SIGNOFF PASS with 30 checks each, the lock
 and the record included, and nothing pending, in 42 and 41 minutes side by
 side.
 
-CI_RUN
+CI (``.ci/run``) on a clean clone of commit ``9ca2428`` with an empty home
+folder, on an otherwise idle machine at its pinned 8 threads, passed all 12
+steps in 1,527 s (25.5 minutes), above the 20 minutes aimed at. The 2.1 and
+2.2 benches with their mutants side by side took 519 s, the early sign-off
+of both grades 546 s, and the new steps (victim proof, four-state runs and
+the walk turn's unit bench) 96 s. The first run, on ``1b14402``, failed the
+four-state step alone, because a clean checkout had not built the cell
+models that it named; ``9ca2428`` fixes that.
 
 Rebuilding the releases
 =======================
@@ -68,7 +75,7 @@ The table gives the command that rebuilds each release from its commit.
 =======  ====================  ============================================  ==================================
 Release  Commit               Command                                       Gives
 =======  ====================  ============================================  ==================================
-2.2      RELEASE_COMMIT        ``make signoff``, ``make metal-views``,       the 2.1 layout rebuilt and the 2.2
+2.2      ``9ca2428``        ``make signoff``, ``make metal-views``,       the 2.1 layout rebuilt and the 2.2
          (``v2.2``)           ``make metal-scripts``                        fix on it, four levels, views
 2.1      ``a82d487``           ``make signoff``, ``make views``,             the 2.1 layout at both grades
          (``v2.1``)           ``make gate-results``

@@ -77,14 +77,14 @@ rumur (for `make model`) and Python 3. Outputs go to `build/`.
 | `make signoff` | both, each signed off at both grades, with the project's scripts on both netlists |
 | `make views`, `make metal-views` | hand-off views of the 2.1 and 2.2 layouts, read back |
 | `make unit-walkturn`, `make proof-victim`, `make bench-four-state` | the walk turn's unit bench, the victim proof and the four-state runs |
-| `bash .ci/run` | what CI runs on every landing |
+| `bash .ci/run` | what CI runs on every landing (25.5 minutes on an idle machine, 8 threads, run record 35) |
 
 Each release is rebuilt from its commit, and its release note in `runs/`
 gives its figures.
 
 | Release | Commit | Command |
 |---|---|---|
-| 2.2 | RELEASE_COMMIT (`v2.2`) | `make signoff`, `make metal-views`, `make metal-scripts` (run record 35) |
+| 2.2 | `9ca2428` (`v2.2`) | `make signoff`, `make metal-views`, `make metal-scripts` (run record 35) |
 | 2.1 | `a82d487` (`v2.1`) | `make signoff`, `make views`, `make gate-results` (run record 30) |
 | 2.0 | `9742145` (`v2.0`) | the same (run record 26) |
 | 1.1 | `3cfc2d8` (`v1.1`) | `make signoff`, `make eco-views`, `make eco-gate-results` (run record 22) |
