@@ -14,7 +14,7 @@ SDC_FILES := $(wildcard constraints/*.sdc constraints/modes/*.sdc)
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth synth-split equivalence equivalence-bad early bench ci-bench ci-bench-eco ci-benches ci signoff clean tools-check
+.PHONY: FORCE synth synth-split equivalence equivalence-bad early bench ci-bench ci signoff clean tools-check
 
 # A stamp holds the sha256 sums of a stage's inputs and is rewritten only
 # when they change, so stages redo on content and not on dates.
@@ -86,16 +86,6 @@ ci-bench:
 	signoff run $(CONFIG) -j $(THREADS) --only $(BENCH_CHECKS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff/$(TOP).design
 
-# The bench of the metal-only fix, on the patched copy, with its mutants
-ci-bench-eco:
-	$(MAKE) metal-src
-	signoff run signoff/$(TOP)_1200_eco.toml -j $(THREADS) --only lock,design,bench,mutants \
-	  --out $(BUILD)/signoff/$(TOP)_1200_eco.bench
-
-# Both benches side by side, each on half the threads
-ci-benches:
-	$(MAKE) -j 2 --output-sync=target ci-bench ci-bench-eco THREADS=$$(( ($(THREADS) + 1) / 2 ))
-
 ci:
 	$(MAKE) ci-bench
 	$(MAKE) synth
@@ -121,8 +111,8 @@ define signoff_side_by_side
 endef
 
 # The command's verdict at both grades and the project's own scripts decide
-# the result, first for the layout of release 2.1 and then for the
-# metal-only fix drawn on it
+# the result. The rebuilt base layers are compared with the committed digest
+# of the release, on which a later metal-only change is drawn.
 .PHONY: signoff-levels
 
 signoff-levels:
@@ -130,9 +120,9 @@ signoff-levels:
 
 signoff: synth $(FLOW_FINAL)
 	status=0; \
+	$(MAKE) metal-digest || status=1; \
 	$(MAKE) signoff-levels || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
-	$(MAKE) metal-signoff || status=1; \
 	exit $$status
 
 clean:

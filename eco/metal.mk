@@ -1,15 +1,18 @@
 # ============================================================================
-# metal.mk: metal-only fix on the base layers of release 2.1
+# metal.mk: metal-only change on the released base layers
 # ============================================================================
 
 # ----------------------------------------------------------------------------
 # The fix
 # ----------------------------------------------------------------------------
-# Patches of the released RTL and testbench that the metal carries, and the
-# committed digest of the base layers that it must be drawn on
-METAL_PATCHES ?= eco/revision.patch eco/victim.patch eco/tb_revision.patch
-METAL_DIGEST  ?= eco/base_2_1.digest
-METAL_IDCODE  ?= 4D4C7001
+# Patches of the released RTL and testbench that the metal carries, its
+# two sign-off configurations and IDCODE, and the committed digest of the
+# base layers that it must be drawn on. A change gives the first four.
+METAL_PATCHES ?=
+METAL_CONFIG_1200 ?=
+METAL_CONFIG_1000 ?=
+METAL_IDCODE  ?=
+METAL_DIGEST  ?= eco/base_2_3.digest
 METAL_DIR      = $(BUILD)/meco
 METAL_PLAN     = $(METAL_DIR)/plan
 METAL_ROUTE    = $(METAL_DIR)/route
@@ -25,6 +28,14 @@ METAL_MAKE     = $(MAKE) --no-print-directory ECO_PATCHES="$(METAL_PATCHES)"
 # ----------------------------------------------------------------------------
 metal-digest: $(FINISH_DIR)/$(TOP).def
 	python3 eco/base_digest.py --def $(FINISH_DIR)/$(TOP).def --compare $(METAL_DIGEST)
+
+# The release's digest, written from its finished layout and committed
+RELEASE_NAME ?= 2.3
+
+.PHONY: metal-digest-update
+metal-digest-update: $(FINISH_DIR)/$(TOP).def
+	python3 eco/base_digest.py --def $(FINISH_DIR)/$(TOP).def --write $(METAL_DIGEST) \
+	  --source "the finished layout of release $(RELEASE_NAME) ($$(git rev-parse --short HEAD))"
 
 # A start layout with one cell moved by a site must fail the comparison.
 metal-digest-bad: $(FINISH_DIR)/$(TOP).def
@@ -44,7 +55,7 @@ metal-synth:
 	$(METAL_MAKE) eco-synth
 
 metal-bench:
-	$(METAL_MAKE) eco-bench ECO_CONFIG=signoff/$(TOP)_1200_eco.toml
+	$(METAL_MAKE) eco-bench ECO_CONFIG=$(METAL_CONFIG_1200)
 
 # ----------------------------------------------------------------------------
 # Plan: pin moves and spare cells
@@ -126,15 +137,15 @@ metal-equivalence: $(METAL_FINISH)/$(TOP).v
 metal-equivalence-bad: metal-equivalence
 	$(MAKE) $(FECO_LOGIC_ARGS) equivalence-bad FLOW_NETLIST=$(METAL_FINISH)/$(TOP).v
 
-METAL_CONFIGS = signoff/$(TOP)_1200_eco.toml signoff/$(TOP)_eco.toml
+METAL_CONFIGS = $(METAL_CONFIG_1200) $(METAL_CONFIG_1000)
 
 # The scripts once on the fixed netlist, each grade's targets against its
 # ECO configuration and power
 METAL_SCRIPTS = NETLIST=$(METAL_FINISH)/$(TOP).v CHAINS=$(METAL_FINISH)/chains.txt \
   IDCODE_ARG=+expect_idcode=$(METAL_IDCODE) \
-  GRADE_CONFIG_1200=signoff/$(TOP)_1200_eco.toml GRADE_CONFIG_1000=signoff/$(TOP)_eco.toml \
-  GRADE_POWER_1200=$(BUILD)/signoff/$(TOP)_1200_eco/power/instances.tsv \
-  GRADE_POWER_1000=$(BUILD)/signoff/$(TOP)_eco/power/instances.tsv
+  GRADE_CONFIG_1200=$(METAL_CONFIG_1200) GRADE_CONFIG_1000=$(METAL_CONFIG_1000) \
+  GRADE_POWER_1200=$(BUILD)/signoff/$(basename $(notdir $(METAL_CONFIG_1200)))/power/instances.tsv \
+  GRADE_POWER_1000=$(BUILD)/signoff/$(basename $(notdir $(METAL_CONFIG_1000)))/power/instances.tsv
 
 metal-scripts:
 	$(MAKE) --no-print-directory signoff-scripts $(METAL_SCRIPTS)
@@ -151,6 +162,8 @@ metal-signoff: metal-layout
 	exit $$status
 
 metal-levels:
+	@test -n "$(strip $(METAL_CONFIGS))" || { echo "no sign-off configurations given: make $@" \
+	  "METAL_CONFIG_1200=signoff/NAME.toml METAL_CONFIG_1000=signoff/NAME.toml"; exit 1; }
 	$(call signoff_side_by_side,$(METAL_CONFIGS))
 
 # ----------------------------------------------------------------------------
@@ -158,7 +171,7 @@ metal-levels:
 # ----------------------------------------------------------------------------
 # The spares used and the cells reconnected, written from the build and
 # compared with the committed table
-METAL_FROZEN = signoff/$(TOP)_eco.frozen.toml
+METAL_FROZEN ?= signoff/$(TOP)_metal.frozen.toml
 METAL_FROZEN_TABLE = python3 eco/metal_frozen.py --plan $(METAL_PLAN)/plan.json \
   --reconnected $(METAL_ROUTE)/reconnected_cells.txt --name $(notdir $(METAL_FROZEN))
 
@@ -223,35 +236,3 @@ metal-doc-picture: $(METAL_FINISH)/$(TOP).odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF=$(METAL_FINISH)/$(TOP).def PICTURE=doc/layout.png WIDTH=400 SHOW_POWER=0 \
 	  openroad -exit -no_init -no_splash flow/picture.tcl > $(METAL_FINISH)/doc_picture.log 2>&1 \
 	  || { tail -5 $(METAL_FINISH)/doc_picture.log; exit 1; }
-
-# ----------------------------------------------------------------------------
-# Walk turn for the next base-layer change
-# ----------------------------------------------------------------------------
-# The turn's RTL and bench patches on a copy of their own, with the fix of
-# release 2.2. The bench must pass there and fail on the crossbar of 2.1.
-NEXT_BASE_BUILD   = $(BUILD)/next_base
-NEXT_BASE_PATCHES = eco/revision.patch eco/victim.patch eco/next_base/walk_turn.patch eco/next_base/walk_turn_tb.patch
-NEXT_BASE_2_1     = eco/revision.patch eco/victim.patch eco/next_base/walk_turn_tb.patch
-
-.PHONY: next-base-bench next-base-bench-2-1 next-base-mutants
-
-next-base-bench:
-	$(MAKE) --no-print-directory BUILD=$(NEXT_BASE_BUILD) eco-src ECO_PATCHES="$(NEXT_BASE_PATCHES)"
-	signoff run signoff/$(TOP)_walk_turn.toml -j $(THREADS) --only lock,design,bench \
-	  --out $(BUILD)/signoff/$(TOP)_walk_turn.bench
-
-next-base-mutants:
-	$(MAKE) --no-print-directory BUILD=$(NEXT_BASE_BUILD) eco-src ECO_PATCHES="$(NEXT_BASE_PATCHES)"
-	signoff run signoff/$(TOP)_walk_turn.toml -j $(THREADS) --only lock,design,bench,mutants \
-	  --out $(BUILD)/signoff/$(TOP)_walk_turn.mutants
-
-# On the 2.1 crossbar the bench must fail, and only in the runs that judge
-# the turn (workload_access and ordering).
-next-base-bench-2-1:
-	$(MAKE) --no-print-directory BUILD=$(NEXT_BASE_BUILD) eco-src ECO_PATCHES="$(NEXT_BASE_2_1)"
-	@signoff run signoff/$(TOP)_walk_turn.toml -j $(THREADS) --only lock,design,bench \
-	  --out $(BUILD)/signoff/$(TOP)_walk_turn.bench_2_1 > $(BUILD)/signoff/$(TOP)_walk_turn.bench_2_1.log 2>&1; \
-	status=$$?; grep -E "^(PASS|FAIL|ERROR)  bench" -A4 $(BUILD)/signoff/$(TOP)_walk_turn.bench_2_1.log; \
-	if grep -q "^FAIL  bench" $(BUILD)/signoff/$(TOP)_walk_turn.bench_2_1.log; then \
-	  echo "the walk turn's bench fails on the 2.1 crossbar, as it must"; \
-	else echo "the walk turn's bench did not fail on the 2.1 crossbar (exit $$status)"; exit 1; fi
