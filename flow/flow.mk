@@ -271,3 +271,19 @@ stage-times:
 # Hand-off views and their read-back by a parent
 # ----------------------------------------------------------------------------
 include flow/views.mk
+
+# ----------------------------------------------------------------------------
+# Grant ends
+# ----------------------------------------------------------------------------
+# Setup slack of the ends that a bank's grant reaches, placed and routed
+.PHONY: grant-slack grant-slack-final
+grant-slack: $(PLACE_DIR)/grant_func.txt
+grant-slack-final: $(FINISH_DIR)/grant_func.txt
+
+$(PLACE_DIR)/grant_%.txt: $(PLACE_DIR)/$(TOP).odb flow/grant_slack.tcl $(SDC_FILES)
+	$(FLOW_ENV) MODE=$* MODE_SDC=constraints/$*$(LAYOUT_GRADE).sdc DB=$< REPORT=$@ \
+	  $(PNR) -exit flow/grant_slack.tcl > $(@D)/grant_$*.log 2>&1 || { tail -20 $(@D)/grant_$*.log; exit 1; }
+
+$(FINISH_DIR)/grant_%.txt: $(FINISH_DIR)/$(TOP).odb flow/grant_slack.tcl $(SDC_FILES)
+	$(FLOW_ENV) CORNERS=slow MODE=$* MODE_SDC=constraints/$*$(LAYOUT_GRADE).sdc DB=$< SPEF=$(FINISH_DIR)/$(TOP).spef REPORT=$@ \
+	  $(PNR) -exit flow/grant_slack.tcl > $(@D)/grant_$*.log 2>&1 || { tail -20 $(@D)/grant_$*.log; exit 1; }
