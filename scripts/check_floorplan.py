@@ -293,6 +293,10 @@ def apply_edit(path, design, chains):
             else:
                 status = words[2]
             design.components[words[1]] = (master, status, x, y, orient)
+        elif words[0] == "remove":
+            del design.components[words[1]]
+            for terms in design.nets.values():
+                terms[:] = [term for term in terms if term[0] != words[1]]
         elif words[0] == "grow_die":
             grow = float(words[1])
             design.die = (design.die[0], design.die[1], design.die[2] + grow, design.die[3] + grow)
@@ -634,7 +638,7 @@ def check_spares(design, masters, chains, start, settings, content):
         changed = sorted(name for name in set(before) | set(after) if before.get(name) != after.get(name))
         report(not changed, f"{len(after)} spare cells with the masters and places of the floorplan"
                + (f" (changed {changed[:3]}, {len(changed)} in all)" if changed else ""))
-        tie_nets = [net for net in start.nets if re.fullmatch(r"spare_g\d+_low", net)]
+        tie_nets = [net for net in start.nets if re.fullmatch(r"spare_g\d+_(low|high)", net)]
         rewired = [net for net in tie_nets
                    if sorted(pin for pin in start.nets[net] if pin[0] not in USED)
                    != sorted(pin for pin in design.nets.get(net, []) if pin[0] not in USED)]
@@ -712,9 +716,11 @@ def check_spares(design, masters, chains, start, settings, content):
                 break
         return driver if inversions % 2 == 0 else ("inverted", driver)
 
-    def tied(inst, pin):
-        driver = drivers.get(pin_net.get((inst, pin)))
-        return driver is not None and driver[0] != "PIN" and design.components[driver[0]][0].startswith("TIE")
+    def tied(inst, pin, index):
+        net = pin_net.get((inst, pin))
+        driver = drivers.get(net)
+        return net == f"spare_g{index:02d}_low" and driver is not None and driver[0] != "PIN" \
+            and design.components[driver[0]][0].startswith("TIELO")
 
     apb_pins = [pin["at"][0] for name, pin in design.pins.items() if name.startswith("apb_") and pin["at"]]
     apb_span = (min(apb_pins), max(apb_pins)) if apb_pins else (0.0, -1.0)
@@ -731,10 +737,10 @@ def check_spares(design, masters, chains, start, settings, content):
             inputs = [pin for pin, direction in masters[master].directions.items() if direction == "INPUT"]
             if not is_flop(master):
                 if name not in USED:
-                    untied.extend(f"{name}/{pin}" for pin in inputs if not tied(name, pin))
+                    untied.extend(f"{name}/{pin}" for pin in inputs if not tied(name, pin, index))
                 continue
             flops += 1
-            if name not in USED and not tied(name, "D"):
+            if name not in USED and not tied(name, "D", index):
                 untied.append(f"{name}/D")
             if name not in on_chain:
                 flop_faults.append(f"{name} on no chain")
@@ -745,8 +751,29 @@ def check_spares(design, masters, chains, start, settings, content):
             source = traced(pin_net.get((name, "CLK")), True)
             if pin_net.get((name, "CLK")) != clock and source != ("PIN", clock):
                 flop_faults.append(f"{name}/CLK not on {clock}")
-    report(not untied, "every spare gate input and flop data pin on a tie cell"
+    report(not untied, "every unused spare gate input and flop data pin on its group's tie-low net"
            + (f" ({untied[:3]}, {len(untied)} in all)" if untied else ""))
+
+    # A tie-low and a tie-high in every group, each alone on its own net.
+    # The tie-high net serves only the pins that a fix takes high.
+    tie_faults = []
+    for index, names in sorted(groups.items()):
+        for level, master_prefix in (("low", "TIELO"), ("high", "TIEHI")):
+            net = f"spare_g{index:02d}_{level}"
+            ties = [name for name in names if design.components[name][0].startswith(master_prefix)]
+            if len(ties) != 1:
+                tie_faults.append(f"g{index:02d} has {len(ties)} {master_prefix} cells")
+                continue
+            if net not in design.nets or drivers.get(net, ("",))[0] != ties[0]:
+                tie_faults.append(f"{net} not driven by {ties[0]}")
+                continue
+            others = [term for term in design.nets[net] if term[0] != ties[0]]
+            if level == "high" and any(inst not in USED for inst, _ in others):
+                tie_faults.append(f"{net} holds pins of unused cells")
+            if any(inst in design.components and design.components[inst][0].startswith("TIE") for inst, _ in others):
+                tie_faults.append(f"{net} has a second tie cell")
+    report(not tie_faults, f"every group holds a tie-low and a tie-high, each driving its own net"
+           + (f" ({tie_faults[:3]}, {len(tie_faults)} in all)" if tie_faults else ""))
     report(flops > 0 and not flop_faults, f"{flops} spare flops on chains, scan enable and their group's clock"
            + (f" ({flop_faults[:3]}, {len(flop_faults)} in all)" if flop_faults else ""))
 

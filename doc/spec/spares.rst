@@ -10,50 +10,126 @@ The layout carries groups of unused cells, so that a later fix in metal
 alone finds gates, scan flops and hold buffers close to any point of the
 core. Each group is a compact cluster of four rows. Every spare instance
 name starts with ``spare_`` and the group's grid index, for example
-``spare_g16_nand2_0``, and the group's tie cell is ``spare_g16_tie``.
+``spare_g16_nand2_0``, and the group's tie cells are ``spare_g16_tie_low``
+and ``spare_g16_tie_high``.
 
 The table gives the content of one group, all of the RVT flavour, and the
-count in the layout of release 2.1 (39 groups).
+count in the layout of release 2.3 (39 groups).
 
 ========================  =========  =========  =============================================
 Cell                      Per group  In layout  Use
 ========================  =========  =========  =============================================
 ``SDFHx1_ASAP7_75t_R``    4          156        scan flop, data held low, on a chain
-``NAND2xp5_ASAP7_75t_R``  6          234        gate
-``NOR2xp33_ASAP7_75t_R``  6          234        gate
-``INVx1_ASAP7_75t_R``     6          234        gate
-``BUFx2_ASAP7_75t_R``     4          156        buffer
+``NAND2xp5_ASAP7_75t_R``  7          273        gate
+``NOR2xp33_ASAP7_75t_R``  10         390        gate
+``INVx1_ASAP7_75t_R``     9          351        gate
+``BUFx2_ASAP7_75t_R``     2          78         buffer
 ``BUFx4f_ASAP7_75t_R``    2          78         buffer of the higher drive
-``AOI22xp5_ASAP7_75t_R``  4          156        gate
+``AOI22xp5_ASAP7_75t_R``  3          117        gate
 ``OAI22xp5_ASAP7_75t_R``  4          156        gate
-``XOR2xp5_ASAP7_75t_R``   4          156        gate
+``XOR2xp5_ASAP7_75t_R``   2          78         gate
 ``HB1xp67_ASAP7_75t_R``   4          156        hold buffer for the fix's own short paths
 ``TIELOx1_ASAP7_75t_R``   1          39         holds every gate input and flop data pin
+``TIEHIx1_ASAP7_75t_R``   1          39         drives the inputs that a fix takes high
 ========================  =========  =========  =============================================
 
 Every gate input and the data pin of every spare flop is held by the
-group's own tie net (``spare_g16_low``), and the gate outputs are left open.
-The spare flops have their scan enable on ``scan_en``, and their scan input
-and output are stitched into the 16 chains with all other flops, in
-placement order. The clock pin of a spare flop is on the root net of the
-clock of the logic around it, so the clock tree takes it as a sink of that
-clock's tree and a fix that uses it changes no clock net.
+group's own tie-low net (``spare_g16_low``), and the gate outputs are left
+open. The tie-high drives a net of its own (``spare_g16_high``) that has no
+load until a fix moves a gate input onto it. Until then the net has no
+wire, and extraction leaves its driver unannotated, as it does the open
+outputs of the spare gates. The spare flops have their scan enable on
+``scan_en``, and their scan input and output are stitched into the 16
+chains with all other flops, in placement order. The clock pin of a spare
+flop is on the root net of the clock of the logic around it, so the clock
+tree takes it as a sink of that clock's tree and a fix that uses it changes
+no clock net.
+
+Stand-in rules
+--------------
+
+With a tie-low and a tie-high in every group, each gate type can stand in
+for a simpler function, its other inputs held by the group's tie nets. The
+spare count uses the rules in the table (pins as named in the kit).
+
+=============  ==============  =========================================
+Function       Spare cell      Inputs held
+=============  ==============  =========================================
+inverter       ``INVx1``       none
+inverter       ``NAND2xp5``    B high
+inverter       ``NOR2xp33``    B low
+inverter       ``XOR2xp5``     B high
+inverter       ``AOI22xp5``    A2 high, B1 and B2 low
+inverter       ``OAI22xp5``    A2 low, B1 and B2 high
+buffer         ``XOR2xp5``     B low
+NAND2          ``OAI22xp5``    A2 and B2 low
+NOR2           ``AOI22xp5``    A2 and B2 high
+AOI22, OAI22   own type only
+flop           ``SDFHx1``      on the clock of the logic that it joins
+=============  ==============  =========================================
+
+An ``AOI22xp5`` with B1 and B2 low is also a NAND2, and an ``OAI22xp5``
+with B1 and B2 high a NOR2. Two inputs joined to one signal also give a
+simpler function, but they double the load on that signal. The count uses
+neither, so its figures are a lower bound.
 
 Sizing
 ------
 
-The groups are sized against a reference fix, the access bound of release
-2.1 as it would have been made in metal on the 2.0 layout. Synthesized from
-the same commit with the 2.0 crossbar in its place, the 2.1 crossbar has 29
-flops and 269 gates more. The fix is local in parts: each bank's APB turn
-(one flop and a few gates beside the bank register) and each client's round
-robin (three flops of the last bank taken and about 33 gates beside its
-answer register). The largest part that one place needs is a client's round
-robin, and twice over that is 6 flops and about 66 gates. Two groups hold 8
-flops and 72 gates, besides 8 hold buffers, and every point of the rows has
-two groups within 46.3 um (Manhattan, ``make floorplan`` layout of release
-2.1), its nearest within 24.4 um. The 39 groups together hold 5.4 times the
-flops and 5.2 times the gates of the whole fix.
+The mix of a group is derived from two reference fixes, both counted in the
+spare types.
+
+- The access bound of release 2.1, made in metal on the 2.0 layout, needs
+  29 flops and 269 gates. It is local in parts: each bank's APB turn (one
+  flop and a few gates beside the bank register) and each client's round
+  robin (3 flops and about 33 gates beside its answer register). Twice
+  the largest part, 6 flops and 66 gates, must be within reach of every
+  core-clock register.
+- The walk turn of release 2.2, synthesized alone with only the spare types
+  (``make walk-turn-count``), needs 599 gates (187 ``INVx1``, 180
+  ``NOR2xp33``, 129 ``NAND2xp5``, 44 ``AOI22xp5``, 59 ``OAI22xp5``) and 48
+  flops. One bank's share, an eighth of each type rounded up, is 24
+  inverters, 23 NOR2, 17 NAND2, 6 AOI22, 8 OAI22 (78 gates) and 6 flops. It
+  must fit the spares within reach of each bank's own registers, and two
+  shares those within reach of any pair of banks, a group in reach of both
+  counted once.
+
+The area of a group stays within that of release 2.1, which is 305 sites of
+0.054 um (16.47 um of row, 4.447 um2) from the kit's cell widths. The scan
+flops, hold buffers and tie-low stay, and the tie-high is added, which
+leaves 183 sites for gates and buffers against 186. Both ``BUFx4f`` stay,
+because the cost of a spare at the second group's distance below counts one
+ahead of the gate. Two of the four ``BUFx2`` go, since a fix can also
+buffer with an ``XOR2xp5`` (B low) or two inverters. Two of the four
+``XOR2xp5`` go, because the walk turn maps to none and they take the most
+sites of any gate. The remaining 139 sites hold the walk turn's five types
+in about its proportions, with ``AOI22xp5`` and ``OAI22xp5``, which have no
+stand-in, set first. The table gives the derivation in sites.
+
+================  ==========  ======  =========  ======  =========
+Cell              Sites each  2.1     2.1 sites  2.3     2.3 sites
+================  ==========  ======  =========  ======  =========
+``SDFHx1``        25          4       100        4       100
+``HB1xp67``       4           4       16         4       16
+``TIELOx1``       3           1       3          1       3
+``TIEHIx1``       3           0       0          1       3
+``BUFx4f``        8           2       16         2       16
+``BUFx2``         5           4       20         2       10
+``XOR2xp5``       9           4       36         2       18
+``AOI22xp5``      6           4       24         3       18
+``OAI22xp5``      6           4       24         4       24
+``NAND2xp5``      4           6       24         7       28
+``NOR2xp33``      4           6       24         10      40
+``INVx1``         3           6       18         9       27
+Group                         45      305        49      303
+================  ==========  ======  =========  ======  =========
+
+A group holds 35 logic gates and 4 buffers in 4.418 um2, against 30 and 6
+in 4.447 um2 in release 2.1. With the stand-in rules, one bank's share
+fits in 3 groups and two shares in 5, where the 2.1 mix with both ties
+needs 3 and 6. Two groups hold 8 flops and 70 logic gates, above the access
+bound's 6 and 66. The 39 groups add 172.3 um2 of cells, against 173.4 um2
+in release 2.1.
 
 The cost of a spare is its gate and the wire to it and back. The table
 gives one gate level at the slow corner, from the kit's slow Liberty with
@@ -69,10 +145,96 @@ Distance to the spare       Gate level                                   Cost
 
 A fix in metal can therefore count on its path keeping 60 to 105 ps less
 slack for each spare gate level that it adds, and cannot resize or buffer
-anything else. A fix through a path with less setup slack than that cost
-closes only at the 1.0 GHz base grade, whose period is 167 ps longer. The
-slack that such a fix finds in the layout of release 2.1 is given in the
-speed grade section.
+anything else. The reach of a spare is 46.3 um in Manhattan distance from
+the point where it joins the logic to the centre of its group. A fix
+through a path with less setup slack than the cost closes only at the 1.0
+GHz base grade, whose period is 167 ps longer.
+
+Spares at each bank
+-------------------
+
+A fix at a bank is drawn around that bank's own registers in the crossbar:
+the request held beside the bank (``u_xbar.held_req[b]``, 83 placed bits),
+its valid bit (``bank_req_valid[b]``) and the bank's arbitration state
+(``apb_waited[b]``, ``walk_waited[b]``, and five bits each of
+``lane_waiting[b]`` and ``lane_last[b]``). A group counts for a bank when
+its centre lies within reach of the centroid of these 96 registers. Spare
+flops count only on ``core_clk``, the crossbar's clock. ``make
+walk-turn-count`` assigns each bank its share from the groups in its own
+reach, a spare serving one bank only, and fails when a bank alone or any
+pair of banks falls short. With four of the six groups near bank 7 taken
+out of its input, it fails on bank 7 (``make walk-turn-count-bad``).
+
+The table gives the count on the placed layout of the 2.3 RTL with this
+mix (``make place``, then ``make walk-turn-count``), and the finished
+layout gives the same groups and counts. The
+farthest column is the distance from the centroid to the bank's farthest
+register. Every bank holds its share with more than twice the gates of
+each type that it needs, and every pair of banks holds two shares.
+
+=====  ==============  ==========  ======  ======  ======  ======  ======  ======  ======
+Bank   Centroid (um)   Farthest    Groups  Flops   INV     NOR2    NAND2   AOI22   OAI22
+=====  ==============  ==========  ======  ======  ======  ======  ======  ======  ======
+Need                                       6       24      23      17      6       8
+0      88.3, 108.3     48.0 um     7       28      63      70      49      21      28
+1      100.1, 108.4    36.4 um     7       28      63      70      49      21      28
+2      115.9, 108.5    15.4 um     7       28      63      70      49      21      28
+3      125.5, 107.0    17.0 um     8       28      72      80      56      24      32
+4      121.8, 80.3     20.7 um     8       32      72      80      56      24      32
+5      129.1, 78.7     16.0 um     7       28      63      70      49      21      28
+6      132.6, 79.8     22.0 um     7       28      63      70      49      21      28
+7      137.2, 79.1     24.7 um     6       24      54      60      42      18      24
+=====  ==============  ==========  ======  ======  ======  ======  ======  ======  ======
+
+The cell columns count cells of that type, before stand-ins, and each
+group also holds two ``XOR2xp5``. Group ``g40`` is in reach of bank 3 but
+its flops are on ``apb_pclk``. The fewest groups in reach of a pair is 7
+(banks 0 and 1, 5 and 6, 5 and 7, 6 and 7). All eight banks at once reach
+14 groups, which fall 134 gates short of eight shares, so a fix as large as
+the whole walk turn of release 2.2 would still not fit in metal at every
+bank. Each of the 15,899 core-clock registers outside the groups
+has at least two groups within reach, and the poorest has 8 flops and 70
+logic gates for the access bound's 6 and 66.
+
+Note that the registers of bank 0 spread up to 48 um from their centroid,
+so a spare near the centroid can lie beyond reach of the bank's farthest
+request bits. A fix that reaches those bits needs a buffer or a second
+level, and the slack below decides whether that fits.
+
+Slack at the bank registers
+---------------------------
+
+The table gives the worst setup slack of each bank's registers at the slow
+corner at each grade, on the placed layout above with ideal clocks and
+wires estimated from placement, and on the same layout carried through
+routing to the finished database (``make finish``, then ``make
+walk-turn-count SPARE_COUNT_STAGE=finish``), with extracted wires and
+propagated clocks. ``tools/bank_slack.tcl`` reads the slack of every end.
+A spare level from the nearest group needs 75 ps and one from the second
+group 105 ps.
+
+=====  ==============  ==============  ==============  ==============
+Bank   Placed 1.2 GHz  Placed 1.0 GHz  Routed 1.2 GHz  Routed 1.0 GHz
+=====  ==============  ==============  ==============  ==============
+0      100.8           267.8           116.6           283.6
+1      127.1           294.1           111.1           278.1
+2      176.9           343.9           129.3           296.3
+3      123.2           290.2           134.2           301.2
+4      152.6           319.6           135.3           302.3
+5      139.5           306.5           116.2           283.2
+6      130.4           297.4           122.6           289.6
+7      128.5           295.5           141.7           308.7
+=====  ==============  ==============  ==============  ==============
+
+On the routed layout every one of the 768 bank register ends has room for
+one spare level from the second group at both grades, with 111.1 ps at the
+worst end (a request bit of bank 1) in the 1.2 GHz grade. The arbitration
+state and valid bits have at least 122.8 ps there. Two spare levels fit at
+every end only in the 1.0 GHz base grade, where every end has at least
+278.1 ps. On
+the placed layout two request bits of bank 0 had 100.8 and 103.3 ps, room
+for a level from the nearest group only, so the slack of the layout at hand
+must be read again before a fix is drawn.
 
 Placement
 ---------
@@ -85,14 +247,15 @@ its point, at most 10 um away in Manhattan distance, on rows of at least
 keep-out. A point with no such place gets no group. Every spare cell is
 FIXED, so the placers work around the groups as around the taps.
 
-Every spare instance and every group's tie net is also marked dont_touch
-from insertion. Placement, legalization and the clock tree leave the FIXED
-cells where they stand, and repair and tie fanout repair neither resize,
-buffer nor remove marked cells and nets. The repair after placement
-leaves the 39 tie nets of 85 pins each as they are. The scan stitcher
-lifts the mark of a spare flop only to wire its scan input and output. The
-tree builder moves the spare flops' clock pins onto its leaves as it does
-every sink's, and the mark does not stop it.
+Every spare instance and both tie nets of every group are also marked
+dont_touch from insertion. Placement, legalization and the clock tree leave
+the FIXED cells where they stand, and repair and tie fanout repair neither
+resize, buffer nor remove marked cells and nets. The repair after
+placement leaves the 39 tie-low nets of 88 pins each and the 39 tie-high
+nets as they are. The scan stitcher lifts the mark of a spare flop only to
+wire its scan input and output. The tree builder moves the spare flops'
+clock pins onto its leaves as it does every sink's, and the mark does not
+stop it.
 
 A group is clocked by ``apb_pclk`` when its centre lies in the north half
 of the core and within the span of the APB pins along the north edge, and
@@ -111,9 +274,9 @@ own in a chain, with two lockup latches.
 Figures
 -------
 
-The floorplan stage prints the figures below. They are those of the
-netlist of release 2.1 at the frozen side, with the utilization
-derivation of the floorplan section.
+The floorplan stage prints the figures below. They are those of the 2.3
+netlist at the frozen side, with the utilization derivation of the
+floorplan section.
 
 ===========================================  ============================================
 Quantity                                     Value
@@ -122,19 +285,18 @@ Grid points                                  49 (7 x 7, 24 um pitch)
 Points without a group                       10, in macros, halos, keep-out or short rows
 Groups G                                     39, of which 2 on ``apb_pclk``
 Group cluster                                4.212 x 1.080 um, four rows
-Spare cells                                  1,716 and 39 tie cells
-Spare cell area S                            173.4 um2 (4.45 um2 a group)
+Spare cells                                  1,833 and 78 tie cells
+Spare cell area S                            172.3 um2 (4.42 um2 a group)
 Farthest row point from a group's centre     24.0 um, Manhattan
-Scan netlist cell area A                     9,634.1 um2
+Scan netlist cell area A                     9,706.1 um2
 Row area at the frozen side F                17,658.2 um2
-Starting utilization A / F                   54.6%
-Starting utilization with spares (A + S)/F   55.5%
+Starting utilization A / F                   55.0%
+Starting utilization with spares (A + S)/F   55.9%
 ===========================================  ============================================
 
-With the 156 spare flops the 16 chains hold 1,006 to 1,007 flops each and
-need 9 lockup latches, against 997 to 998 flops and 7 latches without
-spares. The longest stitch is 50.2 um at stitching and 64.4 um in the
-placed layout.
+With the 156 spare flops the 16 chains hold 1,012 to 1,013 flops each and
+need 9 lockup latches. The longest stitch is 53.2 um at stitching and
+50.4 um in the placed layout.
 
 Revision tie pairs
 ------------------
