@@ -77,18 +77,47 @@ equivalence-bad: $(EQUIV_DIR)/equivalent.stamp
 	  grep -E "Verdict" run.log | tail -1; test $$status -eq 1; }
 
 # ----------------------------------------------------------------------------
-# Spare cells that the walk turn needs
+# Spare cells that the walk turn needs, bank by bank
 # ----------------------------------------------------------------------------
-# The turn logic alone, mapped to the spare groups' types, for the count in
-# the specification's section on the fix in metal
-SPARE_COUNT_DIR = $(BUILD)/spare_count
+# The 2.2 turn logic alone, mapped to the spare groups' types, sizes a fix
+# at the bank registers. One bank's share of it is counted against the
+# spares within reach of each bank in the placed layout (or the finished
+# one, with SPARE_COUNT_STAGE=finish), with the setup slack of the bank
+# register ends at both grades.
+SPARE_COUNT_STAGE ?= place
+SPARE_COUNT_DIR  = $(BUILD)/spare_count/$(SPARE_COUNT_STAGE)
+SPARE_COUNT_SPEF = $(if $(filter finish,$(SPARE_COUNT_STAGE)),$(BUILD)/finish/$(TOP).spef)
+SPARE_COUNT_IN   = $(SPARE_COUNT_DIR)/walk_turn_cells.txt $(SPARE_COUNT_DIR)/bank_slack_1200.txt \
+                   $(SPARE_COUNT_DIR)/bank_slack_1000.txt
+SPARE_COUNT      = python3 eco/spares_in_reach.py --def $(BUILD)/$(SPARE_COUNT_STAGE)/$(TOP).def \
+                   --chains $(BUILD)/place/chains.txt \
+                   --need $(SPARE_COUNT_DIR)/walk_turn_cells.txt \
+                   --slack "1.2 GHz=$(SPARE_COUNT_DIR)/bank_slack_1200.txt" \
+                   --slack "1.0 GHz=$(SPARE_COUNT_DIR)/bank_slack_1000.txt"
 
-.PHONY: walk-turn-count
+.PHONY: walk-turn-count walk-turn-count-bad
 
-walk-turn-count: $(BUILD)/finish/$(TOP).def
-	@mkdir -p $(SPARE_COUNT_DIR)
-	$(SYNTH) tools/spare_count.tcl walk_turn_logic $(SPARE_COUNT_DIR) rtl/kvc_pkg.sv eco/next_base/walk_turn_logic.sv \
-	  > $(SPARE_COUNT_DIR)/synth.log 2>&1 || { tail -20 $(SPARE_COUNT_DIR)/synth.log; exit 1; }
-	@echo "cells of the walk turn:"
-	@grep -oE "^ *[A-Za-z0-9]+_ASAP7_75t_R" $(SPARE_COUNT_DIR)/walk_turn_logic.v | sort | uniq -c
-	python3 eco/spares_in_reach.py --def $(BUILD)/finish/$(TOP).def
+$(SPARE_COUNT_DIR)/walk_turn_cells.txt: rtl/kvc_pkg.sv eco/next_base/walk_turn_logic.sv tools/spare_count.tcl
+	@mkdir -p $(@D)
+	$(SYNTH) tools/spare_count.tcl walk_turn_logic $(@D) rtl/kvc_pkg.sv eco/next_base/walk_turn_logic.sv \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -oE "^ *[A-Za-z0-9]+_ASAP7_75t_R" $(@D)/walk_turn_logic.v | sort | uniq -c > $@
+
+$(SPARE_COUNT_DIR)/bank_slack_%.txt: $(BUILD)/$(SPARE_COUNT_STAGE)/$(TOP).odb tools/bank_slack.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) DB=$< SPEF=$(SPARE_COUNT_SPEF) MODE=func MODE_SDC=constraints/func$(if $(filter 1200,$*),_1200).sdc REPORT=$@ \
+	  $(PNR) -exit tools/bank_slack.tcl > $(@D)/bank_slack_$*.log 2>&1 || { tail -20 $(@D)/bank_slack_$*.log; exit 1; }
+
+walk-turn-count: $(SPARE_COUNT_IN)
+	$(SPARE_COUNT)
+
+# With four of the six groups near bank 7 taken out of the count, it must
+# fail, and on bank 7's own share.
+walk-turn-count-bad: $(SPARE_COUNT_IN)
+	@if $(SPARE_COUNT) --edit tests/cases/spare_count_bank_short.edit > $(SPARE_COUNT_DIR)/bad_case.log 2>&1; then \
+	  echo "spares_in_reach.py passed a bank with too few spares"; exit 1; \
+	elif grep -q "^FAIL  bank 7:" $(SPARE_COUNT_DIR)/bad_case.log; then \
+	  echo "spares_in_reach.py failed spare_count_bank_short.edit as it must:"; grep FAIL $(SPARE_COUNT_DIR)/bad_case.log; \
+	else \
+	  echo "spares_in_reach.py failed spare_count_bank_short.edit, but not on bank 7:"; tail -5 $(SPARE_COUNT_DIR)/bad_case.log; exit 1; \
+	fi
