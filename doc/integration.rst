@@ -13,45 +13,63 @@ Design
 ======
 
 Dholak-KVC is the KV-cache page offload and prefetch engine, one per HBM3E
-stack. It is one flat hard block, ``dholak_kvc``, in ASAP7, with 74,309
-placed cells and 13 SRAM macros, full scan in 16 chains and March C- memory
-BIST behind an IEEE 1149.1 TAP. What is seen at its ports is specified in
-the interface document (Dholak-KVC interface), and its structure in the
-specification (Dholak-KVC specification).
+stack. It is one flat hard block, ``dholak_kvc``, in ASAP7, with 13 SRAM
+macros, full scan in 16 chains and March C- memory BIST behind an IEEE
+1149.1 TAP. What is seen at its ports is specified in the interface document
+(Dholak-KVC interface), and its structure in the specification (Dholak-KVC
+specification). This datasheet describes release 2.3, revision 5.
 
 One layout serves two speed grades, into which parts are sorted at test.
 The 1.2 GHz grade runs ``core_clk`` at 0.833 ns and the 1.0 GHz base grade
-at 1.0 ns. Both grades share the function, the registers, IDCODE h4D4C7001
-and the APB ``ID`` value h4B564304. Each layout has its own chain definition file,
-the ``dholak_kvc_chains.txt`` traced in that layout's netlist (section 8.2).
+at 1.0 ns. Both grades share the function, the registers, IDCODE h5D4C7001
+and the APB ``ID`` value h4B564305. Each layout has its own chain definition
+file, the ``dholak_kvc_chains.txt`` traced in that layout's netlist (section
+9.2).
 
 Release 2.1 is a new set of base layers for release 2.0, with the same
 outline, pins, port budgets, modes and grades, so it drops into the same
 slot. It bounds the wait of a residency-table access over APB, and carries
 spare cells for later fixes in metal alone and a revision code that metal
-can change (section 9). Its netlist and scan
-chains differ from those of 2.0.
+can change (section 10). Its netlist and scan chains differ from those of
+2.0.
 
-Release 2.2 is a fix in metal alone on the base layers of release 2.1. It
-sets revision 4 (IDCODE h4D4C7001, ``ID`` h4B564304) by moving six pins
-between the cells of their tie pairs and changes no cell, so every place,
-pin, chain and figure of 2.1 stands. The mask layers that differ from 2.1
+Release 2.2 was a fix in metal alone on the base layers of release 2.1. It
+set revision 4 (IDCODE h4D4C7001, ``ID`` h4B564304) by moving six pins
+between the cells of their tie pairs and changed no cell, so every place,
+pin, chain and figure of 2.1 stood. The mask layers that differ from 2.1
 are M1 to M4 and the vias V1 to V3.
 
-This datasheet gives what a parent design needs to place, supply, clock,
-constrain and test the block at either grade. Every figure comes from the
-2.2 layout, unless it is marked as an estimate. The sign-off figures are
-those of run record 33, which equal those of the 2.1 layout in run record
-28 to the last digit, and the views, their read-back and the gate-level
-results are those of run record 34. The hand-off
-views are listed in section 10.
+Release 2.3 is a new set of base layers for the 2.2 design, with the same
+outline, pins, pin order, macro places, port budgets, modes and grades, so
+it drops into the same slot. Every mask layer is new, and its netlist and
+scan chains differ from those of 2.2. It bounds the wait of a walk and of a
+completion commit at each residency bank (section 7), gives every spare
+group a tie-high beside its tie-low and a new mix of gates (section 10), and
+sets revision 5. It also changes which line of the sequence table's cache a
+miss replaces once the count-down buffer has drained. That can move the
+cycle in which a count-down, a commit or an answer completes, but no value
+at the ports (Dholak-KVC interface, section Completion link).
 
-The block's own timing closes in all four modes at every corner at both
-grades. The table gives the sign-off figures (run record 33), with
-parasitics extracted from the routed layout and 5% on-chip variation. The
-worst slack of ``bist`` equals that of ``func`` at every corner, and so does
-that of ``capture``, but for setup at SS in the base grade. The last row gives the farthest that a port register's clock
-arrives from the mean arrival of section 4, over all modes and corners.
+This datasheet gives what a parent design needs to place, supply, clock,
+constrain and test the block at either grade. The 2.3 layout has not been
+signed off yet. Until it is, the figures of the layout given here (timing,
+clock arrival, power and IR drop, cell and chain counts, and the places of
+the spare groups and tie pairs) are those of the 2.2 layout, and each names
+its run. The sign-off figures of 2.2 are those of run record 33, and its
+views, their read-back and the gate-level results those of run record 34.
+Figures that rest on an estimate are marked so. The hand-off views are
+listed in section 11.
+
+On the 2.2 layout the block's own timing closed in all four modes at every
+corner at both grades. The table gives its sign-off figures (run record 33),
+with parasitics extracted from the routed layout and 5% on-chip variation.
+The worst slack of ``bist`` equals that of ``func`` at every corner, and so
+does that of ``capture``, but for setup at SS in the base grade. The port
+register row gives the farthest that a port register's clock arrives from
+the mean arrival of section 4, over all modes and corners, and the last row
+the placed cells, spare and tie cells included.
+
+.. figures: release 2.2, to be replaced
 
 ================================  ==========  ============
 Figure                            1.2 GHz     1.0 GHz
@@ -65,6 +83,7 @@ Hold slack, every mode, SS        +26.1 ps    +26.1 ps
 Hold slack, every mode, TT        +15.8 ps    +15.8 ps
 Hold slack, every mode, FF        +8.2 ps     +8.2 ps
 Port registers from the mean      15.2 ps     15.2 ps
+Placed cells                      74,309      74,309
 ================================  ==========  ============
 
 Outline and pins
@@ -121,13 +140,14 @@ Every signal pin stands exactly where it stood in release 1.1, with the
 same layer and size. The floorplan places each pin from a table generated
 from the finished 1.1 layout (``flow/pin_positions.txt``), and the 2.0 and
 2.1 DEFs were compared with that table pin by pin, 443 of 443 equal (run
-records 24 and 28). The 2.2 layout keeps the pins of 2.1, which sign-off's
-frozen check compares shape by shape (run record 33). Without the table
-the pin placer, whose choice follows the netlist, had moved the schedule,
-admission, descriptor, completion and TAP groups by 4 to 55 um along their
-edges. The pin map that the datasheet of releases 1.0 and 1.1 gave came
-from an earlier layout of 1.0 and did not match the released layouts; the
-table above is that of the released 1.1 layout, of 2.0, 2.1 and 2.2.
+records 24 and 28). The 2.2 layout kept the pins of 2.1, which sign-off's
+frozen check compared shape by shape (run record 33), and the 2.3 floorplan
+places every pin from the same table. Without the table the pin placer,
+whose choice follows the netlist, had moved the schedule, admission,
+descriptor, completion and TAP groups by 4 to 55 um along their edges. The
+pin map that the datasheet of releases 1.0 and 1.1 gave came from an earlier
+layout of 1.0 and did not match the released layouts. The table above is
+that of the released 1.1 layout and of every release since.
 
 Supply
 ======
@@ -150,10 +170,14 @@ y \\ x      9.105      59.105     109.105     159.105
 
 The bump over the keep-out (159.105, 9.105) lands on M9 only, which the
 keep-out allows. Supplies were ideal at the bumps in sign-off. The static
-drop of the block itself (section 7) is counted against the 3% limit at 1.25
+drop of the block itself (section 8) is counted against the 3% limit at 1.25
 times the workload's power. The drops add, so the parent's grid and package
 share what is left. The 1.2 GHz grade, with the shorter period, draws the
-more power, so its drop sets the share: 0.67% of the supply on VDD and
+more power, so its drop sets the share.
+
+.. figures: release 2.2, to be replaced
+
+On the 2.2 layout the parent's share is 0.67% of the supply on VDD and
 1.17% on VSS (estimates, run record 33).
 
 Clocks
@@ -179,7 +203,9 @@ registers, driver at the pin included. It is a property of the layout and
 does not depend on the grade. The port budgets of section 5 count from it,
 so a parent register that faces a port should be clocked at that arrival.
 The timing models carry the insertion delay in their arcs. The table gives
-the mean arrival in every mode (run record 33).
+the mean arrival in every mode on the 2.2 layout (run record 33).
+
+.. figures: release 2.2, to be replaced
 
 =============  ==========  ==========  ==========
 Clock          SS          TT          FF
@@ -233,11 +259,13 @@ bounded at one core period (0.833 ns or 1.0 ns) without clock latency, with
 no hold check. In ``capture`` and ``shift`` they drive their domains
 directly and are timed as inputs.
 
-The table gives the worst slack that the read-back of section 10 found at the
-ports of each group in ``func`` in the 1.2 GHz grade, on the netlist with
-its parasitics (run record 34). Setup is at the slow corner and hold at the
-fast one. Ports that only a reset or crossing bound constrains are left out
-(the three resets and ``scan_in[4]``).
+The table gives the worst slack that the read-back of section 11 found at
+the ports of each group in ``func`` in the 1.2 GHz grade, on the 2.2 netlist
+with its parasitics (run record 34). Setup is at the slow corner and hold at
+the fast one. Ports that only a reset or crossing bound constrains are left
+out (the three resets and ``scan_in[4]``).
+
+.. figures: release 2.2, to be replaced
 
 ============  ===========  ==========  ============  ===========
 Group         Input setup  Input hold  Output setup  Output hold
@@ -255,11 +283,12 @@ The base grade adds 167 ps, the difference of the periods, to the setup
 slack at every ``core_clk`` port of the schedule, admission, descriptor and
 completion groups. At the scan ports the budget grows with the period, so
 the base grade adds 100 ps there. Hold and the ports of the other clocks do
-not depend on the grade. In ``shift`` and ``capture`` the least hold slack at a port is 19.1 ps, at
-``cpl_data[10]`` at the fast corner, as in ``func``. The read-back times
-ports from the clock at the block's pin and the model's arcs, so its hold
-figures at the completion inputs lie above sign-off's +8.2 ps, which counts
-from the register nearest the mean arrival.
+not depend on the grade. In ``shift`` and ``capture`` the least hold slack
+at a port is 19.1 ps, at ``cpl_data[10]`` at the fast corner, as in
+``func``. The read-back times ports from the clock at the block's pin and
+the model's arcs, so its hold figures at the completion inputs lie above
+sign-off's +8.2 ps, which counts from the register nearest the mean
+arrival.
 
 Resets
 ======
@@ -287,6 +316,47 @@ After ``tap_trst_n`` rises the TAP leaves reset on the second falling edge
 of ``tap_tck``, so the tester holds ``tap_tms`` high for the first five
 rising edges. In operation ``scan_mode`` and ``scan_en`` must be held at 0.
 
+Waits at the residency banks
+============================
+
+Each residency bank takes one request at a time from four sources: the
+walks of RESUME and OFFLOAD commands, PAGE_MAP commands, completion commits
+and residency-table accesses over APB. Release 2.3 bounds the wait of each
+of them at its bank whatever the others send, so a stream of PAGE_MAPs to
+one bank holds back neither a walk nor a table access. In release 2.2 and
+earlier such a stream, faster than one PAGE_MAP every two core cycles, held
+back every walk that reached the bank for as long as it lasted.
+
+The table gives the bounds, which hold at both grades outside reset and the
+clearing pass. C and A count the commits and table accesses that the bank
+takes in the window. The interface states each bound with its conditions,
+in the section named.
+
+=====================  ===================================================  ===============
+Request at its bank    Bound                                                Interface
+=====================  ===================================================  ===============
+Walk, each bank it     taken within 10 of the requests that the bank takes  APB
+visits                 for PAGE_MAPs and walks, plus C + A; under a
+                       PAGE_MAP stream within 2 x (10 + C + A) + 2 core
+                       cycles
+Completion commit      taken within 4 core cycles of reaching the head of   Completion link
+                       the completion path, 16 where other clients hold
+                       the bank's answers back
+Table access over APB  ends within 11 ``apb_pclk`` cycles of its access     APB
+                       phase
+PAGE_MAP under walks   at least every second request that the bank takes    APB
+                       apart from commits and table accesses
+=====================  ===================================================  ===============
+
+A walk's wait is the sum of its visits, one for each residency word of its
+range. ``cpl_ready`` is also low while a bank's operation queue or the
+sequence table's count-down buffer is full, which the commit bound does not
+cover. A PAGE_MAP and a walk of one residency word that are pending together
+are served in either order within these bounds, except that once a PAGE_MAP
+has been taken ahead of a waiting walk while no other walk wants that bank,
+the walk goes ahead of every later PAGE_MAP to the bank (Dholak-KVC
+interface, section APB).
+
 Power
 =====
 
@@ -297,10 +367,13 @@ The IR drop is the static drop with ideal supplies at the 16 bumps. The
 tables give the figures at the workload and at 1.25 times it, where power
 and drop are scaled in proportion. The SRAM macros have typical, abstract
 views only, so every figure in the tables is an estimate. Each table is
-printed from its grade's sign-off report by ``scripts/power_figures.py``
-(run record 33), and is replaced whole when the power is measured again.
+printed from its grade's sign-off report by ``scripts/power_figures.py``,
+and is replaced whole when the power is measured again. The tables give the
+2.2 layout (run record 33).
 
 The table gives the 1.2 GHz grade, with ``core_clk`` at 0.833 ns.
+
+.. figures: release 2.2, to be replaced
 
 ===========================  ===============  ===============
 Figure                       Workload         1.25 x workload
@@ -317,6 +390,8 @@ Static IR drop, VSS          1.46% (10.2 mV)  1.83% (12.8 mV)
 ===========================  ===============  ===============
 
 The table gives the 1.0 GHz base grade, with ``core_clk`` at 1.0 ns.
+
+.. figures: release 2.2, to be replaced
 
 ===========================  ===============  ===============
 Figure                       Workload         1.25 x workload
@@ -363,16 +438,31 @@ Scan chains
 -----------
 
 Every flop of the three domains is on one of 16 chains, from ``scan_in[i]``
-to ``scan_out[i]``. Chains 0 to 12 hold 1,007 flops and chains 13 to 15
-hold 1,006, 16,109 in all, the 156 spare flops included. Nine
-``DLLx1_ASAP7_75t_R`` lockup latches sit where a chain passes from one
-clock domain to another (one each in chains 4, 5 and 6, two each in chains
-10, 11 and 12), and they add no shift cycle. Every scan flop shifts through its
-inverted output, so a chain with an odd number of flops delivers the
-complement of what entered it. Chains 0 to 12 deliver the data inverted
-and chains 13 to 15 unchanged. These figures belong to the 2.1 layout, which
-release 2.2 keeps (run records 29 and 34), and the chain files of earlier
-releases do not apply to it.
+to ``scan_out[i]``, the spare flops included. ``DLLx1_ASAP7_75t_R`` lockup
+latches sit where a chain passes from one clock domain to another, and they
+add no shift cycle. Every scan flop shifts through its inverted output, so a
+chain with an odd number of flops delivers the complement of what entered
+it.
+
+Each release has its own chain definition file, the
+``dholak_kvc_chains.txt`` of its views. Releases 1.0, 1.1, 2.0, 2.1 and 2.3
+differ in netlist and stitch order, and release 2.2 reconnected no scan pin
+and kept the 2.1 file. The table gives the chains of the 2.2 layout, which
+are those of 2.1 (run records 29 and 34).
+
+.. figures: release 2.2, to be replaced
+
+==========  ================  ==============  ===========
+Chains      Flops each        Lockup latches  At scan_out
+==========  ================  ==============  ===========
+0 to 3      1,007             none            inverted
+4 to 6      1,007             one each        inverted
+7 to 9      1,007             none            inverted
+10 to 12    1,007             two each        inverted
+13 to 15    1,006             none            unchanged
+All         16,109, of them   9
+            156 spare
+==========  ================  ==============  ===========
 
 To shift, ``scan_mode`` and ``scan_en`` are held at 1 and the three resets
 at 1, and the tester's shift clock drives ``core_clk``, ``apb_pclk`` and
@@ -384,13 +474,22 @@ whose falling-edge TAP flops stand in a row takes one rising edge fewer, and
 the chain file gives each chain's count (``shifts``).
 
 Shift is timed at 10 ns in both grades, so the ``scan_en`` times are the
-same for both. For a capture, ``scan_en`` must fall at least 0.213 ns
-before the launch edge at the clock ports (0.170 ns before a falling edge
-of ``tap_tck``) and be held for at least 0.157 ns after each rising edge.
-These are the slow-corner figures, which exceed the typical and fast ones
-(run record 34). They come from the sign-off timing of ``shift`` in the
-1.2 GHz grade, where ``scan_en`` is free (specification, section Modes),
-and the chain file gives the settle time.
+same for both. For a capture, ``scan_en`` must fall and be held for at
+least the times in the table. They are the slow-corner figures of the 2.2
+layout, which exceed the typical and fast ones (run record 34). They come
+from the sign-off timing of ``shift`` in the 1.2 GHz grade, where
+``scan_en`` is free (specification, section Modes), and the chain file gives
+the settle time.
+
+.. figures: release 2.2, to be replaced
+
+=====================================================  ===========
+``scan_en``                                            Time
+=====================================================  ===========
+Fall before the launch edge at the clock ports         0.213 ns
+Fall before a falling edge of ``tap_tck``              0.170 ns
+Hold after each rising edge                            0.157 ns
+=====================================================  ===========
 
 The chain file ``dholak_kvc_chains.txt`` is generated from the routed
 netlist by tracing each chain from its ``scan_in`` port. Lines starting with
@@ -439,17 +538,28 @@ significant bit first. The table gives the instructions.
 ======  ===========  =====  ==============================================
 Code    Instruction  Bits   Register
 ======  ===========  =====  ==============================================
-b0001   IDCODE       32     h4D4C7001 (version 4, part hD4C7)
+b0001   IDCODE       32     h5D4C7001 (version 5, part hD4C7)
 b1000   BIST         16     BIST request and status
 b1111   BYPASS       1      captures 0
 other   BYPASS       1      captures 0
 ======  ===========  =====  ==============================================
 
-Release 2.2 reads h4D4C7001 at both speed grades. Release 1.0 read
-h1D4C7001, releases 1.1 and 2.0 read h2D4C7001 and release 2.1 h3D4C7001,
-so a test program tells the releases apart by the version field, but
-neither 1.1 from 2.0 nor one grade from the other. The version comes from tie cells that a
-metal revision can reconnect (section 9).
+Release 2.3 reads h5D4C7001 at both speed grades. The table gives the
+IDCODE and the APB ``ID`` of every release. A test program tells the
+releases apart by the version field, but neither 1.1 from 2.0 nor one grade
+from the other. From release 2.1 the version and the revision come from tie
+cells that a metal revision can reconnect (section 10).
+
+=======  ==========  ==========
+Release  IDCODE      ``ID``
+=======  ==========  ==========
+1.0      h1D4C7001   h4B564301
+1.1      h2D4C7001   h4B564301
+2.0      h2D4C7001   h4B564301
+2.1      h3D4C7001   h4B564303
+2.2      h4D4C7001   h4B564304
+2.3      h5D4C7001   h4B564305
+=======  ==========  ==========
 
 The table gives the fields of the BIST register.
 
@@ -493,46 +603,63 @@ The cycle counts below hold at both grades. A run follows these steps.
 
 Where several macros fail, the one that failed first is reported, the lowest
 number among those failing in the same cycle. The configuration registers
-keep their values over a run. On the hand-off netlist, with ``core_clk`` at
-0.833 ns, a clean run was done 3,360 ns after the request, and a stuck bit
-in bank 6, in sequence-table macro 1 and in the FIFO was reported as macro
-6, 9 and 12 with its first failing address (run record 34).
+keep their values over a run.
+
+.. figures: release 2.2, to be replaced
+
+On the hand-off netlist of 2.2, with ``core_clk`` at 0.833 ns, a clean run
+was done 3,360 ns after the request, and a stuck bit in bank 6, in
+sequence-table macro 1 and in the FIFO was reported as macro 6, 9 and 12
+with its first failing address (run record 34).
 
 Spare cells and revision code
 =============================
 
-The layout carries 39 groups of spare cells for fixes in metal alone,
-on a 24 um grid over the core (Dholak-KVC specification, spare cells). Each
-group holds 4 scan flops (``SDFHx1``), 36 gates (``NAND2xp5``, ``NOR2xp33``,
-``INVx1``, ``BUFx2``, ``BUFx4f``, ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``)
-and 4 hold buffers (``HB1xp67``), every one named ``spare_gNN_``, with one
-``TIELOx1`` (``spare_gNN_tie``) holding every gate input and flop data pin
-on its net ``spare_gNN_low``. Gate outputs are open. The spare flops stand on
-the scan chains and are clocked from the tree of the logic around them:
-``apb_pclk`` for the two groups under the APB pins (``g40``, ``g47``) and
-``core_clk`` elsewhere. A fix that uses them keeps every cell in its place,
-and the ECO stage document (``eco/README.rst``) says how it is made and
-checked. A spare gate level adds 60 to 105 ps at the slow corner, so a fix
-through a path with less slack closes only at the base grade.
+The layout carries 39 groups of spare cells for fixes in metal alone, on a
+24 um grid over the core (Dholak-KVC specification, section Spare groups).
+The table gives the content of one group and the count in the layout, all
+of the RVT flavour: 1,833 spare cells and 78 tie cells, 172.3 um2 in all.
 
-The IDCODE version (four bits) and the APB ``ID`` revision (eight bits) are
-each driven by one cell of a tie pair. The other cell stands beside it with
-its output open, so a change in metal alone can set any bit. The table gives
-where the pairs stand.
+========================  =========  =========  ==========================================
+Cell                      Per group  In layout  Use
+========================  =========  =========  ==========================================
+``SDFHx1_ASAP7_75t_R``    4          156        scan flop, data held low, on a chain
+``NAND2xp5_ASAP7_75t_R``  7          273        gate
+``NOR2xp33_ASAP7_75t_R``  10         390        gate
+``INVx1_ASAP7_75t_R``     9          351        gate
+``BUFx2_ASAP7_75t_R``     2          78         buffer
+``BUFx4f_ASAP7_75t_R``    2          78         buffer of the higher drive
+``AOI22xp5_ASAP7_75t_R``  3          117        gate
+``OAI22xp5_ASAP7_75t_R``  4          156        gate
+``XOR2xp5_ASAP7_75t_R``   2          78         gate
+``HB1xp67_ASAP7_75t_R``   4          156        hold buffer for a fix's own short paths
+``TIELOx1_ASAP7_75t_R``   1          39         holds every gate input and flop data pin
+``TIEHIx1_ASAP7_75t_R``   1          39         drives the inputs that a fix takes high
+Group                     49         1,911
+========================  =========  =========  ==========================================
 
-========================  =====  =========================================
-Field                     Bits   Place (um, lower left of the pairs)
-========================  =====  =========================================
-IDCODE version            4      ``u_tap.g_version``, x 62.0 to 63.7,
-                                 y 5.1 to 5.4, near the TAP pins
-``ID`` revision           8      ``u_apb.g_revision``, x 121.7 to 123.7,
-                                 y 107.5 to 111.5, beside the APB slave
-========================  =====  =========================================
+Every spare instance is named after its group, kind and index (for example
+``spare_g16_nand2_0`` and ``spare_g16_ff_0``), and the ties of a group are
+``spare_gNN_tie_low`` and ``spare_gNN_tie_high``. The tie-low holds every
+gate input and flop data pin on its net ``spare_gNN_low``, and the gate
+outputs are open. The tie-high drives a net of its own, ``spare_gNN_high``,
+which has no load until a fix moves an input onto it. With both ties every
+gate type can stand in for an inverter, an ``XOR2xp5`` for a buffer, an
+``OAI22xp5`` for a NAND2 and an ``AOI22xp5`` for a NOR2 (Dholak-KVC
+specification, section Stand-in rules). The spare flops stand on the scan
+chains and are clocked from the tree of the logic around them: ``apb_pclk``
+for the two groups under the APB pins (``g40``, ``g47``) and ``core_clk``
+elsewhere. Every spare cell is fixed in place, so a fix that uses them keeps
+every cell where it stands. The ECO stage document says how such a fix is
+made and checked (ECO stages, section Fixes in metal alone). A spare gate
+level adds 60 to 105 ps at the slow corner, so a fix through a path with
+less slack closes only at the base grade.
 
-Release 2.2 uses no spare cell, so every group holds its 45 cells as
+Release 2.3 uses no spare cell, so every group holds its 49 cells as
 inserted. The table gives the groups by row of the grid, each with the lower
-left corner of its cluster in um (run record 33). ``g40`` and ``g47`` are on
-``apb_pclk``.
+left corner of its cluster in um in the 2.2 layout (run record 33).
+
+.. figures: release 2.2, to be replaced
 
 =========  =================================================================
 Grid row   Groups (lower left corner, um)
@@ -555,14 +682,23 @@ Grid row   Groups (lower left corner, um)
            g47 (139.5, 155.5), g48 (154.0, 155.5)
 =========  =================================================================
 
-In release 2.2 the version bits 0 and 1 and the revision bits 0 and 1 are
-driven by the tie-low cell of their pair, and the version bit 2 and the
-revision bit 2 by the tie-high cell. Every other bit is as in 2.1.
+The IDCODE version (four bits) and the APB ``ID`` revision (eight bits) are
+each driven by one cell of a tie pair. The other cell stands beside it with
+its output open, so a change in metal alone can set any bit. In release 2.3
+the version bits 0 and 2 and the revision bits 0 and 2 are driven by the
+tie-high cell of their pair, and every other bit by the tie-low cell. The
+table gives where the pairs stood in the 2.2 layout.
 
-Each release has its own chain definition file, the
-``dholak_kvc_chains.txt`` of its views: 1.0, 1.1, 2.0 and 2.1 differ in
-netlist and stitch order. Release 2.2 reconnects no scan pin and keeps the
-2.1 file.
+.. figures: release 2.2, to be replaced
+
+========================  =====  =========================================
+Field                     Bits   Place (um, lower left of the pairs)
+========================  =====  =========================================
+IDCODE version            4      ``u_tap.g_version``, x 62.0 to 63.7,
+                                 y 5.1 to 5.4, near the TAP pins
+``ID`` revision           8      ``u_apb.g_revision``, x 121.7 to 123.7,
+                                 y 107.5 to 111.5, beside the APB slave
+========================  =====  =========================================
 
 Views
 =====
@@ -604,6 +740,8 @@ cells named ``fakeram_256x64``, ``fakeram7_128x64`` and
 of extraction rules, so the max-RC and min-RC files are one extraction, and
 a typical-corner analysis reads the max-RC file.
 
+.. figures: release 2.2, to be replaced
+
 The port delays of the parent constraints count from the clock at the
 block's pin, as the model's arcs do. An input delay is the budget plus the
 mean arrival at the file's corner, and an output delay is the budget less
@@ -617,6 +755,8 @@ files hold the BIST select and the 10% derate of the memories. Their
 instance names are the block's own, so a flat analysis of the parent reads
 them with the instance path in front.
 
+.. figures: release 2.2, to be replaced
+
 A parent reads a model with one corner loaded. Its own cell derates apply to
 the model's arcs as to any cell's, since the model's output arcs carry none
 and its setup and hold checks already carry the block's. A model cannot keep
@@ -626,28 +766,32 @@ crossing bound in ``func``, ``capture`` and ``bist``, the model reads up to
 190 ps more setup slack than the netlist. Those ports have at least 212 ps
 of slack on the netlist in the 1.2 GHz grade (run record 34).
 
-The views were read back once as a parent would read them, in the 1.2 GHz
-grade. The LEF and each model went into a session with an empty parent that
+.. figures: release 2.2, to be replaced
+
+The views of 2.2 were read back once as a parent would read them, in the 1.2
+GHz grade. The LEF and each model went into a session with an empty parent that
 instantiates the block, and each mode's constraints, the netlist and its
 parasitics into another. At every other port of every mode and corner the
-model's slack was within 5 ps of the netlist's (run record 34). The pins, their edges and layers, the free
-area of the keep-out, the GDS outline and the ports of the SPEF agreed with
-the abstract.
+model's slack was within 5 ps of the netlist's (run record 34). The pins, their
+edges and layers, the free area of the keep-out, the GDS outline and the ports
+of the SPEF agreed with the abstract.
 
 Estimates and limits
 ====================
 
 The following figures rest on estimates or were not checked:
 
+- Every figure of the layout, which is that of the 2.2 layout until the 2.3
+  layout is signed off (section 1).
 - Slack on paths through the SRAM macros, and the models' arcs on such
   paths, because the macros have a typical-only timing view (derated by
   10%).
-- Power and IR drop (section 7), for the same reason.
+- Power and IR drop (section 8), for the same reason.
 - Parasitics at the min-RC corner, which equal the max-RC ones.
 - The netlist's flat timing under a parent instance, which the read-back
   did not time (run record 34).
 - The scan, TAP and BIST benches on the netlist ran without delays (run
   record 29).
-- Fixes in metal alone through the spare cells: release 2.2 uses none, and
-  the cost of a spare gate level is computed from the kit's Liberty, not
-  timed in the layout.
+- Fixes in metal alone through the spare cells: no release has used one
+  yet, and the cost of a spare gate level is computed from the kit's
+  Liberty, not timed in the layout.

@@ -169,39 +169,125 @@ nets_rerouted       3,100     3,062
 Fixes in metal alone
 ====================
 
-From release 2.1 the base layers carry spare cell groups and revision tie
-pairs (Dholak-KVC specification, spare cells). Release 2.2 is the first fix
-made in metal alone, on the rebuilt 2.1 layout. It adds, removes, resizes
-and moves no cell. It moves pins of cells that stand in the layout from one
-net to another, and routes again only the nets whose pins change. The
-metal-only stage has its own make include (``metal.mk``) and build folder
-(``build/meco``), and it shares the patched copy and its synthesis with the
-functional ECO.
+The base layers of release 2.3 carry spare cell groups and revision tie
+pairs, so that a later change can be made in metal and vias alone
+(Dholak-KVC specification, spare cells). Such a change adds, removes,
+resizes and moves no cell. It moves pins of cells that stand in the layout
+from one net to another, and routes again only the nets whose pins change.
+The metal-only stage has its own make include (``metal.mk``) and build
+folder (``build/meco``), and it shares the patched copy and its synthesis
+with the functional ECO.
+
+Base layers
+-----------
+
+A metal change is drawn on the base layers of release 2.3 as released. The
+RTL, testbench, constraints and layout scripts of 2.3 stay as they are, so
+that make rebuilds the 2.3 layout into ``build/finish``, and the change is a
+set of patches that make applies to a copy. The base layers are every
+instance's master, place and orientation, fill included, and the die area.
+``base_digest.py`` writes a digest of them from the finished layout of the
+release build (``make metal-digest-update``), with a hash of all instances,
+the count of each master and a hash of each of 64 tiles of the die. The
+digest is committed at release as ``eco/base_2_3.digest``. ``make signoff``
+compares the rebuild with it (``make metal-digest``), and the metal stage
+compares the rebuild before the change and its own result after fill. Each
+comparison stops on any difference.
+
+Until the digest is committed, ``make metal-digest`` fails for the missing
+file, and so does ``make signoff``. Note that ``make metal-digest-bad``,
+which must see the comparison fail on a layout with one cell moved by a
+site, also passes when the digest is missing, so it shows that the
+comparison can fail only once the digest is in place.
+
+Spare groups
+------------
+
+The layout holds 39 groups of spare cells on a 24 um grid (Dholak-KVC
+specification, spare groups). Each group holds 4 scan flops, 35 logic gates
+(``NAND2xp5``, ``NOR2xp33``, ``INVx1``, ``AOI22xp5``, ``OAI22xp5``,
+``XOR2xp5``), 4 buffers, 4 hold buffers, and a tie-low and a tie-high.
+Every spare name starts with ``spare_gNN_``. Gate inputs and flop data pins
+are held by the group's tie-low net (``spare_gNN_low``), and the tie-high
+drives a net of its own (``spare_gNN_high``) that has no load. With both
+nets in every group, each gate type can stand in for a simpler function,
+its other inputs moved onto the tie nets: every gate for an inverter,
+``XOR2xp5`` for a buffer, ``OAI22xp5`` for a NAND2 and ``AOI22xp5`` for a
+NOR2 (Dholak-KVC specification, stand-in rules). A fix must keep these rules
+as well:
+
+- A spare flop is taken only from a group on the clock of the logic that it
+  joins. ``g40`` and ``g47``, under the APB pins, are on ``apb_pclk``, and
+  every other group on ``core_clk``. A used flop keeps its place on its
+  chain, and only its data pin leaves the tie net.
+- A new path that misses hold takes a spare hold buffer, since no cell can
+  be added or resized.
+- A spare is within reach when the centre of its group lies within 46.3 um
+  (Manhattan) of the point where it joins the logic. Each spare gate level
+  costs 60 to 105 ps at the slow corner, so a fix through an end with less
+  setup slack than its levels cost closes only at the 1.0 GHz base grade.
+  The specification gives the spares within reach of each bank's registers
+  and the slack of those registers (Dholak-KVC specification, spares at
+  each bank).
+- Antenna faults on the changed nets are fixed by the router's layer
+  changes, because no diode can be added.
+
+Revision bits
+-------------
+
+Each bit of the IDCODE version (``u_tap.g_version[0]`` to ``[3]``) and of
+the APB ``ID`` revision (``u_apb.g_revision[0]`` to ``[7]``) is driven by
+one cell of a tie pair (``u_bit.u_tie_high`` and ``u_bit.u_tie_low``). The
+other cell abuts it on the east with its output 0.16 um away (Dholak-KVC
+specification, revision tie pairs). Release 2.3 is revision 5: the version bits 0 and 2 and the
+revision bits 0 and 2 come from the tie-high cell of their pair, and every
+other bit from the tie-low cell. A metal revision moves the load of each bit
+that changes to the other cell of its pair. Revision 6, for example, moves
+the version bits 0 and 1 and the revision bits 0 and 1, for IDCODE
+h6D4C7001 and ``ID`` h4B564306.
 
 Use
 ---
 
-One command rebuilds the 2.1 layout when needed, draws the fix on it and
-signs off both grades with the project's scripts::
+One command rebuilds the 2.3 layout when needed, draws the change on it and
+signs off both grades with the project's scripts. The file names below are
+those that a change would add, and none of them exists until then::
 
-   make metal-signoff
+   make metal-signoff METAL_PATCHES="eco/revision_6.patch eco/tb_revision_6.patch" \
+     METAL_CONFIG_1200=signoff/dholak_kvc_1200_metal.toml \
+     METAL_CONFIG_1000=signoff/dholak_kvc_metal.toml \
+     METAL_IDCODE=6D4C7001 METAL_FROZEN=signoff/dholak_kvc_metal.frozen.toml
 
-``make signoff`` runs it after the sign-off of the 2.1 layout. The fix is
-given by ``METAL_PATCHES``, by default the patches of release 2.2.
+The change is given in the make variables below. A target that needs the
+patched copy stops with a message naming ``ECO_PATCHES`` when no patch is
+given, and ``metal-levels`` stops without the two configurations.
 
-===========================  ==================================================
-Patch                        Change
-===========================  ==================================================
-``revision.patch``           IDCODE version 4 and ``ID`` revision 4
-``victim.patch``             the sequence table's victim assertion, qualified
-                             by the count-down lane's valid bit, no gate
-``tb_revision.patch``        the reference model's IDCODE and ``ID``
-===========================  ==================================================
+=================  ====================================================  ==========================
+Variable           Holds                                                 Needed by
+=================  ====================================================  ==========================
+METAL_PATCHES      patches of ``rtl/`` and ``tb/`` for patch -p1, the    every target from
+                   revision included                                     ``metal-src`` on
+METAL_CONFIG_1200  the change's sign-off configuration at 1.2 GHz        ``metal-levels``,
+                                                                         ``metal-scripts``,
+                                                                         ``metal-bench``
+METAL_CONFIG_1000  the same at the 1.0 GHz base grade                    ``metal-levels``,
+                                                                         ``metal-scripts``
+METAL_IDCODE       the IDCODE that the changed TAP reads out, in hex     ``metal-scripts``
+                   without prefix
+METAL_FROZEN       the committed table of frozen-check exceptions, by    ``metal-frozen-table``,
+                   default ``signoff/dholak_kvc_metal.frozen.toml``      ``metal-frozen-update``
+METAL_DIGEST       the digest of the base layers, by default             ``metal-digest``, the
+                   ``eco/base_2_3.digest``                               stage itself
+RELEASE_NAME       the release named in a new digest's header, by        ``metal-digest-update``
+                   default 2.3
+=================  ====================================================  ==========================
 
-The walk turn, with its unit bench and top-level cases, is not part of
-release 2.2. Its patches stand in ``eco/next_base/`` for the next
-base-layer change, because the spares within reach of the bank registers
-cannot hold it (specification, fix in metal of release 2.2).
+``make metal-signoff`` builds the layout and runs the frozen table, the
+floorplan check, both sign-off configurations side by side and the
+project's scripts on the changed netlist. ``make metal-bench`` runs the
+bench on the patched copy under the 1.2 GHz configuration, and ``make
+metal-equivalence`` the block's equivalence job on the changed netlist.
+``make signoff`` runs only the digest comparison of the stage.
 
 Steps
 -----
@@ -209,33 +295,33 @@ Steps
 The table gives each step with its target and its output below
 ``build/meco``.
 
-==============  ========================  ==========================================  ====================
-Step            Target                    Done by                                     Output
-==============  ========================  ==========================================  ====================
-Patch and       ``metal-src``,            the functional ECO's rules                  ``build/feco/src``,
-synthesis       ``metal-synth``                                                       ``build/feco/logic``
-Plan            ``metal-plan``            ``metal_plan.py``: tie pairs whose used     ``plan/``
-                                          cell changes, and the pins to move
-Base layers     ``metal-digest``          ``base_digest.py`` against                  none
-                                          ``base_2_1.digest``
-Pin moves and                             ``metal.tcl``: moves, spare-flop clock      ``route/``
-routing                                   check, changed nets routed again, base
-                                          layers compared cell by cell
-Fill and final                            the flow's finish stage, then the digest    ``finish/``
-files                                     compared again
-GDS, picture,   ``metal-layout``          the flow's scripts                          ``gds/``, ``finish/``
+==============  ==========================  ==========================================  ====================
+Step            Target                      Done by                                     Output
+==============  ==========================  ==========================================  ====================
+Patch and       ``metal-src``,              the functional ECO's rules                  ``build/feco/src``,
+synthesis       ``metal-synth``                                                         ``build/feco/logic``
+Plan            ``metal-plan``              ``metal_plan.py``: tie pairs whose used     ``plan/``
+                                            cell changes, and the pins to move
+Base layers     ``metal-digest``            ``base_digest.py`` against                  none
+                                            ``base_2_3.digest``
+Pin moves and                               ``metal.tcl``: moves, spare-flop clock      ``route/``
+routing                                     check, changed nets routed again, base
+                                            layers compared cell by cell
+Fill and final                              the flow's finish stage, then the digest    ``finish/``
+files                                       compared again
+GDS, picture,   ``metal-layout``            the flow's scripts                          ``gds/``, ``finish/``
 timing
-Frozen table    ``metal-frozen-table``    ``metal_frozen.py``                         ``frozen.toml``
-Floorplan       ``metal-check-floorplan`` ``check_floorplan.py --used``               none
+Frozen table    ``metal-frozen-table``      ``metal_frozen.py``                         ``frozen.toml``
+Floorplan       ``metal-check-floorplan``   ``check_floorplan.py --used``               none
 check
-Equivalence     ``metal-equivalence``     the block's equivalence rule, fixed         ``build/feco/logic/
-                                          netlist against the patched RTL             equivalence``
-Sign-off        ``metal-levels``          both ECO configurations, side by side       ``build/signoff/``
-Scripts         ``metal-scripts``         the project's netlist scripts, each         ``build/netsim/``
-                                          grade's targets against its ECO
-                                          configuration
-Views           ``metal-views``           the flow's view rules                       ``views/``
-==============  ========================  ==========================================  ====================
+Equivalence     ``metal-equivalence``       the block's equivalence rule, changed       ``build/feco/logic/
+                                            netlist against the patched RTL             equivalence``
+Sign-off        ``metal-levels``            both configurations, side by side           ``build/signoff/``
+Scripts         ``metal-scripts``           the project's netlist scripts, each         ``build/netsim/``
+                                            grade's targets against its
+                                            configuration
+Views           ``metal-views``             the flow's view rules                       ``views/``
+==============  ==========================  ==========================================  ====================
 
 The failing cases are ``metal-digest-bad`` (one cell moved by a site),
 ``metal-clock-bad`` (a core-clock spare flop taken from an ``apb_pclk``
@@ -246,75 +332,81 @@ cell that is no spare) and ``metal-equivalence-bad``.
 Plan and pin moves
 ------------------
 
-The plan compares the finished 2.1 netlist with the netlist synthesized
-from the patched RTL. A revision bit changes where the patched netlist
-drives its load from the other cell of the bit's tie pair. Each load of the
-old cell's net then moves to the other cell's net, 0.16 um away. The
-revision nets are kept through synthesis and layout, so the stage lifts
-their dont_touch mark for the move alone. A move names the net that it
-leaves, and the stage stops if the pin is on another net.
+A revision bit changes where the patched netlist drives its load from the
+other cell of the bit's tie pair. Each load of the old cell's net then moves
+to the other cell's net. The revision nets are kept through synthesis and
+layout, so the stage lifts their dont_touch mark for the move alone. A move
+names the net that it leaves, and the stage stops if the pin is on another
+net.
 
 A spare flop that a fix uses must be on the clock of the logic that it
 joins. The stage traces the clock pin of each spare flop in the plan back
-through the tree to its port, and stops when that is not the logic's
-clock. Release 2.2 uses no spare cell, so the check has nothing to trace in
-it. A spare flop keeps its name, scan enable and place on its chain, and
-only its data pin would move off the tie net.
+through the tree to its port, and stops when that is not the logic's clock.
 
-Routing and base layers
------------------------
+Routing and base-layer checks
+-----------------------------
 
 Every net whose pins change loses its wires and is routed again on the
 signal layers, and the router's violations name the nets that are routed
 once more (``flow/eco_procs.tcl``). Fill stays in place. The stage records
 every instance's master, place and orientation before the moves and
 compares them after routing, and stops on any difference. The final DEF is
-compared with the committed digest of the 2.1 base layers as well.
+compared with the committed digest as well.
 
 Sign-off configuration
 ----------------------
 
-``dholak_kvc_1200_eco`` and ``dholak_kvc_eco`` include the locked limits of
-their grade, the block's common file and the generated frozen table. They
-keep the items below of the rebuilt 2.1 layout.
+A change signs off with two configurations of its own, one for each grade.
+Each includes the locked limits of its grade, the block's common file and
+the generated frozen table, and keeps the items below of the rebuilt 2.3
+layout.
 
 ==============  ===========================================================
 Key             Value
 ==============  ===========================================================
+design          ``build/feco/src/design_1200.json`` at 1.2 GHz,
+                ``build/feco/src/design.json`` at 1.0 GHz
+files.synth     ``build/feco/logic/synth/dholak_kvc.v``
+files.def       ``build/meco/finish/dholak_kvc.def``
+files.gds       ``build/meco/gds/dholak_kvc.gds``
 frozen.start    ``build/finish/dholak_kvc.def``, whose base layers equal
-                the digest of release 2.1
+                the digest of release 2.3
 frozen.keep     ports, clock_tree, base_layers, pins, pin_order, outline
-frozen.except   the spares that the fix uses, by name, written by the ECO
-                stage; none in release 2.2
-frozen.reason   the fix's cause
+frozen.except   the spares that the change uses, by name, written by the
+                stage
+frozen.reason   the change's cause
 ==============  ===========================================================
 
 The kept items compare cells, places, pins and the clock tree but not
 connections, and sign-off fails an exception that matches no change. So the
 reconnected cells are listed in the generated table as comments with the
-bit that each serves, and only used spares would be exceptions. The goals
-are zero on ``cells_added``, ``cells_removed``, ``cells_resized`` and
-``cells_moved``, and ``nets_rerouted`` is bounded from the plan: its 12
-nets whose pins change, times 1.24 for the neighbours that the router
-moved in release 1.1, rounded up to 15.
+bit or function that each serves, and only used spares are exceptions. The
+goals are zero on ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved``. ``nets_rerouted`` is bounded from the plan: its nets whose
+pins change, times 1.24 for the neighbours whose wires the router moves,
+rounded up. The block's common sign-off file carries no allowance for the
+spares.
+
+Limits of the stage
+-------------------
+
+The stage plans only revision bits. ``metal_plan.py`` compares the finished
+netlist with the netlist of the patched RTL, finds the tie pairs whose used
+cell changes and writes their pin moves, with an empty list of spare cells.
+``metal.tcl`` applies every pin move that a plan lists and checks the clock
+of every spare flop that it names, but nothing yet maps new logic onto spare
+cells. A change that needs spare gates or flops must first add that mapping
+to the plan. The equivalence of a used spare flop with its RTL register,
+which sign-off is to match by function, has not been shown yet either.
 
 Release 2.2
 -----------
 
-The table gives the figures of the release 2.2 fix.
-
-=======================  ========
-Figure                   2.2
-=======================  ========
-Pins moved               6
-Cells reconnected        6
-Spare cells used         0
-Nets routed again        12
-Cells added, removed,    0
-resized or moved
-Router violations        0
-Antenna violations       0
-=======================  ========
-
-The structure check of sign-off finds nothing in an unused spare, so the
-configurations carry no allowance for the spares.
+Release 2.2 was the first fix in metal alone, drawn on the rebuilt base
+layers of release 2.1. It moved six revision pins between the cells of their
+tie pairs, used no spare cell and changed no cell, and 12 nets were routed
+again against a bound of 15 (run record 33). Its metal belongs to the 2.1
+base layers, so its patches, its two sign-off configurations and the digest
+of the 2.1 base layers left main with release 2.3. Release 2.2 is rebuilt
+from its own commit, ``9ca2428`` (tag ``v2.2``), with ``make signoff``,
+``make metal-views`` and ``make metal-scripts`` (run record 35).

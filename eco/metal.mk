@@ -39,6 +39,7 @@ metal-digest-update: $(FINISH_DIR)/$(TOP).def
 
 # A start layout with one cell moved by a site must fail the comparison.
 metal-digest-bad: $(FINISH_DIR)/$(TOP).def
+	@test -f $(METAL_DIGEST) || { echo "no committed digest $(METAL_DIGEST)"; exit 1; }
 	@mkdir -p $(METAL_DIR)/bad
 	python3 tests/cases/move_one_cell.py --def $(FINISH_DIR)/$(TOP).def --out $(METAL_DIR)/bad/moved.def
 	@if python3 eco/base_digest.py --def $(METAL_DIR)/bad/moved.def --compare $(METAL_DIGEST); then \
