@@ -33,6 +33,13 @@ VARIANTS = {
         "      cd_ready      <= run && !cd_slot_valid_next[CD_SLOTS-1];\n",
         "      cd_ready      <= run && !cd_slot_valid[CD_SLOTS-1];\n",
     ),
+    # The head slot's compare of release 2.2, without the slot's valid bit,
+    # so that an empty head slot still takes a line out of the victim choice
+    "seqtab_2_2": (
+        "kvc_seqtab.sv",
+        "      hit_c[i] = c_valid && line_valid[i] && line_tag[i] == c_seq;\n",
+        "      hit_c[i] = line_valid[i] && line_tag[i] == c_seq;\n",
+    ),
 }
 
 

@@ -95,17 +95,25 @@ proof-join-bad: $(PROOF_DIR)/kvc_seqtab_ready_late.sv
 # Victim line
 # ----------------------------------------------------------------------------
 # Every fill of the sequence-table cache finds a victim, with at least four
-# candidates, from any power-up value of the registers without reset. The
-# cover shows a fill into a full cache while the idle head count-down slot
-# still hits a line.
-VICTIM_DIR     := $(PROOF_DIR)/victim
-VICTIM_SECONDS ?= 35
+# candidates, and at least six while the count-down buffer is empty, from any
+# power-up value of the registers without reset. The cover shows a fill into
+# a full cache while the empty head slot's number equals the tag of a line
+# that stays a candidate.
+#
+# The proof script takes the folder of the 2.2 table from the environment,
+# so the victim proofs follow BUILD.
+VICTIM_DIR     := $(BUILD)/proofs/victim
+VICTIM_SECONDS ?= 60
 
 .PHONY: proof-victim proof-victim-bad
 
+$(VICTIM_DIR)/kvc_seqtab_2_2.sv: rtl/kvc_seqtab.sv $(PROOF_SRC)/make_variant.py
+	@mkdir -p $(@D)
+	python3 $(PROOF_SRC)/make_variant.py seqtab_2_2 $< $@
+
 proof-victim:
 	@mkdir -p $(VICTIM_DIR)
-	@for task in prove margin4; do \
+	@for task in prove margin4 empty6; do \
 	  start=$$(date +%s); \
 	  timeout $(VICTIM_SECONDS) sby -j 2 -f -d $(VICTIM_DIR)/$$task $(PROOF_SRC)/victim.sby $$task \
 	    > $(VICTIM_DIR)/$$task.log 2>&1; status=$$?; \
@@ -123,14 +131,20 @@ proof-victim:
 	echo "PROOF victim cover PASS: reached at $$(grep -o 'step [0-9]*' $(VICTIM_DIR)/cover.log | tail -1), $$(( $$(date +%s) - start )) s"
 
 # Five candidates are not always left, since the two lookups, the two
-# execute lines and the next count-down can take out four lines at once.
-proof-victim-bad:
+# execute lines and the next count-down can take out four lines at once. The
+# table of release 2.2 compared the stale number of its empty head slot with
+# every tag, so with the buffer empty it can leave five candidates where the
+# present table leaves six. It differs from the present table in that compare
+# alone.
+proof-victim-bad: $(VICTIM_DIR)/kvc_seqtab_2_2.sv
 	@mkdir -p $(VICTIM_DIR)
-	@start=$$(date +%s); \
-	timeout $(VICTIM_SECONDS) sby -j 2 -f -d $(VICTIM_DIR)/margin5 $(PROOF_SRC)/victim.sby margin5 \
-	  > $(VICTIM_DIR)/margin5.log 2>&1; status=$$?; \
-	if [ $$status -ne 2 ] || ! grep -q 'DONE (FAIL, rc=2)' $(VICTIM_DIR)/margin5.log \
-	   || ! grep -q 'failed assertion kvc_seqtab\.' $(VICTIM_DIR)/margin5.log \
-	   || [ ! -s $(VICTIM_DIR)/margin5/engine_0/trace.vcd ]; then \
-	  tail -5 $(VICTIM_DIR)/margin5.log; echo "PROOF victim margin5: no counterexample, exit $$status, see $(VICTIM_DIR)/margin5.log"; exit 1; fi; \
-	echo "PROOF victim margin5 FAIL as it must: assertion fails at $$(grep -o 'step [0-9]*' $(VICTIM_DIR)/margin5.log | tail -1), $$(( $$(date +%s) - start )) s"
+	@for task in margin5 empty6_2_2; do \
+	  start=$$(date +%s); \
+	  VICTIM_DIR=$(VICTIM_DIR) timeout $(VICTIM_SECONDS) sby -j 2 -f -d $(VICTIM_DIR)/$$task $(PROOF_SRC)/victim.sby $$task \
+	    > $(VICTIM_DIR)/$$task.log 2>&1; status=$$?; \
+	  if [ $$status -ne 2 ] || ! grep -q 'DONE (FAIL, rc=2)' $(VICTIM_DIR)/$$task.log \
+	     || ! grep -q 'failed assertion kvc_seqtab\.' $(VICTIM_DIR)/$$task.log \
+	     || [ ! -s $(VICTIM_DIR)/$$task/engine_0/trace.vcd ]; then \
+	    tail -5 $(VICTIM_DIR)/$$task.log; echo "PROOF victim $$task: no counterexample, exit $$status, see $(VICTIM_DIR)/$$task.log"; exit 1; fi; \
+	  echo "PROOF victim $$task FAIL as it must: assertion fails at $$(grep -o 'step [0-9]*' $(VICTIM_DIR)/$$task.log | tail -1), $$(( $$(date +%s) - start )) s"; \
+	done

@@ -1273,6 +1273,24 @@ module seqtab_tb;
     end
   endfunction
 
+  // One fill watched by a directed case, with the line that it takes
+  int          fill_watch;
+  bit          fill_seen;
+  bit          fill_victim_valid;
+  logic [8:0]  fill_victim_tag;
+  bit          fill_head_valid;
+  logic [8:0]  fill_head_seq;
+
+  function automatic void note_fill();
+    if (fill_watch >= 0 && !fill_seen && u_seqtab.fill && int'(u_seqtab.fill_seq) == fill_watch) begin
+      fill_seen         = 1'b1;
+      fill_victim_valid = u_seqtab.line_valid[u_seqtab.victim];
+      fill_victim_tag   = u_seqtab.line_tag[u_seqtab.victim];
+      fill_head_valid   = u_seqtab.c_valid;
+      fill_head_seq     = u_seqtab.c_seq;
+    end
+  endfunction
+
   // Every request taken by the end of a case has executed
   function automatic void check_executed(string name);
     for (int kind = 0; kind < 3; kind++) begin
@@ -1969,6 +1987,7 @@ module seqtab_tb;
         stalled = 1'b1;
       end
       check_lane();
+      note_fill();
       observe();
       if (source == SOURCE_DYNAMIC && worst_lanes) begin
         worst_update();
@@ -2760,6 +2779,86 @@ module seqtab_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Fill after a drain of the count-down buffer
+  // --------------------------------------------------------------------------
+  // A table read of a sequence that misses fills the oldest line that no
+  // lookup hits and no stage uses. With the count-down buffer empty the head
+  // slot takes no line out, whatever number it still holds. After count-downs
+  // of 5 that go through alone, the head slot holds the number shifted down
+  // from the slot above it, which is 0 once four of them have gone. The 2.2
+  // table compared that number with every tag, so the line of sequence 0 was
+  // never a victim while the buffer stayed empty.
+  task automatic expect_fill(string name, int seq, int oldest);
+    fill_watch = seq;
+    fill_seen  = 1'b0;
+    queue_read(seq);
+    wait_idle();
+    fill_watch = -1;
+    if (!fill_seen) begin
+      report($sformatf("%s: the read of %0d made no fill", name, seq));
+    end else if (fill_head_valid) begin
+      report($sformatf("%s: the fill of %0d came with the count-down buffer holding %0d", name, seq, fill_head_seq));
+    end else if (!fill_victim_valid || int'(fill_victim_tag) != oldest) begin
+      report($sformatf("%s: fill of %0d took the line of sequence %0d (valid %0d), expected the oldest line, of sequence %0d, with the head slot empty and holding %0d",
+                       name, seq, fill_victim_tag, fill_victim_valid, oldest, fill_head_seq));
+    end
+  endtask
+
+  task automatic fill_after_drain();
+    string name;
+    int    counted;
+    int    stale;
+    int    stream_plan[$];
+    int    countdowns;
+    int    head_first;
+    int    head_second;
+    int    taken_first;
+    int    taken_second;
+    name       = "fill_after_drain";
+    counted    = 5;
+    stale      = 0;
+    countdowns = 6;
+    if (!begin_case(name, $sformatf("%0d count-downs of %0d drain the buffer, then fills of 47 and 54 with the buffer empty",
+                                    countdowns, counted))) begin
+      return;
+    end
+    repeat (countdowns) begin
+      stream_plan.push_back(counted);
+    end
+
+    // Line of 5 the oldest after its count-downs
+    table_queue.push_back(write_request(counted, entry_with(SEQ_IDLE, countdowns, 1'b0)));
+    wait_idle();
+    run_plan(stream_plan);
+    wait_idle();
+    for (int i = 0; i < 7; i++) begin
+      queue_read(40 + i);
+    end
+    wait_idle();
+    expect_fill(name, 47, counted);
+    head_first  = int'(fill_head_seq);
+    taken_first = int'(fill_victim_tag);
+
+    // Line of 0 the oldest, 0 in the empty head slot
+    queue_read(stale);
+    wait_idle();
+    table_queue.push_back(write_request(counted, entry_with(SEQ_IDLE, countdowns, 1'b0)));
+    wait_idle();
+    run_plan(stream_plan);
+    wait_idle();
+    for (int i = 0; i < 6; i++) begin
+      queue_read(48 + i);
+    end
+    wait_idle();
+    expect_fill(name, 54, stale);
+    head_second  = int'(fill_head_seq);
+    taken_second = int'(fill_victim_tag);
+    close_case(name);
+    print_figure(name, $sformatf("fill of 47 took the line of %0d and fill of 54 the line of %0d, head slot empty holding %0d and %0d",
+                                 taken_first, taken_second, head_first, head_second));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Five operations ahead of a sixth
   // --------------------------------------------------------------------------
   // Two walk ends, two walk starts and two table reads of macro 0 are queued
@@ -2956,6 +3055,7 @@ module seqtab_tb;
     hold_on              = 1'b0;
     checked_executes     = 0;
     checked_reads        = 0;
+    fill_watch           = -1;
     last_start_entry     = '0;
     last_table_entry     = '0;
     for (int kind = 0; kind < 3; kind++) begin
@@ -3081,6 +3181,7 @@ module seqtab_tb;
       order_read_then_end();
     end
     six_deep_queue();
+    fill_after_drain();
 
     // Every entry once more
     if (!stalled) begin

@@ -8,8 +8,8 @@ UNIT_THREADS ?= 4
 UNIT_SECONDS ?= 120
 UNIT_SEED    ?= 1
 
-.PHONY: unit-seqtab unit-seqtab-ahead unit-seqtab-wait-1-0 unit-seqtab-bad unit-ordering-1-0 unit-resbound \
-        unit-resbound-bad unit-resbound-2-0 \
+.PHONY: unit-seqtab unit-seqtab-ahead unit-seqtab-wait-1-0 unit-seqtab-bad unit-seqtab-victim-2-2 unit-ordering-1-0 \
+        unit-resbound unit-resbound-bad unit-resbound-2-0 \
         unit-access-2-0 unit-access-half
 
 # ----------------------------------------------------------------------------
@@ -69,16 +69,40 @@ $(SEQTAB_AGAIN_BENCH): $(SEQTAB_AGAIN_RTL) $(SEQTAB_FILES)
 	  $(patsubst rtl/kvc_seqtab.sv,$(SEQTAB_AGAIN_RTL),$(SEQTAB_FILES)) \
 	  > $(SEQTAB_AGAIN_DIR)/build.log 2>&1 || { tail -20 $(SEQTAB_AGAIN_DIR)/build.log; exit 1; }
 
-# The table of release 1.0, made in the build folder from rtl/ and a patch.
-# The checksum is that of the 1.0 file, so that a later change to rtl/ that
-# the patch still applies to cannot give a mix of the two tables.
+# The table of release 2.2, made in the build folder from rtl/ and the patch
+# of the four-state runs, which keeps the assertion a_victim_known of 2.3, so
+# that assertion is taken out here. The checksum is that of the 2.2 file, so
+# that a later change to rtl/ that the patch still applies to cannot give a
+# mix of the two tables.
+SEQTAB_2_2_DIR    = $(SEQTAB_DIR)/table_2_2
+SEQTAB_2_2_RTL    = $(SEQTAB_2_2_DIR)/kvc_seqtab.sv
+SEQTAB_2_2_BENCH  = $(SEQTAB_2_2_DIR)/obj/Vseqtab_tb
+SEQTAB_2_2_PATCH  = tests/cases/seqtab_release_2_2.patch
+SEQTAB_2_2_SHA256 = 67619db9f45f3f8a9869c92932158d70e44f64e0e1dc72850b93bc0173f9526e
+
+$(SEQTAB_2_2_RTL): rtl/kvc_seqtab.sv $(SEQTAB_2_2_PATCH) tests/units/units.mk
+	@mkdir -p $(SEQTAB_2_2_DIR)
+	patch --fuzz=0 --silent --no-backup-if-mismatch --reject-file=- --output=$@.patched $< $(SEQTAB_2_2_PATCH) || \
+	  { echo "table_2_2: $(SEQTAB_2_2_PATCH) does not apply to $<"; rm -f $@.patched; exit 1; }
+	sed '/^  a_victim_known : assert property/,+1d' $@.patched > $@ && rm -f $@.patched
+	@echo "$(SEQTAB_2_2_SHA256)  $@" | sha256sum --check --status || \
+	  { echo "table_2_2: $@ is not the table of release 2.2"; rm -f $@; exit 1; }
+
+$(SEQTAB_2_2_BENCH): $(SEQTAB_2_2_RTL) $(SEQTAB_FILES)
+	verilator --binary --timing --assert -j $(UNIT_THREADS) --timescale 1ns/1ps \
+	  --top-module seqtab_tb -Mdir $(SEQTAB_2_2_DIR)/obj \
+	  $(patsubst rtl/kvc_seqtab.sv,$(SEQTAB_2_2_RTL),$(SEQTAB_FILES)) \
+	  > $(SEQTAB_2_2_DIR)/build.log 2>&1 || { tail -20 $(SEQTAB_2_2_DIR)/build.log; exit 1; }
+
+# The table of release 1.0, made from that of release 2.2 and a patch, with
+# the checksum of the 1.0 file
 SEQTAB_1_0_DIR    = $(SEQTAB_DIR)/table_1_0
 SEQTAB_1_0_RTL    = $(SEQTAB_1_0_DIR)/kvc_seqtab.sv
 SEQTAB_1_0_BENCH  = $(SEQTAB_1_0_DIR)/obj/Vseqtab_tb
 SEQTAB_1_0_PATCH  = tests/cases/seqtab_release_1_0.patch
 SEQTAB_1_0_SHA256 = 3406e043739350569155e0e93964595716733b3a7d91b8792f7f4c20f3b04cd4
 
-$(SEQTAB_1_0_RTL): rtl/kvc_seqtab.sv $(SEQTAB_1_0_PATCH) tests/units/units.mk
+$(SEQTAB_1_0_RTL): $(SEQTAB_2_2_RTL) $(SEQTAB_1_0_PATCH) tests/units/units.mk
 	@mkdir -p $(SEQTAB_1_0_DIR)
 	patch --fuzz=0 --silent --no-backup-if-mismatch --reject-file=- --output=- $< $(SEQTAB_1_0_PATCH) > $@ || \
 	  { echo "table_1_0: $(SEQTAB_1_0_PATCH) does not apply to $<"; rm -f $@; exit 1; }
@@ -136,8 +160,10 @@ SEQTAB_ORDER_CASE = order_read_then_end
 # least one ERROR line, and not in a crash or a time-out, with a fault of the
 # lane or the macro ports reported first by its own check. The variants must
 # fail on a control wait in the case that the table passes, and on the
-# execute-once checks. The 1.0 table must fail the order of taking.
-unit-seqtab-bad: $(SEQTAB_BENCH) $(SEQTAB_VARIANT_BENCH) $(SEQTAB_AGAIN_BENCH) $(SEQTAB_1_0_BENCH)
+# execute-once checks. The 1.0 table must fail the order of taking, and the
+# 2.2 table the victim of a fill after a drain.
+unit-seqtab-bad: $(SEQTAB_BENCH) $(SEQTAB_VARIANT_BENCH) $(SEQTAB_AGAIN_BENCH) $(SEQTAB_1_0_BENCH) \
+                 unit-seqtab-victim-2-2
 	@for fault in $(SEQTAB_FAULTS); do \
 	  case $$fault in \
 	    execute_twice)     want="executed again";; \
@@ -184,6 +210,23 @@ unit-seqtab-bad: $(SEQTAB_BENCH) $(SEQTAB_VARIANT_BENCH) $(SEQTAB_AGAIN_BENCH) $
 	  echo "$(SEQTAB_ORDER_CASE): errors other than on the table read's answer, log $$log"; exit 1; fi; \
 	echo "$(SEQTAB_ORDER_CASE) on the 1.0 table: $$(grep -m1 '^ERROR .*$(SEQTAB_ORDER_CASE)' $$log)"; \
 	echo "seqtab_tb failed every bad case as it must"
+
+# The 2.2 table compares the empty head slot's number with every tag, so it
+# never takes the line of that number, 0 after a drain, as a victim. It must
+# fail the fill after a drain on the victim of its fills alone.
+SEQTAB_FILL_CASE = fill_after_drain
+
+unit-seqtab-victim-2-2: $(SEQTAB_2_2_BENCH)
+	@log=$(SEQTAB_2_2_DIR)/fill.log; \
+	timeout $(UNIT_SECONDS) $(SEQTAB_2_2_BENCH) +seed=$(UNIT_SEED) +wait_from=offer +case=$(SEQTAB_FILL_CASE) > $$log 2>&1; status=$$?; \
+	grep -E "^(STREAM|WAIT|ERROR|UNIT)" $$log; \
+	if [ $$status -eq 0 ]; then echo "$(SEQTAB_FILL_CASE): the 2.2 table took the oldest line, log $$log"; exit 1; fi; \
+	if [ $$status -eq 124 ]; then echo "$(SEQTAB_FILL_CASE): time-out, log $$log"; exit 1; fi; \
+	grep -q "^UNIT FAIL" $$log && grep -q "^ERROR .*$(SEQTAB_FILL_CASE): fill of [0-9]* took the line of sequence" $$log || \
+	  { echo "$(SEQTAB_FILL_CASE): no victim error on the 2.2 table (exit $$status), log $$log"; exit 1; }; \
+	if grep "^ERROR" $$log | grep -qv "$(SEQTAB_FILL_CASE): fill of [0-9]* took the line of sequence"; then \
+	  echo "$(SEQTAB_FILL_CASE): errors other than on the victim, log $$log"; exit 1; fi; \
+	echo "$(SEQTAB_FILL_CASE) on the 2.2 table: $$(grep -c '^ERROR' $$log) fills took another line than the oldest"
 
 # ----------------------------------------------------------------------------
 # Top-level ordering run on the 1.0 sequence table
@@ -236,6 +279,35 @@ unit-ordering-1-0: $(ORDERING_1_0_BENCH)
 	  "$$(grep -oE 'ended [0-9]+ pclk' $$log | grep -oE '[0-9]+' | sort -n | tail -1) pclk cycles of those seen"
 
 # ----------------------------------------------------------------------------
+# Crossbars of earlier releases
+# ----------------------------------------------------------------------------
+# Made in the build folder from rtl/ and patches, each checked against the
+# checksum of its release's file as for the 1.0 table. Release 2.2 kept the
+# crossbar of 2.1, so its walk turn, kept then for the next base-layer
+# change, is the 2.1 crossbar with that turn's patch.
+XBAR_DIR        = $(UNIT_DIR)/xbar
+XBAR_2_1_RTL    = $(XBAR_DIR)/release_2_1/kvc_xbar.sv
+XBAR_2_1_PATCH  = tests/cases/xbar_release_2_1.patch
+XBAR_2_1_SHA256 = 776e777c8baed811cfdf37c3a31e7ea659818af423d9b876640a2af9527be526
+XBAR_2_2_RTL    = $(XBAR_DIR)/turn_2_2/kvc_xbar.sv
+XBAR_2_2_PATCH  = tests/cases/xbar_walk_turn_2_2.patch
+XBAR_2_2_SHA256 = 44e2384dcdbdc33a91f03a25df43964715b88458a6d715cf1d553f029a27b174
+
+$(XBAR_2_1_RTL): rtl/kvc_xbar.sv $(XBAR_2_1_PATCH) tests/units/units.mk
+	@mkdir -p $(@D)
+	patch --fuzz=0 --silent --no-backup-if-mismatch --reject-file=- --output=- $< $(XBAR_2_1_PATCH) > $@ || \
+	  { echo "xbar_2_1: $(XBAR_2_1_PATCH) does not apply to $<"; rm -f $@; exit 1; }
+	@echo "$(XBAR_2_1_SHA256)  $@" | sha256sum --check --status || \
+	  { echo "xbar_2_1: $@ is not the crossbar of release 2.1"; rm -f $@; exit 1; }
+
+$(XBAR_2_2_RTL): $(XBAR_2_1_RTL) $(XBAR_2_2_PATCH)
+	@mkdir -p $(@D)
+	patch --fuzz=0 --silent --no-backup-if-mismatch --reject-file=- --output=- $< $(XBAR_2_2_PATCH) > $@ || \
+	  { echo "xbar_2_2: $(XBAR_2_2_PATCH) does not apply to $<"; rm -f $@; exit 1; }
+	@echo "$(XBAR_2_2_SHA256)  $@" | sha256sum --check --status || \
+	  { echo "xbar_2_2: $@ is not the 2.1 crossbar with the walk turn of release 2.2"; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Residency-table access over APB behind PAGE_MAP streams
 # ----------------------------------------------------------------------------
 # The whole block, built with the models and cells of the top-level bench.
@@ -261,15 +333,15 @@ $(RESBOUND_BENCH): $(RESBOUND_FILES) tests/units/units.mk
 	verilator $(RESBOUND_FLAGS) -Mdir $(RESBOUND_DIR)/obj $(RESBOUND_FILES) \
 	  > $(RESBOUND_DIR)/build.log 2>&1 || { tail -20 $(RESBOUND_DIR)/build.log; exit 1; }
 
-# The crossbar of release 2.0, made in the build folder from rtl/ and a
-# patch, with the checksum of the 2.0 file as for the 1.0 table
+# The crossbar of release 2.0, made from that of release 2.1 and a patch,
+# with the checksum of the 2.0 file
 XBAR_2_0_DIR    = $(RESBOUND_DIR)/xbar_2_0
 XBAR_2_0_RTL    = $(XBAR_2_0_DIR)/kvc_xbar.sv
 XBAR_2_0_BENCH  = $(XBAR_2_0_DIR)/obj/Vresbound_tb
 XBAR_2_0_PATCH  = tests/cases/xbar_release_2_0.patch
 XBAR_2_0_SHA256 = 707b474ba6396cc38d0ca11d8f5918a2c0dfb6b82686161e11b01860dad1a7fe
 
-$(XBAR_2_0_RTL): rtl/kvc_xbar.sv $(XBAR_2_0_PATCH) tests/units/units.mk
+$(XBAR_2_0_RTL): $(XBAR_2_1_RTL) $(XBAR_2_0_PATCH) tests/units/units.mk
 	@mkdir -p $(XBAR_2_0_DIR)
 	patch --fuzz=0 --silent --no-backup-if-mismatch --reject-file=- --output=- $< $(XBAR_2_0_PATCH) > $@ || \
 	  { echo "xbar_2_0: $(XBAR_2_0_PATCH) does not apply to $<"; rm -f $@; exit 1; }
@@ -379,90 +451,87 @@ unit-access-half: $(ACCESS_HALF_BENCH)
 	echo "access_half: $$(grep -cE '^BENCH FAIL at .*latest entries' $$log) reads outside the latest entries, first:"; \
 	grep -m1 -E "^BENCH FAIL at .*latest entries" $$log
 
+
 # ----------------------------------------------------------------------------
-# Walk turn at a bank under PAGE_MAP streams
+# Crossbar arbitration at a bank
 # ----------------------------------------------------------------------------
-# The crossbar and its eight banks alone, five lanes walking through one bank
-# while PAGE_MAPs stream to it. Every walk must be granted within 11 loads of
-# its bank, one more for each COMMIT or APB load in its wait, and every APB
-# request may lose one load. The turn state is read after every reset.
-.PHONY: unit-walkturn unit-walkturn-2-1 unit-walkturn-reset unit-walkturn-bad unit-walkturn-gaps \
+# The crossbar and its eight banks alone, five lanes walking through bank 3
+# beside PAGE_MAP streams without pauses and with pauses of 1 to 8 loads,
+# lanes that come and go, COMMITs and APB requests. The grant of every load
+# is checked against the order at a bank and the rotation among waiting
+# lanes. Every walk is held to 10 loads, at most 4 to other lanes and 5 to
+# PAGE_MAPs, with its COMMIT and APB loads on top, and to two core cycles a
+# load and one more. Every COMMIT may lose one load, to an APB turn, every
+# APB request one load and every PAGE_MAP one load to a walk turn. The turn
+# state is read after every reset.
+.PHONY: unit-walkturn unit-walkturn-gaps unit-walkturn-answers unit-walkturn-reset unit-walkturn-bad \
+        unit-walkturn-2-1 unit-walkturn-gaps-2-2 unit-walkturn-mutants unit-walkturn-mutants-rotation \
         unit-resbound-walkturn
 
-WALKTURN_DIR       = $(UNIT_DIR)/walkturn
-WALKTURN_PATCH     = eco/next_base/walk_turn.patch
-WALKTURN_FILES     = rtl/kvc_pkg.sv models/kvc_stuck_bit.sv models/fakeram_256x64.sv rtl/kvc_sram_256x64.sv \
-                     rtl/kvc_resbank.sv rtl/kvc_xbar.sv tests/units/walkturn_tb.sv
-WALKTURN_FLAGS     = --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-                     --x-initial unique --x-assign unique -j $(UNIT_THREADS) --top-module walkturn_tb
-WALKTURN_SEEDS     = 1 2 3 4 5
+WALKTURN_DIR   = $(UNIT_DIR)/walkturn
+WALKTURN_BENCH = $(WALKTURN_DIR)/xbar_2_3/obj/Vwalkturn_tb
+WALKTURN_FILES = rtl/kvc_pkg.sv models/kvc_stuck_bit.sv models/fakeram_256x64.sv rtl/kvc_sram_256x64.sv \
+                 rtl/kvc_resbank.sv rtl/kvc_xbar.sv tests/units/walkturn_tb.sv
+WALKTURN_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                 --x-initial unique --x-assign unique -j $(UNIT_THREADS) --top-module walkturn_tb
+WALKTURN_SEEDS = 1 2 3 4 5
 
-# Crossbar with the walk turn, made from rtl/ and the patch
-WALKTURN_2_2_DIR   = $(WALKTURN_DIR)/xbar_2_2
-WALKTURN_2_2_RTL   = $(WALKTURN_2_2_DIR)/kvc_xbar.sv
-WALKTURN_2_2_BENCH = $(WALKTURN_2_2_DIR)/obj/Vwalkturn_tb
+# $(call walkturn_build,DIR,CROSSBAR,OPTIONS)
+# Builds the bench in DIR/obj with CROSSBAR in place of rtl/kvc_xbar.sv
+define walkturn_build
+	@mkdir -p $(1)
+	verilator $(WALKTURN_FLAGS) $(3) -Mdir $(1)/obj $(patsubst rtl/kvc_xbar.sv,$(2),$(WALKTURN_FILES)) \
+	  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
 
-$(WALKTURN_2_2_RTL): rtl/kvc_xbar.sv $(WALKTURN_PATCH) tests/units/units.mk
-	@mkdir -p $(WALKTURN_2_2_DIR)
-	patch --fuzz=0 --silent --no-backup-if-mismatch --reject-file=- --output=- $< $(WALKTURN_PATCH) > $@ || \
-	  { echo "xbar_2_2: $(WALKTURN_PATCH) does not apply to $<"; rm -f $@; exit 1; }
+$(WALKTURN_BENCH): $(WALKTURN_FILES) tests/units/units.mk
+	$(call walkturn_build,$(WALKTURN_DIR)/xbar_2_3,rtl/kvc_xbar.sv,--assert)
 
-$(WALKTURN_2_2_BENCH): $(WALKTURN_2_2_RTL) $(WALKTURN_FILES)
-	verilator $(WALKTURN_FLAGS) -DWALK_TURN_STATE -Mdir $(WALKTURN_2_2_DIR)/obj \
-	  $(patsubst rtl/kvc_xbar.sv,$(WALKTURN_2_2_RTL),$(WALKTURN_FILES)) \
-	  > $(WALKTURN_2_2_DIR)/build.log 2>&1 || { tail -20 $(WALKTURN_2_2_DIR)/build.log; exit 1; }
+# Crossbars of releases 2.1 and 2.2, whose turn state has other names
+WALKTURN_2_1_BENCH = $(WALKTURN_DIR)/xbar_2_1/obj/Vwalkturn_tb
+WALKTURN_2_2_BENCH = $(WALKTURN_DIR)/xbar_2_2/obj/Vwalkturn_tb
 
-# Crossbar of rtl/ as it is, checked to be that of release 2.1
-WALKTURN_2_1_DIR    = $(WALKTURN_DIR)/xbar_2_1
-WALKTURN_2_1_BENCH  = $(WALKTURN_2_1_DIR)/obj/Vwalkturn_tb
-XBAR_2_1_SHA256     = 776e777c8baed811cfdf37c3a31e7ea659818af423d9b876640a2af9527be526
+$(WALKTURN_2_1_BENCH): $(XBAR_2_1_RTL) $(WALKTURN_FILES)
+	$(call walkturn_build,$(WALKTURN_DIR)/xbar_2_1,$(XBAR_2_1_RTL),--assert -DXBAR_RELEASE_2_1)
 
-$(WALKTURN_2_1_BENCH): $(WALKTURN_FILES) tests/units/units.mk
-	@mkdir -p $(WALKTURN_2_1_DIR)
-	@echo "$(XBAR_2_1_SHA256)  rtl/kvc_xbar.sv" | sha256sum --check --status || \
-	  { echo "xbar_2_1: rtl/kvc_xbar.sv is not the crossbar of release 2.1"; exit 1; }
-	verilator $(WALKTURN_FLAGS) -Mdir $(WALKTURN_2_1_DIR)/obj $(WALKTURN_FILES) \
-	  > $(WALKTURN_2_1_DIR)/build.log 2>&1 || { tail -20 $(WALKTURN_2_1_DIR)/build.log; exit 1; }
+$(WALKTURN_2_2_BENCH): $(XBAR_2_2_RTL) $(WALKTURN_FILES)
+	$(call walkturn_build,$(WALKTURN_DIR)/xbar_2_2,$(XBAR_2_2_RTL),--assert -DXBAR_RELEASE_2_2)
 
-# Turn flops left without their reset, from the patched copy. From a random
-# start the turn state must be found set after reset.
+# Turn state left without its reset. From a random start the turn state
+# must be found set after reset.
 WALKTURN_NORESET_DIR   = $(WALKTURN_DIR)/no_reset
 WALKTURN_NORESET_RTL   = $(WALKTURN_NORESET_DIR)/kvc_xbar.sv
 WALKTURN_NORESET_BENCH = $(WALKTURN_NORESET_DIR)/obj/Vwalkturn_tb
 
-$(WALKTURN_NORESET_RTL): $(WALKTURN_2_2_RTL)
+$(WALKTURN_NORESET_RTL): rtl/kvc_xbar.sv tests/units/units.mk
 	@mkdir -p $(WALKTURN_NORESET_DIR)
-	sed "/walk_waited <= '0;/d; /walk_chosen <= '0;/d" $< > $@
-	@if [ $$(diff $< $@ | grep -c '^<') -ne 2 ]; then echo "no_reset: turn flop resets not found in $<"; rm -f $@; exit 1; fi
+	sed "/^      walk_waited  <= '0;/d; /^      lane_waiting <= '0;/d; /^      lane_last    <= '0;/d" $< > $@
+	@if [ $$(diff $< $@ | grep -c '^<') -ne 3 ]; then echo "no_reset: turn state resets not found in $<"; rm -f $@; exit 1; fi
 
 $(WALKTURN_NORESET_BENCH): $(WALKTURN_NORESET_RTL) $(WALKTURN_FILES)
-	verilator $(WALKTURN_FLAGS) -DWALK_TURN_STATE -Mdir $(WALKTURN_NORESET_DIR)/obj \
-	  $(patsubst rtl/kvc_xbar.sv,$(WALKTURN_NORESET_RTL),$(WALKTURN_FILES)) \
-	  > $(WALKTURN_NORESET_DIR)/build.log 2>&1 || { tail -20 $(WALKTURN_NORESET_DIR)/build.log; exit 1; }
+	$(call walkturn_build,$(WALKTURN_NORESET_DIR),$(WALKTURN_NORESET_RTL),--assert)
 
-# Every turn taken by the lowest waiting lane, with no rotation. Lanes that
-# come back sooner then hold lane 4 off, which both the bench and the
-# crossbar's bound assertion must find.
+# Every load that goes to a lane given to the lowest lane that wants it, with
+# no rotation. Lanes that come back sooner then hold a higher lane off, which
+# both the bench's bound checks and the crossbar's bound assertion must find.
 WALKTURN_LOWEST_DIR   = $(WALKTURN_DIR)/lowest_lane
 WALKTURN_LOWEST_RTL   = $(WALKTURN_LOWEST_DIR)/kvc_xbar.sv
 WALKTURN_LOWEST_BENCH = $(WALKTURN_LOWEST_DIR)/obj/Vwalkturn_tb
 
-$(WALKTURN_LOWEST_RTL): $(WALKTURN_2_2_RTL)
+$(WALKTURN_LOWEST_RTL): rtl/kvc_xbar.sv tests/units/units.mk
 	@mkdir -p $(WALKTURN_LOWEST_DIR)
-	sed "s/walk_order\[b\] = (walk_after\[b\] != '0) ? walk_after\[b\] : walk_want\[b\];/walk_order[b] = walk_want[b];/" $< > $@
+	sed "s/lane_pick\[b\]     = (lane_waiting\[b\] != '0) ? lane_rotation\[b\] : lane_ranked\[b\];/lane_pick[b]     = lane_ranked[b];/" $< > $@
 	@if cmp -s $< $@; then echo "lowest_lane: rotation not found in $<"; rm -f $@; exit 1; fi
 
 $(WALKTURN_LOWEST_BENCH): $(WALKTURN_LOWEST_RTL) $(WALKTURN_FILES)
-	verilator $(WALKTURN_FLAGS) -DWALK_TURN_STATE -Mdir $(WALKTURN_LOWEST_DIR)/obj \
-	  $(patsubst rtl/kvc_xbar.sv,$(WALKTURN_LOWEST_RTL),$(WALKTURN_FILES)) \
-	  > $(WALKTURN_LOWEST_DIR)/build.log 2>&1 || { tail -20 $(WALKTURN_LOWEST_DIR)/build.log; exit 1; }
+	$(call walkturn_build,$(WALKTURN_LOWEST_DIR),$(WALKTURN_LOWEST_RTL),--assert)
 
 # $(call walkturn_pass,BENCH,ARGUMENTS,LOG)
 # Passes on exit code 0 with the bench's own PASS line
 define walkturn_pass
 	@start=$$(date +%s); \
 	timeout $(UNIT_SECONDS) $(1) $(2) > $(3) 2>&1; status=$$?; \
-	grep -E "^(core period|WAIT|WORST|CHECKED|ERROR|walkturn_tb:)|%Error: .*Assertion failed" $(3); \
+	grep -E "^(core period|limits|WAIT|WORST|CHECKED|ERROR|walkturn_tb:)|%Error: .*Assertion failed" $(3); \
 	echo "walkturn_tb: exit $$status after $$(( $$(date +%s) - start )) s, log $(3)"; \
 	test $$status -eq 0 && test "$$(grep -E '^walkturn_tb: ' $(3) | tail -1)" = "walkturn_tb: PASS"
 endef
@@ -475,7 +544,7 @@ endef
 define walkturn_fails
 	@start=$$(date +%s); \
 	timeout $(UNIT_SECONDS) $(1) +verilator+error+limit+1000000 $(2) > $(3) 2>&1; status=$$?; \
-	grep -E "^(WAIT|WORST|CHECKED|ERRORS)" $(3); \
+	grep -E "^(WORST|CHECKED|ERRORS)" $(3); \
 	echo "$(4): exit $$status after $$(( $$(date +%s) - start )) s, log $(3)"; \
 	if [ $$status -eq 0 ]; then echo "$(4): the bench passed a bad case"; exit 1; fi; \
 	if [ $$status -eq 124 ]; then echo "$(4): time-out"; exit 1; fi; \
@@ -487,21 +556,32 @@ define walkturn_fails
 	if [ -n "$(7)" ]; then echo "$(4): $$(grep -c 'Assertion failed in .*$(7)' $(3)) failures of $(7)"; fi
 endef
 
-unit-walkturn: $(WALKTURN_2_2_BENCH)
-	$(call walkturn_pass,$(WALKTURN_2_2_BENCH),+verilator+seed+$(UNIT_SEED),$(WALKTURN_2_2_DIR)/run.log)
+# Checks of the wait alone, without the order of grants
+WALKTURN_WAIT_CHECKS = walk bound|walk lanes|walk maps|walk cycles
 
-# Release 2.1 has no walk turn. Its walks wait for the whole stream, so the
-# bench must fail on the walk bound, and on the order after a lost load.
-unit-walkturn-2-1: $(WALKTURN_2_1_BENCH)
-	$(call walkturn_fails,$(WALKTURN_2_1_BENCH),+verilator+seed+$(UNIT_SEED),$(WALKTURN_2_1_DIR)/run.log,xbar_2_1,walk bound|order,walk bound|order,)
-	@grep -qE "^ERROR .*: walk bound: " $(WALKTURN_2_1_DIR)/run.log || { echo "xbar_2_1: no walk bound error"; exit 1; }
+unit-walkturn: $(WALKTURN_BENCH)
+	$(call walkturn_pass,$(WALKTURN_BENCH),+verilator+seed+$(UNIT_SEED),$(WALKTURN_DIR)/xbar_2_3/run.log)
+
+# Every PAGE_MAP stream without pauses instead idles up to 8 cycles after
+# each grant (review row R2)
+unit-walkturn-gaps: $(WALKTURN_BENCH)
+	$(call walkturn_pass,$(WALKTURN_BENCH),+verilator+seed+$(UNIT_SEED) +map_gap=8,$(WALKTURN_DIR)/xbar_2_3/gaps.log)
+
+# Lanes that read other banks back to back hold the stream bank's answers
+# back at the answer arbitration, so that bank's loads come further apart
+# than two cycles. A walk then waits 10 loads but up to 26 core cycles at
+# seed 1, more than the 21 that two cycles a load and the operation in
+# progress give. The specification's bound for held-back answers, eight
+# cycles a load and eight for the operation in progress, is checked here.
+unit-walkturn-answers: $(WALKTURN_BENCH)
+	$(call walkturn_pass,$(WALKTURN_BENCH),+verilator+seed+$(UNIT_SEED) +case=answer_stall +load_cycles=8 +progress=8,$(WALKTURN_DIR)/xbar_2_3/answers.log)
 
 # Every flop from a random value, then a reset of the specified length
-unit-walkturn-reset: $(WALKTURN_2_2_BENCH)
+unit-walkturn-reset: $(WALKTURN_BENCH)
 	@for seed in $(WALKTURN_SEEDS); do \
-	  log=$(WALKTURN_2_2_DIR)/reset_$$seed.log; \
+	  log=$(WALKTURN_DIR)/xbar_2_3/reset_$$seed.log; \
 	  start=$$(date +%s); \
-	  timeout $(UNIT_SECONDS) $(WALKTURN_2_2_BENCH) +verilator+seed+$$seed +verilator+rand+reset+2 > $$log 2>&1; status=$$?; \
+	  timeout $(UNIT_SECONDS) $(WALKTURN_BENCH) +verilator+seed+$$seed +verilator+rand+reset+2 > $$log 2>&1; status=$$?; \
 	  grep -E "^(WORST|CHECKED|ERROR|walkturn_tb:)|%Error: .*Assertion failed" $$log; \
 	  echo "random start, seed $$seed: exit $$status after $$(( $$(date +%s) - start )) s, log $$log"; \
 	  test $$status -eq 0 && test "$$(grep -E '^walkturn_tb: ' $$log | tail -1)" = "walkturn_tb: PASS" || exit 1; \
@@ -509,36 +589,108 @@ unit-walkturn-reset: $(WALKTURN_2_2_BENCH)
 	    { echo "seed $$seed: turn state not read after every reset"; exit 1; }; \
 	done
 
-# Bounds one below those seen, turn flops without reset and turns without
-# rotation, each of which must fail on its own checks
-unit-walkturn-bad: $(WALKTURN_2_2_BENCH) $(WALKTURN_NORESET_BENCH) $(WALKTURN_LOWEST_BENCH)
-	$(call walkturn_fails,$(WALKTURN_2_2_BENCH),+verilator+seed+$(UNIT_SEED) +walk_loads=9,$(WALKTURN_2_2_DIR)/walk_9.log,walk bound 9,walk bound,walk bound,)
-	$(call walkturn_fails,$(WALKTURN_2_2_BENCH),+verilator+seed+$(UNIT_SEED) +apb_lost=0,$(WALKTURN_2_2_DIR)/apb_0.log,APB bound 0,APB bound,APB bound,)
-	$(call walkturn_fails,$(WALKTURN_NORESET_BENCH),+verilator+seed+$(UNIT_SEED) +verilator+rand+reset+2,$(WALKTURN_NORESET_DIR)/run.log,no_reset,reset,reset|handshake|walk bound|order,a_walk_one_chosen)
-	$(call walkturn_fails,$(WALKTURN_LOWEST_BENCH),+verilator+seed+$(UNIT_SEED),$(WALKTURN_LOWEST_DIR)/run.log,lowest_lane,walk bound,walk bound,a_walk_bound)
+# Release 2.1 has no walk turn, and its walks wait for the whole stream of
+# the case of review row B4. With the order of grants left out, the bench
+# must fail on the wait of the walks and on the order after a lost load.
+unit-walkturn-2-1: $(WALKTURN_2_1_BENCH)
+	$(call walkturn_fails,$(WALKTURN_2_1_BENCH),+verilator+seed+$(UNIT_SEED) +case=e1_stream +arbitration=0,$(WALKTURN_DIR)/xbar_2_1/run.log,xbar_2_1,$(WALKTURN_WAIT_CHECKS)|order,$(WALKTURN_WAIT_CHECKS)|order,)
+	@grep -qE "^ERROR .*: walk bound: " $(WALKTURN_DIR)/xbar_2_1/run.log || { echo "xbar_2_1: no walk bound error"; exit 1; }
+
+# The walk turn of release 2.2 gives loads to lanes by rank while no PAGE_MAP
+# waits, so where a stream pauses lower lanes hold a higher one off (review
+# row R2). With the order of grants left out, the bench must fail on the
+# wait of the walks alone.
+unit-walkturn-gaps-2-2: $(WALKTURN_2_2_BENCH)
+	$(call walkturn_fails,$(WALKTURN_2_2_BENCH),+verilator+seed+$(UNIT_SEED) +map_gap=8 +arbitration=0,$(WALKTURN_DIR)/xbar_2_2/gaps.log,turn_2_2,$(WALKTURN_WAIT_CHECKS),$(WALKTURN_WAIT_CHECKS),)
+	@grep -qE "^ERROR .*: walk bound: " $(WALKTURN_DIR)/xbar_2_2/gaps.log || { echo "turn_2_2: no walk bound error"; exit 1; }
+
+# Limits one below those reached, which must each fail on their own check,
+# turn state without reset, lanes by rank alone, and the crossbars of 2.1
+# and 2.2 on the cases of review rows B4 and R2
+unit-walkturn-bad: $(WALKTURN_BENCH) $(WALKTURN_NORESET_BENCH) $(WALKTURN_LOWEST_BENCH) unit-walkturn-2-1 \
+                   unit-walkturn-gaps-2-2
+	$(call walkturn_fails,$(WALKTURN_BENCH),+verilator+seed+$(UNIT_SEED) +walk_loads=9,$(WALKTURN_DIR)/xbar_2_3/walk_9.log,walk bound 9,walk bound|walk cycles,walk bound|walk cycles,)
+	$(call walkturn_fails,$(WALKTURN_BENCH),+verilator+seed+$(UNIT_SEED) +other_lanes=3,$(WALKTURN_DIR)/xbar_2_3/lanes_3.log,other lanes 3,walk lanes,walk lanes,)
+	$(call walkturn_fails,$(WALKTURN_BENCH),+verilator+seed+$(UNIT_SEED) +map_loads=4,$(WALKTURN_DIR)/xbar_2_3/maps_4.log,PAGE_MAPs 4,walk maps,walk maps,)
+	$(call walkturn_fails,$(WALKTURN_BENCH),+verilator+seed+$(UNIT_SEED) +progress=0,$(WALKTURN_DIR)/xbar_2_3/progress_0.log,no cycle in progress,walk cycles,walk cycles,)
+	$(call walkturn_fails,$(WALKTURN_BENCH),+verilator+seed+$(UNIT_SEED) +commit_lost=0,$(WALKTURN_DIR)/xbar_2_3/commit_0.log,COMMIT bound 0,commit bound,commit bound,)
+	$(call walkturn_fails,$(WALKTURN_BENCH),+verilator+seed+$(UNIT_SEED) +apb_lost=0,$(WALKTURN_DIR)/xbar_2_3/apb_0.log,APB bound 0,APB bound,APB bound,)
+	$(call walkturn_fails,$(WALKTURN_BENCH),+verilator+seed+$(UNIT_SEED) +map_lanes=0,$(WALKTURN_DIR)/xbar_2_3/map_0.log,PAGE_MAP bound 0,map bound,map bound,)
+	$(call walkturn_fails,$(WALKTURN_NORESET_BENCH),+verilator+seed+$(UNIT_SEED) +verilator+rand+reset+2,$(WALKTURN_NORESET_DIR)/run.log,no_reset,reset,reset|handshake|arbitration|$(WALKTURN_WAIT_CHECKS)|order,a_lane_holds)
+	$(call walkturn_fails,$(WALKTURN_LOWEST_BENCH),+verilator+seed+$(UNIT_SEED) +arbitration=0,$(WALKTURN_LOWEST_DIR)/run.log,lowest_lane,$(WALKTURN_WAIT_CHECKS),$(WALKTURN_WAIT_CHECKS),a_walk_bound)
 	@echo "walkturn_tb failed every bad case as it must"
 
-# A PAGE_MAP stream that idles up to 8 cycles after each grant. While no
-# PAGE_MAP waits and no turn is set, lower lanes take loads by rank ahead of
-# a waiting higher lane, and no turn bounds those, so this run fails on the
-# walk bound of 11 loads. It stays as a known miss of that bound.
-unit-walkturn-gaps: $(WALKTURN_2_2_BENCH)
-	$(call walkturn_pass,$(WALKTURN_2_2_BENCH),+verilator+seed+$(UNIT_SEED) +map_gap=8,$(WALKTURN_2_2_DIR)/gaps.log)
+# ----------------------------------------------------------------------------
+# Mutants of the arbitration
+# ----------------------------------------------------------------------------
+# Each mutant is a patch of the present crossbar in tests/cases, built with
+# the crossbar's assertions left out. The first four survived the bench of
+# the 2.2 walk turn, the others change the rotation pointer and the waiting
+# lanes. Each must fail the bench on the check named for it.
+WALKTURN_MUTANTS          = turn_before_commit turn_dropped_at_apb turn_without_load turn_to_next_lane
+WALKTURN_ROTATION_MUTANTS = pointer_turn_only pointer_keeps_last waiting_keeps_grant waiting_at_load
+WALKTURN_MUTANT_DIR       = $(WALKTURN_DIR)/mutants
 
-# The residency access bench on the crossbar with the walk turn
-RESBOUND_2_2_BENCH = $(WALKTURN_DIR)/resbound/obj/Vresbound_tb
+.PRECIOUS: $(WALKTURN_MUTANT_DIR)/%/kvc_xbar.sv
 
-$(RESBOUND_2_2_BENCH): $(WALKTURN_2_2_RTL) $(RESBOUND_FILES)
-	@mkdir -p $(WALKTURN_DIR)/resbound
-	verilator $(RESBOUND_FLAGS) -Mdir $(WALKTURN_DIR)/resbound/obj \
-	  $(patsubst rtl/kvc_xbar.sv,$(WALKTURN_2_2_RTL),$(RESBOUND_FILES)) \
-	  > $(WALKTURN_DIR)/resbound/build.log 2>&1 || { tail -20 $(WALKTURN_DIR)/resbound/build.log; exit 1; }
+$(WALKTURN_MUTANT_DIR)/%/kvc_xbar.sv: rtl/kvc_xbar.sv tests/cases/mutant_%.patch
+	@mkdir -p $(@D)
+	patch --fuzz=0 --silent --no-backup-if-mismatch --reject-file=- --output=- $< tests/cases/mutant_$*.patch > $@ || \
+	  { echo "$*: tests/cases/mutant_$*.patch does not apply to $<"; rm -f $@; exit 1; }
+
+$(WALKTURN_MUTANT_DIR)/%/obj/Vwalkturn_tb: $(WALKTURN_MUTANT_DIR)/%/kvc_xbar.sv $(WALKTURN_FILES)
+	$(call walkturn_build,$(WALKTURN_MUTANT_DIR)/$*,$<,--no-assert)
+
+# $(call walkturn_caught,MUTANTS)
+# Passes only when the bench fails each mutant with an error of its check,
+# and not in a crash, a time-out or a crossbar assertion
+define walkturn_caught
+	@for mutant in $(1); do \
+	  case $$mutant in \
+	    turn_before_commit)  check="commit bound";; \
+	    turn_dropped_at_apb) check="order";; \
+	    turn_without_load)   check="map bound";; \
+	    waiting_keeps_grant) check="handshake";; \
+	    *)                   check="arbitration";; \
+	  esac; \
+	  log=$(WALKTURN_MUTANT_DIR)/$$mutant/run.log; \
+	  start=$$(date +%s); \
+	  timeout $(UNIT_SECONDS) $(WALKTURN_MUTANT_DIR)/$$mutant/obj/Vwalkturn_tb +verilator+seed+$(UNIT_SEED) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$$mutant: survived, log $$log"; exit 1; fi; \
+	  if [ $$status -eq 124 ]; then echo "$$mutant: time-out, log $$log"; exit 1; fi; \
+	  if grep -q "Assertion failed in walkturn_tb\.u_xbar" $$log; then echo "$$mutant: a crossbar assertion ran, log $$log"; exit 1; fi; \
+	  grep -q "^walkturn_tb: FAIL" $$log && grep -qE "^ERROR .*: $$check: " $$log || \
+	    { echo "$$mutant: no error of the $$check check (exit $$status), log $$log"; exit 1; }; \
+	  echo "$$mutant: caught by the $$check check after $$(( $$(date +%s) - start )) s ($$(grep '^ERRORS' $$log | sed 's/^ERRORS //; s/ of the / /; s/ check$$//' | paste -sd ',' - | sed 's/,/, /g'))"; \
+	  echo "  $$(grep -m1 -E "^ERROR .*: $$check: " $$log)"; \
+	done
+endef
+
+unit-walkturn-mutants: $(foreach mutant,$(WALKTURN_MUTANTS),$(WALKTURN_MUTANT_DIR)/$(mutant)/obj/Vwalkturn_tb)
+	$(call walkturn_caught,$(WALKTURN_MUTANTS))
+	@echo "walkturn_tb caught every mutant of the turn"
+
+unit-walkturn-mutants-rotation: $(foreach mutant,$(WALKTURN_ROTATION_MUTANTS),$(WALKTURN_MUTANT_DIR)/$(mutant)/obj/Vwalkturn_tb)
+	$(call walkturn_caught,$(WALKTURN_ROTATION_MUTANTS))
+	@echo "walkturn_tb caught every mutant of the rotation"
+
+# ----------------------------------------------------------------------------
+# Residency access behind the walk turn of release 2.2
+# ----------------------------------------------------------------------------
+RESBOUND_2_2_DIR   = $(WALKTURN_DIR)/resbound_2_2
+RESBOUND_2_2_BENCH = $(RESBOUND_2_2_DIR)/obj/Vresbound_tb
+
+$(RESBOUND_2_2_BENCH): $(XBAR_2_2_RTL) $(RESBOUND_FILES)
+	@mkdir -p $(RESBOUND_2_2_DIR)
+	verilator $(RESBOUND_FLAGS) -Mdir $(RESBOUND_2_2_DIR)/obj \
+	  $(patsubst rtl/kvc_xbar.sv,$(XBAR_2_2_RTL),$(RESBOUND_FILES)) \
+	  > $(RESBOUND_2_2_DIR)/build.log 2>&1 || { tail -20 $(RESBOUND_2_2_DIR)/build.log; exit 1; }
 
 unit-resbound-walkturn: $(RESBOUND_2_2_BENCH)
 	@for period in $(RESBOUND_PERIODS); do \
-	  log=$(WALKTURN_DIR)/resbound/run_$$period.log; \
+	  log=$(RESBOUND_2_2_DIR)/run_$$period.log; \
 	  timeout $(UNIT_SECONDS) $(RESBOUND_2_2_BENCH) +verilator+seed+$(UNIT_SEED) +period_ns=$$period > $$log 2>&1; status=$$?; \
 	  grep -E "^(core period|WAIT|RATE|CHECKED|ERROR|UNIT)" $$log; \
-	  echo "resbound_tb with the walk turn at $$period ns: exit $$status, log $$log"; \
+	  echo "resbound_tb with the 2.2 walk turn at $$period ns: exit $$status, log $$log"; \
 	  test $$status -eq 0 && test "$$(grep -E '^UNIT ' $$log | tail -1)" = "UNIT PASS" || exit 1; \
 	done
