@@ -19,8 +19,10 @@ or handshake. The testbench is written from it alone.
 Release 2.0 added the 1.2 GHz speed grade. Release 2.1 bounds the wait of a
 residency-table access over APB and carries a new IDCODE version and ``ID``
 revision. Release 2.2, a fix in metal of release 2.1, carries IDCODE version
-4 and ``ID`` revision 4. Every other register and cycle-level behaviour is
-that of release 2.1. Both grades have the same function at every port, so every bound in
+4 and ``ID`` revision 4. Release 2.3, new base layers, bounds the wait of a
+walk at a bank whatever the PAGE_MAPs to it, and carries IDCODE version 5
+and ``ID`` revision 5. Every other register and cycle-level behaviour is
+that of release 2.2. Both grades have the same function at every port, so every bound in
 cycles below holds at both, and only the core period differs.
 
 Conventions
@@ -304,7 +306,17 @@ A completion is matched by page against the outstanding migrations.
 
 ``cpl_ready`` is high except during reset, the clearing pass and BIST, and
 while the completion path is stalled by a full bank queue or by a full
-count-down buffer in the sequence table.
+count-down buffer in the sequence table, or while a completion commit waits
+at its bank. A commit at the head of the completion path's queue is taken by
+its bank within 4 core cycles, 16 where other clients hold the bank's
+answers back: the bank's register empties, at most one table access that
+has already lost a load there goes first, and the commit follows.
+
+The sequence table caches sequence entries in lines that the ports do not
+show. Release 2.3 changed which line a miss replaces once the count-down
+buffer has drained, so the cycle in which a count-down, a commit or an
+answer completes can differ from release 2.2 in the same traffic. No value
+at the ports changes, and every bound in this document holds.
 
 Admission
 ---------
@@ -352,9 +364,12 @@ A residency-table access (``TBL_ADDR[16]`` at 0) that starts while the engine
 runs ends within 11 ``apb_pclk`` cycles of its access phase at both grades:
 four for a register in the core domain, and at most 64 core cycles for the
 core half, whatever PAGE_MAPs, completions and walks reach the bank that holds
-the page. At that bank, completion commits and PAGE_MAPs still go ahead of
-the access, but each access passes after at most one of them, and at most six
-operations of the bank are served ahead of it. In release 2.0 and earlier
+the page. At that bank, completion commits, PAGE_MAPs and a walk that has
+lost a load to a PAGE_MAP still go ahead of the access, but each access
+passes after at most one of them, and at most six operations of the bank are
+served ahead of it. The bound holds from the end of the clearing pass that
+follows a core reset; an access during the pass completes with an error as
+stated above. In release 2.0 and earlier
 such an access had no wait bound: a stream of PAGE_MAPs to one bank faster
 than the bank serves them held it back for as long as the stream lasted.
 
@@ -363,18 +378,31 @@ pending together are served in either order, and the order depends on other
 traffic at that bank. A READ then returns the entry as it was before or after
 the other operation, and a WRITE either lands first and is changed by it, or
 lands last. Software that needs one order waits for the completion or the
-PAGE_MAP's answer first. PAGE_MAPs still rank above walks at a bank, so a
-stream of PAGE_MAPs for the pages of one bank, faster than one every two core
-cycles, holds back every walk that reaches that bank for as long as it lasts.
-Release 2.2 keeps this order, and a walk has no wait bound under such a
-stream.
+PAGE_MAP's answer first. The table access goes ahead of a completion commit
+of the same page when it has already lost a load at that bank, and it then
+reads the entry before the commit: in flight, with the old tier.
+
+A walk's request at each bank that it visits is taken within ten of that
+bank's loads that go to PAGE_MAPs or walks, nine of them ahead of its own,
+plus one for each completion commit and each APB table access taken there
+meanwhile, whatever the pattern of PAGE_MAPs (a stream with pauses of any
+length, or none). Under a stream a bank takes one request every two core
+cycles, so with C commits and A table accesses the request is taken within
+2 x (10 + C + A) + 2 core cycles, and the walk's read follows at most the
+four operations queued at the bank, eight cycles later. Where other clients
+hold the bank's answers back, each operation can take up to eight cycles.
+A PAGE_MAP stream to one bank keeps at least every second request that the
+bank takes apart from commits and table accesses, while walks wait there.
+In release 2.2 and earlier a stream of PAGE_MAPs to one bank, faster than one
+every two core cycles, held back every walk that reached that bank for as
+long as it lasted.
 
 A PAGE_MAP and a walk of the same residency word that are pending together
-at its bank are served PAGE_MAP first, and a walk that has lost a load to
-one PAGE_MAP loses the next load too when another PAGE_MAP to that bank is
-pending. The walk then reads the word as every PAGE_MAP served ahead of it
-left it. A later PAGE_MAP of a page that the walk marked is refused, because
-the page is then in flight.
+at its bank are served in either order within that bound. A walk that has
+lost a load to a PAGE_MAP while no other walk wants that bank goes ahead of
+every later PAGE_MAP to the bank. The walk reads the word as every PAGE_MAP
+served ahead of it left it. A later PAGE_MAP of a page that the walk marked
+is refused, because the page is then in flight.
 
 The table gives the register map. Offsets are byte addresses, and every
 register is 32 bits wide.
@@ -382,7 +410,7 @@ register is 32 bits wide.
 ======  ======================  ====  ==========  ===================================================
 Offset  Register                Type  Reset       Fields
 ======  ======================  ====  ==========  ===================================================
-h000    ``ID``                  RO    h4B564304   [31:8] block identifier h4B5643, [7:0] REVISION
+h000    ``ID``                  RO    h4B564305   [31:8] block identifier h4B5643, [7:0] REVISION
 h004    ``CTRL``                RW    0           [0] ISSUE_EN: descriptors may be issued
 h008    ``STATUS``              RO    0           [0] clearing pass, [1] BIST running, [2] issue
                                                   armed, [15:8] FIFO count, [22:16] scoreboard
@@ -461,7 +489,7 @@ Update-DR of the BIST register change it.
 ======  ===========  =====  ============================================================
 Code    Instruction  Bits   Register
 ======  ===========  =====  ============================================================
-b0001   IDCODE       32     h4D4C7001 (version 4, part hD4C7, manufacturer field 0)
+b0001   IDCODE       32     h5D4C7001 (version 5, part hD4C7, manufacturer field 0)
 b1000   BIST         16     BIST control and status
 b1111   BYPASS       1      captures 0
 other   BYPASS       1      captures 0
@@ -480,6 +508,7 @@ Release  IDCODE      ``ID``
 2.0      h2D4C7001   h4B564301
 2.1      h3D4C7001   h4B564303
 2.2      h4D4C7001   h4B564304
+2.3      h5D4C7001   h4B564305
 =======  ==========  ==========
 
 The BIST register captures the status and updates the request.

@@ -26,38 +26,124 @@ Port    Client             Operations
 Request path
 ~~~~~~~~~~~~
 
-A request is taken when the bank register is empty or is emptied in the same
-cycle (``bank_req_ready``). Among the requests for one bank the fixed order
-below wins, highest first.
+A request is taken when the bank register is empty or is emptied into the
+bank's operation queue in the same cycle (``bank_req_ready``). Taking a
+request into the bank register is called a load. Among the requests for one
+bank the order below wins at each load, highest first.
 
-==========  =====================================================================
-Rank        Port
-==========  =====================================================================
-1           5, COMMIT
-2           6, MAP
-3           7, APB
-4 to 8      lanes 0 to 4
-==========  =====================================================================
+==========  ===========================================================  ================
+Rank        Request                                                       Turn flop
+==========  ===========================================================  ================
+1           APB, when the bank's APB turn is set                          ``apb_waited``
+2           port 5, COMMIT
+3           a walker lane, when the bank's walk turn is set               ``walk_waited``
+4           port 6, MAP
+5           port 7, APB
+6           a walker lane, ports 0 to 4
+==========  ===========================================================  ================
 
-COMMIT goes first because a stalled COMMIT holds the completion path and, in
-the end, ``cpl_ready``. MAP and APB requests are rare in the workload. A
-lane walking consecutive words meets a given bank once every eight WALKs, so
-two lanes on one bank fall out of step after one lost cycle. In the workload
-no lane waits for ever, because the COMMITs to one bank are bounded by the
-migrations already marked, queued or in flight.
+COMMIT goes ahead of every other client's ordinary request because a
+stalled COMMIT holds the completion path and, in the end, ``cpl_ready``. An
+APB request that loses a load for any reason sets the bank's APB turn, and
+it goes first at the bank's next load. A MAP that wins a load while a lane
+wants the bank sets the bank's walk turn, and the next load that no APB turn
+or COMMIT takes goes to a lane. A lane then wants the bank, because lanes
+hold their requests (``a_walk_turn_lane``). Each turn is cleared by the load
+that it gives. The APB client has one request at a time, so it loses at most
+one load for each access. The engine reset clears both turns, the rotation
+pointer and ``lane_waiting``. An APB turn left set by an access that the APB
+domain's reset withdrew is taken by the next access to that bank, which then
+passes at most one COMMIT without having lost a load.
 
-One exception to the order bounds the APB client's wait. An APB request
-that loses a load of a bank register to a COMMIT or a MAP sets that bank's
-``apb_waited`` flop, and at the bank's next load it goes first. The flop is
-cleared when the APB request is taken. The APB client has one request at a
-time, so it passes at most one COMMIT or MAP for each access.
+A load that goes to a lane, by the walk turn or as the lowest rank, is given
+in rotation. A lane is waiting at a bank when it wanted the bank in the
+previous cycle and was not taken. Among the waiting lanes the load goes to
+the first after the lane that the bank served last (``lane_last``, no lane
+after reset, so that lane 0 comes first). A lane whose request is new in
+this cycle takes a lane load only when no lane is waiting, and then the
+lowest new lane wins. A lane holds its request until it is taken, so a
+waiting lane still wants the bank. The rotation is chosen from the two
+registers ``lane_waiting`` and ``lane_last`` alone, so behind the requests it
+adds only the choice between the rotation and the rank order, which those
+registers select. The ends that the grant reaches lost no gate level in the
+trial layout (run record 36). Without the rotation, lanes that come back to a
+bank sooner hold a higher lane off without limit wherever a PAGE_MAP stream
+pauses.
 
 ``req_ready`` is high only for the request that wins its bank in that cycle.
-It depends on the client's valid and bank number, on the bank register and on
-``apb_waited``, and on nothing else. A client has at most one request in its
-register, so requests from one port to one bank are served in order. The
-crossbar writes the winning port into the request's ``port`` field, and the
-bank number is implied by the register.
+It depends on every client's valid and bank number, on the bank register and
+on the turn and rotation registers, and on nothing else. A client has at most
+one request in its register, so requests from one port to one bank are
+served in order. The crossbar writes the winning port into the request's
+``port`` field, and the bank number is implied by the register.
+
+Walk bound
+~~~~~~~~~~
+
+Let a lane offer a request to bank b from cycle t0. The loads of b that go
+to MAPs or to other lanes before the lane is taken are bounded as follows.
+
+- Other lanes take at most four loads. The first load after t0 may go to a
+  lane that was waiting or to a lower lane that is new in the same cycle.
+  From the next cycle on the lane is waiting, so new lanes take no more lane
+  loads, and the rotation moves past each other lane at most once before it
+  reaches the lane. Each of those lanes is served at most once, because a
+  lane served goes behind the lane in the rotation.
+- MAPs take at most five loads. A MAP that wins a load while the lane waits
+  sets the walk turn, so the next load that no COMMIT or APB turn takes goes
+  to a lane. At most one MAP load therefore stands before each of the at
+  most five lane loads up to and including the lane's own.
+
+The lane is therefore taken at the latest at the tenth load of b that goes
+to a MAP or a lane, nine of them ahead of its own, whatever the arrival
+pattern of MAPs (a stream with pauses of any length, or none) and of the
+other lanes. Each COMMIT and each APB load of b in the window adds one load.
+The crossbar asserts this bound for every lane at every bank
+(``a_walk_bound``), counting only the MAP and lane loads.
+
+An operation that answers starts only when an answer entry is free, so the
+operation in progress and the buffered answers are at most two together.
+The queue takes the bank register's request each time it has room, and the
+bank starts one operation every two core cycles while its answers are
+taken. Under a stream the loads come in bursts while the queue has room and
+then one for each operation started, so k loads take at most 2k core cycles
+after the operation in progress, and the lane is taken within
+2 x (10 + C + A) + 2 core cycles of t0, where C and A
+count the COMMIT and APB loads of b in the window and the last two cycles
+are the operation in progress. Its read then follows at most the four
+operations of the queue, 8 cycles more, and its answer is taken within
+eight cycles (answer path below). Where other clients hold the bank's
+answers back, an operation can take up to eight cycles, and the same counts
+give 8 x (10 + C + A) + 8 cycles to the load and 32 more to the read. A
+walk visits one bank for each residency word of its range, so a walk of n
+words takes at most n times the visit's bound, and the lane's later walks
+wait for it.
+
+The APB client offers at most one access in any 39 core cycles at 1.0 GHz
+and 47 at 1.2 GHz (four ``apb_pclk`` cycles less one core cycle of
+synchronizer spread), so A is at most one for each such span of the window.
+COMMITs to one bank are bounded by the migrations already marked, queued or
+in flight, one for each page.
+
+Under walks a MAP stream keeps at least every second load of the bank that
+no COMMIT or APB load takes, one MAP every four core cycles while lanes
+want the bank and no COMMIT or table access comes, and every load while no
+lane wants it. The walk turn changes the order only where a MAP meets a
+lane that wants the same bank, and the rotation changes only which lane is
+served first, so the number of operations that the banks perform is
+unchanged. The workload keeps one descriptor, one admission and two
+residency updates a cycle, and one descriptor a cycle with out-of-order
+completions.
+
+A COMMIT loses at most one load of its bank, to an APB turn, because it
+ranks above every other request and the APB client has one request at a
+time (``a_commit_bound``). From the cycle in which it reaches the head of the
+completion unit's commit queue, a COMMIT waits for the bank register to
+empty (the queue takes it within two core cycles while answers flow, eight
+when they are held back), for at most one APB-turn load, and for its own
+load: at most 4 core cycles, and 16 where answers are held back. The
+top-level testbench checks every completion at ``cpl_ready`` against this
+bound, counted for the commits ahead of it in the queue.
 
 Answer path
 ~~~~~~~~~~~
@@ -84,8 +170,8 @@ Residency-table access bound
 An APB access to the residency table is one READ or WRITE at the bank that
 holds the page. From the cycle t0 in which the APB client first offers it, at
 most six operations of that bank are served ahead of it: one in the bank
-register, four in the operation queue and one COMMIT or MAP that wins the
-next load before the APB turn. Up to two answers of earlier operations can
+register, four in the operation queue and one COMMIT, MAP or walk-turn load
+that wins the next load before the APB turn. Up to two answers of earlier operations can
 already be in the bank's answer buffer at t0, and the buffer is emptied in
 order. The APB client has one request at a time, so its own answer is taken
 in the cycle it reaches the head of the buffer. The table derives the core
@@ -117,7 +203,7 @@ The bound costs the sustained rates little. An APB access takes at least four
 ``apb_pclk`` cycles, so the APB client offers at most one operation every 40
 core cycles at 1.0 GHz and every 48 at 1.2 GHz, 0.63% of the four operations
 a cycle that the eight banks can perform. Each access passes at most one
-COMMIT or MAP at one bank. The operation passed waits behind the access,
+operation at one bank. The operation passed waits behind the access,
 for up to eight cycles when the access must wait for an answer entry, and a
 COMMIT that would have joined the one passed can then cost a read-modify-write
 of its own. The round robin changes only the order in which one client takes
@@ -127,11 +213,6 @@ updates a cycle, and one descriptor a cycle with out-of-order completions.
 With table accesses beside it, each access displaces at most one bank
 operation, so a window of the workload completes at most two migrations
 fewer per access than one a cycle.
-
-PAGE_MAPs still rank above the walker lanes. A stream of PAGE_MAPs to one
-bank faster than the bank serves them holds back a lane's WALK to that bank,
-and with it the lane's other walks, for as long as the stream lasts. No bound
-is given for that case, and the interface states it.
 
 Residency banks
 ---------------
@@ -288,6 +369,23 @@ by a lookup in the same cycle and lines in the execute stage are never
 chosen, nor is the line of the count-down in buffer slot 1, which would
 otherwise wait for its own entry to leave. At most four lines are excluded,
 so a victim always exists.
+
+The count-down lane looks up the entry in buffer slot 0, and its compare is
+qualified by that slot's valid bit, as the slot 1 exclusion is by slot 1's,
+so with the buffer empty no line is held back for either. Before release 2.3
+the compare ran on slot 0's sequence number while the slot was empty. A pop
+shifts the slots down and zeros in at the top, so an empty slot 0 holds the
+number shifted down from slot 1: an older sequence number, or 0 once the
+zeros have reached it, and after power-up an unknown value until the first
+count-down. The line of that sequence was held back. Victims, write-back
+reads and the cycle of a later commit can therefore differ from release 2.2
+after the buffer drains, in ordinary traffic too. No value at the ports
+changes, only the cycle of some answers (interface, completions). The control lane's
+compare is left as it was: with no request its sequence number is 0, which
+holds back the line of sequence 0 while the lane is idle. The cache model
+qualifies that compare too, so it can choose another victim there; the
+model checks ownership, order and the waits, which do not depend on which
+line is chosen.
 
 Operations
 ~~~~~~~~~~
