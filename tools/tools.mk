@@ -97,9 +97,9 @@ SPARE_COUNT      = python3 eco/spares_in_reach.py --def $(BUILD)/$(SPARE_COUNT_S
 
 .PHONY: walk-turn-count walk-turn-count-bad
 
-$(SPARE_COUNT_DIR)/walk_turn_cells.txt: rtl/kvc_pkg.sv eco/next_base/walk_turn_logic.sv tools/spare_count.tcl
+$(SPARE_COUNT_DIR)/walk_turn_cells.txt: rtl/kvc_pkg.sv eco/walk_turn_logic.sv tools/spare_count.tcl
 	@mkdir -p $(@D)
-	$(SYNTH) tools/spare_count.tcl walk_turn_logic $(@D) rtl/kvc_pkg.sv eco/next_base/walk_turn_logic.sv \
+	$(SYNTH) tools/spare_count.tcl walk_turn_logic $(@D) rtl/kvc_pkg.sv eco/walk_turn_logic.sv \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -oE "^ *[A-Za-z0-9]+_ASAP7_75t_R" $(@D)/walk_turn_logic.v | sort | uniq -c > $@
 
