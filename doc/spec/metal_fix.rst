@@ -92,8 +92,9 @@ because a PAGE_MAP wins every load over the walker lanes. The walk turn
 planned for release 2.2 gave a bank a turn when a PAGE_MAP won a load while
 lanes waited, and passed the turns among the lanes in rotation, after a
 COMMIT and a pending APB turn. It was verified in RTL and was not put in the
-metal. Main keeps its crossbar patch (``eco/next_base/walk_turn.patch``) for
-the unit bench of the 2.2 turn.
+metal. Main keeps its crossbar patch
+(``tests/cases/xbar_walk_turn_2_2.patch``) for the unit bench of the 2.2
+turn.
 
 The 2.2 turn held a lane to 10 loads only while the PAGE_MAP stream offered
 a request at every load. Where the stream paused, the other lane loads went
@@ -105,7 +106,7 @@ gives every lane load in rotation among the waiting lanes, so the bound of
 Spare count for the walk turn
 -----------------------------
 
-The 2.2 turn logic (``eco/next_base/walk_turn_logic.sv``), synthesized alone
+The 2.2 turn logic (``eco/walk_turn_logic.sv``), synthesized alone
 at the slow corner with only the spare groups' cell types allowed and the
 2.1 crossbar's picks as inputs, needs the cells in the table below. The
 spares within reach were those of the groups within two groups' reach
