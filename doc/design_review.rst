@@ -1006,3 +1006,244 @@ had only that section, the 2.1 crossbar section and the requirements.
      - minor
      - The registers reset as every register of the crossbar does.
      - ``make unit-walkturn-reset``
+
+Release 2.3 review
+==================
+
+Release 2.3 is a new set of base layers that carries the walk bound, the
+qualified victim compare and a new spare mix. Rows F1 to F9 come from the
+review of the plan's section on release 2.3, rows G1 to G12 from the review
+of the changed sections of the specification and the interface (crossbar,
+walk bound, commit bound, access bound and victim choice), which had only
+those and the requirements, and rows K1 to K5 from the work. The 2.3 bench
+closes rows B4 and R2, and the covers of earlier rows name the targets of
+their own release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - 64 one-page sequences on different words of bank 3 complete back to
+       back, and their commits hold the bank for 128 core cycles. An APB
+       read of bank 3 that never gets the turn waits about 13
+       ``apb_pclk`` cycles.
+     - serious
+     - Any lost load sets the APB turn, a commit, a PAGE_MAP or a
+       walk-turn load included, as in 2.1 as built.
+     - ``residency_access`` run, case ``commit_run_reads``: a read during
+       the commit run ends within 11 ``apb_pclk`` cycles (worst 5) and fails
+       where a loss to a COMMIT sets no turn (12 cycles); ``make
+       unit-walkturn`` (``commit_runs``)
+   * - F2
+     - An APB read of page p takes the APB turn while the commit of p
+       waits. With commits first the read returns in flight clear and the
+       new tier, with the APB turn first in flight set and the old tier.
+     - serious
+     - The order as built stands (APB turn ahead of commits, row W7), and
+       the interface and reference model follow it.
+     - ``commit_run_reads`` returns the entry before the commit (in
+       flight, old tier) against the reference model, and fails with the
+       COMMIT ahead of the APB turn
+   * - F3
+     - The grant reaches bank-register ends with 53 to 131 ps at 0.833 ns,
+       and one added gate level costs 60 to 105 ps at the slow corner.
+     - serious
+     - The rotation is chosen from registers, so the grant only selects
+       between it and the rank order. The trial layout showed no loss of a
+       level at those ends, so no register stage was added.
+     - ``make grant-slack``, ``make grant-slack-final``; run records 36
+       and 37
+   * - F4
+     - A total count passes while one bank pair has too few spares in
+       reach, and an end with less slack than a spare level has no usable
+       spare.
+     - serious
+     - One bank's share of the 2.2 count (6 flops, 78 gates by type) must
+       fit the spares in reach of each bank's registers, a shared group
+       counted once for a pair. The specification lists the bank-register
+       ends' slack at both grades.
+     - ``make walk-turn-count`` on the 2.3 layout, ``make
+       walk-turn-count-bad`` (bank 7 with four groups removed fails)
+   * - F5
+     - A drain of the count-down buffer leaves a stale number in the empty
+       head slot, and a fill then holds back that sequence's line.
+     - minor
+     - The compare is qualified by the slot's valid bit, stated as new
+       behaviour in the specification and interface. The stale number is
+       the one shifted down from slot 1, 0 once zeros have reached it, and
+       not the last sequence counted down as the plan said (row K2).
+     - ``make unit-seqtab`` (``fill_after_drain``), ``make
+       unit-seqtab-victim-2-2`` (fails on the 2.2 table), ``make
+       bench-four-state`` and ``bench-four-state-2-2``, ``make
+       proof-victim``
+   * - F6
+     - The turn state and pointers add scan flops and the block is placed
+       again, so the chains of 2.2 cannot stay.
+     - minor
+     - The 16 chains and their ports stay and are stitched again on the 2.3
+       placement; the chain file is new.
+     - ``make check-floorplan``; gate-level shift through every chain (run
+       record 38)
+   * - F7
+     - Checks said to run at 0.833 ns ran with other clocks (shift at
+       10 ns, the TAP at 40 ns).
+     - minor
+     - Each check runs with its mode's clocks and ``core_clk`` at
+       0.833 ns where it runs.
+     - the gate-level runs' settings in run record 38
+   * - F8
+     - The mutant that puts the walk turn ahead of a commit changes no
+       compared result; only ``cpl_ready`` stalls longer.
+     - minor
+     - The specification bounds a commit's wait at its bank, and the bench
+       checks every completion at ``cpl_ready``.
+     - every run checks each refused completion at ``cpl_ready``; the
+       ``commits_meet_turns`` case of ``residency_access`` meets its bound
+       exactly and catches the walk turn ahead of a COMMIT; ``make
+       unit-walkturn`` checks every COMMIT's lost loads
+   * - F9
+     - An APB read in the first cycle after ``core_rst_n`` waits for the
+       256-cycle clearing pass.
+     - minor
+     - The bound holds outside reset and the clearing pass, during which
+       an access is answered with an error, as in 2.1 as built.
+     - ``resets`` run: a residency-table read in the first cycle after each
+       of three core resets gets ``apb_pslverr`` during the clearing pass,
+       within 11 ``apb_pclk`` cycles
+   * - G1
+     - The access bound's six operations seem to leave out an operation in
+       progress, with up to nine answers ahead (72 cycles, 12
+       ``apb_pclk``).
+     - minor
+     - An operation that answers starts only when an answer entry is free,
+       so one in progress and the buffered answers are two at most. The
+       specification now says so, and the 64 cycles stand.
+     - ``make unit-resbound``; the bench's access checks in every run
+   * - G2
+     - The interface bounded a walk by ten operations, where ten loads
+       leave the walk's read behind the queue, up to 15 operations.
+     - serious
+     - The interface counts loads (nine ahead of the walk's own) and adds
+       the queue to the read.
+     - ``make unit-walkturn``: every wait in loads and cycles
+   * - G3
+     - Two new lanes and a PAGE_MAP meet at a bank. The MAP sets the turn,
+       lane 1 takes it, and the next PAGE_MAP beats lane 3, though the
+       interface promised the walk ahead of later PAGE_MAPs when no other
+       walk waited.
+     - serious
+     - The promise holds when no other walk wants the bank.
+     - the reference model refuses such a PAGE_MAP only when no other
+       walk covers the bank; ``walk_before_map`` in the ``ordering`` run.
+       The model's branch with another walk at the bank is never reached
+       by the bench.
+   * - G4
+     - The victim rule was unclear about which slot each exclusion reads,
+       and the idle control lane holds back the line of sequence 0.
+     - minor
+     - The specification says that slot 0 feeds the count-down lane and
+       slot 1 the next-use exclusion, each qualified by its own valid bit,
+       and states the control lane's compare, which stays (row K4).
+     - ``make unit-seqtab``
+   * - G5
+     - The commit bound had no figure, and the interface said "its own
+       operation" where the specification said "its own load".
+     - serious
+     - 4 core cycles from the head of the commit queue, 16 where answers
+       are held back; the ``cpl_ready`` stalls list a commit waiting at its
+       bank.
+     - every run checks each refused completion at ``cpl_ready``; the
+       ``commits_meet_turns`` case of ``residency_access`` meets its bound
+       exactly and catches the walk turn ahead of a COMMIT; ``make
+       unit-walkturn`` checks every COMMIT's lost loads
+   * - G6
+     - "At most one APB load in any 48 cycles" fails at 1.0 GHz, where
+       accesses can come 39 cycles apart.
+     - minor
+     - One access in any 39 core cycles at 1.0 GHz and 47 at 1.2 GHz. The
+       crossbar's bound counts MAP and lane loads only, so it assumes
+       nothing about A.
+     - ``a_walk_bound`` in every run
+   * - G7
+     - A COMMIT stream takes loads from a PAGE_MAP stream too, so "every
+       second load" did not hold.
+     - minor
+     - The share is stated of the loads that no COMMIT or APB load takes.
+     - ``make unit-walkturn`` (PAGE_MAP loads lost to lanes at most 1)
+   * - G8
+     - "Load" had two meanings, and the cycle figures disagreed.
+     - minor
+     - One meaning, the bank register taking a request; 2 x (10 + C + A)
+       + 2 cycles while answers flow and 8 x (10 + C + A) + 8 where they
+       are held back.
+     - ``make unit-walkturn``, ``make unit-walkturn-answers``
+   * - G9
+     - The claim that the access bound counts commits as the walk bound
+       does was wrong.
+     - minor
+     - Removed.
+     - none needed
+   * - G10
+     - The claim that the rotation adds no gate level was not shown.
+     - minor
+     - The invariant that a walk turn finds a lane (``a_walk_turn_lane``)
+       is stated, and the claim rests on the grant ends' slack.
+     - run record 36
+   * - G11
+     - The reset of the turn registers and a stale APB turn after an APB
+       reset were not stated.
+     - minor
+     - The engine reset clears them. A stale APB turn lets one access pass
+       one commit without a lost load, within the commit bound.
+     - ``make unit-walkturn-reset``; the ``resets`` run
+   * - G12
+     - The 1.2 GHz grade is not in the requirements.
+     - minor
+     - Not adopted. The grade is the plan's (speed grade), and its limits
+       are locked.
+     - none
+   * - K1
+     - Lanes that read other banks back to back hold a bank's answers back
+       at the answer arbitration, and a walk waits 10 loads but 26 core
+       cycles, more than the 2 x (10 + C + A) + 2 of a stream.
+     - minor
+     - The specification gives the bound for held-back answers, eight
+       cycles a load.
+     - ``make unit-walkturn-answers``
+   * - K2
+     - The plan's case of the stale compare (the last sequence counted
+       down) does not occur: the empty slot holds the number shifted down
+       from slot 1, 0 after a drain.
+     - minor
+     - The specification and the unit case state what the design does.
+     - ``make unit-seqtab-victim-2-2``
+   * - K3
+     - The 2.2 turn's mutants were judged without ``--assert``, which does
+       not turn Verilator 5.046's assertions off, so the claim that they
+       ran without assertions may not have held.
+     - minor
+     - The 2.3 unit bench builds its mutants with ``--no-assert`` and fails
+       if a crossbar assertion fires.
+     - ``make unit-walkturn-mutants``, ``make
+       unit-walkturn-mutants-rotation``
+   * - K4
+     - The control lane compares sequence 0 while idle, so the line of
+       sequence 0 is never a victim then; the cache model qualifies that
+       compare.
+     - minor
+     - Not changed: it never leaves a fill without a victim and changes no
+       value at the ports. Listed as a difference between model and
+       design.
+     - ``make proof-victim``
+   * - K5
+     - The tie-high nets of the spare groups drive no load.
+     - minor
+     - Sign-off's structure check passes them, as it passes the unused
+       spares' open outputs.
+     - sign-off structure check (run record 37)

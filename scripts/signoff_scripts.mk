@@ -59,12 +59,13 @@ scan-sim-bad: netlist-present $(CELL_MODELS)
 # ----------------------------------------------------------------------------
 XCHECK_CYCLES = 0
 
+# The outputs are judged with the core clock of the faster grade, as BIST is
 xcheck-sim: netlist-present $(CELL_MODELS)
-	$(call netlist_sim,xcheck_tb,$(NETLIST_FILES) tests/xcheck_tb.sv,+allowed_cycles=$(XCHECK_CYCLES),$(NETSIM_DIR)/xcheck/xcheck.log)
+	$(call netlist_sim,xcheck_tb,$(NETLIST_FILES) tests/xcheck_tb.sv,+allowed_cycles=$(XCHECK_CYCLES) +core_period_ns=0.833,$(NETSIM_DIR)/xcheck/xcheck.log)
 
 # The core reset left out, so the core domain stays unknown
 xcheck-sim-bad: netlist-present $(CELL_MODELS)
-	$(call netlist_sim_fails,xcheck_tb,$(NETLIST_FILES) tests/xcheck_tb.sv,+allowed_cycles=$(XCHECK_CYCLES) +core_reset_ns=0,$(NETSIM_DIR)/xcheck/bad.log)
+	$(call netlist_sim_fails,xcheck_tb,$(NETLIST_FILES) tests/xcheck_tb.sv,+allowed_cycles=$(XCHECK_CYCLES) +core_period_ns=0.833 +core_reset_ns=0,$(NETSIM_DIR)/xcheck/bad.log)
 
 # ----------------------------------------------------------------------------
 # Memory BIST through the TAP

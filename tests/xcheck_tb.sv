@@ -23,7 +23,9 @@ module xcheck_tb;
   logic apb_penable = 1'b0;
   logic [11:0] apb_paddr = '0;
 
+  // Core clock of the grade under test, 1.0 ns unless +core_period_ns is given
   initial begin
+    void'($value$plusargs("core_period_ns=%f", core_period));
     #0.37;
     forever #(core_period / 2) core_clk = ~core_clk;
   end
