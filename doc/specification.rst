@@ -21,11 +21,11 @@ and host memory in deadline order. Completions from the copy engines update
 the residency and count down each sequence's missing pages. A 512-bit ready
 vector answers one admission query a cycle.
 
-The block is one flat level, ``dholak_kvc``, in ASAP7, with 58,762
-synthesized and 74,309 placed cells, 1,755 of them spare and tie cells, and
-13 SRAM macros. One layout serves two
-speed grades: 1.2 GHz for stacks at the HBM3E 9.6 Gb/s pin rate, and the
-1.0 GHz base grade. Parts are sorted between them at test. Everything seen at its ports is
+The block is one flat level, ``dholak_kvc``, in ASAP7, with 59,646
+synthesized and 73,920 placed cells, 1,911 of them spare and tie cells, and
+13 SRAM macros (release 2.3, run record 37). One layout serves two speed
+grades: 1.2 GHz for stacks at the HBM3E 9.6 Gb/s pin rate, and the 1.0 GHz
+base grade. Parts are sorted between them at test. Everything seen at its ports is
 specified in the interface document (Dholak-KVC interface). This document
 gives the structure, the pipeline, the clocking, the test structures, the
 floorplan and the derivation of the main sizes and margins.
@@ -241,8 +241,9 @@ count measured at depth 48. With the sequence table of the closure (eight
 lines and the holding registers) that was 58,028 synthesized and 68,871
 placed cells at 1.0 GHz (run record 15). Release 2.0, synthesized and
 repaired at 0.833 ns, has 58,887 synthesized and 72,099 placed cells (run
-record 24), and release 2.1 has 58,762 synthesized and 74,309 placed cells
-with its spare groups (run record 28).
+record 24), release 2.1 has 58,762 synthesized and 74,309 placed cells
+with its spare groups (run record 28), and release 2.3 59,646 and 73,920
+(run record 37).
 
 Three structures set the clock: the key broadcast to every prefetch-queue
 entry, the scoreboard compares on admission and completion, and the crossbar
@@ -273,22 +274,25 @@ the slow corner in the 1.2 GHz grade, on the placed design with ideal clocks
 and on the extracted layout (``make structures``, ``make
 structures-final``), for releases 2.0 and 2.1.
 
-============================================  ==========  ==========  ==========  ==========
-Structure (ps)                                2.0 placed  2.0 routed  2.1 placed  2.1 routed
-============================================  ==========  ==========  ==========  ==========
-Prefetch-queue key broadcast                  +64.2       +50.5       +104.0      +86.9     
-Scoreboard compare on admission               +24.4       +118.5      +63.6       +106.9    
-Scoreboard on completion (free flag)          +9.6        +31.3       +34.5       +60.6     
-Crossbar to and from the banks                +42.4       +55.4       -3.8        +54.7     
-Admission read with the commit bypass         +38.7       +42.4       +56.3       +103.0    
-Sequence-table control lane to the macros     +32.1       +13.9       +35.9       +25.5     
-Port paths                                    +37.2       +9.2        +35.3       +17.8     
-============================================  ==========  ==========  ==========  ==========
+============================================  ==========  ==========  ==========  ==========  ==========  ==========
+Structure (ps)                                2.0 placed  2.0 routed  2.1 placed  2.1 routed  2.3 placed  2.3 routed
+============================================  ==========  ==========  ==========  ==========  ==========  ==========
+Prefetch-queue key broadcast                  +64.2       +50.5       +104.0      +86.9       +60.7       +76.5
+Scoreboard compare on admission               +24.4       +118.5      +63.6       +106.9      +51.6       +104.5
+Scoreboard on completion (free flag)          +9.6        +31.3       +34.5       +60.6       +54.4       +74.4
+Crossbar to and from the banks                +42.4       +55.4       -3.8        +54.7       -24.2       +38.8
+Admission read with the commit bypass         +38.7       +42.4       +56.3       +103.0      +28.7       +63.0
+Sequence-table control lane to the macros     +32.1       +13.9       +35.9       +25.5       +61.1       +20.1
+Port paths                                    +37.2       +9.2        +35.3       +17.8       +37.3       +18.3
+============================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 On the placed design the round robin of the crossbar's answer path missed
 by 3.8 ps with ideal clocks, and the clock tree stage's repair closed it.
-On the extracted 2.1 layout, 99.4% of the core-clock endpoints have at
-least 60 ps of setup slack in the 1.2 GHz grade, 96.6% at least 105 ps and
+In release 2.3 the same answer path missed by 24.2 ps there (client 7's
+answer register), and the repair again closed it. The 2.3 arbitration is
+chosen from registers and adds no gate level to the ends that the grant
+reaches (run record 36), so the cycle budget stays. On the extracted 2.1
+layout, 99.4% of the core-clock endpoints have at least 60 ps of setup slack in the 1.2 GHz grade, 96.6% at least 105 ps and
 74.9% at least 167 ps, which is the room that a fix through spare cells
 finds (spare cells, sizing). The endpoints of the structures above have
 less.
@@ -323,8 +327,9 @@ and a ``TIELOx1_ASAP7_75t_R`` side by side, one of which drives the bit while
 the other's output is open. Synthesis and every layout stage keep both cells
 in place, so a change in metal alone can move any bit to the other cell and
 set the next revision without new base layers. Release 2.1 reads version 3
-(h3D4C7001) and revision h03 (h4B564303), and release 2.2 version 4
-(h4D4C7001) and revision h04 (h4B564304).
+(h3D4C7001) and revision h03 (h4B564303), release 2.2 version 4
+(h4D4C7001) and revision h04 (h4B564304), and release 2.3 version 5
+(h5D4C7001) and revision h05 (h4B564305).
 
 Floorplan
 =========
