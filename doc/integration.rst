@@ -51,17 +51,13 @@ cycle in which a count-down, a commit or an answer completes, but no value
 at the ports (Dholak-KVC interface, section Completion link).
 
 This datasheet gives what a parent design needs to place, supply, clock,
-constrain and test the block at either grade. The 2.3 layout has not been
-signed off yet. Until it is, the figures of the layout given here (timing,
-clock arrival, power and IR drop, cell and chain counts, and the places of
-the spare groups and tie pairs) are those of the 2.2 layout, and each names
-its run. The sign-off figures of 2.2 are those of run record 33, and its
-views, their read-back and the gate-level results those of run record 34.
-Figures that rest on an estimate are marked so. The hand-off views are
-listed in section 11.
+constrain and test the block at either grade. The sign-off figures of 2.3
+are those of run record 37, and its views, their read-back and the
+gate-level results those of run record 38. Figures that rest on an estimate
+are marked so. The hand-off views are listed in section 11.
 
-On the 2.2 layout the block's own timing closed in all four modes at every
-corner at both grades. The table gives its sign-off figures (run record 33),
+On the 2.3 layout the block's own timing closed in all four modes at every
+corner at both grades. The table gives its sign-off figures (run record 37),
 with parasitics extracted from the routed layout and 5% on-chip variation.
 The worst slack of ``bist`` equals that of ``func`` at every corner, and so
 does that of ``capture``, but for setup at SS in the base grade. The port
@@ -69,21 +65,19 @@ register row gives the farthest that a port register's clock arrives from
 the mean arrival of section 4, over all modes and corners, and the last row
 the placed cells, spare and tie cells included.
 
-.. figures: release 2.2, to be replaced
-
 ================================  ==========  ============
 Figure                            1.2 GHz     1.0 GHz
 ================================  ==========  ============
-Setup slack, func, SS (0.63 V)    +22.0 ps    +189.0 ps
-Setup slack, capture, SS          +22.0 ps    +173.4 ps
-Setup slack, func, TT             +95.7 ps    +262.7 ps
-Setup slack, func, FF             +133.2 ps   +300.2 ps
-Setup slack, shift, SS            +602.4 ps   +602.4 ps
-Hold slack, every mode, SS        +26.1 ps    +26.1 ps
-Hold slack, every mode, TT        +15.8 ps    +15.8 ps
-Hold slack, every mode, FF        +8.2 ps     +8.2 ps
-Port registers from the mean      15.2 ps     15.2 ps
-Placed cells                      74,309      74,309
+Setup slack, func, SS (0.63 V)    +16.7 ps    +183.7 ps
+Setup slack, capture, SS          +16.7 ps    +149.1 ps
+Setup slack, func, TT             +92.8 ps    +259.8 ps
+Setup slack, func, FF             +131.0 ps   +298.0 ps
+Setup slack, shift, SS            +611.0 ps   +611.0 ps
+Hold slack, every mode, SS        +31.0 ps    +31.0 ps
+Hold slack, every mode, TT        +18.0 ps    +18.0 ps
+Hold slack, every mode, FF        +7.9 ps     +7.9 ps
+Port registers from the mean      16.1 ps     16.1 ps
+Placed cells                      73,920      73,920
 ================================  ==========  ============
 
 Outline and pins
@@ -175,10 +169,8 @@ times the workload's power. The drops add, so the parent's grid and package
 share what is left. The 1.2 GHz grade, with the shorter period, draws the
 more power, so its drop sets the share.
 
-.. figures: release 2.2, to be replaced
-
-On the 2.2 layout the parent's share is 0.67% of the supply on VDD and
-1.17% on VSS (estimates, run record 33).
+On the 2.3 layout the parent's share is 0.67% of the supply on VDD and
+1.31% on VSS (estimates, run record 37).
 
 Clocks
 ======
@@ -203,16 +195,14 @@ registers, driver at the pin included. It is a property of the layout and
 does not depend on the grade. The port budgets of section 5 count from it,
 so a parent register that faces a port should be clocked at that arrival.
 The timing models carry the insertion delay in their arcs. The table gives
-the mean arrival in every mode on the 2.2 layout (run record 33).
-
-.. figures: release 2.2, to be replaced
+the mean arrival in every mode on the 2.3 layout (run record 37).
 
 =============  ==========  ==========  ==========
 Clock          SS          TT          FF
 =============  ==========  ==========  ==========
-``core_clk``   228 ps      168 ps      135 ps
-``apb_pclk``   98 ps       69 ps       53 ps
-``tap_tck``    76 ps       55 ps       43 ps
+``core_clk``   229 ps      170 ps      137 ps
+``apb_pclk``   83 ps       58 ps       45 ps
+``tap_tck``    91 ps       68 ps       54 ps
 =============  ==========  ==========  ==========
 
 The only crossings between the clocks are inside the block (four-phase
@@ -260,23 +250,22 @@ no hold check. In ``capture`` and ``shift`` they drive their domains
 directly and are timed as inputs.
 
 The table gives the worst slack that the read-back of section 11 found at
-the ports of each group in ``func`` in the 1.2 GHz grade, on the 2.2 netlist
-with its parasitics (run record 34). Setup is at the slow corner and hold at
+the ports of each group in ``func`` in the 1.2 GHz grade, on the 2.3 netlist
+with its parasitics (run record 38). Setup is at the slow corner and hold at
 the fast one. Ports that only a reset or crossing bound constrains are left
-out (the three resets and ``scan_in[4]``).
-
-.. figures: release 2.2, to be replaced
+out (the three resets, ``scan_in[10]``, ``scan_in[11]`` and
+``scan_in[13]``).
 
 ============  ===========  ==========  ============  ===========
 Group         Input setup  Input hold  Output setup  Output hold
 ============  ===========  ==========  ============  ===========
-Schedule      121.1 ps     20.4 ps     212.9 ps      45.0 ps
-Admission     73.6 ps      36.4 ps     188.0 ps      48.9 ps
-Descriptor    51.6 ps      20.8 ps     45.8 ps       36.6 ps
-Completion    40.7 ps      19.1 ps     95.4 ps       38.7 ps
-APB           4.32 ns      31.9 ps     4.67 ns       62.4 ps
-TAP           23.7 ns      19.6 ps     3.82 ns       20.0 ns
-Scan          244.2 ps     31.3 ps     160.0 ps      43.0 ps
+Schedule      160.0 ps     18.8 ps     205.2 ps      50.1 ps
+Admission     111.7 ps     31.7 ps     139.6 ps      57.6 ps
+Descriptor    35.2 ps      21.6 ps     63.8 ps       33.6 ps
+Completion    33.0 ps      19.6 ps     71.0 ps       43.6 ps
+APB           4.20 ns      19.9 ps     4.70 ns       43.8 ps
+TAP           23.7 ns      19.1 ps     3.78 ns       20.1 ns
+Scan          248.9 ps     30.7 ps     123.5 ps      45.3 ps
 ============  ===========  ==========  ============  ===========
 
 The base grade adds 167 ps, the difference of the periods, to the setup
@@ -284,10 +273,10 @@ slack at every ``core_clk`` port of the schedule, admission, descriptor and
 completion groups. At the scan ports the budget grows with the period, so
 the base grade adds 100 ps there. Hold and the ports of the other clocks do
 not depend on the grade. In ``shift`` and ``capture`` the least hold slack
-at a port is 19.1 ps, at ``cpl_data[10]`` at the fast corner, as in
+at a port is 18.8 ps, at ``sched_data[26]`` at the fast corner, as in
 ``func``. The read-back times ports from the clock at the block's pin and
 the model's arcs, so its hold figures at the completion inputs lie above
-sign-off's +8.2 ps, which counts from the register nearest the mean
+sign-off's +7.9 ps, which counts from the register nearest the mean
 arrival.
 
 Resets
@@ -369,42 +358,38 @@ and drop are scaled in proportion. The SRAM macros have typical, abstract
 views only, so every figure in the tables is an estimate. Each table is
 printed from its grade's sign-off report by ``scripts/power_figures.py``,
 and is replaced whole when the power is measured again. The tables give the
-2.2 layout (run record 33).
+2.3 layout (run record 37).
 
 The table gives the 1.2 GHz grade, with ``core_clk`` at 0.833 ns.
-
-.. figures: release 2.2, to be replaced
 
 ===========================  ===============  ===============
 Figure                       Workload         1.25 x workload
 ===========================  ===============  ===============
-Total power                  69.6 mW          87.0 mW
+Total power                  69.5 mW          86.8 mW
 SRAM share (13 macros)       46.9 mW (67%)    58.6 mW
 Each fakeram7_128x64 (4)     3.36 mW          4.20 mW
 Each fakeram_256x64 (8)      3.36 mW          4.20 mW
 Each fakeregfile_128x64 (1)  6.58 mW          8.23 mW
-Clock network                7.4 mW           9.2 mW
+Clock network                7.1 mW           8.9 mW
 Leakage (TT)                 1.7 mW           1.7 mW
 Static IR drop, VDD          1.86% (13.0 mV)  2.33% (16.2 mV)
-Static IR drop, VSS          1.46% (10.2 mV)  1.83% (12.8 mV)
+Static IR drop, VSS          1.35% (9.4 mV)   1.69% (11.8 mV)
 ===========================  ===============  ===============
 
 The table gives the 1.0 GHz base grade, with ``core_clk`` at 1.0 ns.
 
-.. figures: release 2.2, to be replaced
-
 ===========================  ===============  ===============
 Figure                       Workload         1.25 x workload
 ===========================  ===============  ===============
-Total power                  58.5 mW          73.1 mW
+Total power                  58.3 mW          72.9 mW
 SRAM share (13 macros)       39.4 mW (67%)    49.2 mW
 Each fakeram7_128x64 (4)     2.82 mW          3.53 mW
 Each fakeram_256x64 (8)      2.82 mW          3.53 mW
 Each fakeregfile_128x64 (1)  5.51 mW          6.89 mW
-Clock network                6.2 mW           7.7 mW
+Clock network                6.0 mW           7.4 mW
 Leakage (TT)                 1.7 mW           1.7 mW
-Static IR drop, VDD          1.56% (10.9 mV)  1.95% (13.6 mV)
-Static IR drop, VSS          1.23% (8.6 mV)   1.54% (10.8 mV)
+Static IR drop, VDD          1.57% (11.0 mV)  1.96% (13.8 mV)
+Static IR drop, VSS          1.13% (7.9 mV)   1.42% (9.9 mV)
 ===========================  ===============  ===============
 
 Leakage is held at its workload figure in the right-hand columns, although
@@ -447,20 +432,19 @@ it.
 Each release has its own chain definition file, the
 ``dholak_kvc_chains.txt`` of its views. Releases 1.0, 1.1, 2.0, 2.1 and 2.3
 differ in netlist and stitch order, and release 2.2 reconnected no scan pin
-and kept the 2.1 file. The table gives the chains of the 2.2 layout, which
-are those of 2.1 (run records 29 and 34).
-
-.. figures: release 2.2, to be replaced
+and kept the 2.1 file. The table gives the chains of the 2.3 layout (run
+record 38).
 
 ==========  ================  ==============  ===========
 Chains      Flops each        Lockup latches  At scan_out
 ==========  ================  ==============  ===========
-0 to 3      1,007             none            inverted
-4 to 6      1,007             one each        inverted
-7 to 9      1,007             none            inverted
-10 to 12    1,007             two each        inverted
-13 to 15    1,006             none            unchanged
-All         16,109, of them   9
+0 to 4      1,013             none            inverted
+5 to 9      1,012             none            unchanged
+10, 11      1,012             one each        unchanged
+12          1,012             four            unchanged
+13          1,012             three           unchanged
+14, 15      1,012             none            unchanged
+All         16,197, of them   9
             156 spare
 ==========  ================  ==============  ===========
 
@@ -475,21 +459,20 @@ the chain file gives each chain's count (``shifts``).
 
 Shift is timed at 10 ns in both grades, so the ``scan_en`` times are the
 same for both. For a capture, ``scan_en`` must fall and be held for at
-least the times in the table. They are the slow-corner figures of the 2.2
-layout, which exceed the typical and fast ones (run record 34). They come
-from the sign-off timing of ``shift`` in the 1.2 GHz grade, where
-``scan_en`` is free (specification, section Modes), and the chain file gives
-the settle time.
-
-.. figures: release 2.2, to be replaced
+least the times in the table. They are the slow-corner figures of the 2.3
+layout, which exceed the typical and fast ones. They come from the sign-off
+timing of ``shift`` in the 1.2 GHz grade (run record 37), where ``scan_en``
+is free (specification, section Modes).
 
 =====================================================  ===========
 ``scan_en``                                            Time
 =====================================================  ===========
-Fall before the launch edge at the clock ports         0.213 ns
-Fall before a falling edge of ``tap_tck``              0.170 ns
-Hold after each rising edge                            0.157 ns
+Fall before the launch edge at the clock ports         0.221 ns
+Fall before a falling edge of ``tap_tck``              0.160 ns
+Hold after each rising edge                            0.155 ns
 =====================================================  ===========
+
+The chain file gives the same settle time, 0.221 ns.
 
 The chain file ``dholak_kvc_chains.txt`` is generated from the routed
 netlist by tracing each chain from its ``scan_in`` port. Lines starting with
@@ -605,12 +588,10 @@ Where several macros fail, the one that failed first is reported, the lowest
 number among those failing in the same cycle. The configuration registers
 keep their values over a run.
 
-.. figures: release 2.2, to be replaced
-
-On the hand-off netlist of 2.2, with ``core_clk`` at 0.833 ns, a clean run
+On the hand-off netlist of 2.3, with ``core_clk`` at 0.833 ns, a clean run
 was done 3,360 ns after the request, and a stuck bit in bank 6, in
 sequence-table macro 1 and in the FIFO was reported as macro 6, 9 and 12
-with its first failing address (run record 34).
+with first failing address 255, 64 and 127 (run record 38).
 
 Spare cells and revision code
 =============================
@@ -657,9 +638,7 @@ less slack closes only at the base grade.
 
 Release 2.3 uses no spare cell, so every group holds its 49 cells as
 inserted. The table gives the groups by row of the grid, each with the lower
-left corner of its cluster in um in the 2.2 layout (run record 33).
-
-.. figures: release 2.2, to be replaced
+left corner of its cluster in um in the 2.3 layout (run record 37).
 
 =========  =================================================================
 Grid row   Groups (lower left corner, um)
@@ -687,17 +666,15 @@ each driven by one cell of a tie pair. The other cell stands beside it with
 its output open, so a change in metal alone can set any bit. In release 2.3
 the version bits 0 and 2 and the revision bits 0 and 2 are driven by the
 tie-high cell of their pair, and every other bit by the tie-low cell. The
-table gives where the pairs stood in the 2.2 layout.
-
-.. figures: release 2.2, to be replaced
+table gives where the pairs stand in the 2.3 layout (run record 37).
 
 ========================  =====  =========================================
 Field                     Bits   Place (um, lower left of the pairs)
 ========================  =====  =========================================
-IDCODE version            4      ``u_tap.g_version``, x 62.0 to 63.7,
-                                 y 5.1 to 5.4, near the TAP pins
-``ID`` revision           8      ``u_apb.g_revision``, x 121.7 to 123.7,
-                                 y 107.5 to 111.5, beside the APB slave
+IDCODE version            4      ``u_tap.g_version``, x 115.4 to 116.9,
+                                 y 5.1 to 5.9, beside the TAP
+``ID`` revision           8      ``u_apb.g_revision``, x 142.3 to 143.6,
+                                 y 124.5 to 128.8, beside the APB slave
 ========================  =====  =========================================
 
 Views
@@ -740,39 +717,34 @@ cells named ``fakeram_256x64``, ``fakeram7_128x64`` and
 of extraction rules, so the max-RC and min-RC files are one extraction, and
 a typical-corner analysis reads the max-RC file.
 
-.. figures: release 2.2, to be replaced
-
 The port delays of the parent constraints count from the clock at the
 block's pin, as the model's arcs do. An input delay is the budget plus the
 mean arrival at the file's corner, and an output delay is the budget less
 it. Each file sets the arrival at its top, as the flow measured it on the
-layout, within 8 ps of the sign-off figures of section 4 (within 0.4 ps for
-``core_clk``). The files also hold the clocks, uncertainty, derates, port
-drivers and loads, the test controls by case analysis and the crossing
-bounds, each with its reason. The two grades' files differ only in the
-``core_clk`` period and in the bounds and budgets that follow it. The inside
-files hold the BIST select and the 10% derate of the memories. Their
-instance names are the block's own, so a flat analysis of the parent reads
-them with the instance path in front.
-
-.. figures: release 2.2, to be replaced
+layout, within 1.2 ps of the sign-off figures of section 4 (within 0.3 ps
+for ``apb_pclk`` and ``tap_tck``). The files also hold the clocks,
+uncertainty, derates, port drivers and loads, the test controls by case
+analysis and the crossing bounds, each with its reason. The two grades'
+files differ only in the ``core_clk`` period and in the bounds and budgets
+that follow it. The inside files hold the BIST select and the 10% derate of
+the memories. Their instance names are the block's own, so a flat analysis
+of the parent reads them with the instance path in front.
 
 A parent reads a model with one corner loaded. Its own cell derates apply to
 the model's arcs as to any cell's, since the model's output arcs carry none
 and its setup and hold checks already carry the block's. A model cannot keep
 a bound that ignores clock latency. At the three reset ports in ``func`` and
-``bist``, and at ``scan_in[4]``, which reaches a TAP flop under the
-crossing bound in ``func``, ``capture`` and ``bist``, the model reads up to
-190 ps more setup slack than the netlist. Those ports have at least 212 ps
-of slack on the netlist in the 1.2 GHz grade (run record 34).
+``bist``, and at ``scan_in[10]``, ``scan_in[11]`` and ``scan_in[13]``,
+whose chains start at TAP flops under the crossing bound in ``func``,
+``capture`` and ``bist``, the model reads up to 202 ps more setup slack
+than the netlist. Those ports have at least 210 ps of slack on the netlist
+in the 1.2 GHz grade (run record 38).
 
-.. figures: release 2.2, to be replaced
-
-The views of 2.2 were read back once as a parent would read them, in the 1.2
+The views of 2.3 were read back once as a parent would read them, in the 1.2
 GHz grade. The LEF and each model went into a session with an empty parent that
 instantiates the block, and each mode's constraints, the netlist and its
 parasitics into another. At every other port of every mode and corner the
-model's slack was within 5 ps of the netlist's (run record 34). The pins, their
+model's slack was within 1 ps of the netlist's (run record 38). The pins, their
 edges and layers, the free area of the keep-out, the GDS outline and the ports
 of the SPEF agreed with the abstract.
 
@@ -781,15 +753,13 @@ Estimates and limits
 
 The following figures rest on estimates or were not checked:
 
-- Every figure of the layout, which is that of the 2.2 layout until the 2.3
-  layout is signed off (section 1).
 - Slack on paths through the SRAM macros, and the models' arcs on such
   paths, because the macros have a typical-only timing view (derated by
   10%).
 - Power and IR drop (section 8), for the same reason.
 - Parasitics at the min-RC corner, which equal the max-RC ones.
 - The netlist's flat timing under a parent instance, which the read-back
-  did not time (run record 34).
+  did not time (run record 38).
 - The scan, TAP and BIST benches on the netlist ran without delays (run
   record 29).
 - Fixes in metal alone through the spare cells: no release has used one

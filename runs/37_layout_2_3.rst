@@ -85,7 +85,8 @@ once would fall short, which the sizing does not ask for. Every one of the
 768 bank-register ends keeps at least 105 ps at 1.2 GHz routed (worst
 111.1 ps), room for one spare level from the second group, and at least
 278 ps at 1.0 GHz. The 16 chains hold 1,012 or 1,013 flops with 9 lockup
-latches, and the longest stitch is 53.2 um. The floorplan check passes 40
+latches, and the longest stitch is 53.2 um at stitching (50.4 um on the
+finished layout). The floorplan check passes 40
 of 40 items.
 
 Sign-off

@@ -50,10 +50,16 @@ Views
 The LEF (168.21 um square, 443 signal pins), the GDS, both SPEF files and
 the twelve timing models were read back as a parent reads them, in the
 1.2 GHz grade. At every port of every mode and corner the model's slack is
-within 0.5 ps of the netlist's, except at ports that only a bound without
+within 1 ps of the netlist's, except at ports that only a bound without
 clock latency constrains: the three resets, and ``scan_in[10]``,
 ``scan_in[11]`` and ``scan_in[13]``, whose chains now start at flops under
 the crossing bound (``scan_in[4]`` in 2.2). There the model reads up to
 202 ps more setup slack than the netlist, and the netlist keeps at least
-210 ps. The worst port setup is +33.0 ps (``cpl_data[27]``) and hold
-+18.6 ps (``sched_data[26]``), model and netlist alike.
+210 ps. The worst port setup is +33.0 ps (``cpl_data[27]``), and the
+worst port hold +18.6 ps in the model and +18.8 ps on the netlist
+(``sched_data[26]``).
+
+The chain file's ``scan_en`` settle time was first written with the 2.2
+figure (0.213 ns), because ``flow/scan_en_settle.txt`` had not been derived
+again. ``make scan-en-settle`` on the 2.3 sign-off's shift timing gave
+0.221 ns, and the views were written again with it.
