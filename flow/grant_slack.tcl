@@ -2,22 +2,7 @@
 # grant_slack.tcl: setup slack of the ends that a bank's grant reaches
 # ======================================================================
 
-set flow_dir [file dirname [info script]]
-source $flow_dir/read_design.tcl
-
-read_db $::env(DB)
-set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
-if {$routed} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(MODE_SDC)
-source $platform_dir/setRC.tcl
-if {$routed} {
-  set_propagated_clock [all_clocks]
-  read_spef $::env(SPEF)
-} else {
-  estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] read_timing.tcl]
 
 # ----------------------------------------------------------------------
 # Register groups, by the end's instance name
