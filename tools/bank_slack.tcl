@@ -2,22 +2,7 @@
 # bank_slack.tcl: setup slack of the crossbar's bank register ends
 # ============================================================================
 
-set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
-source $flow_dir/read_design.tcl
-
-read_db $::env(DB)
-set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
-if {$routed} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(MODE_SDC)
-source $platform_dir/setRC.tcl
-if {$routed} {
-  set_propagated_clock [all_clocks]
-  read_spef $::env(SPEF)
-} else {
-  estimate_parasitics -placement
-}
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow read_timing.tcl]
 
 # ----------------------------------------------------------------------------
 # Bank registers
