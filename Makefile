@@ -68,12 +68,17 @@ $(EQUIV_DIR)/inputs.stamp: $(FLOW_NETLIST) $(BUILD)/synth/$(TOP).v FORCE
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+# Both grades side by side, each with half the threads and its own log
 early: $(FLOW_LAYOUT)
-	status=0; \
+	@mkdir -p $(BUILD)/signoff
+	@status=0; pids=""; \
 	for config in $(CONFIGS); do \
-	  signoff run $$config -j $(THREADS) --early $(FLOW_LAYOUT) \
-	    --out $(BUILD)/signoff/$$(basename $$config .toml).early || status=1; \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config -j $$(( ($(THREADS) + 1) / 2 )) --early $(FLOW_LAYOUT) \
+	    --out $(BUILD)/signoff/$$name.early > $(BUILD)/signoff/$$name.early.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(CONFIGS); do cat $(BUILD)/signoff/$$(basename $$config .toml).early.log; done; \
 	exit $$status
 
 bench:
@@ -85,6 +90,25 @@ bench:
 ci-bench:
 	signoff run $(CONFIG) -j $(THREADS) --only $(BENCH_CHECKS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff/$(TOP).design
+
+# The unit benches, proofs and four-state runs with their failing cases,
+# side by side
+CI_UNIT_CHECKS = proof-victim-all bench-four-state-all unit-walkturn-all unit-walkturn-mutants-all unit-seqtab-victim-all
+
+.PHONY: ci-unit-checks $(CI_UNIT_CHECKS)
+ci-unit-checks:
+	$(MAKE) -j 4 --output-sync=target $(CI_UNIT_CHECKS)
+
+proof-victim-all:
+	$(MAKE) proof-victim proof-victim-bad
+bench-four-state-all:
+	$(MAKE) bench-four-state bench-four-state-2-2
+unit-walkturn-all:
+	$(MAKE) unit-walkturn unit-walkturn-gaps unit-walkturn-answers unit-walkturn-reset unit-walkturn-bad
+unit-walkturn-mutants-all:
+	$(MAKE) unit-walkturn-mutants unit-walkturn-mutants-rotation
+unit-seqtab-victim-all:
+	$(MAKE) unit-seqtab unit-seqtab-victim-2-2
 
 ci:
 	$(MAKE) ci-bench
