@@ -82,7 +82,7 @@ SEQTAB_2_2_SHA256 = 67619db9f45f3f8a9869c92932158d70e44f64e0e1dc72850b93bc0173f9
 
 $(SEQTAB_2_2_RTL): rtl/kvc_seqtab.sv $(SEQTAB_2_2_PATCH) tests/units/units.mk
 	@mkdir -p $(SEQTAB_2_2_DIR)
-	patch --fuzz=0 --silent --no-backup-if-mismatch --reject-file=- --output=$@.patched $< $(SEQTAB_2_2_PATCH) || \
+	patch --fuzz=0 --silent --no-backup-if-mismatch --reject-file=- --output=- $< $(SEQTAB_2_2_PATCH) > $@.patched || \
 	  { echo "table_2_2: $(SEQTAB_2_2_PATCH) does not apply to $<"; rm -f $@.patched; exit 1; }
 	sed '/^  a_victim_known : assert property/,+1d' $@.patched > $@ && rm -f $@.patched
 	@echo "$(SEQTAB_2_2_SHA256)  $@" | sha256sum --check --status || \
