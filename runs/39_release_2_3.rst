@@ -43,9 +43,10 @@ project's scripts           20 of 20 items at each grade, scan, BIST, TAP and
 Release bars
 ============
 
-``signoff run ... --release`` was started on the main build after the CI
-run, both configurations side by side with 7 threads each. Its verdict is
-not part of this record yet.
+``signoff run ... --release`` on the main build (inputs of ``a6ee4c9``),
+both configurations side by side with 7 threads each, after the CI run:
+SIGNOFF PASS for ``dholak_kvc_1200`` and ``dholak_kvc``, 29 checks each,
+nothing pending, in about 42 minutes.
 
 CI
 ==

@@ -53,4 +53,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 36_grant_trial_2_3,2026-12-24,997b94a,layout,0.0131,0.0,0.0107,1,0,11101.3,trial of the 2.3 arbitration with the 2.1 spare groups: grant ends lose no gate level (last_word +42.0 routed against +49.0 in 2.2); slack and electrical at 1.2 GHz: setup +20.2 ps hold +7.4 ps
 37_layout_2_3,2026-12-24,d9d1ba7,signoff,0.0167,0.0,0.0079,1,0,11101.3,2.3 layout with tie-high spares: one ECO round; SIGNOFF PASS with record for dholak_kvc_1200 (+16.7 ps cpl_data[24]; 69.47 mW; IR 1.86%) and dholak_kvc (+149.1 ps; 58.34 mW; 1.57%); 73920 placed cells; 3.7% SLVT; 9 lockup latches; every bank holds its spare share
 38_views_gate_2_3,2026-12-25,a6ee4c9,views,,,,,,,views of the 2.3 layout read back (model within 1 ps of the netlist at every port but the bounded ones); 16 chains shift at 10 ns; IDCODE h5D4C7001; BIST clean and three stuck macros named at 0.833 ns; outputs known after reset at 0.833 ns; 20 of 20 script items
-39_release_2_3,2026-12-25,49cf112,signoff --release,0.0167,0.0,0.0079,1,0,11101.3,clean make signoff of a6ee4c9 in 2787 s: SIGNOFF PASS for dholak_kvc_1200 and dholak_kvc (29 each) with the base-layer digest matched and scripts passing at both grades; CI 10 of 10 in 1073 s; tagged v2.3
+39_release_2_3,2026-12-25,49cf112,signoff --release,0.0167,0.0,0.0079,1,0,11101.3,clean make signoff of a6ee4c9 in 2787 s: SIGNOFF PASS for dholak_kvc_1200 and dholak_kvc (29 each) with the base-layer digest matched and scripts passing at both grades; --release PASS 29 each; CI 10 of 10 in 1073 s; tagged v2.3

@@ -25,7 +25,8 @@ The figures are those of release 2.3 from the whole sign-off runs with
 record 37) and from the project's scripts on its netlist (run record 38).
 A clean `make signoff` of commit `a6ee4c9`, the inputs of the release,
 repeated them with SIGNOFF PASS at both grades, the base-layer digest
-matched and the project's scripts passing (run record 39).
+matched and the project's scripts passing, and `--release` passes at both
+grades (run record 39).
 
 | Target | Required | 1.2 GHz grade | 1.0 GHz grade |
 |---|---|---|---|
