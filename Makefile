@@ -34,6 +34,8 @@ include tools/tools.mk
 -include tests/units/units.mk
 -include tests/proofs/proofs.mk
 -include eco/eco.mk
+-include $(sort $(wildcard tools/dft_*.mk))
+-include $(sort $(wildcard dft/*.mk tests/dft/*.mk))
 
 # The flow's last netlist and layout, or the synthesized netlist without a flow
 ifneq ($(wildcard flow/flow.mk),)
