@@ -39,43 +39,3 @@ dholak_kvc_1200,setup_slack_ns,0.016671
 dholak_kvc_1200,synth_cells,59646
 dholak_kvc_1200,timed_endpoints,150354
 dholak_kvc_1200,wire_length_um,479790
-dholak_kvc_1200_eco,bench_adm_per_cycle,1
-dholak_kvc_1200_eco,bench_desc_per_cycle,1
-dholak_kvc_1200_eco,bench_reorder_adm_per_cycle,1
-dholak_kvc_1200_eco,bench_reorder_desc_per_cycle,1
-dholak_kvc_1200_eco,bench_reorder_res_updates_per_cycle,1.9998
-dholak_kvc_1200_eco,bench_res_updates_per_cycle,2
-dholak_kvc_1200_eco,bench_resume_alone_desc_per_cycle,1
-dholak_kvc_1200_eco,cell_area_um2,11145.4
-dholak_kvc_1200_eco,core_area_um2,26859.9
-dholak_kvc_1200_eco,die_area_um2,28294.6
-dholak_kvc_1200_eco,excepted_endpoints,714
-dholak_kvc_1200_eco,exceptions,22
-dholak_kvc_1200_eco,hold_slack_ns,0.008217
-dholak_kvc_1200_eco,max_delays_ns,0.833
-dholak_kvc_1200_eco,period_ns,0.833
-dholak_kvc_1200_eco,power_mw,69.637
-dholak_kvc_1200_eco,setup_slack_ns,0.021961
-dholak_kvc_1200_eco,synth_cells,58879
-dholak_kvc_1200_eco,timed_endpoints,149562
-dholak_kvc_1200_eco,wire_length_um,480070
-dholak_kvc_eco,bench_adm_per_cycle,1
-dholak_kvc_eco,bench_desc_per_cycle,1
-dholak_kvc_eco,bench_reorder_adm_per_cycle,1
-dholak_kvc_eco,bench_reorder_desc_per_cycle,1
-dholak_kvc_eco,bench_reorder_res_updates_per_cycle,1.9998
-dholak_kvc_eco,bench_res_updates_per_cycle,2
-dholak_kvc_eco,bench_resume_alone_desc_per_cycle,1
-dholak_kvc_eco,cell_area_um2,11145.4
-dholak_kvc_eco,core_area_um2,26859.9
-dholak_kvc_eco,die_area_um2,28294.6
-dholak_kvc_eco,excepted_endpoints,714
-dholak_kvc_eco,exceptions,22
-dholak_kvc_eco,hold_slack_ns,0.008217
-dholak_kvc_eco,max_delays_ns,1
-dholak_kvc_eco,period_ns,1
-dholak_kvc_eco,power_mw,58.4843
-dholak_kvc_eco,setup_slack_ns,0.173388
-dholak_kvc_eco,synth_cells,58879
-dholak_kvc_eco,timed_endpoints,149562
-dholak_kvc_eco,wire_length_um,480070
