@@ -32,6 +32,8 @@ SCAN_EN_SETTLE  ?= flow/scan_en_settle.txt
 .PHONY: views views-parent gate-results scan-en-settle scan-en-settle-bad
 
 views: $(VIEWS_DIR)/views.stamp $(VIEWS_PARENT_DIR)/readback.txt
+	$(MAKE) --no-print-directory stil
+	$(MAKE) --no-print-directory stil-readback
 views-parent: $(VIEWS_PARENT_DIR)/readback.txt
 
 # ----------------------------------------------------------------------------

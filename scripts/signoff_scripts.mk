@@ -26,10 +26,10 @@ $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py --out $@
 
 # ----------------------------------------------------------------------------
-# All four, each run even when another fails
+# All five, each run even when another fails
 # ----------------------------------------------------------------------------
-SIGNOFF_SCRIPTS     = scan-sim xcheck-sim bist-sim targets
-SIGNOFF_SCRIPTS_BAD = scan-sim-bad xcheck-sim-bad bist-sim-bad targets-bad
+SIGNOFF_SCRIPTS     = scan-sim xcheck-sim bist-sim targets pattern-sim
+SIGNOFF_SCRIPTS_BAD = scan-sim-bad xcheck-sim-bad bist-sim-bad targets-bad pattern-sim-bad
 
 signoff-scripts signoff-scripts-bad:
 	@failed=""; \
