@@ -93,9 +93,10 @@ ci-bench:
 	signoff run $(CONFIG) -j $(THREADS) --only $(BENCH_CHECKS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff/$(TOP).design
 
-# The unit benches, proofs and four-state runs with their failing cases,
-# side by side
-CI_UNIT_CHECKS = proof-victim-all bench-four-state-all unit-walkturn-all unit-walkturn-mutants-all unit-seqtab-victim-all
+# The unit benches, proofs, four-state runs and the test evaluator's
+# self-test with their failing cases, side by side
+CI_UNIT_CHECKS = proof-victim-all bench-four-state-all unit-walkturn-all unit-walkturn-mutants-all unit-seqtab-victim-all \
+                 dft-selftest-all
 
 .PHONY: ci-unit-checks $(CI_UNIT_CHECKS)
 ci-unit-checks:
@@ -111,6 +112,8 @@ unit-walkturn-mutants-all:
 	$(MAKE) unit-walkturn-mutants unit-walkturn-mutants-rotation
 unit-seqtab-victim-all:
 	$(MAKE) unit-seqtab unit-seqtab-victim-2-2
+dft-selftest-all:
+	$(MAKE) dft-selftest dft-selftest-bad
 
 ci:
 	$(MAKE) ci-bench
