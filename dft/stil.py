@@ -266,6 +266,7 @@ def selection(spec, patterns):
     numbers = [p.number for p in patterns]
     for item in spec.split(","):
         part = re.fullmatch(r"part:(\d+)/(\d+)", item)
+        first = re.fullmatch(r"first:(\d+)", item)
         if item == "flush":
             chosen.add(patterns[0].number)
         elif item == "each":
@@ -277,6 +278,8 @@ def selection(spec, patterns):
             index, parts = int(part.group(1)), int(part.group(2))
             rest = numbers[1:]
             chosen.update(rest[len(rest) * (index - 1) // parts:len(rest) * index // parts])
+        elif first:
+            chosen.update(numbers[1:1 + int(first.group(1))])
         elif re.fullmatch(r"\d+-\d+", item):
             low, high = (int(x) for x in item.split("-"))
             chosen.update(n for n in numbers if n.isdigit() and low <= int(n) <= high)
@@ -474,7 +477,7 @@ def main():
     parser.add_argument("--settle", default="flow/scan_en_settle.txt")
     parser.add_argument("--patterns-file", help="compact pattern file whose chain sha must match")
     parser.add_argument("--select", default="all",
-                        help="all, or a comma list of flush, each, N, N-M and part:I/N; the flush is always kept")
+                        help="all, or a comma list of flush, each, N, N-M, first:N and part:I/N; the flush is always kept")
     parser.add_argument("--flip", metavar="PATTERN", help="pattern number, or first after the flush")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

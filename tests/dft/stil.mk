@@ -68,7 +68,7 @@ pattern-vectors: $(EXPAND_RULE)
 SWAP_CHAIN    = 0
 SWAP_POSITION = 240
 SWAP_NETLIST  = $(STIL_DIR)/swap/$(TOP)_$(SWAP_CHAIN)_$(SWAP_POSITION).v
-SWAP_SELECT   = 1-20
+SWAP_SELECT   = first:20
 
 pattern-vectors-bad: $(EXPAND_RULE)
 	@mkdir -p $(STIL_DIR)/swap
