@@ -48,6 +48,17 @@ class Random:
         return self.next()
 
 
+def sample(items, count, seed, stream_number):
+    # Fisher-Yates on the shared generator, so the sample repeats exactly
+    random = Random(seed, stream_number)
+    pool = list(items)
+    count = min(count, len(pool))
+    for k in range(count):
+        pick = k + random.next() % (len(pool) - k)
+        pool[k], pool[pick] = pool[pick], pool[k]
+    return pool[:count]
+
+
 def pattern_inputs(model):
     return [name for name in model.inputs if name not in CLOCKS and not name.startswith("scan_in[")]
 
@@ -229,6 +240,7 @@ def main():
                  f"{model.chains_sha} against {header['chains']})")
     netmodel.write_flat(model, arguments.flat)
 
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     good_path = arguments.out + ".good"
     command = [arguments.evaluator, "--model", arguments.flat, "--patterns", arguments.patterns,
                "--good", good_path, "--threads", str(arguments.threads)]
@@ -277,7 +289,6 @@ def main():
             lines.append(f"unload {chain['index']} {unload}")
         lines.append("end")
 
-    os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     summary = ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()))

@@ -122,17 +122,6 @@ def write_faults(path, faults):
         stream.write("".join(f"{site} {kind}\n" for site, kind in faults))
 
 
-def sample(items, count, seed, stream_number):
-    # Fisher-Yates on the shared generator, so the sample repeats exactly
-    random = expand.Random(seed, stream_number)
-    pool = list(items)
-    count = min(count, len(pool))
-    for k in range(count):
-        pick = k + random.next() % (len(pool) - k)
-        pool[k], pool[pick] = pool[pick], pool[k]
-    return pool[:count]
-
-
 def shift_only(model):
     # pins whose faults only the shift can show: scan inputs and enables of
     # the flops, the clock tree, lockup latches, and logic that feeds
@@ -391,7 +380,7 @@ def main():
                 break
             round_started = time.time()
             candidates = sorted(fault for fault in undetected if fault[0] not in excluded and fault not in tried)
-            targets = sample(candidates, arguments.target_count, seeds["target_seed"], round_number)
+            targets = expand.sample(candidates, arguments.target_count, seeds["target_seed"], round_number)
             target_path = os.path.join(arguments.work, f"targets_{round_number}.txt")
             write_faults(target_path, targets)
             cube_path = os.path.join(arguments.work, f"cubes_{round_number}.txt")

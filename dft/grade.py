@@ -85,16 +85,6 @@ def read_fault_classes(path):
     return faults
 
 
-def sample(items, count, seed, stream_number):
-    random = expand.Random(seed, stream_number)
-    pool = list(items)
-    count = min(count, len(pool))
-    for k in range(count):
-        pick = k + random.next() % (len(pool) - k)
-        pool[k], pool[pick] = pool[pick], pool[k]
-    return pool[:count]
-
-
 def read_credit(paths):
     credit = {}
     for path in paths:
@@ -254,8 +244,8 @@ def grade(arguments):
     # grading sample, drawn with grade_seed alone
     counted_stuck = [f for f in faults if f[2] == "counted" and f[1] in ("sa0", "sa1")]
     counted_transition = [f for f in faults if f[2] == "counted" and f[1] in ("str", "stf")]
-    stuck = sample(counted_stuck, arguments.stuck_sample, seeds["grade_seed"], 0)
-    transition = sample(counted_transition, arguments.transition_sample, seeds["grade_seed"], 1)
+    stuck = expand.sample(counted_stuck, arguments.stuck_sample, seeds["grade_seed"], 0)
+    transition = expand.sample(counted_transition, arguments.transition_sample, seeds["grade_seed"], 1)
     graded = stuck + transition
     unit_of = {(f[0], f[1]): f[3] for f in graded}
     sample_path = os.path.join(work, "sample.txt")
