@@ -1247,3 +1247,151 @@ their own release.
      - Sign-off's structure check passes them, as it passes the unused
        spares' open outputs.
      - sign-off structure check (run record 37)
+
+Release 2.3.1 review
+====================
+
+Release 2.3.1 adds the production-test data of the 2.3 layout and changes
+no silicon. Rows P1 to P9 come from the review of the plan's section on
+release 2.3.1, and rows T1 to T7 from the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - A sample that chooses the top-off targets reads near 99% while the
+       whole list stays near 95 to 96%.
+     - serious
+     - The top-off draws its targets from the whole remaining list with
+       ``target_seed``. The frozen set is graded on a fresh sample drawn
+       with ``grade_seed`` (8,000 stuck-at, 4,000 transition), and the
+       intervals come from that sample alone.
+     - ``make fault-grade``; run record 40 gives both seeds
+   * - P2
+     - With macro outputs unknown, macro inputs unobserved and one pulse,
+       about 19,000 faults are called untestable that a write, read and
+       capture can test.
+     - serious
+     - Untestable only by a proof on a model at least as capable as the
+       circuit (macro reads free, macro inputs and clock-gate enables
+       observed). The rest are blocked by the procedure and stay in the
+       denominator. Macro patterns and BIST credit are added.
+     - the grade's classes by unit and by limit (specification, section
+       Fault grade); ``make atpg-frames-check``
+   * - P3
+     - The slow-to-rise fault on the input buffer of ``sched_data[5]`` gets
+       a pattern from a one-frame model, but the procedure holds the port
+       across launch and capture.
+     - serious
+     - Two frames for launch off capture with equal inputs, three for
+       macro patterns.
+     - ``make atpg-frames-check`` (``hold20367/A`` blocked in two frames,
+       a bank compare input tested in three) and
+       ``make atpg-frames-check-bad``
+   * - P4
+     - Serial four-state simulation of 1,015 cycles a pattern would take
+       about 42 hours before the top-off.
+     - serious
+     - The load is placed in the flops and only the capture is simulated.
+       Chain faults are credited through the flush and whole patterns.
+       The simulator was measured at 0.15 to 0.2 s a pattern and fault, so
+       the evaluator grades the scan patterns and the two were compared on
+       a subset.
+     - run record 40 (speeds, comparison, run times)
+   * - P5
+     - A part sorted to the base grade fails every at-speed pattern timed
+       at 0.833 ns.
+     - serious
+     - One pattern set with two timing sets, ``core_clk`` at 0.833 ns and
+       1.0 ns, both read back, and timed capture and BIST at both periods.
+     - ``make stil-readback``; ``make timed`` (run record 41)
+   * - P6
+     - The TCK request drifts against ``core_clk`` in the timed BIST run,
+       so a first synchronizer stage sees setup and hold violations.
+     - minor
+     - The first stages are listed, and their violations are counted and
+       stated. Any other violation fails a run.
+     - ``tests/cases/timed_first_stages.txt``; ``make timed-first-stage``;
+       run record 41
+   * - P7
+     - The macro models have no delays and their Liberty is typical only.
+     - minor
+     - The timed runs leave the macros untimed and say so.
+     - run record 41
+   * - P8
+     - The memory fault classes of March C- cannot be cited from the
+       references on fault simulation.
+     - minor
+     - No citation. The specification says only that BIST covers the
+       arrays.
+     - specification, section Fault models
+   * - P9
+     - Low-activity fill cannot change pseudo-random loads, and capture
+       power was to be measured on a few patterns.
+     - minor
+     - Toggles of every pattern's launch and capture pulses are counted in
+       the grade, and the worst of each kind and domain are run with the
+       layout's delays for their power and drop.
+     - specification, section Test power; run record 42
+   * - T1
+     - ``u_tap.state[0]`` feeds ``u_tap_reset.stage[0]`` directly on
+       chain 10, so both take the same shift bit and the first flop's
+       capture is overwritten before the unload.
+     - minor
+     - Not changed in 2.3.1 (no silicon change). The flop is not an
+       observation point of the grade, and a lockup latch or a
+       reordered stitch in the next base layers would free it.
+     - the model's chain check (``make dft-model``)
+   * - T2
+     - The repeat fill lowers shift activity, not capture activity: the
+       deterministic patterns toggle as much in capture as the random
+       loads, so replacing random loads by filled patterns would not lower
+       capture power.
+     - minor
+     - Not needed, since every capture holds the 3% limit. A fill toward
+       the next state would be the remedy.
+     - run record 42
+   * - T3
+     - The STIL's load starts with ``scan_en`` rising one vector after the
+       last capture edge, so the scan-enable tree switches inside the last
+       capture cycle's window.
+     - minor
+     - Counted in the capture power of every pattern, which still holds
+       the limit.
+     - run record 42
+   * - T4
+     - The kit gives every scan-flop and clock-gate check once without a
+       condition and once for each state in which the pin matters. The
+       unconditional scan-input check fires on a flop whose scan input
+       changes while ``scan_en`` is low.
+     - minor
+     - The timed runs keep the conditional checks only. A scan input made
+       late still fails the shift (``make timed-bad``).
+     - run record 41
+   * - T5
+     - With every flop starting unknown, 32 sample faults on scan enables
+       show only unknown mismatches in the flush and the whole patterns.
+     - minor
+     - Not credited. Running each with the faulty flop started at 0 and at
+       1 could credit some.
+     - run record 40
+   * - T6
+     - The netlist check of ``make pattern-sim-bad`` sees two swapped flops
+       only where they capture different values (16 bits in 20 patterns).
+     - minor
+     - The expansion's refusal of a changed chain order is the main guard.
+     - ``make pattern-sim-bad``
+   * - T7
+     - The evaluator's three-valued logic works per operator of the cell
+       function, and a write to an unknown macro address forgets every
+       word.
+     - minor
+     - Both can only leave a bit unknown, never wrong, and the simulator
+       read back every expected bit of the set.
+     - ``make stil-readback``

@@ -567,6 +567,60 @@ Number    Memory                        Macro
 12        descriptor FIFO               ``fakeregfile_128x64``
 ========  ============================  ==========================
 
+Scan test
+---------
+
+The production scan test is one pattern set with two timing sets, because
+parts are sorted between the grades at test. ``dholak_kvc.stil`` (IEEE
+1450-1999) holds the chains, the procedures, both timing sets and the
+expected responses, with unknown bits written as ``X``. Its PatternExec
+``grade_1200`` captures on ``core_clk`` at 0.833 ns and ``grade_1000`` at
+1.0 ns, and the two differ only in the ``capture_core`` waveform table.
+
+``scan_mode`` is held at 1 throughout. A pattern loads all 16 chains at the
+10 ns shift clock on all three clock ports with ``scan_en`` and the three
+resets at 1, then ``scan_en`` falls at least 0.221 ns before the first
+capture edge, the inputs take their pattern values, the outputs are strobed
+and one domain captures while the other clocks stay low. The table gives the
+capture procedures.
+
+=================================  ======  =============================  ======
+Procedure                          Clock   Pulses                         Strobe
+=================================  ======  =============================  ======
+``capture_stuck_core_clk``         core    one                            yes
+``capture_stuck_apb_pclk``         APB     one, at 10 ns                  yes
+``capture_stuck_tap_tck``          TCK     one (rise, then fall), 40 ns   yes
+``capture_transition_core_clk``    core    two at the grade's period      no
+``capture_macro_core_clk``         core    three at the grade's period    yes
+=================================  ======  =============================  ======
+
+The test setup sets ``scan_mode`` and the resets, and a flush through every
+chain comes first. Chains 5 to 15 hold 1,012 flops and are padded to 1,013
+shift cycles, the pad shifted first, and the last unload strobe of those
+chains is masked. The table gives the size of the test.
+
+==================================  =================================
+Item                                Value
+==================================  =================================
+Patterns                            5,401 (flush, 457 stuck-at
+                                    ``core_clk``, 49 ``apb_pclk``, 60
+                                    ``tap_tck``, 4,052 transition,
+                                    782 macro)
+Shift cycles                        5,488,643
+Test time at the 10 ns shift clock  54.788 ms (``grade_1200``),
+                                    54.790 ms (``grade_1000``)
+Stuck-at test coverage              98.43% (98.13 to 98.69, 95%)
+Stuck-at fault coverage             96.95% (96.55 to 97.32)
+Transition test coverage            74.96% (73.58 to 76.31)
+Transition fault coverage           73.65% (72.26 to 75.01)
+==================================  =================================
+
+The coverages come from a sample of 8,000 stuck-at and 4,000 transition
+faults (Dholak-KVC specification, section Fault grade). The transition
+target of 90% is not met, because the procedure cannot launch a transition
+on the scan path or at the macro read data. The macro arrays are tested by
+BIST, not by the scan patterns.
+
 Memory BIST
 -----------
 
@@ -709,6 +763,8 @@ View                                     Contents and making
                                          inside the block, for flat timing only
                                          (the same in ``sdc_base/``)
 ``dholak_kvc_chains.txt``                scan chains and the shift procedure
+``dholak_kvc.stil``                      scan patterns in STIL with both timing
+                                         sets, read back in the simulator
 =======================================  =========================================
 
 The memory macros are abstract views of the kit. The GDS holds them as empty

@@ -317,6 +317,8 @@ Memory BIST runs March C- (ten operations a word, solid backgrounds) on all 13
 macros in parallel at ``core_clk``, started and read through the TAP's BIST
 register.
 
+.. include:: spec/scan_test.rst
+
 Revision code
 -------------
 

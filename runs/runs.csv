@@ -54,3 +54,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 37_layout_2_3,2026-12-24,d9d1ba7,signoff,0.0167,0.0,0.0079,1,0,11101.3,2.3 layout with tie-high spares: one ECO round; SIGNOFF PASS with record for dholak_kvc_1200 (+16.7 ps cpl_data[24]; 69.47 mW; IR 1.86%) and dholak_kvc (+149.1 ps; 58.34 mW; 1.57%); 73920 placed cells; 3.7% SLVT; 9 lockup latches; every bank holds its spare share
 38_views_gate_2_3,2026-12-25,a6ee4c9,views,,,,,,,views of the 2.3 layout read back (model within 1 ps of the netlist at every port but the bounded ones); 16 chains shift at 10 ns; IDCODE h5D4C7001; BIST clean and three stuck macros named at 0.833 ns; outputs known after reset at 0.833 ns; 20 of 20 script items
 39_release_2_3,2026-12-25,49cf112,signoff --release,0.0167,0.0,0.0079,1,0,11101.3,clean make signoff of a6ee4c9 in 2787 s: SIGNOFF PASS for dholak_kvc_1200 and dholak_kvc (29 each) with the base-layer digest matched and scripts passing at both grades; --release PASS 29 each; CI 10 of 10 in 1073 s; tagged v2.3
+40_test_patterns_2_3_1,2026-12-25,4e5da1a,test patterns,,,,,,,5401 patterns (3083 random loads and 2317 deterministic); stuck-at test coverage 98.43% [98.13; 98.69] on 8000 sampled faults (target met); transition 74.96% [73.58; 76.31] on 4000 (target missed; 763 blocked by the procedure)
+41_timed_runs_2_3_1,2026-12-25,4e5da1a,timed runs,,,,,,,shift at SS and FF; capture and BIST at SS at 0.833 and 1.0 ns; outputs after reset at 0.833 ns: 11 of 11 pass with no timing-check violation and equal to zero delay; macros untimed
+42_test_power_stil_2_3_1,2026-12-25,4e5da1a,test power,,,,,,,worst capture 102.3 mW and 2.21% drop at 0.833 ns with delays (113.6 mW and 2.31% without); shift 11.64 mW and 0.24%; STIL read back at both timing sets with no mismatch
