@@ -16,17 +16,23 @@ waiting walker lanes and a walk turn, takes the sequence table's victim
 choice off a stale compare, and gives the spare groups a tie-high and a new
 gate mix. It carries revision 5 (IDCODE h5D4C7001, APB `ID` h4B564305).
 
+Release 2.3.1 adds the production-test data of the 2.3 layout and changes no
+silicon: the scan test procedure, 5,401 scan patterns with their expected
+responses in STIL for both grades, their stuck-at and transition fault grade,
+timed netlist runs with the layout's delays, and the power of the test.
+
 ![Routed layout of release 2.3](doc/layout.png)
 
 ## Targets and results
 
-The figures are those of release 2.3 from the whole sign-off runs with
-`--record` of `dholak_kvc_1200` and `dholak_kvc` on the main build (run
-record 37) and from the project's scripts on its netlist (run record 38).
-A clean `make signoff` of commit `a6ee4c9`, the inputs of the release,
-repeated them with SIGNOFF PASS at both grades, the base-layer digest
-matched and the project's scripts passing, and `--release` passes at both
-grades (run record 39).
+The layout, the sign-off figures and the views are those of release 2.3
+(run records 37 to 39). A clean `make signoff` of commit `4b0118b` rebuilt
+the layout with the base-layer digest matched and gave SIGNOFF PASS at both
+grades with the same figures, then failed the simulation of the committed
+patterns on a build folder that a clean build lacks. After the fix
+(`28a724d`) the project's scripts, that simulation included, passed in the
+same checkout, and `--release` passes at both grades (run record 43). The
+test rows come from run records 40 to 42.
 
 | Target | Required | 1.2 GHz grade | 1.0 GHz grade |
 |---|---|---|---|
@@ -42,10 +48,20 @@ grades (run record 39).
 | Scan and BIST | 16 chains, every chain shifts; BIST names a stuck macro and address | 16 of 16 chains shift; IDCODE h5D4C7001; clean BIST and stuck bits named at 0.833 ns | the same netlist |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 control | 99.6% and 99.4%; 30 of 30, 18 of 20 control | the same RTL |
 | DRC, LVS | clean | clean | the same layout |
+| Stuck-at test coverage | at least 98% on the lower bound of its 95% interval | 98.43% (98.13 to 98.69) on 8,000 sampled faults; fault coverage 96.95% | the same patterns |
+| Transition test coverage | at least 90% on the lower bound | 74.96% (73.58 to 76.31) on 4,000 sampled faults, pending | the same patterns |
+| Scan patterns | STIL for both grades, read back | 5,401 patterns, 54.79 ms at the 10 ns shift clock; every bit read back at both timing sets | 54.79 ms |
+| Timed runs | shift at both corners; capture and BIST at both periods; violations only on listed first stages | every run passes, no violation, equal to its zero-delay run | the same |
+| Test power | static drop at most 3% | worst capture 102.3 mW, 2.21% (113.6 mW, 2.31% without delays); shift 11.64 mW, 0.24% | 89.6 mW, 1.87% |
 
 ## Open items
 
-`signoff/pending` is empty. These limits are also listed where they belong.
+`signoff/pending` holds one row of the project's own,
+`transition_test_coverage`: the procedure blocks 763 of the 4,000 sampled
+transition faults (480 on the scan path, 250 at the macro reads and inputs),
+which caps the transition test coverage near 80.6%. Launch off shift and a
+bypass of the macro read data in `scan_mode` would lift it (specification,
+section Fault grade). These limits are also listed where they belong.
 
 - The hold margin is +7.9 ps at FF on the completion inputs.
 - Two of the four hand-made mutants of the 2.2 turn (the turn dropped at an
@@ -58,31 +74,45 @@ grades (run record 39).
 - The control lane's idle compare holds back the line of sequence 0 from
   the victim choice; the cache model does not (review row K4).
 - SRAM-based figures (slack through the macros, their power, IR drop) are
-  estimates, because the macros have typical-only abstract views.
-- The cache model runs at a scaled-down size outside CI, the netlist was not
-  timed flat under a parent, and the netlist benches run without delays.
+  estimates, because the macros have typical-only abstract views. The timed
+  runs leave the macros untimed.
+- `u_tap.state[0]` shares its shift bit with the next flop on chain 10 and
+  is never unloaded (review row T1).
+- 32 sampled stuck-at faults on scan enables show only unknown values in
+  the flush and the whole patterns and are not credited (row T5); the
+  simulator was too slow to grade the scan patterns, which the project's
+  evaluator grades.
+- 10 of the 5,401 patterns were run with the layout's delays, and the STIL
+  was parsed only by the project's reader.
+- The cache model runs at a scaled-down size outside CI, and the netlist was
+  not timed flat under a parent.
 - Tags exist in the local repository only.
 
 ## Building
 
 The project needs the installed sign-off command `signoff`, the tools that
 `tools/README.rst` lists, OpenROAD, Verilator, KLayout, Yosys with sby,
-rumur (for `make model`) and Python 3. Outputs go to `build/`.
+rumur (for `make model`), Python 3 with python-sat (for `make patterns` and
+`make fault-grade`) and g++. Outputs go to `build/`.
 
 | Command | Result |
 |---|---|
 | `make layout` | the 2.3 layout: synthesis, placement, clock tree, routing, fill and GDS |
 | `make signoff` | the layout's base layers against `eco/base_2_3.digest`, sign-off at both grades and the project's scripts |
-| `make views` | hand-off views of the layout, read back |
+| `make views` | hand-off views of the layout, read back, and the STIL view read back at both timing sets (11 minutes) |
+| `make patterns` | regenerates `dft/patterns.pat` (about 75 minutes, outside CI and sign-off) |
+| `make fault-grade` | the fault grade of the committed patterns on the sample (5 to 8 minutes; fails while a target is missed) |
+| `make timed`, `make test-power`, `make test-power-capture` | the timed netlist runs (about 32 minutes) and the power of the test (7 and 77 minutes) |
 | `make unit-walkturn`, `make proof-victim`, `make bench-four-state` | the crossbar's unit bench, the victim proof and the four-state runs |
 | `make walk-turn-count`, `make grant-slack-final` | the spare count per bank and the slack of the grant's ends |
-| `bash .ci/run` | what CI runs on every landing (17.9 minutes on an idle machine, 8 threads, run record 39) |
+| `bash .ci/run` | what CI runs on every landing (17.9 minutes on an idle machine, 8 threads, run record 39; 23.9 minutes beside a sign-off run, run record 43) |
 
 Each release is rebuilt from its commit, and its release note in `runs/`
 gives its figures.
 
 | Release | Commit | Command |
 |---|---|---|
+| 2.3.1 | `v2.3.1` | `make signoff`, `make views`, `make fault-grade`, `make timed` (run record 43) |
 | 2.3 | `49cf112` (`v2.3`) | `make signoff`, `make views` (run record 39) |
 | 2.2 | `9ca2428` (`v2.2`) | `make signoff`, `make metal-views`, `make metal-scripts` (run record 35) |
 | 2.1 | `a82d487` (`v2.1`) | `make signoff`, `make views`, `make gate-results` (run record 30) |
