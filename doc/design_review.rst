@@ -1301,8 +1301,8 @@ release 2.3.1, and rows T1 to T7 from the work.
      - The load is placed in the flops and only the capture is simulated.
        Chain faults are credited through the flush and whole patterns.
        The simulator was measured at 0.15 to 0.2 s a pattern and fault, so
-       the evaluator grades the scan patterns and the two were compared on
-       a subset.
+       the evaluator grades the scan patterns. The comparison of their
+       detections on a subset did not finish (run record 40).
      - run record 40 (speeds, comparison, run times)
    * - P5
      - A part sorted to the base grade fails every at-speed pattern timed

@@ -130,6 +130,16 @@ Target                           Bad input and result
 Unchecked
 =========
 
+- The comparison of the evaluator's and the simulator's detections on a
+  subset (201 faults against 64 patterns, ``make fault-compare``) did not
+  finish. The simulator's memory grows by about 15 MB a pattern load, its
+  runs were stopped by the machine's memory limit, and the rerun had not
+  ended at release. Its failing case (``make fault-compare-bad``, the
+  evaluator with a changed cell function) therefore did not run either. The
+  two agree on the good machine (64 patterns) and on every expected bit of
+  the frozen set, and the evaluator agrees with the scalar reference on 600
+  sampled faults.
+
 - The simulator was not used to grade the scan patterns, since it would
   take 180 to 250 hours (0.15 to 0.2 s a pattern and fault).
 - The transition faults of the shift path get no credit, because the flush
