@@ -50,8 +50,12 @@ pattern simulation          every committed pattern on the rebuilt netlist in
                             no mismatch
 ==========================  ===================================================
 
-A whole ``make signoff`` from a fresh clone of ``28a724d`` was started
-after the fix. It had not ended when this note was written.
+A whole ``make signoff`` from a fresh clone of ``28a724d`` beside the
+locked copy, 8 threads, then took 3,532 s and exited 0. It rebuilt the layout
+with its base layers equal to the digest, gave SIGNOFF PASS for
+``dholak_kvc_1200`` and ``dholak_kvc`` (29 checks each, lock and record
+included) and passed the project's scripts, the simulation of every
+committed pattern on the rebuilt netlist included.
 
 Release bars
 ============

@@ -57,4 +57,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 40_test_patterns_2_3_1,2026-12-25,4e5da1a,test patterns,,,,,,,5401 patterns (3083 random loads and 2317 deterministic); stuck-at test coverage 98.43% [98.13; 98.69] on 8000 sampled faults (target met); transition 74.96% [73.58; 76.31] on 4000 (target missed; 763 blocked by the procedure)
 41_timed_runs_2_3_1,2026-12-25,4e5da1a,timed runs,,,,,,,shift at SS and FF; capture and BIST at SS at 0.833 and 1.0 ns; outputs after reset at 0.833 ns: 11 of 11 pass with no timing-check violation and equal to zero delay; macros untimed
 42_test_power_stil_2_3_1,2026-12-25,4e5da1a,test power,,,,,,,worst capture 102.3 mW and 2.21% drop at 0.833 ns with delays (113.6 mW and 2.31% without); shift 11.64 mW and 0.24%; STIL read back at both timing sets with no mismatch
-43_release_2_3_1,2026-12-25,28a724d,signoff --release,0.0167,0.0,0.0079,1,0,11101.3,clean make signoff of 4b0118b: digest matched and SIGNOFF PASS for dholak_kvc_1200 and dholak_kvc (29 each) then the pattern simulation failed on a missing folder; after the fix in 28a724d the scripts and pattern simulation passed in 896 s; --release PASS 29 each with the transition target pending; CI 10 of 10 in 1431 s beside a sign-off run
+43_release_2_3_1,2026-12-25,28a724d,signoff --release,0.0167,0.0,0.0079,1,0,11101.3,clean make signoff of 4b0118b: digest matched and SIGNOFF PASS for dholak_kvc_1200 and dholak_kvc (29 each) then the pattern simulation failed on a missing folder; after the fix a clean make signoff of 28a724d passed in 3,532 s with SIGNOFF PASS at both grades and the scripts and pattern simulation passing; --release PASS 29 each with the transition target pending; CI 10 of 10 in 1431 s beside a sign-off run

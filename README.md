@@ -26,13 +26,12 @@ timed netlist runs with the layout's delays, and the power of the test.
 ## Targets and results
 
 The layout, the sign-off figures and the views are those of release 2.3
-(run records 37 to 39). A clean `make signoff` of commit `4b0118b` rebuilt
-the layout with the base-layer digest matched and gave SIGNOFF PASS at both
-grades with the same figures, then failed the simulation of the committed
-patterns on a build folder that a clean build lacks. After the fix
-(`28a724d`) the project's scripts, that simulation included, passed in the
-same checkout, and `--release` passes at both grades (run record 43). The
-test rows come from run records 40 to 42.
+(run records 37 to 39). A clean `make signoff` of commit `28a724d`, the
+sign-off inputs of release 2.3.1, rebuilt the layout with the base-layer
+digest matched, gave SIGNOFF PASS at both grades with the same figures and
+passed the project's scripts, the simulation of the committed patterns on
+the rebuilt netlist included, and `--release` passes at both grades (run
+record 43). The test rows come from run records 40 to 42.
 
 | Target | Required | 1.2 GHz grade | 1.0 GHz grade |
 |---|---|---|---|
