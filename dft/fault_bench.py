@@ -543,12 +543,13 @@ module fault_capture_tb;
         end
       end
     end
-    observe();
-    flops = seen;
+    // The unload is slow, so a transition fault has settled before it
     if (fault >= 0 && !stuck) begin
       fault_off(fault);
       #0.1;
     end
+    observe();
+    flops = seen;
   endtask
 
   // ========================================================================
