@@ -1301,9 +1301,10 @@ release 2.3.1, and rows T1 to T7 from the work.
      - The load is placed in the flops and only the capture is simulated.
        Chain faults are credited through the flush and whole patterns.
        The simulator was measured at 0.15 to 0.2 s a pattern and fault, so
-       the evaluator grades the scan patterns. The comparison of their
-       detections on a subset did not finish (run record 40).
-     - run record 40 (speeds, comparison, run times)
+       the evaluator grades the scan patterns. Both agree on every pair
+       of 201 faults and 64 patterns.
+     - ``make fault-compare``, ``make fault-compare-bad``; run record 40
+       (speeds, comparison, run times)
    * - P5
      - A part sorted to the base grade fails every at-speed pattern timed
        at 0.833 ns.

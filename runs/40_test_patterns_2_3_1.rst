@@ -100,6 +100,16 @@ Seven more failed BIST only on unknown values and are not credited.
 Evaluator and simulator
 =======================
 
+``make fault-compare`` ran 201 faults (21 directed, 90 stuck-at and 90
+transition drawn with seed h51FA) against 64 pseudo-random patterns of
+every kind and domain in both, the load placed in the flops and only the
+capture simulated, without fault dropping. No fault-pattern pair differs
+(761 detecting pairs). The comparison found one fault of the capture bench,
+which observed the flops while a transition fault on a flop output was still
+forced; it is fixed. ``make fault-compare-bad`` passes only because the
+evaluator with every ``NAND2xp5`` computing AND2 disagrees with the
+simulator on 52 faults (216 pairs).
+
 The evaluator's good machine equals the simulator's on 64 patterns
 (1,021,430 known bits, none different), and the simulator read back every
 expected bit of the frozen set at both timing sets (84,024,379 bits each,
@@ -130,15 +140,9 @@ Target                           Bad input and result
 Unchecked
 =========
 
-- The comparison of the evaluator's and the simulator's detections on a
-  subset (201 faults against 64 patterns, ``make fault-compare``) did not
-  finish. The simulator's memory grows by about 15 MB a pattern load, its
-  runs were stopped by the machine's memory limit, and the rerun had not
-  ended at release. Its failing case (``make fault-compare-bad``, the
-  evaluator with a changed cell function) therefore did not run either. The
-  two agree on the good machine (64 patterns) and on every expected bit of
-  the frozen set, and the evaluator agrees with the scalar reference on 600
-  sampled faults.
+- The comparison in the simulator was assembled from runs resumed by hand
+  after two were stopped by the machine's memory limit; 83 faults rerun by
+  ``make fault-compare`` with the final bench match it exactly.
 
 - The simulator was not used to grade the scan patterns, since it would
   take 180 to 250 hours (0.15 to 0.2 s a pattern and fault).

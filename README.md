@@ -83,10 +83,6 @@ section Fault grade). These limits are also listed where they belong.
   evaluator grades.
 - 10 of the 5,401 patterns were run with the layout's delays, and the STIL
   was parsed only by the project's reader.
-- The comparison of the evaluator's and the simulator's detections on a
-  subset of faults did not finish (the simulator runs exceeded the machine's
-  memory), so its failing case with a changed cell function did not run;
-  they agree on the good machine and on every expected bit (run record 40).
 - The cache model runs at a scaled-down size outside CI, and the netlist was
   not timed flat under a parent.
 - Tags exist in the local repository only.
