@@ -5,7 +5,7 @@
 
 module bist_gate_tb;
 
-  localparam logic [31:0] IDCODE         = 32'h5D4C_7001;
+  localparam logic [31:0] IDCODE         = 32'h6D4C_7001;
   localparam logic [3:0]  IR_IDCODE      = 4'b0001;
   localparam logic [3:0]  IR_BIST        = 4'b1000;
   localparam logic [3:0]  IR_BYPASS      = 4'b1111;
