@@ -299,8 +299,10 @@ Reset              Min. length   Clock during reset
 The resets may be released in any order. After ``core_rst_n`` rises the
 block clears all 13 memories in 256 ``core_clk`` cycles, and
 ``sched_ready``, ``cpl_ready`` and ``adm_req_ready`` stay low until that
-pass ends. APB accesses to core registers end with ``apb_pslverr`` until
-then. Software then sets ``CTRL.ISSUE_EN`` once the copy engines are idle.
+pass ends, 261 ``core_clk`` edges after the release. APB accesses to core
+registers end with ``apb_pslverr`` until then and for up to three
+``apb_pclk`` cycles more, while the APB half synchronizes the core-alive
+level. Software then sets ``CTRL.ISSUE_EN`` once the copy engines are idle.
 After ``tap_trst_n`` rises the TAP leaves reset on the second falling edge
 of ``tap_tck``, so the tester holds ``tap_tms`` high for the first five
 rising edges. In operation ``scan_mode`` and ``scan_en`` must be held at 0.
@@ -633,7 +635,7 @@ The cycle counts below hold at both grades. A run follows these steps.
    last run or core reset.
 2. The engine stops taking work, and the run takes 2,564 ``core_clk`` cycles.
    The block then resets its engine, clears the tables and clears
-   ``CTRL.ISSUE_EN``, and takes work again 2,824 cycles after the start.
+   ``CTRL.ISSUE_EN``, and takes work again 2,825 cycles after the start.
 3. Read the BIST register until done (bit 1) is set. Pass, the failing
    macro and the first failing address are then stable.
 4. Write 0 into bit 0, which clears done.

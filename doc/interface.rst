@@ -132,10 +132,15 @@ Reset            Min. length   Effect
                                ``tap_tck``.
 ===============  ============  ===================================================================
 
-While ``core_rst_n`` is low, and until the clearing pass that follows it ends,
-``sched_ready``, ``cpl_ready`` and ``adm_req_ready`` are low, ``desc_valid``
-and ``adm_rsp_valid`` are low, and APB accesses to core registers complete
-with ``apb_pslverr`` set. The clearing pass sets every page to unmapped (tier
+``sched_ready``, ``cpl_ready`` and ``adm_req_ready`` fall within four
+``core_clk`` cycles after ``core_rst_n`` falls, and a transfer taken in those
+cycles is cleared by the reset. From then until the clearing pass that
+follows the reset ends, they are low and ``desc_valid`` and ``adm_rsp_valid``
+are low. The ready outputs are first high 261 ``core_clk`` edges after
+``core_rst_n`` rises. APB accesses to core registers complete with
+``apb_pslverr`` set until the clearing pass has ended and the APB half has
+synchronized the core-alive level, up to three ``apb_pclk`` cycles later.
+The clearing pass sets every page to unmapped (tier
 3, not in flight, clean, last-use 0, frame 0) and every sequence entry to
 zero (idle, length 0). The ready vector is cleared.
 
@@ -162,7 +167,8 @@ The scheduler sends one command a transfer on ``sched_data``. The opcode is in
 bits 127:124. A command that is accepted takes effect as described below.
 Commands naming one sequence take effect in arrival order. A RESUME, OFFLOAD
 or SEQ_DEFINE also takes effect after every PAGE_MAP accepted before it.
-Commands naming different sequences may otherwise complete in any order.
+PAGE_MAPs take effect in arrival order. Commands naming different sequences
+may otherwise complete in any order.
 
 The table gives the opcodes.
 
@@ -329,7 +335,13 @@ answer. ``adm_req_ready`` is high except during reset, the clearing pass and
 BIST.
 
 ``adm_rsp_admit`` is the sequence's ready bit. An answer reflects only walks
-that have started, not commands still held in the intake. A completion that
+that have started, not commands still held in the intake. A command waits in
+the intake behind an earlier RESUME, OFFLOAD or SEQ_DEFINE whose sequence
+still has a walk in a lane, and a RESUME or OFFLOAD that waits for
+migrations of the other kind starts its walk only at its lane's next retry
+after their last count-down. Until a command's walk starts, answers follow
+the earlier commands of its sequence, so the ready bit can rise at such a
+count-down and fall again when the later walk starts. A completion that
 sets the bit, accepted while no count-down waits in the sequence table, is
 seen by every query answered 12 or more cycles after the completion was
 accepted; earlier queries may see either value. Under sustained completion

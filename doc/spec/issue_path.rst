@@ -8,7 +8,7 @@ Prefetch queue
 
 The prefetch queue (``kvc_pfq``) holds the pages that the walker has marked
 and that have not yet entered the descriptor FIFO, sorted by deadline. It has
-``DEPTH`` entries, set by the top's ``PQ_DEPTH`` (64, with 48 to 96 allowed).
+``DEPTH`` entries, set by the top's ``PQ_DEPTH`` (48, with 48 to 96 allowed).
 Each entry holds a valid flag, the 16-bit deadline key and the 42-bit
 migration word. Entry 0 is the head, and the valid entries always form one
 unbroken run from entry 0. The queue sits in the centre of the die beside the

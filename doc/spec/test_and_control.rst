@@ -25,8 +25,9 @@ asynchronous resets, so ``tap_trst_n`` acts with ``tap_tck`` stopped.
 The BIST engine (``kvc_bist``) owns the engine reset and the run control of
 the core domain. ``engine_rst`` is the synchronous reset of every engine unit.
 ``engine_run`` is high only while the engine may accept work, and every
-external port gates its ready and valid signals with it. Both are flops. The
-table gives the phases of the core domain in order.
+ready output is gated with it. Both are flops. Descriptors already issued are
+still offered until taken, and queries already accepted are still answered.
+The table gives the phases of the core domain in order.
 
 =====================  ==========  ==========  ==========  ===========  ===============
 Phase                  engine_rst  engine_run  clearing    bist_active  Length (cycles)
@@ -42,7 +43,7 @@ clearing pass          0           0           1           0            256
 
 For a run that starts at edge s, ``engine_run`` falls at edge s, the
 acknowledge rises at edge s+2,564, ``engine_rst`` is high from edge s+2,565
-to edge s+2,568, and ``engine_run`` rises again at edge s+2,824.
+to edge s+2,568, and ``engine_run`` rises again at edge s+2,825.
 
 The engine is not reset at the start of a BIST run. Work in flight when a run
 starts finishes against memories that the test multiplexer has taken over, and
@@ -55,8 +56,8 @@ words with address bit 7 set. The clear word is the wrapper parameter
 ``CLEAR_WORD``. It holds ``RES_ENTRY_CLEAR`` in both halves for the residency
 banks and zero for the sequence table and the descriptor FIFO. When ``core_rst`` falls at edge r, the
 last clearing write reaches the macros at edge r+256, and ``engine_run`` rises
-at the same edge. The test select is low from that edge, so no engine access
-meets a clearing write.
+one edge later, at r+257. The test select is low from that edge, so no engine
+access meets a clearing write.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -228,17 +229,19 @@ with ``apb_pslverr`` through the reset and the clearing pass. The table gives
 the length of the access phase at 100 MHz pclk and 1 GHz core clock. The
 1.2 GHz grade shortens only the core half, so no figure grows.
 
-=================================  ================================
+=================================  ==================================================
 Access                             Access phase (pclk cycles)
-=================================  ================================
+=================================  ==================================================
 ``ID`` or refused in core reset    2
-register in the core domain        4
+register in the core domain        4 after one idle cycle, 5 with no idle cycle
 table access                       4 plus the table's latency
 table access during BIST           until the clearing pass ends
-=================================  ================================
+=================================  ==================================================
 
 A new request is raised only when the synchronized acknowledge is low, so it
-never meets the acknowledge of the previous one.
+never meets the acknowledge of the previous one. A setup phase that directly
+follows the previous access waits one more cycle for that acknowledge to
+fall. The first access after an APB reset can take one cycle more.
 
 Core half
 ~~~~~~~~~
