@@ -636,6 +636,8 @@ The cycle counts below hold at both grades. A run follows these steps.
 2. The engine stops taking work, and the run takes 2,564 ``core_clk`` cycles.
    The block then resets its engine, clears the tables and clears
    ``CTRL.ISSUE_EN``, and takes work again 2,825 cycles after the start.
+   Descriptors issued before the run stay offered until the copy engines
+   take them, and their completions are discarded.
 3. Read the BIST register until done (bit 1) is set. Pass, the failing
    macro and the first failing address are then stable.
 4. Write 0 into bit 0, which clears done.

@@ -541,8 +541,13 @@ before. The core stops the engine (all ready outputs low), runs March C- on
 all 13 macros at ``core_clk`` (about 2,600 cycles), raises done, and then
 resets the engine, clears the tables and clears ``ISSUE_EN``. Configuration
 registers (``FIFO_HWM``, ``PAGE_SHIFT``, the tier bases and ``IRQ_ENABLE``)
-keep their values. Done stays high, with pass, macro and address stable,
-until the request is written 0. Where several macros fail, the one that
+keep their values. Descriptors issued before the run, up to three, are still
+offered on the descriptor link until taken, and their completions are
+discarded. Software sets ``ISSUE_EN`` again only once the copy engines have
+taken them and are idle. Done stays high, with pass, macro and address
+stable, until the request is written 0. A core reset clears done, and a
+capture within two TCK cycles of it reads either the finished run or the
+request alone. Where several macros fail, the one that
 failed first in time is reported, the lowest index among equals.
 
 Scan

@@ -64,7 +64,7 @@ reason = "read data and error, held while the acknowledge is high and taken afte
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bist.bist_pass", "u_bist.bist_fail_macro", "u_bist.bist_fail_addr"]
-reason = "BIST status, held while the acknowledge is high and captured by the TAP only after the acknowledge synchronizer"
+reason = "BIST status, not reset and changed only at a run's start and first failure while the acknowledge is low, so stable from the acknowledge's rise until the next start, a core reset included; captured by the TAP only after the acknowledge synchronizer"
 
 # ----------------------------------------------------------------------------
 # Structure

@@ -225,8 +225,10 @@ nothing is combinational from ``desc_ready`` to an output.
 
 While ``run`` is low nothing is popped, read or issued. A descriptor already
 in the expansion stage or the output stage is still offered until it is
-taken, so ``desc_valid`` can stay high while ``run`` is low. The engine reset
-at the end of BIST clears it.
+taken, so ``desc_valid`` can stay high while ``run`` is low. The expansion
+stage and the output entries are cleared by the core reset only, so such a
+descriptor is also offered through a BIST run and after it. The run clears
+``ISSUE_EN``, so its completion is discarded.
 
 Completion
 ----------

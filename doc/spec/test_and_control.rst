@@ -26,7 +26,8 @@ The BIST engine (``kvc_bist``) owns the engine reset and the run control of
 the core domain. ``engine_rst`` is the synchronous reset of every engine unit.
 ``engine_run`` is high only while the engine may accept work, and every
 ready output is gated with it. Both are flops. Descriptors already issued are
-still offered until taken, and queries already accepted are still answered.
+still offered until taken, through a BIST run and its end-of-run reset as
+well, and queries already accepted are still answered.
 The table gives the phases of the core domain in order.
 
 =====================  ==========  ==========  ==========  ===========  ===============
@@ -47,7 +48,8 @@ to edge s+2,568, and ``engine_run`` rises again at edge s+2,825.
 
 The engine is not reset at the start of a BIST run. Work in flight when a run
 starts finishes against memories that the test multiplexer has taken over, and
-the end-of-run reset then discards it. A table access through APB that has
+the end-of-run reset then discards it, except the issued descriptors, which
+stay offered. A table access through APB that has
 started before the run therefore also completes, with an undefined result.
 
 The clearing pass writes one word an edge through the test multiplexer, words
@@ -208,8 +210,12 @@ customary five edges after the reset sees no difference.
 The BIST register captures the request flop in bit 0. The acknowledge is
 synchronized into TCK by a ``kvc_sync``. Done (bit 1) is the request and the
 synchronized acknowledge. Pass, macro and address are taken only while the
-synchronized acknowledge is high and read 0 otherwise, because the core holds
-them stable only then.
+synchronized acknowledge is high and read 0 otherwise. The core changes them
+only while its acknowledge is low, at a run's start and at its first failure,
+and they have no reset. A core reset drops the acknowledge while the
+synchronized copy stays high for up to two more TCK edges, so a capture in
+that window still reads the finished run. Their power-up value is never
+read.
 
 APB slave
 ---------
