@@ -31,6 +31,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
 -include scripts/signoff_scripts.mk
+-include tools/bench_cases.mk
 -include tests/units/units.mk
 -include tests/proofs/proofs.mk
 -include eco/eco.mk
@@ -94,9 +95,10 @@ ci-bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff/$(TOP).design
 
 # The unit benches, proofs, four-state runs and the test evaluator's
-# self-test with their failing cases, side by side
+# self-test, and the bist run on the RTL and the 2.3 faults, with their
+# failing cases, side by side
 CI_UNIT_CHECKS = proof-victim-all bench-four-state-all unit-walkturn-all unit-walkturn-mutants-all unit-seqtab-victim-all \
-                 dft-selftest-all
+                 dft-selftest-all bench-bist-all
 
 .PHONY: ci-unit-checks $(CI_UNIT_CHECKS)
 ci-unit-checks:
@@ -114,6 +116,8 @@ unit-seqtab-victim-all:
 	$(MAKE) unit-seqtab unit-seqtab-victim-2-2
 dft-selftest-all:
 	$(MAKE) dft-selftest dft-selftest-bad
+bench-bist-all:
+	$(MAKE) bench-bist-run bench-cases-2-3
 
 ci:
 	$(MAKE) ci-bench
