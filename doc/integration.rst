@@ -299,7 +299,8 @@ Reset              Min. length   Clock during reset
 The resets may be released in any order. After ``core_rst_n`` rises the
 block clears all 13 memories in 256 ``core_clk`` cycles, and
 ``sched_ready``, ``cpl_ready`` and ``adm_req_ready`` stay low until that
-pass ends, 261 ``core_clk`` edges after the release. APB accesses to core
+pass ends, 260 ``core_clk`` edges after the release (261 where the
+synchronizer's first sample misses it). APB accesses to core
 registers end with ``apb_pslverr`` until then and for up to three
 ``apb_pclk`` cycles more, while the APB half synchronizes the core-alive
 level. Software then sets ``CTRL.ISSUE_EN`` once the copy engines are idle.
@@ -636,11 +637,14 @@ The cycle counts below hold at both grades. A run follows these steps.
 2. The engine stops taking work, and the run takes 2,564 ``core_clk`` cycles.
    The block then resets its engine, clears the tables and clears
    ``CTRL.ISSUE_EN``, and takes work again 2,825 cycles after the start.
-   Descriptors issued before the run stay offered until the copy engines
-   take them, and their completions are discarded.
+   Descriptors issued before the run, up to three, stay offered until the
+   copy engines take them, and their completions are discarded while
+   ``CTRL.ISSUE_EN`` is 0.
 3. Read the BIST register until done (bit 1) is set. Pass, the failing
    macro and the first failing address are then stable.
 4. Write 0 into bit 0, which clears done.
+5. Set ``CTRL.ISSUE_EN`` again once the copy engines have taken and
+   completed every descriptor.
 
 Where several macros fail, the one that failed first is reported, the lowest
 number among those failing in the same cycle. The configuration registers

@@ -136,8 +136,9 @@ Reset            Min. length   Effect
 ``core_clk`` cycles after ``core_rst_n`` falls, and a transfer taken in those
 cycles is cleared by the reset. From then until the clearing pass that
 follows the reset ends, they are low and ``desc_valid`` and ``adm_rsp_valid``
-are low. The ready outputs are first high 261 ``core_clk`` edges after
-``core_rst_n`` rises. APB accesses to core registers complete with
+are low. The ready outputs are first high 260 ``core_clk`` edges after
+``core_rst_n`` rises, or 261 where the synchronizer's first sample misses
+the release. APB accesses to core registers complete with
 ``apb_pslverr`` set until the clearing pass has ended and the APB half has
 synchronized the core-alive level, up to three ``apb_pclk`` cycles later.
 The clearing pass sets every page to unmapped (tier
@@ -541,13 +542,17 @@ before. The core stops the engine (all ready outputs low), runs March C- on
 all 13 macros at ``core_clk`` (about 2,600 cycles), raises done, and then
 resets the engine, clears the tables and clears ``ISSUE_EN``. Configuration
 registers (``FIFO_HWM``, ``PAGE_SHIFT``, the tier bases and ``IRQ_ENABLE``)
-keep their values. Descriptors issued before the run, up to three, are still
-offered on the descriptor link until taken, and their completions are
-discarded. Software sets ``ISSUE_EN`` again only once the copy engines have
-taken them and are idle. Done stays high, with pass, macro and address
-stable, until the request is written 0. A core reset clears done, and a
-capture within two TCK cycles of it reads either the finished run or the
-request alone. Where several macros fail, the one that
+keep their values, and the counters, ``IRQ_STATUS`` and the table access
+registers are cleared. Descriptors issued before the run, up to three, are
+still offered on the descriptor link until taken, and their completions are
+discarded while ``ISSUE_EN`` stays 0. Software sets ``ISSUE_EN`` again only
+once the copy engines have taken and completed them, because the block
+shows no count of them and a later completion could match a new migration
+of the same page. Done stays high, with pass, macro and address stable,
+until the request is written 0. A core reset clears done three
+``core_clk`` cycles after ``core_rst_n`` falls. A capture at either of the
+next two rising edges of ``tap_tck`` reads either the finished run or the
+request alone, and later captures read the request alone. Where several macros fail, the one that
 failed first in time is reported, the lowest index among equals.
 
 Scan

@@ -228,7 +228,7 @@ in the expansion stage or the output stage is still offered until it is
 taken, so ``desc_valid`` can stay high while ``run`` is low. The expansion
 stage and the output entries are cleared by the core reset only, so such a
 descriptor is also offered through a BIST run and after it. The run clears
-``ISSUE_EN``, so its completion is discarded.
+``ISSUE_EN``, so its completion is discarded until software sets it again.
 
 Completion
 ----------

@@ -160,8 +160,8 @@ index is the lowest among macros that fail in the same cycle. Macro indexes
 are 0 to 7 for residency bank i, 8 to 11 for sequence-table macro j (8 + j)
 and 12 for the descriptor FIFO. ``bist_pass`` is set at the start of a run and
 cleared at the first failure, and the failing macro and address are loaded
-only then. All three are reset by the core reset only, so the end-of-run
-reset keeps them for the TAP.
+only then. None of the three is reset, so the end-of-run reset and a core
+reset keep them for the TAP.
 
 Handshake with the TAP
 ~~~~~~~~~~~~~~~~~~~~~~
