@@ -329,7 +329,7 @@ def library_cells(types):
 # ----------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------
-TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+)|([()\[\]{},;.:])")
+TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+)|([()\[\]{},;.:=])")
 
 
 def tokenize(text):
@@ -354,6 +354,7 @@ def read_netlist(path):
     directions = {}
     widths = {}
     instances = []
+    aliases = []
 
     def expect(value):
         nonlocal position
@@ -433,7 +434,15 @@ def read_netlist(path):
                 break
             continue
         if value == "assign":
-            raise ValueError("assign statements are not supported")
+            position += 1
+            left = expression()
+            expect("=")
+            right = expression()
+            expect(";")
+            if len(left) != len(right):
+                raise ValueError(f"assign of {len(right)} bits to {len(left)}")
+            aliases.extend(zip(left, right))
+            continue
         cell_type = value
         name = tokens[position + 1][1]
         position += 2
@@ -457,6 +466,19 @@ def read_netlist(path):
     port_bits = {"input": [], "output": []}
     for port in ports:
         port_bits[directions[port]].extend(reversed(bits_of(port)) if widths.get(port) else bits_of(port))
+
+    # An assign joins two names of one net. The port's name is kept, so a
+    # buffer that drives an output port through an assign drives the port.
+    if aliases:
+        on_ports = set(port_bits["input"]) | set(port_bits["output"])
+        renamed = {}
+        for left, right in aliases:
+            if left in on_ports and right in on_ports:
+                raise ValueError(f"assign between two ports {left} and {right} is not supported")
+            kept, dropped = (left, right) if left in on_ports else (right, left)
+            renamed[dropped] = kept
+        instances = [(cell_type, name, {pin: [renamed.get(bit, bit) for bit in bits] for pin, bits in pins.items()})
+                     for cell_type, name, pins in instances]
     return port_bits, instances
 
 
