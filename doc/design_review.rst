@@ -1396,3 +1396,101 @@ release 2.3.1, and rows T1 to T7 from the work.
      - Both can only leave a bit unknown, never wrong, and the simulator
        read back every expected bit of the set.
      - ``make stil-readback``
+
+Release 2.4 review
+==================
+
+Release 2.4 is a new set of base layers that mends two faults of the 2.3
+RTL at a reset. Rows S1 and S2 are the faults, and rows S3 to S9 come from
+one reviewer who had only the requirements and the changed RTL and
+sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - After a clean BIST run, a Capture-DR of the BIST register within two
+       ``tap_tck`` edges after a 32 ns ``core_rst_n`` pulse reads h0003:
+       done with pass 0, macro 0 and address 0.
+     - serious
+     - The status has no reset and changes only at a run's start and its
+       first failure, while the acknowledge is low. The crossing waiver
+       states that reason.
+     - ``bist`` run, status scan at eight reset offsets; ``make
+       bench-bist-status-2-3`` (fails on the 2.3 RTL); run record 44
+   * - S2
+     - A descriptor offered with ``desc_ready`` low before a BIST run falls
+       at the end-of-run reset, 2,564 cycles after the start, with no
+       transfer.
+     - serious
+     - The expansion stage and both output entries are cleared by the
+       core reset only.
+     - ``bist`` run, offer through BIST; ``make bench-issue-offer-2-3``
+       (fails on the 2.3 RTL); run record 44
+   * - S3
+     - With S1 and S2 mended in the RTL alone, the ``bist`` run fails:
+       the reference model takes the three descriptors left offered after
+       a run as issued without ``ISSUE_EN``.
+     - serious
+     - The model keeps the descriptors that a run leaves in the issue
+       path and takes them after the run until ``ISSUE_EN`` is set again.
+       The bench and RTL changes land together.
+     - whole bench under the sign-off command
+   * - S4
+     - Descriptors left offered after a run are not shown by any register.
+       If software sets ``ISSUE_EN`` before the copy engines have taken
+       and completed them, an old completion of a page matches a new
+       migration of that page, whose admission answer then reads admit
+       with the copy still running.
+     - serious
+     - Not changed in the RTL, since the change adds no register. The
+       interface and the datasheet's BIST steps state that software sets
+       ``ISSUE_EN`` again only once the copy engines have taken and
+       completed every descriptor, and why. The README lists the missing
+       count as an open item.
+     - interface, Test access port; datasheet, Memory BIST
+   * - S5
+     - The specification's first-failure text still said the status is
+       reset by the core reset.
+     - minor
+     - Corrected.
+     - document
+   * - S6
+     - The ready outputs rise at the 260th ``core_clk`` edge after
+       ``core_rst_n`` rises when the synchronizer takes the release at its
+       first sample, one edge before the documents said.
+     - minor
+     - The interface and the datasheet give 260, or 261 where the first
+       sample misses the release.
+     - document
+   * - S7
+     - The documents said the completions of descriptors left offered
+       after a run are discarded without the condition that ``ISSUE_EN``
+       stays 0, and the interface's BIST paragraph left out that the run
+       clears the counters, ``IRQ_STATUS`` and the table access registers.
+     - minor
+     - Both stated, and the datasheet's BIST steps end with setting
+       ``ISSUE_EN``.
+     - document
+   * - S8
+     - "Within two TCK cycles of a core reset" does not say when the
+       window starts, and with ``tap_tck`` stopped it can be long after
+       the reset in time.
+     - minor
+     - The interface gives the window as the two rising edges of
+       ``tap_tck`` after the core drops its acknowledge, three
+       ``core_clk`` cycles after ``core_rst_n`` falls.
+     - document
+   * - S9
+     - The register table, the IDCODE rows and the release tables gave the
+       values of revision 5, which the 2.4 RTL no longer reads, and the
+       metal-change example in the ECO guide used revision 6.
+     - minor
+     - Revision 6 is in every table, and the example moves to revision 7.
+     - document; gate-level TAP run reads h6D4C7001

@@ -524,13 +524,13 @@ significant bit first. The table gives the instructions.
 ======  ===========  =====  ==============================================
 Code    Instruction  Bits   Register
 ======  ===========  =====  ==============================================
-b0001   IDCODE       32     h5D4C7001 (version 5, part hD4C7)
+b0001   IDCODE       32     h6D4C7001 (version 6, part hD4C7)
 b1000   BIST         16     BIST request and status
 b1111   BYPASS       1      captures 0
 other   BYPASS       1      captures 0
 ======  ===========  =====  ==============================================
 
-Release 2.3 reads h5D4C7001 at both speed grades. The table gives the
+Release 2.4 reads h6D4C7001 at both speed grades. The table gives the
 IDCODE and the APB ``ID`` of every release. A test program tells the
 releases apart by the version field, but neither 1.1 from 2.0 nor one grade
 from the other. From release 2.1 the version and the revision come from tie
@@ -545,6 +545,7 @@ Release  IDCODE      ``ID``
 2.1      h3D4C7001   h4B564303
 2.2      h4D4C7001   h4B564304
 2.3      h5D4C7001   h4B564305
+2.4      h6D4C7001   h4B564306
 =======  ==========  ==========
 
 The table gives the fields of the BIST register.

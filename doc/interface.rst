@@ -21,7 +21,9 @@ residency-table access over APB and carries a new IDCODE version and ``ID``
 revision. Release 2.2, a fix in metal of release 2.1, carries IDCODE version
 4 and ``ID`` revision 4. Release 2.3, new base layers, bounds the wait of a
 walk at a bank whatever the PAGE_MAPs to it, and carries IDCODE version 5
-and ``ID`` revision 5. Every other register and cycle-level behaviour is
+and ``ID`` revision 5. Release 2.4, new base layers, keeps the BIST result
+through a core reset and a descriptor offer through a BIST run, and carries
+version 6 and revision 6. Every other register and cycle-level behaviour is
 that of release 2.2. Both grades have the same function at every port, so every bound in
 cycles below holds at both, and only the core period differs.
 
@@ -423,7 +425,7 @@ register is 32 bits wide.
 ======  ======================  ====  ==========  ===================================================
 Offset  Register                Type  Reset       Fields
 ======  ======================  ====  ==========  ===================================================
-h000    ``ID``                  RO    h4B564305   [31:8] block identifier h4B5643, [7:0] REVISION
+h000    ``ID``                  RO    h4B564306   [31:8] block identifier h4B5643, [7:0] REVISION
 h004    ``CTRL``                RW    0           [0] ISSUE_EN: descriptors may be issued
 h008    ``STATUS``              RO    0           [0] clearing pass, [1] BIST running, [2] issue
                                                   armed, [15:8] FIFO count, [22:16] scoreboard
@@ -502,7 +504,7 @@ Update-DR of the BIST register change it.
 ======  ===========  =====  ============================================================
 Code    Instruction  Bits   Register
 ======  ===========  =====  ============================================================
-b0001   IDCODE       32     h5D4C7001 (version 5, part hD4C7, manufacturer field 0)
+b0001   IDCODE       32     h6D4C7001 (version 6, part hD4C7, manufacturer field 0)
 b1000   BIST         16     BIST control and status
 b1111   BYPASS       1      captures 0
 other   BYPASS       1      captures 0
@@ -522,6 +524,7 @@ Release  IDCODE      ``ID``
 2.1      h3D4C7001   h4B564303
 2.2      h4D4C7001   h4B564304
 2.3      h5D4C7001   h4B564305
+2.4      h6D4C7001   h4B564306
 =======  ==========  ==========
 
 The BIST register captures the status and updates the request.

@@ -330,8 +330,9 @@ the other's output is open. Synthesis and every layout stage keep both cells
 in place, so a change in metal alone can move any bit to the other cell and
 set the next revision without new base layers. Release 2.1 reads version 3
 (h3D4C7001) and revision h03 (h4B564303), release 2.2 version 4
-(h4D4C7001) and revision h04 (h4B564304), and release 2.3 version 5
-(h5D4C7001) and revision h05 (h4B564305).
+(h4D4C7001) and revision h04 (h4B564304), release 2.3 version 5
+(h5D4C7001) and revision h05 (h4B564305), and release 2.4 version 6
+(h6D4C7001) and revision h06 (h4B564306).
 
 Floorplan
 =========

@@ -169,7 +169,7 @@ nets_rerouted       3,100     3,062
 Fixes in metal alone
 ====================
 
-The base layers of release 2.3 carry spare cell groups and revision tie
+The base layers of release 2.4 carry spare cell groups and revision tie
 pairs, so that a later change can be made in metal and vias alone
 (Dholak-KVC specification, spare cells). Such a change adds, removes,
 resizes and moves no cell. It moves pins of cells that stand in the layout
@@ -181,15 +181,15 @@ with the functional ECO.
 Base layers
 -----------
 
-A metal change is drawn on the base layers of release 2.3 as released. The
-RTL, testbench, constraints and layout scripts of 2.3 stay as they are, so
-that make rebuilds the 2.3 layout into ``build/finish``, and the change is a
+A metal change is drawn on the base layers of release 2.4 as released. The
+RTL, testbench, constraints and layout scripts of 2.4 stay as they are, so
+that make rebuilds the 2.4 layout into ``build/finish``, and the change is a
 set of patches that make applies to a copy. The base layers are every
 instance's master, place and orientation, fill included, and the die area.
 ``base_digest.py`` writes a digest of them from the finished layout of the
 release build (``make metal-digest-update``), with a hash of all instances,
 the count of each master and a hash of each of 64 tiles of the die. The
-digest is committed at release as ``eco/base_2_3.digest``. ``make signoff``
+digest is committed at release as ``eco/base_2_4.digest``. ``make signoff``
 compares the rebuild with it (``make metal-digest``), and the metal stage
 compares the rebuild before the change and its own result after fill. Each
 comparison stops on any difference.
@@ -239,17 +239,17 @@ Each bit of the IDCODE version (``u_tap.g_version[0]`` to ``[3]``) and of
 the APB ``ID`` revision (``u_apb.g_revision[0]`` to ``[7]``) is driven by
 one cell of a tie pair (``u_bit.u_tie_high`` and ``u_bit.u_tie_low``). The
 other cell abuts it on the east with its output 0.16 um away (Dholak-KVC
-specification, revision tie pairs). Release 2.3 is revision 5: the version bits 0 and 2 and the
-revision bits 0 and 2 come from the tie-high cell of their pair, and every
+specification, revision tie pairs). Release 2.4 is revision 6: the version bits 1 and 2 and the
+revision bits 1 and 2 come from the tie-high cell of their pair, and every
 other bit from the tie-low cell. A metal revision moves the load of each bit
-that changes to the other cell of its pair. Revision 6, for example, moves
-the version bits 0 and 1 and the revision bits 0 and 1, for IDCODE
-h6D4C7001 and ``ID`` h4B564306.
+that changes to the other cell of its pair. Revision 7, for example, moves
+the version bit 0 and the revision bit 0, for IDCODE h7D4C7001 and ``ID``
+h4B564307.
 
 Use
 ---
 
-One command rebuilds the 2.3 layout when needed, draws the change on it and
+One command rebuilds the 2.4 layout when needed, draws the change on it and
 signs off both grades with the project's scripts. The file names below are
 those that a change would add, and none of them exists until then::
 
@@ -277,9 +277,9 @@ METAL_IDCODE       the IDCODE that the changed TAP reads out, in hex     ``metal
 METAL_FROZEN       the committed table of frozen-check exceptions, by    ``metal-frozen-table``,
                    default ``signoff/dholak_kvc_metal.frozen.toml``      ``metal-frozen-update``
 METAL_DIGEST       the digest of the base layers, by default             ``metal-digest``, the
-                   ``eco/base_2_3.digest``                               stage itself
+                   ``eco/base_2_4.digest``                               stage itself
 RELEASE_NAME       the release named in a new digest's header, by        ``metal-digest-update``
-                   default 2.3
+                   default 2.4
 =================  ====================================================  ==========================
 
 ``make metal-signoff`` builds the layout and runs the frozen table, the
@@ -303,7 +303,7 @@ synthesis       ``metal-synth``                                                 
 Plan            ``metal-plan``              ``metal_plan.py``: tie pairs whose used     ``plan/``
                                             cell changes, and the pins to move
 Base layers     ``metal-digest``            ``base_digest.py`` against                  none
-                                            ``base_2_3.digest``
+                                            ``base_2_4.digest``
 Pin moves and                               ``metal.tcl``: moves, spare-flop clock      ``route/``
 routing                                     check, changed nets routed again, base
                                             layers compared cell by cell
@@ -358,7 +358,7 @@ Sign-off configuration
 
 A change signs off with two configurations of its own, one for each grade.
 Each includes the locked limits of its grade, the block's common file and
-the generated frozen table, and keeps the items below of the rebuilt 2.3
+the generated frozen table, and keeps the items below of the rebuilt 2.4
 layout.
 
 ==============  ===========================================================
@@ -370,7 +370,7 @@ files.synth     ``build/feco/logic/synth/dholak_kvc.v``
 files.def       ``build/meco/finish/dholak_kvc.def``
 files.gds       ``build/meco/gds/dholak_kvc.gds``
 frozen.start    ``build/finish/dholak_kvc.def``, whose base layers equal
-                the digest of release 2.3
+                the digest of release 2.4
 frozen.keep     ports, clock_tree, base_layers, pins, pin_order, outline
 frozen.except   the spares that the change uses, by name, written by the
                 stage
@@ -410,3 +410,13 @@ base layers, so its patches, its two sign-off configurations and the digest
 of the 2.1 base layers left main with release 2.3. Release 2.2 is rebuilt
 from its own commit, ``9ca2428`` (tag ``v2.2``), with ``make signoff``,
 ``make metal-views`` and ``make metal-scripts`` (run record 35).
+
+Release 2.3
+-----------
+
+The digest of the 2.3 base layers, ``eco/base_2_3.digest``, stays in the
+tree outside the build and CI. Release 2.3 and its test data (2.3.1) are
+rebuilt from their own commits, ``49cf112`` (tag ``v2.3``) and ``2c6a81c``
+(tag ``v2.3.1``), with ``make signoff`` and ``make views``, where the digest
+is the default.
+

@@ -12,7 +12,7 @@ METAL_PATCHES ?=
 METAL_CONFIG_1200 ?=
 METAL_CONFIG_1000 ?=
 METAL_IDCODE  ?=
-METAL_DIGEST  ?= eco/base_2_3.digest
+METAL_DIGEST  ?= eco/base_2_4.digest
 METAL_DIR      = $(BUILD)/meco
 METAL_PLAN     = $(METAL_DIR)/plan
 METAL_ROUTE    = $(METAL_DIR)/route
@@ -30,7 +30,7 @@ metal-digest: $(FINISH_DIR)/$(TOP).def
 	python3 eco/base_digest.py --def $(FINISH_DIR)/$(TOP).def --compare $(METAL_DIGEST)
 
 # The release's digest, written from its finished layout and committed
-RELEASE_NAME ?= 2.3
+RELEASE_NAME ?= 2.4
 
 .PHONY: metal-digest-update
 metal-digest-update: $(FINISH_DIR)/$(TOP).def
