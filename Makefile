@@ -129,14 +129,16 @@ ci:
 # $(call signoff_side_by_side,CONFIGS): a whole run of each configuration,
 # all of them side by side, each with its log beside its report folder
 SIGNOFF_THREADS ?= 7
+# Extra options of each whole run, such as --release or --record
+SIGNOFF_FLAGS   ?=
 
 define signoff_side_by_side
 	@mkdir -p $(BUILD)/signoff
 	@status=0; pids=""; \
 	for config in $(1); do \
 	  name=$$(basename $$config .toml); \
-	  echo "signoff run $$config -j $(SIGNOFF_THREADS), log $(BUILD)/signoff/$$name.log"; \
-	  signoff run $$config -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
+	  echo "signoff run $$config $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS), log $(BUILD)/signoff/$$name.log"; \
+	  signoff run $$config $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(1); do tail -1 $(BUILD)/signoff/$$(basename $$config .toml).log; done; \
