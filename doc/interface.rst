@@ -134,11 +134,13 @@ Reset            Min. length   Effect
                                ``tap_tck``.
 ===============  ============  ===================================================================
 
-``sched_ready``, ``cpl_ready`` and ``adm_req_ready`` fall within four
-``core_clk`` cycles after ``core_rst_n`` falls, and a transfer taken in those
-cycles is cleared by the reset. From then until the clearing pass that
-follows the reset ends, they are low and ``desc_valid`` and ``adm_rsp_valid``
-are low. The ready outputs are first high 260 ``core_clk`` edges after
+``sched_ready``, ``cpl_ready``, ``adm_req_ready``, ``desc_valid`` and
+``adm_rsp_valid`` fall within four ``core_clk`` cycles after ``core_rst_n``
+falls, and a transfer taken in those cycles is cleared by the reset. From
+then until the clearing pass that follows the reset ends, they are low. At
+power-up they are undefined until ``core_rst_n`` has been low for four
+``core_clk`` cycles, so the scheduler and the copy engines take no transfer
+before then. The ready outputs are first high 260 ``core_clk`` edges after
 ``core_rst_n`` rises, or 261 where the synchronizer's first sample misses
 the release. APB accesses to core registers complete with
 ``apb_pslverr`` set until the clearing pass has ended and the APB half has
