@@ -17,12 +17,12 @@ stack. It is one flat hard block, ``dholak_kvc``, in ASAP7, with 13 SRAM
 macros, full scan in 16 chains and March C- memory BIST behind an IEEE
 1149.1 TAP. What is seen at its ports is specified in the interface document
 (Dholak-KVC interface), and its structure in the specification (Dholak-KVC
-specification). This datasheet describes release 2.3, revision 5.
+specification). This datasheet describes release 2.4, revision 6.
 
 One layout serves two speed grades, into which parts are sorted at test.
 The 1.2 GHz grade runs ``core_clk`` at 0.833 ns and the 1.0 GHz base grade
-at 1.0 ns. Both grades share the function, the registers, IDCODE h5D4C7001
-and the APB ``ID`` value h4B564305. Each layout has its own chain definition
+at 1.0 ns. Both grades share the function, the registers, IDCODE h6D4C7001
+and the APB ``ID`` value h4B564306. Each layout has its own chain definition
 file, the ``dholak_kvc_chains.txt`` traced in that layout's netlist (section
 9.2).
 
@@ -50,14 +50,22 @@ miss replaces once the count-down buffer has drained. That can move the
 cycle in which a count-down, a commit or an answer completes, but no value
 at the ports (Dholak-KVC interface, section Completion link).
 
-This datasheet gives what a parent design needs to place, supply, clock,
-constrain and test the block at either grade. The sign-off figures of 2.3
-are those of run record 37, and its views, their read-back and the
-gate-level results those of run record 38. Figures that rest on an estimate
-are marked so. The hand-off views are listed in section 11.
+Release 2.4 is a new set of base layers for the 2.3 design, with the same
+outline, pins, pin order, macro places, port budgets, modes and grades, so
+it drops into the same slot. Every mask layer is new, and its netlist and
+scan chains differ from those of 2.3. It keeps the BIST result through a
+core reset and keeps a descriptor offered to the copy engines through a
+BIST run (section 9.5), and sets revision 6.
 
-On the 2.3 layout the block's own timing closed in all four modes at every
-corner at both grades. The table gives its sign-off figures (run record 37),
+This datasheet gives what a parent design needs to place, supply, clock,
+constrain and test the block at either grade. The sign-off figures of 2.4
+are those of run record 45, and its views, their read-back and the
+gate-level results those of run record 46. The 2.4 layout has not yet
+passed sign-off (section 12). Figures that rest on an estimate are marked
+so. The hand-off views are listed in section 11.
+
+On the 2.4 layout the block's own timing closed in all four modes at every
+corner at both grades. The table gives its sign-off figures (run record 45),
 with parasitics extracted from the routed layout and 5% on-chip variation.
 The worst slack of ``bist`` equals that of ``func`` at every corner, and so
 does that of ``capture``, but for setup at SS in the base grade. The port
@@ -68,16 +76,16 @@ the placed cells, spare and tie cells included.
 ================================  ==========  ============
 Figure                            1.2 GHz     1.0 GHz
 ================================  ==========  ============
-Setup slack, func, SS (0.63 V)    +16.7 ps    +183.7 ps
-Setup slack, capture, SS          +16.7 ps    +149.1 ps
-Setup slack, func, TT             +92.8 ps    +259.8 ps
-Setup slack, func, FF             +131.0 ps   +298.0 ps
-Setup slack, shift, SS            +611.0 ps   +611.0 ps
-Hold slack, every mode, SS        +31.0 ps    +31.0 ps
-Hold slack, every mode, TT        +18.0 ps    +18.0 ps
-Hold slack, every mode, FF        +7.9 ps     +7.9 ps
-Port registers from the mean      16.1 ps     16.1 ps
-Placed cells                      73,920      73,920
+Setup slack, func, SS (0.63 V)    +12.4 ps    +179.4 ps
+Setup slack, capture, SS          +12.4 ps    +148.5 ps
+Setup slack, func, TT             +91.2 ps    +258.2 ps
+Setup slack, func, FF             +129.2 ps   +296.2 ps
+Setup slack, shift, SS            +579.8 ps   +579.8 ps
+Hold slack, every mode, SS        +30.3 ps    +30.3 ps
+Hold slack, every mode, TT        +18.7 ps    +18.7 ps
+Hold slack, every mode, FF        +8.2 ps     +8.2 ps
+Port registers from the mean      14.2 ps     14.2 ps
+Placed cells                      74,450      74,450
 ================================  ==========  ============
 
 Outline and pins
@@ -135,10 +143,12 @@ same layer and size. The floorplan places each pin from a table generated
 from the finished 1.1 layout (``flow/pin_positions.txt``), and the 2.0 and
 2.1 DEFs were compared with that table pin by pin, 443 of 443 equal (run
 records 24 and 28). The 2.2 layout kept the pins of 2.1, which sign-off's
-frozen check compared shape by shape (run record 33), and the 2.3 floorplan
-places every pin from the same table. Without the table the pin placer,
-whose choice follows the netlist, had moved the schedule, admission,
-descriptor, completion and TAP groups by 4 to 55 um along their edges. The
+frozen check compared shape by shape (run record 33). The 2.3 and 2.4
+floorplans place every pin from the same table, and the 2.4 DEF was
+compared with it pin by pin, 443 of 443 equal (run record 45). Without the
+table the pin placer, whose choice follows the netlist, had moved the
+schedule, admission, descriptor, completion and TAP groups by 4 to 55 um
+along their edges. The
 pin map that the datasheet of releases 1.0 and 1.1 gave came from an earlier
 layout of 1.0 and did not match the released layouts. The table above is
 that of the released 1.1 layout and of every release since.
@@ -169,8 +179,8 @@ times the workload's power. The drops add, so the parent's grid and package
 share what is left. The 1.2 GHz grade, with the shorter period, draws the
 more power, so its drop sets the share.
 
-On the 2.3 layout the parent's share is 0.67% of the supply on VDD and
-1.31% on VSS (estimates, run record 37).
+On the 2.4 layout the parent's share is 0.83% of the supply on VDD and
+1.18% on VSS (estimates, run record 45).
 
 Clocks
 ======
@@ -195,14 +205,14 @@ registers, driver at the pin included. It is a property of the layout and
 does not depend on the grade. The port budgets of section 5 count from it,
 so a parent register that faces a port should be clocked at that arrival.
 The timing models carry the insertion delay in their arcs. The table gives
-the mean arrival in every mode on the 2.3 layout (run record 37).
+the mean arrival in every mode on the 2.4 layout (run record 45).
 
 =============  ==========  ==========  ==========
 Clock          SS          TT          FF
 =============  ==========  ==========  ==========
-``core_clk``   229 ps      170 ps      137 ps
-``apb_pclk``   83 ps       58 ps       45 ps
-``tap_tck``    91 ps       68 ps       54 ps
+``core_clk``   237 ps      176 ps      142 ps
+``apb_pclk``   90 ps       64 ps       49 ps
+``tap_tck``    78 ps       57 ps       44 ps
 =============  ==========  ==========  ==========
 
 The only crossings between the clocks are inside the block (four-phase
@@ -250,22 +260,21 @@ no hold check. In ``capture`` and ``shift`` they drive their domains
 directly and are timed as inputs.
 
 The table gives the worst slack that the read-back of section 11 found at
-the ports of each group in ``func`` in the 1.2 GHz grade, on the 2.3 netlist
-with its parasitics (run record 38). Setup is at the slow corner and hold at
-the fast one. Ports that only a reset or crossing bound constrains are left
-out (the three resets, ``scan_in[10]``, ``scan_in[11]`` and
-``scan_in[13]``).
+the ports of each group in ``func`` in the 1.2 GHz grade, on the 2.4 netlist
+with its parasitics (run record 46). Setup is at the slow corner and hold at
+the fast one. The three resets, which only a reset bound constrains, are left
+out.
 
 ============  ===========  ==========  ============  ===========
 Group         Input setup  Input hold  Output setup  Output hold
 ============  ===========  ==========  ============  ===========
-Schedule      160.0 ps     18.8 ps     205.2 ps      50.1 ps
-Admission     111.7 ps     31.7 ps     139.6 ps      57.6 ps
-Descriptor    35.2 ps      21.6 ps     63.8 ps       33.6 ps
-Completion    33.0 ps      19.6 ps     71.0 ps       43.6 ps
-APB           4.20 ns      19.9 ps     4.70 ns       43.8 ps
-TAP           23.7 ns      19.1 ps     3.78 ns       20.1 ns
-Scan          248.9 ps     30.7 ps     123.5 ps      45.3 ps
+Schedule      110.1 ps     19.6 ps     201.6 ps      51.2 ps
+Admission     116.5 ps     36.2 ps     140.4 ps      39.2 ps
+Descriptor    35.2 ps      19.5 ps     52.7 ps       30.9 ps
+Completion    30.3 ps      20.1 ps     105.7 ps      36.1 ps
+APB           4.30 ns      19.9 ps     4.71 ns       53.6 ps
+TAP           23.7 ns      19.4 ps     3.79 ns       20.0 ns
+Scan          239.7 ps     30.9 ps     143.0 ps      37.9 ps
 ============  ===========  ==========  ============  ===========
 
 The base grade adds 167 ps, the difference of the periods, to the setup
@@ -273,11 +282,11 @@ slack at every ``core_clk`` port of the schedule, admission, descriptor and
 completion groups. At the scan ports the budget grows with the period, so
 the base grade adds 100 ps there. Hold and the ports of the other clocks do
 not depend on the grade. In ``shift`` and ``capture`` the least hold slack
-at a port is 18.8 ps, at ``sched_data[26]`` at the fast corner, as in
-``func``. The read-back times ports from the clock at the block's pin and
-the model's arcs, so its hold figures at the completion inputs lie above
-sign-off's +7.9 ps, which counts from the register nearest the mean
-arrival.
+at a port is 18.7 ps, at ``tap_trst_n`` at the fast corner, which those
+modes time as an input. The read-back times ports from the clock at the
+block's pin and the model's arcs, so its hold figures at the schedule and
+completion inputs lie above sign-off's +8.2 ps, which counts from the
+register nearest the mean arrival.
 
 Resets
 ======
@@ -361,22 +370,22 @@ and drop are scaled in proportion. The SRAM macros have typical, abstract
 views only, so every figure in the tables is an estimate. Each table is
 printed from its grade's sign-off report by ``scripts/power_figures.py``,
 and is replaced whole when the power is measured again. The tables give the
-2.3 layout (run record 37).
+2.4 layout (run record 45).
 
 The table gives the 1.2 GHz grade, with ``core_clk`` at 0.833 ns.
 
 ===========================  ===============  ===============
 Figure                       Workload         1.25 x workload
 ===========================  ===============  ===============
-Total power                  69.5 mW          86.8 mW
+Total power                  70.0 mW          87.5 mW
 SRAM share (13 macros)       46.9 mW (67%)    58.6 mW
 Each fakeram7_128x64 (4)     3.36 mW          4.20 mW
 Each fakeram_256x64 (8)      3.36 mW          4.20 mW
 Each fakeregfile_128x64 (1)  6.58 mW          8.23 mW
-Clock network                7.1 mW           8.9 mW
+Clock network                7.6 mW           9.6 mW
 Leakage (TT)                 1.7 mW           1.7 mW
-Static IR drop, VDD          1.86% (13.0 mV)  2.33% (16.2 mV)
-Static IR drop, VSS          1.35% (9.4 mV)   1.69% (11.8 mV)
+Static IR drop, VDD          1.73% (12.1 mV)  2.17% (15.1 mV)
+Static IR drop, VSS          1.45% (10.2 mV)  1.82% (12.8 mV)
 ===========================  ===============  ===============
 
 The table gives the 1.0 GHz base grade, with ``core_clk`` at 1.0 ns.
@@ -384,15 +393,15 @@ The table gives the 1.0 GHz base grade, with ``core_clk`` at 1.0 ns.
 ===========================  ===============  ===============
 Figure                       Workload         1.25 x workload
 ===========================  ===============  ===============
-Total power                  58.3 mW          72.9 mW
+Total power                  58.8 mW          73.5 mW
 SRAM share (13 macros)       39.4 mW (67%)    49.2 mW
 Each fakeram7_128x64 (4)     2.82 mW          3.53 mW
 Each fakeram_256x64 (8)      2.82 mW          3.53 mW
 Each fakeregfile_128x64 (1)  5.51 mW          6.89 mW
-Clock network                6.0 mW           7.4 mW
+Clock network                6.4 mW           8.0 mW
 Leakage (TT)                 1.7 mW           1.7 mW
-Static IR drop, VDD          1.57% (11.0 mV)  1.96% (13.8 mV)
-Static IR drop, VSS          1.13% (7.9 mV)   1.42% (9.9 mV)
+Static IR drop, VDD          1.46% (10.2 mV)  1.82% (12.8 mV)
+Static IR drop, VSS          1.22% (8.5 mV)   1.53% (10.7 mV)
 ===========================  ===============  ===============
 
 Leakage is held at its workload figure in the right-hand columns, although
@@ -433,19 +442,20 @@ chain with an odd number of flops delivers the complement of what entered
 it.
 
 Each release has its own chain definition file, the
-``dholak_kvc_chains.txt`` of its views. Releases 1.0, 1.1, 2.0, 2.1 and 2.3
-differ in netlist and stitch order, and release 2.2 reconnected no scan pin
-and kept the 2.1 file. The table gives the chains of the 2.3 layout (run
-record 38).
+``dholak_kvc_chains.txt`` of its views. Releases 1.0, 1.1, 2.0, 2.1, 2.3
+and 2.4 differ in netlist and stitch order, and release 2.2 reconnected no
+scan pin and kept the 2.1 file. The table gives the chains of the 2.4 layout
+(run record 46).
 
 ==========  ================  ==============  ===========
 Chains      Flops each        Lockup latches  At scan_out
 ==========  ================  ==============  ===========
-0 to 4      1,013             none            inverted
-5 to 9      1,012             none            unchanged
-10, 11      1,012             one each        unchanged
-12          1,012             four            unchanged
-13          1,012             three           unchanged
+0 to 3      1,013             none            inverted
+4           1,013             two             inverted
+5           1,012             one             unchanged
+6           1,012             two             unchanged
+7 to 11     1,012             none            unchanged
+12, 13      1,012             two each        unchanged
 14, 15      1,012             none            unchanged
 All         16,197, of them   9
             156 spare
@@ -462,20 +472,20 @@ the chain file gives each chain's count (``shifts``).
 
 Shift is timed at 10 ns in both grades, so the ``scan_en`` times are the
 same for both. For a capture, ``scan_en`` must fall and be held for at
-least the times in the table. They are the slow-corner figures of the 2.3
+least the times in the table. They are the slow-corner figures of the 2.4
 layout, which exceed the typical and fast ones. They come from the sign-off
-timing of ``shift`` in the 1.2 GHz grade (run record 37), where ``scan_en``
+timing of ``shift`` in the 1.2 GHz grade (run record 45), where ``scan_en``
 is free (specification, section Modes).
 
 =====================================================  ===========
 ``scan_en``                                            Time
 =====================================================  ===========
-Fall before the launch edge at the clock ports         0.221 ns
-Fall before a falling edge of ``tap_tck``              0.160 ns
-Hold after each rising edge                            0.155 ns
+Fall before the launch edge at the clock ports         0.224 ns
+Fall before a falling edge of ``tap_tck``              0.184 ns
+Hold after each rising edge                            0.187 ns
 =====================================================  ===========
 
-The chain file gives the same settle time, 0.221 ns.
+The chain file gives the same settle time, 0.224 ns.
 
 The chain file ``dholak_kvc_chains.txt`` is generated from the routed
 netlist by tracing each chain from its ``scan_in`` port. Lines starting with
@@ -583,7 +593,7 @@ expected responses, with unknown bits written as ``X``. Its PatternExec
 
 ``scan_mode`` is held at 1 throughout. A pattern loads all 16 chains at the
 10 ns shift clock on all three clock ports with ``scan_en`` and the three
-resets at 1, then ``scan_en`` falls at least 0.221 ns before the first
+resets at 1, then ``scan_en`` falls at least 0.224 ns before the first
 capture edge, the inputs take their pattern values, the outputs are strobed
 and one domain captures while the other clocks stay low. The table gives the
 capture procedures.
@@ -651,10 +661,10 @@ Where several macros fail, the one that failed first is reported, the lowest
 number among those failing in the same cycle. The configuration registers
 keep their values over a run.
 
-On the hand-off netlist of 2.3, with ``core_clk`` at 0.833 ns, a clean run
+On the hand-off netlist of 2.4, with ``core_clk`` at 0.833 ns, a clean run
 was done 3,360 ns after the request, and a stuck bit in bank 6, in
 sequence-table macro 1 and in the FIFO was reported as macro 6, 9 and 12
-with first failing address 255, 64 and 127 (run record 38).
+with first failing address 255, 64 and 127 (run record 46).
 
 Spare cells and revision code
 =============================
@@ -699,9 +709,9 @@ made and checked (ECO stages, section Fixes in metal alone). A spare gate
 level adds 60 to 105 ps at the slow corner, so a fix through a path with
 less slack closes only at the base grade.
 
-Release 2.3 uses no spare cell, so every group holds its 49 cells as
+Release 2.4 uses no spare cell, so every group holds its 49 cells as
 inserted. The table gives the groups by row of the grid, each with the lower
-left corner of its cluster in um in the 2.3 layout (run record 37).
+left corner of its cluster in um in the 2.4 layout (run record 45).
 
 =========  =================================================================
 Grid row   Groups (lower left corner, um)
@@ -726,18 +736,18 @@ Grid row   Groups (lower left corner, um)
 
 The IDCODE version (four bits) and the APB ``ID`` revision (eight bits) are
 each driven by one cell of a tie pair. The other cell stands beside it with
-its output open, so a change in metal alone can set any bit. In release 2.3
-the version bits 0 and 2 and the revision bits 0 and 2 are driven by the
+its output open, so a change in metal alone can set any bit. In release 2.4
+the version bits 1 and 2 and the revision bits 1 and 2 are driven by the
 tie-high cell of their pair, and every other bit by the tie-low cell. The
-table gives where the pairs stand in the 2.3 layout (run record 37).
+table gives where the pairs stand in the 2.4 layout (run record 45).
 
 ========================  =====  =========================================
 Field                     Bits   Place (um, lower left of the pairs)
 ========================  =====  =========================================
-IDCODE version            4      ``u_tap.g_version``, x 115.4 to 116.9,
-                                 y 5.1 to 5.9, beside the TAP
-``ID`` revision           8      ``u_apb.g_revision``, x 142.3 to 143.6,
-                                 y 124.5 to 128.8, beside the APB slave
+IDCODE version            4      ``u_tap.g_version``, x 57.3 to 59.2,
+                                 y 5.7 to 6.5, beside the TAP
+``ID`` revision           8      ``u_apb.g_revision``, x 143.4 to 145.2,
+                                 y 101.0 to 109.4, beside the APB slave
 ========================  =====  =========================================
 
 Views
@@ -786,7 +796,7 @@ The port delays of the parent constraints count from the clock at the
 block's pin, as the model's arcs do. An input delay is the budget plus the
 mean arrival at the file's corner, and an output delay is the budget less
 it. Each file sets the arrival at its top, as the flow measured it on the
-layout, within 1.2 ps of the sign-off figures of section 4 (within 0.3 ps
+layout, within 1.7 ps of the sign-off figures of section 4 (within 0.4 ps
 for ``apb_pclk`` and ``tap_tck``). The files also hold the clocks,
 uncertainty, derates, port drivers and loads, the test controls by case
 analysis and the crossing bounds, each with its reason. The two grades'
@@ -799,19 +809,20 @@ A parent reads a model with one corner loaded. Its own cell derates apply to
 the model's arcs as to any cell's, since the model's output arcs carry none
 and its setup and hold checks already carry the block's. A model cannot keep
 a bound that ignores clock latency. At the three reset ports in ``func`` and
-``bist``, and at ``scan_in[10]``, ``scan_in[11]`` and ``scan_in[13]``,
-whose chains start at TAP flops under the crossing bound in ``func``,
-``capture`` and ``bist``, the model reads up to 202 ps more setup slack
-than the netlist. Those ports have at least 210 ps of slack on the netlist
-in the 1.2 GHz grade (run record 38).
+``bist`` the model reads up to 205 ps more setup slack than the netlist.
+Those ports have at least 588 ps of slack on the netlist in the 1.2 GHz
+grade (run record 46).
 
-The views of 2.3 were read back once as a parent would read them, in the 1.2
+The views of 2.4 were read back once as a parent would read them, in the 1.2
 GHz grade. The LEF and each model went into a session with an empty parent that
 instantiates the block, and each mode's constraints, the netlist and its
 parasitics into another. At every other port of every mode and corner the
-model's slack was within 1 ps of the netlist's (run record 38). The pins, their
-edges and layers, the free area of the keep-out, the GDS outline and the ports
-of the SPEF agreed with the abstract.
+model's slack was within 1.1 ps of the netlist's, except at seven of the nine
+``adm_req_seq`` inputs. There the model reads up to 4.8 ps less setup slack
+and up to 4.5 ps more hold slack than the netlist, which keeps at least
+36 ps of hold slack at those inputs (run record 46). The pins, their edges
+and layers, the free area of the keep-out, the GDS outline and the ports of
+the SPEF agreed with the abstract.
 
 Estimates and limits
 ====================
@@ -824,9 +835,16 @@ The following figures rest on estimates or were not checked:
 - Power and IR drop (section 8), for the same reason.
 - Parasitics at the min-RC corner, which equal the max-RC ones.
 - The netlist's flat timing under a parent instance, which the read-back
-  did not time (run record 38).
-- The scan, TAP and BIST benches on the netlist ran without delays (run
-  record 29).
+  did not time (run record 46).
+- The scan, TAP and BIST benches on the 2.4 netlist ran without delays (run
+  record 46).
+- Sign-off of the 2.4 layout failed at both grades on two of its 29
+  checks (run record 45). In the gate-level ``reorder`` run in which every
+  flop powers up at 1, the block refused a completion in 2 cycles of a
+  window of about 5,000, against one completion a cycle, on the synthesized
+  and the final netlist alike. The other failing check compares the run's
+  main figures with those recorded for 2.3, from which the new layout's
+  excepted endpoints and wire length differ.
 - Fixes in metal alone through the spare cells: no release has used one
   yet, and the cost of a spare gate level is computed from the kit's
   Liberty, not timed in the layout.

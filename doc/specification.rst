@@ -21,9 +21,9 @@ and host memory in deadline order. Completions from the copy engines update
 the residency and count down each sequence's missing pages. A 512-bit ready
 vector answers one admission query a cycle.
 
-The block is one flat level, ``dholak_kvc``, in ASAP7, with 59,646
-synthesized and 73,920 placed cells, 1,911 of them spare and tie cells, and
-13 SRAM macros (release 2.3, run record 37). One layout serves two speed
+The block is one flat level, ``dholak_kvc``, in ASAP7, with 59,435
+synthesized and 74,450 placed cells, 1,911 of them spare and tie cells, and
+13 SRAM macros (release 2.4, run record 45). One layout serves two speed
 grades: 1.2 GHz for stacks at the HBM3E 9.6 Gb/s pin rate, and the 1.0 GHz
 base grade. Parts are sorted between them at test. Everything seen at its ports is
 specified in the interface document (Dholak-KVC interface). This document
@@ -242,8 +242,8 @@ lines and the holding registers) that was 58,028 synthesized and 68,871
 placed cells at 1.0 GHz (run record 15). Release 2.0, synthesized and
 repaired at 0.833 ns, has 58,887 synthesized and 72,099 placed cells (run
 record 24), release 2.1 has 58,762 synthesized and 74,309 placed cells
-with its spare groups (run record 28), and release 2.3 59,646 and 73,920
-(run record 37).
+with its spare groups (run record 28), release 2.3 59,646 and 73,920
+(run record 37), and release 2.4 59,435 and 74,450 (run record 45).
 
 Three structures set the clock: the key broadcast to every prefetch-queue
 entry, the scoreboard compares on admission and completion, and the crossbar
@@ -272,24 +272,25 @@ fast-corner delay at the slow corner, out of the port budget, while the
 extracted layout meets their hold with one buffer or none. Register paths keep the 15 ps of release 2.0. The table gives the worst setup slack of each structure at
 the slow corner in the 1.2 GHz grade, on the placed design with ideal clocks
 and on the extracted layout (``make structures``, ``make
-structures-final``), for releases 2.0 and 2.1.
+structures-final``), for releases 2.0, 2.1 and 2.4.
 
 ============================================  ==========  ==========  ==========  ==========  ==========  ==========
-Structure (ps)                                2.0 placed  2.0 routed  2.1 placed  2.1 routed  2.3 placed  2.3 routed
+Structure (ps)                                2.0 placed  2.0 routed  2.1 placed  2.1 routed  2.4 placed  2.4 routed
 ============================================  ==========  ==========  ==========  ==========  ==========  ==========
-Prefetch-queue key broadcast                  +64.2       +50.5       +104.0      +86.9       +60.7       +76.5
-Scoreboard compare on admission               +24.4       +118.5      +63.6       +106.9      +51.6       +104.5
-Scoreboard on completion (free flag)          +9.6        +31.3       +34.5       +60.6       +54.4       +74.4
-Crossbar to and from the banks                +42.4       +55.4       -3.8        +54.7       -24.2       +38.8
-Admission read with the commit bypass         +38.7       +42.4       +56.3       +103.0      +28.7       +63.0
-Sequence-table control lane to the macros     +32.1       +13.9       +35.9       +25.5       +61.1       +20.1
-Port paths                                    +37.2       +9.2        +35.3       +17.8       +37.3       +18.3
+Prefetch-queue key broadcast                  +64.2       +50.5       +104.0      +86.9       +85.7       +42.1
+Scoreboard compare on admission               +24.4       +118.5      +63.6       +106.9      +15.6       +66.4
+Scoreboard on completion (free flag)          +9.6        +31.3       +34.5       +60.6       +27.2       +69.5
+Crossbar to and from the banks                +42.4       +55.4       -3.8        +54.7       -45.9       +41.7
+Admission read with the commit bypass         +38.7       +42.4       +56.3       +103.0      +34.4       +89.9
+Sequence-table control lane to the macros     +32.1       +13.9       +35.9       +25.5       +48.8       +19.8
+Port paths                                    +37.2       +9.2        +35.3       +17.8       +28.1       +12.6
 ============================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 On the placed design the round robin of the crossbar's answer path missed
 by 3.8 ps with ideal clocks, and the clock tree stage's repair closed it.
-In release 2.3 the same answer path missed by 24.2 ps there (client 7's
-answer register), and the repair again closed it. The 2.3 arbitration is
+In release 2.4 the same answer path missed by 45.9 ps there (client 7's
+answer register), and walker lane 1's path into its last-word register by
+12.6 ps, and the repairs closed both. The 2.3 arbitration is
 chosen from registers and adds no gate level to the ends that the grant
 reaches (run record 36), so the cycle budget stays. On the extracted 2.1
 layout, 99.4% of the core-clock endpoints have at least 60 ps of setup slack in the 1.2 GHz grade, 96.6% at least 105 ps and
@@ -447,7 +448,7 @@ macros' Liberty charges each SRAM its own power, and a project script checks
 that every SRAM counts at least 2.5 mW in the workload at 1.0 GHz and 3.0 mW
 at 1.2 GHz, the same energy a cycle scaled with the clock. The grid of
 release 1.0 is kept, and the 1.2 GHz grade's workload, which draws the most
-power, drops 1.74% on it (run record 24).
+power, drops 1.73% on it in the 2.4 layout (run record 45).
 
 Spare cells
 ===========

@@ -23,7 +23,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 14_stitch_sync_stage,2026-12-23,0d2dc21,finish,0.0548,0.0,0.0119,,0,10681.2,stages trade places with chain 9 flops; 68871 placed cells; flow slack at SS and FF
 15_closure_signoff,2026-12-23,0d2dc21,signoff,0.0664,0.0,0.0118,,0,10681.2,whole run with record: SIGNOFF PASS; power 58.14 mW on the reorder run; IR drop 1.50%; own scripts pass
 12_views,2026-12-23,0d2dc21,views,,,,,,,every view built and read back: model and netlist within 0.72 ps at every port but four reset and scan setups
-16_gate_results,2026-12-23,0d2dc21,gate-level simulation,,,,,,,scan shift through 16 chains, TAP and BIST with a stuck bit in each macro type pass on the routed netlist
+16_gate_results,2026-12-23,0d2dc21,gate-level simulation,,,,,,,"scan shift through 16 chains, TAP and BIST with a stuck bit in each macro type pass on the routed netlist"
 15_closure_signoff,2026-12-23,a9bdd98,signoff,0.0664,0.0,0.0118,,0,10681.2,make signoff from a clean checkout: SIGNOFF PASS with record; own scripts pass; 38 min
 17_release_1_0,2026-12-23,a9bdd98,signoff --release,0.0664,0.0,0.0118,,0,10681.2,release bars on the clean build: SIGNOFF PASS with 29 checks; tagged v1.0
 18_control_wait_1_0,2026-12-23,b10e909,bench,,,,,,,release 1.0 RTL under the 141-edge rule: unit table access answered after 567 edges; ordering run APB table access 54 pclk cycles over the 19 bound
@@ -57,4 +57,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 40_test_patterns_2_3_1,2026-12-25,4e5da1a,test patterns,,,,,,,5401 patterns (3083 random loads and 2317 deterministic); stuck-at test coverage 98.43% [98.13; 98.69] on 8000 sampled faults (target met); transition 74.96% [73.58; 76.31] on 4000 (target missed; 763 blocked by the procedure)
 41_timed_runs_2_3_1,2026-12-25,4e5da1a,timed runs,,,,,,,shift at SS and FF; capture and BIST at SS at 0.833 and 1.0 ns; outputs after reset at 0.833 ns: 11 of 11 pass with no timing-check violation and equal to zero delay; macros untimed
 42_test_power_stil_2_3_1,2026-12-25,4e5da1a,test power,,,,,,,worst capture 102.3 mW and 2.21% drop at 0.833 ns with delays (113.6 mW and 2.31% without); shift 11.64 mW and 0.24%; STIL read back at both timing sets with no mismatch
-43_release_2_3_1,2026-12-25,28a724d,signoff --release,0.0167,0.0,0.0079,1,0,11101.3,clean make signoff of 4b0118b: digest matched and SIGNOFF PASS for dholak_kvc_1200 and dholak_kvc (29 each) then the pattern simulation failed on a missing folder; after the fix a clean make signoff of 28a724d passed in 3,532 s with SIGNOFF PASS at both grades and the scripts and pattern simulation passing; --release PASS 29 each with the transition target pending; CI 10 of 10 in 1431 s beside a sign-off run
+43_release_2_3_1,2026-12-25,28a724d,signoff --release,0.0167,0.0,0.0079,1,0,11101.3,clean make signoff of 4b0118b: digest matched and SIGNOFF PASS for dholak_kvc_1200 and dholak_kvc (29 each) then the pattern simulation failed on a missing folder; after the fix a clean make signoff of 28a724d passed in 3532 s with SIGNOFF PASS at both grades and the scripts and pattern simulation passing; --release PASS 29 each with the transition target pending; CI 10 of 10 in 1431 s beside a sign-off run
+45_layout_2_4,2026-12-25,8dc9171,signoff,0.0124,0.0,0.0082,5,0,11157.9,2.4 layout of the 8dc9171 RTL: two ECO rounds; dholak_kvc_1200 +12.4 ps (cpl_data[18]); 70.01 mW; IR 1.73%; dholak_kvc +148.5 ps; 58.79 mW; 1.46%; SIGNOFF FAIL at both grades with 27 of 29 checks passing: gatesim (reorder from all-ones refuses 2 completions on the synthesized and final netlists) and record (excepted endpoints 708 against 726 and wire length 491603 against 479790 um of 2.3); 74450 placed cells; 3.6% SLVT; 9 lockup latches; every bank holds its spare share but 14 bank-register ends have under 105 ps at 1.2 GHz
+46_views_gate_2_4,2026-12-25,6d0599d,views,,,,,,,views of the 2.4 layout read back as a parent (model within 1.1 ps of the netlist but at the three resets and seven adm_req_seq bits up to 4.8 ps); 16 chains shift at 10 ns; IDCODE h6D4C7001; BIST clean and three stuck macros named at 0.833 ns; outputs known after reset at 0.833 ns; 20 of 20 target items at each grade; scan_en settle 0.224 ns not yet in flow/scan_en_settle.txt; STIL and pattern simulation not run

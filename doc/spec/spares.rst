@@ -14,7 +14,7 @@ name starts with ``spare_`` and the group's grid index, for example
 and ``spare_g16_tie_high``.
 
 The table gives the content of one group, all of the RVT flavour, and the
-count in the layout of release 2.3 (39 groups).
+count in the layout of release 2.4 (39 groups).
 
 ========================  =========  =========  =============================================
 Cell                      Per group  In layout  Use
@@ -165,38 +165,38 @@ reach, a spare serving one bank only, and fails when a bank alone or any
 pair of banks falls short. With four of the six groups near bank 7 taken
 out of its input, it fails on bank 7 (``make walk-turn-count-bad``).
 
-The table gives the count on the placed layout of the 2.3 RTL with this
-mix (``make place``, then ``make walk-turn-count``), and the finished
-layout gives the same groups and counts. The
-farthest column is the distance from the centroid to the bank's farthest
-register. Every bank holds its share with more than twice the gates of
-each type that it needs, and every pair of banks holds two shares.
+The table gives the count on the placed layout of release 2.4 (``make
+place``, then ``make walk-turn-count``), and the finished layout gives the
+same groups and counts (run record 45). The farthest column is the distance
+from the centroid to the bank's farthest register. Every bank holds its
+share with more than twice the gates of each type that it needs, and every
+pair of banks holds two shares.
 
 =====  ==============  ==========  ======  ======  ======  ======  ======  ======  ======
 Bank   Centroid (um)   Farthest    Groups  Flops   INV     NOR2    NAND2   AOI22   OAI22
 =====  ==============  ==========  ======  ======  ======  ======  ======  ======  ======
 Need                                       6       24      23      17      6       8
-0      88.3, 108.3     48.0 um     7       28      63      70      49      21      28
-1      100.1, 108.4    36.4 um     7       28      63      70      49      21      28
-2      115.9, 108.5    15.4 um     7       28      63      70      49      21      28
-3      125.5, 107.0    17.0 um     8       28      72      80      56      24      32
-4      121.8, 80.3     20.7 um     8       32      72      80      56      24      32
-5      129.1, 78.7     16.0 um     7       28      63      70      49      21      28
-6      132.6, 79.8     22.0 um     7       28      63      70      49      21      28
-7      137.2, 79.1     24.7 um     6       24      54      60      42      18      24
+0      119.6, 82.5     27.6 um     8       32      72      80      56      24      32
+1      124.1, 84.7     20.1 um     8       32      72      80      56      24      32
+2      129.7, 84.7     13.9 um     7       28      63      70      49      21      28
+3      135.2, 82.8     20.3 um     7       28      63      70      49      21      28
+4      101.1, 59.8     51.1 um     7       28      63      70      49      21      28
+5      111.6, 58.4     24.0 um     6       24      54      60      42      18      24
+6      123.8, 58.2     17.2 um     8       32      72      80      56      24      32
+7      137.4, 57.0     14.2 um     7       28      63      70      49      21      28
 =====  ==============  ==========  ======  ======  ======  ======  ======  ======  ======
 
-The cell columns count cells of that type, before stand-ins, and each
-group also holds two ``XOR2xp5``. Group ``g40`` is in reach of bank 3 but
-its flops are on ``apb_pclk``. The fewest groups in reach of a pair is 7
-(banks 0 and 1, 5 and 6, 5 and 7, 6 and 7). All eight banks at once reach
-14 groups, which fall 134 gates short of eight shares, so a fix as large as
-the whole walk turn of release 2.2 would still not fit in metal at every
-bank. Each of the 15,899 core-clock registers outside the groups
-has at least two groups within reach, and the poorest has 8 flops and 70
-logic gates for the access bound's 6 and 66.
+The cell columns count cells of that type, before stand-ins, and each group
+also holds two ``XOR2xp5``. No group on ``apb_pclk`` is in reach of a bank.
+The fewest groups in reach of a pair is 8 (banks 0 and 1, 0 and 2, 1 and 2,
+4 and 5, 5 and 6). All eight banks at once reach 15 groups, which fall 99
+gates short of eight shares, so a fix as large as the whole walk turn of
+release 2.2 would still not fit in metal at every bank. Each of the 15,899
+core-clock registers outside the groups has at least two groups within
+reach, and the poorest has 8 flops and 70 logic gates for the access bound's
+6 and 66.
 
-Note that the registers of bank 0 spread up to 48 um from their centroid,
+Note that the registers of bank 4 spread up to 51.1 um from their centroid,
 so a spare near the centroid can lie beyond reach of the bank's farthest
 request bits. A fix that reaches those bits needs a buffer or a second
 level, and the slack below decides whether that fits.
@@ -216,25 +216,28 @@ group 105 ps.
 =====  ==============  ==============  ==============  ==============
 Bank   Placed 1.2 GHz  Placed 1.0 GHz  Routed 1.2 GHz  Routed 1.0 GHz
 =====  ==============  ==============  ==============  ==============
-0      100.8           267.8           116.6           283.6
-1      127.1           294.1           111.1           278.1
-2      176.9           343.9           129.3           296.3
-3      123.2           290.2           134.2           301.2
-4      152.6           319.6           135.3           302.3
-5      139.5           306.5           116.2           283.2
-6      130.4           297.4           122.6           289.6
-7      128.5           295.5           141.7           308.7
+0      116.6           283.6           109.9           276.9
+1      137.0           304.0           93.9            260.9
+2      133.3           300.3           83.5            250.5
+3      156.2           323.2           115.9           282.9
+4      99.4            266.4           81.7            248.7
+5      182.4           349.4           125.7           292.7
+6      154.7           321.7           102.0           269.0
+7      82.4            249.4           86.9            253.9
 =====  ==============  ==============  ==============  ==============
 
-On the routed layout every one of the 768 bank register ends has room for
-one spare level from the second group at both grades, with 111.1 ps at the
-worst end (a request bit of bank 1) in the 1.2 GHz grade. The arbitration
-state and valid bits have at least 122.8 ps there. Two spare levels fit at
-every end only in the 1.0 GHz base grade, where every end has at least
-278.1 ps. On
-the placed layout two request bits of bank 0 had 100.8 and 103.3 ps, room
-for a level from the nearest group only, so the slack of the layout at hand
-must be read again before a fix is drawn.
+On the routed layout of release 2.4 (run record 45), 14 of the 768 bank
+register ends have less than 105 ps in the 1.2 GHz grade, room for one
+spare level from the nearest group only: request bits of banks 1 (three),
+2 (one), 4 (three), 6 (one) and 7 (six), from 81.7 ps (a request bit of
+bank 4) to 104.6 ps. A fix through those bits that needs the second group
+closes only at the base grade. Every other end has room for one level from
+the second group, and the arbitration state and valid bits have at least
+126.1 ps. Two spare levels fit at every end only in the 1.0 GHz base grade,
+where every end has at least 248.7 ps. On the placed layout 15 request bits
+of banks 4 and 7 had 82.4 to 104.2 ps, and the routed layout moved the
+short ends to other bits, so the slack of the layout at hand must be read
+again before a fix is drawn.
 
 Placement
 ---------
@@ -274,7 +277,7 @@ own in a chain, with two lockup latches.
 Figures
 -------
 
-The floorplan stage prints the figures below. They are those of the 2.3
+The floorplan stage prints the figures below. They are those of the 2.4
 netlist at the frozen side, with the utilization derivation of the
 floorplan section.
 
@@ -288,15 +291,15 @@ Group cluster                                4.212 x 1.080 um, four rows
 Spare cells                                  1,833 and 78 tie cells
 Spare cell area S                            172.3 um2 (4.42 um2 a group)
 Farthest row point from a group's centre     24.0 um, Manhattan
-Scan netlist cell area A                     9,706.1 um2
+Scan netlist cell area A                     9,701.0 um2
 Row area at the frozen side F                17,658.2 um2
-Starting utilization A / F                   55.0%
+Starting utilization A / F                   54.9%
 Starting utilization with spares (A + S)/F   55.9%
 ===========================================  ============================================
 
 With the 156 spare flops the 16 chains hold 1,012 to 1,013 flops each and
-need 9 lockup latches. The longest stitch is 53.2 um at stitching and
-50.4 um in the placed layout.
+need 9 lockup latches. The longest stitch is 48.1 um at stitching and
+54.6 um in the placed layout.
 
 Revision tie pairs
 ------------------

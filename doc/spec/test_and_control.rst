@@ -390,7 +390,7 @@ in both.
 Scan enable
 -----------
 
-``scan_en`` selects the chain input of the 15,900 scan flops, enables the 147
+``scan_en`` selects the chain input of the 16,184 scan flops, enables the 147
 clock gates and switches the scan multiplexer in front of the 13 flops with
 asynchronous reset. One buffer tree carries it from its port on the south
 edge. For an at-speed capture the tester lowers ``scan_en`` after the last
@@ -406,32 +406,32 @@ at the clock ports, namely 10 ns less the budget, the reference register's
 clock arrival and the slack. The hold time after an edge is that clock
 arrival less the hold slack, since the earliest change is 0 ns after the
 reference. The table gives the worst figures of the sign-off report over the
-16,047 enable pins of flops and clock gates, and over the 13 multiplexed
+16,331 enable pins of flops and clock gates, and over the 13 multiplexed
 flops of the TAP, 4 of which change on the falling edge of ``tap_tck``.
 
 =============================================  ========  ========  ========
 Figure                                         SS        TT        FF
 =============================================  ========  ========  ========
-Reference clock arrival, ``core_clk``          229.3 ps  169.8 ps  136.8 ps
-Worst setup slack at an enable pin             5.506 ns  5.634 ns  5.706 ns
-Settle time before a rising edge               264 ps    196 ps    158 ps
-Settle time before a falling edge (TAP)        200 ps    147 ps    118 ps
-Worst hold slack at an enable pin              63.2 ps   46.8 ps   35.3 ps
-Hold time after a rising edge                  166 ps    123 ps    102 ps
+Reference clock arrival, ``core_clk``          236.5 ps  175.9 ps  142.0 ps
+Worst setup slack at an enable pin             5.540 ns  5.658 ns  5.721 ns
+Settle time before a rising edge               224 ps    166 ps    137 ps
+Settle time before a falling edge (TAP)        184 ps    139 ps    118 ps
+Worst hold slack at an enable pin              49.9 ps   35.4 ps   23.9 ps
+Hold time after a rising edge                  187 ps    140 ps    118 ps
 =============================================  ========  ========  ========
 
-The tester must let at least 0.27 ns pass between the fall of ``scan_en`` at
-its port and the launch edge at the clock ports, and at least 0.2 ns before a
-falling edge of ``tap_tck``. It must hold ``scan_en`` for at least 0.17 ns
-after each rising edge at the clock ports. The settle time is set by the
-clock gate of entry 2 of walker lane 3 at SS, and the hold time by ready
-bit 214.
+The tester must let at least 0.224 ns pass between the fall of ``scan_en``
+at its port and the launch edge at the clock ports, and at least 0.184 ns
+before a falling edge of ``tap_tck``. It must hold ``scan_en`` for at least
+0.187 ns after each rising edge at the clock ports. The settle time is set
+by the enable of bit 64 of the crossbar's answer register for client 7 at
+SS, and the hold time by the scan enable of answer bit 22 in bank 4.
 
-These figures come from the sign-off run of commit ``0d2dc21``, whose shift
-timing ``make scan-en-settle`` reads into ``flow/scan_en_settle.txt``. The
-capture mode holds ``scan_en`` at 0, so the settle time is enforced only
-through the shift mode's port budget, and the figures must be taken again
-from every new layout.
+These figures come from the sign-off run of the 2.4 layout (run record 45),
+whose shift timing ``make scan-en-settle`` reads into
+``flow/scan_en_settle.txt``. The capture mode holds ``scan_en`` at 0, so
+the settle time is enforced only through the shift mode's port budget, and
+the figures must be taken again from every new layout.
 
 Sizes
 -----
