@@ -1401,9 +1401,9 @@ Release 2.4 review
 ==================
 
 Release 2.4 is a new set of base layers that mends two faults of the 2.3
-RTL at a reset. Rows S1 and S2 are the faults, and rows S3 to S9 come from
+RTL at a reset. Rows S1 and S2 are the faults, rows S3 to S9 come from
 one reviewer who had only the requirements and the changed RTL and
-sections.
+sections, and row S10 from the sign-off of the new layout.
 
 .. list-table::
    :header-rows: 1
@@ -1494,3 +1494,15 @@ sections.
      - minor
      - Revision 6 is in every table, and the example moves to revision 7.
      - document; gate-level TAP run reads h6D4C7001
+   * - S10
+     - With every flop powering up at 1, the output stage, now cleared by
+       the synchronized core reset, offers a descriptor for three cycles
+       before the reset reaches it. The bench took two, and the moved
+       traffic of the ``reorder`` run then met a two-cycle completion
+       refusal that fails its no-refusal check (sign-off gate-level runs).
+     - minor
+     - The interface leaves every ready and valid output undefined until
+       ``core_rst_n`` has been low for four ``core_clk`` cycles, and the
+       bench's copy engines take nothing before then. The refusal on the
+       moved traffic is listed in the testbench README.
+     - sign-off gate-level runs from all ones and from random starts
