@@ -13,7 +13,7 @@ DFT_PATTERNS   = dft/patterns.pat
 DFT_EXPANDED   = $(DFT_DIR)/patterns/expanded.txt
 DFT_CXXFLAGS   = -O2 -std=c++17 -pthread -Wall -Wextra
 
-.PHONY: dft-model patterns patterns-expand patterns-expand-bad fault-grade fault-grade-bad-capture fault-grade-bad-tie \
+.PHONY: dft-model patterns patterns-topoff-bad patterns-expand patterns-expand-bad fault-grade fault-grade-bad-capture fault-grade-bad-tie \
   dft-selftest dft-selftest-bad
 
 # ----------------------------------------------------------------------------
@@ -40,6 +40,20 @@ patterns: dft-model
 	python3 dft/generate.py --evaluator $(DFT_EVALUATOR) --flat $(DFT_FLAT) --faults $(DFT_FAULTS) \
 	  --seeds dft/seeds.txt --work $(DFT_DIR)/patterns --threads $(DFT_THREADS) --out $(DFT_PATTERNS) \
 	  $(DFT_GENERATE_OPTIONS)
+
+# Passes only when the generator stops on a top-off round that fails, here
+# one whose solver module cannot be imported, and writes no pattern set.
+patterns-topoff-bad: dft-model
+	@rm -rf $(DFT_DIR)/patterns_topoff_bad && mkdir -p $(DFT_DIR)/patterns_topoff_bad
+	@echo "import solver_module_that_is_not_installed" > $(DFT_DIR)/patterns_topoff_bad/failing.py
+	@if python3 dft/generate.py --evaluator $(DFT_EVALUATOR) --flat $(DFT_FLAT) --faults $(DFT_FAULTS) \
+	  --seeds dft/seeds.txt --work $(DFT_DIR)/patterns_topoff_bad --threads $(DFT_THREADS) \
+	  --topoff $(DFT_DIR)/patterns_topoff_bad/failing.py --out $(DFT_DIR)/patterns_topoff_bad/set.pat \
+	  > $(DFT_DIR)/patterns_topoff_bad/generate.log 2>&1; then \
+	  echo "patterns-topoff-bad: the generator passed a failed top-off round"; exit 1; fi
+	@test ! -f $(DFT_DIR)/patterns_topoff_bad/set.pat || { echo "patterns-topoff-bad: a set was written"; exit 1; }
+	@grep "top-off round 0 failed" $(DFT_DIR)/patterns_topoff_bad/generate.log && \
+	  echo "patterns-topoff-bad: stopped as it must"
 
 # ----------------------------------------------------------------------------
 # Expected responses of the committed patterns

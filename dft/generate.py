@@ -368,7 +368,7 @@ def main():
     if arguments.no_topoff:
         report.append("top-off skipped (--no-topoff)")
     elif not os.path.exists(arguments.topoff):
-        report.append(f"top-off skipped: {arguments.topoff} is missing")
+        sys.exit(f"top-off script {arguments.topoff} is missing; no pattern set written")
     else:
         topoff_note = "top-off by dft/topoff.py"
         excluded = shift_only(model)
@@ -390,9 +390,9 @@ def main():
             with open(os.path.join(arguments.work, f"topoff_{round_number}.log"), "w") as log:
                 log.write(result.stdout + result.stderr)
             if result.returncode != 0 or not os.path.exists(cube_path):
-                report.append(f"top-off round {round_number} failed (exit {result.returncode}); see "
-                              f"topoff_{round_number}.log")
-                break
+                print("\n".join(report), flush=True)
+                sys.exit(f"top-off round {round_number} failed (exit {result.returncode}); see "
+                         f"{os.path.join(arguments.work, f'topoff_{round_number}.log')}; no pattern set written")
             cubes = read_cubes(cube_path)
             tried.update(targets)
             lines = []
