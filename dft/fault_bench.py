@@ -685,7 +685,7 @@ module fault_flush_tb;
   localparam int      CYCLES  = @CYCLES@;
   localparam realtime PERIOD  = 10.0;
 
-  logic               shift_clock = 1'b1;
+  logic               shift_clock = 1'b0;
   logic [INPUTS-1:0]  pi;
   wire  [OUTPUTS-1:0] po;
   logic [CHAINS-1:0]  scan_in = '0;
@@ -737,8 +737,10 @@ module fault_flush_tb;
     $fclose(file);
   endtask
 
-  // Inputs change 1 ns after the rising edge and scan_out is strobed
-  // 1 ns before the next, so seen[t] follows t rising edges. A round stops
+  // The shift vector of the STIL: scan_in changes at the start of the
+  // period, scan_out is strobed at 3 ns, the clock rises at 4 ns and falls
+  // at 9 ns. A falling-edge flop fed by scan_in then takes the bit of its
+  // own period, as on the tester. seen[t] follows t pulses. A round stops
   // once each of its faults has shown a wrong known bit.
   bit watch [CHAINS];
 
@@ -751,13 +753,10 @@ module fault_flush_tb;
       seen[c] = 'x;
     end
     for (int t = 0; t < CYCLES; t++) begin
-      #1.0;
       for (int c = 0; c < CHAINS; c++) begin
         scan_in[c] = drive[c][t];
       end
-      #(PERIOD / 2 - 1.0);
-      shift_clock = 1'b0;
-      #(PERIOD / 2 - 1.0);
+      #(0.3 * PERIOD);
       for (int c = 0; c < CHAINS; c++) begin
         seen[c][t] = scan_out[c];
         if (watch[c] && !done[c] && !$isunknown(expected[c][t]) && !$isunknown(seen[c][t]) &&
@@ -766,8 +765,11 @@ module fault_flush_tb;
           found++;
         end
       end
-      #1.0;
+      #(0.1 * PERIOD);
       shift_clock = 1'b1;
+      #(0.5 * PERIOD);
+      shift_clock = 1'b0;
+      #(0.1 * PERIOD);
       if (members > 0 && found >= members) begin
         break;
       end
