@@ -101,7 +101,10 @@ CI_UNIT_CHECKS = proof-victim-all bench-four-state-all unit-walkturn-all unit-wa
                  dft-selftest-all bench-bist-all
 
 .PHONY: ci-unit-checks $(CI_UNIT_CHECKS)
-ci-unit-checks:
+
+# The cell models are built once here, because two of the checks read them
+# from make runs of their own
+ci-unit-checks: $(CELL_MODELS)
 	$(MAKE) -j 4 --output-sync=target $(CI_UNIT_CHECKS)
 
 proof-victim-all:
