@@ -1403,7 +1403,8 @@ Release 2.4 review
 Release 2.4 is a new set of base layers that mends two faults of the 2.3
 RTL at a reset. Rows S1 and S2 are the faults, rows S3 to S9 come from
 one reviewer who had only the requirements and the changed RTL and
-sections, and row S10 from the sign-off of the new layout.
+sections, row S10 from the sign-off of the new layout, and rows S11 to
+S13 from the test data of the new netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1506,3 +1507,29 @@ sections, and row S10 from the sign-off of the new layout.
        bench's copy engines take nothing before then. The refusal on the
        moved traffic is listed in the testbench README.
      - sign-off gate-level runs from all ones and from random starts
+   * - S11
+     - On a machine without python-sat the top-off rounds failed to start,
+       and the pattern generator wrote a set of random loads alone (3,927
+       patterns, 435,376 faults left) and exited 0. A missing top-off
+       script was skipped the same way.
+     - serious
+     - The generator stops on a failed round or a missing script and
+       writes no set.
+     - ``make patterns-topoff-bad`` (run record 47)
+   * - S12
+     - The flush credit bench dropped its clock before raising it, so a
+       falling-edge flop fed by ``scan_in`` took the next period's bit.
+       Chain 5 of the 2.4 layout starts with one, and the bench's good
+       flush differed from the expected unload in 505 bits of that chain.
+     - serious
+     - The bench shifts with the STIL's shift vector (``scan_in`` at the
+       start, strobe, rise, fall). Chains of rising-edge flops see no
+       difference.
+     - good flush of ``make fault-flush-credit``; ``make
+       fault-flush-bad``
+   * - S13
+     - The 2.4 netlist drives ``scan_out[15]`` through an assign, which the
+       test model refused.
+     - minor
+     - The model joins the two names of the net and keeps the port's.
+     - ``make pattern-sim`` compares every bit of chain 15

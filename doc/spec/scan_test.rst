@@ -19,8 +19,8 @@ Step  Action
       ``shift`` mode. ``tap_trst_n``, ``core_rst_n`` and ``apb_presetn``
       are held at 1. The previous pattern's capture is unloaded at the
       same time.
-2     ``scan_en`` falls and settles for at least 0.221 ns before the first
-      capture edge (slow-corner figure of the 2.3 shift timing).
+2     ``scan_en`` falls and settles for at least 0.224 ns before the first
+      capture edge (slow-corner figure of the 2.4 shift timing).
 3     The primary inputs take the pattern's values and hold them to the
       end of the capture. The reset ports are pattern inputs here, because
       ``scan_mode`` bypasses the synchronizers.
@@ -67,15 +67,17 @@ Logic fed by macro read data                 follows from the read data, for exa
 Lockup latch outputs and ``scan_in``         reach only scan inputs, which capture ignores
 ===========================================  ==============================================
 
-Only the macro read data leave unknown values in the 2.3 netlist. Every flop,
+Only the macro read data leave unknown values in the 2.4 netlist. Every flop,
 the 13 TAP flops with asynchronous reset and the reset synchronizer stages
 included, is on a chain, and ``scan_in`` is not driven during capture.
 
-Two flops of chain 10 share one shift bit. ``u_tap.state[0]`` (rising edge)
-feeds ``u_tap_reset.stage[0]`` (falling edge) directly, so both take the
-same bit in a load, and the falling-edge flop overwrites the rising-edge
-flop's capture before it is unloaded. ``u_tap.state[0]`` is therefore
-neither set alone nor observed by scan.
+Two flops of chain 5 share one shift bit. ``u_tap.ir_shift[0]`` (rising
+edge) feeds ``u_tap_reset.stage[0]`` (falling edge) directly, so both take
+the same bit in a load, and the falling-edge flop overwrites the
+rising-edge flop's capture before it is unloaded. ``u_tap.ir_shift[0]`` is
+therefore neither set alone nor observed by scan. The same chain starts
+with a falling-edge flop, ``u_tap_reset.stage[1]``, which takes the
+``scan_in`` bit of its own shift period.
 
 Fault models
 ------------
@@ -148,18 +150,19 @@ The generation has three steps.
    loads in reverse order, each dropped when it detects nothing new) and
    frozen.
 
-The frozen set holds 5,401 patterns. The table gives them by kind.
+The frozen set of the 2.4 netlist holds 5,325 patterns (run record 47).
+The table gives them by kind.
 
 =============================  =======  =============  =====
 Kind                           Flush    Random loads   Care
 =============================  =======  =============  =====
 Flush                          1
-Stuck-at, ``core_clk``                  222            235
-Stuck-at, ``apb_pclk``                  44             5
-Stuck-at, ``tap_tck``                   54             6
-Transition, ``core_clk``                2,503          1,549
-Macro, ``core_clk``                     260            522
-All                            1        3,083          2,317
+Stuck-at, ``core_clk``                  152            258
+Stuck-at, ``apb_pclk``                  48             8
+Stuck-at, ``tap_tck``                   53             6
+Transition, ``core_clk``                2,507          1,504
+Macro, ``core_clk``                     259            529
+All                            1        3,019          2,305
 =============================  =======  =============  =====
 
 Fault grade
