@@ -60,8 +60,8 @@ BIST run (section 9.5), and sets revision 6.
 This datasheet gives what a parent design needs to place, supply, clock,
 constrain and test the block at either grade. The sign-off figures of 2.4
 are those of run record 45, and its views, their read-back and the
-gate-level results those of run record 46. The 2.4 layout has not yet
-passed sign-off (section 12). Figures that rest on an estimate are marked
+gate-level results those of run record 46. The 2.4 layout passes sign-off
+at both grades (run record 48). Figures that rest on an estimate are marked
 so. The hand-off views are listed in section 11.
 
 On the 2.4 layout the block's own timing closed in all four modes at every
@@ -616,23 +616,26 @@ chains is masked. The table gives the size of the test.
 ==================================  =================================
 Item                                Value
 ==================================  =================================
-Patterns                            5,401 (flush, 457 stuck-at
-                                    ``core_clk``, 49 ``apb_pclk``, 60
-                                    ``tap_tck``, 4,052 transition,
-                                    782 macro)
-Shift cycles                        5,488,643
-Test time at the 10 ns shift clock  54.788 ms (``grade_1200``),
-                                    54.790 ms (``grade_1000``)
-Stuck-at test coverage              98.43% (98.13 to 98.69, 95%)
-Stuck-at fault coverage             96.95% (96.55 to 97.32)
-Transition test coverage            74.96% (73.58 to 76.31)
-Transition fault coverage           73.65% (72.26 to 75.01)
+Patterns                            5,325 (flush, 410 stuck-at
+                                    ``core_clk``, 56 ``apb_pclk``, 59
+                                    ``tap_tck``, 4,011 transition,
+                                    788 macro)
+Shift cycles                        5,395,238
+Test time at the 10 ns shift clock  54.018 ms (``grade_1200``),
+                                    54.019 ms (``grade_1000``)
+Stuck-at test coverage              88.31% (87.58 to 89.01, 95%)
+Stuck-at fault coverage             87.04% (86.28 to 87.77)
+Transition test coverage            75.68% (74.30 to 77.01)
+Transition fault coverage           74.28% (72.89 to 75.62)
 ==================================  =================================
 
 The coverages come from a sample of 8,000 stuck-at and 4,000 transition
-faults (Dholak-KVC specification, section Fault grade). The transition
-target of 90% is not met, because the procedure cannot launch a transition
-on the scan path or at the macro read data. The macro arrays are tested by
+faults (Dholak-KVC specification, section Fault grade, run record 47). The
+stuck-at figure leaves out the credit of the flush and of whole patterns,
+which was not run again on the 2.4 netlist; on 2.3 it lifted the stuck-at
+test coverage to 98.43%. The transition target of 90% is not met, because
+the procedure cannot launch a transition on the scan path or at the macro
+read data. The macro arrays are tested by
 BIST, not by the scan patterns.
 
 Memory BIST
@@ -838,13 +841,8 @@ The following figures rest on estimates or were not checked:
   did not time (run record 46).
 - The scan, TAP and BIST benches on the 2.4 netlist ran without delays (run
   record 46).
-- Sign-off of the 2.4 layout failed at both grades on two of its 29
-  checks (run record 45). In the gate-level ``reorder`` run in which every
-  flop powers up at 1, the block refused a completion in 2 cycles of a
-  window of about 5,000, against one completion a cycle, on the synthesized
-  and the final netlist alike. The other failing check compares the run's
-  main figures with those recorded for 2.3, from which the new layout's
-  excepted endpoints and wire length differ.
+- The stuck-at test coverage of the 2.4 patterns without the credit of
+  the flush and of whole patterns (section 9.4).
 - Fixes in metal alone through the spare cells: no release has used one
   yet, and the cost of a spare gate level is computed from the kit's
   Liberty, not timed in the layout.

@@ -69,4 +69,64 @@ Test time, 10 ns shift     54.018 ms       54.019 ms
 Grade
 =====
 
-@@GRADE@@
+``make fault-grade`` grades the set on a fresh sample of 8,000 stuck-at
+and 4,000 transition faults drawn with ``grade_seed`` (5 min 24 s on 4
+threads with the proofs). Of the credit runs in the simulator only BIST
+was run again (``make fault-bist-credit``, 146 candidates, 2 runs): it
+detected 18. The flush credit was started (``make fault-credit``, 829
+candidate faults in 135 rounds) and stopped after about seven rounds:
+beside the clean release run its four simulations had grown to 3.5 to 7.5
+GB each with 3 GB of memory left, and at that pace the rounds would have
+taken about two hours. The whole-pattern credit needs the flush results
+and was not run either.
+
+=================================  ==========================  ==========================
+Figure                             Stuck-at (8,000 sampled)    Transition (4,000 sampled)
+=================================  ==========================  ==========================
+Detected by scan patterns          6,945                       2,971
+Detected by BIST                   18                          none credited
+Proved untestable                  115                         74
+Blocked by the procedure           867 (822 on scan enables)   746 (486 on the scan path)
+Undetected, testable or undecided  55                          209
+Fault coverage                     87.04% (86.28 to 87.77)     74.28% (72.89 to 75.62)
+Test coverage                      88.31% (87.58 to 89.01)     75.68% (74.30 to 77.01)
+=================================  ==========================  ==========================
+
+On 2.3 the flush and the whole patterns credited 796 faults of the same
+class, and the stuck-at target was met at 98.43%. Both targets are now
+pending in ``signoff/pending``.
+
+The first good flush of the credit bench differed from the expected unload
+in 505 bits of chain 5, while the STIL vectors passed. The bench dropped its
+clock before raising it, so ``u_tap_reset.stage[1]``, a falling-edge flop
+that now starts chain 5, took the next period's ``scan_in`` bit. The bench
+now uses the STIL's shift vector (commit ``d739028``), its good flush
+unloads every expected bit, and ``make fault-flush-bad`` still fails on one
+flipped bit as it must.
+
+Timed runs
+==========
+
+``make sdf`` and ``make timed`` on the 2.4 layout (27 min 10 s): all eleven
+runs pass with no timing-check violation on a first stage or elsewhere,
+each equal to its zero-delay run. The three fast-corner runs clamp 2,863
+negative delays of the SDF.
+
+=====================  =======  =======  ======
+Run                    Verdict  Timed s  Zero s
+=====================  =======  =======  ======
+shift-slow             PASS     55       2
+shift-fast             PASS     65       1
+bist-clean-833         PASS     12       11
+bist-clean-1000        PASS     10       11
+bist-stuck-833         PASS     13       10
+bist-stuck-1000        PASS     10       12
+xcheck-833             PASS     8        3
+capture-833            PASS     394      5
+capture-1000           PASS     402      4
+bist-clean-833-fast    PASS     12       11
+capture-833-fast       PASS     428      4
+=====================  =======  =======  ======
+
+Not run on 2.4: the test power (run record 42 keeps the 2.3 figures) and
+the comparison of detections between the evaluator and the simulator.

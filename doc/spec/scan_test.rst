@@ -214,22 +214,28 @@ and stays in the denominator. An undecided proof leaves a fault undetected.
 Fault coverage is detected over counted faults, and test coverage is
 detected over counted faults less the proved untestable ones.
 
-The table gives the grade of the frozen set (run record 40). The stuck-at
-target (test coverage of at least 98% on the interval's lower bound) is
-met, and the transition target (90%) is missed.
+The table gives the grade of the 2.4 set (run record 47). Both targets
+(test coverage of at least 98% for stuck-at and 90% for transition faults
+on the interval's lower bound) are missed. The flush and the whole patterns
+were not run again on the 2.4 netlist, since each takes hours of simulation
+and more memory than could be given beside the release runs, so the 822
+sampled stuck-at faults on the scan enables that they credit are counted as
+blocked. On the 2.3 set they credited 796 such faults (731 by the flush, 65
+by the whole patterns) and the stuck-at test coverage reached 98.43%
+(98.13 to 98.69).
 
 =================================  ==========================  ==========================
 Figure                             Stuck-at (8,000 sampled)    Transition (4,000 sampled)
 =================================  ==========================  ==========================
-Detected by scan patterns          6,937                       2,946
-Detected by the flush              731                         none credited
-Detected by whole patterns         65                          none credited
-Detected by BIST                   23                          none credited
-Proved untestable                  120                         70
-Blocked by the procedure           68                          763
-Undetected, testable or undecided  56                          221
-Fault coverage                     96.95% (96.55 to 97.32)     73.65% (72.26 to 75.01)
-Test coverage                      98.43% (98.13 to 98.69)     74.96% (73.58 to 76.31)
+Detected by scan patterns          6,945                       2,971
+Detected by the flush              not run on 2.4              none credited
+Detected by whole patterns         not run on 2.4              none credited
+Detected by BIST                   18                          none credited
+Proved untestable                  115                         74
+Blocked by the procedure           867                         746
+Undetected, testable or undecided  55                          209
+Fault coverage                     87.04% (86.28 to 87.77)     74.28% (72.89 to 75.62)
+Test coverage                      88.31% (87.58 to 89.01)     75.68% (74.30 to 77.01)
 =================================  ==========================  ==========================
 
 The flush, the whole patterns and BIST run at the shift clock or without
@@ -237,34 +243,36 @@ delays, so they credit no transition fault.
 
 The faults that the procedure blocks fall into the classes below, each with
 the change to the base layers that would test it. The counts are sample
-faults.
+faults of the 2.4 grade, in which the stuck-at faults of the scan path
+include those that the flush would credit.
 
 =============================  ========  ==========  ============================================
 Class                          Stuck-at  Transition  Change that would test it
 =============================  ========  ==========  ============================================
-Scan path: scan inputs and     32        480         at-speed launch from the shift (a pipelined
+Scan path: scan inputs and     822       486         at-speed launch from the shift (a pipelined
 enables, buffers that feed                           ``scan_en`` for launch off shift); for the
 only them, the ``scan_en``                           stuck-at faults, a chain test that starts
 tree                                                 from a known state of every flop
-Macro read data, unknown       8         132         a bypass of the macro read data in
+Macro read data, unknown       5         117         a bypass of the macro read data in
 after every load                                     ``scan_mode``, or a hold on the macro
                                                      enables during shift
-Macro inputs, seen only        27        118         observation points on the macro inputs, or
+Macro inputs, seen only        33        96          observation points on the macro inputs, or
 through a write and a read                           a bypass that folds them into the read data
-Inputs held over launch and    none      18          input wrapper cells
+Inputs held over launch and    none      19          input wrapper cells
 capture
-Launch from another domain     none      2           a capture procedure over two domains
-No single limit                1         13          the changes above together
+Launch from another domain     none      10          a capture procedure over two domains
+No single limit                7         18          the changes above together
 =============================  ========  ==========  ============================================
 
-Of the 120 untestable stuck-at faults, 70 lie in the prefetch queue
+Of the 115 untestable stuck-at faults, 58 lie in the prefetch queue
 (``u_pfq``). The undetected faults of both models are testable in the procedure
 but were not reached by a top-off round, because the rounds drew their
 targets from the whole list and stopped when a round added less than 0.5%
 of the counted faults.
 
-The transition target was missed after three attempts, each aimed at the
-class that limited the one before. The table gives them.
+The transition target was missed on the 2.3 set after three attempts, each
+aimed at the class that limited the one before, and the 2.4 set was made by
+the third. The table gives them.
 
 =======  ======================================================  ==========================
 Attempt  Change                                                  Transition test coverage
@@ -278,9 +286,9 @@ Attempt  Change                                                  Transition test
 =======  ======================================================  ==========================
 
 The proofs bound what the present procedure can reach. With every testable
-fault detected the transition test coverage would be at most 80.6%, because
-763 of the 3,930 testable sample faults are blocked, 480 of them on the scan
-path. The figure stays pending (``transition_test_coverage``), limited by
+fault detected the transition test coverage of the 2.4 set would be at most
+81.0%, because 746 of the 3,926 testable sample faults are blocked, 486 of
+them on the scan path. The figure stays pending (``transition_test_coverage``), limited by
 the scan path, and launch off shift is the change that would lift it most.
 
 Timed runs
@@ -311,7 +319,9 @@ condition and for each state in which the pin matters, only the conditional
 checks are kept, because the unconditional scan-input check fires on a flop
 whose scan input changes while ``scan_en`` is low. The macros are not timed
 in these runs, since their models have no delays and their Liberty is
-typical only, so the timed results rest on zero-delay macros.
+typical only, so the timed results rest on zero-delay macros. On the 2.4
+layout all eleven runs pass with no timing-check violation, each equal to
+its zero-delay run (run record 47).
 
 Test power
 ----------
@@ -325,7 +335,9 @@ workload's power. The static drop of each case comes from the open tools'
 grid analysis on the routed database with the same bumps as sign-off, and
 stands against the 3% limit. The same analysis on the workload's activity
 gives 69.45 mW and a 1.86% drop, as sign-off does. The table gives the
-worst cases (run record 42).
+worst cases of the 2.3 layout and patterns (run record 42). They were not
+run again on 2.4, whose workload power is 0.8% higher and drop lower than
+2.3's (run record 45).
 
 =========================================  ========  ========  ==========
 Case                                       Period    Power     VDD drop

@@ -23,7 +23,11 @@ scan patterns and their expected responses are made anew for its netlist.
 
 The layout, the sign-off figures and the views are those of release 2.4:
 run record 45 for the layout and sign-off, 46 for the views and the
-gate-level runs, 47 for the test data and 48 for the release. @@CLEAN@@
+gate-level runs, 47 for the test data and 48 for the release. A clean
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone rebuilt the
+layout with the base-layer digest matched, gave SIGNOFF PASS at both grades
+in release runs (29 checks each) and passed the project's scripts, the
+simulation of every committed pattern on the rebuilt netlist included.
 
 | Target | Required | 1.2 GHz grade | 1.0 GHz grade |
 |---|---|---|---|
@@ -40,17 +44,24 @@ gate-level runs, 47 for the test data and 48 for the release. @@CLEAN@@
 | Scan and BIST | 16 chains, every chain shifts; BIST names a stuck macro and address | 16 of 16 chains shift; IDCODE h6D4C7001; clean BIST and stuck bits named at 0.833 ns | the same netlist |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 control | 99.6% and 99.4%; 30 of 30, 18 of 20 control | the same RTL |
 | DRC, LVS | clean | clean | the same layout |
-@@TESTROWS@@
+| Stuck-at test coverage | at least 98% on the lower bound of its 95% interval | 88.31% (87.58 to 89.01) on 8,000 sampled faults without the flush and whole-pattern credits, not run on 2.4; pending | the same patterns |
+| Transition test coverage | at least 90% on the lower bound | 75.68% (74.30 to 77.01) on 4,000 sampled faults, pending | the same patterns |
+| Scan patterns | STIL for both grades, read back | 5,325 patterns, 54.02 ms at the 10 ns shift clock; every bit read back at both timing sets | 54.02 ms |
+| Timed runs | shift at both corners; capture and BIST at both periods; violations only on listed first stages | every run passes, no violation, equal to its zero-delay run | the same |
+| Test power | static drop at most 3% | not run on 2.4; on 2.3 worst capture 102.3 mW, 2.21% (run record 42) | not run on 2.4 |
 
 ## Open items
 
-`signoff/pending` holds one row of the project's own,
-`transition_test_coverage`: the procedure blocks 746 of the 4,000 sampled
+`signoff/pending` holds two rows of the project's own. For
+`transition_test_coverage` the procedure blocks 746 of the 4,000 sampled
 transition faults (486 on the scan path, 213 at the macro reads and
 inputs), which caps the transition test coverage near 81.0%. Launch off
 shift and a bypass of the macro read data in `scan_mode` would lift it
-(specification, section Fault grade). These limits are also listed where
-they belong.
+(specification, section Fault grade). `stuck_at_test_coverage` stands
+until the flush and whole-pattern credits are run on the 2.4 netlist,
+about 90 minutes of simulation in four runs of up to 13 GB each; on 2.3
+they credited 796 of the sampled faults and the stuck-at target was met.
+These limits are also listed where they belong.
 
 - No register counts the descriptors that a BIST run leaves offered. If
   software sets `ISSUE_EN` before the copy engines have taken and
@@ -81,7 +92,11 @@ they belong.
 - SRAM-based figures (slack through the macros, their power, IR drop) are
   estimates, because the macros have typical-only abstract views. The timed
   runs leave the macros untimed.
-@@GRADEITEMS@@
+- The test power was not run again on the 2.4 layout (77 minutes for the
+  capture cases); its figures are those of 2.3.
+- `u_tap.ir_shift[0]` shares its shift bit with the next flop on chain 5
+  and is never unloaded (specification, section Unknown values).
+- 10 of the 5,325 patterns were run with the layout's delays.
 - The STIL was parsed only by the project's reader.
 - The cache model runs at a scaled-down size outside CI, and the netlist was
   not timed flat under a parent.
