@@ -60,3 +60,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 43_release_2_3_1,2026-12-25,28a724d,signoff --release,0.0167,0.0,0.0079,1,0,11101.3,clean make signoff of 4b0118b: digest matched and SIGNOFF PASS for dholak_kvc_1200 and dholak_kvc (29 each) then the pattern simulation failed on a missing folder; after the fix a clean make signoff of 28a724d passed in 3532 s with SIGNOFF PASS at both grades and the scripts and pattern simulation passing; --release PASS 29 each with the transition target pending; CI 10 of 10 in 1431 s beside a sign-off run
 45_layout_2_4,2026-12-25,8dc9171,signoff,0.0124,0.0,0.0082,5,0,11157.9,2.4 layout of the 8dc9171 RTL: two ECO rounds; dholak_kvc_1200 +12.4 ps (cpl_data[18]); 70.01 mW; IR 1.73%; dholak_kvc +148.5 ps; 58.79 mW; 1.46%; SIGNOFF FAIL at both grades with 27 of 29 checks passing: gatesim (reorder from all-ones refuses 2 completions on the synthesized and final netlists) and record (excepted endpoints 708 against 726 and wire length 491603 against 479790 um of 2.3); 74450 placed cells; 3.6% SLVT; 9 lockup latches; every bank holds its spare share but 14 bank-register ends have under 105 ps at 1.2 GHz
 46_views_gate_2_4,2026-12-25,6d0599d,views,,,,,,,views of the 2.4 layout read back as a parent (model within 1.1 ps of the netlist but at the three resets and seven adm_req_seq bits up to 4.8 ps); 16 chains shift at 10 ns; IDCODE h6D4C7001; BIST clean and three stuck macros named at 0.833 ns; outputs known after reset at 0.833 ns; 20 of 20 target items at each grade; scan_en settle 0.224 ns not yet in flow/scan_en_settle.txt; STIL and pattern simulation not run
+44_reset_faults_2_4,2026-12-25,de05371,bench,,,,,,,BIST status case (core reset at 8 offsets after Select-DR-Scan) and offer-through-BIST case in the bist run; both fail on the 2.3 RTL (h0003 read; desc_valid falls 2564 cycles after the start) and pass on 2.4; bist run 202 us simulated and 5.7 to 8.3 s under Verilator
+47_test_data_2_4,2026-12-25,9a715ea,test patterns,,,,,,,5325 patterns (3019 random loads and 2305 deterministic); pattern simulation and STIL read-back at both timing sets with no mismatch; stuck-at test coverage 88.31% [87.58; 89.01] without the flush and whole-pattern credits (not run on 2.4); transition 75.68% [74.30; 77.01]; timed runs 11 of 11 pass
+48_release_2_4,2026-12-26,9a715ea,signoff --release,0.0124,0.0,0.0082,5,0,11157.9,clean make signoff SIGNOFF_FLAGS=--release of 9a715ea in 3160 s: digest matched and SIGNOFF PASS for dholak_kvc_1200 and dholak_kvc (29 each) with the scripts and pattern simulation passing; --record PASS 28 each on the main build

@@ -21,9 +21,10 @@ scan patterns and their expected responses are made anew for its netlist.
 
 ## Targets and results
 
-The layout, the sign-off figures and the views are those of release 2.4:
-run record 45 for the layout and sign-off, 46 for the views and the
-gate-level runs, 47 for the test data and 48 for the release. A clean
+The layout, the sign-off figures and the views are those of release 2.4
+(tag `v2.4`, sign-off inputs of commit `9a715ea`): run record 45 for the
+layout and sign-off, 46 for the views and the gate-level runs, 47 for the
+test data and 48 for the release. A clean
 `make signoff SIGNOFF_FLAGS=--release` from a fresh clone rebuilt the
 layout with the base-layer digest matched, gave SIGNOFF PASS at both grades
 in release runs (29 checks each) and passed the project's scripts, the
@@ -120,14 +121,14 @@ rumur (for `make model`), Python 3 with python-sat (for `make patterns` and
 | `make unit-walkturn`, `make proof-victim`, `make bench-four-state` | the crossbar's unit bench, the victim proof and the four-state runs |
 | `make bench-bist-all` | the `bist` run on the RTL, and on the two 2.3 faults, each of which must fail its own check |
 | `make walk-turn-count`, `make grant-slack-final` | the spare count per bank and the slack of the grant's ends |
-| `bash .ci/run` | what CI runs on every landing (17.9 minutes on an idle machine, 8 threads, run record 39; 23.9 minutes beside a sign-off run, run record 43) |
+| `bash .ci/run` | what CI runs on every landing (17.9 minutes on an idle machine, 8 threads, run record 39; 19.1 minutes beside three simulations, run record 48) |
 
 Each release is rebuilt from its commit, and its release note in `runs/`
 gives its figures.
 
 | Release | Commit | Command |
 |---|---|---|
-| 2.4 | @@RELEASE@@ | `make signoff`, `make views`, `make fault-grade`, `make timed` (run record 48) |
+| 2.4 | `v2.4` | `make signoff`, `make views`, `make fault-grade`, `make timed` (run record 48) |
 | 2.3.1 | `2c6a81c` (`v2.3.1`) | `make signoff`, `make views`, `make fault-grade`, `make timed` (run record 43); its digest is `eco/base_2_3.digest` |
 | 2.3 | `49cf112` (`v2.3`) | `make signoff`, `make views` (run record 39) |
 | 2.2 | `9ca2428` (`v2.2`) | `make signoff`, `make metal-views`, `make metal-scripts` (run record 35) |
