@@ -77,8 +77,12 @@ detected 18. The flush credit was started (``make fault-credit``, 829
 candidate faults in 135 rounds) and stopped after about seven rounds:
 beside the clean release run its four simulations had grown to 3.5 to 7.5
 GB each with 3 GB of memory left, and at that pace the rounds would have
-taken about two hours. The whole-pattern credit needs the flush results
-and was not run either.
+taken about two hours. A second start after the clean release run, with
+three simulations, had passed about round 37 of 135 and detected 43 of the
+candidates after 32 minutes, when the simulations had grown to 6.7 to
+10.8 GB and kept growing with every round, so it was stopped as well. A
+partial result is not credited. The whole-pattern credit needs the flush
+results and was not run either.
 
 =================================  ==========================  ==========================
 Figure                             Stuck-at (8,000 sampled)    Transition (4,000 sampled)
