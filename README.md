@@ -59,9 +59,11 @@ transition faults (486 on the scan path, 213 at the macro reads and
 inputs), which caps the transition test coverage near 81.0%. Launch off
 shift and a bypass of the macro read data in `scan_mode` would lift it
 (specification, section Fault grade). `stuck_at_test_coverage` stands
-until the flush and whole-pattern credits are run on the 2.4 netlist,
-about 90 minutes of simulation in four runs of up to 13 GB each; on 2.3
-they credited 796 of the sampled faults and the stuck-at target was met.
+until the flush and whole-pattern credits are run on the 2.4 netlist.
+The flush credit took 86 minutes in four runs on 2.3 and needs the machine
+to itself, because each run's memory grows past 10 GB with its rounds; on
+2.3 the two credits took 796 of the sampled faults and the stuck-at target
+was met.
 These limits are also listed where they belong.
 
 - No register counts the descriptors that a BIST run leaves offered. If
